@@ -1,0 +1,642 @@
+Lonavala-VTX microarchitecture
+==============================
+
+This document gives the units of ``lonavala_vtx``, the signals between them and
+the host-memory formats that the engine reads and writes. You need it when you
+change a unit or write a check against a unit boundary. The port-level
+behaviour is in the interface description, and the requirements, budgets and
+derivations are in the specification.
+
+Conventions
+-----------
+
+Every unit runs on ``core_clk`` unless stated. ``rst_n`` is the core reset
+after ``vtx_reset_sync``, used as a synchronous active-low reset. Flops that
+hold only data (wide data registers, queue entries) have no reset. Every
+handshake between units is valid/ready unless a signal is marked *no ready*:
+a transfer happens in a cycle in which both are high, and ``valid`` never
+waits for ``ready``. A *pulse* is high for exactly one cycle for each event.
+A *level* stays high while its condition holds.
+
+``TAGS`` is the number of outstanding read tags (40 to 64). Tag numbers are
+``0`` to ``TAGS-1`` on a 6-bit field.
+
+Sizes fixed by this document:
+
+========================  =======  ===========================================
+name                      value    meaning
+========================  =======  ===========================================
+``ROB_BEATS``             1024     reorder buffer beats, four banks of 256
+``SLOTS``                 128      read slots in the reorder queue
+``PACKETS``               64       packets between allocation and release
+``CHAIN_DESCRIPTORS``     16       longest accepted chain
+``MAX_CHAIN_BYTES``       9228     longest accepted chain, header included
+``HEADER_BYTES``          12       virtio-net header
+========================  =======  ===========================================
+
+Host-memory formats
+-------------------
+
+Queues are virtio 1.x split virtqueues. A descriptor is 16 bytes: address
+(64), length (32), flags (16, bit 0 ``NEXT``, bit 1 ``WRITE``, bit 2
+``INDIRECT``), next (16). The avail ring holds flags (16), idx (16) and
+``size`` 16-bit entries starting 4 bytes into the ring. The used ring holds
+flags (16), idx (16) and ``size`` 8-byte elements (id 32, len 32) starting 4
+bytes into the ring. Queue sizes are powers of two from 1 to 32768.
+
+The first 12 bytes of every chain are the virtio-net header: flags (8, bit 0
+``NEEDS_CSUM``), gso_type (8), hdr_len (16), gso_size (16), csum_start (16),
+csum_offset (16), num_buffers (16). Only ``NEEDS_CSUM``, csum_start and
+csum_offset are used. The frame is the rest of the chain.
+
+A DMA read of ``len`` bytes at ``addr`` returns every 32-byte aligned beat that
+the range touches, in address order, with byte lane ``k`` of a beat holding the
+byte at ``beat_address + k``. ``dma_rd_cpl_last`` marks the final beat of the
+tag. A DMA write is one beat to a 32-byte aligned address with byte enables.
+
+Context rows
+~~~~~~~~~~~~
+
+==========  ============  =====================================================
+row         bits          field
+==========  ============  =====================================================
+CTX0        [63:0]        descriptor table address (16-byte aligned)
+CTX0        [127:64]      avail ring address (2-byte aligned)
+CTX1        [61:0]        used ring address bits [63:2]
+CTX1        [77:62]       queue size (entries, power of two, 1 to 32768)
+CTX1        [93:78]       avail index (latest from a doorbell or refresh)
+CTX1        [109:94]      next-avail index (first avail entry not fetched)
+CTX1        [125:110]     used index (next used element to write)
+CTX1        [126]         enable
+CTX1        [127]         reserved, written as 0
+==========  ============  =====================================================
+
+A queue is *pending* when it is enabled and its avail index differs from its
+next-avail index.
+
+INFL entries
+~~~~~~~~~~~~
+
+One 64-bit entry a chain, written by the descriptor fetch in fetch order and
+retired by the used writer in the same order.
+
+==========  =====================================================
+bits        field
+==========  =====================================================
+[0]         valid
+[1]         error (chain rejected, no data is read)
+[9:2]       queue
+[25:10]     head descriptor index (used element id)
+[39:26]     frame bytes (chain bytes less the header; 0 on error)
+[47:40]     first DCACHE row of the chain
+[52:48]     descriptors in the chain (1 to 16)
+[63:53]     reserved, 0
+==========  =====================================================
+
+Snapshot image
+~~~~~~~~~~~~~~
+
+The image is 320 beats (10,240 bytes) at ``IMAGE_ADDR`` (32-byte aligned).
+Beats 0 to 127 hold the CTX0 rows, two a beat, queue ``2b`` in lanes 0 to 15
+and queue ``2b+1`` in lanes 16 to 31. Beats 128 to 255 hold the CTX1 rows in
+the same way. Beats 256 to 319 hold 256 INFL entries, four a beat, oldest
+first: the chains that were fetched but not begun, followed by entries with
+valid = 0.
+
+Units and their signals
+-----------------------
+
+Signal names below are the port names of each unit. A name such as
+``fetch_claim_*`` is a group whose members are listed with it.
+
+vtx_doorbell
+~~~~~~~~~~~~
+
+Holds the ``doorbell_`` port registers and an 8-entry merge buffer keyed by
+queue, each entry holding the latest avail index. A doorbell for a queue
+already in the buffer replaces its index. The oldest entry is written to the
+context when the context accepts it.
+
+================================  ===  ========================================
+signal                            dir  meaning
+================================  ===  ========================================
+``doorbell_valid/ready/queue/``   io   top-level port (``ready`` registered)
+``avail_idx``
+``update_valid/ready``            out  to ``vtx_context``
+``update_queue[7:0]``             out
+``update_avail[15:0]``            out
+``init_done``                     in   level: CTX1 has been cleared
+``discard``                       in   level from ``vtx_snapshot``: accept and
+                                       drop doorbells; the buffer still drains
+``empty``                         out  level: merge buffer empty
+================================  ===  ========================================
+
+``doorbell_ready`` is low in reset and until ``init_done``, and low when the
+buffer is full. While ``discard`` is high, doorbells are accepted and dropped.
+
+vtx_context
+~~~~~~~~~~~
+
+The only user of CTX0 and CTX1. After reset it clears all 256 CTX1 rows (one
+row a cycle, 256 cycles) and then raises ``init_done``. Every update is a read
+of the row on one cycle and its write on the next, with no other access
+between them. A read on the cycle after a write to the same queue takes the
+written row (forwarding). Requests are served one at a time, in the fixed
+priority ring, snapshot, used, doorbell, refresh, fetch. ``pending[q]`` is
+recomputed on every CTX1 write of queue ``q``.
+
+====================================  ===  ====================================
+signal                                dir  meaning
+====================================  ===  ====================================
+``pending[255:0]``                    out  level per queue
+``init_done``                         out  level
+``doorbell_update_*``                 in   valid, ready, queue, avail[15:0].
+                                           Writes the avail index if enabled.
+``refresh_update_*``                  in   valid, ready, queue, avail[15:0].
+                                           Writes the avail index if enabled
+                                           and the value is further ahead of
+                                           next-avail (modulo 2^16) than the
+                                           stored avail index.
+``fetch_claim_valid/ready``           in
+``fetch_claim_queue[7:0]``            in
+``fetch_claim_max[4:0]``              in   1 to 16 entries wanted
+``fetch_grant_valid``                 out  pulse, 2 cycles after the claim
+                                           is accepted
+``fetch_grant_count[4:0]``            out  0 to 16; entries claimed, never
+                                           past the end of the ring, 0 if the
+                                           queue is disabled or not pending
+``fetch_grant_next_avail[15:0]``      out  next-avail before the claim
+``fetch_grant_size[15:0]``            out
+``fetch_grant_desc_addr[63:0]``       out
+``fetch_grant_avail_addr[63:0]``      out
+``used_update_valid/ready``           in
+``used_update_queue[7:0]``            in
+``used_update_count[4:0]``            in   1 to 16 elements to add
+``used_grant_valid``                  out  pulse, 2 cycles after accept
+``used_grant_used_idx[15:0]``         out  used index before the update
+``used_grant_size[15:0]``             out
+``used_grant_used_addr[63:0]``        out  (low two bits zero)
+``ring_access_*``                     in   valid, ready, write, select (0 CTX0,
+                                           1 CTX1), queue[7:0], wdata[127:0]
+``ring_access_rsp_valid``             out  pulse, 2 cycles after accept
+``ring_access_rsp_rdata[127:0]``      out  row before the access
+``snap_access_*``                     in   as ``ring_access_*``
+``snap_access_rsp_*``                 out  as ``ring_access_rsp_*``
+====================================  ===  ====================================
+
+The fetch claim advances next-avail by the count it grants. A ring or
+snapshot write replaces the whole row. Requests are refused (``ready`` low)
+until ``init_done``.
+
+vtx_scheduler
+~~~~~~~~~~~~~
+
+Round robin over ``pending & ~busy``, a 16 x 16 two-level arbiter whose first
+level (one request bit for each group of 16 queues) is registered.
+
+=============================  ===  ===========================================
+signal                         dir  meaning
+=============================  ===  ===========================================
+``pending[255:0]``             in
+``enable``                     in   level: 0 while frozen or restoring
+``grant_valid/ready``          out
+``grant_queue[7:0]``           out
+=============================  ===  ===========================================
+
+A grant may name a queue whose last block is still being claimed. The claim
+then returns count 0 and costs one context access.
+
+vtx_descriptor_fetch
+~~~~~~~~~~~~~~~~~~~~
+
+Takes grants, claims blocks of up to 16 avail entries, reads them, reads
+descriptors in blocks of up to 16 contiguous entries, walks each chain, writes
+its descriptors into consecutive DCACHE rows and its INFL entry, and hands
+the chains to the gather. It owns DCACHE and INFL. It checks each chain: at
+most 16 descriptors, no ``INDIRECT`` or ``WRITE`` flag, a first descriptor of
+at least 12 bytes, frame bytes from 1 to ``MAX_CHAIN_BYTES - 12``. A chain that
+fails is recorded in INFL with error = 1 and is not handed to the gather.
+Once ``freeze`` is high it finishes the block that it has claimed, walks every
+chain of it, and then claims no more until ``freeze`` falls. DCACHE rows and
+INFL entries are reserved before a read is issued, so the walk never waits for
+space once its data has landed.
+
+=================================  ===  ========================================
+signal                             dir  meaning
+=================================  ===  ========================================
+``sched_grant_*``                  in   from ``vtx_scheduler``
+``claim_*``, ``grant_*``           io   to ``vtx_context`` (fetch claim)
+``read_valid/ready``               out  read request to ``vtx_gather``
+``read_addr[63:0]``                out
+``read_len[8:0]``                  out  1 to 256 bytes
+``read_info[31:0]``                out  returned with each beat
+``beat_valid``                     in   no ready: a completion beat
+``beat_data[255:0]``               in
+``beat_info[31:0]``                in
+``beat_index[3:0]``                in   beat number within the read
+``beat_last``                      in
+``hold``                           out  level: landing buffer nearly full
+                                        (see ``vtx_completion``)
+``chain_*``                        out  descriptor stream to ``vtx_gather``:
+                                        valid, ready, addr[63:0], len[31:0],
+                                        first, last, queue[7:0], infl[7:0],
+                                        frame_bytes[13:0], reads[6:0]
+``infl_read_*``                    io   INFL read port for the used writer:
+                                        valid, ready, index[7:0]; rsp_valid
+                                        (pulse, 2 cycles after accept),
+                                        rsp_entry[63:0]
+``infl_snap_*``                    io   the same for ``vtx_snapshot``
+``infl_retire``                    in   pulse: used writer retired the oldest
+``infl_head[7:0]``                 out  oldest entry (next to retire)
+``infl_begin[7:0]``                out  next entry that the gather begins
+``infl_tail[7:0]``                 out  next entry to write
+``replay_valid/ready``             in   from ``vtx_snapshot``: walk the
+``replay_queue[7:0]``              in   chain at this head without reading
+``replay_head[15:0]``              in   the avail ring
+``freeze``                         in   level
+``idle``                           out  level: no claim, read or walk in
+                                        progress
+``error_count[15:0]``              out  chains rejected since reset
+=================================  ===  ========================================
+
+``chain_reads`` is the number of reads the gather will make for the chain,
+``chain_first`` marks the chain's first descriptor and ``chain_last`` its
+last. ``chain_infl`` is the chain's INFL index. ``infl_begin`` advances when
+the gather accepts a chain's first descriptor (``chain_first``) and passes
+error entries at once.
+
+vtx_gather
+~~~~~~~~~~
+
+Splits each descriptor's buffer into reads. A read starts at the buffer's
+current address and takes ``min(remaining, 256 - (addr mod 32))`` bytes, so
+every read but a buffer's last ends on a 32-byte boundary and no beat is read
+twice. Allocates, in order, a packet number for each chain, one slot and
+``beats`` consecutive ROB beats for each read, and a tag from a free list.
+Writes TAGRF and META0, then issues the read. Arbitrates the read request
+port: fetch first, then snapshot, then packet data. Once ``freeze`` is high it
+begins no new chain, and it finishes the chain it has begun.
+
+A chain is begun only when its packet number, and for each of its reads a
+slot and the ROB beats, can be had. Tags are taken read by read.
+
+==============================  ===  ==========================================
+signal                          dir  meaning
+==============================  ===  ==========================================
+``dma_rd_req_*``                out  top-level port (all outputs registered)
+``fetch_read_*``                in   from ``vtx_descriptor_fetch``
+``snap_read_*``                 in   valid, ready, addr, len, info[31:0],
+                                     kind (0 image, 1 refresh)
+``chain_*``                     in   descriptor stream
+``tagrf_write_valid``           out  pulse: TAGRF row write
+``tagrf_write_tag[5:0]``        out
+``tagrf_write_data[63:0]``      out
+``tag_free_valid``              in   pulse: tag returned (last beat looked up)
+``tag_free_tag[5:0]``           in
+``slot_write_valid``            out  pulse: a new read slot
+``slot_write_beats[3:0]``       out  1 to 8
+``slot_write_first_lane[4:0]``  out  lane of the read's first byte
+``slot_write_last_lane[4:0]``   out  lane of the read's last byte
+``slot_write_sop``              out  first read of the packet
+``slot_write_eop``              out  last read of the packet
+``packet_alloc_valid``          out  pulse: a new packet
+``packet_alloc_id[5:0]``        out
+``packet_alloc_reads[6:0]``     out  reads of the packet
+``slot_released``               in   pulse: head passed a slot
+``beats_released[2:0]``         in   ROB beats freed this cycle (0 or 1)
+``packet_released``             in   pulse: last beat of a packet released
+``meta0_write_*``               out  valid, addr[5:0], data[63:0]
+``freeze``                      in   level
+``idle``                        out  level: no chain begun and unfinished,
+                                     no read waiting for the port
+==============================  ===  ==========================================
+
+Slots, ROB beats and packet numbers are allocated in ring order starting at 0
+after reset, and the reorder releases them in the same order, so the gather
+counts them and the reorder does not send pointers.
+
+TAGRF rows
+~~~~~~~~~~
+
+=========  ==========================  ==================================
+bits       packet data (dest 0)        other (dest 1 fetch, 2 image,
+                                       3 refresh)
+=========  ==========================  ==================================
+[1:0]      dest = 0                    dest
+[11:2]     ROB beat of the first beat  [33:2] info from the requester
+[18:12]    slot
+[24:19]    packet
+[29:25]    first lane
+[34:30]    last lane
+[35]       swap (address parity differs
+           from frame-offset parity)
+[36]       sop (the read begins with
+           the header)
+[63:37]    0                           [63:34] 0
+=========  ==========================  ==================================
+
+META0 rows
+~~~~~~~~~~
+
+=========  =====================================================
+bits       field
+=========  =====================================================
+[7:0]      queue
+[21:8]     frame bytes
+[29:22]    INFL index
+[63:30]    0
+=========  =====================================================
+
+META1 rows
+~~~~~~~~~~
+
+Written byte by byte (write mask) by the completion unit as the header lands.
+
+=========  =====================================================
+bits       field
+=========  =====================================================
+[7:0]      header flags
+[23:8]     csum_start
+[39:24]    csum_offset
+[63:40]    0
+=========  =====================================================
+
+vtx_completion
+~~~~~~~~~~~~~~
+
+Holds the ``dma_rd_cpl_`` port registers and TAGRF. A beat is taken into the
+port register on edge 0. Its tag addresses TAGRF in cycle 0, and the row is
+read on edge 1. In cycle 1 the beat goes to its destination: the ROB write
+path (written or queued on edge 2), the fetch, or the snapshot. A per-tag
+counter gives the beat's index within its read. The last beat of a read
+returns its tag (``tag_free``) in cycle 1.
+
+For ROB beats the unit also computes the beat's checksum partial: the 16-bit
+one's-complement sum of the beat's frame bytes (lanes outside the read's range
+and header bytes masked), byte-swapped when the read's swap bit is set, so that
+it is in frame-offset parity. The header bytes of a packet's first read lie at
+lanes ``first_lane`` to ``first_lane + 11`` of its first beat and, when
+``first_lane`` is above 20, in the second beat too. As they land, the unit
+writes the flags, csum_start and csum_offset bytes into META1 with a write
+mask and reports ``NEEDS_CSUM`` to the reorder.
+
+``dma_rd_cpl_ready`` is a register. It is low in reset, and it is set low for
+the next cycle when ``rob_hold``, ``fetch_hold`` or ``snap_hold`` is high.
+Three beats can reach cycle 1 after that: the one taken on the edge when
+``ready`` falls and the two in the pipeline. Each ``hold`` is raised early
+enough for its unit to take those three.
+
+==============================  ===  ==========================================
+signal                          dir  meaning
+==============================  ===  ==========================================
+``dma_rd_cpl_*``                io   top-level port
+``tagrf_write_*``               in   from ``vtx_gather``
+``tag_free_valid/tag``          out  to ``vtx_gather``
+``rob_write_valid``             out  no ready: a beat for the ROB
+``rob_write_beat[9:0]``         out  ROB beat address
+``rob_write_data[255:0]``       out
+``rob_write_slot[6:0]``         out
+``rob_write_packet[5:0]``       out
+``rob_write_read_last``         out  the last beat of its read
+``rob_hold``                    in   level from ``vtx_reorder``
+``fetch_beat_*``, ``fetch_hold``  io  to ``vtx_descriptor_fetch``
+``snap_beat_*``, ``snap_hold``  io   to ``vtx_snapshot``, same form, plus
+                                     ``snap_beat_kind`` (0 image, 1 refresh)
+``partial_valid``               out  pulse, same cycle as ``rob_write_valid``
+``partial_packet[5:0]``         out
+``partial_sum[15:0]``           out
+``header_valid``                out  pulse: the header's flags byte landed
+``header_packet[5:0]``          out
+``header_needs_csum``           out
+``meta1_write_*``               out  valid, addr[5:0], data[63:0], mask[63:0]
+==============================  ===  ==========================================
+
+vtx_reorder
+~~~~~~~~~~~
+
+Four banks (ROB0 to ROB3, beat address bits [1:0] select the bank), a write
+queue of at least four beats a bank, the slot table (beats, first and last
+lane, sop, eop) and the head release. A ROB beat is written on edge 2 unless
+its bank is being read in cycle 1 or older beats wait in its queue, in which
+case it joins the queue. Each bank writes one beat a cycle from its queue or
+from the write path. The reader has priority over writes in its bank.
+
+A slot is *landed* when the last beat of its read has passed cycle 1, and
+*done* when it is landed and no beat of it waits in a queue. A packet is
+*all-done* when every read of it is landed and no beat of it waits in a
+queue. Each packet's count of reads not yet landed is loaded from
+``packet_alloc`` and counted down by ``rob_write_read_last``.
+
+The head release works in one cycle: it checks the head slot's done bit and,
+at the start of a packet, the packet's all-done term (revision A), advances
+the read pointer and drives the chip enable and address of the next bank. It
+reads the slot's beats in order, one a cycle, while ``asm_ready`` is high.
+The release of the first beat of a packet is the *packet start*.
+
+Revision A starts a packet when it is all-done. Revision B also starts it when
+its head slot is done and its ``NEEDS_CSUM`` flag is 0. The flags are held in
+64 flops beside the head release, written from ``header_*``, and the head
+packet's flag is passed with its beats to the assembler in both revisions.
+
+==============================  ===  ==========================================
+signal                          dir  meaning
+==============================  ===  ==========================================
+``rob_write_*``, ``rob_hold``   io   from ``vtx_completion``
+``slot_write_*``                in   from ``vtx_gather``
+``packet_alloc_*``              in   from ``vtx_gather``
+``header_*``                    in   from ``vtx_completion``
+``slot_released``               out  to ``vtx_gather``
+``beats_released``              out
+``packet_released``             out
+``asm_ready``                   in   level from ``vtx_assembler``
+``beat_valid``                  out  no ready: a released beat, one cycle
+                                     after its read was issued
+``beat_data[255:0]``            out
+``beat_first_lane[4:0]``        out  first valid lane of this beat
+``beat_last_lane[4:0]``         out  last valid lane of this beat
+``beat_sop``                    out  first beat of the packet
+``beat_eop``                    out  last beat of the packet
+``beat_header``                 out  beat holds header bytes (first read)
+``beat_packet[5:0]``            out
+``beat_needs_csum``             out
+``idle``                        out  level: ROB, queues and slots empty
+==============================  ===  ==========================================
+
+vtx_checksum
+~~~~~~~~~~~~
+
+Per-packet 16-bit one's-complement accumulators (end-around carry), cleared by
+``packet_alloc`` and summed from ``partial_*``. The assembler reads a packet's
+total once its start has been released.
+
+==============================  ===  ==========================================
+signal                          dir  meaning
+==============================  ===  ==========================================
+``packet_alloc_valid/id``       in
+``partial_*``                   in   from ``vtx_completion``
+``total_packet[5:0]``           in   from ``vtx_assembler``
+``total_sum[15:0]``             out  that packet's sum, one cycle later
+==============================  ===  ==========================================
+
+vtx_assembler
+~~~~~~~~~~~~~
+
+Holds META0, META1 and the ``tx_`` port registers. Drops the 12 header bytes,
+packs each packet's bytes into 256-bit beats from lane 0, sums the prefix
+before csum_start from the packed beats, inserts
+``~fold(total - prefix)`` at ``csum_start + csum_offset`` when ``NEEDS_CSUM``
+is set, and drives the stream with ``tkeep`` contiguous from lane 0, ``tlast``
+on the last beat and ``tuser`` = queue on every beat.
+
+==============================  ===  ==========================================
+signal                          dir  meaning
+==============================  ===  ==========================================
+``tx_*``                        io   top-level port
+``beat_*``                      in   from ``vtx_reorder``
+``asm_ready``                   out  level: room for the reader's next beat
+``total_*``                     io   to ``vtx_checksum``
+``meta0_write_*``               in   from ``vtx_gather``
+``meta1_write_*``               in   from ``vtx_completion``
+``packet_sent``                 out  pulse: a packet's last beat left
+``idle``                        out  level: nothing held
+==============================  ===  ==========================================
+
+vtx_used_writer
+~~~~~~~~~~~~~~~
+
+Retires INFL entries in order. For an error entry it writes a used element
+with length 0 at once. For a normal entry it waits for one ``packet_sent``
+(packets are sent in INFL order) and writes a used element with length =
+frame bytes. Consecutive entries of one queue form a burst of up to 16:
+one context update adds the burst's count to the used index, the elements are
+written, then the used index (2 bytes at ``used_addr + 2``). Holds the
+``dma_wr_`` port registers and takes snapshot image beats when
+``snap_write_valid`` is high.
+
+==============================  ===  ==========================================
+signal                          dir  meaning
+==============================  ===  ==========================================
+``dma_wr_*``                    io   top-level port
+``infl_read_*``, ``infl_retire``  io  to ``vtx_descriptor_fetch``
+``infl_head``, ``infl_begin``   in
+``packet_sent``                 in
+``used_update_*``, ``used_grant_*``  io  to ``vtx_context``
+``snap_write_valid/ready``      in   image beat
+``snap_write_addr[63:0]``       in
+``snap_write_data[255:0]``      in
+``idle``                        out  level: no entry at or before
+                                     ``infl_begin`` left to retire, and the
+                                     port register empty
+==============================  ===  ==========================================
+
+vtx_snapshot
+~~~~~~~~~~~~
+
+Freeze: raises ``discard`` and ``freeze``, waits until the doorbell buffer is
+empty and the fetch, gather, reorder, assembler and used writer are idle, then
+writes the image (contexts through ``snap_access``, INFL entries from
+``infl_begin`` to ``infl_tail`` through ``infl_snap``) and raises ``frozen``.
+When the freeze is lifted without a restore it refreshes every enabled
+queue's avail index (a 2-byte read at ``avail_addr + 2`` for each, through
+``refresh_update``) and then lowers ``discard`` and ``freeze``.
+
+Restore (allowed only while the engine is idle, after reset or frozen): reads
+the image with 256-byte reads, one at a time, writes every context row,
+passes each valid INFL entry to the fetch as a replay in order, refreshes the
+avail indices, and raises ``restore_done``. The scheduler stays disabled until
+the replays have been accepted, so the replayed chains go first.
+
+==============================  ===  ==========================================
+signal                          dir  meaning
+==============================  ===  ==========================================
+``control_freeze``              in   level from ``vtx_register_access``
+``control_restore``             in   level
+``image_addr[63:0]``            in
+``discard``, ``freeze``         out  levels
+``sched_enable``                out  level
+``frozen``, ``restore_done``    out  levels (status)
+``*_idle``, ``doorbell_empty``  in
+``snap_access_*``               io   to ``vtx_context``
+``infl_snap_*``, ``infl_*``     io   to ``vtx_descriptor_fetch``
+``replay_*``                    out
+``snap_read_*``                 out  to ``vtx_gather``
+``snap_beat_*``, ``snap_hold``  io   from ``vtx_completion``
+``refresh_update_*``            out  to ``vtx_context``
+``snap_write_*``                out  to ``vtx_used_writer``
+==============================  ===  ==========================================
+
+vtx_ring_node and vtx_register_access
+-------------------------------------
+
+``vtx_ring_node`` runs on ``ring_clk`` and holds the ring-side registers.
+``vtx_register_access`` runs on ``core_clk``. They exchange two four-phase
+handshakes, each request and acknowledge through a ``vtx_sync``:
+
+* command (ring to core): the held word carries CONTROL, IMAGE_ADDR and an
+  optional queue command with its row data. The acknowledge returns the
+  row read by a read command, held until the next request.
+* status (core to ring): the held word carries the status bits and counters.
+  The core starts a transfer whenever the word differs from the last one
+  sent.
+
+Each domain's reset reaches the other side as a level through a ``vtx_sync``.
+While either reset is active both sides hold their handshakes idle, so a
+reset of one side alone never issues a command.
+
+Ring frames
+~~~~~~~~~~~
+
+A frame is 11 bytes on consecutive ring cycles with ``ring_in_valid`` high:
+hop count, command, register address, then 8 data bytes, least significant
+first. The command byte's bit 0 is 1 for a write and its bit 7 is the served
+flag. A node passes every byte one ring cycle later on ``ring_out_*``, with
+the hop count decremented. The node that sees hop count 0 serves the frame:
+it sets the served flag, replaces the data bytes of a read with the register's
+value, and performs a write once the last data byte has arrived. A frame cut
+short (``ring_in_valid`` low before byte 11) is passed on as it is and not
+served. After a ring reset the node passes nothing until ``ring_in_valid`` has
+been low for a cycle.
+
+Registers
+~~~~~~~~~
+
+=======  ============  ====  ==================================================
+address  name          type  meaning
+=======  ============  ====  ==================================================
+0x00     ID            ro    0x5654_5800_0000_0001
+0x01     CONTROL       rw    bit 0 FREEZE, bit 1 RESTORE
+0x02     STATUS        ro    bit 0 INIT_DONE, bit 1 FROZEN, bit 2 RESTORE_DONE,
+                             bit 3 BUSY (a transfer is in progress or waiting),
+                             bit 4 CORE_IN_RESET
+0x03     IMAGE_ADDR    rw    snapshot image address, bits [4:0] read as 0
+0x04     QUEUE_CMD     rw    [7:0] queue, bit 8 select (0 CTX0, 1 CTX1),
+                             bit 9 write. Writing starts the command.
+0x05     QUEUE_DATA0   rw    row bits [63:0]; a read command's result lands
+                             here and in QUEUE_DATA1
+0x06     QUEUE_DATA1   rw    row bits [127:64]
+0x07     COUNTERS      ro    [15:0] rejected chains, [47:16] packets sent
+=======  ============  ====  ==================================================
+
+A write to CONTROL, IMAGE_ADDR or QUEUE_CMD starts a command transfer, or
+marks one to follow the transfer in progress. A write to QUEUE_CMD while a
+queue command is still in progress is dropped. Software reads STATUS until
+BUSY is 0 before it reads the result of a queue read.
+
+Pipeline timing of the release
+------------------------------
+
+=====  =========================================================================
+edge   event (last completion beat of a packet, no packet ahead)
+=====  =========================================================================
+0      beat taken into the completion port register
+1      TAGRF row read
+2      beat written into its bank, slot landed, packet all-done
+3      head release reads beat 0 of the packet
+4      reads beat 1
+5      both beats registered in the assembler
+6, 7   aligner stages
+8      checksum insert
+9      ``tx_tvalid`` rises
+=====  =========================================================================
+
+A beat that waits in a write queue adds one cycle.
