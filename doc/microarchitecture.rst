@@ -10,6 +10,8 @@ derivations are in the specification.
 Conventions
 -----------
 
+Units with clock gates take ``scan_en``, which opens every gate in scan shift.
+
 Every unit runs on ``core_clk`` unless stated. ``rst_n`` is the core reset
 after ``vtx_reset_sync``, used as a synchronous active-low reset. Flops that
 hold only data (wide data registers, queue entries) have no reset. Every
@@ -277,8 +279,10 @@ Writes TAGRF and META0, then issues the read. Arbitrates the read request
 port: fetch first, then snapshot, then packet data. Once ``freeze`` is high it
 begins no new chain, and it finishes the chain it has begun.
 
-A chain is begun only when its packet number, and for each of its reads a
-slot and the ROB beats, can be had. Tags are taken read by read.
+A chain is begun when a packet number is free. Each of its reads then waits
+for a slot, its ROB beats and a tag. A chain never waits for space that only
+its own release would free, because ``MAX_CHAIN_BYTES`` bounds it to 54 reads
+and 319 beats.
 
 ==============================  ===  ==========================================
 signal                          dir  meaning
@@ -303,7 +307,7 @@ signal                          dir  meaning
 ``packet_alloc_id[5:0]``        out
 ``packet_alloc_reads[6:0]``     out  reads of the packet
 ``slot_released``               in   pulse: head passed a slot
-``beats_released[2:0]``         in   ROB beats freed this cycle (0 or 1)
+``beats_released[2:0]``         in   ROB beats freed this cycle
 ``packet_released``             in   pulse: last beat of a packet released
 ``meta0_write_*``               out  valid, addr[5:0], data[63:0]
 ``freeze``                      in   level
@@ -402,7 +406,8 @@ signal                          dir  meaning
 ``fetch_beat_*``, ``fetch_hold``  io  to ``vtx_descriptor_fetch``
 ``snap_beat_*``, ``snap_hold``  io   to ``vtx_snapshot``, same form, plus
                                      ``snap_beat_kind`` (0 image, 1 refresh)
-``partial_valid``               out  pulse, same cycle as ``rob_write_valid``
+``partial_valid``               out  pulse, two cycles after its beat's
+                                     ``rob_write_valid``
 ``partial_packet[5:0]``         out
 ``partial_sum[15:0]``           out
 ``header_valid``                out  pulse: the header's flags byte landed
@@ -466,8 +471,11 @@ vtx_checksum
 ~~~~~~~~~~~~
 
 Per-packet 16-bit one's-complement accumulators (end-around carry), cleared by
-``packet_alloc`` and summed from ``partial_*``. The assembler reads a packet's
-total once its start has been released.
+``packet_alloc`` and summed from ``partial_*``. A partial that meets the
+allocation of its packet number is dropped, since it can only be a late one of
+the number's previous packet. The sum of a beat written on edge 2 is in the
+accumulator on edge 4, so the assembler asks for a packet's total no earlier
+than cycle 4 of the release timing below.
 
 ==============================  ===  ==========================================
 signal                          dir  meaning
@@ -540,8 +548,13 @@ When the freeze is lifted without a restore it refreshes every enabled
 queue's avail index (a 2-byte read at ``avail_addr + 2`` for each, through
 ``refresh_update``) and then lowers ``discard`` and ``freeze``.
 
-Restore (allowed only while the engine is idle, after reset or frozen): reads
-the image with 256-byte reads, one at a time, writes every context row,
+Restore starts on a rising edge of RESTORE while the engine is idle and fresh
+from a core reset (no block fetched since the reset); at any other time the
+edge is ignored. A frozen engine still holds its unwalked chains, so it must be
+reset before a restore. A freeze starts only from idle, and only after RESTORE
+has fallen. Restore reads the image one read at a time
+(256 bytes for the contexts, 128 bytes for the INFL part, so that replays
+never wait behind a held completion port), writes every context row,
 passes each valid INFL entry to the fetch as a replay in order, refreshes the
 avail indices, and raises ``restore_done``. The scheduler stays disabled until
 the replays have been accepted, so the replayed chains go first.
@@ -607,7 +620,9 @@ address  name          type  meaning
 0x01     CONTROL       rw    bit 0 FREEZE, bit 1 RESTORE
 0x02     STATUS        ro    bit 0 INIT_DONE, bit 1 FROZEN, bit 2 RESTORE_DONE,
                              bit 3 BUSY (a transfer is in progress or waiting),
-                             bit 4 CORE_IN_RESET
+                             bit 4 CORE_IN_RESET, bit 5 DROPPED (a command met
+                             a core reset and may not have taken effect;
+                             cleared by the next command)
 0x03     IMAGE_ADDR    rw    snapshot image address, bits [4:0] read as 0
 0x04     QUEUE_CMD     rw    [7:0] queue, bit 8 select (0 CTX0, 1 CTX1),
                              bit 9 write. Writing starts the command.
@@ -618,8 +633,12 @@ address  name          type  meaning
 =======  ============  ====  ==================================================
 
 A write to CONTROL, IMAGE_ADDR or QUEUE_CMD starts a command transfer, or
-marks one to follow the transfer in progress. A write to QUEUE_CMD while a
-queue command is still in progress is dropped. Software reads STATUS until
+marks one to follow the transfer in progress. The transfer carries which of
+them were written, and the core applies only those. A write to QUEUE_CMD,
+QUEUE_DATA0 or QUEUE_DATA1 while a queue command is still in progress is
+dropped. After a ring reset alone CONTROL and IMAGE_ADDR read 0 while the core
+keeps its values, and STATUS and COUNTERS read 0 until the core sends its next
+status word, which it does once after each reset. Software reads STATUS until
 BUSY is 0 before it reads the result of a queue read.
 
 Pipeline timing of the release

@@ -66,6 +66,21 @@ module lonavala_vtx #(
     .rst_n       (ring_rst_sync_n)
   );
 
+  // Hold every handshake low while its domain is in reset
+  logic dma_rd_req_valid_q;
+  logic dma_rd_cpl_ready_q;
+  logic dma_wr_valid_q;
+  logic tx_tvalid_q;
+  logic doorbell_ready_q;
+  logic ring_out_valid_q;
+
+  assign dma_rd_req_valid = dma_rd_req_valid_q & rst_n;
+  assign dma_rd_cpl_ready = dma_rd_cpl_ready_q & rst_n;
+  assign dma_wr_valid = dma_wr_valid_q & rst_n;
+  assign tx_tvalid = tx_tvalid_q & rst_n;
+  assign doorbell_ready = doorbell_ready_q & rst_n;
+  assign ring_out_valid = ring_out_valid_q & ring_rst_sync_n;
+
   // Chains are stitched in the layout
   assign scan_out = 16'h0000;
 
@@ -178,7 +193,7 @@ module lonavala_vtx #(
     .clk                (core_clk),
     .rst_n              (rst_n),
     .doorbell_valid     (doorbell_valid),
-    .doorbell_ready     (doorbell_ready),
+    .doorbell_ready     (doorbell_ready_q),
     .doorbell_queue     (doorbell_queue),
     .doorbell_avail_idx (doorbell_avail_idx),
     .update_valid       (doorbell_update_valid),
@@ -260,7 +275,6 @@ module lonavala_vtx #(
   vtx_descriptor_fetch u_fetch (
     .clk                 (core_clk),
     .rst_n               (rst_n),
-    .scan_en             (scan_en),
     .sched_grant_valid   (sched_grant_valid),
     .sched_grant_ready   (sched_grant_ready),
     .sched_grant_queue   (sched_grant_queue),
@@ -356,7 +370,7 @@ module lonavala_vtx #(
   ) u_gather (
     .clk                   (core_clk),
     .rst_n                 (rst_n),
-    .dma_rd_req_valid      (dma_rd_req_valid),
+    .dma_rd_req_valid      (dma_rd_req_valid_q),
     .dma_rd_req_ready      (dma_rd_req_ready),
     .dma_rd_req_addr       (dma_rd_req_addr),
     .dma_rd_req_len        (dma_rd_req_len),
@@ -442,7 +456,7 @@ module lonavala_vtx #(
     .rst_n               (rst_n),
     .scan_en             (scan_en),
     .dma_rd_cpl_valid    (dma_rd_cpl_valid),
-    .dma_rd_cpl_ready    (dma_rd_cpl_ready),
+    .dma_rd_cpl_ready    (dma_rd_cpl_ready_q),
     .dma_rd_cpl_tag      (dma_rd_cpl_tag),
     .dma_rd_cpl_last     (dma_rd_cpl_last),
     .dma_rd_cpl_data     (dma_rd_cpl_data),
@@ -541,7 +555,6 @@ module lonavala_vtx #(
 
   vtx_checksum u_checksum (
     .clk                (core_clk),
-    .rst_n              (rst_n),
     .packet_alloc_valid (packet_alloc_valid),
     .packet_alloc_id    (packet_alloc_id),
     .partial_valid      (partial_valid),
@@ -559,7 +572,7 @@ module lonavala_vtx #(
     .clk               (core_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .tx_tvalid         (tx_tvalid),
+    .tx_tvalid         (tx_tvalid_q),
     .tx_tready         (tx_tready),
     .tx_tdata          (tx_tdata),
     .tx_tkeep          (tx_tkeep),
@@ -598,7 +611,8 @@ module lonavala_vtx #(
   vtx_used_writer u_used_writer (
     .clk                  (core_clk),
     .rst_n                (rst_n),
-    .dma_wr_valid         (dma_wr_valid),
+    .scan_en              (scan_en),
+    .dma_wr_valid         (dma_wr_valid_q),
     .dma_wr_ready         (dma_wr_ready),
     .dma_wr_addr          (dma_wr_addr),
     .dma_wr_data          (dma_wr_data),
@@ -693,11 +707,54 @@ module lonavala_vtx #(
     .snap_write_data       (snap_write_data)
   );
 
+  // Ring to core handshakes
+  logic         command_request;
+  logic         command_acknowledge;
+  logic         command_control_write;
+  logic         command_image_write;
+  logic         command_queue_valid;
+  logic [1:0]   command_control;
+  logic [63:5]  command_image_addr;
+  logic [7:0]   command_queue;
+  logic         command_select;
+  logic         command_write;
+  logic [127:0] command_row;
+  logic [127:0] response_row;
+  logic         status_request;
+  logic         status_acknowledge;
+  logic         status_init_done;
+  logic         status_frozen;
+  logic         status_restore_done;
+  logic [15:0]  status_rejected;
+  logic [31:0]  status_packets;
+  logic         ring_active;
+  logic         core_active;
+
   // Register access, core side
   vtx_register_access u_register_access (
     .clk                   (core_clk),
     .rst_n                 (rst_n),
-    .ring_clk_rst_n        (ring_rst_sync_n),
+    .command_request       (command_request),
+    .command_acknowledge   (command_acknowledge),
+    .command_control_write (command_control_write),
+    .command_image_write   (command_image_write),
+    .command_queue_valid   (command_queue_valid),
+    .command_control       (command_control),
+    .command_image_addr    (command_image_addr),
+    .command_queue         (command_queue),
+    .command_select        (command_select),
+    .command_write         (command_write),
+    .command_row           (command_row),
+    .response_row          (response_row),
+    .status_request        (status_request),
+    .status_acknowledge    (status_acknowledge),
+    .status_init_done      (status_init_done),
+    .status_frozen         (status_frozen),
+    .status_restore_done   (status_restore_done),
+    .status_rejected       (status_rejected),
+    .status_packets        (status_packets),
+    .ring_active           (ring_active),
+    .core_active           (core_active),
     .control_freeze        (control_freeze),
     .control_restore       (control_restore),
     .image_addr            (image_addr),
@@ -718,12 +775,33 @@ module lonavala_vtx #(
 
   // Register ring node
   vtx_ring_node u_ring_node (
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_sync_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data)
+    .ring_clk              (ring_clk),
+    .ring_rst_n            (ring_rst_sync_n),
+    .ring_in_valid         (ring_in_valid),
+    .ring_in_data          (ring_in_data),
+    .ring_out_valid        (ring_out_valid_q),
+    .ring_out_data         (ring_out_data),
+    .command_request       (command_request),
+    .command_acknowledge   (command_acknowledge),
+    .command_control_write (command_control_write),
+    .command_image_write   (command_image_write),
+    .command_queue_valid   (command_queue_valid),
+    .command_control       (command_control),
+    .command_image_addr    (command_image_addr),
+    .command_queue         (command_queue),
+    .command_select        (command_select),
+    .command_write         (command_write),
+    .command_row           (command_row),
+    .response_row          (response_row),
+    .status_request        (status_request),
+    .status_acknowledge    (status_acknowledge),
+    .status_init_done      (status_init_done),
+    .status_frozen         (status_frozen),
+    .status_restore_done   (status_restore_done),
+    .status_rejected       (status_rejected),
+    .status_packets        (status_packets),
+    .ring_active           (ring_active),
+    .core_active           (core_active)
   );
 
 endmodule

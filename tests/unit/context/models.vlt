@@ -1,0 +1,3 @@
+`verilator_config
+// The kit's SRAM models are not project code
+lint_off -file "*/fakeram*"
