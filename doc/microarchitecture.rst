@@ -410,7 +410,9 @@ signal                          dir  meaning
                                      ``rob_write_valid``
 ``partial_packet[5:0]``         out
 ``partial_sum[15:0]``           out
-``header_valid``                out  pulse: the header's flags byte landed
+``header_valid``                out  pulse in cycle 2 for a flags byte
+                                     written on edge 2; the reorder takes the
+                                     flag from it directly in that cycle
 ``header_packet[5:0]``          out
 ``header_needs_csum``           out
 ``meta1_write_*``               out  valid, addr[5:0], data[63:0], mask[63:0]
@@ -493,7 +495,7 @@ Holds META0, META1 and the ``tx_`` port registers. Drops the 12 header bytes,
 packs each packet's bytes into 256-bit beats from lane 0, sums the prefix
 before csum_start from the packed beats, inserts
 ``~fold(total - prefix)`` at ``csum_start + csum_offset`` when ``NEEDS_CSUM``
-is set, and drives the stream with ``tkeep`` contiguous from lane 0, ``tlast``
+is set (a result of 0x0000 is sent as 0xFFFF), and drives the stream with ``tkeep`` contiguous from lane 0, ``tlast``
 on the last beat and ``tuser`` = queue on every beat.
 
 ==============================  ===  ==========================================
