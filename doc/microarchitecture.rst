@@ -153,12 +153,13 @@ signal                                dir  meaning
 ``pending[255:0]``                    out  level per queue
 ``init_done``                         out  level
 ``doorbell_update_*``                 in   valid, ready, queue, avail[15:0].
-                                           Writes the avail index if enabled.
-``refresh_update_*``                  in   valid, ready, queue, avail[15:0].
                                            Writes the avail index if enabled
                                            and the value is further ahead of
                                            next-avail (modulo 2^16) than the
-                                           stored avail index.
+                                           stored avail index, and no more
+                                           than the queue size ahead.
+``refresh_update_*``                  in   valid, ready, queue, avail[15:0],
+                                           with the doorbell's rule.
 ``fetch_claim_valid/ready``           in
 ``fetch_claim_queue[7:0]``            in
 ``fetch_claim_max[4:0]``              in   1 to 16 entries wanted

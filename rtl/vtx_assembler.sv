@@ -83,6 +83,8 @@ module vtx_assembler (
   logic [15:0] fetch_csum_offset;
   logic [16:0] fetch_field;
   logic [7:0]  context_queue [8];
+  logic        insert_odd_start;
+  logic [15:0] checksum_even;
   logic [15:0] context_csum_start [8];
   logic [15:0] context_total [8];
   logic [13:0] context_field [8];
@@ -553,6 +555,7 @@ module vtx_assembler (
     insert_high_lane <= packed_high_lane;
     insert_low_lane  <= packed_low_lane;
     insert_low_next  <= packed_hit && packed_field[4:0] == 5'd31;
+    insert_odd_start <= context_csum_start[packed_context][0];
   end
 
   // Find the checksum field lanes of the packed beat
@@ -573,7 +576,10 @@ module vtx_assembler (
   assign remaining_base  = insert_first ? insert_total : remaining;
   assign remaining_terms = csa(remaining_base, ~insert_sum, ~insert_carry);
   assign remaining_next  = add_wrap(remaining_terms[31:16], remaining_terms[15:0]);
-  assign checksum        = ~remaining_next | {16{remaining_next == 16'hFFFF}};
+  assign checksum_even   = ~remaining_next | {16{remaining_next == 16'hFFFF}};
+
+  // Swap the bytes when csum_start is odd, since the sums are kept in frame-offset parity
+  assign checksum        = insert_odd_start ? {checksum_even[7:0], checksum_even[15:8]} : checksum_even;
 
   // Write the field big-endian, its low byte in the next beat when the high byte is in lane 31
   always_comb begin

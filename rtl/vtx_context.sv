@@ -221,6 +221,17 @@ module vtx_context (
   assign to_avail = request_avail <= avail;
   assign request_newer = no_wrap ? !(from_next && to_avail) : !(from_next || to_avail);
 
+  // Take a doorbell's or refresh's index only if it is also no more than a
+  // ring ahead of next-avail. A late doorbell overtaken by a refresh would
+  // otherwise put avail behind next-avail and fetch entries never posted.
+  logic [15:0] request_ahead;
+  logic        request_in_ring;
+  logic        request_accepted;
+
+  assign request_ahead = request_avail - next_avail;
+  assign request_in_ring = request_ahead <= size;
+  assign request_accepted = request_newer && request_in_ring;
+
   // Claim min(max, avail - next, room to the ring end). The row arrives
   // late from the macro, so each candidate is formed as a 5-bit count
   // saturated at 31, which is exact because max is at most 16, and no
@@ -276,7 +287,7 @@ module vtx_context (
   assign claim_write = init_done && !direct && kind_fetch && enabled;
   assign claim_to_avail = claim_write && avail_least;
   assign claim_to_ring_end = claim_write && !avail_least && room_least;
-  assign refresh_write = init_done && !direct && kind_refresh && enabled && request_newer;
+  assign refresh_write = init_done && !direct && (kind_refresh || kind_doorbell) && enabled && request_accepted;
 
   always_comb begin
     if (!init_done) begin
@@ -287,9 +298,6 @@ module vtx_context (
       base_row = ctx1_rdata;
       if (kind_used) begin
         base_row[125:110] = used + {11'd0, request_count};
-      end
-      if (kind_doorbell && enabled) begin
-        base_row[93:78] = request_avail;
       end
       if (claim_write) begin
         base_row[109:94] = next_avail + {11'd0, request_count};
@@ -328,7 +336,7 @@ module vtx_context (
       pending_value = row_pending;
     end else if (kind_fetch) begin
       pending_value = enabled && !avail_least;
-    end else if ((kind_doorbell && enabled) || refresh_write) begin
+    end else if (refresh_write) begin
       pending_value = request_pending;
     end else begin
       pending_value = read_pending;

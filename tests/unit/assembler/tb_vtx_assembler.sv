@@ -119,6 +119,16 @@ module tb_vtx_assembler;
     return fold(sum);
   endfunction
 
+  function automatic logic [15:0] range_sum(ref logic [7:0] bytes [], input int from, input int to);
+    logic [31:0] sum;
+    sum = 0;
+    for (int i = from; i < to; i++) begin
+      sum += ((i - from) % 2 == 0) ? {16'd0, bytes[i], 8'd0} : {24'd0, bytes[i]};
+      if (sum[31:16] != 0) sum = {16'd0, fold(sum)};
+    end
+    return fold(sum);
+  endfunction
+
   // Make a packet: metadata rows, checksum total, released beats and the expected frame
   task automatic make_packet(int frame_bytes);
     logic [7:0] chain [];
@@ -163,8 +173,11 @@ module tb_vtx_assembler;
     total = byte_sum(frame, 0, frame_bytes);
     totals[next_packet] = total;
     if (needs_csum && csum_start + csum_offset + 1 < frame_bytes) begin
+      // RFC 1071 over the bytes from csum_start, words aligned to csum_start;
+      // a zero result goes out as 0xFFFF
       prefix = byte_sum(frame, 0, csum_start);
-      checksum = ~fold({16'd0, total} + {16'd0, ~prefix});
+      checksum = ~range_sum(frame, csum_start, frame_bytes);
+      if (checksum == 16'h0000) checksum = 16'hFFFF;
       frame[csum_start + csum_offset] = checksum[15:8];
       frame[csum_start + csum_offset + 1] = checksum[7:0];
       inserted_checksums++;

@@ -177,13 +177,8 @@ module tb_vtx_context;
         e.addr0 = {row[61:0], 2'b00};
         model_ctx1[r.queue][125:110] = used + 16'(r.count);
       end
-      DOORBELL: begin
-        if (enable) begin
-          model_ctx1[r.queue][93:78] = r.avail;
-        end
-      end
-      REFRESH: begin
-        if (enable && 16'(r.avail - next) > 16'(avail - next)) begin
+      DOORBELL, REFRESH: begin
+        if (enable && 16'(r.avail - next) > 16'(avail - next) && 16'(r.avail - next) <= size) begin
           model_ctx1[r.queue][93:78] = r.avail;
         end
       end
@@ -471,6 +466,20 @@ module tb_vtx_context;
     checks++;
     if (model_ctx1[4][93:78] != 16'd101 || model_ctx1[5][93:78] != 16'h0004) begin
       fail("reference model refresh");
+    end
+
+    $display("test: doorbell behind next-avail or past a ring ahead (cycle %0d, accepts %0d)", cycle, accept_order.size());
+    setup_queue(8'd7, 16'd16, 16'd8, 16'd8, 16'd0, 1'b1);
+    push(DOORBELL, make(8'd7, 16'd7, 5'd0));
+    push(DOORBELL, make(8'd7, 16'd25, 5'd0));
+    push(DOORBELL, make(8'd7, 16'd24, 5'd0));
+    push(REFRESH, make(8'd7, 16'd23, 5'd0));
+    push(RING, make(8'd7, 16'd0, 5'd0));
+    drain();
+    check_pending();
+    checks++;
+    if (model_ctx1[7][93:78] != 16'd24) begin
+      fail("reference model doorbell window");
     end
 
     $display("test: claims at the ring end, by max, by avail, disabled, idle (cycle %0d, accepts %0d)", cycle, accept_order.size());
