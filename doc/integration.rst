@@ -1,0 +1,134 @@
+Lonavala-VTX integration notes
+==============================
+
+``lonavala_vtx`` is placed once in each network-emulation tile, one for each
+200 Gb/s port. It abuts the tile's fabric adapter along its south edge, sends
+frames across the tile to the NIC pipeline, takes doorbells from the tile's
+doorbell router on its west edge, and is one node of the tile's register
+ring. The two instances of a DPU share nothing. The port behaviour and the
+register sequences are in the Lonavala-VTX interface description.
+
+Clocks
+------
+
+Connect ``core_clk`` to the tile's 900 MHz core clock at the north-centre
+pin. The block has one clock tree below that pin, with the macro clock pins on
+the register tree. Connect ``ring_clk`` to the tile's 100 MHz ring clock. It
+is asynchronous to ``core_clk``, and only the two four-phase handshakes and
+the two reset levels cross inside the block, each through its own two-flop
+synchronizer. Treat the two clocks as asynchronous groups in the tile's
+constraints. In scan shift both clocks run at 10 ns.
+
+The port budgets of the block are taken against these clocks at its pins:
+the DMA ports against ``core_clk`` with 445 ps outside the block (the adapter
+abuts), the stream with 555 ps (the receiver is across the tile), the
+doorbell with 500 ps, and the ring against ``ring_clk`` with 5 ns. Every port
+is registered next to its pin, so the tile can check the budgets at the
+boundary alone.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released inside the block on the
+second edge of its own clock, so any pulse width works for the block itself.
+
+Drive ``core_rst_n`` into the fabric adapter's read channel and into the
+stream receiver as well, so that they are reset with the engine. A core reset
+forgets every outstanding read tag, and a completion that arrived later for an
+old read could not be told from the completion of a new read on the same tag.
+A frame cut by the reset has no ``tx_tlast``, and the receiver must drop it.
+The adapter's write channel sees ``dma_wr_valid`` fall without a transfer
+during a core reset. It must drop the offered beat or be reset with
+``core_rst_n`` too. Hold ``core_rst_n`` low long enough for the adapter's and
+the receiver's own synchronizers to see it.
+
+``ring_rst_n`` resets only the ring node and its registers. The engine keeps
+running with its last register values. After a ring reset, software writes
+CONTROL and IMAGE_ADDR again before it issues any other command.
+
+Register ring
+-------------
+
+The node is placed where the tile's ring passes the block's west edge. Connect
+the previous node's ``ring_out_valid`` and ``ring_out_data`` to this block's
+``ring_in_*``, and its ``ring_out_*`` to the next node. The node adds one
+ring cycle of delay and decrements the hop count, so the ring controller
+addresses this node with the number of nodes ahead of it in the chain. The
+ring has no back-pressure, and a frame must be sent on 11 consecutive ring
+cycles.
+
+Host memory
+-----------
+
+The adapter must write DMA beats to host memory in the order they leave the
+block, because a used index is written after its elements and the guest
+reads them in that order. FROZEN rises once the adapter has taken the last
+image beat, not when the beat is in host memory, so the tile's software
+waits for the adapter's writes to drain before it copies the image.
+
+Pin order
+---------
+
+The wide interfaces are on the south edge in the fabric adapter's order,
+with their byte lanes interleaved. The pin placement script reads this order
+from the pin-order file, which is written from the tables below. Bits are
+listed from bit 0 up.
+
+South edge, west to east:
+
+=====  ========================================================================
+group  pins
+=====  ========================================================================
+1      ``tx_tvalid``, ``tx_tready``, ``tx_tlast``, ``tx_tuser[0..7]``
+2      byte lanes 0 to 31, lane k being ``dma_rd_cpl_data[8k..8k+7]``,
+       ``dma_wr_data[8k..8k+7]``, ``dma_wr_be[k]``, ``tx_tdata[8k..8k+7]``,
+       ``tx_tkeep[k]``
+3      ``dma_wr_valid``, ``dma_wr_ready``, ``dma_wr_addr[0..63]``
+4      ``dma_rd_cpl_valid``, ``dma_rd_cpl_ready``, ``dma_rd_cpl_tag[0..5]``,
+       ``dma_rd_cpl_last``
+5      ``dma_rd_req_valid``, ``dma_rd_req_ready``, ``dma_rd_req_addr[0..63]``,
+       ``dma_rd_req_len[0..8]``, ``dma_rd_req_tag[0..5]``
+=====  ========================================================================
+
+That is 999 pins, 832 of them in the 32 lanes. The lanes lie over the
+reorder banks so that every lane's completion, write and stream bits stay
+within a few microns of each other.
+
+West edge, north to south, below the context macros: ``doorbell_valid``,
+``doorbell_ready``, ``doorbell_queue[0..7]``, ``doorbell_avail_idx[0..15]``,
+then ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0..7]``,
+``ring_out_valid``, ``ring_out_data[0..7]``.
+
+North edge, west to east: ``scan_en``, ``scan_in[0..15]``, then ``core_clk``
+and ``core_rst_n`` at the centre, then ``scan_mode``,
+``scan_out[0..15]``.
+
+Power
+-----
+
+The block's supply pins are its M7 straps. Static IR drop inside the block is
+held to 3% a rail, and the tile's grid adds its own drop on top, so the tile
+must plan its share of the total with that in mind. The eleven macros draw
+39.5 mW in the sign-off figures.
+
+Scan
+----
+
+There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the
+``ring_clk`` flops and chains 1 to 15 the ``core_clk`` flops. In shift,
+``scan_mode`` bypasses both reset synchronizers and ``scan_en`` opens every
+clock gate. Hold ``scan_en`` and ``scan_mode`` low in functional operation.
+
+Hand-off
+--------
+
+The block is handed over for each revision (A, and B made by the ECO):
+
+* the routed database and the GDS,
+* the LEF abstract and the Liberty timing view,
+* the netlist, the SPEF and the SDC for the ``func`` and ``shift`` modes,
+* the pin-order file,
+* for revision B, the ECO script and its RTL patch.
+
+Timing and power figures that depend on the SRAM macros rest on typical-only
+views with a 10% derate, and are estimates.

@@ -1,0 +1,659 @@
+Lonavala-VTX specification
+==========================
+
+Lonavala-VTX is the transmit half of a virtio-net device for one 200 Gb/s port
+of a DPU's network-emulation tile, and the DPU carries two of them. The engine
+serves 256 split virtqueues. It takes doorbells, fetches descriptor chains and
+packet data over a DMA read port, puts the out-of-order completions back in
+order, strips the 12-byte virtio-net header, inserts the Internet checksum
+where the guest asks for it, and sends each frame on a 256-bit AXI4-Stream
+port. Used-ring updates and snapshot images leave over a DMA write port. For
+live migration a freeze drains the engine and writes its state to host memory,
+and a restore reads it back.
+
+The block ``lonavala_vtx`` is built flat in ASAP7 at 900 MHz (``core_clk``
+1.111 ns) with about 50,000 cells and 11 SRAM macros. Revision B
+(``lonavala_vtx_revb``) is an ECO on revision A's routed database that lets
+packets without checksum offload cut through the reorder buffer.
+
+The ports and registers, and the outcome wherever two requests meet, are in
+the Lonavala-VTX interface description. The units, the signals between them
+and the host-memory formats are in the Lonavala-VTX microarchitecture
+document, whose sizes (``ROB_BEATS``, ``SLOTS``, ``PACKETS``,
+``CHAIN_DESCRIPTORS``, ``MAX_CHAIN_BYTES``) this document uses. Figures that
+rest on the typical-only fakeram and fakeregfile views are estimates, and they
+are marked so.
+
+Data flow
+---------
+
+A doorbell names a queue and its new avail index. ``vtx_doorbell`` merges
+doorbells per queue in an 8-entry buffer, and ``vtx_context``, the only user of
+the two context macros, writes the index into the queue's CTX1 row. A queue
+whose avail index differs from its next-avail index is pending, and
+``vtx_scheduler`` grants pending queues round robin.
+
+For each grant the descriptor fetch claims a block of up to 16 avail entries
+(one context update advances next-avail past the whole block), reads them,
+reads the descriptors in blocks of up to 16 contiguous entries, walks each
+chain, stores its descriptors in consecutive DCACHE rows and records the chain
+in INFL. The gather splits each buffer into reads, takes a packet number, a
+read slot and reorder-buffer beats for every read, and issues the reads on up
+to ``TAGS`` tags. Completions land in the reorder buffer (ROB0 to ROB3) in any
+order. A read's tag is free again as soon as its last beat has landed. The
+head release reads each packet out in order, the assembler strips the header,
+packs the frame from lane 0, inserts the checksum and drives ``tx_``. The used
+writer then returns each chain in INFL order with one used element, and
+writes the used index.
+
+``TAGS`` is 64 unless the first synthesis shows that a smaller value (40 to
+64) comes nearer the cell target. Every derivation below is given for 64 tags
+and scales with ``TAGS``.
+
+Throughput
+----------
+
+A beat is 32 bytes, so one beat a cycle at 900 MHz is 28.8 GB/s against the
+port's 25 GB/s. The completion port is the engine's bottleneck, because it
+also carries the virtio-net header, the descriptors (16 bytes each) and the
+avail entries (2 bytes each). A block of 16 contiguous descriptors is one
+256-byte read of 8 beats, 0.5 beat a packet. A block of 16 avail entries is
+32 bytes, but the entries start 4 bytes into the ring, so the block spans two
+beats, 0.125 beat a packet.
+
+A read that does not finish its buffer ends on a 32-byte boundary (a read at
+``addr`` takes at most ``256 - addr mod 32`` bytes), so no beat is fetched
+twice. A buffer of ``n`` bytes starting at lane ``o`` then costs
+``ceil((o + n) / 32)`` completion beats and ``ceil((o + n) / 256)`` reads.
+
+The workloads below put the header and frame in one buffer, with contiguous
+descriptors, blocks of 16, and one doorbell a packet at most.
+
+=================  =====  ===========  ========  ===========  ===========
+frame              lane   completion   reads a   stream       stream rate
+                          beats a      packet    beats a      (beats a
+                          packet                 packet       cycle)
+=================  =====  ===========  ========  ===========  ===========
+64 bytes           0-20   3.625        1.125     2            one packet
+                                                              in 4 cycles
+256 bytes          0-20   9.625        2.125     8            0.83
+1514 bytes         0-10   48.625       6.125     48           0.99
+1514 bytes         11-31  49.625       7.125     48           0.97
+9000 bytes         0-12   282.625      36.125    282          1.00
+=================  =====  ===========  ========  ===========  ===========
+
+A 64-byte frame with its header is 76 bytes, which fits three beats when it
+starts at lane 20 or below. The completion port then carries 3.625 beats in
+every 4 cycles, and one packet every 4 cycles holds. A 256-byte frame needs
+9.625 completion beats for 8 stream beats, so the stream is bounded at 0.83
+beat a cycle by the completion port and no design meets one beat a cycle at
+that size. The engine is held to full rate at its bottleneck instead.
+
+Full rate means that the engine takes one completion beat every cycle while
+the testbench offers one, and that the stream never idles while a released
+beat waits and ``tx_tready`` is high. It holds under these conditions:
+
+* Descriptors of consecutive chains are contiguous in the descriptor table,
+  and each claim finds at least 16 entries pending, so avail entries and
+  descriptors are read in blocks of 16.
+* For 64-byte frames the buffer (header and frame) starts at lane 20 or
+  below.
+* The round trip stays within the workload's bound in the table of the next
+  section.
+* No five consecutive completion beats of packet data fall in one ROB bank.
+  Beats of one tag go to consecutive beats and so to different banks, so
+  this can only happen when beats of five or more tags interleave. Completions
+  that interleave at most four tags at a time always meet it.
+* At most one doorbell a packet reaches the context after merging (see
+  Macro access budgets).
+* ``tx_tready`` stays high.
+
+A packet whose descriptors are not contiguous, whose queue has fewer than 16
+entries pending at each claim (one queue among many, each with one packet),
+or whose buffer starts above lane 20 costs up to 5 completion beats, and the
+64-byte figure is then about 5 cycles a packet. The bench reports that
+spread-queue case separately and holds no goal on it.
+
+The bench prints ``FIGURE cpl_beats_per_kcycle`` over a steady-state window of
+the sustained workload (frames of 256 bytes and up) and
+``FIGURE cycles_per_small_packet`` for back-to-back 64-byte frames. The goals
+are at least 1000 and at most 4.0. The 256-byte stream rate is reported
+beside them against its bound of 0.83.
+
+Completion ready and the write queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dma_rd_cpl_ready`` is a register, and a beat's bank is known only after the
+TAGRF lookup, so three more beats reach the reorder after ``ready`` falls.
+Each bank has a write queue of four beats, and the reorder asks for ``ready``
+to fall when any queue has fewer than three free entries, that is when one
+queue holds two beats.
+
+The reader visits the banks in address order, so it reads a given bank at
+most once in four cycles, and a queue drains one beat in every cycle in
+which its bank is not read. A queue grows only in a cycle in which its bank is
+read and a beat for it arrives. To hold two beats it must receive a beat in
+each of the five cycles from one read of its bank to the next, which is the
+condition in the list above. The descriptor landing buffer never asks for
+``ready`` to fall, because the fetch reserves room for every beat of its read
+before it issues the read (see Macro access budgets).
+
+Round trip
+----------
+
+The round trip is the time from a read request leaving ``dma_rd_req_`` to the
+last beat of that read being taken at ``dma_rd_cpl_``. A tag is held from the
+TAGRF write, about one cycle before the request leaves, to the cycle after its
+last beat is looked up, so a tag lives for the round trip plus about 3 cycles.
+Every read takes a tag: packet data, avail blocks, descriptor blocks, image
+and refresh reads. With reads issued at ``r`` a cycle, full rate needs
+``r x (round trip + 3) <= TAGS``.
+
+===============  =====  ==========  ========  =============  ============
+frame            lane   packet      reads a   tolerated      at 64 tags
+                        period      packet    round trip
+                        (cycles)              (cycles)
+===============  =====  ==========  ========  =============  ============
+64 bytes         0-20   4           1.125     224            about 250 ns
+256 bytes        0-20   9.625       2.125     287            about 320 ns
+1514 bytes       0-10   48.625      6.125     505            about 560 ns
+1514 bytes       11-31  49.625      7.125     443            about 490 ns
+9000 bytes       0-12   282.625     36.125    497            about 550 ns
+256-byte reads   0      8           1         509            about 565 ns
+only
+===============  =====  ==========  ========  =============  ============
+
+The tolerated round trip is ``TAGS x period / reads - 3``. The requirements'
+569 ns is the last row without the 3 cycles of pipeline. It holds only because
+tags are freed on landing. A tag held until the head release passes its read
+would add the wait for the packet's other reads and for the packets ahead, and
+a 9000-byte frame (36 reads, 282 stream beats) would then tolerate only about
+250 ns, at 0.56 beat a cycle for a 500-ns round trip.
+
+The other resources that live for a round trip are larger than the tags need:
+
+* A packet number (64) is held from the start of a chain to its last released
+  beat, about the round trip plus 10 cycles for a 64-byte frame. At one packet
+  in 4 cycles they last for a round trip of about 245 cycles, above the tags'
+  224.
+* A read slot (128) and its ROB beats (1024) are held from the start of a
+  chain to their release. For 9000-byte frames revision A releases a packet
+  only when all of it has landed, so a beat is held for about the round trip,
+  the packet's arrival (282 cycles) and half its release (141 cycles). At one
+  beat a cycle the ROB lasts for a round trip of about 590 cycles and the
+  slots (36 a packet) for about 570, both above the tags' 497.
+* An INFL entry (256) is held for about three round trips (avail, descriptor
+  and data reads) and a DCACHE row (256) for about two. At one chain in 4
+  cycles and the 224-cycle bound that is about 175 entries and 115 rows.
+
+Each bench workload states its round trip against this table.
+
+Macro access budgets
+--------------------
+
+Single-port macros carry several users, so each macro's accesses a packet are
+budgeted for 64-byte frames, one packet in 4 cycles.
+
+=========  ===========================================  ==============
+macro      accesses a packet                            busy
+=========  ===========================================  ==============
+CTX1       2 per merged doorbell, 2 per claimed block   2.25 in 4
+           (0.125), 2 per used burst (0.125)            cycles
+DCACHE     1 write (landing), 1 read (gather)           2 in 4 cycles
+INFL       1 write (fetch), 1 read (used writer)        2 in 4 cycles
+ROB bank   1 write and 1 read for every fourth beat     2 in 4 cycles
+=========  ===========================================  ==============
+
+CTX1 is allowed 3 of every 4 cycles, so the 64-byte figure assumes at most one
+merged doorbell a packet (one doorbell every 4 cycles) and allows up to 1.375.
+A guest that rings for every packet meets it. Refresh and ring accesses are
+rare and ignored here. CTX0 is read once a claim and by the ring.
+
+The context serves one request at a time in the priority ring, snapshot, used,
+doorbell, refresh, fetch. A stream of doorbells for different queues could
+take every context cycle and starve the fetch, so a fetch claim that has
+waited through one doorbell update is served before the next doorbell update.
+
+The descriptor landing buffer holds 8 beats and drains one descriptor (half a
+beat) a cycle into DCACHE. A block of 16 descriptors is 8 beats and lands in 8
+cycles, faster than it drains. The fetch therefore issues an avail or
+descriptor read only when the landing buffer has room reserved for all of its
+beats, and frees the room as the beats drain. One 16-descriptor block in 64
+cycles, the 64-byte rate, leaves the buffer empty most of the time.
+
+Release latency
+---------------
+
+With no packet ahead, a packet's first stream beat leaves at most 10 cycles
+after its last completion beat is taken. The pipeline gives 9:
+
+=====  ======================================================================
+edge   event
+=====  ======================================================================
+0      last beat taken into the completion port register
+1      TAGRF row read
+2      beat written into its bank, slot landed, packet all-done
+3      head release reads beat 0 of the packet
+4      head release reads beat 1
+5      both beats registered in the assembler
+6, 7   aligner stages
+8      checksum insert
+9      ``tx_tvalid`` is high
+=====  ======================================================================
+
+For a buffer at lane 0 the first stream beat holds lanes 12 to 31 of beat 0
+and lanes 0 to 11 of beat 1, so the release reads two beats before the aligner can start. The
+final checksum fold runs beside the release. A beat that waits in a write
+queue adds one cycle, which is the margin to 10.
+
+Revision B starts a packet whose ``NEEDS_CSUM`` flag is 0 as soon as its
+first read is done, and its first stream beat leaves at most 10 cycles after
+the last beat of that read, with no packet ahead. Because reads are split from
+the buffer's start and a first read covers at least 225 bytes, the first read
+holds the header and frame bytes 0 to 31 whenever the first buffer does. When
+it does not (the header has its own descriptor, or the first buffer ends
+before frame byte 31), the 10 cycles count from the last beat of the later of
+the read holding the header and the read holding frame byte 31 (or the
+frame's last byte, for a frame shorter than 32 bytes). Packets with
+``NEEDS_CSUM`` set wait until they are all-done in both revisions.
+
+Checksum
+--------
+
+When ``NEEDS_CSUM`` is set, the engine computes the Internet checksum over the
+frame from ``csum_start`` to its end, including the two bytes at
+``csum_start + csum_offset`` (they hold the pseudo-header sum that the guest
+put there), and writes the one's complement of the folded sum into those two
+bytes, high byte first. The sum is formed as follows:
+
+* Every completion beat gives a 16-bit one's-complement partial of its frame
+  bytes. Lanes outside the read's range and the 12 header bytes are masked by
+  their position. The partial is byte-swapped when the read's address parity
+  differs from its frame-offset parity (a swap bit for each read in TAGRF), so
+  every partial is in frame-offset parity: a byte at an even frame offset is
+  the high byte of its word.
+* The partials of a packet are added into one accumulator with end-around
+  carry, in any order.
+* The bytes before ``csum_start`` can lie in any read, so the assembler sums
+  them from the released, in-order beats and subtracts them from the total.
+  Every one of them passes before the checksum field.
+* When ``csum_start`` is odd, the result is byte-swapped before the insert,
+  because the words from ``csum_start`` pair bytes in the other parity.
+
+When the field does not lie wholly inside the frame
+(``csum_start + csum_offset + 2`` above the frame length), the frame is sent
+unchanged. Without ``NEEDS_CSUM`` the frame is sent as it was read.
+
+Take 57 bytes at 0x1000 followed by 19 bytes at 0x2000. The second buffer
+starts at frame offset 45, odd, at an even address, so its partials are
+swapped, and a single swap at the end would be wrong.
+
+Chains
+------
+
+A chain is accepted when it has at most 16 descriptors, no descriptor has the
+``INDIRECT`` or ``WRITE`` flag, its head and every ``next`` index are below
+the queue size, its first descriptor holds at least the 12 header bytes, and
+its frame is 1 to 9216 bytes, so the chain is at most ``MAX_CHAIN_BYTES``
+(9228) bytes with the header. The byte total saturates instead of wrapping.
+9216 bytes is the largest jumbo frame of the port.
+
+Any other chain is rejected as soon as it is walked. It gets an INFL entry
+with the error bit set, the used writer returns it in INFL order with a used
+element of length 0, and the rejected-chains counter (COUNTERS bits [15:0])
+counts it. No data of it is read and nothing of it is sent. An empty chain
+(header only) and a chain longer than 16 descriptors (including a loop of
+``next`` indices) are rejected this way.
+
+The byte limit keeps every accepted chain releasable. With the read rule
+above, a buffer of ``n`` bytes costs at most ``ceil((n + 31) / 256)`` reads and
+``ceil((n + 31) / 32)`` beats. Over 16 buffers and 9228 bytes the worst case
+is 53 reads (every buffer cut just past a boundary) and 319 beats, well within
+the 128 read slots and the 1024 ROB beats. The fetch therefore checks only
+bytes and descriptors, and a chain can never hold resources that it cannot
+complete with.
+
+Freeze and restore
+------------------
+
+Software sets FREEZE in CONTROL. From the cycle the command reaches the core,
+doorbells are accepted and dropped, the merge buffer drains into CTX1, the
+scheduler stops, and the descriptor fetch finishes the block it has claimed:
+it reads and walks every entry of it, because next-avail already points past
+the block. The gather begins no new chain and finishes every chain it has
+begun. Once the merge buffer is empty and the fetch, gather, reorder,
+assembler and used writer are idle, and no rejected chain waits at the begin
+pointer, the snapshot writes the image (contexts, then the INFL entries of
+the chains fetched but not begun, oldest first) and sets FROZEN. The image
+format is in the microarchitecture document (Snapshot image).
+
+When FREEZE is cleared without a restore, the engine first stops dropping
+doorbells, then re-reads the avail index of every enabled queue from host
+memory (2 bytes at ``avail_addr + 2``), and then starts the scheduler. The
+chains left in INFL go on where they stopped.
+
+Restore is set while the engine is frozen or after a core reset before any
+queue is enabled. The engine drops doorbells and waits for the merge buffer to
+drain, reads the image with 256-byte reads one at a time, writes every context
+row, and passes each valid INFL entry of the image to the fetch, which walks
+that chain again from its head without reading the avail ring. It then stops
+dropping doorbells, re-reads every enabled queue's avail index as above, sets
+RESTORE_DONE and starts the scheduler, so the replayed chains go first.
+
+An avail index from a doorbell or a re-read is written only when the queue is
+enabled and the index is further ahead of next-avail than the stored one, and
+no more than the queue size ahead:
+``distance(avail, next) < distance(new, next) <= size``, with distances modulo
+2^16. A doorbell sent before a re-read can arrive after it, and without this
+rule it would move the avail index back (see Protocol model).
+
+A doorbell dropped during a freeze is never lost: the guest wrote the index
+to memory before it rang, and the re-read starts only after dropping has
+stopped. Pending queues are those whose avail and next-avail indices differ,
+so the image needs no pending vector.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through ``vtx_reset_sync``
+in its own domain, so the logic leaves reset on the second edge of its clock
+after the pin rises. Every port behind a domain in reset holds its ``valid``
+and ``ready`` outputs low.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset empties the engine. It forgets outstanding tags, packets in the
+reorder buffer, INFL and the merge buffer, and it drops a frame in the middle
+of the stream without ``tlast``. A completion that arrives later for a
+forgotten tag could not be told from a new read's, so the tile must reset the
+fabric adapter's read channel and the stream receiver with ``core_rst_n`` (see
+the Lonavala-VTX integration notes).
+
+After the release the context clears all 256 CTX1 rows, one a cycle. Until it
+has finished (256 cycles, INIT_DONE in STATUS), ``doorbell_ready`` is low and
+queue commands from the ring wait. Every queue is then disabled. In the first
+cycle after the release, ``dma_rd_cpl_ready``, ``dma_wr_valid``,
+``dma_rd_req_valid``, ``tx_tvalid`` and ``doorbell_ready`` are low, so no
+transfer happens in it. ``dma_rd_cpl_ready`` rises on the next edge.
+
+The ring side sees the core reset as a level through ``vtx_sync``, reports
+CORE_IN_RESET in STATUS, and holds its command handshake idle, so the reset
+issues no command. The core's copy of CONTROL and IMAGE_ADDR is cleared, and
+the next command transfer carries the ring node's values, which still hold
+what software last wrote. A FREEZE left set there would start a freeze of the
+empty engine and write its image over the one at IMAGE_ADDR, so software
+writes CONTROL first after a core reset.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset clears the ring node, which then passes and serves nothing until
+``ring_in_valid`` has been low for a cycle, so the tail of a frame cut by the
+reset is dropped. The core keeps running with its last CONTROL, IMAGE_ADDR and
+queue values and sees the reset as a level that holds its side of the
+handshakes idle, so the reset issues no command. The ring node's copies of
+CONTROL and IMAGE_ADDR read as 0 afterwards, and every command transfer
+carries them, so software writes CONTROL and IMAGE_ADDR again before any other
+command after a ring reset. A command in transfer when either side is reset
+is performed whole or not at all.
+
+Clocks and modes
+----------------
+
+=========  =============  ======================================================
+clock      period         use
+=========  =============  ======================================================
+core_clk   1.111 ns       every unit but the ring node, with one tree
+                          from the north-centre pin
+ring_clk   10 ns          ring node and its registers, asynchronous to
+                          ``core_clk``, with a small tree in the west
+                          region
+=========  =============  ======================================================
+
+The ``func`` mode runs both clocks at speed with ``scan_en`` and
+``scan_mode`` low. The ``shift`` mode runs both at 10 ns with both high:
+``scan_mode`` bypasses the reset synchronizers and ``scan_en`` opens every
+clock gate. The ``ring_clk`` flops form scan chain 0 and the ``core_clk``
+flops chains 1 to 15, so no chain mixes clocks, and no chain ends on a
+synchronizer's first stage.
+
+Only two things cross between the clocks: the command and status
+four-phase handshakes (request and acknowledge each through ``vtx_sync``, with
+the data word held and not reset) and each domain's reset as a level. Freeze
+and restore are level bits, not pulses.
+
+The macros' clock pins hang on the register tree, so they are clocked with
+their flops. Clock gates sit at the leaves, one for each 256-bit register
+group and for each idle unit.
+
+Timing budgets at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 33 ps setup
+uncertainty), all estimates until the first placed run:
+
+* Every port is registered next to its pin. A DMA input arrives 445 ps into
+  the cycle, leaving about 600 ps to the port flop, so port budgets are met by
+  placement.
+* Macro read data is valid 240 ps after the clock with the 10% derate on the
+  typical-only views, and inputs need 50 ps of setup. Macro outputs are
+  registered before any heavy logic.
+* The head release (done-bit check over the head slot, pointer advance, chip
+  enable and address of the next bank) has about 950 ps from its flops to the
+  macro inputs, which is why it sits between the bank pairs.
+
+Floorplan
+---------
+
+The eleven macros take 16,790 um2:
+
+=================  =========  ============  ===========  ===========
+macro              instances  size (um)     each (um2)   total (um2)
+=================  =========  ============  ===========  ===========
+fakeram_256x128    3          16.72 x 84    1,404        4,213
+fakeram_256x64     1          16.72 x 42    702          702
+fakeregfile_64x64  3          8.36 x 28     234          702
+fakeram7_256x256   4          33.25 x 84    2,793        11,172
+=================  =========  ============  ===========  ===========
+
+Standard cells were estimated at 10,200 um2 after scan, the clock tree and
+repair, counting the reorder write queues (about 4,300 flops) and a 4-beat
+descriptor landing buffer. The 8-beat landing buffer adds 1,024 flops, about
+400 um2 with their multiplexers, for about 10,600 um2. With the macros that
+is about 27,400 um2, which at 52% utilization is about 52,700 um2 of core, or
+about 325 x 162 um as a 2:1 rectangle with the long edge horizontal. The
+outline is set at RTL freeze from the measured area, and this estimate only
+places the regions.
+
+=============================  =================================================
+region                         contents
+=============================  =================================================
+south centre, flush south      ROB0 (mirrored, pins east), channel A (18 um),
+                               ROB1 (pins west), centre gap (30 um) with META0
+                               and META1 flush south and the head release above
+                               them, ROB2 (mirrored), channel B (18 um) and
+                               ROB3, 4 x 33.25 + 2 x 18 + 30 = 199 um wide and
+                               centred
+south east, flush south        TAGRF beside the completion and read-request
+                               control pins
+north-west corner              CTX0 and CTX1 as a mirrored pair facing a 10-um
+                               channel, the scheduler below them
+north-east corner              DCACHE and INFL as a mirrored pair, with the
+                               gather and used writer
+west, below the contexts       doorbell intake, ring node, register access,
+                               snapshot
+band above the banks           completion intake, write queues, checksum,
+                               aligner, stream registers
+north centre                   descriptor fetch
+=============================  =================================================
+
+The south edge carries 999 pins: 32 byte lanes of 26 pins each (8 of
+``dma_rd_cpl_data``, 8 of ``dma_wr_data``, 1 of ``dma_wr_be``, 8 of
+``tx_tdata`` and 1 of ``tx_tkeep``) and 167 control pins. Over 325 um that is
+one pin every 0.33 um, about seven 48-nm tracks. The west edge carries the 26
+doorbell and 20 ring pins, and the north edge the clock, reset and 34 scan
+pins. The pin order is in the integration notes.
+
+Macro pins are on M4 along one long edge, and the macros block M1 to M4.
+Lane signals cross the banks on M5 to M7. Channels A and B and the band above
+the banks are the crowded places, so the first placement is judged on their
+congestion map before any routing, and soft blockages keep the placer from
+packing the channels' mouths.
+
+The grid has M1 and M2 rails, M5 and M6 straps and M7 straps that are the
+block's supply pins, with M5 straps over each macro's M4 pins. Signals use M2
+to M7. Static IR drop is held to 3% a rail with the macro powers of the
+requirements (39.5 mW for the eleven macros), and the tile above must take its
+own share of the drop.
+
+Revision B
+----------
+
+Revision B adds the cut-through term to the packet start of the head release
+and changes nothing else. Revision A already checks each read's done bit
+before it reads that read's beats, so the assembler already takes a beat that
+is not yet valid, and the ``NEEDS_CSUM`` flags already sit in 64 flops beside
+the head release. The new cells go into spare area left in the centre gap. New
+flops join the nearest clock leaf and scan chain. The ECO is a Tcl stage on
+revision A's routed database, with its RTL change as a patch, proved
+equivalent to the patched RTL, and limited to 150 added and 300 moved cells.
+
+Verification
+------------
+
+The testbench is written from this specification and the reference model,
+and checks every frame, used element and image against the model. Its runs:
+
+=============  ================================================================
+run            what it covers
+=============  ================================================================
+workload       frames of 256 bytes and up at full rate, with at most four tags
+               interleaved, printing ``cpl_beats_per_kcycle`` and the
+               stream rate and giving the activity for power
+small          back-to-back 64-byte frames, printing
+               ``cycles_per_small_packet``, and the spread-queue case
+               separately
+latency        first-beat latency with no packet ahead, both revisions,
+               including a separate header descriptor
+freeze         freeze and restore in traffic, unfreeze, replay first
+reset_core     core reset alone in traffic and an access in the first cycle
+               after it
+reset_ring     ring reset alone in traffic, a frame cut by the reset, an
+               access in the first cycle after it
+random         random completion order, interleave and back-pressure on every
+               port, index and ROB wrap
+chains         16-descriptor chains, oversized, empty and malformed chains
+review         one directed case for each review finding and each model
+               counterexample
+=============  ================================================================
+
+Protocol model
+~~~~~~~~~~~~~~
+
+``model/murphi/vtx_protocol.m`` is a model of the messages: guests posting
+and ringing, the doorbell port and merge buffer, context updates as atomic
+read-write pairs, claims, avail and descriptor reads, host memory serving
+reads in any order, completions landing in any order, the gather, release in
+allocation order, the used writer, freeze, image, unfreeze, and a core reset
+followed by a restore with replay and re-read. It runs at 2 queues (one of
+them starting at index 6, so its indices wrap), rings of 2 entries, indices
+modulo 8, 3 packets a queue, 2 tags, 4 INFL entries, blocks of 2, 2 packet
+numbers and one freeze. A message that its receiver does not expect fails an
+assertion. It checks that no avail entry is read before it is posted, that
+every packet is sent exactly once and in queue order, that used elements come
+in order with the right length and the used index equals their count, and
+(as a liveness property) that every posted packet can still be sent and used
+from every state.
+
+It leaves out: more than one read a chain, the descriptor read as a separate
+message from the avail read (the two are one read here), used bursts, the
+ring access to rows, and a second freeze. Malformed chains are posted on
+queue 0 only. With two freezes and no malformed chains it also passes
+(6.9 million states, 136 s), which the script does not run.
+
+It found three faults in the rules as first written, each fixed above:
+
+1. A doorbell sent before a re-read arrives after it. The guest posts two
+   entries on a queue (avail index 1, then 2) and rings twice while the
+   engine is frozen. After the freeze is lifted, the doorbell carrying 1 is
+   accepted but still in the merge buffer when the re-read sets the avail
+   index to 2. The fetch claims
+   entries 0 and 1, and then the doorbell writes 1, behind next-avail. The
+   queue looks 7 entries ahead (65,535 with 16-bit indices) and the fetch
+   reads entries never posted. The avail index is now written only when it
+   moves ahead, within one queue size of next-avail.
+2. Dropping doorbells until the re-read has finished loses them. The re-read
+   of queue 1 reads its avail index, then the guest posts two entries and
+   rings twice, and both doorbells are dropped. The re-read writes the old
+   index, and the queue never runs again. Dropping now stops before the first
+   re-read is issued.
+3. A rejected chain at the begin pointer when the image is written is
+   returned after it. The snapshot images it as not begun, the used writer
+   then writes its zero-length used element, and after the restore it is
+   walked and returned again, so the guest sees two used elements for one
+   chain. The image now waits until no rejected chain waits at the begin
+   pointer.
+
+It also showed that the window of one queue size is needed: with the
+further-ahead test alone, a doorbell from before the re-read still moved the
+index back once next-avail had passed it.
+
+Reorder model
+~~~~~~~~~~~~~
+
+``model/murphi/vtx_reorder.m`` models the reorder pipeline cycle by cycle at 2
+banks, 8 ROB beats, 3 slots, 2 tags, 2 packet numbers, reads of 1 or 2 beats,
+packets of 1 or 2 reads and 3 packets in all, in both revisions. Each cycle
+the host offers a beat of any issued tag or none and the assembler has room
+or not. It holds the completion port register, the TAGRF lookup stage, the
+registered ``ready``, the write queues with the reader's priority and the
+hold at fewer than three free entries, the slot table with landed bits and
+queued-beat counts, the packets' reads-not-landed and queued counts, the
+``NEEDS_CSUM`` flags, tag free on landing and the one-cycle head release. It
+checks that the reader never reads a beat before it is written, that no write
+lands on an unreleased beat, that every beat is released once and in order,
+that a packet with ``NEEDS_CSUM`` starts only when every partial has been
+summed, and that every packet can still be released from every state.
+
+It found no fault in the rules as written. Made to set done on landing
+without the queued-beat count, it shows a slot done while one of its beats
+still waits in a queue, and with revision B's start term but no done check on
+later slots it shows a beat read before it is written. With reads of up to 3
+beats it also passes (3.7 million states, 180 s), which the script does not
+run.
+
+A write queue never holds more than one beat in the model, even with 3 tags
+and 4 slots (also run, 3.3 million states). A bank is read at most every
+other cycle, and 8 ROB beats cannot hold enough outstanding reads to put three
+beats in a row into one bank. The queue depth and the hold threshold are
+therefore not checked by the model. They rest on the derivation in
+Completion ready and the write queues, and the ``random`` and ``review`` runs
+interleave five or more tags into one bank to cover them.
+
+Each counterexample is a directed case of the ``review`` or ``freeze`` run:
+
+====  ========================================================================
+case  stimulus and expected result
+====  ========================================================================
+M1    Post two entries on a queue and ring twice while frozen. Lift the
+      freeze, hold the doorbell carrying the first index at the port until
+      the re-read has returned the second and the fetch has claimed both,
+      then deliver it. Nothing is fetched beyond the posted entries and each
+      frame is sent once.
+M1a   With next-avail at 8, deliver a doorbell carrying 7. It is dropped.
+M2    Lift a freeze, serve one queue's re-read with its old index, then post
+      an entry and ring before the re-read lands. The doorbell is accepted
+      and the frame is sent without another doorbell.
+M3    Post one malformed chain and set FREEZE as its block is walked, with
+      nothing else in flight. Reset the core and restore. The chain gets
+      exactly one zero-length used element.
+====  ========================================================================
+
+``scripts/run_models.sh`` runs both models outside CI:
+
+=============  ============  ==============  ========  ==================
+model          states        rules fired     time      result
+=============  ============  ==============  ========  ==================
+vtx_protocol   5,967,124     24,795,786      133 s     no error
+vtx_reorder    335,652       2,128,968       13 s      no error
+=============  ============  ==============  ========  ==================
+
+Times are with 4 threads on the development machine.
