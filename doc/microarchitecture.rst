@@ -92,7 +92,8 @@ bits        field
 [39:26]     frame bytes (chain bytes less the header; 0 on error)
 [47:40]     first DCACHE row of the chain
 [52:48]     descriptors in the chain (1 to 16)
-[63:53]     reserved, 0
+[59:53]     reads of the chain
+[63:60]     reserved, 0
 ==========  =====================================================
 
 Snapshot image
@@ -102,8 +103,10 @@ The image is 320 beats (10,240 bytes) at ``IMAGE_ADDR`` (32-byte aligned).
 Beats 0 to 127 hold the CTX0 rows, two a beat, queue ``2b`` in lanes 0 to 15
 and queue ``2b+1`` in lanes 16 to 31. Beats 128 to 255 hold the CTX1 rows in
 the same way. Beats 256 to 319 hold 256 INFL entries, four a beat, oldest
-first: the chains that were fetched but not begun, followed by entries with
-valid = 0.
+first: the chains that were claimed but not begun, followed by entries with
+valid = 0. A restore uses only valid, queue and head. A chain that was claimed
+but not yet walked when the freeze came has its other fields 0, and a walked
+one has them as walked.
 
 Units and their signals
 -----------------------
