@@ -70,21 +70,26 @@ module vtx_descriptor_fetch (
   output logic [15:0]  error_count
 );
 
-  localparam int BLOCKS = 8;
+  localparam int BLOCKS = 16;
   localparam int BB = $clog2(BLOCKS);
   localparam int ENTRIES = 8;
   localparam int EB = $clog2(ENTRIES);
-  localparam int LAND = 9;
-  localparam int IB = (EB > BB) ? EB : BB;
+  localparam int LAND = 6;
   localparam int QUEUED = 2;
-  localparam int OUTPUT_DEPTH = 3;
+  localparam int OUTPUT_DEPTH = 2;
+
+  // DCACHE rows 0 to 191 form the descriptor ring. Rows 192 to 255 hold
+  // the claimed blocks, four rows each: the grant (meta row), then up to
+  // three rows of avail entries, starting with the first row that holds
+  // one. A replay keeps its head in the last lane of the meta row.
+  localparam int DESC_ROWS = 192;
+  localparam logic [1:0] AREA_TOP = 2'b11;
 
   localparam logic [14:0] CHAIN_BYTES_MAX = 15'd9228;
 
   typedef enum logic [2:0] {
-    WALK_SETTLE,
     WALK_START,
-    WALK_LAND,
+    WALK_BEGIN,
     WALK_READ,
     WALK_CAPTURE,
     WALK_EVAL,
@@ -92,102 +97,132 @@ module vtx_descriptor_fetch (
     WALK_PARK
   } walk_state_t;
 
-  // Block table
-  logic [7:0]   block_queue [BLOCKS];
-  logic [15:0]  block_mask [BLOCKS];
-  logic [63:0]  block_desc [BLOCKS];
-  logic [4:0]   block_count [BLOCKS];
-  logic [3:0]   block_offset [BLOCKS];
-  logic         block_landed [BLOCKS];
-  logic [15:0]  block_newread [BLOCKS];
-  logic [15:0]  heads [BLOCKS][16];
+  // Add within the descriptor ring
+  function automatic logic [7:0] row_add(input logic [7:0] row, input logic [4:0] count);
+    logic [8:0] sum;
+    sum = {1'b0, row} + {4'd0, count};
+    if (sum >= 9'(DESC_ROWS)) begin
+      sum = sum - 9'(DESC_ROWS);
+    end
+    return sum[7:0];
+  endfunction
+
+  // Distance within the descriptor ring
+  function automatic logic [7:0] row_distance(input logic [7:0] to, input logic [7:0] from);
+    logic [8:0] diff;
+    diff = {1'b0, to} - {1'b0, from};
+    if (diff[8]) begin
+      diff = diff + 9'(DESC_ROWS);
+    end
+    return diff[7:0];
+  endfunction
+
+  // Entries of a read, at most 16 and never past the ring end
+  function automatic logic [4:0] read_count(input logic [15:0] mask, input logic [15:0] index);
+    logic [16:0] remain;
+    remain = {1'b0, mask} + 17'd1 - {1'b0, index};
+    return (remain >= 17'd16) ? 5'd16 : remain[4:0];
+  endfunction
+
+  // Claim and block state
+  logic         running;
+  logic         claim_busy;
+  logic         claim_replay;
+  logic [15:0]  claim_replay_head;
+  logic         meta_pending;
+  logic [63:0]  meta_desc;
+  logic [15:0]  meta_mask;
+  logic [4:0]   meta_count;
+  logic [3:0]   meta_offset;
+  logic         avail_pending;
+  logic [47:0]  avail_high_q;
+  logic [16:0]  avail_low_q;
+  logic [BB-1:0] avail_block_q;
   logic [BB:0]  block_head;
   logic [BB:0]  block_tail;
+  logic [BLOCKS-1:0] block_landed;
+  logic [8:0]   infl_used;
+
+  // Read requests
+  logic [4:0]   space_count;
+  logic [7:0]   row_alloc;
+  logic [7:0]   row_free;
 
   // Descriptor read entries
   logic [15:0]  entry_base [ENTRIES];
-  logic [15:0]  entry_end [ENTRIES];
-  logic [8:0]   entry_row [ENTRIES];
   logic [4:0]   entry_count [ENTRIES];
-  logic         entry_odd [ENTRIES];
+  logic [7:0]   entry_row [ENTRIES];
+  logic [15:0]  entry_chains [ENTRIES];
   logic [ENTRIES-1:0] entry_out;
   logic [ENTRIES-1:0] entry_landed;
-  logic [4:0]   entry_filled [ENTRIES];
   logic [ENTRIES-1:0] entry_discard;
   logic [EB:0]  entry_next;
   logic [EB:0]  entry_tail;
   logic [EB-1:0] entry_current;
 
-  // Row ring
-  logic [8:0]   row_alloc;
-  logic [8:0]   row_free;
+  // Issuer
+  logic [BB:0]  issue_block;
+  logic [3:0]   issue_chain;
+  logic         issue_meta_valid;
+  logic         issue_meta_capture;
+  logic [63:0]  issue_desc;
+  logic [15:0]  issue_mask;
+  logic [7:0]   issue_queue;
+  logic [4:0]   issue_count;
+  logic [2:0]   issue_lane;
+  logic         issue_replay;
+  logic         issue_past;
+  logic         issue_row_valid;
+  logic         issue_row_capture;
+  logic [1:0]   issue_row_select;
+  logic [127:0] issue_heads;
+  logic         issue_have_head;
+  logic [15:0]  issue_head;
+  logic [4:0]   issue_head_count;
+  logic         issue_open;
+  logic [15:0]  issue_prev;
+  logic [15:0]  issue_end;
+  logic [15:0]  issue_base;
+  logic [EB-1:0] issue_entry;
+  logic         parking;
 
-  // Walk state
+  // Walk
   walk_state_t  walk_state;
   logic [3:0]   walk_chain;
-  logic         walk_block_last;
-  logic [15:0]  walk_index;
+  logic         walk_meta_valid;
+  logic         walk_meta_capture;
+  logic [15:0]  walk_mask;
+  logic [7:0]   walk_queue;
+  logic [4:0]   walk_count;
+  logic         current_valid;
+  logic [3:0]   chain_offset;
+  logic [3:0]   walk_offset;
+  logic [7:0]   walk_row;
   logic [15:0]  walk_index_next;
   logic [15:0]  walk_end;
-  logic [8:0]   walk_row;
-  logic [15:0]  walk_last_index;
-  logic [8:0]   walk_last_row;
-  logic         slow_mode;
-  logic [15:0]  slow_index;
-  logic [8:0]   slow_row;
+  logic [7:0]   walk_last_row;
+  logic         look_found;
+  logic [3:0]   look_offset;
+  logic [15:0]  look_head;
+  logic [7:0]   look_row;
   logic [4:0]   walk_desc_offset;
-  logic [31:0]  walk_desc_len;
+  logic [13:0]  walk_desc_len;
+  logic         walk_desc_big;
   logic [2:0]   walk_desc_flags;
   logic [15:0]  walk_desc_next;
-  logic         walk_read_request;
-  logic         walk_eval_read;
-  logic [7:0]   walk_eval_row;
-  logic [7:0]   walk_read_row;
-  logic [7:0]   walk_read_offset;
-  logic         walk_read_ready;
   logic [15:0]  chain_head_q;
   logic [7:0]   chain_row_q;
   logic [4:0]   chain_count_q;
   logic [14:0]  chain_bytes_q;
   logic         chain_over_q;
   logic [6:0]   chain_reads_q;
-
-  // Park on freeze
-  logic [BB:0]  park_block;
-  logic [3:0]   park_chain;
-  logic         park_phase;
-  logic [7:0]   park_tail;
-  logic         park_begin;
-  logic [BB-1:0] park_slot;
-  logic         park_ready;
-  logic         park_emit;
-  logic         park_done;
-  logic         unpark;
-
-  // Walk lookahead
-  logic         look_valid;
-  logic [15:0]  look_head;
-  logic         look_newread;
-  logic [8:0]   look_row;
-  logic         look_after;
-  logic         look_ready;
-  logic         next_ready;
-
-  // Issuer state
-  logic [BB:0]  issue_block;
-  logic [3:0]   issue_chain;
-  logic         issue_open;
-  logic [15:0]  issue_prev;
-  logic [15:0]  issue_end;
-  logic [4:0]   space_count;
-  logic         issue_have_head;
-  logic         issue_have_addr;
-  logic [15:0]  issue_head;
-  logic [63:0]  issue_addr;
-  logic [4:0]   issue_count;
-  logic         slow_prepared;
-  logic [63:0]  slow_addr;
+  logic         slow_mode;
+  logic         slow_request;
+  logic [15:0]  slow_index;
+  logic [7:0]   slow_row;
   logic [4:0]   slow_count;
+  logic         rollback;
+  logic [7:0]   park_tail;
 
   // Finish stage
   logic         finish_valid;
@@ -200,10 +235,10 @@ module vtx_descriptor_fetch (
   logic [6:0]   finish_reads;
   logic         finish_bad;
   logic         finish_parked;
+  logic         finish_bypass;
 
   // Chains queued for the stream, fetched back from INFL
-  logic [7:0]   queued_infl [QUEUED];
-  logic [8:0]   queued_row [QUEUED];
+  logic [7:0]   queued_row [QUEUED];
   logic [4:0]   queued_count [QUEUED];
   logic [7:0]   queued_queue [QUEUED];
   logic [13:0]  queued_frame [QUEUED];
@@ -214,66 +249,71 @@ module vtx_descriptor_fetch (
   logic [3:0]   stream_pos;
   logic [7:0]   stream_next;
   logic         stream_fetch_stage;
+  logic [7:0]   stream_infl;
 
   // Stream output queue
   logic [63:0]  output_addr [OUTPUT_DEPTH];
-  logic [31:0]  output_len [OUTPUT_DEPTH];
+  logic [13:0]  output_len [OUTPUT_DEPTH];
   logic         output_first [OUTPUT_DEPTH];
   logic         output_last [OUTPUT_DEPTH];
   logic [7:0]   output_queue [OUTPUT_DEPTH];
   logic [7:0]   output_infl [OUTPUT_DEPTH];
   logic [13:0]  output_frame [OUTPUT_DEPTH];
   logic [6:0]   output_reads [OUTPUT_DEPTH];
-  logic [1:0]   output_read_ptr;
-  logic [1:0]   output_write_ptr;
+  logic         output_read_ptr;
+  logic         output_write_ptr;
   logic [1:0]   output_fill;
   logic         stream_pending;
-  logic         stream_pending_first;
-  logic         stream_pending_last;
-  logic [7:0]   stream_pending_queue;
-  logic [7:0]   stream_pending_infl;
-  logic [13:0]  stream_pending_frame;
-  logic [6:0]   stream_pending_reads;
 
   // Landing buffer
-  logic         in_valid;
-  logic [255:0] in_data;
-  logic         in_kind;
-  logic [IB-1:0] in_id;
-  logic [3:0]   in_index;
-  logic         in_last;
   logic [255:0] land_data [LAND];
-  logic [EB-1:0] land_id [LAND];
+  logic         land_kind [LAND];
+  logic [BB-1:0] land_id [LAND];
+  logic         land_odd [LAND];
   logic [3:0]   land_index [LAND];
   logic         land_last [LAND];
-  logic [3:0]   land_read_ptr;
-  logic [3:0]   land_write_ptr;
+  logic [LAND-1:0] land_read_select;
+  logic [LAND-1:0] land_write_select;
   logic [3:0]   land_fill;
   logic         drain_half;
-
-  // Claim and grant
-  logic         running;
-  logic         claim_busy;
-  logic         claim_replay;
-  logic [15:0]  claim_replay_head;
-  logic         avail_pending;
-  logic [63:0]  avail_addr_q;
-  logic [63:0]  avail_ring_q;
-  logic [15:0]  avail_start_q;
-  logic         avail_ready;
-  logic [5:0]   avail_len_q;
-  logic [BB-1:0] avail_block_q;
-  logic [8:0]   infl_used;
+  logic         drain_kind;
+  logic [BB-1:0] drain_id;
+  logic         drain_last;
 
   // INFL port
   logic         infl_read_stage;
   logic         infl_snap_stage;
   logic [63:0]  infl_rsp_q;
   logic [63:0]  infl_rdata;
-  // Flag bits above INDIRECT are ignored.
+  // Flag bits above INDIRECT and the spare meta bits are never read.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] dcache_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // DCACHE port
+  logic         drain_write;
+  logic         drain_pop;
+  logic         walk_read_request;
+  logic         walk_grant;
+  logic         meta_write;
+  logic         issue_read_request;
+  logic         issue_read_grant;
+  logic         stream_read_grant;
+
+  // Shared control
+  logic         park_begin;
+  logic         park_done;
+  logic         unpark;
+  logic         walk_finish;
+  logic         walk_block_last;
+  logic         park_emit;
+  logic         issue_go;
+  logic         slow_go;
+  logic         entry_create;
+  logic [EB-1:0] new_slot;
+  logic         bypass_take;
+  logic         bypass_captured;
+  logic         bypass_commit;
 
   // ---------------------------------------------------------------
   // Claim front end
@@ -287,21 +327,23 @@ module vtx_descriptor_fetch (
   logic         grant_alloc;
   logic [15:0]  grant_mask;
   logic [15:0]  grant_start;
-  logic [3:0]   grant_offset;
   logic [BB-1:0] tail_slot;
+  logic [127:0] meta_row;
 
   assign block_room = (block_tail - block_head) != (BB+1)'(BLOCKS);
   assign infl_free = 9'd256 - infl_used;
-  assign front_free = running && !claim_busy && !avail_pending && block_room && (infl_used != 9'd256);
+  assign front_free = running && !claim_busy && !avail_pending && !meta_pending && block_room
+                    && (infl_used != 9'd256);
   assign replay_ready = front_free;
-  assign sched_grant_ready = front_free && !freeze && !replay_valid;
+  // Claim whole blocks only: a claim cut short by INFL space costs an avail
+  // read and a descriptor read of its own
+  assign sched_grant_ready = front_free && !freeze && !replay_valid && (infl_free >= 9'd16);
   assign replay_take = replay_valid && replay_ready;
   assign sched_take = sched_grant_valid && sched_grant_ready;
   assign grant_take = grant_valid && claim_busy && !claim_valid;
   assign grant_alloc = grant_take && (claim_replay || (grant_count != 5'd0));
   assign grant_mask = grant_size - 16'd1;
   assign grant_start = grant_next_avail & grant_mask;
-  assign grant_offset = grant_avail_addr[4:1] + 4'd2 + grant_start[3:0];
   assign tail_slot = block_tail[BB-1:0];
 
   // Issue claims
@@ -336,7 +378,7 @@ module vtx_descriptor_fetch (
       claim_replay_head <= replay_head;
     end else if (sched_take) begin
       claim_queue <= sched_grant_queue;
-      claim_max <= (infl_free >= 9'd16) ? 5'd16 : infl_free[4:0];
+      claim_max <= 5'd16;
     end
   end
 
@@ -351,287 +393,46 @@ module vtx_descriptor_fetch (
     end
   end
 
-  // ---------------------------------------------------------------
-  // Read request port
+  // Hold the grant until its meta row is written and its avail read issued
+  always_ff @(posedge clk) begin
+    if (grant_alloc) begin
+      meta_desc <= grant_desc_addr;
+      meta_mask <= grant_mask;
+      meta_count <= claim_replay ? 5'd1 : grant_count;
+      meta_offset <= claim_replay ? 4'd7 : grant_avail_addr[4:1] + 4'd2 + grant_start[3:0];
+      avail_high_q <= grant_avail_addr[63:16];
+      avail_low_q <= {1'b0, grant_avail_addr[15:0]} + 17'd4 + {grant_start, 1'b0};
+      avail_block_q <= tail_slot;
+    end
+  end
 
-  logic         read_free;
-  logic         slow_go;
+  assign meta_row = {claim_replay_head & meta_mask, 14'd0, claim_replay, meta_offset, meta_count,
+                     claim_queue, meta_mask, meta_desc};
+
   logic         avail_go;
-  logic         issue_go;
-  logic         use_slow;
-  logic [BB-1:0] issue_slot;
-  logic [15:0]  new_base;
-  logic [63:0]  new_addr;
-  logic [8:0]   new_row;
-  logic [16:0]  issue_remain;
-  logic [16:0]  slow_remain;
-  logic [4:0]   new_count;
-  logic [9:0]   new_rows_after;
-  logic         new_rows_ok;
-  logic         new_slot_ok;
-  logic [EB:0]  entry_pending;
-  logic [EB-1:0] new_slot;
-  logic         rollback;
-  logic         rollback_request;
-  logic         issue_has;
-  logic         issue_position;
-  logic         issue_extend;
-  logic         issue_step;
-  logic [BB-1:0] head_slot;
 
-  assign head_slot = block_head[BB-1:0];
-  assign issue_slot = issue_block[BB-1:0];
-  assign read_free = !read_valid || read_ready;
-  assign use_slow = (walk_state == WALK_SLOW);
-  assign issue_position = (issue_block != block_tail) && block_landed[issue_slot];
-  assign issue_remain = {1'b0, block_mask[issue_slot]} + 17'd1 - {1'b0, issue_head};
-  assign slow_remain = {1'b0, block_mask[head_slot]} + 17'd1 - {1'b0, slow_index};
-
-  // Select the new entry's source
-  assign new_base = use_slow ? slow_index : issue_head;
-  assign new_addr = use_slow ? slow_addr : issue_addr;
-  assign new_row = use_slow ? slow_row : row_alloc;
-  assign new_count = use_slow ? slow_count : issue_count;
-  // Reserve the read's DCACHE rows before it is issued. Rows are taken in
-  // ring order and freed in the same order as the stream reads them, so the
-  // read fits when its last row is within 256 rows of the free pointer.
-  assign new_rows_after = {1'b0, new_row - row_free} + {5'd0, new_count};
-  assign new_rows_ok = new_rows_after <= 10'd256;
-  assign new_slot = entry_tail[EB-1:0];
-  assign entry_pending = entry_tail - entry_next;
-  assign new_slot_ok = (entry_pending < (EB+1)'(ENTRIES - 1)) && !entry_out[new_slot];
-
-  // Choose the request
-  assign slow_go = use_slow && slow_prepared && new_rows_ok && new_slot_ok && read_free;
-  assign avail_go = avail_pending && avail_ready && read_free && !slow_go;
-  assign issue_has = !slow_mode && !freeze && (walk_state != WALK_PARK) && issue_position
-                   && issue_have_head && !rollback;
-  assign issue_extend = issue_open && (issue_head > issue_prev) && (issue_head < issue_end);
-  assign issue_go = issue_has && issue_have_addr && !issue_extend && !use_slow && new_rows_ok && new_slot_ok
-                  && (space_count == 5'd0) && read_free && !avail_go;
-  assign issue_step = issue_has && (issue_extend || issue_go);
-
-  // Drive the request register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-    end else if (slow_go || avail_go || issue_go) begin
-      read_valid <= 1'b1;
-    end else if (read_ready) begin
-      read_valid <= 1'b0;
-    end
-  end
-
-  // Tag each read in its info word: bit 5 set for descriptors, with the
-  // entry number below it, or clear for avail entries, with the block number
-  always_ff @(posedge clk) begin
-    if (avail_go) begin
-      read_addr <= avail_addr_q;
-      read_len <= {3'd0, avail_len_q};
-      read_info <= {26'd0, 1'b0, (5-BB)'(0), avail_block_q};
-    end else if (slow_go || issue_go) begin
-      read_addr <= new_addr;
-      read_len <= {new_count, 4'd0};
-      read_info <= {26'd0, 1'b1, (5-EB)'(0), new_slot};
-    end
-  end
-
-  // Space issued descriptor reads by their drain time
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      space_count <= 5'd0;
-    end else if (issue_go) begin
-      space_count <= new_count;
-    end else if (space_count != 5'd0) begin
-      space_count <= space_count - 5'd1;
-    end
-  end
-
-  // Hold the avail read, and add its address one cycle after the grant
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+      meta_pending <= 1'b0;
       avail_pending <= 1'b0;
-      avail_ready <= 1'b0;
+      block_head <= '0;
+      block_tail <= '0;
+      block_landed <= '0;
     end else begin
+      if (grant_alloc) begin
+        meta_pending <= 1'b1;
+        block_landed[tail_slot] <= claim_replay;
+      end else if (meta_write) begin
+        meta_pending <= 1'b0;
+        block_tail <= block_tail + 1'b1;
+      end
       if (grant_alloc && !claim_replay) begin
         avail_pending <= 1'b1;
       end else if (avail_go) begin
         avail_pending <= 1'b0;
       end
-      avail_ready <= avail_pending && !avail_go;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (grant_alloc) begin
-      avail_ring_q <= grant_avail_addr;
-      avail_start_q <= grant_start;
-      avail_len_q <= {grant_count, 1'b0};
-      avail_block_q <= tail_slot;
-    end
-    if (avail_pending) begin
-      avail_addr_q <= avail_ring_q + 64'd4 + {47'd0, avail_start_q, 1'b0};
-    end
-  end
-
-  // ---------------------------------------------------------------
-  // Issuer
-
-  // Load the head, then its read address, one cycle each
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_have_head <= 1'b0;
-      issue_have_addr <= 1'b0;
-    end else if (issue_step || rollback || unpark) begin
-      issue_have_head <= 1'b0;
-      issue_have_addr <= 1'b0;
-    end else if (!issue_have_head) begin
-      issue_have_head <= issue_position;
-    end else begin
-      issue_have_addr <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!issue_have_head) begin
-      issue_head <= heads[issue_slot][issue_chain];
-    end
-    if (issue_have_head && !issue_have_addr) begin
-      issue_addr <= block_desc[issue_slot] + {44'd0, issue_head, 4'd0};
-      issue_count <= (issue_remain >= 17'd16) ? 5'd16 : issue_remain[4:0];
-    end
-  end
-
-  // Prepare the slow read in its first cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slow_prepared <= 1'b0;
-    end else begin
-      slow_prepared <= use_slow && !slow_go && !park_begin;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    slow_addr <= block_desc[head_slot] + {44'd0, slow_index, 4'd0};
-    slow_count <= (slow_remain >= 17'd16) ? 5'd16 : slow_remain[4:0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_block <= '0;
-      issue_chain <= 4'd0;
-      issue_open <= 1'b0;
-    end else if (unpark) begin
-      issue_block <= block_head;
-      issue_chain <= walk_chain;
-      issue_open <= 1'b0;
-    end else if (rollback) begin
-      if ({1'b0, walk_chain} + 5'd1 == block_count[head_slot]) begin
-        issue_block <= block_head + 1'b1;
-        issue_chain <= 4'd0;
-      end else begin
-        issue_block <= block_head;
-        issue_chain <= walk_chain + 4'd1;
-      end
-      issue_open <= 1'b0;
-    end else if (issue_step) begin
-      if ({1'b0, issue_chain} + 5'd1 == block_count[issue_slot]) begin
-        issue_block <= issue_block + 1'b1;
-        issue_chain <= 4'd0;
-        issue_open <= 1'b0;
-      end else begin
-        issue_chain <= issue_chain + 4'd1;
-        issue_open <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue_step) begin
-      issue_prev <= issue_head;
-      if (issue_go) begin
-        issue_end <= issue_head + {11'd0, new_count};
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------
-  // Block table
-
-  logic         avail_beat;
-  logic [BB-1:0] avail_slot;
-  logic [8:0]   avail_shift;
-  logic [255:0] avail_rotated;
-  logic [15:0]  avail_mask;
-  logic [4:0]   avail_pos [16];
-  logic         walk_finish;
-
-  assign avail_beat = in_valid && !in_kind;
-  assign avail_slot = in_id[BB-1:0];
-  assign avail_shift = {1'b0, block_offset[avail_slot], 4'd0};
-  assign avail_rotated = (in_data >> avail_shift) | (in_data << (9'd256 - avail_shift));
-  assign avail_mask = block_mask[avail_slot];
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      avail_pos[j] = {1'b0, block_offset[avail_slot]} + 5'(j);
-    end
-  end
-
-  // Fill block fields
-  always_ff @(posedge clk) begin
-    if (grant_alloc) begin
-      block_queue[tail_slot] <= claim_queue;
-      block_mask[tail_slot] <= grant_mask;
-      block_desc[tail_slot] <= grant_desc_addr;
-      block_count[tail_slot] <= claim_replay ? 5'd1 : grant_count;
-      block_offset[tail_slot] <= grant_offset;
-    end
-  end
-
-  // Land avail entries and replay heads
-  always_ff @(posedge clk) begin
-    if (grant_alloc && claim_replay) begin
-      heads[tail_slot][0] <= claim_replay_head & grant_mask;
-    end
-    if (avail_beat) begin
-      for (int j = 0; j < 16; j++) begin
-        if (avail_pos[j][4] == in_index[0]) begin
-          heads[avail_slot][j] <= avail_rotated[16*j +: 16] & avail_mask;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int b = 0; b < BLOCKS; b++) begin
-        block_landed[b] <= 1'b0;
-      end
-    end else begin
-      if (grant_alloc) begin
-        block_landed[tail_slot] <= claim_replay;
-      end
-      if (avail_beat && in_last) begin
-        block_landed[avail_slot] <= 1'b1;
-      end
-    end
-  end
-
-  // Mark chains that open a descriptor read
-  always_ff @(posedge clk) begin
-    if (issue_step) begin
-      block_newread[issue_slot][issue_chain] <= issue_go;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      block_head <= '0;
-      block_tail <= '0;
-    end else begin
-      if (grant_alloc) begin
-        block_tail <= block_tail + 1'b1;
+      if (drain_pop && !drain_kind && drain_last) begin
+        block_landed[drain_id] <= 1'b1;
       end
       if (walk_finish && walk_block_last) begin
         block_head <= block_head + 1'b1;
@@ -640,12 +441,230 @@ module vtx_descriptor_fetch (
   end
 
   // ---------------------------------------------------------------
+  // Read request port: avail reads first, then slow reads, then the issuer
+
+  logic         read_free;
+  logic         issue_try;
+  logic [15:0]  new_index;
+  logic [63:0]  new_addr;
+  logic         new_odd;
+  logic [7:0]   new_row;
+  logic [4:0]   new_count;
+  logic         new_rows_ok;
+  logic [EB:0]  entry_pending;
+  logic         new_slot_ok;
+
+  assign read_free = !read_valid || read_ready;
+  assign avail_go = avail_pending && read_free && (space_count == 5'd0);
+
+  // Share one adder between slow reads and the issuer. A slow read takes
+  // the descriptor table address from the issuer, which a rollback places
+  // on the walk's block.
+  assign new_index = slow_request ? slow_index : issue_head;
+  assign new_addr = issue_desc + {44'd0, new_index, 4'd0};
+  assign new_odd = issue_desc[4] ^ new_index[0];
+  assign new_row = slow_request ? slow_row : row_alloc;
+  assign new_count = slow_request ? slow_count : issue_head_count;
+
+  // Reserve DCACHE rows before the read is issued. Rows are freed in ring
+  // order as the stream reads them, and one row is kept free to tell a full
+  // ring from an empty one.
+  assign new_rows_ok = ({1'b0, row_distance(new_row, row_free)} + {4'd0, new_count}) < 9'(DESC_ROWS);
+  assign new_slot = entry_tail[EB-1:0];
+  assign entry_pending = entry_tail - entry_next;
+  assign new_slot_ok = (entry_pending < (EB+1)'(ENTRIES - 1)) && !entry_out[new_slot];
+
+  assign slow_go = slow_request && !rollback && issue_meta_valid && new_rows_ok && new_slot_ok && read_free
+                 && !avail_pending;
+  assign issue_go = issue_try && !slow_request && new_rows_ok && new_slot_ok && read_free && !avail_pending
+                  && (space_count == 5'd0);
+  assign entry_create = slow_go || issue_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else if (avail_go || entry_create) begin
+      read_valid <= 1'b1;
+    end else if (read_ready) begin
+      read_valid <= 1'b0;
+    end
+  end
+
+  // Tag each read in its info word: bit 0 set for descriptors, bits [4:1]
+  // the entry or block, bit 5 the position of the first entry in the beat
+  always_ff @(posedge clk) begin
+    if (avail_go) begin
+      read_addr <= {avail_high_q + {47'd0, avail_low_q[16]}, avail_low_q[15:0]};
+      read_len <= {3'd0, meta_count, 1'b0};
+      read_info <= {26'd0, avail_low_q[4], avail_block_q, 1'b0};
+    end else if (entry_create) begin
+      read_addr <= new_addr;
+      read_len <= {new_count, 4'd0};
+      read_info <= {26'd0, new_odd, (BB-EB)'(0), new_slot, 1'b1};
+    end
+  end
+
+  // Space issued reads by their drain time: a row a descriptor, and at
+  // most three rows for an avail read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space_count <= 5'd0;
+    end else if (avail_go) begin
+      space_count <= 5'd3;
+    end else if (issue_go) begin
+      space_count <= new_count;
+    end else if (space_count != 5'd0) begin
+      space_count <= space_count - 5'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Issuer: reads each block's meta row and avail rows, then opens a
+  // descriptor read for every chain that no open read covers
+
+  logic [BB-1:0] issue_slot;
+  logic         issue_exists;
+  logic [4:0]   issue_position;
+  logic         issue_row_hit;
+  logic         issue_need_meta;
+  logic         issue_need_row;
+  logic [7:0]   issue_read_row;
+  logic         issue_load;
+  logic [15:0]  issue_lane_head;
+  logic [15:0]  issue_head_next;
+  logic         issue_extend;
+  logic         issue_active;
+  logic         issue_step;
+  logic         issue_last_chain;
+  logic         issue_reset;
+  logic [3:0]   issue_bit;
+
+  assign issue_slot = issue_block[BB-1:0];
+  assign issue_exists = issue_block != block_tail;
+  assign issue_position = {2'd0, issue_lane} + {1'b0, issue_chain};
+  assign issue_row_hit = issue_row_valid && (issue_row_select == issue_position[4:3]);
+  assign issue_need_meta = issue_exists && !issue_meta_valid && !issue_meta_capture;
+  assign issue_need_row = issue_exists && issue_meta_valid && !issue_past && block_landed[issue_slot]
+                        && !issue_have_head && !issue_row_hit && !issue_row_capture;
+  assign issue_read_request = issue_need_meta || issue_need_row;
+  assign issue_read_row = issue_need_meta ? {AREA_TOP, issue_slot, 2'd0}
+                        : {AREA_TOP, issue_slot, issue_position[4:3] + {1'b0, !issue_replay}};
+  assign issue_load = issue_exists && issue_meta_valid && !issue_past && !issue_have_head && issue_row_hit;
+  assign issue_lane_head = issue_heads[16*issue_position[2:0] +: 16];
+  assign issue_head_next = issue_lane_head & issue_mask;
+
+  assign issue_extend = issue_open && (issue_head > issue_prev) && (issue_head < issue_end);
+  assign issue_active = issue_have_head && !parking && !freeze && !slow_mode && !rollback;
+  assign issue_try = issue_active && !issue_extend;
+  assign park_emit = parking && issue_have_head && !finish_valid;
+  assign issue_step = (issue_active && (issue_extend || issue_go)) || park_emit;
+  assign issue_last_chain = ({1'b0, issue_chain} + 5'd1) == issue_count;
+  assign issue_reset = rollback || park_begin || unpark;
+  assign issue_bit = 4'(issue_head - issue_base);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_block <= '0;
+      issue_chain <= 4'd0;
+      issue_meta_valid <= 1'b0;
+      issue_meta_capture <= 1'b0;
+      issue_row_valid <= 1'b0;
+      issue_row_capture <= 1'b0;
+      issue_have_head <= 1'b0;
+      issue_open <= 1'b0;
+      issue_past <= 1'b0;
+      parking <= 1'b0;
+    end else if (issue_reset) begin
+      issue_meta_valid <= 1'b0;
+      issue_meta_capture <= 1'b0;
+      issue_row_valid <= 1'b0;
+      issue_row_capture <= 1'b0;
+      issue_have_head <= 1'b0;
+      issue_open <= 1'b0;
+      parking <= park_begin;
+      issue_block <= block_head;
+      issue_past <= rollback && !park_begin && walk_block_last;
+      if (park_begin || unpark) begin
+        issue_chain <= walk_chain;
+      end else begin
+        issue_chain <= walk_chain + 4'd1;
+      end
+    end else if (issue_past && issue_meta_valid && !slow_mode) begin
+      issue_block <= issue_block + 1'b1;
+      issue_chain <= 4'd0;
+      issue_meta_valid <= 1'b0;
+      issue_row_valid <= 1'b0;
+      issue_past <= 1'b0;
+    end else begin
+      issue_meta_capture <= issue_read_grant && issue_need_meta;
+      issue_row_capture <= issue_read_grant && issue_need_row;
+      if (issue_meta_capture) begin
+        issue_meta_valid <= 1'b1;
+      end
+      if (issue_read_grant && issue_need_row) begin
+        issue_row_valid <= 1'b0;
+      end else if (issue_row_capture) begin
+        issue_row_valid <= 1'b1;
+      end
+      if (issue_load) begin
+        issue_have_head <= 1'b1;
+      end
+      if (issue_step) begin
+        issue_have_head <= 1'b0;
+        if (issue_last_chain) begin
+          issue_block <= issue_block + 1'b1;
+          issue_chain <= 4'd0;
+          issue_meta_valid <= 1'b0;
+          issue_row_valid <= 1'b0;
+          issue_open <= 1'b0;
+        end else begin
+          issue_chain <= issue_chain + 4'd1;
+          if (issue_go) begin
+            issue_open <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_meta_capture) begin
+      issue_desc <= dcache_rdata[63:0];
+      issue_mask <= dcache_rdata[79:64];
+      issue_queue <= dcache_rdata[87:80];
+      issue_count <= dcache_rdata[92:88];
+      issue_lane <= dcache_rdata[95:93];
+      issue_replay <= dcache_rdata[97];
+    end
+    if (issue_read_grant && issue_need_row) begin
+      issue_row_select <= issue_position[4:3];
+    end
+    if (issue_row_capture) begin
+      issue_heads <= dcache_rdata;
+    end
+    if (issue_load) begin
+      issue_head <= issue_head_next;
+      issue_head_count <= read_count(issue_mask, issue_head_next);
+    end
+    if (issue_step) begin
+      issue_prev <= issue_head;
+    end
+    if (issue_go) begin
+      issue_end <= issue_head + {11'd0, issue_head_count};
+      issue_base <= issue_head;
+      issue_entry <= new_slot;
+    end
+  end
+
+  // ---------------------------------------------------------------
   // Landing buffer
 
   logic         drain_has;
-  logic [EB-1:0] drain_id;
-  logic [3:0]   drain_beat;
+  logic [EB-1:0] drain_entry;
+  logic         drain_odd;
+  logic [3:0]   drain_index;
   logic [4:0]   drain_pos0;
+  logic [4:0]   drain_pos1;
   logic [4:0]   drain_rel0;
   logic [4:0]   drain_rel1;
   logic         drain_valid0;
@@ -653,89 +672,99 @@ module vtx_descriptor_fetch (
   logic         drain_select;
   logic [4:0]   drain_rel;
   logic         drain_drop;
-  logic         drain_write;
-  logic         drain_first;
-  logic         drain_pop;
   logic [7:0]   drain_row;
   logic [127:0] drain_word;
-  logic         land_push;
 
-  assign land_push = in_valid && in_kind;
+  // Read the oldest beat through an AND-OR selector on the one-hot pointer
+  always_comb begin
+    drain_kind = 1'b0;
+    drain_id = '0;
+    drain_odd = 1'b0;
+    drain_index = 4'd0;
+    drain_last = 1'b0;
+    for (int i = 0; i < LAND; i++) begin
+      drain_kind = drain_kind | (land_read_select[i] & land_kind[i]);
+      drain_id = drain_id | ({BB{land_read_select[i]}} & land_id[i]);
+      drain_odd = drain_odd | (land_read_select[i] & land_odd[i]);
+      drain_index = drain_index | ({4{land_read_select[i]}} & land_index[i]);
+      drain_last = drain_last | (land_read_select[i] & land_last[i]);
+    end
+  end
+
+  always_comb begin
+    drain_word = '0;
+    for (int i = 0; i < LAND; i++) begin
+      drain_word = drain_word
+                 | ({128{land_read_select[i] & !drain_select}} & land_data[i][127:0])
+                 | ({128{land_read_select[i] & drain_select}} & land_data[i][255:128]);
+    end
+  end
+
   assign drain_has = land_fill != 4'd0;
-  assign drain_id = land_id[land_read_ptr];
-  assign drain_beat = land_index[land_read_ptr];
-  assign drain_pos0 = {drain_beat, 1'b0};
-  assign drain_rel0 = drain_pos0 - {4'd0, entry_odd[drain_id]};
-  assign drain_rel1 = drain_pos0 + 5'd1 - {4'd0, entry_odd[drain_id]};
-  assign drain_valid0 = !(drain_beat == 4'd0 && entry_odd[drain_id]) && (drain_rel0 < entry_count[drain_id]);
-  assign drain_valid1 = drain_rel1 < entry_count[drain_id];
+  assign drain_entry = drain_id[EB-1:0];
+  assign drain_pos0 = {drain_index, 1'b0};
+  assign drain_pos1 = {drain_index, 1'b1};
+  assign drain_rel0 = drain_pos0 - {4'd0, drain_odd};
+  assign drain_rel1 = drain_pos1 - {4'd0, drain_odd};
+
+  // Descriptor halves lie inside the read; avail halves are the three rows
+  // from the first one that holds an entry
+  assign drain_valid0 = drain_kind ? ((drain_pos0 >= {4'd0, drain_odd}) && (drain_rel0 < entry_count[drain_entry]))
+                                   : ((drain_pos0 >= {4'd0, drain_odd}) && (drain_rel0 <= 5'd2));
+  assign drain_valid1 = drain_kind ? (drain_rel1 < entry_count[drain_entry]) : (drain_rel1 <= 5'd2);
   assign drain_select = drain_half || !drain_valid0;
   assign drain_rel = drain_select ? drain_rel1 : drain_rel0;
-  assign drain_drop = entry_discard[drain_id];
-  // Let the walk go first unless the landing buffer is filling up
-  assign drain_first = land_fill >= 4'd3;
-  assign drain_write = drain_has && !drain_drop && (drain_first || !walk_read_request);
-  assign drain_pop = drain_has && (drain_drop || (drain_write && (drain_select || !drain_valid1)));
-  assign drain_row = entry_row[drain_id][7:0] + {3'd0, drain_rel};
-  assign drain_word = drain_select ? land_data[land_read_ptr][255:128] : land_data[land_read_ptr][127:0];
+  assign drain_drop = drain_kind && entry_discard[drain_entry];
 
-  // Hold completions early enough for the three beats behind
-  assign hold = ({3'd0, in_valid} + land_fill) >= 4'(LAND - 3);
+  // Drain ahead of every other DCACHE access, so that a read of 16
+  // descriptors lands without raising hold
+  assign drain_write = drain_has && !drain_drop;
+  assign drain_pop = drain_has && (drain_drop || drain_select || !drain_valid1);
+  assign drain_row = drain_kind ? row_add(entry_row[drain_entry], drain_rel)
+                                : {AREA_TOP, drain_id, drain_rel[1:0] + 2'd1};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= beat_valid;
-    end
-  end
+  // Hold completions early enough for the three beats behind. A low hold
+  // admits four more beats, and the drain frees at least two entries in
+  // those four cycles because it writes a half beat every cycle.
+  assign hold = land_fill >= 4'(LAND - 1);
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      in_data <= beat_data;
-      in_kind <= beat_info[5];
-      in_id <= beat_info[IB-1:0];
-      in_index <= beat_index;
-      in_last <= beat_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (land_push) begin
-      land_data[land_write_ptr] <= in_data;
-      land_id[land_write_ptr] <= in_id[EB-1:0];
-      land_index[land_write_ptr] <= in_index;
-      land_last[land_write_ptr] <= in_last;
+    for (int i = 0; i < LAND; i++) begin
+      if (beat_valid && land_write_select[i]) begin
+        land_data[i] <= beat_data;
+        land_kind[i] <= beat_info[0];
+        land_id[i] <= beat_info[BB:1];
+        land_odd[i] <= beat_info[5];
+        land_index[i] <= beat_index;
+        land_last[i] <= beat_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      land_read_ptr <= 4'd0;
-      land_write_ptr <= 4'd0;
+      land_read_select <= LAND'(1);
+      land_write_select <= LAND'(1);
       land_fill <= 4'd0;
       drain_half <= 1'b0;
     end else begin
-      if (land_push) begin
-        land_write_ptr <= (land_write_ptr == 4'(LAND - 1)) ? 4'd0 : land_write_ptr + 4'd1;
+      if (beat_valid) begin
+        land_write_select <= {land_write_select[LAND-2:0], land_write_select[LAND-1]};
       end
       if (drain_pop) begin
-        land_read_ptr <= (land_read_ptr == 4'(LAND - 1)) ? 4'd0 : land_read_ptr + 4'd1;
+        land_read_select <= {land_read_select[LAND-2:0], land_read_select[LAND-1]};
         drain_half <= 1'b0;
       end else if (drain_write) begin
         drain_half <= 1'b1;
       end
-      land_fill <= land_fill + {3'd0, land_push} - {3'd0, drain_pop};
+      land_fill <= land_fill + {3'd0, beat_valid} - {3'd0, drain_pop};
     end
   end
 
   // ---------------------------------------------------------------
   // Descriptor read entries
 
-  logic         entry_create;
   logic [ENTRIES-1:0] rollback_range;
-
-  assign entry_create = slow_go || issue_go;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -743,23 +772,17 @@ module vtx_descriptor_fetch (
     end
   end
 
-  // Count the descriptors of each read already in DCACHE
+  // Mark the chains that start in each read. A slow read starts inside a
+  // chain, so it marks none.
   always_ff @(posedge clk) begin
     if (entry_create) begin
-      entry_filled[new_slot] <= 5'd0;
-    end
-    if (drain_write) begin
-      entry_filled[drain_id] <= drain_rel + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (entry_create) begin
-      entry_base[new_slot] <= new_base;
-      entry_end[new_slot] <= new_base + {11'd0, new_count};
-      entry_row[new_slot] <= new_row;
+      entry_base[new_slot] <= new_index;
       entry_count[new_slot] <= new_count;
-      entry_odd[new_slot] <= new_addr[4];
+      entry_row[new_slot] <= new_row;
+      entry_chains[new_slot] <= {15'd0, !slow_request};
+    end
+    if (issue_active && issue_extend) begin
+      entry_chains[issue_entry][issue_bit] <= 1'b1;
     end
   end
 
@@ -769,9 +792,9 @@ module vtx_descriptor_fetch (
       entry_landed <= '0;
       entry_discard <= '0;
     end else begin
-      if (drain_pop && land_last[land_read_ptr]) begin
-        entry_out[drain_id] <= 1'b0;
-        entry_landed[drain_id] <= !drain_drop;
+      if (drain_pop && drain_kind && drain_last) begin
+        entry_out[drain_entry] <= 1'b0;
+        entry_landed[drain_entry] <= !drain_drop;
       end
       if ((rollback || park_begin) && (entry_tail != entry_next)) begin
         entry_discard <= entry_discard | (rollback_range & entry_out);
@@ -787,8 +810,21 @@ module vtx_descriptor_fetch (
   // ---------------------------------------------------------------
   // Walk
 
-  logic [14:0]  desc_len_low;
+  logic [BB-1:0] head_slot;
+  logic         walk_exists;
+  logic         walk_meta_request;
+  logic         walk_issued;
+  logic [15:0]  look_chains;
+  logic [15:0]  look_above;
+  logic [3:0]   look_first;
+  logic         look_compute;
+  logic         begin_ready;
+  logic         begin_same;
+  logic         begin_overlap;
+  logic         begin_switch;
+  logic [EB-1:0] entry_next_slot;
   logic [4:0]   walk_count_next;
+  logic         desc_short;
   logic         desc_bad;
   logic [14:0]  walk_bytes_next;
   logic         walk_over_next;
@@ -799,48 +835,83 @@ module vtx_descriptor_fetch (
   logic [6:0]   desc_reads;
   logic [6:0]   walk_reads_next;
   logic         walk_ends;
-  logic [15:0]  walk_mask;
   logic [15:0]  walk_follow;
   logic         walk_in_place;
   logic         walk_eval_go;
-  logic         walk_read_grant;
-  logic         stream_read_grant;
-  logic         look_same;
-  logic         look_switch;
-  logic         start_switch;
-  logic         start_same;
-  logic [EB-1:0] entry_next_slot;
+  logic         eval_same;
+  logic         eval_read;
+  logic [7:0]   eval_row;
+  logic         rollback_request;
 
-  assign desc_len_low = {1'b0, walk_desc_len[13:0]};
+  assign head_slot = block_head[BB-1:0];
+  assign walk_exists = block_head != block_tail;
+  assign walk_meta_request = (walk_state == WALK_START) && walk_exists && !walk_meta_valid && !walk_meta_capture;
+  assign walk_issued = ((issue_block != block_head) && !issue_past) || (issue_chain > walk_chain);
+  assign entry_next_slot = entry_next[EB-1:0];
+
+  // Find the next chain that starts in the current read
+  assign look_chains = entry_chains[entry_current];
+  assign look_above = look_chains & ~((16'd2 << chain_offset) - 16'd1);
+  assign look_compute = (walk_state == WALK_START) || (walk_state == WALK_CAPTURE);
+
+  always_comb begin
+    look_first = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (look_above[i]) begin
+        look_first = 4'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (look_compute) begin
+      look_found <= current_valid && (look_above != 16'd0);
+      look_offset <= look_first;
+      look_head <= entry_base[entry_current] + {12'd0, look_first};
+      look_row <= row_add(entry_row[entry_current], {1'b0, look_first});
+    end
+  end
+
+  // Start a chain: in the current read after the last chain, or at the
+  // start of the next read
+  assign begin_ready = (walk_state == WALK_BEGIN) && !freeze && walk_exists && walk_meta_valid;
+  assign begin_same = begin_ready && look_found && (look_offset > walk_offset);
+  assign begin_overlap = begin_ready && look_found && !(look_offset > walk_offset);
+  assign begin_switch = begin_ready && !look_found && walk_issued && (entry_tail != entry_next);
+
+  // Check each descriptor
   assign walk_count_next = chain_count_q + 5'd1;
+  assign desc_short = !walk_desc_big && (walk_desc_len < 14'd12);
   assign desc_bad = walk_desc_flags[1] || walk_desc_flags[2]
-                  || ((chain_count_q == 5'd0) && (walk_desc_len < 32'd12))
+                  || ((chain_count_q == 5'd0) && desc_short)
                   || (walk_desc_flags[0] && (walk_count_next == 5'd16));
-  assign walk_bytes_next = chain_bytes_q + desc_len_low;
-  assign walk_over_next = chain_over_q || (walk_desc_len[31:14] != 18'd0) || (walk_bytes_next > CHAIN_BYTES_MAX);
-  assign desc_span = desc_len_low + {10'd0, walk_desc_offset} + 15'd255;
-  assign desc_reads = (walk_desc_len == 32'd0) ? 7'd0 : desc_span[14:8];
+  assign walk_bytes_next = chain_bytes_q + {1'b0, walk_desc_len};
+  assign walk_over_next = chain_over_q || walk_desc_big || (walk_bytes_next > CHAIN_BYTES_MAX);
+  assign desc_span = {1'b0, walk_desc_len} + {10'd0, walk_desc_offset} + 15'd255;
+  assign desc_reads = (!walk_desc_big && (walk_desc_len == 14'd0)) ? 7'd0 : desc_span[14:8];
   assign walk_reads_next = chain_reads_q + desc_reads;
   assign walk_ends = !walk_desc_flags[0] || desc_bad;
-  assign walk_mask = block_mask[head_slot];
   assign walk_follow = walk_desc_next & walk_mask;
   assign walk_in_place = (walk_follow == walk_index_next) && (walk_follow < walk_end);
-  assign walk_block_last = ({1'b0, walk_chain} + 5'd1) == block_count[head_slot];
-  assign entry_next_slot = entry_next[EB-1:0];
+  assign walk_block_last = ({1'b0, walk_chain} + 5'd1) == walk_count;
 
   assign walk_eval_go = (walk_state == WALK_EVAL);
   assign walk_finish = walk_eval_go && walk_ends;
 
-  assign look_same = look_valid && !look_newread && look_after;
-  assign look_switch = look_valid && look_newread && (entry_tail != entry_next) && !freeze;
-  assign start_switch = look_valid && look_newread && (entry_tail != entry_next);
-  assign start_same = look_valid && !look_newread && (look_head > walk_last_index);
+  // Read the next descriptor straight from the evaluate cycle when it is known
+  assign eval_same = walk_ends && !walk_block_last && !slow_mode && look_found && (look_offset > walk_offset)
+                   && !freeze;
+  assign eval_read = walk_eval_go && (walk_ends ? eval_same : walk_in_place);
+  assign eval_row = walk_ends ? look_row : row_add(walk_row, 5'd1);
 
-  // Roll back the read pipeline when a chain leaves its read. The rollback
-  // acts one cycle later, in the first cycle of the slow read, to keep the
+  assign walk_read_request = walk_meta_request || ((walk_state == WALK_READ) && entry_landed[entry_current])
+                           || eval_read;
+  assign walk_grant = walk_read_request && !drain_write;
+
+  // Roll the reads back when a chain leaves its read. The rollback acts one
+  // cycle later, in the first cycle of the slow read, to keep the
   // evaluation off the pointer updates.
-  assign rollback_request = ((walk_state == WALK_START) && !freeze && look_valid && !look_newread && !(look_head > walk_last_index))
-                          || (walk_eval_go && !walk_ends && !walk_in_place);
+  assign rollback_request = begin_overlap || (walk_eval_go && !walk_ends && !walk_in_place);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -850,71 +921,69 @@ module vtx_descriptor_fetch (
     end
   end
 
-  // Read the next descriptor straight from the evaluate cycle when it is known
-  assign walk_eval_read = walk_eval_go && (walk_ends ? (look_same && look_ready && !freeze) : (walk_in_place && next_ready));
-  assign walk_eval_row = walk_ends ? look_row[7:0] : walk_row[7:0] + 8'd1;
-  assign walk_read_row = (walk_state == WALK_READ) ? walk_row[7:0] : walk_eval_row;
-  assign walk_read_offset = walk_row[7:0] - entry_row[entry_current][7:0];
-  assign walk_read_ready = entry_landed[entry_current] || (walk_read_offset < {3'd0, entry_filled[entry_current]});
-  assign walk_read_request = ((walk_state == WALK_READ) && walk_read_ready) || walk_eval_read;
-  assign walk_read_grant = walk_read_request && !drain_write;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_state <= WALK_SETTLE;
+      walk_state <= WALK_START;
       walk_chain <= 4'd0;
+      walk_meta_valid <= 1'b0;
+      walk_meta_capture <= 1'b0;
+      current_valid <= 1'b0;
       slow_mode <= 1'b0;
+      slow_request <= 1'b0;
       entry_next <= '0;
       entry_tail <= '0;
-      entry_current <= '1;
-      row_alloc <= 9'd0;
-      walk_last_index <= 16'd0;
-      walk_last_row <= 9'd0;
+      entry_current <= '0;
+      row_alloc <= 8'd0;
+      walk_last_row <= 8'(DESC_ROWS - 1);
     end else begin
+      walk_meta_capture <= walk_grant && walk_meta_request;
+      if (walk_meta_capture) begin
+        walk_meta_valid <= 1'b1;
+      end
       if (issue_go) begin
-        row_alloc <= row_alloc + {4'd0, new_count};
+        row_alloc <= row_add(row_alloc, new_count);
       end
       if (entry_create) begin
         entry_tail <= entry_tail + 1'b1;
       end
-      if (rollback) begin
-        slow_mode <= 1'b1;
+      if (rollback || park_begin) begin
         entry_tail <= entry_next;
-      end
-      if (park_begin) begin
-        entry_tail <= entry_next;
-        slow_mode <= 1'b0;
       end
       if (unpark) begin
-        row_alloc <= walk_last_row + 9'd1;
+        row_alloc <= row_add(walk_last_row, 5'd1);
       end
 
       case (walk_state)
-        WALK_SETTLE: begin
-          walk_state <= WALK_START;
-        end
-
         WALK_START: begin
           if (freeze) begin
             walk_state <= WALK_PARK;
-          end else if (start_switch) begin
-            entry_current <= entry_next_slot;
-            walk_end <= entry_end[entry_next_slot];
-            entry_next <= entry_next + 1'b1;
-            walk_state <= WALK_LAND;
-          end else if (start_same) begin
-            walk_state <= WALK_READ;
-          end else if (look_valid && !look_newread) begin
-            walk_state <= WALK_SLOW;
+          end else if (walk_exists && walk_meta_valid) begin
+            walk_state <= WALK_BEGIN;
           end
         end
 
-        WALK_LAND: begin
-          walk_state <= WALK_READ;
+        WALK_BEGIN: begin
+          if (freeze) begin
+            walk_state <= WALK_PARK;
+          end else if (begin_same) begin
+            walk_state <= WALK_READ;
+          end else if (begin_switch) begin
+            entry_current <= entry_next_slot;
+            entry_next <= entry_next + 1'b1;
+            current_valid <= 1'b1;
+            walk_state <= WALK_READ;
+          end else if (begin_overlap) begin
+            slow_mode <= 1'b1;
+            slow_request <= 1'b1;
+            current_valid <= 1'b0;
+            walk_state <= WALK_SLOW;
+          end else begin
+            walk_state <= WALK_START;
+          end
         end
 
         WALK_READ: begin
-          if (walk_read_grant) begin
+          if (walk_grant) begin
             walk_state <= WALK_CAPTURE;
           end
         end
@@ -924,124 +993,143 @@ module vtx_descriptor_fetch (
         end
 
         WALK_EVAL: begin
-          if (walk_eval_go) begin
-            if (walk_ends) begin
-              walk_last_index <= walk_index;
-              walk_last_row <= walk_row;
-              if (walk_block_last) begin
-                walk_chain <= 4'd0;
-              end else begin
-                walk_chain <= walk_chain + 4'd1;
-              end
-              if (slow_mode) begin
-                slow_mode <= 1'b0;
-                row_alloc <= walk_row + 9'd1;
-              end
-              if (freeze) begin
-                walk_state <= WALK_SETTLE;
-              end else if (look_same) begin
-                walk_state <= walk_read_grant ? WALK_CAPTURE : WALK_READ;
-              end else if (look_switch) begin
-                entry_current <= entry_next_slot;
-                walk_end <= entry_end[entry_next_slot];
-                entry_next <= entry_next + 1'b1;
-                walk_state <= WALK_LAND;
-              end else begin
-                walk_state <= WALK_SETTLE;
-              end
-            end else if (walk_in_place) begin
-              walk_state <= walk_read_grant ? WALK_CAPTURE : WALK_READ;
+          if (walk_ends) begin
+            walk_last_row <= walk_row;
+            if (walk_block_last) begin
+              walk_chain <= 4'd0;
+              walk_meta_valid <= 1'b0;
             end else begin
-              walk_state <= WALK_SLOW;
+              walk_chain <= walk_chain + 4'd1;
             end
-          end
-        end
-
-        WALK_PARK: begin
-          if (unpark) begin
-            walk_state <= WALK_SETTLE;
+            if (slow_mode) begin
+              slow_mode <= 1'b0;
+              current_valid <= 1'b0;
+              row_alloc <= row_add(walk_row, 5'd1);
+            end
+            if (eval_same) begin
+              walk_state <= walk_grant ? WALK_CAPTURE : WALK_READ;
+            end else begin
+              walk_state <= WALK_START;
+            end
+          end else if (walk_in_place) begin
+            walk_state <= walk_grant ? WALK_CAPTURE : WALK_READ;
+          end else begin
+            slow_mode <= 1'b1;
+            slow_request <= 1'b1;
+            walk_state <= WALK_SLOW;
           end
         end
 
         WALK_SLOW: begin
           if (park_begin) begin
+            slow_mode <= 1'b0;
+            slow_request <= 1'b0;
             walk_state <= WALK_PARK;
           end else if (slow_go) begin
             entry_current <= new_slot;
-            walk_end <= new_base + {11'd0, new_count};
             entry_next <= entry_tail + 1'b1;
-            row_alloc <= slow_row + {4'd0, new_count};
-            walk_state <= WALK_LAND;
+            row_alloc <= row_add(slow_row, slow_count);
+            slow_request <= 1'b0;
+            walk_state <= WALK_READ;
+          end
+        end
+
+        WALK_PARK: begin
+          if (unpark) begin
+            walk_state <= WALK_START;
           end
         end
 
         default: begin
-          walk_state <= WALK_SETTLE;
+          walk_state <= WALK_START;
         end
       endcase
+
+      if (park_begin) begin
+        current_valid <= 1'b0;
+      end
     end
   end
 
   // Track the walk position and the chain totals
   always_ff @(posedge clk) begin
+    if (walk_meta_capture) begin
+      walk_mask <= dcache_rdata[79:64];
+      walk_queue <= dcache_rdata[87:80];
+      walk_count <= dcache_rdata[92:88];
+    end
+
     case (walk_state)
-      WALK_START: begin
-        chain_head_q <= look_head;
+      WALK_BEGIN: begin
         chain_count_q <= 5'd0;
         chain_bytes_q <= 15'd0;
         chain_over_q <= 1'b0;
         chain_reads_q <= 7'd0;
-        walk_index <= look_head;
-        walk_index_next <= look_head + 16'd1;
-        if (start_switch) begin
+        if (begin_switch) begin
+          chain_head_q <= entry_base[entry_next_slot];
+          chain_row_q <= entry_row[entry_next_slot];
+          chain_offset <= 4'd0;
+          walk_offset <= 4'd0;
           walk_row <= entry_row[entry_next_slot];
-          chain_row_q <= entry_row[entry_next_slot][7:0];
-        end else if (start_same) begin
+          walk_index_next <= entry_base[entry_next_slot] + 16'd1;
+          walk_end <= entry_base[entry_next_slot] + {11'd0, entry_count[entry_next_slot]};
+        end else if (begin_same) begin
+          chain_head_q <= look_head;
+          chain_row_q <= look_row;
+          chain_offset <= look_offset;
+          walk_offset <= look_offset;
           walk_row <= look_row;
-          chain_row_q <= look_row[7:0];
+          walk_index_next <= look_head + 16'd1;
         end else begin
+          chain_head_q <= look_head;
+          chain_row_q <= row_add(walk_last_row, 5'd1);
           slow_index <= look_head;
-          slow_row <= walk_last_row + 9'd1;
-          walk_row <= walk_last_row + 9'd1;
-          chain_row_q <= walk_last_row[7:0] + 8'd1;
+          slow_row <= row_add(walk_last_row, 5'd1);
+          slow_count <= read_count(walk_mask, look_head);
         end
       end
 
       WALK_CAPTURE: begin
         walk_desc_offset <= dcache_rdata[4:0];
-        walk_desc_len <= dcache_rdata[95:64];
+        walk_desc_len <= dcache_rdata[77:64];
+        walk_desc_big <= dcache_rdata[95:78] != 18'd0;
         walk_desc_flags <= dcache_rdata[98:96];
         walk_desc_next <= dcache_rdata[127:112];
       end
 
       WALK_EVAL: begin
-        if (walk_eval_go) begin
-          if (walk_ends) begin
-            chain_head_q <= look_head;
+        if (walk_ends) begin
+          if (eval_same) begin
             chain_count_q <= 5'd0;
             chain_bytes_q <= 15'd0;
             chain_over_q <= 1'b0;
             chain_reads_q <= 7'd0;
-            walk_index <= look_head;
+            chain_head_q <= look_head;
+            chain_row_q <= look_row;
+            chain_offset <= look_offset;
+            walk_offset <= look_offset;
+            walk_row <= look_row;
             walk_index_next <= look_head + 16'd1;
-            if (look_same) begin
-              walk_row <= look_row;
-              chain_row_q <= look_row[7:0];
-            end else if (look_switch) begin
-              walk_row <= entry_row[entry_next_slot];
-              chain_row_q <= entry_row[entry_next_slot][7:0];
-            end
-          end else begin
-            chain_count_q <= walk_count_next;
-            chain_bytes_q <= walk_bytes_next;
-            chain_over_q <= walk_over_next;
-            chain_reads_q <= walk_reads_next;
-            walk_index <= walk_follow;
-            walk_index_next <= walk_follow + 16'd1;
-            walk_row <= walk_row + 9'd1;
-            slow_index <= walk_follow;
-            slow_row <= walk_row + 9'd1;
           end
+        end else begin
+          chain_count_q <= walk_count_next;
+          chain_bytes_q <= walk_bytes_next;
+          chain_over_q <= walk_over_next;
+          chain_reads_q <= walk_reads_next;
+          walk_index_next <= walk_follow + 16'd1;
+          walk_offset <= walk_offset + 4'd1;
+          walk_row <= row_add(walk_row, 5'd1);
+          slow_index <= walk_follow;
+          slow_row <= row_add(walk_row, 5'd1);
+          slow_count <= read_count(walk_mask, walk_follow);
+        end
+      end
+
+      WALK_SLOW: begin
+        if (slow_go) begin
+          walk_row <= slow_row;
+          walk_index_next <= slow_index + 16'd1;
+          walk_end <= slow_index + {11'd0, slow_count};
         end
       end
 
@@ -1050,87 +1138,23 @@ module vtx_descriptor_fetch (
     endcase
   end
 
-  // Look up the chain the walk takes next
-  logic [BB:0]  look_block;
-  logic [3:0]   look_chain;
-  logic [BB-1:0] look_slot;
-  logic         look_current;
-  logic [BB:0]  look_distance;
-  logic [BB:0]  issue_distance;
-  logic         look_issued;
-  logic [15:0]  look_head_next;
-  logic [4:0]   look_offset;
-  logic [7:0]   next_offset;
-
-  assign look_current = (walk_state == WALK_SETTLE) || (walk_state == WALK_START);
-  assign look_block = (walk_state == WALK_PARK) ? park_block
-                    : ((look_current || !walk_block_last) ? block_head : block_head + 1'b1);
-  assign look_chain = (walk_state == WALK_PARK) ? park_chain
-                    : (look_current ? walk_chain : (walk_block_last ? 4'd0 : walk_chain + 4'd1));
-  assign look_slot = look_block[BB-1:0];
-  assign look_distance = look_block - block_head;
-  assign issue_distance = issue_block - block_head;
-  assign look_issued = (issue_distance > look_distance)
-                     || ((issue_distance == look_distance) && (issue_chain > look_chain));
-  assign look_head_next = heads[look_slot][look_chain];
-  assign look_offset = look_head_next[4:0] - entry_base[entry_current][4:0];
-  assign next_offset = walk_row[7:0] + 8'd1 - entry_row[entry_current][7:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      look_valid <= 1'b0;
-    end else begin
-      look_valid <= (look_block != block_tail) && block_landed[look_slot] && look_issued
-                  && !slow_mode && !rollback;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    look_head <= look_head_next;
-    look_newread <= block_newread[look_slot][look_chain];
-    look_after <= look_head_next > walk_index;
-    look_ready <= entry_landed[entry_current] || (look_offset < entry_filled[entry_current]);
-    next_ready <= entry_landed[entry_current] || (next_offset < {3'd0, entry_filled[entry_current]});
-    look_row <= entry_row[entry_current] + look_head_next[8:0] - entry_base[entry_current][8:0];
-  end
-
   // ---------------------------------------------------------------
   // Park on freeze: stop at a chain boundary, drop the reads ahead and
   // record every claimed chain not walked yet in INFL with no descriptors,
   // so that the image holds it. On unfreeze the walk starts again from the
   // same chain and writes those INFL entries again.
 
-  // A chain that still waits for rows for its next read is parked as well,
-  // because the rows may be held by chains that the gather will not begin.
-  assign park_begin = freeze && ((walk_state == WALK_START) || (use_slow && !slow_go));
-  assign park_slot = park_block[BB-1:0];
-  assign park_done = (walk_state == WALK_PARK) && (park_block == block_tail);
-  assign park_ready = (walk_state == WALK_PARK) && !park_done && block_landed[park_slot];
-  assign park_emit = park_ready && park_phase;
+  // A chain that waits for its slow read to be issued is parked as well,
+  // because its rows may be held by chains that the gather will not begin.
+  assign park_begin = freeze && ((walk_state == WALK_START) || (walk_state == WALK_BEGIN)
+                               || ((walk_state == WALK_SLOW) && !slow_go));
+  assign park_done = (walk_state == WALK_PARK) && parking && !issue_exists;
   assign unpark = park_done && !freeze;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      park_phase <= 1'b0;
-    end else if (park_begin || park_emit) begin
-      park_phase <= 1'b0;
-    end else if (park_ready) begin
-      park_phase <= 1'b1;
-    end
-  end
-
+  // Count the entry of a chain that finished in the cycle before
   always_ff @(posedge clk) begin
     if (park_begin) begin
-      park_block <= block_head;
-      park_chain <= walk_chain;
-      park_tail <= infl_tail;
-    end else if (park_emit) begin
-      if ({1'b0, park_chain} + 5'd1 == block_count[park_slot]) begin
-        park_block <= park_block + 1'b1;
-        park_chain <= 4'd0;
-      end else begin
-        park_chain <= park_chain + 4'd1;
-      end
+      park_tail <= infl_tail + {7'd0, finish_valid};
     end
   end
 
@@ -1142,6 +1166,7 @@ module vtx_descriptor_fetch (
   logic [63:0]  finish_entry;
 
   assign finish_error = !finish_parked && (finish_bad || finish_over || (finish_bytes < 15'd13));
+  assign bypass_commit = finish_valid && finish_bypass && !finish_error;
   assign finish_frame = finish_error ? 14'd0 : finish_bytes[13:0] - 14'd12;
   assign finish_entry = finish_parked ? {38'd0, finish_head, finish_queue, 2'b01}
                        : {4'd0, finish_reads, finish_count, finish_row, finish_frame, finish_head,
@@ -1157,13 +1182,15 @@ module vtx_descriptor_fetch (
 
   always_ff @(posedge clk) begin
     if (park_emit) begin
-      finish_head <= look_head;
-      finish_queue <= block_queue[park_slot];
+      finish_head <= issue_head;
+      finish_queue <= issue_queue;
       finish_parked <= 1'b1;
+      finish_bypass <= 1'b0;
     end else if (walk_finish) begin
       finish_parked <= 1'b0;
+      finish_bypass <= bypass_captured && (walk_count_next == 5'd1);
       finish_head <= chain_head_q;
-      finish_queue <= block_queue[head_slot];
+      finish_queue <= walk_queue;
       finish_row <= chain_row_q;
       finish_count <= walk_count_next;
       finish_bytes <= walk_bytes_next;
@@ -1173,10 +1200,8 @@ module vtx_descriptor_fetch (
     end
   end
 
-  // Fetch walked entries back from INFL for the stream. The first row is
-  // widened against the free pointer, which never passes a waiting chain.
+  // Fetch walked entries back from INFL for the stream
   logic         stream_fetch;
-  logic [7:0]   stream_fetch_index;
   logic [7:0]   stream_limit;
 
   assign stream_limit = (walk_state == WALK_PARK) ? park_tail : infl_tail;
@@ -1189,25 +1214,18 @@ module vtx_descriptor_fetch (
       stream_fetch_stage <= 1'b0;
     end else begin
       stream_fetch_stage <= stream_fetch;
-      if (stream_fetch) begin
+      if (stream_fetch || bypass_commit) begin
         stream_next <= stream_next + 8'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stream_fetch) begin
-      stream_fetch_index <= stream_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (stream_fetch_stage) begin
-      queued_infl[queued_write_ptr[0]] <= stream_fetch_index;
       queued_error[queued_write_ptr[0]] <= infl_rdata[1];
       queued_queue[queued_write_ptr[0]] <= infl_rdata[9:2];
       queued_frame[queued_write_ptr[0]] <= infl_rdata[39:26];
-      queued_row[queued_write_ptr[0]] <= row_free + {1'b0, infl_rdata[47:40] - row_free[7:0]};
+      queued_row[queued_write_ptr[0]] <= infl_rdata[47:40];
       queued_count[queued_write_ptr[0]] <= infl_rdata[52:48];
       queued_reads[queued_write_ptr[0]] <= infl_rdata[59:53];
     end
@@ -1229,26 +1247,46 @@ module vtx_descriptor_fetch (
   // Stream to the gather
 
   logic         queued_slot;
-  logic [8:0]   stream_first_row;
   logic         queued_has;
   logic         error_pass;
   logic         stream_request;
   logic         stream_last_desc;
-  logic [8:0]   stream_row;
+  logic [7:0]   stream_first_row;
+  logic [7:0]   stream_row;
   logic         output_push;
   logic         output_pop;
+  logic         output_grant_slot;
+  logic         stream_idle;
+  logic         bypass_slot;
 
   assign queued_slot = queued_read_ptr[0];
   assign queued_has = queued_write_ptr != queued_read_ptr;
   assign error_pass = queued_has && queued_error[queued_slot] && (output_fill == 2'd0) && !stream_pending;
   assign stream_request = queued_has && !queued_error[queued_slot]
                         && (({1'b0, output_fill} + {2'd0, stream_pending}) < 3'(OUTPUT_DEPTH));
-  assign stream_read_grant = stream_request && !drain_write && !walk_read_request;
   assign stream_last_desc = ({1'b0, stream_pos} + 5'd1) == queued_count[queued_slot];
   assign stream_first_row = queued_row[queued_slot];
-  assign stream_row = stream_first_row + {5'd0, stream_pos};
+  assign stream_row = row_add(stream_first_row, {1'b0, stream_pos});
   assign output_push = stream_pending;
   assign output_pop = chain_valid && chain_ready;
+
+  // Hand a one-descriptor chain straight to the output queue when nothing
+  // waits ahead of it: its row is copied as the walk reads it, and the chain
+  // fields follow with its INFL entry. This saves the stream's INFL and
+  // DCACHE reads in the common case.
+  assign stream_idle = !queued_has && !stream_fetch_stage && !stream_pending && (stream_next == infl_tail)
+                     && (!finish_valid || bypass_commit);
+  assign bypass_take = (walk_state == WALK_CAPTURE) && (chain_count_q == 5'd0) && stream_idle
+                     && ((output_fill == 2'd0) || ((output_fill == 2'd1) && !bypass_commit));
+  assign bypass_slot = output_write_ptr ^ bypass_commit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_captured <= 1'b0;
+    end else begin
+      bypass_captured <= bypass_take;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1256,7 +1294,8 @@ module vtx_descriptor_fetch (
       queued_write_ptr <= 2'd0;
       stream_pos <= 4'd0;
       stream_pending <= 1'b0;
-      row_free <= 9'd0;
+      stream_infl <= 8'd0;
+      row_free <= 8'd0;
     end else begin
       if (stream_fetch_stage) begin
         queued_write_ptr <= queued_write_ptr + 2'd1;
@@ -1264,11 +1303,16 @@ module vtx_descriptor_fetch (
       stream_pending <= stream_read_grant;
       if (error_pass) begin
         queued_read_ptr <= queued_read_ptr + 2'd1;
-        row_free <= stream_first_row + {4'd0, queued_count[queued_slot]};
+        stream_infl <= stream_infl + 8'd1;
+        row_free <= row_add(stream_first_row, queued_count[queued_slot]);
+      end else if (bypass_commit) begin
+        stream_infl <= stream_infl + 8'd1;
+        row_free <= row_add(finish_row, 5'd1);
       end else if (stream_read_grant) begin
-        row_free <= stream_row + 9'd1;
+        row_free <= row_add(stream_row, 5'd1);
         if (stream_last_desc) begin
           queued_read_ptr <= queued_read_ptr + 2'd1;
+          stream_infl <= stream_infl + 8'd1;
           stream_pos <= 4'd0;
         end else begin
           stream_pos <= stream_pos + 4'd1;
@@ -1277,44 +1321,50 @@ module vtx_descriptor_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stream_read_grant) begin
-      stream_pending_first <= stream_pos == 4'd0;
-      stream_pending_last <= stream_last_desc;
-      stream_pending_queue <= queued_queue[queued_slot];
-      stream_pending_infl <= queued_infl[queued_slot];
-      stream_pending_frame <= queued_frame[queued_slot];
-      stream_pending_reads <= queued_reads[queued_slot];
-    end
-  end
+  // Fill the chain fields of an output entry when its row is read, and the
+  // descriptor fields one cycle later. A valid stream chain has no length
+  // above 16 KB, so the length is kept in 14 bits.
+  assign output_grant_slot = output_write_ptr ^ stream_pending;
 
   always_ff @(posedge clk) begin
+    if (stream_read_grant) begin
+      output_first[output_grant_slot] <= stream_pos == 4'd0;
+      output_last[output_grant_slot] <= stream_last_desc;
+      output_queue[output_grant_slot] <= queued_queue[queued_slot];
+      output_infl[output_grant_slot] <= stream_infl;
+      output_frame[output_grant_slot] <= queued_frame[queued_slot];
+      output_reads[output_grant_slot] <= queued_reads[queued_slot];
+    end else if (bypass_commit) begin
+      output_first[output_write_ptr] <= 1'b1;
+      output_last[output_write_ptr] <= 1'b1;
+      output_queue[output_write_ptr] <= finish_queue;
+      output_infl[output_write_ptr] <= infl_tail;
+      output_frame[output_write_ptr] <= finish_frame;
+      output_reads[output_write_ptr] <= finish_reads;
+    end
     if (output_push) begin
       output_addr[output_write_ptr] <= dcache_rdata[63:0];
-      output_len[output_write_ptr] <= dcache_rdata[95:64];
-      output_first[output_write_ptr] <= stream_pending_first;
-      output_last[output_write_ptr] <= stream_pending_last;
-      output_queue[output_write_ptr] <= stream_pending_queue;
-      output_infl[output_write_ptr] <= stream_pending_infl;
-      output_frame[output_write_ptr] <= stream_pending_frame;
-      output_reads[output_write_ptr] <= stream_pending_reads;
+      output_len[output_write_ptr] <= dcache_rdata[77:64];
+    end else if (bypass_take) begin
+      output_addr[bypass_slot] <= dcache_rdata[63:0];
+      output_len[bypass_slot] <= dcache_rdata[77:64];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_read_ptr <= 2'd0;
-      output_write_ptr <= 2'd0;
+      output_read_ptr <= 1'b0;
+      output_write_ptr <= 1'b0;
       output_fill <= 2'd0;
       infl_begin <= 8'd0;
     end else begin
-      if (output_push) begin
-        output_write_ptr <= (output_write_ptr == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : output_write_ptr + 2'd1;
+      if (output_push || bypass_commit) begin
+        output_write_ptr <= !output_write_ptr;
       end
       if (output_pop) begin
-        output_read_ptr <= (output_read_ptr == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : output_read_ptr + 2'd1;
+        output_read_ptr <= !output_read_ptr;
       end
-      output_fill <= output_fill + {1'b0, output_push} - {1'b0, output_pop};
+      output_fill <= output_fill + {1'b0, output_push || bypass_commit} - {1'b0, output_pop};
       if (error_pass || (output_pop && output_first[output_read_ptr])) begin
         infl_begin <= infl_begin + 8'd1;
       end
@@ -1323,7 +1373,7 @@ module vtx_descriptor_fetch (
 
   assign chain_valid = output_fill != 2'd0;
   assign chain_addr = output_addr[output_read_ptr];
-  assign chain_len = output_len[output_read_ptr];
+  assign chain_len = {18'd0, output_len[output_read_ptr]};
   assign chain_first = output_first[output_read_ptr];
   assign chain_last = output_last[output_read_ptr];
   assign chain_queue = output_queue[output_read_ptr];
@@ -1332,21 +1382,36 @@ module vtx_descriptor_fetch (
   assign chain_reads = output_reads[output_read_ptr];
 
   // ---------------------------------------------------------------
-  // DCACHE port: landing writes first, then the walk, then the stream
+  // DCACHE port: landing writes, then the walk, the meta row, the issuer
+  // and the stream
 
   logic         dcache_enable;
+  logic         dcache_write;
   logic [7:0]   dcache_addr;
+  logic [7:0]   walk_read_row;
 
-  assign dcache_enable = drain_write || walk_read_request || stream_read_grant;
+  assign meta_write = meta_pending && !drain_write && !walk_read_request;
+  assign issue_read_grant = issue_read_request && !drain_write && !walk_read_request && !meta_pending;
+  assign stream_read_grant = stream_request && !drain_write && !walk_read_request && !meta_pending
+                           && !issue_read_request;
+
+  assign walk_read_row = walk_meta_request ? {AREA_TOP, head_slot, 2'd0}
+                       : ((walk_state == WALK_READ) ? walk_row : eval_row);
+  assign dcache_enable = drain_write || walk_read_request || meta_pending || issue_read_request
+                       || stream_read_grant;
+  assign dcache_write = drain_write || meta_write;
   assign dcache_addr = drain_write ? drain_row
-                     : (walk_read_request ? walk_read_row : stream_row[7:0]);
+                     : walk_read_request ? walk_read_row
+                     : meta_pending ? {AREA_TOP, tail_slot, 2'd0}
+                     : issue_read_request ? issue_read_row
+                     : stream_row;
 
   vtx_sram_256x128 u_dcache (
     .clk    (clk),
     .enable (dcache_enable),
-    .write  (drain_write),
+    .write  (dcache_write),
     .addr   (dcache_addr),
-    .wdata  (drain_word),
+    .wdata  (drain_write ? drain_word : meta_row),
     .rdata  (dcache_rdata)
   );
 
@@ -1406,7 +1471,7 @@ module vtx_descriptor_fetch (
   // ---------------------------------------------------------------
   // Idle
 
-  assign idle = !claim_busy && !avail_pending && ((block_head == block_tail) || park_done) && !read_valid
-              && (entry_out == '0) && (land_fill == 4'd0) && !in_valid && !finish_valid;
+  assign idle = !claim_busy && !avail_pending && !meta_pending && (!walk_exists || park_done) && !read_valid
+              && (entry_out == '0) && (land_fill == 4'd0) && !finish_valid;
 
 endmodule

@@ -94,6 +94,8 @@ class Bench {
   bool stray_grants = false;
   unsigned empty_grants = 0;
   unsigned hold_cycles = 0;
+  unsigned long reads_taken = 0;
+  unsigned long beats_sent = 0;
 
   // context model
   bool claim_pending = false;
@@ -322,7 +324,7 @@ class Bench {
     top->eval();
     cycle++;
     if (hold) hold_cycles++;
-    if (top->rootp->vtx_descriptor_fetch__DOT__land_fill > 9) fail("landing buffer overflow");
+    if (top->rootp->vtx_descriptor_fetch__DOT__land_fill > 6) fail("landing buffer overflow");
 
     // scheduler
     if (sched_take) sched_valid = false;
@@ -376,6 +378,7 @@ class Bench {
     if (port_ready) deliver_beat();
     port_ready = !hold;
     if (read_take) {
+      reads_taken++;
       Read r;
       r.addr = read_addr;
       r.len = read_len;
@@ -422,6 +425,7 @@ class Bench {
     Read& r = reads[pick];
     uint64_t beat_addr = ((r.addr >> 5) << 5) + 32ull * r.sent;
     Beat& b = pipe[0];
+    beats_sent++;
     b.valid = true;
     for (int w = 0; w < 8; w++) b.data[w] = read32(beat_addr + 4 * w);
     b.info = r.info;
@@ -841,6 +845,44 @@ static int test_replay(unsigned seed) {
   return b.finish(done);
 }
 
+// four queues kept 224 chains deep with doorbells of 16, 200-cycle round trip
+static int test_queues(unsigned seed) {
+  Bench b("rate64_queues", seed);
+  b.latency = 200;
+  const unsigned queue_count = 4;
+  const unsigned size = 256;
+  const unsigned total = 1024;
+  for (unsigned q = 0; q < queue_count; q++) {
+    b.setup_queue(q, size, 0x10000 + q * 0x1000, 0x40002 + q * 0x200);
+    for (unsigned i = 0; i < size; i++) b.set_desc(q, i, 0x200000ull + q * 0x10000 + i * 128, 76, 0, 0);
+  }
+  b.reset();
+  unsigned posted[queue_count] = {};
+  auto feed = [&]() {
+    for (unsigned q = 0; q < queue_count; q++) {
+      Queue& queue = b.queues[q];
+      unsigned outstanding = (queue.written - queue.used) & 0xffff;
+      while (posted[q] < total && outstanding + 16 <= 224) {
+        for (unsigned k = 0; k < 16; k++) b.post(q, (posted[q] + k) % size);
+        posted[q] += 16;
+        outstanding += 16;
+        b.doorbell(q);
+      }
+    }
+  };
+  bool done = b.run(60000, feed);
+  size_t n = b.first_accept_cycles.size();
+  if (n > 1200) {
+    double per_chain = double(b.first_accept_cycles[n - 200] - b.first_accept_cycles[800]) / double(n - 1000);
+    printf("FIGURE fetch_cycles_per_chain_queues %.3f (chains 800 to %zu)\n", per_chain, n - 200);
+    printf("rate64_queues: %lu reads, %lu beats for %zu chains\n", b.reads_taken, b.beats_sent, n);
+    if (per_chain > 4.0) b.fail("chain rate %.3f cycles, target 4.0", per_chain);
+  } else {
+    b.fail("only %zu chains streamed, rate not measured", n);
+  }
+  return b.finish(done);
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   std::string which = argc > 1 ? argv[1] : "all";
@@ -856,6 +898,7 @@ int main(int argc, char** argv) {
   if (want("mixed_freeze")) failed += test_mixed(9 + seed, true, true);
   if (want("replay")) failed += test_replay(6);
   if (want("rate")) failed += test_contiguous(7, true);
+  if (want("queues")) failed += test_queues(11);
   printf("%s: %d test(s) failed\n", failed ? "FAIL" : "PASS", failed);
   return failed ? 1 : 0;
 }
