@@ -1,0 +1,28 @@
+# Lonavala-VTX synthesis settings for OpenROAD-flow-scripts
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export DESIGN_NAME     = lonavala_vtx
+export DESIGN_NICKNAME = lonavala_vtx
+export PLATFORM        = asap7
+
+# Sources
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_FILES      = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/lonavala_vtx.func.sdc
+
+# Macros
+MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x256 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Mapping
+# Flops and clock buffers take the first threshold named. RVT stays in the list
+# because the clock gate wrapper instantiates the RVT ICG.
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_REPEATABLE_BUILD = 1

@@ -1,0 +1,189 @@
+# Scan flop swap and chain stitching
+
+# Replace each DFFHQN by the SDFH of the same size and threshold. The two
+# masters differ in their pins, so odb can't swap them in place: the scan flop
+# is made beside the old one and takes over its name and nets. Synchronizer
+# first stages stay plain flops, so that no chain passes through one.
+proc scan_swap {} {
+  global sync_first_stage_pattern
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_en [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string match $sync_first_stage_pattern $name]} {
+      incr kept
+      continue
+    }
+    set nets {}
+    foreach term {D CLK QN} {
+      dict set nets $term [[$inst findITerm $term] getNet]
+    }
+    $inst rename "${name}.plain"
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+    odb::dbInst_destroy $inst
+    dict for {term net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $term] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $scan_en
+    incr swapped
+  }
+  puts "scan: swapped $swapped flops, kept $kept synchronizer first stages"
+}
+
+# Registers on each clock, found by walking the clock net from its port
+# through buffers and clock gates.
+proc clock_sinks {port} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {$pin eq "CLK" && [$inst findITerm SI] ne "NULL"} {
+        lappend sinks $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Order the flops of each chain by location: chain 0 on ring_clk, the core
+# flops split into the rest by x into bands of equal count, each band walked
+# in rows of alternating direction
+proc scan_order {chains} {
+  set block [ord::get_db_block]
+  set ring [clock_sinks ring_clk]
+  set core [clock_sinks core_clk]
+  set row_height 10.0
+  set dbu [$block getDbUnitsPerMicron]
+
+  set groups [list $ring]
+  set by_x [lsort -integer -index 1 [lmap inst $core {list $inst [lindex [$inst getLocation] 0]}]]
+  set bands [expr {$chains - 1}]
+  set count [llength $by_x]
+  for {set band 0} {$band < $bands} {incr band} {
+    set first [expr {$band * $count / $bands}]
+    set last [expr {($band + 1) * $count / $bands - 1}]
+    set members {}
+    foreach item [lrange $by_x $first $last] {
+      set inst [lindex $item 0]
+      lassign [$inst getLocation] x y
+      set row [expr {int($y / ($row_height * $dbu))}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend members [list $inst [expr {-$row}] $key]
+    }
+    set members [lsort -integer -index 2 $members]
+    lappend groups [lmap item [lsort -integer -index 1 $members] {lindex $item 0}]
+  }
+
+  return $groups
+}
+
+# Net that starts a chain: the scan input's net, past its port buffer
+proc chain_head {chain} {
+  set block [ord::get_db_block]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+  }
+  return $net
+}
+
+# Load that ends a chain: the input of the scan output's port buffer, or the port
+proc chain_tail {chain} {
+  set scan_out [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  set net [$scan_out getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        return [[$iterm getInst] findITerm A]
+      }
+    }
+  }
+  return $scan_out
+}
+
+# Remove buffers and tie cells left driving nothing, and their nets
+proc sweep_nets {nets} {
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]]} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$loads} continue
+    if {$driver ne "" && [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    } elseif {$driver ne ""} {
+      continue
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Join the flops into chains in location order, from the scan input to the
+# scan output. On a stitched design the chains are taken apart and joined
+# again in the new order. SDFH has only QN, so every chain inverts at each stage.
+proc scan_stitch {chains} {
+  set block [ord::get_db_block]
+  set groups [scan_order $chains]
+  set loose {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set previous [chain_head $chain]
+    set tail [chain_tail $chain]
+    foreach flop [lindex $groups $chain] {
+      set si [$flop findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        lappend loose [$si getNet]
+        $si disconnect
+      }
+      $si connect $previous
+      set qn [$flop findITerm QN]
+      if {[$qn getNet] eq "NULL"} {
+        $qn connect [odb::dbNet_create $block "[$flop getName].scan_qn"]
+      }
+      set previous [$qn getNet]
+    }
+    if {[$tail getNet] ne "NULL"} {
+      lappend loose [$tail getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+    puts "scan: chain $chain has [llength [lindex $groups $chain]] flops"
+  }
+  sweep_nets [lsort -unique $loose]
+}

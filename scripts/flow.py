@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+"""Lonavala-VTX physical flow stages."""
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def rtl_files():
+    listed = os.environ.get("RTL_FILES")
+    if listed:
+        return [Path(name) for name in listed.split()]
+    return sorted((ROOT / "rtl").glob("*.sv"))
+
+
+def openroad(script):
+    threads = os.environ.get("FLOW_THREADS", "8")
+    return ["openroad", "-exit", "-no_splash", "-threads", threads, str(ROOT / "flow" / script)]
+
+
+def stages(build):
+    settings = [ROOT / "flow" / "settings.tcl"]
+    sdc = [ROOT / "constraints" / "lonavala_vtx.func.sdc"]
+    return {
+        "synth": {
+            "inputs": rtl_files() + [ROOT / "flow" / "config.mk", ROOT / "scripts" / "flow_synth.sh"],
+            "outputs": [build / "1_synth.v"],
+            "command": [str(ROOT / "scripts" / "flow_synth.sh")],
+        },
+        "floorplan": {
+            "inputs": [build / "1_synth.v", ROOT / "flow" / "floorplan.tcl", ROOT / "flow" / "pins.tcl",
+                       ROOT / "flow" / "scan.tcl", ROOT / "flow" / "pin_order.txt"] + settings,
+            "outputs": [build / "2_floorplan.odb"],
+            "command": openroad("floorplan.tcl"),
+        },
+        "place": {
+            "inputs": [build / "2_floorplan.odb", ROOT / "flow" / "place.tcl", ROOT / "flow" / "scan.tcl"]
+                      + settings + sdc,
+            "outputs": [build / "3_place.odb"],
+            "command": openroad("place.tcl"),
+        },
+        "report": {
+            "inputs": [build / "3_place.odb", ROOT / "flow" / "report.tcl"] + settings + sdc,
+            "outputs": [build / "3_place_timing.rpt", build / "3_place_congestion.rpt", build / "3_place.png"],
+            "command": openroad("report.tcl"),
+        },
+    }
+
+
+# Hash the content of the inputs, never their dates
+def digest(paths, environment):
+    hasher = hashlib.sha256()
+    for path in paths:
+        hasher.update(str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path).encode())
+        hasher.update(path.read_bytes())
+    for key in environment:
+        hasher.update(f"{key}={os.environ.get(key, '')}".encode())
+    return hasher.hexdigest()
+
+
+def run_stage(name, stage, build, force):
+    missing = [path for path in stage["inputs"] if not path.exists()]
+    if missing:
+        sys.exit(f"flow: {name} lacks {', '.join(map(str, missing))}")
+    stamp = build / f"{name}.sha256"
+    current = digest(stage["inputs"], ["FLOW_THREADS", "FLOW_HOME", "ABC_AREA"])
+    done = stamp.exists() and stamp.read_text().strip() == current
+    if done and not force and all(path.exists() for path in stage["outputs"]):
+        print(f"flow: {name} is up to date")
+        return
+    print(f"flow: {name} runs, log in {build / (name + '.log')}")
+    stamp.unlink(missing_ok=True)
+    start = time.monotonic()
+    with open(build / f"{name}.log", "w") as log:
+        result = subprocess.run(stage["command"], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    minutes = (time.monotonic() - start) / 60
+    if result.returncode != 0 or not all(path.exists() for path in stage["outputs"]):
+        sys.exit(f"flow: {name} failed after {minutes:.1f} min, see {build / (name + '.log')}")
+    stamp.write_text(current + "\n")
+    print(f"flow: {name} done in {minutes:.1f} min")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the flow stages whose inputs have changed.")
+    parser.add_argument("stages", nargs="*", help="stages to reach, in order (default: all)")
+    parser.add_argument("--force", action="store_true", help="run the named stages even if up to date")
+    args = parser.parse_args()
+
+    build = Path(os.environ.get("FLOW_BUILD", ROOT / "build" / "flow")).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    os.environ["FLOW_BUILD"] = str(build)
+    table = stages(build)
+    wanted = args.stages or list(table)
+    unknown = [name for name in wanted if name not in table]
+    if unknown:
+        sys.exit(f"flow: no stage {', '.join(unknown)}; stages are {', '.join(table)}")
+
+    # Earlier stages come first, so that a changed input reaches every later stage
+    last = max(list(table).index(name) for name in wanted)
+    for name in list(table)[: last + 1]:
+        run_stage(name, table[name], build, args.force and name in wanted)
+
+
+if __name__ == "__main__":
+    main()
