@@ -91,7 +91,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # synchronizer, so it has no clocked budget. Bound the core reset pin to its
 # synchronizer within one core period.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
-# Drop the removal check of the core reset; the synchronizer takes any arrival
+# Drop the removal check of the core reset, since the synchronizer takes any arrival
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound the ring reset pin to its synchronizer within the ring port budget
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]

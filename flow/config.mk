@@ -24,5 +24,8 @@ export ASAP7_USE_VT           = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
+# ABC's area script, which still maps for delay, gave this design 4% less cell
+# area and 5% fewer cells than the speed script, and met timing at placement
+export ABC_AREA               = 1
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_REPEATABLE_BUILD = 1

@@ -42,7 +42,7 @@ initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -site $site
 source $platform/openRoad/make_tracks.tcl
 
-# Place a macro with its lower-left corner at x, y
+# Place a macro with its lower-left corner at x, y from the core's corner
 proc put_macro {role x y orient} {
   global core_margin
   set inst [find_macro $role]
@@ -101,19 +101,19 @@ put_macro infl [expr {$width - $dcache_width - $pair_channel - [macro_width infl
   [expr {$height - [macro_height infl]}] MY
 
 # Cut rows under the macros and their halos, then add taps
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Keep the placer out of the mouths of channels A and B
-foreach {role left right} [list a $channel_a [expr {$channel_a + $rob_channel}] \
-                                b $channel_b [expr {$channel_b + $rob_channel}]] {
+foreach {channel left right} [list A $channel_a [expr {$channel_a + $rob_channel}] \
+                                   B $channel_b [expr {$channel_b + $rob_channel}]] {
   set mouth [odb::dbBlockage_create $block \
     [expr {round(($core_margin + $left) * $dbu)}] \
     [expr {round(($core_margin + $rob_height - $mouth_depth) * $dbu)}] \
     [expr {round(($core_margin + $right) * $dbu)}] \
     [expr {round(($core_margin + $rob_height + $mouth_depth) * $dbu)}]]
   $mouth setSoft
-  puts "floorplan: soft blockage over the mouth of channel $role"
+  puts "floorplan: soft blockage over the mouth of channel $channel"
 }
 
 # Build the power grid

@@ -19,6 +19,7 @@ repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0
 # Place roughly, then stitch the chains by location
 global_placement -skip_nesterov_place -density $place_density
 scan_stitch $scan_chains
+sweep_dead_cells
 
 # Drop synthesis buffers and buffer the ports
 remove_buffers
@@ -44,6 +45,10 @@ check_placement -verbose
 estimate_parasitics -placement
 report_tns
 report_wns
+
+# Drop the cells that the second stitch left driving nothing. The timer is
+# done by now: removing them under the resizer crashed it.
+sweep_dead_cells
 
 write_db $build/3_place.odb
 puts "place: wrote $build/3_place.odb"

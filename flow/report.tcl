@@ -73,8 +73,9 @@ set regions [list \
 
 set congestion $build/3_place_congestion.rpt
 set stream [open $congestion w]
-puts $stream "Usage and capacity as the global router stores them for the gcells of each region."
-puts $stream "Clock nets are not routed. An overflow is a gcell whose usage exceeds its capacity.\n"
+puts $stream "Usage and capacity in tracks, summed over the gcells of each region. Usage counts"
+puts $stream "the tracks that supply straps, pins and macro obstructions take as well as signal"
+puts $stream "wires. Clock nets are not routed. An overflow is a gcell whose usage exceeds its capacity.\n"
 puts $stream [format "%-22s %-5s %8s %8s %7s %7s %9s" region layer usage capacity "use %" "max %" overflows]
 foreach {name box} $regions {
   lassign $box x0 y0 x1 y1

@@ -129,46 +129,42 @@ proc chain_tail {chain} {
 }
 
 # Remove buffers and tie cells left driving nothing, and their nets
-proc sweep_nets {nets} {
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[llength [$net getBTerms]]} continue
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { incr loads }
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$loads} continue
-    if {$driver ne "" && [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend nets [$iterm getNet]
-        }
+proc sweep_dead_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} continue
+      set output [$inst getFirstOutput]
+      set net [$output getNet]
+      if {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+        $output disconnect
+        odb::dbNet_destroy $net
       }
-      odb::dbInst_destroy $driver
-    } elseif {$driver ne ""} {
-      continue
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
     }
-    odb::dbNet_destroy $net
   }
+  puts "scan: removed $removed cells left driving nothing"
 }
 
 # Join the flops into chains in location order, from the scan input to the
 # scan output. On a stitched design the chains are taken apart and joined
-# again in the new order. SDFH has only QN, so every chain inverts at each stage.
+# again in the new order; the buffers that this leaves driving nothing stay
+# until sweep_dead_cells. SDFH has only QN, so every chain inverts at each stage.
 proc scan_stitch {chains} {
   set block [ord::get_db_block]
   set groups [scan_order $chains]
-  set loose {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [chain_head $chain]
     set tail [chain_tail $chain]
     foreach flop [lindex $groups $chain] {
       set si [$flop findITerm SI]
       if {[$si getNet] ne "NULL"} {
-        lappend loose [$si getNet]
         $si disconnect
       }
       $si connect $previous
@@ -178,12 +174,8 @@ proc scan_stitch {chains} {
       }
       set previous [$qn getNet]
     }
-    if {[$tail getNet] ne "NULL"} {
-      lappend loose [$tail getNet]
-    }
     $tail disconnect
     $tail connect $previous
     puts "scan: chain $chain has [llength [lindex $groups $chain]] flops"
   }
-  sweep_nets [lsort -unique $loose]
 }

@@ -16,6 +16,7 @@ set vt_names {LVT RVT SLVT}
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x256 fakeregfile_64x64}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 proc kit_libs {corner} {
@@ -54,11 +55,11 @@ proc read_kit {{with_lef 1}} {
 
 # Floorplan
 # The core is sized from the synthesized cell area after the scan swap. Taps,
-# port buffers and repair add about 3% by the end of placement, so the outline
+# port buffers and repair add about 4% by the end of placement, so the outline
 # allows for that to land at the target utilization.
 set target_utilization 0.52
 set aspect_ratio 2.0
-set placement_growth 1.03
+set placement_growth 1.04
 # The margin and the height grid are multiples of both the row height and the
 # M4 pitch, so that macros flush with the core edges have their pins on track
 set outline_grid 2.16
@@ -79,6 +80,11 @@ array set macro_query {
   infl   {fakeram_256x64 *u_infl*}
 }
 set macro_halo 2.0
+set rob_channel 18.0
+set centre_gap 30.0
+set pair_channel 10.0
+set tagrf_offset 30.0
+set mouth_depth 12.0
 
 proc find_macro {role} {
   global macro_query
@@ -94,11 +100,6 @@ proc find_macro {role} {
   }
   return [lindex $found 0]
 }
-set rob_channel 18.0
-set centre_gap 30.0
-set pair_channel 10.0
-set tagrf_offset 30.0
-set mouth_depth 12.0
 
 # Pins
 set pin_order_file $root/flow/pin_order.txt
@@ -124,10 +125,12 @@ set place_density 0.60
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_min_routing_layer M4
+
+# Scan
 set scan_chains 16
+set sync_first_stage_pattern {*first_stage*}
 
 # Reports at placement
 set band_height 40.0
 set congestion_layers {M2 M3 M4 M5 M6 M7}
 set image_width 1000
-set sync_first_stage_pattern {*first_stage*}
