@@ -1,21 +1,42 @@
 # Lonavala-VTX build and sign-off
 SHELL := /bin/bash
 CONFIG := signoff/lonavala_vtx.toml
-CONFIG_REVB := signoff/lonavala_vtx_revb.toml
 JOBS ?= 8
+FLOW := python3 scripts/flow.py
+OPENROAD_PYTHON := openroad -python -no_splash -exit
+PLACED := build/flow/3_place.odb
 
-.PHONY: test function early model lint synth floorplan place route final signoff views clean
+.PHONY: test function flow early checks place report lint unit model clean
 
-# CI: function checks, the flow through placement, and the early constraint check
-test: function place early floorplan-check
+# Continuous integration: function checks, the flow through placement, the
+# early constraint check and the floorplan, scan and threshold checks
+test: function flow early checks
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/function -j $(JOBS)
 
+flow place:
+	$(FLOW) place
+
+report:
+	$(FLOW) report
+
+early: flow
+	signoff run $(CONFIG) --early $(PLACED) -j $(JOBS)
+
+checks: flow
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PLACED)
+	$(OPENROAD_PYTHON) scripts/check_vt_share.py $(PLACED)
+
+# Development
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl -Isim --top-module lonavala_vtx \
-	  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	scripts/sim_models.sh build/models
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN --top-module lonavala_vtx scripts/lint.vlt \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	  sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.sv build/models/*.v
+
+unit:
+	for script in tests/unit/*/run.sh; do echo "unit: $$script"; bash $$script || exit 1; done
 
 model:
 	scripts/run_models.sh

@@ -6,7 +6,7 @@ source $root/flow/scan.tcl
 read_kit 0
 read_db $build/2_floorplan.odb
 set ::scan_pins_free 1
-read_sdc $func_sdc
+read_constraints $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$max_routing_layer
@@ -49,6 +49,11 @@ report_wns
 # Drop the cells that the second stitch left driving nothing. The timer is
 # done by now: removing them under the resizer crashed it.
 sweep_dead_cells
+
+# Stop on an illegal cell or macro, a loose supply or an unconstrained endpoint
+check_placement
+check_supplies
+check_constraints
 
 write_db $build/3_place.odb
 puts "place: wrote $build/3_place.odb"

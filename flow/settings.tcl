@@ -134,3 +134,36 @@ set sync_first_stage_pattern {*first_stage*}
 set band_height 40.0
 set congestion_layers {M2 M3 M4 M5 M6 M7}
 set image_width 1000
+
+# Checks that stop the flow
+# Read an SDC and stop on any object that it names and the design lacks
+proc read_constraints {sdc} {
+  sta::redirect_string_begin
+  read_sdc $sdc
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {[regexp {not found} $messages]} {
+    error "flow: $sdc names objects that the design lacks"
+  }
+}
+
+# Stop on an unconstrained endpoint, an unclocked register or a loop
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set messages [sta::redirect_string_end]
+  if {[string trim $messages] ne ""} {
+    puts $messages
+    error "flow: check_setup is not clean"
+  }
+  puts "flow: every endpoint is constrained"
+}
+
+# Stop on a supply net in more than one piece
+proc check_supplies {} {
+  foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+      error "flow: supply $net is not connected"
+    }
+  }
+}
