@@ -25,26 +25,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lonavala_vtx_tb",
-    "files": ["model/vtx_reference.sv", "tb/lonavala_vtx_tb.sv"],
+    "files": [
+      "model/vtx_reference.sv",
+      "tb/lonavala_vtx_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=small",
+      "+test=latency",
+      "+test=freeze",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=chains",
+      "+test=review"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vtx_reference.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lonavala_vtx.func.sdc"]},
-  "goal": {"figure": "bench_cpl_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lonavala_vtx.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cpl_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -174,8 +174,22 @@ proc scan_stitch {chains} {
       }
       set previous [$qn getNet]
     }
-    $tail disconnect
-    $tail connect $previous
+    # End the chain in an AND with scan_en, so that scan_out stays low in
+    # functional mode rather than show a data flop that has no reset
+    set gate [$block findInst "scan_out_gate_$chain"]
+    if {$gate eq "NULL"} {
+      set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+      [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+      set gate_net [odb::dbNet_create $block "scan_out_gate_$chain.y"]
+      [$gate findITerm Y] connect $gate_net
+      $tail disconnect
+      $tail connect $gate_net
+    }
+    set gate_input [$gate findITerm A]
+    if {[$gate_input getNet] ne "NULL"} {
+      $gate_input disconnect
+    }
+    $gate_input connect $previous
     puts "scan: chain $chain has [llength [lindex $groups $chain]] flops"
   }
 }

@@ -653,14 +653,21 @@ module vtx_assembler (
   always_ff @(posedge out_clock) begin
     if (skid_valid) begin
       tx_tdata <= skid_data;
-      tx_tkeep <= skid_keep;
-      tx_tlast <= skid_last;
       tx_tuser <= skid_user;
     end else begin
       tx_tdata <= final_data;
-      tx_tkeep <= final_keep;
-      tx_tlast <= insert_last;
       tx_tuser <= insert_queue;
+    end
+  end
+
+  // Reset the framing outputs so that the receiver never sees them unknown
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_tkeep <= 32'd0;
+      tx_tlast <= 1'b0;
+    end else if (out_load) begin
+      tx_tkeep <= skid_valid ? skid_keep : final_keep;
+      tx_tlast <= skid_valid ? skid_last : insert_last;
     end
   end
 

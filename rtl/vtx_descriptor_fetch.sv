@@ -74,7 +74,7 @@ module vtx_descriptor_fetch (
   localparam int BB = $clog2(BLOCKS);
   localparam int ENTRIES = 8;
   localparam int EB = $clog2(ENTRIES);
-  localparam int LAND = 6;
+  localparam int LAND = 10;
   localparam int QUEUED = 2;
   localparam int OUTPUT_DEPTH = 2;
 

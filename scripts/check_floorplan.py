@@ -199,6 +199,8 @@ def scan_loads(net, chain):
                 pins.append(iterm)
             elif iterm.getInst().getMaster().getName().startswith("BUF"):
                 pending.append(iterm.getInst().getFirstOutput().getNet())
+            elif iterm.getInst().getName() == f"scan_out_gate_{chain}" and iterm.getMTerm().getName() == "A":
+                pending.append(iterm.getInst().getFirstOutput().getNet())
     return pins, reaches_out
 
 

@@ -324,7 +324,7 @@ class Bench {
     top->eval();
     cycle++;
     if (hold) hold_cycles++;
-    if (top->rootp->vtx_descriptor_fetch__DOT__land_fill > 6) fail("landing buffer overflow");
+    if (top->rootp->vtx_descriptor_fetch__DOT__land_fill > 10) fail("landing buffer overflow");
 
     // scheduler
     if (sched_take) sched_valid = false;
