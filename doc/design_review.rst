@@ -32,7 +32,7 @@ microarchitecture document, and the last column names the testbench run
        cycle, so an 8-beat block stalls the completion port for 8 cycles
        (4.125 cycles a 64-byte packet).
      - A landing buffer drains one descriptor a cycle with its own ready
-       term. Its size was later raised to 8 beats (C6).
+       term. Its size was later raised to 10 beats (C6).
      - test=small, test=review
    * - R3
      - serious
@@ -150,8 +150,11 @@ microarchitecture document, and the last column names the testbench run
      - Next-avail moves past a whole block at the claim. A freeze after three
        of sixteen chains are walked leaves thirteen entries in neither the
        image nor INFL.
-     - The fetch finishes the block it has claimed before it stops.
-     - test=freeze, vtx_protocol model
+     - Every claimed chain stays in INFL. The fetch finishes the chain it is
+       walking and records each claimed, unwalked chain with its queue and
+       head, so the image holds it; an unfreeze walks it again and a restore
+       replays it from its head.
+     - test=freeze, test=review, vtx_protocol model
    * - C2
      - serious
      - CTX1 holds random data after power-up, so a queue that software never
@@ -185,9 +188,11 @@ microarchitecture document, and the last column names the testbench run
      - A 16-descriptor block lands in 8 back-to-back beats but drains in 16
        cycles, so a 4-beat landing buffer stalls the completion port on every
        block.
-     - An 8-beat landing buffer, and a fetch read is issued only with room
-       reserved for all its beats.
-     - test=small, test=review
+     - A 10-beat landing buffer, and a fetch read is issued only with room
+       reserved for all its beats. With 6 or 8 beats the sustained workload
+       still refused 22 or 7 cycles when reads of several queues returned
+       back to back.
+     - test=workload, test=small, test=review
    * - M1
      - serious
      - A doorbell sent before an avail re-read is written after it and moves

@@ -214,12 +214,14 @@ doorbell, refresh, fetch. A stream of doorbells for different queues could
 take every context cycle and starve the fetch, so a fetch claim that has
 waited through one doorbell update is served before the next doorbell update.
 
-The descriptor landing buffer holds 8 beats and drains one descriptor (half a
+The descriptor landing buffer holds 10 beats and drains one descriptor (half a
 beat) a cycle into DCACHE. A block of 16 descriptors is 8 beats and lands in 8
 cycles, faster than it drains. The fetch therefore issues an avail or
 descriptor read only when the landing buffer has room reserved for all of its
 beats, and frees the room as the beats drain. One 16-descriptor block in 64
-cycles, the 64-byte rate, leaves the buffer empty most of the time.
+cycles, the 64-byte rate, leaves the buffer empty most of the time. Reads of
+several queues can still return back to back; with 8 beats the sustained
+workload refused 7 cycles in 3,227, and with 10 it refused none.
 
 Release latency
 ---------------
@@ -456,12 +458,12 @@ fakeram7_256x256   4          33.25 x 84    2,793        11,172
 
 Standard cells were estimated at 10,200 um2 after scan, the clock tree and
 repair, counting the reorder write queues (about 4,300 flops) and a 4-beat
-descriptor landing buffer. The 8-beat landing buffer adds 1,024 flops, about
-400 um2 with their multiplexers, for about 10,600 um2. With the macros that
-is about 27,400 um2, which at 52% utilization is about 52,700 um2 of core, or
-about 325 x 162 um as a 2:1 rectangle with the long edge horizontal. The
-outline is set at RTL freeze from the measured area, and this estimate only
-places the regions.
+descriptor landing buffer, which gave about 325 x 162 um as a 2:1 rectangle
+at 52% utilization. The measured design is larger: the first syntheses of the
+full RTL gave 97,391 cells and 12,991 um2 of cells, which with the macros and
+4% for growth to placement sets the die at 358.56 x 179.28 um. The outline is
+fixed at RTL freeze from the measured area, and this figure only places the
+regions until then.
 
 =============================  =================================================
 region                         contents

@@ -1,0 +1,16 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at
+SS in ``func`` mode; before the clock tree it uses ideal clocks.
+
+==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
+run             commit       stage      cells        WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC       area (um2)
+==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
+place, first    (03:00 RTL)  placement  134,250      -1.97     -6.08     +20.3      3         not run   16,952
+place, second   ab73c6c      placement  97,391       0.00      0         +12.2      2         not run   12,991
+place, third    dd172f3      placement  102,759      -2.38     -2.38     +12.5      23        not run   13,410
+==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
+
+Records: ``place-2026-12-22.rst`` (the three placements) and
+``bench-2026-12-22.rst`` (the first bench runs on the full RTL).
