@@ -27,6 +27,8 @@ early: flow
 checks: flow
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PLACED)
 	$(OPENROAD_PYTHON) scripts/check_vt_share.py $(PLACED)
+	scripts/check_scan_shift.sh $(PLACED)
+	scripts/check_reset_x.sh build/flow/1_synth.v $(PLACED)
 
 # Development
 lint:
