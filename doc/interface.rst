@@ -259,16 +259,19 @@ Wait for BUSY = 0 after every command before the next one.
   host memory.
 * Lift a freeze: write CONTROL = 0. The engine re-reads the avail indices and
   goes on.
-* Restore: after a core reset and INIT_DONE, or while FROZEN, write
+* Restore: after a core reset and INIT_DONE, before any doorbell, write
   IMAGE_ADDR, then CONTROL = RESTORE, and wait for RESTORE_DONE. Then write
-  CONTROL = 0. Do not set RESTORE at any other time, and do not change
+  CONTROL = 0. A frozen engine still holds its claimed chains, so reset the
+  core before you restore into it. A RESTORE set at any other time is
+  ignored, and it must fall and rise again to be taken. Do not change
   CONTROL while RESTORE is 1 and RESTORE_DONE is 0.
-* After a core reset: write CONTROL (normally 0) before any other command.
-  Every command transfer carries CONTROL, and a FREEZE left set in the ring
-  node would freeze the empty engine and overwrite the image at IMAGE_ADDR.
-* After a ring reset: write CONTROL and IMAGE_ADDR with the values the core
-  should keep before any other command, because every command transfer
-  carries them.
+* After a core reset: write CONTROL (normally 0) before you rely on the
+  engine's freeze state. A command transfer carries CONTROL and IMAGE_ADDR,
+  with a mark for each saying whether it was written since the last
+  transfer, and the core applies only the marked ones, so a FREEZE left set
+  in the ring node is not applied again by an unrelated queue command.
+* After a ring reset: CONTROL and IMAGE_ADDR read 0 while the core keeps its
+  own values. Write them again before you read them back.
 
 Where requests meet
 -------------------

@@ -281,6 +281,9 @@ bytes, high byte first. The sum is formed as follows:
   Every one of them passes before the checksum field.
 * When ``csum_start`` is odd, the result is byte-swapped before the insert,
   because the words from ``csum_start`` pair bytes in the other parity.
+* The inserted value is the one's complement of the folded sum. A result of
+  0x0000 is sent as 0xFFFF, its other form, so that the value does not
+  depend on which zero the subtraction gives and UDP reads it as a checksum.
 
 When the field does not lie wholly inside the frame
 (``csum_start + csum_offset + 2`` above the frame length), the frame is sent
