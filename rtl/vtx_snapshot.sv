@@ -191,15 +191,29 @@ module vtx_snapshot (
   assign head = buffer[buffer_read];
   assign head_valid = head[64 * part];
 
+  // Slot 0 also collects the beat being saved. Its rows and entries are
+  // written through constant selects, because Yosys writes a variable
+  // select into an array word with a negative offset, which Verilator
+  // takes as offset 0.
   always_ff @(posedge clk) begin
     if (buffer_push) begin
       buffer[buffer_write] <= snap_beat_data;
-    end else if (state == STATE_SAVE_READ && !context_beat && !entry_present) begin
-      buffer[0][64 * part +: 64] <= 64'd0;
     end else if (state == STATE_SAVE_WAIT && snap_access_rsp_valid) begin
-      buffer[0][128 * part[0] +: 128] <= snap_access_rsp_rdata;
-    end else if (state == STATE_SAVE_WAIT && infl_snap_rsp_valid) begin
-      buffer[0][64 * part +: 64] <= infl_snap_rsp_entry;
+      for (int half = 0; half < 2; half++) begin
+        if (part[0] == 1'(half)) begin
+          buffer[0][128 * half +: 128] <= snap_access_rsp_rdata;
+        end
+      end
+    end else begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        if (part == 2'(quarter)) begin
+          if (state == STATE_SAVE_READ && !context_beat && !entry_present) begin
+            buffer[0][64 * quarter +: 64] <= 64'd0;
+          end else if (state == STATE_SAVE_WAIT && infl_snap_rsp_valid) begin
+            buffer[0][64 * quarter +: 64] <= infl_snap_rsp_entry;
+          end
+        end
+      end
     end
   end
 

@@ -311,6 +311,7 @@ module lonavala_vtx_tb;
   longint last_cpl_cycle = -1;
   int avail_reads_seen[QUEUES];
   int outstanding_reads = 0;
+  int peak_outstanding_reads = 0;
   longint last_request_cycle = 0;
 
   // Find what a read touches, for the access and split rules
@@ -361,6 +362,9 @@ module lonavala_vtx_tb;
         reads[tag].issued = cycle;
         issue_order.push_back(tag);
         outstanding_reads++;
+        if (outstanding_reads > peak_outstanding_reads) begin
+          peak_outstanding_reads = outstanding_reads;
+        end
       end
       read_requests++;
       last_request_cycle = cycle;
@@ -1308,6 +1312,7 @@ module lonavala_vtx_tb;
 
   task automatic check_counters();
     bit [63:0] counters;
+    bit [63:0] status;
     for (int i = 0; i < 6; i++) begin
       reg_read(REG_COUNTERS, counters);
       if (counters[15:0] == 16'(rejected_since_reset) && counters[47:16] == 32'(frames_since_reset)) begin
@@ -1319,6 +1324,10 @@ module lonavala_vtx_tb;
                      counters[15:0], counters[47:16], rejected_since_reset, frames_since_reset));
     end else begin
       note($sformatf("COUNTERS: %0d rejected, %0d sent", rejected_since_reset, frames_since_reset));
+    end
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_FROZEN] || status[STATUS_RESTORE_DONE]) begin
+      fail($sformatf("STATUS %h at the end of the run, expected FROZEN and RESTORE_DONE clear", status));
     end
   endtask
 
@@ -1859,10 +1868,15 @@ module lonavala_vtx_tb;
     frames_since_reset = 0;
     rejected_since_reset = 0;
     wait_status(STATUS_INIT_DONE, 1, 40, "after the core reset");
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_RESTORE_DONE]) begin
+      fail($sformatf("STATUS %h before the restore, expected RESTORE_DONE clear", status));
+    end
     note($sformatf("restore %0d inflight chains", replay_queue_ids.size()));
     reg_write(REG_CONTROL, 64'h2);
     wait_status(STATUS_RESTORE_DONE, 1, 400, "restore");
     reg_write(REG_CONTROL, 64'h0);
+    wait_status(STATUS_RESTORE_DONE, 0, 40, "after RESTORE is cleared");
     hold_publishing = 0;
     wait_all_done(40000, "after the restore");
     if (replay_queue_ids.size() != 0) begin
@@ -2224,9 +2238,11 @@ module lonavala_vtx_tb;
     create_queue(50, 64, 0);
     create_queue(51, 256, 0);
     create_queue(52, 64, 0);
+    create_queue(18, 1024, 505);
     setup_queue(50);
     setup_queue(51);
     setup_queue(52);
+    setup_queue(18);
 
     // Doorbell to a queue never set up: nothing is read or sent
     note("doorbell to a queue that was never set up");
@@ -2296,6 +2312,19 @@ module lonavala_vtx_tb;
     publish(52, specs, 1);
     wait_all_done(20000, "R9");
 
+    // Rejected chains wait behind the one frame at entry 510, so their used
+    // elements leave with it in one burst across entry 512. Queue 18 differs
+    // from queue 50 only in bit 5, so their context rows must stay apart.
+    note("used elements across entry 512 of a 1024-entry ring");
+    specs.delete();
+    for (int i = 0; i < 16; i++) begin
+      spec = simple_chain(rng.range(20, 200), 0, 0);
+      spec.special = (i == 5) ? SPECIAL_NONE : SPECIAL_INDIRECT;
+      specs.push_back(spec);
+    end
+    publish(18, specs, 1);
+    wait_all_done(20000, "1024-entry ring");
+
     // Buffers at lane 4 and back-to-back descriptor blocks
     note("buffers at lane 4, back-to-back descriptor blocks");
     specs.delete();
@@ -2311,6 +2340,7 @@ module lonavala_vtx_tb;
     // 9000-byte frames at a 500 ns round trip
     note("9000-byte frames at a 450-cycle round trip");
     round_trip = 450;
+    peak_outstanding_reads = 0;
     specs.delete();
     for (int i = 0; i < 6; i++) begin
       spec = simple_chain(9000, int'(rng.below(32)), rng.chance(50));
@@ -2319,6 +2349,11 @@ module lonavala_vtx_tb;
     end
     publish(51, specs, 1);
     wait_all_done(40000, "9000-byte frames");
+    note($sformatf("9000-byte frames: at most %0d reads outstanding", peak_outstanding_reads));
+    if (peak_outstanding_reads != TAGS) begin
+      fail($sformatf("at most %0d reads outstanding at a 450-cycle round trip, expected all %0d tags in use",
+                     peak_outstanding_reads, TAGS));
+    end
     round_trip = 225;
 
     // Freeze in the middle of a 16-entry avail block, with a doorbell while frozen
@@ -2346,6 +2381,7 @@ module lonavala_vtx_tb;
     check_context(50);
     check_context(51);
     check_context(52);
+    check_context(18);
     read_context(77, 1, row);
     if (row != '0) begin
       fail($sformatf("CTX1 row of queue 77, never set up, is %h after its doorbell", row));
