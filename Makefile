@@ -13,7 +13,7 @@ PLACED := build/flow/3_place.odb
 test: function flow early checks
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/function -j $(JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(JOBS)
 
 flow place:
 	$(FLOW) place
