@@ -48,22 +48,38 @@ checksum accumulators make up most of the area.
 
 ## What is closed and what is open
 
-Closed: the specification, interface description, design review and
-integration notes in `doc/`; the full-size RTL in `rtl/`; the Murphi models of
-the message protocol and the reorder pipeline (`make model`); the
-self-checking bench in `tb/` with its reference model in `model/`; the
-constraints for the `func` and `shift` modes; the flow through detailed
-placement with scan chains stitched.
+Closed, as of the commit that carries this README:
 
-Open: the runs listed in `tb/pending` and `signoff/pending`; the clock tree,
-routing, GDS, power and IR drop; coverage and mutants; revision B's ECO; RTL
-freeze.
+- the specification, interface description, microarchitecture, design review
+  and integration notes in `doc/`, with the Murphi models of the message
+  protocol and the reorder pipeline (`make model`);
+- the full-size RTL, with its unit benches in `tests/unit/`;
+- the top-level bench and reference model: all eleven runs pass under
+  `signoff run --only lock,design,bench`, mutants catch 26 of 30 over all
+  modules and 17 of 20 in control logic, and coverage is 98.25% of lines and
+  97.91% of branches (`runs/mutants-2026-12-22.rst`);
+- the constraints of the `func` and `shift` modes, which pass
+  `signoff run --early` on the placed database;
+- the flow through detailed placement, with scan chains stitched by location,
+  and the project's checks of the floorplan, the SLVT share, the scan shift
+  through all 16 chains and the four-state reset.
+
+Open:
+
+- the clock tree, routing, GDS, power and IR drop, and so every check of a
+  full `signoff run` that needs a routed database;
+- registers at the `dma_wr_ready`, `tx_tready` and `dma_rd_req_ready` pins,
+  which now reach their registers through about 15 gates;
+- RTL freeze and the die outline that it fixes;
+- revision B: its RTL patch is in `eco/revision_b.patch` and passes the
+  reorder and assembler unit benches, but the ECO script, its sign-off
+  configuration and its bench runs do not exist yet.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration run: `signoff run --only lock,design,bench`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, scan and threshold checks |
+| `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (about 25 minutes) |
 | `make flow` | synthesis, floorplan and placement into `build/flow/` (`python3 scripts/flow.py STAGE` runs one stage) |
 | `make report` | placed timing, congestion and the layout picture |
 | `make lint`, `make unit` | Verilator lint of the whole RTL, and the unit benches in `tests/unit/` |
