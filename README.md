@@ -96,11 +96,11 @@ Yosys with `read_slang`, Verilator and Python 3. Only `SIGNOFF PASS` from
 |---|---|
 | `rtl/` | the RTL, one module a file, with the SRAM, clock-gate and synchronizer wrappers |
 | `sim/` | behavioural models of the register file and the clock-gate cell |
-| `tb/`, `model/` | the top-level bench and its reference model; `tb/pending` lists its known misses |
+| `tb/`, `model/` | the top-level bench and its reference model |
 | `model/murphi/` | the protocol and reorder-pipeline models |
 | `constraints/` | the SDC of each mode |
 | `flow/` | synthesis settings and the floorplan, placement and report stages |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, microarchitecture, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | unit benches, and test inputs in `tests/cases/` |
