@@ -154,7 +154,7 @@ class Bench {
     failures++;
   }
 
-  // host memory helpers
+  // host memory access
   void write16(uint64_t a, uint16_t v) {
     memory[a] = v & 0xff;
     memory[a + 1] = v >> 8;
