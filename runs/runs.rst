@@ -12,6 +12,5 @@ place, second   ab73c6c      placement  97,391       0.00      0         +12.2  
 place, third    dd172f3      placement  102,759      -2.38     -2.38     +12.5      23        not run   13,410
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
-Records: ``place-2026-12-22.rst`` (the three placements),
-``bench-2026-12-22.rst`` (the first bench runs on the full RTL) and
-``mutants-2026-12-22.rst`` (the first mutant and coverage runs).
+Records in this folder: "Placement of the full RTL" (the three placements),
+"First bench runs on the full RTL" and "First mutant and coverage runs".

@@ -16,10 +16,10 @@ routed database.
 
 ## Targets and results
 
-Timing, area and congestion come from the third placement in
-`runs/place-2026-12-22.rst` (RTL and flow of commit dd172f3); the throughput
-and latency figures from the bench run in `runs/bench-2026-12-22.rst` on the
-same commit. SRAM timing rests on the kit's typical-only fakeram views, so
+Timing, area and congestion come from the third placement in the run record
+"Placement of the full RTL" (RTL and flow of commit dd172f3), and the
+throughput and latency figures from the run record "First bench runs on the
+full RTL" on the same commit; both are in `runs/`. SRAM timing rests on the kit's typical-only fakeram views, so
 every timing figure is an estimate. Nothing has a clock tree or routing yet.
 
 | target | specification | measured | state |
@@ -57,7 +57,7 @@ Closed, as of the commit that carries this README:
 - the top-level bench and reference model: all eleven runs pass under
   `signoff run --only lock,design,bench`, mutants catch 26 of 30 over all
   modules and 17 of 20 in control logic, and coverage is 98.25% of lines and
-  97.91% of branches (`runs/mutants-2026-12-22.rst`);
+  97.91% of branches (run record "First mutant and coverage runs");
 - the constraints of the `func` and `shift` modes, which pass
   `signoff run --early` on the placed database;
 - the flow through detailed placement, with scan chains stitched by location,
