@@ -49,6 +49,25 @@ def stages(build):
             "outputs": [build / "3_place_timing.rpt", build / "3_place_congestion.rpt", build / "3_place.png"],
             "command": openroad("report.tcl"),
         },
+        "cts": {
+            "inputs": [build / "3_place.odb", ROOT / "flow" / "cts.tcl", ROOT / "flow" / "corners.tcl"]
+                      + settings + sdc,
+            "outputs": [build / "4_cts.odb"],
+            "command": openroad("cts.tcl"),
+        },
+        "route": {
+            "inputs": [build / "4_cts.odb", ROOT / "flow" / "route.tcl", ROOT / "flow" / "corners.tcl"]
+                      + settings + sdc,
+            "outputs": [build / "5_route.odb"],
+            "command": openroad("route.tcl"),
+        },
+        "final": {
+            "inputs": [build / "5_route.odb", ROOT / "flow" / "final.tcl"]
+                      + settings,
+            "outputs": [build / "6_final.odb", build / "6_final.def", build / "6_final.v", build / "6_final.gds",
+                        build / "6_final.png"],
+            "command": openroad("final.tcl"),
+        },
     }
 
 

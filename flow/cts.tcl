@@ -1,0 +1,263 @@
+# Lonavala-VTX clock trees
+source [file join [file dirname [info script]] settings.tcl]
+source $root/flow/corners.tcl
+
+# Read the placed design at both corners with the test pins left free
+read_corners
+read_db $build/3_place.odb
+set ::scan_pins_free 1
+read_constraints $func_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_min_routing_layer-$max_routing_layer
+set_dont_use $dont_use
+
+# Estimate clock wires on M5, where the trees run. The platform's figure is
+# more than twice M5's resistance and would overbuild them.
+set_wire_rc -clock -layer M5
+
+# Take the macros' clock pins off core_clk. The builder would give them a
+# tree of their own, clocked well before their registers.
+set block [ord::get_db_block]
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $core_clock_net} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: took [llength $macro_clock_pins] macro clock pins off core_clk"
+
+# Split every clock gate into leaf gates over at most 24 flops each, placed
+# among their flops. A gate over hundreds of flops needs several tree levels
+# below it, so its clock pin and the check on its enable come that much
+# earlier than the flops that drive the enable.
+set gate_fanout 24
+
+proc bisect {iterms limit} {
+  if {[llength $iterms] <= $limit} { return [list $iterms] }
+  set points [lmap iterm $iterms {list $iterm {*}[[$iterm getInst] getLocation]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
+  set upper [lmap point [lrange $sorted $half end] {lindex $point 0}]
+  return [concat [bisect $lower $limit] [bisect $upper $limit]]
+}
+
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set gates [lmap inst [$block getInsts] {
+  expr {[$inst findITerm GCLK] ne "NULL" ? $inst : [continue]}
+}]
+set added 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [bisect $sinks $gate_fanout]
+  $gate setLocation {*}[centre [lindex $groups 0]]
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    set leaf [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_leaf$index"]
+    foreach pin {CLK ENA SE} {
+      [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_leaf$index"]
+    $net setSigType CLOCK
+    [$leaf findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $leaf setLocation {*}[centre $group]
+    $leaf setPlacementStatus PLACED
+    incr added
+  }
+}
+puts "cts: split [llength $gates] clock gates into [expr {[llength $gates] + $added}] leaf gates"
+
+# Build both trees of LVT buffers, like the flops
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -apply_ndr none
+
+# Hang each macro on the register tree by a buffer of its own beside its
+# clock pins, fed from the net that feeds the nearest leaf buffer. The macro
+# is then clocked with that leaf's flops and their leaf keeps its load: wired
+# onto the leaf net itself, the macro's pin and wire held its flops 100 ps late.
+set leaf_drivers {}
+foreach net [clock_leaf_nets core_clk] {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} continue
+  set feeds_buffer 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set feeds_buffer 1
+    }
+  }
+  # Take true leaves only: a buffer that also feeds buffers sits a level up
+  if {!$feeds_buffer} {
+    lappend leaf_drivers [$output getInst]
+  }
+}
+set macro_pins {}
+foreach iterm $macro_clock_pins {
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {macro pins} $macro_pins {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set nearest Inf
+  foreach driver $leaf_drivers {
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set leaf $driver
+    }
+  }
+  set name [string map {. _} [$macro getName]]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clock_macro_$name]
+  set net [odb::dbNet_create $block clock_macro_net_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked beside %s, %.1f um away" [$macro getName] [$leaf getName] \
+    [expr {$nearest / double($dbu)}]]
+}
+
+# Delay the early clock-gate branches. The builder clocks every gate at about
+# one depth, so a gate over a few flops clocks them up to 100 ps before the
+# ungated flops, which costs hold on their scan and data inputs and setup on
+# the gate's enable. A buffer ahead of the gate's clock pin, added a round at
+# a time until the branch's mean arrival lies within 12 ps of the ungated
+# flops' mean at the slow corner, closes that.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc first_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver findITerm GCLK] ne "NULL"} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delays 0
+proc delay_pin {iterm} {
+  global block delay_master delays
+  incr delays
+  set buffer [odb::dbInst_create $block $delay_master clock_delay_$delays]
+  set net [odb::dbNet_create $block clock_delay_net_$delays]
+  $net setSigType CLOCK
+  set old [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $old
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+set gate_tolerance 12.0
+for {set round 1} {$round <= 8} {incr round} {
+  set free {}
+  set gated {}
+  # Measure each flop's arrival as the port budgets do, by the helper that
+  # the constraints source
+  set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $arrivals core_clk] {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    set gate [first_gate [sta::sta_to_db_inst [$pin instance]]]
+    if {$gate eq ""} {
+      lappend free $time
+    } else {
+      dict lappend gated $gate $time
+    }
+  }
+  set target [mean $free]
+  set early 0
+  dict for {gate times} $gated {
+    if {[mean $times] < $target - $gate_tolerance} {
+      delay_pin [$gate findITerm CLK]
+      incr early
+    }
+  }
+  puts [format "cts: round %d, ungated mean %.1f ps, delayed %d of %d gates" $round $target $early \
+    [dict size $gated]]
+  if {!$early} break
+  estimate_parasitics -placement
+}
+
+# Read the constraints again, so that the port budgets count from the mean
+# arrival of the built tree
+set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+
+# Report the trees and timing before repair
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+report_tns
+report_wns
+report_worst_slack -min
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,vt_swap,buffer"
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the trees and timing after repair
+set report $build/4_cts_timing.rpt
+report_clock_skew -setup > $report
+report_clock_skew -hold >> $report
+report_clock_latency >> $report
+report_tns >> $report
+report_wns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [exec cat $report]
+
+global_connect
+check_placement
+check_supplies
+write_db $build/4_cts.odb
+puts "cts: wrote $build/4_cts.odb"
