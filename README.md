@@ -67,7 +67,11 @@ Closed, as of the commit that carries this README:
 Open:
 
 - the clock tree, routing, GDS, power and IR drop, and so every check of a
-  full `signoff run` that needs a routed database;
+  full `signoff run` that needs a routed database. The first trials of the
+  clock-tree and global-route stages (run record "First clock-tree and
+  global-route trials") built a tree with port registers within 21.7 ps of
+  the mean arrival, but left setup at -251.7 ps after repair at global route
+  and hold unrepaired, so detailed routing has not started;
 - registers at the `dma_wr_ready`, `tx_tready` and `dma_rd_req_ready` pins,
   which now reach their registers through about 15 gates;
 - RTL freeze and the die outline that it fixes;
