@@ -10,9 +10,15 @@ run             commit       stage      cells        WNS (ps)  TNS (ps)  hold (p
 place, first    (03:00 RTL)  placement  134,250      -1.97     -6.08     +20.3      3         not run   16,952
 place, second   ab73c6c      placement  97,391       0.00      0         +12.2      2         not run   12,991
 place, third    dd172f3      placement  102,759      -2.38     -2.38     +12.5      23        not run   13,410
+place, CI       a8a94de      placement  103,525      -7.51     -33.46    -          -         not run   -
 cts, third      (04:42 RTL)  cts        -            -22.9     -58.5     -62.0      -         not run   -
 global route    (04:42 RTL)  groute     -            -251.7    -75,600   -287       0         not run   -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
+
+The row "place, CI" is the placement that ``make test`` made from a clean
+clone of commit a8a94de, where the snapshot writes its saved beat through
+constant selects; it took 19 minutes with the function checks and passed every
+check it runs (SLVT 6.6%).
 
 Records in this folder: "Placement of the full RTL" (the three placements),
 "First bench runs on the full RTL", "First mutant and coverage runs" and
