@@ -192,8 +192,8 @@ set gate_tolerance 12.0
 for {set round 1} {$round <= 8} {incr round} {
   set free {}
   set gated {}
-  # Measure each flop's arrival as the port budgets do, by the helper that
-  # the constraints source
+  # Measure each flop's arrival as the port budgets do, with the clock_arrival
+  # procedures that the constraints source
   set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
   dict for {pin corners} [dict get $arrivals core_clk] {
     set time [sta::time_sta_ui [dict get $corners slow]]
