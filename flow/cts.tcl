@@ -1,6 +1,7 @@
 # Lonavala-VTX clock trees
 source [file join [file dirname [info script]] settings.tcl]
 source $root/flow/corners.tcl
+source $root/flow/scan.tcl
 
 # Read the placed design at both corners with the test pins left free
 read_corners
@@ -117,6 +118,8 @@ foreach net [clock_leaf_nets core_clk] {
     lappend leaf_drivers [$output getInst]
   }
 }
+# Drive each macro's clock pins, about 70 fF, with the tree's largest buffer
+set macro_clock_master [[ord::get_db] findMaster $clock_root_buffer]
 set macro_pins {}
 foreach iterm $macro_clock_pins {
   dict lappend macro_pins [$iterm getInst] $iterm
@@ -134,7 +137,7 @@ dict for {macro pins} $macro_pins {
     }
   }
   set name [string map {. _} [$macro getName]]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clock_macro_$name]
+  set buffer [odb::dbInst_create $block $macro_clock_master clock_macro_$name]
   set net [odb::dbNet_create $block clock_macro_net_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
@@ -218,6 +221,10 @@ for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
 }
 
+# Stitch the chains again, grouped by clock leaf
+scan_stitch $scan_chains leaf
+sweep_dead_cells
+
 # Read the constraints again, so that the port budgets count from the mean
 # arrival of the built tree
 set ::clock_tree_built 1
@@ -232,7 +239,9 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Repair setup, then hold at both corners
+# Buffer the enable nets of the split gates, which now reach leaf gates
+# spread over their flops, then repair setup, then hold at both corners
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,vt_swap,buffer"
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin

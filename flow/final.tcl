@@ -1,7 +1,7 @@
 # Lonavala-VTX fill and stream-out
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 
 # Fill every row. The placer fills beside each cell with a filler of that
 # cell's threshold, so every threshold needs its own (DPL-0050 without).

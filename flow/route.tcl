@@ -16,9 +16,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_dont_use $dont_use
 
 # Route globally, writing the congestion report first. Without
-# -allow_congestion the router stops the stage on any overflow.
+# -allow_congestion the router stops the stage on any overflow. Without
+# -resistance_aware, long nets took M2 and M3 around the reorder banks, and
+# the worst setup path read -874 ps against -43 ps with it.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -verbose -congestion_iterations 30 \
+global_route -verbose -congestion_iterations 30 -resistance_aware \
   -congestion_report_file $build/5_route_congestion.rpt
 
 # Report timing on the global routes
@@ -40,7 +42,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap,vt_s
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $build/5_route_congestion_repaired.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $build/5_route_congestion_repaired.rpt
 global_connect
 write_db $build/5_1_global.odb
 puts "route: wrote $build/5_1_global.odb"
@@ -79,3 +81,21 @@ check_antennas
 
 write_db $build/5_route.odb
 puts "route: wrote $build/5_route.odb"
+
+# Extract the routes for the ECO stage, after the database is written,
+# because extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+set report $build/5_route_extracted.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+puts [exec cat $report]

@@ -59,7 +59,11 @@ proc clock_sinks {port} {
       } elseif {$pin eq "CLK" && [$inst findITerm SI] ne "NULL"} {
         lappend sinks $inst
       } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst getFirstOutput] getNet]
+        # Skip the tree builder's dummy loads, which drive nothing
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
       }
     }
   }
@@ -96,6 +100,29 @@ proc scan_order {chains} {
   }
 
   return $groups
+}
+
+# Group each chain's flops by the clock net at their clock pins, keeping the
+# location order inside a group and the order in which groups first appear.
+# After the clock tree, neighbours on different leaves can be clocked 100 ps
+# apart, and every such step on a chain costs hold buffers.
+proc scan_order_by_leaf {groups} {
+  set ordered {}
+  foreach group $groups {
+    set first {}
+    set keyed {}
+    set index 0
+    foreach flop $group {
+      set leaf [[$flop findITerm CLK] getNet]
+      if {![dict exists $first $leaf]} {
+        dict set first $leaf $index
+      }
+      lappend keyed [list $flop [dict get $first $leaf] $index]
+      incr index
+    }
+    lappend ordered [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
+  }
+  return $ordered
 }
 
 # Net that starts a chain: the scan input's net, past its port buffer
@@ -156,9 +183,12 @@ proc sweep_dead_cells {} {
 # scan output. On a stitched design the chains are taken apart and joined
 # again in the new order; the buffers that this leaves driving nothing stay
 # until sweep_dead_cells. SDFH has only QN, so every chain inverts at each stage.
-proc scan_stitch {chains} {
+proc scan_stitch {chains {order location}} {
   set block [ord::get_db_block]
   set groups [scan_order $chains]
+  if {$order eq "leaf"} {
+    set groups [scan_order_by_leaf $groups]
+  }
   for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [chain_head $chain]
     set tail [chain_tail $chain]

@@ -58,11 +58,17 @@ def stages(build):
         "route": {
             "inputs": [build / "4_cts.odb", ROOT / "flow" / "route.tcl", ROOT / "flow" / "corners.tcl"]
                       + settings + sdc,
-            "outputs": [build / "5_route.odb"],
+            "outputs": [build / "5_route.odb", build / "5_route.spef"],
             "command": openroad("route.tcl"),
         },
+        "eco": {
+            "inputs": [build / "5_route.odb", build / "5_route.spef", ROOT / "flow" / "eco.tcl",
+                       ROOT / "flow" / "corners.tcl"] + settings + sdc,
+            "outputs": [build / "5_eco.odb"],
+            "command": openroad("eco.tcl"),
+        },
         "final": {
-            "inputs": [build / "5_route.odb", ROOT / "flow" / "final.tcl"]
+            "inputs": [build / "5_eco.odb", ROOT / "flow" / "final.tcl"]
                       + settings,
             "outputs": [build / "6_final.odb", build / "6_final.def", build / "6_final.v", build / "6_final.gds",
                         build / "6_final.png"],
@@ -119,10 +125,17 @@ def main():
     if unknown:
         sys.exit(f"flow: no stage {', '.join(unknown)}; stages are {', '.join(table)}")
 
-    # Earlier stages come first, so that a changed input reaches every later stage
-    last = max(list(table).index(name) for name in wanted)
-    for name in list(table)[: last + 1]:
-        run_stage(name, table[name], build, args.force and name in wanted)
+    # Run the stages that the wanted ones read from, earlier stages first, so
+    # that a changed input reaches every later stage
+    needed = set(wanted)
+    for name in reversed(list(table)):
+        if name in needed:
+            for earlier, stage in table.items():
+                if set(stage["outputs"]) & set(table[name]["inputs"]):
+                    needed.add(earlier)
+    for name in table:
+        if name in needed:
+            run_stage(name, table[name], build, args.force and name in wanted)
 
 
 if __name__ == "__main__":

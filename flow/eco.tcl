@@ -1,0 +1,102 @@
+# Lonavala-VTX timing ECO on the routed database
+source [file join [file dirname [info script]] settings.tcl]
+source $root/flow/corners.tcl
+
+# Read the routed design at both corners
+read_corners
+read_db $build/5_route.odb
+set ::scan_pins_free 1
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_min_routing_layer-$max_routing_layer
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Load the route stage's extraction at both corners. Extracting here would
+# drop the router's patches from the database that this stage writes.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+
+# Report timing on the extracted routes
+set report $build/5_eco_timing.rpt
+set stream [open $report w]
+puts $stream "before the ECO, extracted routes"
+close $stream
+report_tns >> $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+puts [exec cat $report]
+
+# Note each cell's master and place, to find the nets that the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair on the extracted parasitics: slews first, then setup, then hold.
+# Buffers are not removed, because removal under incremental routing stopped
+# the router with GRT-0228 at global route.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "sizeup,swap,vt_swap,buffer"
+repair_timing -hold -hold_margin 12 -setup_margin 0
+detailed_placement
+check_placement
+
+# Take the wires off every net on a new, resized or moved cell
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+# Route the touched nets again
+global_route -end_incremental -resistance_aware
+global_connect
+set_thread_count 8
+detailed_route -output_drc $build/5_eco_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+check_antennas
+write_db $build/5_eco.odb
+puts "eco: wrote $build/5_eco.odb"
+
+# Report timing on the new routes, extracted after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_eco.spef
+}
+set stream [open $report a]
+puts $stream "after the ECO, extracted routes"
+close $stream
+report_tns >> $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+puts [exec cat $report]
