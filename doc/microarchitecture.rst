@@ -508,7 +508,10 @@ packs each packet's bytes into 256-bit beats from lane 0, sums the prefix
 before csum_start from the packed beats, inserts
 ``~fold(total - prefix)`` at ``csum_start + csum_offset`` when ``NEEDS_CSUM``
 is set (a result of 0x0000 is sent as 0xFFFF), and drives the stream with ``tkeep`` contiguous from lane 0, ``tlast``
-on the last beat and ``tuser`` = queue on every beat.
+on the last beat and ``tuser`` = queue on every beat. The ``tx_`` port
+registers are backed by a one-beat skid register in the same way as the used
+writer's ``dma_wr_`` port. While the skid register is full the aligner and
+checksum stages stall, and ``tx_tready`` reaches no clock gate enable.
 
 ==============================  ===  ==========================================
 signal                          dir  meaning
@@ -535,6 +538,16 @@ written, then the used index (2 bytes at ``used_addr + 2``). Holds the
 ``dma_wr_`` port registers and takes snapshot image beats when
 ``snap_write_valid`` is high.
 
+A skid register of one beat sits behind the port registers. The writer hands
+over a beat whenever the skid register is empty. The beat goes to the port
+registers when they are free and waits in the skid register when
+``dma_wr_ready`` holds them. The port registers' clock gate opens for a skid
+beat or a new beat, and the skid register's gate for every new beat.
+``dma_wr_ready`` only selects what the registers load and reaches no gate
+enable.
+While ``dma_wr_ready`` stays high the skid register stays empty and the port
+carries a beat every cycle.
+
 ==============================  ===  ==========================================
 signal                          dir  meaning
 ==============================  ===  ==========================================
@@ -548,7 +561,7 @@ signal                          dir  meaning
 ``snap_write_data[255:0]``      in
 ``idle``                        out  level: no entry at or before
                                      ``infl_begin`` left to retire, and the
-                                     port register empty
+                                     port and skid registers empty
 ==============================  ===  ==========================================
 
 vtx_snapshot

@@ -193,9 +193,7 @@ module vtx_assembler (
 
   // Output and skid registers
   logic         out_ready;
-  logic         out_load;
   logic         skid_valid;
-  logic         skid_load;
   logic [255:0] skid_data;
   logic [31:0]  skid_keep;
   logic         skid_last;
@@ -614,10 +612,10 @@ module vtx_assembler (
     end
   end
 
-  // Drive the stream, parking one beat in the skid register when the output is held
+  // Drive the stream, parking one beat in the skid register when the output is held.
+  // Open the clock gates without tx_tready and let it only select what the
+  // output flops load, to keep it within two gates of every flop.
   assign out_ready = !tx_tvalid || tx_tready;
-  assign out_load  = out_ready && (skid_valid || insert_move);
-  assign skid_load = insert_move && !out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -628,7 +626,7 @@ module vtx_assembler (
       if (out_ready) begin
         tx_tvalid <= skid_valid || insert_move;
       end
-      skid_valid  <= skid_valid ? !out_ready : skid_load;
+      skid_valid  <= (skid_valid || insert_move) && !out_ready;
       packet_sent <= tx_tvalid && tx_tready && tx_tlast;
     end
   end
@@ -638,25 +636,27 @@ module vtx_assembler (
 
   vtx_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (out_load),
+    .enable  (skid_valid || insert_move),
     .scan_en (scan_en),
     .gclk    (out_clock)
   );
 
   vtx_clock_gate u_skid_gate (
     .clk     (clk),
-    .enable  (skid_load),
+    .enable  (insert_move),
     .scan_en (scan_en),
     .gclk    (skid_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    if (skid_valid) begin
-      tx_tdata <= skid_data;
-      tx_tuser <= skid_user;
-    end else begin
-      tx_tdata <= final_data;
-      tx_tuser <= insert_queue;
+    if (out_ready) begin
+      if (skid_valid) begin
+        tx_tdata <= skid_data;
+        tx_tuser <= skid_user;
+      end else begin
+        tx_tdata <= final_data;
+        tx_tuser <= insert_queue;
+      end
     end
   end
 
@@ -665,9 +665,14 @@ module vtx_assembler (
     if (!rst_n) begin
       tx_tkeep <= 32'd0;
       tx_tlast <= 1'b0;
-    end else if (out_load) begin
-      tx_tkeep <= skid_valid ? skid_keep : final_keep;
-      tx_tlast <= skid_valid ? skid_last : insert_last;
+    end else if (out_ready) begin
+      if (skid_valid) begin
+        tx_tkeep <= skid_keep;
+        tx_tlast <= skid_last;
+      end else if (insert_move) begin
+        tx_tkeep <= final_keep;
+        tx_tlast <= insert_last;
+      end
     end
   end
 

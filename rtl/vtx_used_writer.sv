@@ -61,9 +61,14 @@ module vtx_used_writer (
 
   state_t state;
   logic   port_free;
+  logic   port_room;
+  logic   skid_valid;
   logic   retire_now;
 
+  // Take a beat only while the skid register is empty. The port's ready then
+  // reaches the port and skid flops but no clock gate enable.
   assign port_free = !dma_wr_valid || dma_wr_ready;
+  assign port_room = !skid_valid;
 
   // Read begun entries in order, as far as the buffer has room
   logic [7:0] read_index;
@@ -141,7 +146,7 @@ module vtx_used_writer (
   // as the index beat of the last one leaves.
   logic burst_closing;
 
-  assign burst_closing = state == STATE_IDLE || (state == STATE_INDEX && port_free);
+  assign burst_closing = state == STATE_IDLE || (state == STATE_INDEX && port_room);
   assign raise = burst_closing && forming_count != 5'd0 && !admit;
 
   always_ff @(posedge clk) begin
@@ -284,7 +289,7 @@ module vtx_used_writer (
   logic writer_beat;
 
   assign writer_beat = state == STATE_ELEMENT || state == STATE_SPLIT || state == STATE_INDEX;
-  assign retire_now = port_free && (split || (state == STATE_ELEMENT && !crossing));
+  assign retire_now = port_room && (split || (state == STATE_ELEMENT && !crossing));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -307,7 +312,7 @@ module vtx_used_writer (
           end
         end
         STATE_ELEMENT, STATE_SPLIT: begin
-          if (port_free) begin
+          if (port_room) begin
             if (state == STATE_ELEMENT && crossing) begin
               state <= STATE_SPLIT;
             end else if (remaining == 5'd1) begin
@@ -320,7 +325,7 @@ module vtx_used_writer (
         STATE_INDEX: begin
           if (raise) begin
             state <= STATE_REQUEST;
-          end else if (port_free) begin
+          end else if (port_room) begin
             state <= STATE_IDLE;
           end
         end
@@ -339,49 +344,86 @@ module vtx_used_writer (
     end
   end
 
-  // DMA write port register. Image beats pass only between bursts.
-  logic snap_take;
+  // DMA write port and skid registers. Image beats pass only between bursts.
+  logic         snap_take;
+  logic         beat_take;
+  logic [63:0]  beat_addr;
+  logic [255:0] beat_data;
+  logic [31:0]  beat_be;
+  logic [63:0]  skid_addr;
+  logic [255:0] skid_data;
+  logic [31:0]  skid_be;
 
-  assign snap_write_ready = port_free && state == STATE_IDLE;
+  assign snap_write_ready = port_room && state == STATE_IDLE;
   assign snap_take = snap_write_valid && snap_write_ready;
+  assign beat_take = port_room && (writer_beat || snap_take);
+
+  always_comb begin
+    if (state == STATE_INDEX) begin
+      beat_addr = {ring_high, ring_low[15:3], 5'd0};
+      beat_data = {16{index_after}};
+      beat_be = 32'h0000_0003 << index_lane;
+    end else if (writer_beat) begin
+      beat_addr = {element_beat, 5'd0};
+      beat_data = element_data;
+      beat_be = element_be;
+    end else begin
+      beat_addr = snap_write_addr;
+      beat_data = snap_write_data;
+      beat_be = 32'hffff_ffff;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dma_wr_valid <= 1'b0;
-    end else if (port_free) begin
-      dma_wr_valid <= writer_beat || snap_take;
+      skid_valid <= 1'b0;
+    end else begin
+      if (port_free) begin
+        dma_wr_valid <= skid_valid || beat_take;
+      end
+      skid_valid <= (skid_valid || beat_take) && !port_free;
     end
   end
 
-  // Gate the clock of the beat register
-  logic port_load;
+  // Gate the clocks of the port and skid registers
   logic port_gclk;
-
-  assign port_load = port_free && (writer_beat || snap_take);
+  logic skid_gclk;
 
   vtx_clock_gate u_port_gate (
     .clk     (clk),
-    .enable  (port_load),
+    .enable  (skid_valid || beat_take),
     .scan_en (scan_en),
     .gclk    (port_gclk)
   );
 
+  vtx_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (beat_take),
+    .scan_en (scan_en),
+    .gclk    (skid_gclk)
+  );
+
   always_ff @(posedge port_gclk) begin
-    if (state == STATE_INDEX) begin
-      dma_wr_addr <= {ring_high, ring_low[15:3], 5'd0};
-      dma_wr_data <= {16{index_after}};
-      dma_wr_be <= 32'h0000_0003 << index_lane;
-    end else if (writer_beat) begin
-      dma_wr_addr <= {element_beat, 5'd0};
-      dma_wr_data <= element_data;
-      dma_wr_be <= element_be;
-    end else begin
-      dma_wr_addr <= snap_write_addr;
-      dma_wr_data <= snap_write_data;
-      dma_wr_be <= 32'hffff_ffff;
+    if (port_free) begin
+      if (skid_valid) begin
+        dma_wr_addr <= skid_addr;
+        dma_wr_data <= skid_data;
+        dma_wr_be <= skid_be;
+      end else begin
+        dma_wr_addr <= beat_addr;
+        dma_wr_data <= beat_data;
+        dma_wr_be <= beat_be;
+      end
     end
   end
 
-  assign idle = infl_head == infl_begin && state == STATE_IDLE && !dma_wr_valid;
+  always_ff @(posedge skid_gclk) begin
+    skid_addr <= beat_addr;
+    skid_data <= beat_data;
+    skid_be <= beat_be;
+  end
+
+  assign idle = infl_head == infl_begin && state == STATE_IDLE && !dma_wr_valid && !skid_valid;
 
 endmodule
