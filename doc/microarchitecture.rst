@@ -222,7 +222,7 @@ the chains to the gather. It owns DCACHE and INFL. DCACHE rows 0 to 191 are
 the descriptor ring, and rows 192 to 255 hold 16 block areas of 4 rows, each
 with the block's claim in one row and its avail entries, as they landed, in
 up to three. Up to 16 blocks are in flight. Descriptor and avail beats land
-in a 6-beat buffer that drains half a beat a cycle into DCACHE, and each read
+in a 10-beat buffer that drains half a beat a cycle into DCACHE, and each read
 is issued only with room reserved for its beats, so ``hold`` rises only when
 reads return faster than they were spaced. A claim is made only while 16 INFL
 entries are free, and a one-descriptor chain with nothing queued ahead goes
@@ -234,6 +234,14 @@ Once ``freeze`` is high it finishes the block that it has claimed, walks every
 chain of it, and then claims no more until ``freeze`` falls. DCACHE rows and
 INFL entries are reserved before a read is issued, so the walk never waits for
 space once its data has landed.
+
+Each drained half beat passes through a store stage (``store_valid``,
+``store_row``, ``store_word``) and is written into DCACHE one cycle later.
+The macro's write inputs then come from flops and not from the landing
+buffer's select. A store write takes the DCACHE port ahead of every read. The
+landed bits of a read are still set when its last half leaves the buffer, and
+the first read that they allow waits behind that half's store write. A walk
+therefore starts one cycle later than it would without the stage.
 
 =================================  ===  ========================================
 signal                             dir  meaning

@@ -293,6 +293,9 @@ module vtx_descriptor_fetch (
   // DCACHE port
   logic         drain_write;
   logic         drain_pop;
+  logic         store_valid;
+  logic [7:0]   store_row;
+  logic [127:0] store_word;
   logic         walk_read_request;
   logic         walk_grant;
   logic         meta_write;
@@ -728,6 +731,25 @@ module vtx_descriptor_fetch (
   // those four cycles because it writes a half beat every cycle.
   assign hold = land_fill >= 4'(LAND - 1);
 
+  // Register each drained half for its DCACHE write, to keep the landing
+  // select off the macro's inputs. The landed bits still rise at the pop, a
+  // cycle before the write, which is safe only because a store write wins
+  // the DCACHE port over every read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_valid <= 1'b0;
+    end else begin
+      store_valid <= drain_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_write) begin
+      store_row <= drain_row;
+      store_word <= drain_word;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < LAND; i++) begin
       if (beat_valid && land_write_select[i]) begin
@@ -906,7 +928,7 @@ module vtx_descriptor_fetch (
 
   assign walk_read_request = walk_meta_request || ((walk_state == WALK_READ) && entry_landed[entry_current])
                            || eval_read;
-  assign walk_grant = walk_read_request && !drain_write;
+  assign walk_grant = walk_read_request && !store_valid;
 
   // Roll the reads back when a chain leaves its read. The rollback acts one
   // cycle later, in the first cycle of the slow read, to keep the
@@ -1382,7 +1404,7 @@ module vtx_descriptor_fetch (
   assign chain_reads = output_reads[output_read_ptr];
 
   // ---------------------------------------------------------------
-  // DCACHE port: landing writes, then the walk, the meta row, the issuer
+  // DCACHE port: store writes, then the walk, the meta row, the issuer
   // and the stream
 
   logic         dcache_enable;
@@ -1390,17 +1412,17 @@ module vtx_descriptor_fetch (
   logic [7:0]   dcache_addr;
   logic [7:0]   walk_read_row;
 
-  assign meta_write = meta_pending && !drain_write && !walk_read_request;
-  assign issue_read_grant = issue_read_request && !drain_write && !walk_read_request && !meta_pending;
-  assign stream_read_grant = stream_request && !drain_write && !walk_read_request && !meta_pending
+  assign meta_write = meta_pending && !store_valid && !walk_read_request;
+  assign issue_read_grant = issue_read_request && !store_valid && !walk_read_request && !meta_pending;
+  assign stream_read_grant = stream_request && !store_valid && !walk_read_request && !meta_pending
                            && !issue_read_request;
 
   assign walk_read_row = walk_meta_request ? {AREA_TOP, head_slot, 2'd0}
                        : ((walk_state == WALK_READ) ? walk_row : eval_row);
-  assign dcache_enable = drain_write || walk_read_request || meta_pending || issue_read_request
+  assign dcache_enable = store_valid || walk_read_request || meta_pending || issue_read_request
                        || stream_read_grant;
-  assign dcache_write = drain_write || meta_write;
-  assign dcache_addr = drain_write ? drain_row
+  assign dcache_write = store_valid || meta_write;
+  assign dcache_addr = store_valid ? store_row
                      : walk_read_request ? walk_read_row
                      : meta_pending ? {AREA_TOP, tail_slot, 2'd0}
                      : issue_read_request ? issue_read_row
@@ -1411,7 +1433,7 @@ module vtx_descriptor_fetch (
     .enable (dcache_enable),
     .write  (dcache_write),
     .addr   (dcache_addr),
-    .wdata  (drain_write ? drain_word : meta_row),
+    .wdata  (store_valid ? store_word : meta_row),
     .rdata  (dcache_rdata)
   );
 
@@ -1472,6 +1494,6 @@ module vtx_descriptor_fetch (
   // Idle
 
   assign idle = !claim_busy && !avail_pending && !meta_pending && (!walk_exists || park_done) && !read_valid
-              && (entry_out == '0) && (land_fill == 4'd0) && !finish_valid;
+              && (entry_out == '0) && (land_fill == 4'd0) && !store_valid && !finish_valid;
 
 endmodule
