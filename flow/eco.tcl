@@ -76,8 +76,7 @@ puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to ro
 global_route -end_incremental -resistance_aware
 global_connect
 set_thread_count 8
-detailed_route -output_drc $build/5_eco_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
 check_antennas
 write_db $build/5_eco.odb
 puts "eco: wrote $build/5_eco.odb"

@@ -61,8 +61,7 @@ puts [exec cat $report]
 
 # Route in detail on a fixed thread count, so that reruns repeat
 set_thread_count 8
-detailed_route -output_drc $build/5_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $build/5_route_drc.rpt -verbose 1
 
 # Count the router's remaining violations
 set violations 0
