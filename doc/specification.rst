@@ -462,11 +462,27 @@ fakeram7_256x256   4          33.25 x 84    2,793        11,172
 Standard cells were estimated at 10,200 um2 after scan, the clock tree and
 repair, counting the reorder write queues (about 4,300 flops) and a 4-beat
 descriptor landing buffer, which gave about 325 x 162 um as a 2:1 rectangle
-at 52% utilization. The measured design is larger: the first syntheses of the
-full RTL gave 97,391 cells and 12,991 um2 of cells, which with the macros and
-4% for growth to placement sets the die at 358.56 x 179.28 um. The outline is
-fixed at RTL freeze from the measured area, and this figure only places the
-regions until then.
+at 52% utilization. The measured design is larger, so the outline is sized
+from the synthesized netlist instead.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the release that adds the skid registers on the
+``dma_wr_ready`` and ``tx_tready`` paths and the fetch's store stage. Its
+synthesis gives 105,775 cells, and 15,681 um2 of standard cells once every
+flop is swapped for its scan twin. With the macros' 16,790 um2 and 4% for
+growth to placement, 52% utilization in a 2:1 rectangle fixes the outline:
+
+==============  ===================
+die             362.88 x 181.44 um
+die area        65,841 um2
+core            358.56 x 177.12 um
+core area       63,508 um2
+==============  ===================
+
+Placement of the frozen RTL reaches 52.2% utilization in this core. A later
+change to the RTL needs a reason from a report, a review or a failing test.
 
 =============================  =================================================
 region                         contents

@@ -22,6 +22,12 @@ name = "fakeram7_256x256"
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
+# used-ring writes are 32-byte aligned
+[[allow]]
+what = "constant_output"
+names = ["dma_wr_addr[0]", "dma_wr_addr[1]", "dma_wr_addr[2]", "dma_wr_addr[3]", "dma_wr_addr[4]"]
+reason = "the used writer writes whole 32-byte beats, so the interface description gives dma_wr_addr as 32-byte aligned and its five low bits are 0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lonavala_vtx.func.sdc"]
