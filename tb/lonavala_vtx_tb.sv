@@ -295,6 +295,7 @@ module lonavala_vtx_tb;
     int beats;
     int sent;
     longint due;
+    longint last_due;
     longint issued;
   } read_state_t;
 
@@ -313,6 +314,22 @@ module lonavala_vtx_tb;
   int outstanding_reads = 0;
   int peak_outstanding_reads = 0;
   longint last_request_cycle = 0;
+  longint rob_beats_allocated = 0;
+
+  // Avail index re-reads still due after a freeze is lifted, by address
+  bit refresh_pending [longint unsigned];
+  bit refresh_watch = 0;
+
+  // Directed timing of single reads, found by their address
+  localparam longint HELD = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint unsigned held_addr = 0;
+  int held_tag = -1;
+  longint unsigned chase_addr = 0;
+  int chase_tag = -1;
+  longint unsigned chaser_addr = 0;
+  int chaser_tag = -1;
+  int chase_offset = 0;
+  longint chase_cycle = -1;
 
   // Find what a read touches, for the access and split rules
   function automatic void check_read_request(longint unsigned addr, int length, int tag);
@@ -352,6 +369,17 @@ module lonavala_vtx_tb;
       int length = int'(dma_rd_req_len);
       longint unsigned addr = dma_rd_req_addr;
       check_read_request(addr, length, tag);
+
+      // Check that the avail re-reads after a freeze come before any other read
+      if (refresh_watch) begin
+        if (length == 2 && refresh_pending.exists(addr)) begin
+          refresh_pending.delete(addr);
+          refresh_watch = refresh_pending.size() != 0;
+        end else begin
+          fail($sformatf("read of %0d bytes at %h while %0d avail indices are still to be read again after the freeze",
+                         length, addr, refresh_pending.size()));
+        end
+      end
       if (tag < TAGS && length >= 1 && length <= 256) begin
         reads[tag].active = 1;
         reads[tag].addr = addr;
@@ -359,7 +387,22 @@ module lonavala_vtx_tb;
         reads[tag].beats = int'(((addr & 31) + longint'(length) + 31) >> 5);
         reads[tag].sent = 0;
         reads[tag].due = cycle + round_trip + int'(rng.below(round_trip_jitter + 1));
+        reads[tag].last_due = 0;
         reads[tag].issued = cycle;
+        if (memory.all_buffer(addr, length)) begin
+          rob_beats_allocated += reads[tag].beats;
+        end
+        if (held_addr != 0 && addr == held_addr) begin
+          reads[tag].due = HELD;
+          held_tag = tag;
+        end
+        if (chase_addr != 0 && addr == chase_addr) begin
+          chase_tag = tag;
+        end
+        if (chaser_addr != 0 && addr == chaser_addr) begin
+          reads[tag].last_due = HELD;
+          chaser_tag = tag;
+        end
         issue_order.push_back(tag);
         outstanding_reads++;
         if (outstanding_reads > peak_outstanding_reads) begin
@@ -385,6 +428,12 @@ module lonavala_vtx_tb;
       last_cpl_cycle = cycle;
       reads[tag].sent++;
       if (reads[tag].sent == reads[tag].beats) begin
+        // Offer the chaser's last beat for the edge chase_offset after this one
+        if (tag == chase_tag && chaser_tag >= 0) begin
+          chase_cycle = cycle;
+          reads[chaser_tag].last_due = cycle + chase_offset - 1;
+          chase_tag = -1;
+        end
         reads[tag].active = 0;
         outstanding_reads--;
         foreach (issue_order[i]) begin
@@ -413,7 +462,8 @@ module lonavala_vtx_tb;
   endfunction
 
   function automatic bit ready_to_send(int tag);
-    return reads[tag].active && reads[tag].due <= cycle && reads[tag].sent < reads[tag].beats;
+    return reads[tag].active && reads[tag].due <= cycle && reads[tag].sent < reads[tag].beats
+           && (reads[tag].sent < reads[tag].beats - 1 || reads[tag].last_due <= cycle);
   endfunction
 
   function automatic int choose_completion();
@@ -476,6 +526,7 @@ module lonavala_vtx_tb;
       group_tags.delete();
       current_tag = -1;
       outstanding_reads = 0;
+      rob_beats_allocated = 0;
       dma_rd_req_ready = 1'b0;
       dma_rd_cpl_valid = 1'b0;
       cpl_taken = 0;
@@ -521,6 +572,15 @@ module lonavala_vtx_tb;
   task automatic lift_freeze(bit [63:0] control);
     expect_quiet = 0;
     freeze_requested = 0;
+    if (control == 0) begin
+      refresh_pending.delete();
+      for (int q = 0; q < QUEUES; q++) begin
+        if (queues[q].enabled) begin
+          refresh_pending[queues[q].avail_addr + 2] = 1;
+        end
+      end
+      refresh_watch = refresh_pending.size() != 0;
+    end
     reg_write(REG_CONTROL, control);
   endtask
 
@@ -635,6 +695,8 @@ module lonavala_vtx_tb;
   longint frames_sent = 0;
   longint frame_bytes_sent = 0;
   longint first_tvalid_cycle = -1;
+  longint frame_start_cycles[$];
+  bit record_frame_starts = 0;
   int replay_queue_ids[$];
   int replay_positions[$];
 
@@ -722,6 +784,9 @@ module lonavala_vtx_tb;
       end
       if (frame_queue >= 0 && int'(tx_tuser) != frame_queue) begin
         fail($sformatf("tuser changed from %0d to %0d inside a frame", frame_queue, tx_tuser));
+      end
+      if (record_frame_starts && frame_bytes.size() == 0) begin
+        frame_start_cycles.push_back(cycle);
       end
       frame_queue = int'(tx_tuser);
       for (int lane = 0; lane < lanes; lane++) begin
@@ -1775,8 +1840,91 @@ module lonavala_vtx_tb;
     repeat (50) @(posedge core_clk);
   endtask
 
+  // Send lone frames until the second packet of the next pair gets a packet
+  // number ending in low_bits. Packet numbers count the frames since reset.
+  task automatic send_spacers(int q, int low_bits);
+    chain_spec_t specs[$];
+    int spacers = int'((longint'(low_bits) - 1 - longint'(frames_since_reset)) & 3);
+    for (int i = 0; i < spacers; i++) begin
+      specs.delete();
+      specs.push_back(simple_chain(64, 0, 0));
+      publish(q, specs, 1);
+      wait_all_done(5000, "spacer frame");
+    end
+  endtask
+
+  // Find a length of 3 to 6 beats that ends the next ROB allocation in a bank
+  function automatic int beats_to_bank(int bank);
+    int beats = int'((longint'(bank) - rob_beats_allocated) & 3) + 1;
+    return (beats < 3) ? beats + 4 : beats;
+  endfunction
+
+  // Packet A of first_beats beats at lane 0, then packet B of 384 bytes in two
+  // reads. A lands first and is read out one beat a cycle. B's last beat is
+  // held and taken first_beats + shift cycles after A's last beat. With shift
+  // 0 it reaches its bank on the edge on which the reader takes A's last beat
+  // from the same bank, and waits in that bank's write queue.
+  task automatic beat_pair(int q, int first_beats, int shift, output int latency);
+    queue_model queue = queues[q];
+    chain_spec_t specs[$];
+    chain_result first;
+    chain_result second;
+    longint base = frames_sent;
+    longint start;
+    latency = -1;
+
+    specs.push_back(simple_chain(32 * first_beats - HEADER_BYTES, 0, 0));
+    specs.push_back(simple_chain(384 - HEADER_BYTES, 0, 0));
+    publish(q, specs, 0);
+    first = queue.entries[queue.published - 2];
+    second = queue.entries[queue.published - 1];
+    held_addr = first.buffers_addr[0];
+    chase_addr = first.buffers_addr[0];
+    chaser_addr = second.buffers_addr[0] + 256;
+    chase_offset = first_beats + shift;
+    held_tag = -1;
+    chase_tag = -1;
+    chaser_tag = -1;
+    chase_cycle = -1;
+    frame_start_cycles.delete();
+    record_frame_starts = 1;
+    ring_doorbell(q, queue.index_of(queue.published));
+
+    // Release A once all of B but its last beat has landed
+    start = cycle;
+    while (!(held_tag >= 0 && chaser_tag >= 0 && outstanding_reads == 2
+             && reads[chaser_tag].sent == reads[chaser_tag].beats - 1) && cycle - start < 5000) begin
+      @(posedge core_clk);
+    end
+    if (held_tag >= 0) begin
+      reads[held_tag].due = cycle + 2;
+    end
+    while (frames_sent < base + 2 && cycle - start < 5000) begin
+      @(posedge core_clk);
+    end
+    record_frame_starts = 0;
+    held_addr = 0;
+    chase_addr = 0;
+    chaser_addr = 0;
+
+    if (frame_start_cycles.size() != 2 || chase_cycle < 0) begin
+      fail($sformatf("beat pair: %0d of 2 frames sent", frames_sent - base));
+    end else if (last_cpl_cycle != chase_cycle + first_beats + shift) begin
+      fail($sformatf("beat pair: B's last beat taken %0d cycles after A's, not %0d",
+                     last_cpl_cycle - chase_cycle, first_beats + shift));
+    end else begin
+      latency = int'(frame_start_cycles[1] - last_cpl_cycle - 1);
+      if (frame_start_cycles[0] - chase_cycle - 1 > 10) begin
+        fail($sformatf("beat pair: A's first stream beat %0d cycles after its last completion beat (at most 10)",
+                       frame_start_cycles[0] - chase_cycle - 1));
+      end
+    end
+    wait_all_done(5000, "beat pair");
+  endtask
+
   task automatic run_latency();
     int worst = 0;
+    int reference[int];
     chain_spec_t spec;
     round_trip = 225;
     create_queue(5, 64, 0);
@@ -1789,6 +1937,35 @@ module lonavala_vtx_tb;
     spec.header_alone = 1;
     latency_case(5, spec, "header alone, then two buffers", worst);
     latency_case(5, simple_chain(1514, 7, 1), "1514 bytes at lane 7 with checksum", worst);
+
+    // A last beat that waits in a write queue adds one cycle. Measure packet B
+    // with its last beat one cycle after the reader's edge for each length of A,
+    // then queue it in every bank, four times in a row so that it takes every
+    // entry of the bank's queue, with B's packet number ending in 00 and in 11.
+    round_trip = 40;
+    for (int beats = 3; beats <= 6; beats++) begin
+      beat_pair(5, beats, 1, reference[beats]);
+      note($sformatf("B behind %0d beats of A: first stream beat %0d cycles after its last completion beat",
+                     beats, reference[beats]));
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int low_bits = 0; low_bits < 4; low_bits += 3) begin
+        for (int i = 0; i < 4; i++) begin
+          int beats;
+          int cycles;
+          send_spacers(5, low_bits);
+          beats = beats_to_bank(bank);
+          beat_pair(5, beats, 0, cycles);
+          note($sformatf("B's last beat queued in bank %0d, packet %0d: first stream beat %0d cycles after it",
+                         bank, (frames_since_reset - 1) & 63, cycles));
+          if (cycles != reference[beats] + 1) begin
+            fail($sformatf("B's last beat queued in bank %0d: first stream beat %0d cycles after it, expected %0d, one more than unqueued",
+                           bank, cycles, reference[beats] + 1));
+          end
+        end
+      end
+    end
+    round_trip = 225;
     check_settled(200);
     check_counters();
     $display("FIGURE first_beat_cycles %0d", worst);
@@ -2013,6 +2190,47 @@ module lonavala_vtx_tb;
     wait_all_done(60000, "after the core reset");
     check_settled(300);
     check_counters();
+
+    // Check that a second QUEUE_CMD is dropped while the first waits for the core
+    note("two QUEUE_CMD writes while the core is in reset");
+    begin
+      bit [127:0] old_row8 = ctx0_row(queues[8]);
+      bit [127:0] old_row15 = ctx0_row(queues[15]);
+      read_context(15, 0, row);
+      if (row != old_row15) begin
+        fail($sformatf("CTX0 row of queue 15 reads %h, expected %h", row, old_row15));
+      end
+      @(negedge core_clk);
+      core_reset_request = 1;
+      @(posedge core_clk);
+      foreach (queue_ids[i]) begin
+        retire_queue(queue_ids[i]);
+      end
+      repeat (30) @(posedge core_clk);
+      written = {64'h0000_0000_5555_6600, 64'h0000_0000_7777_8880};
+      reg_write(REG_QUEUE_DATA0, written[63:0]);
+      reg_write(REG_QUEUE_DATA1, written[127:64]);
+      reg_write(REG_QUEUE_CMD, {54'b0, 1'b1, 1'b0, 8'd8});
+      reg_write(REG_QUEUE_CMD, {54'b0, 1'b1, 1'b0, 8'd15});
+      reg_read(REG_QUEUE_CMD, value);
+      if (value != {54'b0, 1'b1, 1'b0, 8'd8}) begin
+        fail($sformatf("QUEUE_CMD reads %h after a second write while the first waited, expected %h",
+                       value, {54'b0, 1'b1, 1'b0, 8'd8}));
+      end
+      core_reset_request = 0;
+      wait_status(STATUS_INIT_DONE, 1, 40, "after the second core reset");
+      wait_status(STATUS_BUSY, 0, 40, "queue command after the second core reset");
+      read_context(15, 0, row);
+      if (row != old_row15) begin
+        fail($sformatf("CTX0 row of queue 15 reads %h after its QUEUE_CMD was dropped, expected %h",
+                       row, old_row15));
+      end
+      read_context(8, 0, row);
+      if (row != written && row != old_row8) begin
+        fail($sformatf("CTX0 row of queue 8 reads %h, neither the row written across the reset nor %h",
+                       row, old_row8));
+      end
+    end
   endtask
 
   // Ring reset alone in mid-traffic and mid-frame
