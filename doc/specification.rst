@@ -553,10 +553,12 @@ small          back-to-back 64-byte frames, printing
                ``cycles_per_small_packet``, and the spread-queue case
                separately
 latency        first-beat latency with no packet ahead, both revisions,
-               including a separate header descriptor
+               including a separate header descriptor, and a last beat
+               that waits in a write queue (below)
 freeze         freeze and restore in traffic, unfreeze, replay first
 reset_core     core reset alone in traffic and an access in the first cycle
-               after it
+               after it, and a second QUEUE_CMD written while the first
+               waits for the core in reset, which is dropped
 reset_ring     ring reset alone in traffic, a frame cut by the reset, an
                access in the first cycle after it
 random         random completion order, interleave and back-pressure on every
@@ -565,6 +567,44 @@ chains         16-descriptor chains, oversized, empty and malformed chains
 review         one directed case for each review finding and each model
                counterexample
 =============  ================================================================
+
+Every run that lifts a freeze checks that the engine reads every enabled
+queue's avail index before it issues any other read, because the chains left
+in INFL go on only after the re-read.
+
+The queued-beat case of the latency run sends packet A (3 to 6 beats) and
+packet B (384 bytes in two reads) and holds B's last beat until the edge on
+which the head release reads A's last beat from the same bank. The bench
+finds that bank from the read requests, since ROB beats are allocated in
+ring order from 0 after reset. B's first stream beat must then leave exactly
+one cycle later, counted from its last completion beat, than when that beat
+arrives a cycle after the read. The case runs four times in a row for each
+bank, so that the beat takes every entry of the bank's write queue, with B's
+packet number ending in 00 and in 11. A change to the allocation or the
+release order therefore fails the run rather than missing the queue.
+
+Weaknesses
+~~~~~~~~~~
+
+Two mutants of the sign-off draw survive every run, and no test is written
+for them:
+
+* ``u_assembler.u_meta0.read_enable`` stuck at 1. META0 is then read on every
+  edge instead of only on a packet's first beat. Its read data is taken only
+  on the edge after a first-beat read, into the packet's context and into
+  ``fetch_frame_bytes``, which is used only in the next cycle. A read on that
+  edge changes the data only after the edge, so every value that reaches an
+  output is the word that the first-beat read returned, and no input
+  sequence can tell the two apart. The mutant is equivalent, although the
+  prover did not decide it within its time.
+* ``finish_bypass`` stuck at 0 in ``vtx_descriptor_fetch``. The walk then
+  never hands a one-descriptor chain straight to the gather, and every chain
+  passes through INFL and a second DCACHE read. Only timing changes. A lone
+  chain's first data read leaves 4 cycles later after its descriptor beat,
+  and the bounded figures stay where they were (64-byte frames 3.80 cycles a
+  packet against 3.81, completion rate and first-beat latency unchanged). This specification sets no bound on the
+  time from a descriptor to the data read, so a test could only hold the RTL
+  to its own cycle count. The mutant is not equivalent and stays a survivor.
 
 Protocol model
 ~~~~~~~~~~~~~~

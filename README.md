@@ -55,9 +55,11 @@ Closed, as of the commit that carries this README:
   protocol and the reorder pipeline (`make model`);
 - the full-size RTL, with its unit benches in `tests/unit/`;
 - the top-level bench and reference model: all eleven runs pass under
-  `signoff run --only lock,design,bench`, mutants catch 26 of 30 over all
-  modules and 17 of 20 in control logic, and coverage is 98.25% of lines and
-  97.91% of branches (run record "First mutant and coverage runs");
+  `signoff run --only lock,design,bench`, mutants catch 28 of 30 over all
+  modules and 20 of 20 in control logic, and coverage is 98.27% of lines and
+  97.93% of branches. The two survivors and the reasons that no test is
+  written for them are under Weaknesses in the Verification section of the
+  Lonavala-VTX specification;
 - the constraints of the `func` and `shift` modes, which pass
   `signoff run --early` on the placed database;
 - the flow through detailed placement, with scan chains stitched by location,
