@@ -337,9 +337,12 @@ write to CONTROL or IMAGE_ADDR while BUSY      Marked to follow the transfer in
                                                latest values.
 write to QUEUE_CMD while a queue command is    Dropped.
 in progress
-write to QUEUE_DATA0 or QUEUE_DATA1 while      Goes into the next queue
-BUSY                                           command. Read QUEUE_DATA only
-                                               when BUSY is 0.
+write to QUEUE_DATA0 or QUEUE_DATA1 while a    Dropped, because the two
+queue command is in progress                   registers hold the command's
+                                               row. While BUSY for another
+                                               transfer, the write goes into
+                                               the next queue command. Read
+                                               QUEUE_DATA only when BUSY is 0.
 core reset during a read request or            The request and the beats in
 completion                                     flight are forgotten. The tile
                                                resets the adapter's read
