@@ -13,6 +13,13 @@ place, third    dd172f3      placement  102,759      -2.38     -2.38     +12.5  
 place, CI       a8a94de      placement  103,525      -7.51     -33.46    -          -         not run   -
 cts, third      (04:42 RTL)  cts        -            -22.9     -58.5     -62.0      -         not run   -
 global route    (04:42 RTL)  groute     -            -251.7    -75,600   -287       0         not run   -
+pass, old RTL   3e22ace      cts        -            -23.82    -50.87    -2.72      -         not run   -
+pass, old RTL   3e22ace      groute     -            -61.20    -5,139    +1.41      0         not run   -
+pass, old RTL   3e22ace      route      -            -140.53   -113,939  -28.25     0         0         -
+pass, old RTL   3e22ace      eco        -            -162.43   -58,716   +1.13      0         0         -
+frozen, clone   51d78d2      placement  105,775      -         -         -          -         not run   15,681
+frozen, clone   51d78d2      cts        -            -3.45     -11.42    -18.21     -         not run   -
+frozen, clone   51d78d2      groute     -            -41.31    -1,010    -1.42      0         not run   -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -20,6 +27,12 @@ clone of commit a8a94de, where the snapshot writes its saved beat through
 constant selects; it took 19 minutes with the function checks and passed every
 check it runs (SLVT 6.6%).
 
+The rows "pass, old RTL" ran the flow of 51d78d2 on the RTL before freeze;
+after detailed routing their timing is on parasitics that OpenRCX extracted
+with the platform's rules, and the DRC column counts the router's markers.
+The rows "frozen, clone" come from ``make signoff`` on a clean clone of
+51d78d2; their placement area is the standard-cell area after the scan swap.
+
 Records in this folder: "Placement of the full RTL" (the three placements),
-"First bench runs on the full RTL", "First mutant and coverage runs" and
-"First clock-tree and global-route trials".
+"First bench runs on the full RTL", "First mutant and coverage runs",
+"First clock-tree and global-route trials" and "First full pass to GDS".

@@ -1,0 +1,103 @@
+First full pass to GDS
+======================
+
+Two passes took the block through the clock tree, global and detailed
+routing, the timing ECO on extracted parasitics, fill and GDS. The first ran
+the RTL before freeze (commit 3e22ace with the flow of 51d78d2), and its
+database went through ``signoff run`` once, so that every class of miss was
+seen before the second. The second is ``make signoff`` from a clean clone of
+the frozen RTL (commit 51d78d2). Both ran the flow on 8 threads.
+
+Pass on the RTL before freeze
+-----------------------------
+
+==========================  ===============  ===============  ==========
+step                        setup WNS        setup TNS        worst hold
+==========================  ===============  ===============  ==========
+placement                   -7.51 ps         -33.46 ps        -
+clock tree, after repair    -23.82 ps        -50.87 ps        -2.72 ps
+global route, before        -73.27 ps        -10.09 ns        -7.99 ps
+global route, after repair  -61.20 ps        -5.14 ns         +1.41 ps
+detailed route, extracted   -140.53 ps       -113.94 ns       -28.25 ps
+after the ECO, extracted    -162.43 ps       -58.72 ns        +1.13 ps
+``signoff run``, SS / FF    -162.43 ps       -58.85 ns        met
+==========================  ===============  ===============  ==========
+
+The clock tree split the 173 clock gates into 617 leaf gates and needed
+7,197 hold buffers. Its worst path was ``dma_wr_ready`` to the enable of
+``u_used_writer.u_port_gate`` (-23.8 ps), which the skid register of the
+frozen RTL removes. Global routing left no overflow (31.8% of the tracks,
+1,689,969 um of wire, 13 minutes), and detailed routing ended with 0
+violations and 0 antenna violations after 56 minutes.
+
+The flow's estimates are optimistic against the extraction. On the routed
+database the placement estimate gives WNS -25.9 ps where the extracted
+parasitics (OpenRCX with the platform's rules, the set that sign-off uses)
+give -140.5 ps. On a sample of 400 nets the extracted wire capacitance is
+1.13 times the estimate, and 1.26 times on nets above 5 fF. The worst path
+shows the rest::
+
+  wire38618/Y (BUFx16f_ASAP7_75t_R)  fanout 80  62.8 fF   55.7 ps
+  _164131_/Y (AND3x4_ASAP7_75t_R)    1.6 fF              207.8 ps
+  clock network delay  launch 512.2 ps  capture 429.4 ps
+
+A select of the snapshot buffer (``u_snapshot.part``) fans out to 130 loads
+through two buffers, and the far pins see about 150 ps of wire, while the
+launching flop is clocked 83 ps after the capturing one. Neither shows at
+placement or global route.
+
+The ECO stage repaired on the extraction: 285 cells resized, 752 hold
+buffers, 1,986 cells new, resized or moved and 3,965 nets routed again with 0
+violations. Hold closed and TNS halved, but the worst path grew by 22 ps: the
+rerouted high-fanout nets came out slower than the repair assumed, because
+repair_timing sees a changed net without parasitics (EST-0027).
+
+``signoff run`` on this database, before it was stopped at 74 minutes to
+free memory for the second pass::
+
+  FAIL  structure    fail constant_output: 5 constant outputs not listed ... dma_wr_addr[0] ...
+  FAIL  electrical   fail slew/func/SS: 24 pins over; worst place28209/A 0.3652 ns (at most 0.32)
+  FAIL  slack        fail setup/func/SS: -0.16243 ns (at least 0) ... 1220 of 45848 endpoints miss, by 58.85 ns in all
+  FAIL  rtl          fail registers: 2182 of 21878 registers' next states differ from the RTL
+  FAIL  clocks       fail slew/func/TT: 134.54 ps (at most 60), u_used_writer.dma_wr_be[21]$_SDFF_PP0_/CLK; 23 of 21741 pins over
+  PASS  size, design, equiv, placement, coverage, bench, lvs, grid, crossings,
+        gatesim, drc, power, parasitics, corners, exceptions, constrained, sdc, macros
+
+Static IR drop on VDD read 1.12% in the tool's log before the stop. The
+routing, ir, mutants and goals checks did not finish. The constant outputs
+are the used writer's aligned address bits, now listed under ``[[allow]]``
+with their reason.
+
+The ``rtl`` check compares the final netlist with the RTL register by
+register. It could not pair 2,175 registers (816 of them in
+``u_assembler.g_input``, 256 in ``u_assembler.rotated_data``), 119 registers
+of the RTL that synthesis merged have no partner (the even bits of
+``dma_wr_be``, which equal the odd ones), and 33 flops of the netlist carry
+only Yosys's numbered names. ``equiv``, which compares the final netlist with
+the synthesized one, passes. The cause was not found in this session. Keeping
+the flops' names through synthesis (``rename -wire`` before ``dfflibmap``)
+is the next step.
+
+Frozen RTL, make signoff from a clean clone
+-------------------------------------------
+
+The first start stopped in detailed routing: the kernel's out-of-memory
+killer ended the router (27.7 GB) while the ECO of the first pass routed
+beside it. ``make signoff`` was started again in the same clone. Synthesis,
+floorplan, placement and the clock tree were taken from the first start,
+whose inputs had not changed, and routing ran again.
+
+==========================  ===============  ===============  ==========
+step                        setup WNS        setup TNS        worst hold
+==========================  ===============  ===============  ==========
+clock tree, after repair    -3.45 ps         -11.42 ps        -18.21 ps
+global route, before        -34.96 ps        -2.98 ns         -12.26 ps
+global route, after repair  -41.31 ps        -1.01 ns         -1.42 ps
+==========================  ===============  ===============  ==========
+
+The clock tree split 174 gates into 633 leaf gates. Its worst setup path is
+now ``tx_tready`` to ``u_assembler.tx_tkeep`` (-3.4 ps), through the keep
+compare that synthesis merges with the hold select. Hold repair after the
+tree stopped with RSZ-0064 at -19.6 ps on scan-in paths between flops on
+different leaves, and inserted 1,084 buffers. The global route's repair
+closed the rest.

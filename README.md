@@ -12,31 +12,47 @@ at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
 checksum offload cut through the reorder buffer, is planned on revision A's
 routed database.
 
-![Placed revision A](runs/place-2026-12-22.png)
+![Revision A before RTL freeze, routed](runs/route-old-rtl-2026-12-22.png)
+
+## RTL freeze
+
+The RTL is frozen at commit 39a962c, which adds the skid registers on the
+`dma_wr_ready` and `tx_tready` paths and the descriptor fetch's store stage.
+Its synthesis gives 105,775 cells and 15,681 um2 of standard cells after the
+scan swap, and 52% utilization in a 2:1 rectangle fixes the die at
+**362.88 x 181.44 um (65,841 um2)**, core 358.56 x 177.12 um. The derivation
+is in the Floorplan section of the Lonavala-VTX specification. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Timing, area and congestion come from the third placement in the run record
-"Placement of the full RTL" (RTL and flow of commit dd172f3), and the
-throughput and latency figures from the run record "First bench runs on the
-full RTL" on the same commit; both are in `runs/`. SRAM timing rests on the kit's typical-only fakeram views, so
-every timing figure is an estimate. Nothing has a clock tree or routing yet.
+Figures after placement come from `make signoff` on a clean clone of commit
+51d78d2 (frozen RTL). Figures after routing come from the routed pass of the
+RTL before freeze (commit 3e22ace with the flow of 51d78d2), the only one that
+has been through `signoff run` so far. Both are in the run record "First full
+pass to GDS" in `runs/`. Bench figures come from
+`signoff run --only design,bench,mutants,coverage` on commit 8e495c9. SRAM
+timing and power rest on the kit's typical-only fakeram views, so those
+figures are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | WNS -2.38 ps, TNS -2.38 ps after detailed placement, ideal clocks | within 5% of the period at placement; not closed |
-| hold | 8 ps at SS and FF | +12.5 ps at SS after placement, ideal clocks | FF not yet timed |
-| ring clock | 10 ns, asynchronous | crossings bounded at 1,111 ps | met at placement |
-| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns | met at placement, worst `tx_tready` +3.7 ps | met at placement; ready inputs not yet registered at the pin |
-| SLVT share | at most 28% of cells | 4.6% | met |
-| utilization | 52% in a 2:1 rectangle | 51.5%, die 362.88 x 181.44 um | met; outline set at RTL freeze |
-| signal layers | M1 to M7 | M2 to M7 in the flow settings | not yet routed |
-| cells | about 50,000 (ceiling 100,000 in the limits) | 102,759 (94,767 without buffers and ties) at `TAGS` = 64 | over the estimate, see below |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | WNS -162.4 ps, TNS -58.9 ns over 1,220 endpoints, extracted, before freeze | open |
+| hold | 8 ps at SS and FF | met at SS and FF, extracted, before freeze | met before freeze |
+| ring clock | 10 ns, asynchronous | setup and hold met; crossings pass 6 of 6 | met before freeze |
+| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns | ready inputs no longer reach a clock-gate enable; worst clock-tree path `tx_tready` to `tx_tkeep` -3.4 ps | open until routed |
+| clock slew | 60 ps at TT on register clock pins | 134.5 ps, 23 of 21,741 pins over, before freeze | open |
+| signal slew | Liberty's 320 ps at SS | 365 ps, 24 pins over, before freeze | open |
+| SLVT share | at most 28% of cells | 5.2% after placement | met |
+| utilization | 52% in a 2:1 rectangle | 52.2%, die 362.88 x 181.44 um | met |
+| signal layers | M1 to M7 | M2 to M7, 0 router violations, 0 antenna violations | met before freeze |
+| cells | about 50,000 (ceiling 100,000 in the limits) | 105,775 synthesized at `TAGS` = 64 | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | met |
-| cycles a 64-byte packet | at most 4.0 | 3.78 | met |
+| cycles a 64-byte packet | at most 4.0 | 3.81 | met |
 | first stream beat after the last completion beat | at most 10 cycles | 10 | met |
-| static IR drop | 3% a rail | not yet run | open |
-| DRC, LVS, routing | clean | not yet run | open |
+| static IR drop | 3% a rail | VDD 1.12% in the tool's log, check not finished, before freeze | estimate |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, before freeze | met before freeze |
+| RTL against the final netlist | equal | 2,182 registers not proved | open |
 
 The cell count is about twice the estimate. `TAGS` moves it by 466 cells
 (78,343 generic Yosys cells at 64 tags against 77,877 at 40), so it stays at
@@ -53,7 +69,7 @@ Closed, as of the commit that carries this README:
 - the specification, interface description, microarchitecture, design review
   and integration notes in `doc/`, with the Murphi models of the message
   protocol and the reorder pipeline (`make model`);
-- the full-size RTL, with its unit benches in `tests/unit/`;
+- the full-size RTL, frozen, with its unit benches in `tests/unit/`;
 - the top-level bench and reference model: all eleven runs pass under
   `signoff run --only lock,design,bench`, mutants catch 28 of 30 over all
   modules and 20 of 20 in control logic, and coverage is 98.27% of lines and
@@ -62,21 +78,25 @@ Closed, as of the commit that carries this README:
   Lonavala-VTX specification;
 - the constraints of the `func` and `shift` modes, which pass
   `signoff run --early` on the placed database;
-- the flow through detailed placement, with scan chains stitched by location,
-  and the project's checks of the floorplan, the SLVT share, the scan shift
-  through all 16 chains and the four-state reset.
+- the flow from synthesis to GDS (`make final`): scan chains stitched by
+  clock leaf, clock trees with the macros on the register tree, resistance-aware
+  global routing, detailed routing, a timing ECO on the extracted routes, fill
+  and stream-out, and the project's checks of the floorplan, the SLVT share,
+  the scan shift through all 16 chains, the four-state reset and the clock
+  arrivals at the port registers.
 
-Open:
+Open, each with its row in `signoff/pending`:
 
-- the clock tree, routing, GDS, power and IR drop, and so every check of a
-  full `signoff run` that needs a routed database. The first trials of the
-  clock-tree and global-route stages (run record "First clock-tree and
-  global-route trials") built a tree with port registers within 21.7 ps of
-  the mean arrival, but left setup at -251.7 ps after repair at global route
-  and hold unrepaired, so detailed routing has not started;
-- registers at the `dma_wr_ready`, `tx_tready` and `dma_rd_req_ready` pins,
-  which now reach their registers through about 15 gates;
-- RTL freeze and the die outline that it fixes;
+- setup at the slow corner. The flow's parasitic estimates read about 115 ps
+  better than the extraction, so placement, the clock tree and global route
+  repair too little. Calibrating the estimates against the extraction and
+  buffering the snapshot buffer's selects come next;
+- slew on 24 signal pins and 23 clock pins;
+- the `rtl` check, whose cause has not been found;
+- the complete `signoff run` on the frozen RTL's routed database. `make
+  signoff` from a clean clone of 51d78d2 was running when this README was
+  written; its first start was ended by the out-of-memory killer in detailed
+  routing;
 - revision B: its RTL patch is in `eco/revision_b.patch` and passes the
   reorder and assembler unit benches, but the ECO script, its sign-off
   configuration and its bench runs do not exist yet.
@@ -88,6 +108,8 @@ Open:
 | `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (about 25 minutes) |
 | `make flow` | synthesis, floorplan and placement into `build/flow/` (`python3 scripts/flow.py STAGE` runs one stage) |
 | `make report` | placed timing, congestion and the layout picture |
+| `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (about 2.5 hours on 8 threads, and up to 28 GB in detailed routing) |
+| `make signoff` | `make final`, then the whole `signoff run` and the project's checks on the routed database; it fails if any step fails |
 | `make lint`, `make unit` | Verilator lint of the whole RTL, and the unit benches in `tests/unit/` |
 | `make model` | the Murphi models (installs rumur; outside CI) |
 
@@ -105,8 +127,8 @@ Yosys with `read_slang`, Verilator and Python 3. Only `SIGNOFF PASS` from
 | `tb/`, `model/` | the top-level bench and its reference model |
 | `model/murphi/` | the protocol and reorder-pipeline models |
 | `constraints/` | the SDC of each mode |
-| `flow/` | synthesis settings and the floorplan, placement and report stages |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `flow/` | synthesis settings and the stages from floorplan to GDS |
+| `signoff/` | the sign-off configuration, the locked limits and the pending misses |
 | `doc/` | specification, interface, microarchitecture, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | unit benches, and test inputs in `tests/cases/` |
