@@ -93,6 +93,7 @@ step                        setup WNS        setup TNS        worst hold
 clock tree, after repair    -3.45 ps         -11.42 ps        -18.21 ps
 global route, before        -34.96 ps        -2.98 ns         -12.26 ps
 global route, after repair  -41.31 ps        -1.01 ns         -1.42 ps
+detailed route, extracted   -147.04 ps       -85.13 ns        -14.15 ps
 ==========================  ===============  ===============  ==========
 
 The clock tree split 174 gates into 633 leaf gates. Its worst setup path is
@@ -101,3 +102,17 @@ compare that synthesis merges with the hold select. Hold repair after the
 tree stopped with RSZ-0064 at -19.6 ps on scan-in paths between flops on
 different leaves, and inserted 1,084 buffers. The global route's repair
 closed the rest.
+
+Detailed routing ended with 0 violations after 104 minutes for the whole
+stage. On the extraction the worst path is now the reorder buffer's head
+release, from ``u_reorder.entry_valid`` to the address of ``u_rob0``
+(-147.0 ps). Its data path takes 1,177 ps against the 950 ps that the
+specification's timing budget gives it, mostly in two nets of about 33 fF
+that cost 180 ps each::
+
+  place29988/Y (BUFx3_ASAP7_75t_L)   34.4 fF   49.0 ps
+  _124189_/Y (INVx2_ASAP7_75t_R)     32.6 fF  180.0 ps
+  _128201_/Y (OA211x2_ASAP7_75t_R)    0.8 fF  184.9 ps
+
+The ECO stage resized 366 cells, added 1,378 hold buffers and routed 7,642
+nets again.

@@ -20,6 +20,7 @@ pass, old RTL   3e22ace      eco        -            -162.43   -58,716   +1.13  
 frozen, clone   51d78d2      placement  105,775      -         -         -          -         not run   15,681
 frozen, clone   51d78d2      cts        -            -3.45     -11.42    -18.21     -         not run   -
 frozen, clone   51d78d2      groute     -            -41.31    -1,010    -1.42      0         not run   -
+frozen, clone   51d78d2      route      -            -147.04   -85,133   -14.15     0         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
