@@ -94,6 +94,7 @@ clock tree, after repair    -3.45 ps         -11.42 ps        -18.21 ps
 global route, before        -34.96 ps        -2.98 ns         -12.26 ps
 global route, after repair  -41.31 ps        -1.01 ns         -1.42 ps
 detailed route, extracted   -147.04 ps       -85.13 ns        -14.15 ps
+after the ECO, extracted    -83.26 ps        -49.50 ns        -10.32 ps
 ==========================  ===============  ===============  ==========
 
 The clock tree split 174 gates into 633 leaf gates. Its worst setup path is
@@ -114,5 +115,10 @@ that cost 180 ps each::
   _124189_/Y (INVx2_ASAP7_75t_R)     32.6 fF  180.0 ps
   _128201_/Y (OA211x2_ASAP7_75t_R)    0.8 fF  184.9 ps
 
-The ECO stage resized 366 cells, added 1,378 hold buffers and routed 7,642
-nets again.
+The ECO stage found 1,975 setup and 1,048 hold endpoints failing on the
+extraction, resized 366 cells, added 1,378 hold buffers and routed 7,642
+nets again with 0 violations (45 minutes). Setup improved by 64 ps this time,
+and the worst path moved back to the snapshot buffer's selects
+(``u_snapshot.part[0]`` to ``u_snapshot.buffer[2][130]``, -83.3 ps). The
+final stage wrote the GDS 4.3 minutes later, and the routed layout is in
+``route-frozen-2026-12-22.png``. ``signoff run`` then started on it.

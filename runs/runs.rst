@@ -21,6 +21,7 @@ frozen, clone   51d78d2      placement  105,775      -         -         -      
 frozen, clone   51d78d2      cts        -            -3.45     -11.42    -18.21     -         not run   -
 frozen, clone   51d78d2      groute     -            -41.31    -1,010    -1.42      0         not run   -
 frozen, clone   51d78d2      route      -            -147.04   -85,133   -14.15     0         0         -
+frozen, clone   51d78d2      eco        -            -83.26    -49,497   -10.32     0         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean

@@ -12,7 +12,7 @@ at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
 checksum offload cut through the reorder buffer, is planned on revision A's
 routed database.
 
-![Revision A before RTL freeze, routed](runs/route-old-rtl-2026-12-22.png)
+![Frozen revision A, routed](runs/route-frozen-2026-12-22.png)
 
 ## RTL freeze
 
