@@ -26,33 +26,33 @@ change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures after placement come from `make signoff` on a clean clone of commit
-51d78d2 (frozen RTL). Figures after routing come from the routed pass of the
-RTL before freeze (commit 3e22ace with the flow of 51d78d2), the only one that
-has been through `signoff run` so far. Both are in the run record "First full
-pass to GDS" in `runs/`. Bench figures come from
-`signoff run --only design,bench,mutants,coverage` on commit 8e495c9. SRAM
-timing and power rest on the kit's typical-only fakeram views, so those
-figures are estimates.
+Figures come from `make signoff` on a clean clone of commit 51d78d2 (frozen
+RTL), whose `signoff run` read the configuration and bench of commit b04e327;
+the flow's inputs are the same in both. Clock slew and IR drop come from the
+routed pass of the RTL before freeze (commit 3e22ace with the flow of
+51d78d2), because the frozen run's `signoff run` had not reached them when
+this README was written. Both are in the run record "First full pass to GDS"
+in `runs/`. SRAM timing and power rest on the kit's typical-only fakeram
+views, so those figures are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | WNS -162.4 ps, TNS -58.9 ns over 1,220 endpoints, extracted, before freeze | open |
-| hold | 8 ps at SS and FF | met at SS and FF, extracted, before freeze | met before freeze |
-| ring clock | 10 ns, asynchronous | setup and hold met; crossings pass 6 of 6 | met before freeze |
-| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns | ready inputs no longer reach a clock-gate enable; worst clock-tree path `tx_tready` to `tx_tkeep` -3.4 ps | open until routed |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | WNS -83.3 ps, TNS -49.7 ns over 1,327 of 46,802 endpoints | open |
+| hold | 8 ps at SS and FF | met at SS; -10.3 ps at FF on 2 endpoints into the ROB0 write data | open |
+| ring clock | 10 ns, asynchronous | setup and hold met; crossings pass 6 of 6 | met |
+| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns | ready inputs no longer reach a clock-gate enable; worst clock-tree path `tx_tready` to `tx_tkeep` -3.4 ps | open until the clocks check reports |
 | clock slew | 60 ps at TT on register clock pins | 134.5 ps, 23 of 21,741 pins over, before freeze | open |
-| signal slew | Liberty's 320 ps at SS | 365 ps, 24 pins over, before freeze | open |
+| signal slew | Liberty's 320 ps | 434 ps at SS, 63 pins over (46 at TT, 57 at FF) | open |
 | SLVT share | at most 28% of cells | 5.2% after placement | met |
 | utilization | 52% in a 2:1 rectangle | 52.2%, die 362.88 x 181.44 um | met |
-| signal layers | M1 to M7 | M2 to M7, 0 router violations, 0 antenna violations | met before freeze |
+| signal layers | M1 to M7 | M2 to M7, 0 router violations, 0 antenna violations | met |
 | cells | about 50,000 (ceiling 100,000 in the limits) | 105,775 synthesized at `TAGS` = 64 | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | met |
 | cycles a 64-byte packet | at most 4.0 | 3.81 | met |
 | first stream beat after the last completion beat | at most 10 cycles | 10 | met |
 | static IR drop | 3% a rail | VDD 1.12% in the tool's log, check not finished, before freeze | estimate |
-| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, before freeze | met before freeze |
-| RTL against the final netlist | equal | 2,182 registers not proved | open |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass | met |
+| RTL against the final netlist | equal | 2,178 registers not proved; equiv against the synthesized netlist passes | open |
 
 The cell count is about twice the estimate. `TAGS` moves it by 466 cells
 (78,343 generic Yosys cells at 64 tags against 77,877 at 40), so it stays at
@@ -87,16 +87,16 @@ Closed, as of the commit that carries this README:
 
 Open, each with its row in `signoff/pending`:
 
-- setup at the slow corner. The flow's parasitic estimates read about 115 ps
+- setup at the slow corner and hold on two endpoints at the fast one. The flow's parasitic estimates read about 115 ps
   better than the extraction, so placement, the clock tree and global route
   repair too little. Calibrating the estimates against the extraction and
   buffering the snapshot buffer's selects come next;
-- slew on 24 signal pins and 23 clock pins;
+- slew on 63 signal pins, and on 23 clock pins before freeze;
 - the `rtl` check, whose cause has not been found;
-- the complete `signoff run` on the frozen RTL's routed database. `make
-  signoff` from a clean clone of 51d78d2 was running when this README was
-  written; its first start was ended by the out-of-memory killer in detailed
-  routing;
+- the clocks, ir and routing checks of the frozen run, which were still
+  running when this README was written. `make signoff` from a clean clone of
+  51d78d2 reached GDS; its first start was ended by the out-of-memory killer
+  in detailed routing and was run again in the same clone;
 - revision B: its RTL patch is in `eco/revision_b.patch` and passes the
   reorder and assembler unit benches, but the ECO script, its sign-off
   configuration and its bench runs do not exist yet.
