@@ -124,12 +124,14 @@ final stage wrote the GDS 4.3 minutes later, and the routed layout is in
 ``route-frozen-2026-12-22.png``. ``signoff run`` then started on it.
 
 ``signoff run`` in ``make signoff``, on this database, as far as it had come
-when this record was written (49 minutes in)::
+when this record was written (70 minutes in)::
 
   PASS  size, structure, bench, design, equiv, coverage, grid, placement,
         crossings, lvs, gatesim, mutants, drc, macros, power, parasitics, corners
   OPEN  rtl          fail registers: 2178 of 22348 registers' next states differ from the RTL
   FAIL  electrical   fail slew/func/SS: 63 pins over; worst place26730/A 0.4336 ns (at most 0.32)
+  OPEN  clocks       fail slew/func/TT: 97.57 ps (at most 60), u_reorder.g_queue[0].g_entry[3].packet[2]$_DFF_P_/CLK; 14 of 22210 pins over
+  PASS  constrained, exceptions, sdc
   FAIL  slack        fail hold/func/FF: -0.010324 ns (at least 0), u_completion.fetch_beat_data[68]$_DFF_P_/QN
                      to u_reorder.u_rob0.u_macro/wd_in[68]; 2 of 46800 endpoints miss
                      fail setup/func/SS: -0.083263 ns (at least 0), u_snapshot.part[0]$_SDFFE_PN0P_/QN
@@ -139,7 +141,7 @@ Sign-off's timing equals the flow's own extraction to the picosecond
 (-83.26 ps), so the eco stage's report can stand in for it between runs. The
 configuration and bench that it read are those of commit b04e327, pulled into
 the clone before the sign-off step; the flow's inputs are the same as at
-51d78d2. The clocks, ir, routing and goals checks and the project's own
+51d78d2. The ir, routing and goals checks and the project's own
 checks on the routed database had not finished, and the figures for them in
 the README come from the pass before freeze. The pending rows were written
 from these results after the run had read the earlier list, so this run's

@@ -28,7 +28,7 @@ change needs a reason from a report, a review or a failing test.
 
 Figures come from `make signoff` on a clean clone of commit 51d78d2 (frozen
 RTL), whose `signoff run` read the configuration and bench of commit b04e327;
-the flow's inputs are the same in both. Clock slew and IR drop come from the
+the flow's inputs are the same in both. IR drop comes from the
 routed pass of the RTL before freeze (commit 3e22ace with the flow of
 51d78d2), because the frozen run's `signoff run` had not reached them when
 this README was written. Both are in the run record "First full pass to GDS"
@@ -40,8 +40,8 @@ views, so those figures are estimates.
 | core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | WNS -83.3 ps, TNS -49.7 ns over 1,327 of 46,802 endpoints | open |
 | hold | 8 ps at SS and FF | met at SS; -10.3 ps at FF on 2 endpoints into the ROB0 write data | open |
 | ring clock | 10 ns, asynchronous | setup and hold met; crossings pass 6 of 6 | met |
-| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns | ready inputs no longer reach a clock-gate enable; worst clock-tree path `tx_tready` to `tx_tkeep` -3.4 ps | open until the clocks check reports |
-| clock slew | 60 ps at TT on register clock pins | 134.5 ps, 23 of 21,741 pins over, before freeze | open |
+| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns | port registers within the clocks check's bar of the mean arrival; ready inputs no longer reach a clock-gate enable | met |
+| clock slew | 60 ps at TT on register clock pins | 97.6 ps, 14 of 22,210 pins over | open |
 | signal slew | Liberty's 320 ps | 434 ps at SS, 63 pins over (46 at TT, 57 at FF) | open |
 | SLVT share | at most 28% of cells | 5.2% after placement | met |
 | utilization | 52% in a 2:1 rectangle | 52.2%, die 362.88 x 181.44 um | met |
@@ -91,9 +91,9 @@ Open, each with its row in `signoff/pending`:
   better than the extraction, so placement, the clock tree and global route
   repair too little. Calibrating the estimates against the extraction and
   buffering the snapshot buffer's selects come next;
-- slew on 63 signal pins, and on 23 clock pins before freeze;
+- slew on 63 signal pins and 14 clock pins;
 - the `rtl` check, whose cause has not been found;
-- the clocks, ir and routing checks of the frozen run, which were still
+- the ir, routing and goals checks of the frozen run, which were still
   running when this README was written. `make signoff` from a clean clone of
   51d78d2 reached GDS; its first start was ended by the out-of-memory killer
   in detailed routing and was run again in the same clone;
