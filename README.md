@@ -40,7 +40,7 @@ views, so those figures are estimates.
 | core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | WNS -83.3 ps, TNS -49.7 ns over 1,327 of 46,802 endpoints | open |
 | hold | 8 ps at SS and FF | met at SS; -10.3 ps at FF on 2 endpoints into the ROB0 write data | open |
 | ring clock | 10 ns, asynchronous | setup and hold met; crossings pass 6 of 6 | met |
-| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns | port registers within the clocks check's bar of the mean arrival; ready inputs no longer reach a clock-gate enable | met |
+| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns | port registers pass the clocks check's skew bar; port paths were not separated from the setup misses | skew met, paths open |
 | clock slew | 60 ps at TT on register clock pins | 97.6 ps, 14 of 22,210 pins over | open |
 | signal slew | Liberty's 320 ps | 434 ps at SS, 63 pins over (46 at TT, 57 at FF) | open |
 | SLVT share | at most 28% of cells | 5.2% after placement | met |
