@@ -146,3 +146,11 @@ checks on the routed database had not finished, and the figures for them in
 the README come from the pass before freeze. The pending rows were written
 from these results after the run had read the earlier list, so this run's
 verdict is FAIL rather than OPEN.
+
+The run finished at 77 minutes with ``SIGNOFF FAIL lonavala_vtx (not signed
+off): 23 passed; failed: slack, electrical, record; open: rtl, clocks``. ir
+(1.12% on VDD, 1.07% on VSS at 121.5 mW), routing (1.45 million um of wire)
+and goals pass. record fails because ``runs/signoff.csv`` has no row yet. The
+project's floorplan check then failed at 55.2% utilization on the routed
+database; the threshold, scan-shift, reset and clock checks were still
+running when this record was written.

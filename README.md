@@ -28,10 +28,9 @@ change needs a reason from a report, a review or a failing test.
 
 Figures come from `make signoff` on a clean clone of commit 51d78d2 (frozen
 RTL), whose `signoff run` read the configuration and bench of commit b04e327;
-the flow's inputs are the same in both. IR drop comes from the
-routed pass of the RTL before freeze (commit 3e22ace with the flow of
-51d78d2), because the frozen run's `signoff run` had not reached them when
-this README was written. Both are in the run record "First full pass to GDS"
+the flow's inputs are the same in both. The run's verdict is SIGNOFF FAIL: setup, slew and the run record fail, and
+rtl and clock slew stand open. The routed pass of the RTL before freeze
+(commit 3e22ace with the flow of 51d78d2) is also in the run record "First full pass to GDS"
 in `runs/`. SRAM timing and power rest on the kit's typical-only fakeram
 views, so those figures are estimates.
 
@@ -44,13 +43,13 @@ views, so those figures are estimates.
 | clock slew | 60 ps at TT on register clock pins | 97.6 ps, 14 of 22,210 pins over | open |
 | signal slew | Liberty's 320 ps | 434 ps at SS, 63 pins over (46 at TT, 57 at FF) | open |
 | SLVT share | at most 28% of cells | 5.2% after placement | met |
-| utilization | 52% in a 2:1 rectangle | 52.2%, die 362.88 x 181.44 um | met |
+| utilization | 52% in a 2:1 rectangle | 52.2% placed, 55.2% routed, die 362.88 x 181.44 um | placed met; routed open |
 | signal layers | M1 to M7 | M2 to M7, 0 router violations, 0 antenna violations | met |
 | cells | about 50,000 (ceiling 100,000 in the limits) | 105,775 synthesized at `TAGS` = 64 | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | met |
 | cycles a 64-byte packet | at most 4.0 | 3.81 | met |
 | first stream beat after the last completion beat | at most 10 cycles | 10 | met |
-| static IR drop | 3% a rail | VDD 1.12% in the tool's log, check not finished, before freeze | estimate |
+| static IR drop | 3% a rail | 1.12% VDD, 1.07% VSS at 121.5 mW on the sustained workload | met (estimate) |
 | DRC, LVS | no class of error beyond a stock block's | drc and lvs pass | met |
 | RTL against the final netlist | equal | 2,178 registers not proved; equiv against the synthesized netlist passes | open |
 
@@ -93,10 +92,12 @@ Open, each with its row in `signoff/pending`:
   buffering the snapshot buffer's selects come next;
 - slew on 63 signal pins and 14 clock pins;
 - the `rtl` check, whose cause has not been found;
-- the ir, routing and goals checks of the frozen run, which were still
-  running when this README was written. `make signoff` from a clean clone of
-  51d78d2 reached GDS; its first start was ended by the out-of-memory killer
-  in detailed routing and was run again in the same clone;
+- the run record (`runs/signoff.csv`, written by `signoff run --record`) and
+  the routed utilization of 55.2%. `make signoff` from a clean clone of 51d78d2
+  reached GDS and a complete report; its first start was ended by the
+  out-of-memory killer in detailed routing and was run again in the same
+  clone. The project's scan, reset and clock checks on the routed database
+  had not finished when this README was written;
 - revision B: its RTL patch is in `eco/revision_b.patch` and passes the
   reorder and assembler unit benches, but the ECO script, its sign-off
   configuration and its bench runs do not exist yet.
