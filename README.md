@@ -81,8 +81,9 @@ Closed, as of the commit that carries this README:
   clock leaf, clock trees with the macros on the register tree, resistance-aware
   global routing, detailed routing, a timing ECO on the extracted routes, fill
   and stream-out, and the project's checks of the floorplan, the SLVT share,
-  the scan shift through all 16 chains, the four-state reset and the clock
-  arrivals at the port registers.
+  the scan shift through all 16 chains and the four-state reset, which pass
+  on the placed database. On the routed database only the floorplan check
+  has run, and it fails (see below).
 
 Open, each with its row in `signoff/pending`:
 
