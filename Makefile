@@ -30,21 +30,27 @@ checks: flow
 	scripts/check_scan_shift.sh $(PLACED)
 	scripts/check_reset_x.sh build/flow/1_synth.v $(PLACED)
 
-# Sign-off: the flow to GDS, the whole command in both modes, then the own
-# checks on the routed database. Every step runs, and the target fails if any did.
+# Sign-off: the flow to GDS, then the whole command in both modes, recording
+# its figures in runs/signoff.csv, beside the own checks on the routed database.
+# Every step runs, and the target fails if any did.
 FINAL := build/flow/6_final.odb
 
 final:
 	$(FLOW) final
 
 signoff: final
-	@failed=""; \
-	signoff run $(CONFIG) -j $(JOBS) || failed="$$failed signoff"; \
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FINAL) || failed="$$failed floorplan"; \
-	$(OPENROAD_PYTHON) scripts/check_vt_share.py $(FINAL) || failed="$$failed vt_share"; \
-	scripts/check_scan_shift.sh $(FINAL) || failed="$$failed scan_shift"; \
-	scripts/check_reset_x.sh build/flow/1_synth.v $(FINAL) || failed="$$failed reset_x"; \
-	openroad -exit -no_splash scripts/clock_report.tcl || failed="$$failed clock_report"; \
+	@mkdir -p build/checks; rm -f build/checks/failed build/checks/done; failed=""; \
+	( $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FINAL) > build/checks/floorplan.log 2>&1 || echo floorplan >> build/checks/failed; \
+	  $(OPENROAD_PYTHON) scripts/check_vt_share.py $(FINAL) > build/checks/vt_share.log 2>&1 || echo vt_share >> build/checks/failed; \
+	  scripts/check_scan_shift.sh $(FINAL) > build/checks/scan_shift.log 2>&1 || echo scan_shift >> build/checks/failed; \
+	  scripts/check_reset_x.sh build/flow/1_synth.v $(FINAL) > build/checks/reset_x.log 2>&1 || echo reset_x >> build/checks/failed; \
+	  openroad -exit -no_splash scripts/clock_report.tcl > build/checks/clock_report.log 2>&1 || echo clock_report >> build/checks/failed; \
+	  echo done > build/checks/done ) & \
+	signoff run $(CONFIG) --record -j $(JOBS) || failed="$$failed signoff"; \
+	wait; \
+	for log in floorplan vt_share scan_shift reset_x clock_report; do echo "== $$log"; cat build/checks/$$log.log; done; \
+	test -f build/checks/done || failed="$$failed checks"; \
+	test -f build/checks/failed && failed="$$failed $$(tr '\n' ' ' < build/checks/failed)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -8,7 +8,7 @@ read_corners
 read_db $build/3_place.odb
 set ::scan_pins_free 1
 read_constraints $func_sdc
-source $platform/setRC.tcl
+set_flow_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$max_routing_layer
 set_dont_use $dont_use

@@ -9,7 +9,7 @@ set ::scan_pins_free 1
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+set_flow_rc
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$max_routing_layer
@@ -42,12 +42,30 @@ foreach inst [$block getInsts] {
 
 # Repair on the extracted parasitics: slews first, then setup, then hold.
 # Buffers are not removed, because removal under incremental routing stopped
-# the router with GRT-0228 at global route.
+# the router with GRT-0228 at global route. Slews and loads are repaired with
+# a 15% margin: nets that this stage routes again are timed here without
+# parasitics (EST-0027), and in the first full pass 63 pins came out over the
+# slew limit at the slow corner after the ECO.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "sizeup,swap,vt_swap,buffer"
 repair_timing -hold -hold_margin 12 -setup_margin 0
+
+# Legalize with every unchanged cell locked, so that only new and resized
+# cells move and the fewest routed nets lose their wires
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "eco: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Take the wires off every net on a new, resized or moved cell

@@ -7,7 +7,7 @@ read_kit 0
 read_db $build/2_floorplan.odb
 set ::scan_pins_free 1
 read_constraints $func_sdc
-source $platform/setRC.tcl
+set_flow_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$max_routing_layer
 set_dont_use $dont_use

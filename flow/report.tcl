@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_kit 0
 read_db $build/3_place.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+set_flow_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$max_routing_layer
 estimate_parasitics -placement

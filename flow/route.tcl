@@ -9,7 +9,7 @@ set ::scan_pins_free 1
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+set_flow_rc
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$max_routing_layer

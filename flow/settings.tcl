@@ -120,6 +120,38 @@ set m7_pitch 10.8
 set macro_strap_width 0.12
 set macro_strap_pitch 2.16
 
+# Wire parasitics for the flow's estimates: the platform's layer and wire
+# values, with every capacitance scaled to the OpenRCX extraction of the
+# routed first full pass (run record "First full pass to GDS"). Net by net
+# against that extraction, wires of 5 to 30 fF came out 1.20 to 1.27 times
+# the placement estimate and 1.11 to 1.18 times the global-route estimate,
+# with resistance within 13% either way. The placement estimate read the
+# worst setup slack as -12.8 ps and the global-route estimate -41.3 ps, where
+# the extraction read -147.0 ps; with capacitance at 1.2 times, the same
+# databases read -58.6 ps and -120.7 ps.
+set wire_cap_scale 1.2
+proc set_flow_rc {} {
+  global platform wire_cap_scale
+  set stream [open $platform/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  set scaled 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(set_layer_rc -layer M[2-7]|set_wire_rc -(?:signal|clock)) -resistance (\S+) -capacitance (\S+)\s*$} \
+          $line -> command resistance capacitance]} {
+      set line "$command -resistance $resistance -capacitance [expr {$capacitance * $wire_cap_scale}]"
+      incr scaled
+    }
+    if {[string trim $line] ne "" && ![string match #* [string trim $line]]} {
+      uplevel #0 $line
+    }
+  }
+  # M2 to M7 and the signal and clock wires
+  if {$scaled != 8} {
+    error "set_flow_rc: scaled $scaled of the platform's 8 wire values"
+  }
+}
+
 # Placement
 set place_density 0.60
 set min_routing_layer M2
