@@ -28,7 +28,8 @@ def stages(build):
     sdc = [ROOT / "constraints" / "lonavala_vtx.func.sdc"]
     return {
         "synth": {
-            "inputs": rtl_files() + [ROOT / "flow" / "config.mk", ROOT / "scripts" / "flow_synth.sh"],
+            "inputs": rtl_files() + [ROOT / "flow" / "config.mk", ROOT / "flow" / "synth_memories.tcl",
+                                    ROOT / "scripts" / "flow_synth.sh"],
             "outputs": [build / "1_synth.v"],
             "command": [str(ROOT / "scripts" / "flow_synth.sh")],
         },
