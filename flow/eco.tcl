@@ -93,7 +93,7 @@ puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to ro
 # Route the touched nets again
 global_route -end_incremental -resistance_aware
 global_connect
-set_thread_count 8
+set_thread_count $threads
 detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
 check_antennas
 write_db $build/5_eco.odb

@@ -59,8 +59,9 @@ report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts [exec cat $report]
 
-# Route in detail on a fixed thread count, so that reruns repeat
-set_thread_count 8
+# Route in detail on the run's thread count (FLOW_THREADS, which is part of
+# each stage's digest), so that reruns at one count repeat
+set_thread_count $threads
 detailed_route -output_drc $build/5_route_drc.rpt -verbose 1
 
 # Count the router's remaining violations
