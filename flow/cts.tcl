@@ -100,22 +100,38 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -apply_ndr none
 
 # Hang each macro on the register tree by a buffer of its own beside its
-# clock pins, fed from the net that feeds the nearest leaf buffer. The macro
-# is then clocked with that leaf's flops and their leaf keeps its load: wired
-# onto the leaf net itself, the macro's pin and wire held its flops 100 ps late.
+# clock pins, fed from the net that feeds a leaf buffer near it. The macro is
+# then clocked with that leaf's flops and their leaf keeps its load: wired
+# onto the leaf net itself, the macro's pin and wire held its flops 100 ps
+# late. Only leaves that clock flops and no clock gate are taken, and among
+# those within 20 um of the nearest, the one whose flops' mean arrival lies
+# closest to the mean of all flops: the nearest leaf alone put the first ROB
+# 87 ps after the mean, beside a leaf of the gates' tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  dict lappend leaf_arrivals [[$inst findITerm CLK] getNet] [sta::time_sta_ui [dict get $corners slow]]
+}
+set all_arrivals [concat {*}[dict values $leaf_arrivals]]
+set flop_mean [expr {[tcl::mathop::+ {*}$all_arrivals] / double([llength $all_arrivals])}]
 set leaf_drivers {}
 foreach net [clock_leaf_nets core_clk] {
   set output [$net getFirstOutput]
-  if {$output eq "NULL"} continue
-  set feeds_buffer 0
+  if {$output eq "NULL" || ![dict exists $leaf_arrivals $net]} continue
+  set upper 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set feeds_buffer 1
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    # A buffer that also feeds buffers or clock gates sits a level up
+    if {[regexp {^BUF} [[$inst getMaster] getName]] || [$inst findITerm GCLK] ne "NULL"} {
+      set upper 1
     }
   }
-  # Take true leaves only: a buffer that also feeds buffers sits a level up
-  if {!$feeds_buffer} {
-    lappend leaf_drivers [$output getInst]
+  if {!$upper} {
+    set times [dict get $leaf_arrivals $net]
+    lappend leaf_drivers [list [$output getInst] [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]]
   }
 }
 # Drive each macro's clock pins, about 70 fF, with the tree's largest buffer
@@ -125,15 +141,25 @@ foreach iterm $macro_clock_pins {
   dict lappend macro_pins [$iterm getInst] $iterm
 }
 set dbu [$block getDbUnitsPerMicron]
+set leaf_reach [expr {20 * $dbu}]
 dict for {macro pins} $macro_pins {
   lassign [[lindex $pins 0] getAvgXY] found x y
-  set nearest Inf
+  set candidates {}
   foreach driver $leaf_drivers {
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $nearest} {
-      set nearest $distance
+    lassign [[lindex $driver 0] getLocation] driver_x driver_y
+    lappend candidates [list {*}$driver [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+  }
+  set candidates [lsort -real -index 2 $candidates]
+  set nearest [lindex $candidates 0 2]
+  set best Inf
+  foreach candidate $candidates {
+    lassign $candidate driver arrival distance
+    if {$distance > $nearest + $leaf_reach} break
+    if {abs($arrival - $flop_mean) < $best} {
+      set best [expr {abs($arrival - $flop_mean)}]
       set leaf $driver
+      set leaf_arrival $arrival
+      set leaf_distance $distance
     }
   }
   set name [string map {. _} [$macro getName]]
@@ -147,8 +173,8 @@ dict for {macro pins} $macro_pins {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked beside %s, %.1f um away" [$macro getName] [$leaf getName] \
-    [expr {$nearest / double($dbu)}]]
+  puts [format "cts: %s clocked beside %s, %.1f um away, its flops %+.1f ps from the mean" \
+    [$macro getName] [$leaf getName] [expr {$leaf_distance / double($dbu)}] [expr {$leaf_arrival - $flop_mean}]]
 }
 
 # Delay the early clock-gate branches. The builder clocks every gate at about
@@ -157,7 +183,6 @@ dict for {macro pins} $macro_pins {
 # the gate's enable. A buffer ahead of the gate's clock pin, added a round at
 # a time until the branch's mean arrival lies within 12 ps of the ungated
 # flops' mean at the slow corner, closes that.
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 proc first_gate {inst} {
@@ -221,8 +246,19 @@ for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
 }
 
-# Stitch the chains again, grouped by clock leaf
-scan_stitch $scan_chains leaf
+# Stitch the chains again, grouped by clock leaf, with each leaf's mean
+# clock arrival at the slow corner
+set leaf_arrivals {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict lappend leaf_arrivals [[$inst findITerm CLK] getNet] [sta::time_sta_ui [dict get $corners slow]]
+  }
+}
+set leaf_means [dict map {net times} $leaf_arrivals {
+  expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
+}]
+scan_stitch $scan_chains leaf $leaf_means
 sweep_dead_cells
 
 # Read the constraints again, so that the port budgets count from the mean

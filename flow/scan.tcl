@@ -105,22 +105,37 @@ proc scan_order {chains} {
 # Group each chain's flops by the clock net at their clock pins, keeping the
 # location order inside a group and the order in which groups first appear.
 # After the clock tree, neighbours on different leaves can be clocked 100 ps
-# apart, and every such step on a chain costs hold buffers.
-proc scan_order_by_leaf {groups} {
+# apart, and every such step on a chain costs hold buffers. Given the leaves'
+# mean clock arrivals (a dict from net to time), each run of scan_window
+# groups is then put latest first, so that a step inside the run goes to a
+# leaf clocked no later than the one that launches it.
+set scan_window 8
+proc scan_order_by_leaf {groups {arrivals {}}} {
+  global scan_window
   set ordered {}
   foreach group $groups {
     set first {}
-    set keyed {}
-    set index 0
+    set members {}
     foreach flop $group {
       set leaf [[$flop findITerm CLK] getNet]
       if {![dict exists $first $leaf]} {
-        dict set first $leaf $index
+        dict set first $leaf [dict size $first]
       }
-      lappend keyed [list $flop [dict get $first $leaf] $index]
-      incr index
+      dict lappend members $leaf $flop
     }
-    lappend ordered [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
+    set leaves [dict keys $members]
+    if {[dict size $arrivals]} {
+      set runs {}
+      for {set start 0} {$start < [llength $leaves]} {incr start $scan_window} {
+        set run [lrange $leaves $start [expr {$start + $scan_window - 1}]]
+        set keyed [lmap leaf $run {
+          list $leaf [expr {[dict exists $arrivals $leaf] ? [dict get $arrivals $leaf] : 0.0}]
+        }]
+        lappend runs {*}[lmap item [lsort -real -decreasing -index 1 $keyed] {lindex $item 0}]
+      }
+      set leaves $runs
+    }
+    lappend ordered [concat {*}[lmap leaf $leaves {dict get $members $leaf}]]
   }
   return $ordered
 }
@@ -183,11 +198,11 @@ proc sweep_dead_cells {} {
 # scan output. On a stitched design the chains are taken apart and joined
 # again in the new order; the buffers that this leaves driving nothing stay
 # until sweep_dead_cells. SDFH has only QN, so every chain inverts at each stage.
-proc scan_stitch {chains {order location}} {
+proc scan_stitch {chains {order location} {arrivals {}}} {
   set block [ord::get_db_block]
   set groups [scan_order $chains]
   if {$order eq "leaf"} {
-    set groups [scan_order_by_leaf $groups]
+    set groups [scan_order_by_leaf $groups $arrivals]
   }
   for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [chain_head $chain]
