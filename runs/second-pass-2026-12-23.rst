@@ -1,0 +1,120 @@
+Second full pass, with calibrated wire estimates
+================================================
+
+``make signoff JOBS=12 FLOW_THREADS=12`` from a clean clone, the first since
+the flow scales its wire capacitance to the extraction (commit 378cd6d) and
+keeps every flop's RTL name through synthesis (commit 7995a78). The clone was
+made at commit 96e484b, which routes in detail on the run's thread count, and
+was fast-forwarded to commit 75b77a4 while the clock tree was being built:
+that commit changes only the sign-off configuration (the registers that
+synthesis merges, under ``[[retimed]]``) and ``signoff/pending``, which no
+flow stage reads. Every stage therefore ran on the inputs of 75b77a4.
+
+An earlier start of the same kind, on commit 7995a78 with 8 threads, was
+stopped during the clock tree: on this machine synthesis took 2.9 minutes
+and placement 14.4 (1.6 and 7.9 on the machine of the first pass), so a run
+on 8 threads would not have ended within a working session. Detailed
+routing in the route and ECO stages was pinned to 8 threads whatever
+``FLOW_THREADS`` said; commit 96e484b makes it follow the setting.
+
+Stages
+------
+
+Times are on 12 threads on this machine. Timing is at SS in ``func`` mode;
+placement and global-route figures are on the flow's calibrated estimates,
+the rest on OpenRCX's extraction with the platform's rules.
+
+==========================  ========  ===============  ===============  ==========
+step                        minutes   setup WNS        setup TNS        worst hold
+==========================  ========  ===============  ===============  ==========
+synthesis                   3.3       -                -                -
+placement, after repair     13.2      0.00 ps          0 ps             -
+placement, legalized                  -29.74 ps        -34.87 ps        -
+clock tree, before repair   19.4      -421.72 ps       -172.84 ns       -136.15 ps
+clock tree, after repair              -25.47 ps        -59.59 ps        -51.76 ps
+global route, before        184.9     -53.06 ps        -18.48 ns        -49.47 ps
+global route, after repair            -75.04 ps        -3.23 ns         -17.92 ps
+detailed route, extracted             -78.65 ps        -19.77 ns        -23.81 ps
+@@ECO@@
+==========================  ========  ===============  ===============  ==========
+
+Synthesis gave 106,184 cells and 30,587.9 um2 in Yosys's count. Placement's
+repair reached WNS 0.00, and legalization then moved the select gate of
+``u_assembler.tx_tdata[157]``, which cost 29.7 ps; the placement stage has no
+repair after legalization. The clock tree split the 174 clock gates into 633
+leaf gates and inserted 9,363 hold buffers (2.0% of the cell area), where the
+run of 378cd6d, on the synthesis before flop names were kept, had inserted
+934. Global routing left no overflow (32.41% of the tracks, 1,727,985 um) but
+took 33 minutes of extra congestion iterations, against 13 minutes in the
+first pass. Its repair added 720 buffers for slew and load, resized 200 cells
+and added 384 hold buffers. Detailed routing ended with 0 violations and 0
+antenna violations after 74 minutes (52,981 violations after its iteration 0,
+9,799 after iteration 1; peak memory 29.4 GB).
+
+The calibration did what it was for. On the first pass the extracted routes
+read 106 ps worse than the global-route estimate after repair (-147.04 ps
+against -41.31 ps); here they read 3.6 ps worse (-78.65 ps against
+-75.04 ps), and TNS after detailed routing fell from -85.13 ns to
+-19.77 ns.
+
+Clock tree
+----------
+
+What is left is mostly clock skew. The worst extracted path runs from
+``u_assembler.insert_carry[0]`` to ``u_assembler.tx_tdata[180]`` through the
+checksum insertion; its launch flop is clocked at 489.1 ps and its capture
+flop at 372.9 ps, so 116 ps of skew stand against a miss of 78.6 ps. The
+launching SDFHx1 also drives 24.1 fF with a 309 ps slew (186 ps from clock
+to output)::
+
+  u_assembler.insert_carry[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   24.1 fF  309.0 ps slew  186.0 ps
+  clock network delay  launch 489.1 ps  capture 372.9 ps
+
+``scripts/clock_report.tcl`` on ``4_cts.odb`` reads the spread at the slow
+corner: 21,766 flops between 405.0 and 573.2 ps about a mean of 465.0 ps,
+90% of them between 445.5 and 494.4 ps. Two groups stand out:
+
+- the branch below ``clkbuf_5_0_0_core_clk_regs``, 222 flops between and
+  beside the first two ROBs, whose mean is 58.7 ps after the whole tree's and
+  whose worst flops are 108 ps late. The builder moved its level-7 buffers
+  off the ROBs to their nearest edge, the channel at x = 168.5 um, and from
+  there ``clkbuf_7_0__f_core_clk_regs`` drives 12 leaf buffers whose centroid
+  lies 110 um away, left of the first ROB. The branch clocks port registers
+  (``u_assembler.tx_tkeep``, ``u_completion.port_data``,
+  ``u_doorbell.port_avail``), which the report puts 86.6 ps after the mean,
+  and the assembler's launch flops above;
+- the leaves below split clock gates, whose sub-branches lie up to 60 ps
+  before the mean although each gate's mean is within 12 ps of it.
+
+The first ROB was hung beside ``clkbuf_leaf_74_core_clk``, a leaf of the
+gates' tree, and its clock came 87.3 ps after the mean. Before hold repair,
+2,483 endpoints lay within the 10 ps hold margin: 1,124 macro inputs (1,013
+of them on the four ROBs, whose views ask for hold at every corner), 914 scan
+inputs at steps between leaves, and 443 data inputs, 180 of them the
+completion's port registers behind ``dma_rd_cpl_data``, which miss hold by
+up to 136 ps because their leaf is late.
+
+Experiments on this run's placed database, at the clock-tree stage alone and
+on 3 threads, each judged by its hold buffers and its timing after repair:
+
+========================================================  ============  ==============  ==========
+change                                                    hold buffers  setup WNS, TNS  worst hold
+========================================================  ============  ==============  ==========
+none (the run)                                            9,363         -25.47, -59.6   -51.76
+macros beside register leaves near the mean               7,732         -25.47, -41.6   -51.76
+and chain leaves latest first in runs of 8                7,275         -0.46, -1.5     -52.39
+and flops of late leaves moved to a leaf near the mean    7,244         -0.46, -1.5     -52.39
+and ``-repair_clock_nets`` (3 long wires)                 7,046         -3.96, -8.2     -52.39
+and clock buffers moved to their loads' centroid          598           -4.57, -11.1    -48.07
+========================================================  ============  ==============  ==========
+
+The first two were committed (commit 6c25b29): with them the macros' clock
+pins lie within 28 ps of the mean and their row of the clock report passes.
+Moving flops off late leaves found a near leaf for 25 of 258 flops and
+changed nothing measurable; ``-repair_clock_nets`` gave a mixed result. The
+last row is not a result: hold repair stopped with TNS -716 ps left, so the
+598 buffers do not compare with the others, and the moved buffers raised the
+mean arrival by 16 ps and the TNS before repair from -172.8 ns to -255.1 ns.
+None of the four later rows was kept. The late branch between the ROBs is
+still open: its leaf buffers have to be fed from the ROBs' far side, or the
+branch given its own root.
