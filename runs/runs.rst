@@ -22,6 +22,10 @@ frozen, clone   51d78d2      cts        -            -3.45     -11.42    -18.21 
 frozen, clone   51d78d2      groute     -            -41.31    -1,010    -1.42      0         not run   -
 frozen, clone   51d78d2      route      -            -147.04   -85,133   -14.15     0         0         -
 frozen, clone   51d78d2      eco        -            -83.26    -49,497   -10.32     0         0         -
+second, clone   75b77a4      placement  106,184      -29.74    -34.87    -          -         not run   -
+second, clone   75b77a4      cts        -            -25.47    -59.59    -51.76     -         not run   -
+second, clone   75b77a4      groute     -            -75.04    -3,228    -17.92     0         not run   -
+second, clone   75b77a4      route      -            -78.65    -19,766   -23.81     0         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -35,6 +39,12 @@ with the platform's rules, and the DRC column counts the router's markers.
 The rows "frozen, clone" come from ``make signoff`` on a clean clone of
 51d78d2; their placement area is the standard-cell area after the scan swap.
 
+The rows "second, clone" come from ``make signoff`` on a clean clone of
+75b77a4 on 12 threads, the first with the calibrated wire estimates and the
+flop names kept through synthesis; their placement cells are Yosys's count
+after synthesis. The run did not reach ``signoff run`` within the session.
+
 Records in this folder: "Placement of the full RTL" (the three placements),
 "First bench runs on the full RTL", "First mutant and coverage runs",
-"First clock-tree and global-route trials" and "First full pass to GDS".
+"First clock-tree and global-route trials", "First full pass to GDS" and
+"Second full pass, with calibrated wire estimates".

@@ -35,21 +35,22 @@ clock tree, after repair              -25.47 ps        -59.59 ps        -51.76 p
 global route, before        184.9     -53.06 ps        -18.48 ns        -49.47 ps
 global route, after repair            -75.04 ps        -3.23 ns         -17.92 ps
 detailed route, extracted             -78.65 ps        -19.77 ns        -23.81 ps
-@@ECO@@
 ==========================  ========  ===============  ===============  ==========
 
 Synthesis gave 106,184 cells and 30,587.9 um2 in Yosys's count. Placement's
 repair reached WNS 0.00, and legalization then moved the select gate of
 ``u_assembler.tx_tdata[157]``, which cost 29.7 ps; the placement stage has no
 repair after legalization. The clock tree split the 174 clock gates into 633
-leaf gates and inserted 9,363 hold buffers (2.0% of the cell area), where the
-run of 378cd6d, on the synthesis before flop names were kept, had inserted
-934. Global routing left no overflow (32.41% of the tracks, 1,727,985 um) but
-took 33 minutes of extra congestion iterations, against 13 minutes in the
-first pass. Its repair added 720 buffers for slew and load, resized 200 cells
-and added 384 hold buffers. Detailed routing ended with 0 violations and 0
-antenna violations after 74 minutes (52,981 violations after its iteration 0,
-9,799 after iteration 1; peak memory 29.4 GB).
+leaf gates and inserted 9,363 hold buffers (2.0% of the cell area), where an
+earlier start on 378cd6d, on the synthesis before flop names were kept and
+stopped in detailed routing, had inserted 934. Global routing left no
+overflow (32.41% of the tracks, 1,727,985 um) after 15 extra iterations and
+33 minutes, where the first pass's took 13 minutes. Its repair added 720
+buffers for slew and load, resized 200 cells and added 384 hold buffers.
+Detailed routing ended with 0 violations and 0 antenna violations after 74
+minutes (52,981 violations after its iteration 0, 9,799 after iteration 1;
+peak memory 29.4 GB). The routed layout before the ECO is in
+``route-second-2026-12-23.png``.
 
 The calibration did what it was for. On the first pass the extracted routes
 read 106 ps worse than the global-route estimate after repair (-147.04 ps
@@ -118,3 +119,50 @@ mean arrival by 16 ps and the TNS before repair from -172.8 ns to -255.1 ns.
 None of the four later rows was kept. The late branch between the ROBs is
 still open: its leaf buffers have to be fed from the ROBs' far side, or the
 branch given its own root.
+
+Other checks in this session
+----------------------------
+
+``signoff run --only rtl`` on the placed database of commit 7995a78 (8
+threads), with the configuration of 7995a78, failed in 607 s::
+
+  FAIL  rtl   fail outputs: 16 of 742 outputs differ from the RTL: dma_wr_be[0], dma_wr_be[2] ...
+              fail registers: 1182 of 22372 registers' next states differ from the RTL
+              fail macros: 74 of 1992 macro inputs differ from the RTL
+              note: 117 registers of the RTL have no partner: dma_wr_be[28], dma_wr_be[26] ...
+              note: every difference comes through those registers: ... if synthesis moved or
+                    recoded them, keep their names or list them in [[retimed]]
+
+With the 117 registers listed under ``[[retimed]]`` (commit 75b77a4), the
+same run passed in 977 s::
+
+  PASS  rtl   7 of 7 items passed, 977 s
+              note: not a full proof: 1265 of 69573 compare points rest on 20000 random cycles
+
+``.ci/run`` on a clean clone of 75b77a4, with an empty environment but PATH,
+passed every step of ``make test`` in 31 minutes while this run routed
+beside it (design, bench, coverage, mutants, the early sign-off, the
+floorplan check, SLVT 4.3%, scan shift and four-state reset).
+
+Where the run stopped
+---------------------
+
+The ECO stage started at 05:40 and found the extracted routes as the route
+stage left them. It added 150 buffers for slew, repaired setup on the
+extraction to +5.25 ps with 73 resized cells, added 1,147 hold buffers,
+legalized with the 127,208 unchanged cells locked, and took the wires off
+2,687 nets on 1,358 new, resized or moved cells. Its detailed route was in
+its first iteration (4,279 violations at 40%) when the session's time for
+runs ran out, so the run was stopped there: the final stage and
+``signoff run`` did not run, and ``runs/signoff.csv`` was not written.
+
+On this machine the run's stages took: synthesis 3.3 minutes, floorplan
+0.6, placement 13.2, clock tree 19.4, route 184.9 (global routing 33, its
+repair and incremental reroute about 55, detailed routing 74, extraction and
+reports the rest) and more than 50 minutes of ECO. With the first pass's 77
+minutes of ``signoff run`` scaled by the machine, the whole of
+``make signoff`` takes about 8 hours here.
+
+Next: the clock-tree change of commit 6c25b29 through routing, a remedy for
+the late branch between the ROBs, and a run that fits a session: the ECO's
+detailed route alone costs about as much as the first pass's whole ECO.

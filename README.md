@@ -12,7 +12,7 @@ at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
 checksum offload cut through the reorder buffer, is planned on revision A's
 routed database.
 
-![Frozen revision A, routed](runs/route-frozen-2026-12-22.png)
+![Revision A, second pass, after detailed routing and before its ECO](runs/route-second-2026-12-23.png)
 
 ## RTL freeze
 
@@ -26,13 +26,26 @@ change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean clone of commit 51d78d2 (frozen
-RTL), whose `signoff run` read the configuration and bench of commit b04e327;
-the flow's inputs are the same in both. The run's verdict is SIGNOFF FAIL: setup, slew and the run record fail, and
-rtl and clock slew stand open. The routed pass of the RTL before freeze
-(commit 3e22ace with the flow of 51d78d2) is also in the run record "First full pass to GDS"
-in `runs/`. SRAM timing and power rest on the kit's typical-only fakeram
-views, so those figures are estimates.
+The sign-off figures in the table come from `make signoff` on a clean clone
+of commit 51d78d2 (frozen RTL), whose `signoff run` read the configuration
+and bench of commit b04e327; the flow's inputs are the same in both. That
+run's verdict is SIGNOFF FAIL: setup, slew and the run record fail, and rtl
+and clock slew stand open. It is the run record "First full pass to GDS" in
+`runs/`. SRAM timing and power rest on the kit's typical-only fakeram views,
+so those figures are estimates.
+
+A second `make signoff`, from a clean clone of commit 75b77a4 on 12 threads
+(the run record "Second full pass, with calibrated wire estimates"), had
+reached the ECO's detailed routing when this README was written, and `signoff run` has not
+run on it. On the flow's own extraction (OpenRCX with the platform's rules,
+which equalled sign-off's timing to the picosecond in the first pass) it
+reads:
+
+| step | setup WNS | setup TNS | worst hold |
+|---|---|---|---|
+| detailed route, first pass (51d78d2) | -147.04 ps | -85.13 ns | -14.15 ps |
+| after the ECO, first pass (51d78d2) | -83.26 ps | -49.50 ns | -10.32 ps |
+| detailed route, second pass (75b77a4) | -78.65 ps | -19.77 ns | -23.81 ps |
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -51,7 +64,7 @@ views, so those figures are estimates.
 | first stream beat after the last completion beat | at most 10 cycles | 10 | met |
 | static IR drop | 3% a rail | 1.12% VDD, 1.07% VSS at 121.5 mW on the sustained workload | met (estimate) |
 | DRC, LVS | no class of error beyond a stock block's | drc and lvs pass | met |
-| RTL against the final netlist | equal | 2,178 registers not proved; equiv against the synthesized netlist passes | open |
+| RTL against the final netlist | equal | first pass: 2,178 registers not proved; since commit 75b77a4 the check passes on the placed database of 7995a78, with 1,265 of 69,573 compare points on random cycles; not yet run on a routed database | open until a routed run passes |
 
 The cell count is about twice the estimate. `TAGS` moves it by 466 cells
 (78,343 generic Yosys cells at 64 tags against 77,877 at 40), so it stays at
@@ -77,6 +90,13 @@ Closed, as of the commit that carries this README:
   Lonavala-VTX specification;
 - the constraints of the `func` and `shift` modes, which pass
   `signoff run --early` on the placed database;
+- the `rtl` check on the placed database of commit 7995a78, which keeps
+  every flop's RTL name through synthesis, with the 117 registers that
+  Yosys merges into equal ones listed under `[[retimed]]` in the sign-off
+  configuration: 7 of 7 items pass, and 1,265 of the 69,573 compare points
+  rest on 20,000 random cycles instead of a proof (a weakness; eight macro
+  and assembler inputs behind those registers never changed in the random
+  cycles);
 - the flow from synthesis to GDS (`make final`): scan chains stitched by
   clock leaf, clock trees with the macros on the register tree, resistance-aware
   global routing, detailed routing, a timing ECO on the extracted routes, fill
@@ -87,18 +107,23 @@ Closed, as of the commit that carries this README:
 
 Open, each with its row in `signoff/pending`:
 
-- setup at the slow corner and hold on two endpoints at the fast one. The flow's parasitic estimates read about 115 ps
-  better than the extraction, so placement, the clock tree and global route
-  repair too little. Calibrating the estimates against the extraction and
-  buffering the snapshot buffer's selects come next;
-- slew on 63 signal pins and 14 clock pins;
-- the `rtl` check, whose cause has not been found;
-- the run record (`runs/signoff.csv`, written by `signoff run --record`) and
-  the routed utilization of 55.2%. `make signoff` from a clean clone of 51d78d2
-  reached GDS and a complete report; its first start was ended by the
-  out-of-memory killer in detailed routing and was run again in the same
-  clone. The project's scan, reset and clock checks on the routed database
-  had not finished when this README was written;
+- setup at the slow corner, and hold. The flow's estimates are now scaled to
+  the extraction (commit 378cd6d), and the second pass's extracted routes
+  read within 4 ps of its global-route estimate; what is left is mostly clock
+  skew: a branch of `core_clk` between the first two ROBs is clocked up to
+  108 ps after the mean, and the worst path has 116 ps of skew against it.
+  Commit 6c25b29 clocks the macros beside leaves near the mean and orders the
+  scan chains' leaves latest first, which at the clock-tree stage cut its
+  hold buffers from 9,363 to 7,275; it has not been routed yet;
+- slew on 63 signal pins and 14 clock pins (first pass);
+- the routed utilization of 55.2% (first pass);
+- the run record, `runs/signoff.csv`: `make signoff` now passes
+  `--record`, but no run of it has reached `signoff run` since;
+- a `make signoff` that ends in one session: on the machine of the second
+  pass synthesis and placement ran about 1.8 times slower than on the first
+  pass's, the route stage took 185 minutes on 12 threads and the ECO's
+  detailed route over 45, so the whole run takes longer than a working
+  session;
 - revision B: its RTL patch is in `eco/revision_b.patch` and passes the
   reorder and assembler unit benches, but the ECO script, its sign-off
   configuration and its bench runs do not exist yet.
@@ -107,10 +132,10 @@ Open, each with its row in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (about 25 minutes) |
+| `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (31 minutes for `.ci/run` on a clean clone of 75b77a4, beside another run) |
 | `make flow` | synthesis, floorplan and placement into `build/flow/` (`python3 scripts/flow.py STAGE` runs one stage) |
 | `make report` | placed timing, congestion and the layout picture |
-| `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (about 2.5 hours on 8 threads, and up to 28 GB in detailed routing) |
+| `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (about 2.5 hours on 8 threads on the first pass's machine; over 4.5 hours on 12 threads on the second's; up to 29.4 GB in detailed routing) |
 | `make signoff` | `make final`, then the whole `signoff run` and the project's checks on the routed database; it fails if any step fails |
 | `make lint`, `make unit` | Verilator lint of the whole RTL, and the unit benches in `tests/unit/` |
 | `make model` | the Murphi models (installs rumur; outside CI) |
