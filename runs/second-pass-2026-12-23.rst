@@ -20,9 +20,10 @@ routing in the route and ECO stages was pinned to 8 threads whatever
 Stages
 ------
 
-Times are on 12 threads on this machine. Timing is at SS in ``func`` mode;
-placement and global-route figures are on the flow's calibrated estimates,
-the rest on OpenRCX's extraction with the platform's rules.
+Times are on 12 threads on this machine. Timing is in ``func`` mode, setup
+at SS and the worst hold over SS and FF together. Placement, clock-tree and
+global-route figures are on the flow's calibrated estimates, the detailed
+route's on OpenRCX's extraction with the platform's rules.
 
 ==========================  ========  ===============  ===============  ==========
 step                        minutes   setup WNS        setup TNS        worst hold
