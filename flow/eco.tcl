@@ -68,14 +68,22 @@ foreach inst $locked {
 }
 check_placement
 
-# Take the wires off every net on a new, resized or moved cell
+# Take the wires off every net on a new, resized or moved cell, and off
+# every net on the cells that abut one in its row. In the second full pass
+# the router stopped with DRT-1231 on the scan-enable pin of a flop whose
+# nets the ECO had not touched (u_reorder.g_slot[33].info[9]), beside a new
+# cell; ``signoff help closing`` (ECOs) describes the same stop, mended by
+# taking those nets' wires too.
 set touched {}
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
+  lappend changed $inst
+}
+proc eco_touch {inst} {
+  global touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -83,12 +91,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+set neighbours {}
+foreach inst $changed {
+  eco_touch $inst
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry low high other
+    if {$other ne $inst && $high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+dict for {name other} $neighbours {
+  eco_touch $other
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+puts "eco: [llength $changed] cells new, resized or moved, [dict size $neighbours] cells beside them,\
+  [dict size $touched] nets to route again"
 
 # Route the touched nets again
 global_route -end_incremental -resistance_aware

@@ -152,18 +152,38 @@ The ECO stage started at 05:40 and found the extracted routes as the route
 stage left them. It added 150 buffers for slew, repaired setup on the
 extraction to +5.25 ps with 73 resized cells, added 1,147 hold buffers,
 legalized with the 127,208 unchanged cells locked, and took the wires off
-2,687 nets on 1,358 new, resized or moved cells. Its detailed route was in
-its first iteration (4,279 violations at 40%) when the session's time for
-runs ran out, so the run was stopped there: the final stage and
-``signoff run`` did not run, and ``runs/signoff.csv`` was not written.
+2,687 nets on 1,358 new, resized or moved cells. Five minutes into its
+detailed route the router stopped the stage, 31.3 minutes after it began::
+
+      Completing 40% with 4279 violations.
+  [ERROR DRT-1231] Pin u_reorder.g_slot\[33\].info\[9\]$_DFF_P_/SE does not have access point
+  Error: eco.tcl, 97 DRT-1231
+  flow: eco failed after 31.3 min
+  make: *** [Makefile:39: final] Error 1
+
+so ``make signoff`` ended there: the final stage and ``signoff run`` did not
+run, and ``runs/signoff.csv`` was not written. The flop's nets were not among
+those that the ECO took apart; a cell beside it was new or moved, and its
+scan-enable pin lost every access point. ``signoff help closing`` (ECOs)
+describes the same stop and its mend: take the wires of those nets too.
+The ECO stage now also takes the wires off every net of the cells that abut
+a changed cell in its row. Run on ``5_route.odb`` with every hundredth cell
+taken as changed, that code found 2,604 cells beside 1,351 and 11,055 nets
+to route again, in 7 seconds. Started again on the run's routed database on
+12 threads, the stage made the same repair (150 buffers, 1,147 hold
+buffers, 1,358 changed cells), took the wires off 9,265 nets on them and on
+2,762 cells beside them, and its detailed route went past the point where
+the run had stopped (50% of its iteration 0, 26,718 violations, 8.5 minutes
+in) without DRT-1231. It was still routing when the session's runs ended,
+so its result, the final stage and ``signoff run`` are not known.
 
 On this machine the run's stages took: synthesis 3.3 minutes, floorplan
 0.6, placement 13.2, clock tree 19.4, route 184.9 (global routing 33, its
 repair and incremental reroute about 55, detailed routing 74, extraction and
-reports the rest) and more than 50 minutes of ECO. With the first pass's 77
-minutes of ``signoff run`` scaled by the machine, the whole of
-``make signoff`` takes about 8 hours here.
+reports the rest) and 31 minutes of ECO before it stopped. With the first
+pass's 45 minutes of ECO and 77 of ``signoff run`` scaled by the machine,
+the whole of ``make signoff`` takes about 8 hours here.
 
-Next: the clock-tree change of commit 6c25b29 through routing, a remedy for
-the late branch between the ROBs, and a run that fits a session: the ECO's
-detailed route alone costs about as much as the first pass's whole ECO.
+Next: the ECO's mend through a whole run, the clock-tree change of commit
+6c25b29 through routing, a remedy for the late branch between the ROBs, and
+a run that fits a session.

@@ -35,9 +35,9 @@ and clock slew stand open. It is the run record "First full pass to GDS" in
 so those figures are estimates.
 
 A second `make signoff`, from a clean clone of commit 75b77a4 on 12 threads
-(the run record "Second full pass, with calibrated wire estimates"), had
-reached the ECO's detailed routing when this README was written, and `signoff run` has not
-run on it. On the flow's own extraction (OpenRCX with the platform's rules,
+(the run record "Second full pass, with calibrated wire estimates"), stopped in the ECO's
+detailed routing with DRT-1231, a pin without access point beside a new
+cell, so `signoff run` has not run on it. On the flow's own extraction (OpenRCX with the platform's rules,
 which equalled sign-off's timing to the picosecond in the first pass) it
 reads:
 
@@ -119,11 +119,14 @@ Open, each with its row in `signoff/pending`:
 - the routed utilization of 55.2% (first pass);
 - the run record, `runs/signoff.csv`: `make signoff` now passes
   `--record`, but no run of it has reached `signoff run` since;
+- the ECO stage's mend for DRT-1231 (it now also reroutes the nets of the
+  cells beside each changed cell): run again on the second pass's routed
+  database, its detailed route went past the point of the stop, but the run
+  had not ended when the session's runs did;
 - a `make signoff` that ends in one session: on the machine of the second
   pass synthesis and placement ran about 1.8 times slower than on the first
-  pass's, the route stage took 185 minutes on 12 threads and the ECO's
-  detailed route over 45, so the whole run takes longer than a working
-  session;
+  pass's and the route stage took 185 minutes on 12 threads, so with the
+  ECO and `signoff run` the whole run takes about 8 hours;
 - revision B: its RTL patch is in `eco/revision_b.patch` and passes the
   reorder and assembler unit benches, but the ECO script, its sign-off
   configuration and its bench runs do not exist yet.
