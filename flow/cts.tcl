@@ -107,15 +107,28 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # those within 20 um of the nearest, the one whose flops' mean arrival lies
 # closest to the mean of all flops: the nearest leaf alone put the first ROB
 # 87 ps after the mean, beside a leaf of the gates' tree.
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Each clock leaf net's flop arrivals at the slow corner, as the port budgets
+# measure them, for the given clocks: a dict from net to a list of times
+proc leaf_arrival_times {clocks} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ni $clocks} continue
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      dict lappend times [[$inst findITerm CLK] getNet] [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  return $times
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set leaf_arrivals {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  dict lappend leaf_arrivals [[$inst findITerm CLK] getNet] [sta::time_sta_ui [dict get $corners slow]]
-}
-set all_arrivals [concat {*}[dict values $leaf_arrivals]]
-set flop_mean [expr {[tcl::mathop::+ {*}$all_arrivals] / double([llength $all_arrivals])}]
+set leaf_arrivals [leaf_arrival_times core_clk]
+set flop_mean [mean [concat {*}[dict values $leaf_arrivals]]]
 set leaf_drivers {}
 foreach net [clock_leaf_nets core_clk] {
   set output [$net getFirstOutput]
@@ -130,8 +143,7 @@ foreach net [clock_leaf_nets core_clk] {
     }
   }
   if {!$upper} {
-    set times [dict get $leaf_arrivals $net]
-    lappend leaf_drivers [list [$output getInst] [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]]
+    lappend leaf_drivers [list [$output getInst] [mean [dict get $leaf_arrivals $net]]]
   }
 }
 # Drive each macro's clock pins, about 70 fF, with the tree's largest buffer
@@ -195,10 +207,6 @@ proc first_gate {inst} {
   return ""
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delays 0
 proc delay_pin {iterm} {
@@ -248,16 +256,7 @@ for {set round 1} {$round <= 8} {incr round} {
 
 # Stitch the chains again, grouped by clock leaf, with each leaf's mean
 # clock arrival at the slow corner
-set leaf_arrivals {}
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  dict for {pin corners} $pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    dict lappend leaf_arrivals [[$inst findITerm CLK] getNet] [sta::time_sta_ui [dict get $corners slow]]
-  }
-}
-set leaf_means [dict map {net times} $leaf_arrivals {
-  expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
-}]
+set leaf_means [dict map {net times} [leaf_arrival_times {core_clk ring_clk}] {mean $times}]
 scan_stitch $scan_chains leaf $leaf_means
 sweep_dead_cells
 

@@ -114,14 +114,10 @@ proc scan_order_by_leaf {groups {arrivals {}}} {
   global scan_window
   set ordered {}
   foreach group $groups {
-    set first {}
+    # A dict keeps its keys in the order they first appear
     set members {}
     foreach flop $group {
-      set leaf [[$flop findITerm CLK] getNet]
-      if {![dict exists $first $leaf]} {
-        dict set first $leaf [dict size $first]
-      }
-      dict lappend members $leaf $flop
+      dict lappend members [[$flop findITerm CLK] getNet] $flop
     }
     set leaves [dict keys $members]
     if {[dict size $arrivals]} {
