@@ -26,6 +26,11 @@ second, clone   75b77a4      placement  106,184      -29.74    -34.87    -      
 second, clone   75b77a4      cts        -            -25.47    -59.59    -51.76     -         not run   -
 second, clone   75b77a4      groute     -            -75.04    -3,228    -17.92     0         not run   -
 second, clone   75b77a4      route      -            -78.65    -19,766   -23.81     0         0         -
+third, clone    e45c88d      placement  106,184      -29.74    -34.87    -          -         not run   -
+third, clone    e45c88d      cts        -            -0.46     -1.49     -52.39     -         not run   -
+third, clone    e45c88d      groute     -            -89.31    -5,308    -15.15     0         not run   -
+third, clone    e45c88d      route      -            -142.86   -8,628    -35.17     0         0         -
+third, clone    e45c88d      eco        -            -40.64    -8,173    -16.72     0         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -48,3 +53,8 @@ Records in this folder: "Placement of the full RTL" (the three placements),
 "First bench runs on the full RTL", "First mutant and coverage runs",
 "First clock-tree and global-route trials", "First full pass to GDS" and
 "Second full pass, with calibrated wire estimates".
+
+The rows "third, clone" come from ``make signoff`` on a clean clone of
+e45c88d (record "Third full pass, with the macros on the register tree"),
+the first whose ``signoff run`` reached its verdict on a routed database
+since the first pass; its sign-off timing equals the ECO row.
