@@ -12,7 +12,7 @@ at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
 checksum offload cut through the reorder buffer, is planned on revision A's
 routed database.
 
-![Revision A, second pass, after detailed routing and before its ECO](runs/route-second-2026-12-23.png)
+![Revision A, third pass, the final layout](runs/final-third-2026-12-23.png)
 
 ## RTL freeze
 
@@ -26,45 +26,45 @@ change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The sign-off figures in the table come from `make signoff` on a clean clone
-of commit 51d78d2 (frozen RTL), whose `signoff run` read the configuration
-and bench of commit b04e327; the flow's inputs are the same in both. That
-run's verdict is SIGNOFF FAIL: setup, slew and the run record fail, and rtl
-and clock slew stand open. It is the run record "First full pass to GDS" in
-`runs/`. SRAM timing and power rest on the kit's typical-only fakeram views,
-so those figures are estimates.
-
-A second `make signoff`, from a clean clone of commit 75b77a4 on 12 threads
-(the run record "Second full pass, with calibrated wire estimates"), stopped in the ECO's
-detailed routing with DRT-1231, a pin without access point beside a new
-cell, so `signoff run` has not run on it. On the flow's own extraction (OpenRCX with the platform's rules,
-which equalled sign-off's timing to the picosecond in the first pass) it
-reads:
+The sign-off figures in the table come from `make signoff JOBS=12
+FLOW_THREADS=12` on a clean clone of commit e45c88d, the run record "Third
+full pass, with the macros on the register tree" in `runs/`. It reached GDS
+and ran `signoff run` in both modes to its verdict, `SIGNOFF FAIL lonavala_vtx (not signed off): 24 passed;
+failed: slack, clocks, record; open: electrical`. The project's floorplan
+check failed beside it; every miss now has its row in `signoff/pending`. SRAM timing
+and power rest on the kit's typical-only fakeram views, so those figures are
+estimates. On the flow's own extraction (OpenRCX with the platform's rules)
+the three passes read:
 
 | step | setup WNS | setup TNS | worst hold |
 |---|---|---|---|
 | detailed route, first pass (51d78d2) | -147.04 ps | -85.13 ns | -14.15 ps |
 | after the ECO, first pass (51d78d2) | -83.26 ps | -49.50 ns | -10.32 ps |
 | detailed route, second pass (75b77a4) | -78.65 ps | -19.77 ns | -23.81 ps |
+| detailed route, third pass (e45c88d) | -142.86 ps | -8.63 ns | -35.17 ps |
+| after the ECO, third pass (e45c88d) | -40.64 ps | -8.17 ns | -16.72 ps |
+
+The second pass stopped in the ECO's detailed routing (DRT-1231) and never
+reached `signoff run`.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | WNS -83.3 ps, TNS -49.7 ns over 1,327 of 46,802 endpoints | open |
-| hold | 8 ps at SS and FF | met at SS; -10.3 ps at FF on 2 endpoints into the ROB0 write data | open |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | WNS -40.6 ps, TNS -8.17 ns over 614 of 46,754 endpoints | open |
+| hold | 8 ps at SS and FF | -10.3 ps at SS, -12.7 at TT, -16.7 at FF, on 1 or 2 endpoints (a scan input of the reorder queue) | open |
 | ring clock | 10 ns, asynchronous | setup and hold met; crossings pass 6 of 6 | met |
-| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns | port registers pass the clocks check's skew bar; port paths were not separated from the setup misses | skew met, paths open |
-| clock slew | 60 ps at TT on register clock pins | 97.6 ps, 14 of 22,210 pins over | open |
-| signal slew | Liberty's 320 ps | 434 ps at SS, 63 pins over (46 at TT, 57 at FF) | open |
-| SLVT share | at most 28% of cells | 5.2% after placement | met |
-| utilization | 52% in a 2:1 rectangle | 52.2% placed, 55.2% routed, die 362.88 x 181.44 um | placed met; routed open |
+| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns; port registers within 55.6 ps of the mean | port registers up to 88.7 ps after the mean at SS (88 of 1,021 over); port paths were not separated from the setup misses | open |
+| clock slew | 60 ps at TT on register clock pins | 110.9 ps, 13 of 22,186 pins over | open |
+| signal slew | Liberty's 320 ps | 337 ps at SS on 1 pin (328 at TT, 324 at FF) | open |
+| SLVT share | at most 28% of cells | 2.8% on the routed database (fill cells counted) | met |
+| utilization | 52% in a 2:1 rectangle | 52.2% placed, 55.8% routed, die 362.88 x 181.44 um | placed met; routed open |
 | signal layers | M1 to M7 | M2 to M7, 0 router violations, 0 antenna violations | met |
 | cells | about 50,000 (ceiling 100,000 in the limits) | 105,775 synthesized at `TAGS` = 64 | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | met |
 | cycles a 64-byte packet | at most 4.0 | 3.81 | met |
 | first stream beat after the last completion beat | at most 10 cycles | 10 | met |
-| static IR drop | 3% a rail | 1.12% VDD, 1.07% VSS at 121.5 mW on the sustained workload | met (estimate) |
+| static IR drop | 3% a rail | 1.13% VDD, 1.07% VSS at 122 mW on the sustained workload | met (estimate) |
 | DRC, LVS | no class of error beyond a stock block's | drc and lvs pass | met |
-| RTL against the final netlist | equal | first pass: 2,178 registers not proved; since commit 75b77a4 the check passes on the placed database of 7995a78, with 1,265 of 69,573 compare points on random cycles; not yet run on a routed database | open until a routed run passes |
+| RTL against the final netlist | equal | the rtl check passes on the routed database, with 1,265 of 69,573 compare points on random cycles | met (not a full proof) |
 
 The cell count is about twice the estimate. `TAGS` moves it by 466 cells
 (78,343 generic Yosys cells at 64 tags against 77,877 at 40), so it stays at
@@ -90,43 +90,40 @@ Closed, as of the commit that carries this README:
   Lonavala-VTX specification;
 - the constraints of the `func` and `shift` modes, which pass
   `signoff run --early` on the placed database;
-- the `rtl` check on the placed database of commit 7995a78, which keeps
-  every flop's RTL name through synthesis, with the 117 registers that
-  Yosys merges into equal ones listed under `[[retimed]]` in the sign-off
-  configuration: 7 of 7 items pass, and 1,265 of the 69,573 compare points
-  rest on 20,000 random cycles instead of a proof (a weakness; eight macro
-  and assembler inputs behind those registers never changed in the random
-  cycles);
+- the `rtl` check, which now passes on the third pass's routed database as
+  on the placed one, with the 117 registers that Yosys merges into equal
+  ones listed under `[[retimed]]`; 1,265 of the 69,573 compare points rest
+  on 20,000 random cycles instead of a proof (a weakness);
 - the flow from synthesis to GDS (`make final`): scan chains stitched by
   clock leaf, clock trees with the macros on the register tree, resistance-aware
-  global routing, detailed routing, a timing ECO on the extracted routes, fill
-  and stream-out, and the project's checks of the floorplan, the SLVT share,
-  the scan shift through all 16 chains and the four-state reset, which pass
-  on the placed database. On the routed database only the floorplan check
-  has run, and it fails (see below).
+  global routing, detailed routing, a timing ECO on the extracted routes
+  (which no longer stops with DRT-1231), fill and stream-out;
+- a whole `make signoff` from a clean checkout, the third pass: GDS and
+  `signoff run` in both modes at every corner, with size, structure, design,
+  bench, coverage, equiv, grid, mutants, gatesim, drc, lvs, rtl, parasitics,
+  macros, corners, placement, crossings, exceptions, constrained, sdc, power
+  and ir passing; the scan shift through all 16 chains, the four-state reset
+  and the SLVT share pass on its final database.
 
 Open, each with its row in `signoff/pending`:
 
-- setup at the slow corner, and hold. The flow's estimates are now scaled to
-  the extraction (commit 378cd6d), and the second pass's extracted routes
-  read within 4 ps of its global-route estimate; what is left is mostly clock
-  skew: a branch of `core_clk` between the first two ROBs is clocked up to
-  108 ps after the mean, and the worst path has 116 ps of skew against it.
-  Commit 6c25b29 clocks the macros beside leaves near the mean and orders the
-  scan chains' leaves latest first, which at the clock-tree stage cut its
-  hold buffers from 9,363 to 7,275; it has not been routed yet;
-- slew on 63 signal pins and 14 clock pins (first pass);
-- the routed utilization of 55.2% (first pass);
-- the run record, `runs/signoff.csv`: `make signoff` now passes
-  `--record`, but no run of it has reached `signoff run` since;
-- the ECO stage's mend for DRT-1231 (it now also reroutes the nets of the
-  cells beside each changed cell): run again on the second pass's routed
-  database, its detailed route went past the point of the stop, but the run
-  had not ended when the session's runs did;
-- a `make signoff` that ends in one session: on the machine of the second
-  pass synthesis and placement ran about 1.8 times slower than on the first
-  pass's and the route stage took 185 minutes on 12 threads, so with the
-  ECO and `signoff run` the whole run takes about 8 hours;
+- setup at SS (-40.6 ps, 614 endpoints) and hold at every corner (-16.7 ps
+  at FF, 1 or 2 endpoints). What is left is mostly clock skew: a branch of
+  `core_clk` between the first two ROBs, whose buffers the tree builder put
+  at the second ROB's far edge, comes up to 123 ps after the mean;
+- the port registers' skew (88.7 ps against 55.6 ps at SS), on the same
+  branch;
+- slew on 1 signal pin and 13 clock pins;
+- the routed utilization of 55.8%.
+
+Also open, without a row:
+
+- the clock report (`scripts/clock_report.tcl`) prints PASS on the routed
+  database with a mean arrival 181 ps below sign-off's and 322 port
+  registers where sign-off finds 1,021; its routed mode is wrong and is not
+  used as evidence until mended;
+- a `make signoff` that ends well inside a session: the third pass took
+  about 6 hours (route 166 minutes, ECO 67, `signoff run` over 2 hours);
 - revision B: its RTL patch is in `eco/revision_b.patch` and passes the
   reorder and assembler unit benches, but the ECO script, its sign-off
   configuration and its bench runs do not exist yet.
