@@ -41,7 +41,8 @@ check it runs (SLVT 6.6%).
 The rows "pass, old RTL" ran the flow of 51d78d2 on the RTL before freeze;
 after detailed routing their timing is on parasitics that OpenRCX extracted
 with the platform's rules, and the DRC column counts the router's markers.
-The rows "frozen, clone" come from ``make signoff`` on a clean clone of
+The rows "third, clone" come from ``make signoff`` on a clean clone of
+e45c88d; sign-off's timing equals its ECO row. The rows "frozen, clone" come from ``make signoff`` on a clean clone of
 51d78d2; their placement area is the standard-cell area after the scan swap.
 
 The rows "second, clone" come from ``make signoff`` on a clean clone of
@@ -51,10 +52,6 @@ after synthesis. The run did not reach ``signoff run`` within the session.
 
 Records in this folder: "Placement of the full RTL" (the three placements),
 "First bench runs on the full RTL", "First mutant and coverage runs",
-"First clock-tree and global-route trials", "First full pass to GDS" and
-"Second full pass, with calibrated wire estimates".
-
-The rows "third, clone" come from ``make signoff`` on a clean clone of
-e45c88d (record "Third full pass, with the macros on the register tree"),
-the first whose ``signoff run`` reached its verdict on a routed database
-since the first pass; its sign-off timing equals the ECO row.
+"First clock-tree and global-route trials", "First full pass to GDS",
+"Second full pass, with calibrated wire estimates" and "Third full pass,
+with the macros on the register tree".

@@ -145,7 +145,7 @@ database, in both modes at SS, TT and FF, as the run's log gave it (times
 from the run's start)::
 
   N/A   rebuilt, frozen, antenna
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (the clone has no locked limits beside it, so nothing was compared)
   PASS  size, structure, design, bench (190 s), coverage (308 s), equiv,
         grid, mutants, gatesim, drc, lvs, rtl, parasitics, macros,
         corners, placement, crossings, exceptions, constrained, sdc,
