@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this is a ceiling at twice that
+# planned size: the requirements estimate about 50,000 cells; the full RTL
+# at 64 tags synthesizes to about 98,000 without buffers and ties, so the
+# planned size is corrected to 100,000
 cells = 100000
 
 [limits]
@@ -98,3 +100,10 @@ min = 1000
 [[goal]]
 figure = "bench_cycles_per_small_packet"
 max = 4.0
+
+# outline fixed at RTL freeze: 362.88 x 181.44 um, a 2:1 rectangle sized
+# for 52% utilization from the frozen RTL's synthesized area
+[[goal]]
+figure = "die_area_um2"
+min = 65840
+max = 65842
