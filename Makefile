@@ -40,14 +40,15 @@ final:
 
 signoff: final
 	@mkdir -p build/checks; rm -f build/checks/failed build/checks/done; failed=""; \
-	( $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FINAL) > build/checks/floorplan.log 2>&1 || echo floorplan >> build/checks/failed; \
+	( $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FINAL) --placed $(PLACED) > build/checks/floorplan.log 2>&1 || echo floorplan >> build/checks/failed; \
 	  $(OPENROAD_PYTHON) scripts/check_vt_share.py $(FINAL) > build/checks/vt_share.log 2>&1 || echo vt_share >> build/checks/failed; \
 	  scripts/check_scan_shift.sh $(FINAL) > build/checks/scan_shift.log 2>&1 || echo scan_shift >> build/checks/failed; \
 	  scripts/check_reset_x.sh build/flow/1_synth.v $(FINAL) > build/checks/reset_x.log 2>&1 || echo reset_x >> build/checks/failed; \
-	  openroad -exit -no_splash scripts/clock_report.tcl > build/checks/clock_report.log 2>&1 || echo clock_report >> build/checks/failed; \
 	  echo done > build/checks/done ) & \
 	signoff run $(CONFIG) --record -j $(JOBS) || failed="$$failed signoff"; \
 	wait; \
+	CLOCK_REPORT_DB=$(FINAL) CLOCK_REPORT_SPEF=build/signoff/lonavala_vtx/parasitics \
+	  openroad -exit -no_splash scripts/clock_report.tcl > build/checks/clock_report.log 2>&1 || failed="$$failed clock_report"; \
 	for log in floorplan vt_share scan_shift reset_x clock_report; do echo "== $$log"; cat build/checks/$$log.log; done; \
 	test -f build/checks/done || failed="$$failed checks"; \
 	test -f build/checks/failed && failed="$$failed $$(tr '\n' ' ' < build/checks/failed)"; \

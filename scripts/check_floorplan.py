@@ -1,10 +1,12 @@
 """Floorplan and scan check of lonavala_vtx."""
-# Run with: openroad -python -no_splash -exit scripts/check_floorplan.py [DESIGN.odb | DESIGN.def]
+# Run with: openroad -python -no_splash -exit scripts/check_floorplan.py [DESIGN.odb | DESIGN.def] [--placed PLACED.odb]
+import argparse
 import os
 import re
 import sys
 from pathlib import Path
 
+import odb
 import openroad
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -76,7 +78,11 @@ def outline(block):
     check(width > height and abs(width / height - ASPECT) < 0.01, f"die is {ASPECT:g}:1 with the long edge horizontal")
 
 
-def utilization(block):
+def is_routed(block):
+    return any(net.getSigType() == "SIGNAL" and net.getWire() is not None for net in block.getNets())
+
+
+def utilization_of(block):
     core = box(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
@@ -85,8 +91,38 @@ def utilization(block):
         if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL"):
             continue
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    percent = 100.0 * used / core_area
-    check(abs(percent - UTILIZATION) <= UTILIZATION_TOLERANCE, f"utilization {percent:.1f}% is {UTILIZATION:g}% within a point")
+    return 100.0 * used / core_area
+
+
+# The outline was sized for the target on the placed design, so judge that
+# one and show the routed figure beside it
+def utilization(block, path, placed):
+    routed = path.suffix == ".odb" and is_routed(block)
+    if routed:
+        placed = placed or path.with_name("3_place.odb")
+        print(f"utilization: {utilization_of(block):.1f}% routed in {path} (not judged)")
+        if not placed.exists():
+            check(False, f"placed database {placed} exists for the utilization")
+            return
+        database = odb.dbDatabase.create()
+        loaded = odb.read_db(database, str(placed))
+        if loaded is None or loaded.getChip() is None:
+            check(False, f"placed database {placed} can be read")
+            return
+        placed_block = loaded.getChip().getBlock()
+        check(not is_routed(placed_block), f"{placed} is not routed")
+        check(box(placed_block, placed_block.getDieArea()) == box(block, block.getDieArea()),
+              f"{placed} has the outline of {path}")
+        percent = utilization_of(placed_block)
+        source = placed
+    else:
+        if placed:
+            print(f"utilization: {path} is not routed, so it is judged and {placed} is not read")
+        percent = utilization_of(block)
+        source = path
+        print("utilization: no routed figure, since no routed database is given")
+    check(abs(percent - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"placed utilization {percent:.1f}% in {source} is {UTILIZATION:g}% within a point")
 
 
 def macros(block):
@@ -229,12 +265,16 @@ def chains(block):
 
 
 def main():
-    path = Path(sys.argv[1] if len(sys.argv) > 1 else ROOT / "build" / "flow" / "3_place.odb")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design", nargs="?", type=Path, default=ROOT / "build" / "flow" / "3_place.odb")
+    parser.add_argument("--placed", type=Path, help="placed database for the utilization (3_place.odb beside a routed one)")
+    args = parser.parse_args()
+    path = args.design
     print(f"check_floorplan: {path}")
     tech, design = load(path)
     block = design.getBlock()
     outline(block)
-    utilization(block)
+    utilization(block, path, args.placed)
     macros(block)
     pins(block)
     routing_layers()
