@@ -445,6 +445,68 @@ uncertainty), all estimates until the first placed run:
   enable and address of the next bank) has about 950 ps from its flops to the
   macro inputs, which is why it sits between the bank pairs.
 
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the north-centre pin and clocks about 21,800
+registers, the leaf clock gates and the eleven macros. The clock-tree stage
+builds its tree in this order:
+
+1. The macros' clock pins are taken off the clock net.
+2. Each clock gate is split into leaf gates over at most 24 flops, each
+   placed at the centre of its flops. A gate's flops are first split wherever
+   they lie more than 15 um apart along either axis, so that no leaf net
+   spans a macro or a channel. One reorder queue entry's flops lie up to
+   110 um apart, and a single leaf net over them reached 111 ps of clock slew
+   at TT.
+3. The tree builder builds two H-trees of LVT buffers from one root buffer:
+   one over the leaf gates and one over the ungated registers, clustered by
+   20 within 50 um under BUFx8 leaf buffers, with BUFx12 above. It balances the
+   two by delay buffers at the registers' root. Clock wires are estimated on
+   M5 and routed on M4 to M7.
+4. The register leaves in the pocket west of and between ROB0 and ROB1 (west
+   of ROB1 and up to 18 um above the banks) are moved onto a branch of their
+   own. The register H-tree has no branch point on that side of ROB0, so the
+   builder places those leaves' parents at ROB1's east edge, up to 110 um
+   away, and about 180 flops arrived up to 98 ps after the mean. The branch is
+   a BUFx12 root at the pocket's centre that drives a BUFx12 for each group
+   of at most eight leaves, and it is fed from the level-3 buffer nearest the
+   pocket, or from a higher level if the pocket's flops would still arrive
+   after the mean.
+5. Each macro is hung by a BUFx12 beside its clock pins on the input net of a
+   nearby leaf buffer whose flops arrive closest to the mean, so that the
+   macro is clocked with its registers.
+6. BUFx2 delay buffers are added, one round at a time, ahead of each leaf
+   gate and of the pocket's root whose flops' mean arrival at SS lies more
+   than 12 ps before the mean of the ungated flops.
+7. The scan chains are stitched again grouped by clock leaf.
+
+``ring_clk`` gets its own small tree over the ring node's 420 registers in the
+west region from the same builder.
+
+The budgets follow from the period. The sign-off bar on a port register's
+offset from its clock's mean arrival is 5% of the period, 55.6 ps for
+``core_clk`` and 500 ps for ``ring_clk``, at every corner. The tree stage keeps
+15 ps of that for routing and the ECO. A register's spread counts twice in
+setup and hold against its neighbours, and the third full pass, with 160 ps
+of spread, needed 7,275 hold buffers at the tree stage alone. On-chip
+variation of 5% on each side costs up to a tenth of the insertion delay below
+the point where launch and capture clocks divide.
+
+=============================  =====================  ========================
+figure                         tree stage (SS)        sign-off
+=============================  =====================  ========================
+port register offset from      40 ps                  55.6 ps, every corner
+the mean (``core_clk``)
+register spread (min to max)   100 ps                 none
+mean insertion delay           470 ps                 none
+clock slew at a register pin   no leaf net across a   60 ps at TT
+                               15-um gap
+=============================  =====================  ========================
+
+The clock report (``scripts/clock_report.tcl``) measures these figures on the
+tree stage's database and on the routed one.
+
 Floorplan
 ---------
 

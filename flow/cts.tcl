@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $root/flow/corners.tcl
 source $root/flow/scan.tcl
+source $root/flow/hold_census.tcl
 
 # Read the placed design at both corners with the test pins left free
 read_corners
@@ -39,15 +40,38 @@ puts "cts: took [llength $macro_clock_pins] macro clock pins off core_clk"
 # earlier than the flops that drive the enable.
 set gate_fanout 24
 
+# Split a gate's flops where they lie more than 15 um apart along either
+# axis, so that no leaf net spans a macro or a channel, then in halves by
+# count. One reorder queue entry's flops lay 110 um apart under one leaf
+# gate, and its routed leaf net reached 111 ps of clock slew at TT.
+set gap_limit [expr {15 * [$block getDbUnitsPerMicron]}]
+
 proc bisect {iterms limit} {
-  if {[llength $iterms] <= $limit} { return [list $iterms] }
+  global gap_limit
+  if {[llength $iterms] <= 1} { return [list $iterms] }
   set points [lmap iterm $iterms {list $iterm {*}[[$iterm getInst] getLocation]}]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-  set half [expr {[llength $sorted] / 2}]
+  set widest $gap_limit
+  set sorted {}
+  foreach axis {1 2} {
+    set along [lsort -integer -index $axis $points]
+    for {set index 1} {$index < [llength $along]} {incr index} {
+      set step [expr {[lindex $along $index $axis] - [lindex $along [expr {$index - 1}] $axis]}]
+      if {$step > $widest} {
+        set widest $step
+        set sorted $along
+        set half $index
+      }
+    }
+  }
+  if {$sorted eq ""} {
+    if {[llength $iterms] <= $limit} { return [list $iterms] }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+  }
   set lower [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
   set upper [lmap point [lrange $sorted $half end] {lindex $point 0}]
   return [concat [bisect $lower $limit] [bisect $upper $limit]]
@@ -99,14 +123,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -apply_ndr none
 
-# Hang each macro on the register tree by a buffer of its own beside its
-# clock pins, fed from the net that feeds a leaf buffer near it. The macro is
-# then clocked with that leaf's flops and their leaf keeps its load: wired
-# onto the leaf net itself, the macro's pin and wire held its flops 100 ps
-# late. Only leaves that clock flops and no clock gate are taken, and among
-# those within 20 um of the nearest, the one whose flops' mean arrival lies
-# closest to the mean of all flops: the nearest leaf alone put the first ROB
-# 87 ps after the mean, beside a leaf of the gates' tree.
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -125,6 +141,115 @@ proc leaf_arrival_times {clocks} {
   return $times
 }
 
+# Feed the register leaves in the pocket west of and between the first two
+# ROBs from a branch of their own. The builder's H-tree has no branch point on
+# that side of the first ROB: it put those leaves' parents at the second
+# ROB's far edge, up to 110 um away, and clocked about 180 flops up to 98 ps
+# after the mean. The pocket reaches 18 um above the banks, where the late
+# leaves ended.
+set dbu [$block getDbUnitsPerMicron]
+set rob0_box [[$block findInst u_reorder.u_rob0.u_macro] getBBox]
+set rob1_box [[$block findInst u_reorder.u_rob1.u_macro] getBBox]
+set pocket_x_max [$rob1_box xMin]
+set pocket_y_max [expr {[$rob0_box yMax] + 18 * $dbu}]
+
+# Find the pocket's leaf buffers. A dummy load that the builder hangs on a
+# leaf is a buffer that drives nothing, which leaves its net a leaf.
+set pocket_leaf_nets {}
+set pocket_leaf_pins {}
+foreach net [clock_leaf_nets core_clk] {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  if {$x >= $pocket_x_max || $y >= $pocket_y_max} continue
+  set upper 0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$load getMaster] getName]]} continue
+    set output [[$load getFirstOutput] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} { set upper 1 }
+  }
+  if {$upper} continue
+  lappend pocket_leaf_nets $net
+  lappend pocket_leaf_pins [$driver findITerm A]
+}
+
+# Drive each group of up to eight leaves by a branch buffer at its centre,
+# and the branches by a root buffer at theirs
+set branch_master [[ord::get_db] findMaster $clock_root_buffer]
+set pocket_root [odb::dbInst_create $block $branch_master clock_pocket_root]
+set pocket_net [odb::dbNet_create $block clock_pocket_net]
+$pocket_net setSigType CLOCK
+[$pocket_root findITerm Y] connect $pocket_net
+set branch_pins {}
+foreach group [bisect $pocket_leaf_pins 8] {
+  set index [llength $branch_pins]
+  set branch [odb::dbInst_create $block $branch_master clock_pocket_branch_$index]
+  set branch_net [odb::dbNet_create $block clock_pocket_branch_net_$index]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $pocket_net
+  [$branch findITerm Y] connect $branch_net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  $branch setLocation {*}[centre $group]
+  $branch setPlacementStatus PLACED
+  lappend branch_pins [$branch findITerm A]
+}
+$pocket_root setLocation {*}[centre $branch_pins]
+$pocket_root setPlacementStatus PLACED
+puts "cts: pocket below [expr {$pocket_y_max / $dbu}] um and west of [expr {$pocket_x_max / $dbu}] um,\
+  [llength $pocket_leaf_pins] register leaves on [llength $branch_pins] branches"
+
+# Tap the tree at the level-3 buffer nearest the pocket's root, or a level
+# higher while the pocket's flops come later than the others' mean. The
+# alignment below then delays the pocket's root like an early clock gate.
+set_propagated_clock [all_clocks]
+lassign [$pocket_root getLocation] root_x root_y
+set tapped 0
+foreach level {3 2 1 0} {
+  set nearest Inf
+  foreach inst [$block getInsts] {
+    if {![regexp "^clkbuf_${level}_\[0-9_\]*core_clk(_regs)?\$" [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set tap $inst
+    }
+  }
+  if {$nearest == Inf} continue
+  [$pocket_root findITerm A] connect [[$tap getFirstOutput] getNet]
+  estimate_parasitics -placement
+  set pocket_times {}
+  set other_times {}
+  dict for {net times} [leaf_arrival_times core_clk] {
+    if {$net in $pocket_leaf_nets} {
+      lappend pocket_times {*}$times
+    } else {
+      lappend other_times {*}$times
+    }
+  }
+  set pocket_mean [mean $pocket_times]
+  set other_mean [mean $other_times]
+  puts [format "cts: pocket fed from %s, %.1f um away, its flops at %.1f ps and the others at %.1f ps" \
+    [$tap getName] [expr {$nearest / double($dbu)}] $pocket_mean $other_mean]
+  if {$pocket_mean <= $other_mean + 6.0} {
+    set tapped 1
+    break
+  }
+  [$pocket_root findITerm A] disconnect
+}
+if {!$tapped} { error "cts: no tap clocks the pocket's flops by the others' mean" }
+
+# Hang each macro on the register tree by a buffer of its own beside its
+# clock pins, fed from the net that feeds a leaf buffer near it. The macro is
+# then clocked with that leaf's flops and their leaf keeps its load: wired
+# onto the leaf net itself, the macro's pin and wire held its flops 100 ps
+# late. Only leaves that clock flops and no clock gate are taken, and among
+# those within 20 um of the nearest, the one whose flops' mean arrival lies
+# closest to the mean of all flops: the nearest leaf alone put the first ROB
+# 87 ps after the mean, beside a leaf of the gates' tree.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set leaf_arrivals [leaf_arrival_times core_clk]
@@ -201,7 +326,7 @@ proc first_gate {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {[$net getFirstOutput] ne "NULL"} {
     set driver [[$net getFirstOutput] getInst]
-    if {[$driver findITerm GCLK] ne "NULL"} { return $driver }
+    if {[$driver findITerm GCLK] ne "NULL" || $driver eq $::pocket_root} { return $driver }
     set net [[$driver findITerm A] getNet]
   }
   return ""
@@ -244,10 +369,13 @@ for {set round 1} {$round <= 8} {incr round} {
   set early 0
   dict for {gate times} $gated {
     if {[mean $times] < $target - $gate_tolerance} {
-      delay_pin [$gate findITerm CLK]
+      set pin [$gate findITerm CLK]
+      if {$pin eq "NULL"} { set pin [$gate findITerm A] }
+      delay_pin $pin
       incr early
     }
   }
+  puts [format "cts: round %d, pocket's flops at %.1f ps" $round [mean [dict get $gated $pocket_root]]]
   puts [format "cts: round %d, ungated mean %.1f ps, delayed %d of %d gates" $round $target $early \
     [dict size $gated]]
   if {!$early} break
@@ -266,6 +394,9 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
 
+# Save the built trees for the clock report
+write_db $build/4_tree.odb
+
 # Report the trees and timing before repair
 report_clock_skew -setup
 report_clock_skew -hold
@@ -280,6 +411,7 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,vt_swap,buffer"
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
+hold_buffer_census cts
 
 # Legalize
 detailed_placement

@@ -1,10 +1,14 @@
 # Lonavala-VTX timing ECO on the routed database
 source [file join [file dirname [info script]] settings.tcl]
 source $root/flow/corners.tcl
+source $root/flow/hold_census.tcl
 
-# Read the routed design at both corners
+# Read the routed design at both corners: the route stage's in the first
+# round, the previous round's after that
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source [expr {$round == 1 ? "5_route" : "5_eco"}]
 read_corners
-read_db $build/5_route.odb
+read_db $build/$source.odb
 set ::scan_pins_free 1
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -19,13 +23,13 @@ set block [ord::get_db_block]
 # Load the route stage's extraction at both corners. Extracting here would
 # drop the router's patches from the database that this stage writes.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
+  read_spef -corner $corner $build/$source.spef
 }
 
 # Report timing on the extracted routes
 set report $build/5_eco_timing.rpt
-set stream [open $report w]
-puts $stream "before the ECO, extracted routes"
+set stream [open $report [expr {$round == 1 ? "w" : "a"}]]
+puts $stream "round $round, before repair, extracted routes"
 close $stream
 report_tns >> $report
 report_wns >> $report
@@ -48,8 +52,9 @@ foreach inst [$block getInsts] {
 # slew limit at the slow corner after the ECO.
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "sizeup,swap,vt_swap,buffer"
+repair_timing -setup -setup_margin $flow_setup_margin -repair_tns 100 -sequence "sizeup,swap,vt_swap,buffer"
 repair_timing -hold -hold_margin 12 -setup_margin 0
+hold_buffer_census eco
 
 # Legalize with every unchanged cell locked, so that only new and resized
 # cells move and the fewest routed nets lose their wires
@@ -138,7 +143,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/5_eco.spef
 }
 set stream [open $report a]
-puts $stream "after the ECO, extracted routes"
+puts $stream "round $round, after repair, extracted routes"
 close $stream
 report_tns >> $report
 report_wns >> $report
@@ -148,3 +153,38 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 puts [exec cat $report]
+
+# Keep this round's result, and stop once timing meets, or after a round that
+# made the worse of setup and hold slack no better, with the previous round's
+# result restored
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set worse [expr {min($setup, $hold)}]
+set previous_worse Inf
+if {$round > 1} {
+  set stream [open $build/5_eco_rounds.txt]
+  regexp {setup (\S+) ps hold (\S+) ps} [lindex [split [string trim [read $stream]] \n] end] -> previous_setup previous_hold
+  close $stream
+  set previous_worse [expr {min($previous_setup, $previous_hold)}]
+}
+file copy -force $build/5_eco.odb $build/5_eco_round$round.odb
+file copy -force $build/5_eco.spef $build/5_eco_round$round.spef
+set stream [open $build/5_eco_rounds.txt [expr {$round == 1 ? "w" : "a"}]]
+puts $stream [format "round %d setup %.2f ps hold %.2f ps" $round $setup $hold]
+close $stream
+set stop ""
+if {$setup >= 0 && $hold >= 0} {
+  set stop "timing met in round $round"
+} elseif {$round > 1 && $worse <= $previous_worse + 1.0} {
+  set previous [expr {$round - 1}]
+  file copy -force $build/5_eco_round$previous.odb $build/5_eco.odb
+  file copy -force $build/5_eco_round$previous.spef $build/5_eco.spef
+  set stop "round $round gained nothing, round $previous kept"
+}
+puts "eco: round $round, setup $setup ps, hold $hold ps"
+if {$stop ne ""} {
+  set stream [open $build/5_eco.stop w]
+  puts $stream $stop
+  close $stream
+  puts "eco: $stop"
+}

@@ -1,6 +1,7 @@
 # Lonavala-VTX routing
 source [file join [file dirname [info script]] settings.tcl]
 source $root/flow/corners.tcl
+source $root/flow/hold_census.tcl
 
 # Read the design with its trees at both corners
 read_corners
@@ -38,8 +39,9 @@ puts [exec cat $report]
 # only sizes, swaps and adds.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap,vt_swap,buffer"
+repair_timing -setup -setup_margin $flow_setup_margin -repair_tns 100 -sequence "sizeup,swap,vt_swap,buffer"
 repair_timing -hold -hold_margin 10
+hold_buffer_census route
 detailed_placement
 check_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $build/5_route_congestion_repaired.rpt

@@ -158,6 +158,15 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_min_routing_layer M4
 
+# Repair
+# Setup repair at global route and in the ECO works to a flow-only margin.
+# From the clock tree's placement estimate to the route stage's extraction,
+# the third full pass lost 33 ps on the snapshot buffer's worst path, 39 ps on
+# the checksum's and 81 to 146 ps on the assembler's skid and rotate paths,
+# where most of the loss was clock skew from the late branch that the pocket's
+# own branch now replaces. Sign-off keeps the specification's 33 ps.
+set flow_setup_margin 40
+
 # Scan
 set scan_chains 16
 set sync_first_stage_pattern {*first_stage*}

@@ -51,22 +51,26 @@ def stages(build):
             "command": openroad("report.tcl"),
         },
         "cts": {
-            "inputs": [build / "3_place.odb", ROOT / "flow" / "cts.tcl", ROOT / "flow" / "corners.tcl"]
-                      + settings + sdc,
-            "outputs": [build / "4_cts.odb"],
+            "inputs": [build / "3_place.odb", ROOT / "flow" / "cts.tcl", ROOT / "flow" / "corners.tcl",
+                       ROOT / "flow" / "scan.tcl", ROOT / "flow" / "hold_census.tcl"] + settings + sdc,
+            "outputs": [build / "4_tree.odb", build / "4_cts.odb"],
             "command": openroad("cts.tcl"),
         },
         "route": {
-            "inputs": [build / "4_cts.odb", ROOT / "flow" / "route.tcl", ROOT / "flow" / "corners.tcl"]
+            "inputs": [build / "4_cts.odb", ROOT / "flow" / "route.tcl", ROOT / "flow" / "corners.tcl",
+                       ROOT / "flow" / "hold_census.tcl"]
                       + settings + sdc,
             "outputs": [build / "5_route.odb", build / "5_route.spef"],
             "command": openroad("route.tcl"),
         },
         "eco": {
             "inputs": [build / "5_route.odb", build / "5_route.spef", ROOT / "flow" / "eco.tcl",
-                       ROOT / "flow" / "corners.tcl"] + settings + sdc,
-            "outputs": [build / "5_eco.odb"],
+                       ROOT / "flow" / "corners.tcl",
+                       ROOT / "flow" / "hold_census.tcl"] + settings + sdc,
+            "outputs": [build / "5_eco.odb", build / "5_eco.spef"],
             "command": openroad("eco.tcl"),
+            "rounds": 3,
+            "stop": build / "5_eco.stop",
         },
         "final": {
             "inputs": [build / "5_eco.odb", ROOT / "flow" / "final.tcl"]
@@ -102,8 +106,20 @@ def run_stage(name, stage, build, force):
     print(f"flow: {name} runs, log in {build / (name + '.log')}")
     stamp.unlink(missing_ok=True)
     start = time.monotonic()
+    # Repeat a stage in rounds until it leaves its stop file or the rounds run out
+    environment = dict(os.environ)
+    rounds = stage.get("rounds", 1)
+    if "stop" in stage:
+        stage["stop"].unlink(missing_ok=True)
     with open(build / f"{name}.log", "w") as log:
-        result = subprocess.run(stage["command"], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        for round_number in range(1, rounds + 1):
+            if rounds > 1:
+                environment["ECO_ROUND"] = str(round_number)
+                print(f"flow: {name} round {round_number} of {rounds}", flush=True)
+            log.flush()
+            result = subprocess.run(stage["command"], cwd=ROOT, env=environment, stdout=log, stderr=subprocess.STDOUT)
+            if result.returncode != 0 or ("stop" in stage and stage["stop"].exists()):
+                break
     minutes = (time.monotonic() - start) / 60
     if result.returncode != 0 or not all(path.exists() for path in stage["outputs"]):
         sys.exit(f"flow: {name} failed after {minutes:.1f} min, see {build / (name + '.log')}")
