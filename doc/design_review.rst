@@ -246,3 +246,154 @@ microarchitecture document, and the last column names the testbench run
        command carries it to the core, which lifts a freeze.
      - Software writes CONTROL and IMAGE_ADDR first after a ring reset.
      - test=reset_ring
+
+Clock tree plan
+---------------
+
+The Clocks and modes section and its Clock trees subsection were read later,
+with the clock-tree stage that carries them out, by a reviewer who had no part
+in the plan. The cases were worked on the first run of the stage as planned,
+from its log, its clock report and its tree database timed at FF, and they
+gave K1 to K8. The fixes are proposals for that subsection and the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - K1
+     - serious
+     - The two H-trees share no root buffer. The net of the clock port
+       drives the first buffer of each (``clkbuf_0_core_clk`` and
+       ``delaybuf_81_core_clk``), so a path between a gated register (10,888
+       of them) and an ungated one (10,878) gets no CRPR credit. By the
+       plan's rule that costs a tenth of the whole insertion delay, about
+       44 ps at SS and 26 ps at FF. The plan blames the spread for the hold
+       buffers, but its run halved the spread (159.9 to 77.8 ps) and still
+       needed 7,722 hold buffers at the tree stage against 7,275.
+     - Hang the leaf gates on the register tree as the macros are, each at
+       the level whose arrival plus the gate's delay meets the ungated
+       mean. A gated register then shares its clock path with its neighbours
+       down to that level. The budget table gets a hold line derived from
+       the shared depth in place of the spread.
+     - hold buffer census at the tree stage, sign-off slack
+   * - K2
+     - serious
+     - The reorder banks hang on the register tree, but their write data
+       come from the gated queue entries. Timed at FF on the tree database,
+       ``u_reorder.g_queue[1].g_entry[3].data[22]`` is clocked at 238.1 ps
+       and ROB1 at 299.6 ps with no CRPR credit, and the fakeram7 view asks
+       50 ps of hold, so the path misses by 49.7 ps. The four ROBs took 1,294
+       hold buffers on 957 of their 1,068 inputs, all in channels A and B,
+       where CTX1 (launch and macro on one tree, 28.2 ps of credit) took
+       none. Every macro clock pin arrives 11 to 35 ps after the register
+       mean at SS.
+     - Hang each ROB on the net that feeds the leaf gates of its queue
+       entries and aim its clock pin at their arrival, with the head
+       release's setup as the limit. Measure every macro pin after it is
+       hung and give the macro row of the clock report a bar.
+     - clock report (macros), hold buffer census by macro
+   * - K3
+     - serious
+     - The 15-um rule splits a gate's flops only where one gap cuts the whole
+       group along an axis, so a group that wraps a macro corner or leaves a
+       channel by its mouth stays on one leaf net. In the run
+       ``u_completion.lookup_gclk_leaf17`` (24 flops over 35 x 55 um) wraps
+       the north-east corner of ROB3, ``u_completion.lookup_gclk_leaf12``
+       (19 flops over 31 x 46 um) wraps that of ROB1 into the centre gap, and
+       ``u_reorder.g_queue[3].g_entry[3].entry_clock_leaf6`` runs from
+       channel B over the corner of ROB2. One level up, the builder clustered
+       the 728 leaf gates by up to 4 within 168 um, not by 20 within 50 um,
+       and 9 of those nets span more than 50 um. The plan's tree-stage slew
+       figure is this rule alone, and the third full pass failed sign-off
+       slew at 110.9 ps.
+     - Also split a group wherever its bounding box overlaps a macro and its
+       halo, along that macro's edge. Set and state the clustering of the
+       leaf-gate tree (``-macro_clustering_size`` and
+       ``-macro_clustering_max_diameter``). Judge slew at TT on the routed
+       database.
+     - clock report (slew at TT, routed), sign-off clocks
+   * - K4
+     - serious
+     - The chains are sorted latest first only inside runs of eight leaves,
+       so the hop from the earliest leaf of one run into the latest leaf of
+       the next is the worst case for hold, and the order uses SS arrivals
+       although hold binds at FF. After the stage's repair the worst hold
+       misses at FF are scan hops between an ungated and a gated leaf
+       (``u_completion.port_data[27]`` to
+       ``u_assembler.g_input[2].data[24]``, 4 um apart, -6.3 ps, and
+       ``u_reorder.g_queue[0].g_entry[1].addr[1]`` to
+       ``u_completion.port_data[115]``, -5.0 ps). The third full pass failed
+       sign-off hold on a scan hop into a gated queue entry, and 1,174 hold
+       buffers serve shift alone.
+     - Order the leaves by their FF arrival. Where a hop captures on a later
+       leaf than it launches from, put a lockup latch (DLLx1, clocked by the
+       launching leaf) in the hop.
+     - sign-off slack (hold in func and shift), hold buffer census
+   * - K5
+     - serious
+     - The port budgets leave out the clock. The register that the port
+       delays count from shares no clock path with a port register, so every
+       port path carries the on-chip variation of the whole insertion delay
+       and both registers' offsets. The worst setup path after the stage's
+       repair is ``tx_tready`` to ``u_assembler.tx_tkeep[15]`` (-10.6 ps),
+       launched at 467.5 ps and captured at 393.9 ps, of which 43 ps is that
+       variation. ``tx_tready`` is not registered at its pin and reaches the
+       stream registers through 424 ps of logic. For hold at FF each input
+       path must cover about 26 ps plus 8 ps plus its register's offset. The
+       worst hold before repair was -56.8 ps at
+       ``u_completion.port_data[213]`` in the mouth of channel B, and 380
+       hold buffers sit on input port nets.
+     - Write each port budget as the period less the external delay, 33 ps,
+       the port register's offset and a tenth of the insertion delay, with
+       its hold twin at FF. Give the path from ``tx_tready`` to the stream
+       registers a line of its own, and take the insertion-delay target from
+       these budgets instead of from the last run.
+     - sign-off slack (setup at SS, hold at FF), sign-off clocks (port skew)
+   * - K6
+     - minor
+     - The plan says nothing about the top of ROB1 or the centre gap, where
+       the fault that the pocket cures remains. Six register leaves there (39
+       flops) arrive 25 to 34 ps after the mean at SS, fed from
+       ``clkbuf_7_7__f_core_clk_regs`` at the foot of the centre gap and from
+       ``clkbuf_7_6__f_core_clk_regs``. One of them clocks the worst port
+       register (``u_completion.port_data[134]``, +34.1 ps), which leaves
+       5.9 ps to the 40-ps target. Revision B places its cells in the centre
+       gap.
+     - Give a branch of its own to every register leaf whose parent lies
+       beyond a macro or more than about 40 um away, instead of to the
+       leaves inside a fixed rectangle.
+     - clock report (port registers at the tree stage)
+   * - K7
+     - minor
+     - The tap is found by the builder's instance names, which match both
+       trees, and level 3 lies at different depths in them (paths of 6 and of
+       7 to 8 buffers). In the run it was ``clkbuf_3_0_0_core_clk`` of the
+       leaf-gate tree, and the pocket came about 40 ps early and needed two
+       delay buffers in series. If no name matches, every level is skipped
+       and the stage stops with a message about timing, and a pocket without
+       leaves stops it on a division by zero. The plan states neither
+       outcome.
+     - Walk up from the former parents of the moved leaves in the register
+       tree and take the buffer whose arrival plus the delay of the branch is
+       nearest the mean. When the pocket holds no leaf or no tap is found,
+       skip the branch with a line in the log and let the clock report judge
+       the result.
+     - the stage's log, clock report
+   * - K8
+     - minor
+     - DCACHE and INFL hang on one net, 73.4 and 78.4 um from the leaf
+       buffer that it feeds. The macro step takes any buffer on a leaf net
+       for a lower level, so leaves that carry one of the builder's dummy
+       loads (1,143 on the register tree) are passed over, while the pocket
+       step counts them as leaves. The stage then sweeps 1,251 cells that
+       drive nothing after the alignment has been measured.
+     - Use the pocket step's leaf test in both steps, or build with
+       ``-dont_use_dummy_load`` so that nothing is swept after measuring.
+       Limit the reach (for example 30 um), feed a macro beyond it from a
+       separate buffer on the level-7 net, and measure its pin.
+     - clock report (macros)
