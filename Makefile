@@ -70,3 +70,20 @@ model:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# Revision B: revision A's RTL and bench with the ECO's patches applied to a
+# copy in build/revb, and the patched design's file list beside them
+REVB := build/revb
+
+.PHONY: revb-rtl revb-function
+
+revb-rtl:
+	rm -rf $(REVB)/rtl $(REVB)/tb $(REVB)/design.json
+	mkdir -p $(REVB)
+	cp -r rtl tb $(REVB)/
+	patch -p1 --fuzz=0 -d $(REVB) < eco/revision_b.patch
+	patch -p1 --fuzz=0 -d $(REVB) < eco/revision_b_tb.patch
+	python3 eco/revision_b_design.py $(REVB)
+
+revb-function: revb-rtl
+	signoff run signoff/lonavala_vtx_revb.toml --only lock,design,bench,mutants,coverage --out build/revb-signoff -j $(JOBS)

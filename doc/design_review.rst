@@ -84,8 +84,8 @@ microarchitecture document, and the last column names the testbench run
        boundary), so the bound from that read fails.
      - Reads are split from the buffer's start, and for a separate header
        the bound counts from the later of the header read and the read
-       holding frame byte 31.
-     - test=latency
+       holding frame byte 31, with any short buffer between them.
+     - test=cut_through (revision B)
    * - R9
      - serious
      - A chain needing more reads than there are tags deadlocks revision A,
@@ -144,7 +144,7 @@ microarchitecture document, and the last column names the testbench run
      - Revision B could need aligner changes beyond the 150-cell ECO limit.
      - None needed: revision A's reader already checks each read's done bit,
        so the assembler's beat-valid path is in revision A.
-     - lonavala_vtx_revb sign-off, test=latency
+     - lonavala_vtx_revb sign-off, test=cut_through (revision B)
    * - C1
      - serious
      - Next-avail moves past a whole block at the claim. A freeze after three

@@ -46,6 +46,18 @@ the receiver's own synchronizers to see it.
 running with its last register values. After a ring reset, software writes
 CONTROL and IMAGE_ADDR again before it issues any other command.
 
+Transmit stream
+---------------
+
+The stream receiver of the NIC pipeline must accept ``tx_tvalid`` low between
+any two beats of a frame. Revision A leaves gaps of a cycle or two, and
+revision B, which sends frames without ``NEEDS_CSUM`` before all their reads
+have landed, leaves a gap for as long as a late DMA read takes. A receiver
+that starts sending a frame on the wire before its last beat must therefore
+buffer the whole frame, or it will underrun on revision B. A receiver that
+times out an unfinished frame must allow at least the longest DMA read
+latency of the tile.
+
 Register ring
 -------------
 

@@ -161,6 +161,41 @@ leave in avail-ring order. The frame is the chain's bytes after the 12-byte
 header, with the checksum inserted when ``NEEDS_CSUM`` is set (Checksum in the
 specification). A rejected chain sends nothing.
 
+Transmit stream in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B changes only when a frame's beats leave. A frame whose header has
+``NEEDS_CSUM`` clear cuts through: its first beat can leave before every read
+of the chain has landed. With no frame ahead, ``tx_tvalid`` rises at most 10
+cycles after the reference beat, which is the last completion beat of the
+reads that hold the 12 header bytes and frame bytes 0 to 31 (all of a frame
+shorter than 32 bytes).
+
+=========================================  ==================================
+chain                                      reference beat
+=========================================  ==================================
+header and at least 32 frame bytes in the  last beat of the chain's first
+first buffer                               read
+header in its own descriptor               last beat of the later of the
+                                           header read and the read holding
+                                           frame byte 31 (or the last byte)
+a buffer that ends before frame byte 31    also the last beat of every read
+                                           up to the one holding frame byte 31
+``NEEDS_CSUM`` set, and every frame in     last beat of the chain's last
+revision A                                 read
+=========================================  ==================================
+
+When a later read of a cut-through frame lands after the beats before it have
+left, ``tx_tvalid`` falls inside the frame without ``tx_tlast`` and stays low
+until that read has landed, for as long as the read takes. The frame then
+goes on. A beat that has been offered is still held until it is taken, and
+the frame's bytes, ``tx_tkeep``, ``tx_tlast`` and ``tx_tuser`` are as in
+revision A. Frames leave in the same order, and checksums are inserted in
+the same frames with the same values. The receiver must therefore accept
+``tx_tvalid`` low between any two beats of a frame, for any number of cycles.
+Revision A can also drop ``tx_tvalid`` inside a frame, but only for a cycle or
+two.
+
 Doorbell
 --------
 
@@ -316,6 +351,13 @@ data beats of five or more tags into one bank  A write queue can reach two
 last beat of a read and a new read on its tag  The tag can be issued again on
                                                the cycle after the last beat's
                                                lookup.
+later read of a cut-through frame landing      Revision B: the frame's beats
+after the beats before it have left            stop with ``tx_tvalid`` low and
+                                               go on once the read has landed.
+                                               The frames behind it wait.
+FREEZE while a cut-through frame waits for a   Revision B: the frame is
+read                                           finished first, and the image is
+                                               written after its last beat.
 FREEZE against traffic                         Doorbells are dropped, the
                                                claimed block is fetched and
                                                walked, chains already begun

@@ -248,16 +248,8 @@ and lanes 0 to 11 of beat 1, so the release reads two beats before the aligner c
 final checksum fold runs beside the release. A beat that waits in a write
 queue adds one cycle, which is the margin to 10.
 
-Revision B starts a packet whose ``NEEDS_CSUM`` flag is 0 as soon as its
-first read is done, and its first stream beat leaves at most 10 cycles after
-the last beat of that read, with no packet ahead. Because reads are split from
-the buffer's start and a first read covers at least 225 bytes, the first read
-holds the header and frame bytes 0 to 31 whenever the first buffer does. When
-it does not (the header has its own descriptor, or the first buffer ends
-before frame byte 31), the 10 cycles count from the last beat of the later of
-the read holding the header and the read holding frame byte 31 (or the
-frame's last byte, for a frame shorter than 32 bytes). Packets with
-``NEEDS_CSUM`` set wait until they are all-done in both revisions.
+Revision B releases packets without ``NEEDS_CSUM`` earlier, with its own
+reference beat for the same 10 cycles (see Revision B).
 
 Checksum
 --------
@@ -590,14 +582,83 @@ own share of the drop.
 Revision B
 ----------
 
+Revision B lets a packet whose virtio-net header has ``NEEDS_CSUM`` clear cut
+through the reorder buffer. The head release starts such a packet as soon as
+the read slot at its head is done, and then releases each later read as its
+own done bit is set, instead of waiting until the whole packet is all-done.
+A packet with ``NEEDS_CSUM`` set still waits until it is all-done, because
+the checksum field can lie anywhere in the frame and the insert needs the
+whole sum. Order, checksums, the frame bytes, the used elements, freeze and
+restore, and every revision A target are unchanged.
+
+Cut-through latency
+~~~~~~~~~~~~~~~~~~~
+
+With no packet ahead, the first stream beat of a cut-through packet leaves at
+most 10 cycles after the reference beat. The reference beat is the last
+completion beat of the reads that hold any byte of that stream beat, which
+are the 12 header bytes and frame bytes 0 to 31 (the whole frame when it is
+shorter than 32 bytes):
+
+* When the first buffer holds the header and 32 frame bytes, one read holds
+  them all, because reads are split from the buffer's start and a first read
+  covers at least 225 bytes. The bound then counts from the last beat of the
+  packet's first read.
+* When the header has its own descriptor, the bound counts from the later of
+  the header read and the read that holds frame byte 31 (or the frame's last
+  byte).
+* A buffer that ends before frame byte 31, or a short buffer between the
+  header and frame byte 31, adds its read to the set, because the first
+  stream beat needs its bytes too.
+
+The pipeline from the reference beat is the one in Release latency, and the
+``cut_through`` run measures 8 to 10 cycles.
+
+A later read that lands late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release of a cut-through packet can reach a later read before that read
+has landed. The head release then stops at the read's first beat until its
+done bit is set, and the beats already released drain through the assembler.
+The aligner sends a stream beat only when it holds 32 frame bytes or the
+frame's last byte, so ``tx_tvalid`` falls inside the frame after the last
+full beat and stays low until the late read lands. It rises again through the
+same pipeline as a first beat. A beat offered on ``tx_`` is still held until
+it is taken, and ``tx_tdata``, ``tx_tkeep``, ``tx_tlast`` and ``tx_tuser`` are
+those of revision A. The gap has no bound of its own, because it lasts as long
+as the DMA read. In revision A, ``tx_tvalid`` can already fall inside a frame
+for a cycle or two (at most 2 cycles in the workload, review, freeze and
+reset_core runs), but never to wait for a read.
+
+Packets behind the waiting one wait too, since release stays in order. The
+packet's number, read slots and ROB beats are held until its last beat is
+released, as in revision A. A freeze waits for a frame that has begun, so
+the snapshot is written only after the late read has landed and the frame
+has left. A core reset during the gap cuts the frame without ``tx_tlast``, as
+in revision A.
+
+ECO
+~~~
+
 Revision B adds the cut-through term to the packet start of the head release
 and changes nothing else. Revision A already checks each read's done bit
 before it reads that read's beats, so the assembler already takes a beat that
 is not yet valid, and the ``NEEDS_CSUM`` flags already sit in 64 flops beside
-the head release. The new cells go into spare area left in the centre gap. New
-flops join the nearest clock leaf and scan chain. The ECO is a Tcl stage on
-revision A's routed database, with its RTL change as a patch, proved
-equivalent to the patched RTL, and limited to 150 added and 300 moved cells.
+the head release. The flag of a packet is written from the header beat of
+its first read, at most one cycle after that read's slot is done, and the
+head release takes it in that cycle from the completion unit, so a stale flag
+of the number's previous packet is never used. The new cells go into spare
+area left in the centre gap. New flops join the nearest clock leaf and scan
+chain. The ECO is a Tcl stage on revision A's routed database, with its RTL
+change as a patch, proved equivalent to the patched RTL, and limited to 150
+added and 300 moved cells.
+
+The revision B level ``lonavala_vtx_revb`` is signed off with the same
+limits, the goal ``bench_cut_through_cycles`` of at most 10, and the ECO's
+own goals. ``make revb-rtl`` copies the RTL and the testbench to
+``build/revb``, applies the RTL patch and the testbench patch from ``eco/``,
+and writes the patched design's file list there, so revision A's sources
+stay as they are.
 
 Verification
 ------------
@@ -628,7 +689,22 @@ random         random completion order, interleave and back-pressure on every
 chains         16-descriptor chains, oversized, empty and malformed chains
 review         one directed case for each review finding and each model
                counterexample
+cut_through    revision B only: first-beat latency of cut-through packets
+               with their later reads held back, packets with
+               ``NEEDS_CSUM`` and late reads, mixed traffic with random late
+               reads, a freeze behind a frame that waits for a read, a freeze
+               in traffic, and a ring reset and a core reset in traffic while
+               a frame waits, printing ``cut_through_cycles``
 =============  ================================================================
+
+The reference model selects the release rule with the define
+``VTX_REVISION_B``, which only revision B's file list sets. The revision B
+testbench runs every run above and checks every frame against the rule. Each
+packet read must be the one that the split rule gives, a frame's first beat
+must come after the reads that the model says it needs, and a packet that
+does not cut through must not start before its last read has landed. Each
+run reports how many frames left before their last read landed and the
+longest gap of ``tx_tvalid`` inside a frame.
 
 Every run that lifts a freeze checks that the engine reads every enabled
 queue's avail index before it issues any other read, because the chains left

@@ -324,6 +324,65 @@ package vtx_reference;
     return result;
   endfunction
 
+  // Release rule of the revision under test
+`ifdef VTX_REVISION_B
+  localparam bit CUT_THROUGH = 1;
+`else
+  localparam bit CUT_THROUGH = 0;
+`endif
+  localparam int RELEASE_CYCLES = 10;
+
+  // One packet data read, as the gather splits a buffer from its start
+  typedef struct {
+    longint unsigned addr;
+    int length;
+    int chain_offset;
+  } data_read_t;
+
+  function automatic void split_reads(chain_result chain, ref data_read_t reads[$]);
+    int offset = 0;
+    reads.delete();
+    foreach (chain.buffers_addr[i]) begin
+      longint unsigned addr = chain.buffers_addr[i];
+      int left = int'(chain.buffers_len[i]);
+      while (left > 0) begin
+        int length = 256 - int'(addr & 31);
+        if (length > left) begin
+          length = left;
+        end
+        reads.push_back('{addr, length, offset});
+        addr += longint'(length);
+        offset += length;
+        left -= length;
+      end
+    end
+  endfunction
+
+  // Reads of one packet and when they landed, as the ports show them
+  class release_watch;
+    chain_result chain;
+    data_read_t reads[$];
+    longint gate_cycle = -1;
+    longint landed_cycle = -1;
+  endclass
+
+  // Revision B starts a packet without NEEDS_CSUM before its later reads land
+  function automatic bit cuts_through(chain_result chain);
+    return CUT_THROUGH && !chain.rejected && !chain.needs_csum;
+  endfunction
+
+  // Chain bytes behind the first stream beat: the header and frame bytes 0 to 31
+  function automatic int first_beat_bytes(chain_result chain);
+    return HEADER_BYTES + (chain.frame.size() < 32 ? chain.frame.size() : 32);
+  endfunction
+
+  // Find whether the first stream beat waits for a read. A packet that does not
+  // cut through waits for every read, one that does for the reads that hold
+  // any byte of its first beat, wherever they lie in the chain.
+  function automatic bit gates_first_beat(chain_result chain, data_read_t read);
+    return !cuts_through(chain) || read.chain_offset < first_beat_bytes(chain);
+  endfunction
+
   // Per-queue state as the driver and the engine must see it
   class queue_model;
     int id;
