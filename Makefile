@@ -55,6 +55,19 @@ signoff: final
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# Revision B: the cut-through ECO on revision A's routed database, and the
+# synthesis of the patched RTL (from revb-rtl) that its equivalence check reads
+REVB_CONFIG := signoff/lonavala_vtx_revb.toml
+REVB_ECO := build/revb-eco
+
+.PHONY: revb-eco signoff-revb
+
+revb-eco: final revb-rtl
+	REVB_RTL=build/revb/rtl REVB_BUILD=$(REVB_ECO) $(FLOW) revb_synth revb
+
+signoff-revb: revb-eco
+	signoff run $(REVB_CONFIG) -j $(JOBS)
+
 # Development
 lint:
 	scripts/sim_models.sh build/models

@@ -97,3 +97,35 @@ The gap split misses groups that wrap a macro corner, and the leaf-gate tree
 clusters 4 gates within 168 um. The scan order sorts leaves by SS arrival in
 runs of eight, so each run boundary is a hold hop. None of these is mended
 by this run.
+
+Macros ahead of their registers
+-------------------------------
+
+Two further trials on the kept tree moved each macro's clock buffer up the
+register tree, a level a round, until its clock pin came 30 to 40 ps before
+the registers' mean at SS, so that the ROBs' write data need no hold
+buffers for the macros' 50 ps of hold. In the first the buffer stayed beside
+the macro and its long input wire loaded the trunk; in the second it moved
+beside the buffer that now feeds it. Neither is kept.
+
+===================================  ========  ==============  ============  ===========  ==========  ==========
+tree                                 mean      port registers  macros off    hold         setup       hold
+                                                off the mean    the mean      buffers      after       after
+                                                                              (functional) repair      repair
+===================================  ========  ==============  ============  ===========  ==========  ==========
+kept tree                            438.8 ps  +34.1 ps        +24 to +35    7,722        -10.60 ps   -6.27 ps
+                                                                              (6,548)
+macro buffer stays at the macro      457.3 ps  -43.7 ps        -86 to -51    2,420 (760)  -26.55 ps   -5.17 ps
+macro buffer beside its feeder       not read  not read        -26 to +41    4,616        -13.84 ps   -41.59 ps
+                                                                              (3,269)
+===================================  ========  ==============  ============  ===========  ==========  ==========
+
+The first cut the hold buffers by more than two thirds, so the macros' clock
+is what drives them, not the register spread. Its worst setup path,
+``u_context.ring_access_rsp_rdata[16]`` to ``u_used_writer.ring_high_next[45]``
+(a 64-bit carry chain), has 102 ps of clock skew against it, because the
+loaded trunk raised the ungated mean by 19 ps and left the delayed gates
+late, and 14 port registers fall more than 40 ps before the mean. The second
+keeps the trunk's mean but leaves the macros far from their target, since the
+buffer then drives a long wire of up to 78 um. A macro branch of its own,
+built like the pocket's and aimed at 40 ps before the mean, is the next trial.

@@ -31,6 +31,7 @@ third, clone    e45c88d      cts        -            -0.46     -1.49     -52.39 
 third, clone    e45c88d      groute     -            -89.31    -5,308    -15.15     0         not run   -
 third, clone    e45c88d      route      -            -142.86   -8,628    -35.17     0         0         -
 third, clone    e45c88d      eco        -            -40.64    -8,173    -16.72     0         0         -
+revision B      e45c88d      eco B      +1 -1        -45.90    -9,836    -16.73     -         5 shorts  -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -45,6 +46,10 @@ The rows "third, clone" come from ``make signoff`` on a clean clone of
 e45c88d; sign-off's timing equals its ECO row. The rows "frozen, clone" come from ``make signoff`` on a clean clone of
 51d78d2; their placement area is the standard-cell area after the scan swap.
 
+The row "revision B" is the revision B stage on the final database of
+"third, clone", run record "Revision B ECO on the third pass's database";
+its cells are those added and removed, and its DRC column gives the shorts that sign-off's lvs found (the router counted 0).
+
 The rows "second, clone" come from ``make signoff`` on a clean clone of
 75b77a4 on 12 threads, the first with the calibrated wire estimates and the
 flop names kept through synthesis; their placement cells are Yosys's count
@@ -53,5 +58,6 @@ after synthesis. The run did not reach ``signoff run`` within the session.
 Records in this folder: "Placement of the full RTL" (the three placements),
 "First bench runs on the full RTL", "First mutant and coverage runs",
 "First clock-tree and global-route trials", "First full pass to GDS",
-"Second full pass, with calibrated wire estimates" and "Third full pass,
-with the macros on the register tree".
+"Second full pass, with calibrated wire estimates", "Third full pass,
+with the macros on the register tree" and "Revision B ECO on the third
+pass's database".

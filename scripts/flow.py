@@ -18,14 +18,21 @@ def rtl_files():
     return sorted((ROOT / "rtl").glob("*.sv"))
 
 
-def openroad(script):
+def openroad(script, folder="flow"):
     threads = os.environ.get("FLOW_THREADS", "8")
-    return ["openroad", "-exit", "-no_splash", "-threads", threads, str(ROOT / "flow" / script)]
+    return ["openroad", "-exit", "-no_splash", "-threads", threads, str(ROOT / folder / script)]
 
 
-def stages(build):
+# Revision B's patched sources, a copy of rtl/ with eco/revision_b.patch applied
+def revb_rtl_files():
+    folder = Path(os.environ.get("REVB_RTL", ROOT / "build" / "revb" / "rtl")).resolve()
+    return sorted(folder.glob("*.sv")) or [folder / "vtx_reorder.sv"]
+
+
+def stages(build, eco):
     settings = [ROOT / "flow" / "settings.tcl"]
     sdc = [ROOT / "constraints" / "lonavala_vtx.func.sdc"]
+    patched = revb_rtl_files()
     return {
         "synth": {
             "inputs": rtl_files() + [ROOT / "flow" / "config.mk", ROOT / "flow" / "synth_memories.tcl",
@@ -79,6 +86,23 @@ def stages(build):
                         build / "6_final.png"],
             "command": openroad("final.tcl"),
         },
+        "revb_synth": {
+            "inputs": patched + [ROOT / "flow" / "config.mk", ROOT / "flow" / "synth_memories.tcl",
+                                 ROOT / "scripts" / "flow_synth.sh"],
+            "outputs": [eco / "1_synth.v"],
+            "command": [str(ROOT / "scripts" / "flow_synth.sh")],
+            "environment": {"FLOW_BUILD": str(eco), "RTL_FILES": " ".join(map(str, patched))},
+            "folder": eco,
+        },
+        "revb": {
+            "inputs": [build / "6_final.odb", build / "5_eco.spef", build / "klayout.lyt",
+                       ROOT / "eco" / "revision_b.tcl", ROOT / "flow" / "corners.tcl"] + settings + sdc,
+            "outputs": [eco / "6_final.odb", eco / "6_final.def", eco / "6_final.v", eco / "6_final.gds",
+                        eco / "6_final.spef"],
+            "command": openroad("revision_b.tcl", "eco"),
+            "environment": {"REVB_BUILD": str(eco)},
+            "folder": eco,
+        },
     }
 
 
@@ -94,11 +118,14 @@ def digest(paths, environment):
 
 
 def run_stage(name, stage, build, force):
+    build = stage.get("folder", build)
+    build.mkdir(parents=True, exist_ok=True)
     missing = [path for path in stage["inputs"] if not path.exists()]
     if missing:
         sys.exit(f"flow: {name} lacks {', '.join(map(str, missing))}")
     stamp = build / f"{name}.sha256"
     current = digest(stage["inputs"], ["FLOW_THREADS", "FLOW_HOME", "ABC_AREA"])
+    environment = dict(os.environ, **stage.get("environment", {}))
     done = stamp.exists() and stamp.read_text().strip() == current
     if done and not force and all(path.exists() for path in stage["outputs"]):
         print(f"flow: {name} is up to date")
@@ -107,7 +134,6 @@ def run_stage(name, stage, build, force):
     stamp.unlink(missing_ok=True)
     start = time.monotonic()
     # Repeat a stage in rounds until it leaves its stop file or the rounds run out
-    environment = dict(os.environ)
     rounds = stage.get("rounds", 1)
     if "stop" in stage:
         stage["stop"].unlink(missing_ok=True)
@@ -129,15 +155,18 @@ def run_stage(name, stage, build, force):
 
 def main():
     parser = argparse.ArgumentParser(description="Run the flow stages whose inputs have changed.")
-    parser.add_argument("stages", nargs="*", help="stages to reach, in order (default: all)")
+    parser.add_argument("stages", nargs="*", help="stages to reach, in order (default: all of revision A)")
     parser.add_argument("--force", action="store_true", help="run the named stages even if up to date")
     args = parser.parse_args()
 
     build = Path(os.environ.get("FLOW_BUILD", ROOT / "build" / "flow")).resolve()
     build.mkdir(parents=True, exist_ok=True)
     os.environ["FLOW_BUILD"] = str(build)
-    table = stages(build)
-    wanted = args.stages or list(table)
+    eco = Path(os.environ.get("REVB_BUILD", ROOT / "build" / "revb-eco")).resolve()
+    table = stages(build, eco)
+
+    # Revision B's stages run only when named
+    wanted = args.stages or [name for name in table if not name.startswith("revb")]
     unknown = [name for name in wanted if name not in table]
     if unknown:
         sys.exit(f"flow: no stage {', '.join(unknown)}; stages are {', '.join(table)}")
