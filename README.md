@@ -9,8 +9,9 @@ each frame on a 256-bit AXI4-Stream port. For live migration a freeze drains
 the engine and writes its queue contexts and inflight chains to host memory,
 and a restore reads them back. The block is `lonavala_vtx`, built flat in ASAP7
 at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
-checksum offload cut through the reorder buffer, is planned on revision A's
-routed database.
+checksum offload cut through the reorder buffer, is specified and passes its
+function checks; its layout ECO on revision A's routed database has had one
+trial, which is not yet usable.
 
 ![Revision A, third pass, the final layout](runs/final-third-2026-12-23.png)
 
@@ -46,6 +47,16 @@ the three passes read:
 
 The second pass stopped in the ECO's detailed routing (DRT-1231) and never
 reached `signoff run`.
+
+Since the third pass the clock-tree stage gives the pocket west of and
+between the first two ROBs a branch of its own and splits each clock gate's
+flops at gaps over 15 um (commit 4110d4a, run record "Clock tree with a
+pocket branch"). On the third pass's placement, on 8 threads, its tree reads
+a mean arrival of 438.8 ps at SS (465.1 before), a register spread of 77.8 ps
+(159.9) and port registers within +34.1, +30.0 and +27.6 ps of the mean at
+SS, TT and FF (99.8, 90.8 and 84.5 before), against the tree-stage bar of
+40 ps, and 32.0 ps of estimated clock slew at TT. It has not been routed to
+sign-off yet, so the table below still gives the third pass.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -98,6 +109,20 @@ Closed, as of the commit that carries this README:
   clock leaf, clock trees with the macros on the register tree, resistance-aware
   global routing, detailed routing, a timing ECO on the extracted routes
   (which no longer stops with DRT-1231), fill and stream-out;
+- the clock report (`scripts/clock_report.tcl`), which runs a session a
+  corner and on a routed database reads sign-off's parasitics: on the third
+  pass's routed database it gives sign-off's own clock figures, and it fails
+  on a SPEF with a net removed or scaled (`tests/cases/clock_report_bad_spef.py`);
+- the floorplan check, which judges utilization on the placed design (52.6%
+  with tap cells on the third pass) and shows the routed figure beside it;
+- the clock tree's design and budgets in the Clock trees section of the
+  specification, read by a reviewer with no part in it (design review, Clock
+  tree plan);
+- revision B's specification, interface and integration notes, reference
+  model and bench (`eco/revision_b_tb.patch`): `make revb-function` passes
+  lock, design, bench (16 runs), mutants (28 of 30) and coverage (98.27% of
+  lines), with `bench_cut_through_cycles` = 10, and the same bench fails on
+  revision A's RTL (192 cycles);
 - a whole `make signoff` from a clean checkout, the third pass: GDS and
   `signoff run` in both modes at every corner, with size, structure, design,
   bench, coverage, equiv, grid, mutants, gatesim, drc, lvs, rtl, parasitics,
@@ -107,34 +132,35 @@ Closed, as of the commit that carries this README:
 
 Open, each with its row in `signoff/pending`:
 
-- setup at SS (-40.6 ps, 614 endpoints) and hold at every corner (-16.7 ps
-  at FF, 1 or 2 endpoints). What is left is mostly clock skew: a branch of
-  `core_clk` between the first two ROBs, whose buffers the tree builder put
-  at the second ROB's far edge, comes up to 123 ps after the mean;
-- the port registers' skew (88.7 ps against 55.6 ps at SS), on the same
-  branch;
-- slew on 1 signal pin and 13 clock pins;
-- the routed utilization of 55.8%, which the floorplan check now shows but
-  no longer judges. On the third pass's databases the check passes with
-  52.6% placed.
+- setup at SS (-40.6 ps, 614 endpoints, 595 of them the snapshot buffer's
+  load enable) and hold at every corner (-16.7 ps at FF on a scan hop whose
+  launching net the ECO changed);
+- the port registers' skew (88.7 ps against 55.6 ps at SS), from the late
+  branch that the pocket branch now replaces at the tree stage;
+- slew on 1 signal pin and 13 clock pins (a 116-um leaf net of a split clock
+  gate, which the gap split now prevents at the tree stage);
+- the clock report on the third pass's routed database, with the same
+  misses.
 
 Also open, without a row:
 
-- the clock report (`scripts/clock_report.tcl`) fails on the third pass's
-  routed database, as sign-off does. Its routed mode used to extract the
-  wires without handing them to the timer, so it read a mean arrival of
-  287.1 ps with no wire parasitics, and it found only the 322 port registers
-  that reach a port through buffers. It now reads sign-off's SPEF of each
-  corner in a session of its own and takes the registers of the port paths.
-  On that database it reads a mean of 468.6 ps at SS, 1,021 port registers up
-  to 88.7 ps after the mean (75.0 ps at FF) and a clock slew of 110.9 ps on
-  13 pins at TT, the figures of sign-off. On `4_cts.odb` it reads 465.1 ps
-  and fails the tree-stage bar of 40 ps with 99.8 ps;
+- hold buffers: the kept tree still takes 7,722 at the tree stage (1,174 on
+  shift-only paths, 6,548 on functional ones). Most serve the ROBs' write
+  data, because the macros are clocked 24 to 35 ps after their registers
+  and need 50 ps of hold. A trial that clocked them ahead of the registers
+  took 2,420 but loaded the trunk; it is not kept. The review of the tree's
+  plan (K1 to K8) adds that the gates' and registers' trees divide at the
+  clock port, with no reconvergence credit between them;
+- the flow-only setup margin (40 ps) and the ECO's rounds (up to three) are
+  in the flow but have not run to the end of a pass;
+- revision B's layout: its ECO stage (`eco/revision_b.tcl`) changes 2 cells
+  and passes frozen, equiv and rtl on the third pass's database, but
+  sign-off's lvs finds 5 shorts from its routing, and the path through the
+  new gate misses setup by 45.9 ps. `make signoff` does not yet run revision
+  B, and `make views`, the hand-off views and release 1.0 do not exist yet;
 - a `make signoff` that ends well inside a session: the third pass took
-  about 6 hours (route 166 minutes, ECO 67, `signoff run` over 2 hours);
-- revision B: its RTL patch is in `eco/revision_b.patch` and passes the
-  reorder and assembler unit benches, but the ECO script, its sign-off
-  configuration and its bench runs do not exist yet.
+  about 6 hours (route 166 minutes, ECO 67, `signoff run` over 2 hours, of
+  which its clocks check took 101 minutes).
 
 ## Using the repository
 
@@ -145,6 +171,8 @@ Also open, without a row:
 | `make report` | placed timing, congestion and the layout picture |
 | `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (about 2.5 hours on 8 threads on the first pass's machine; over 4.5 hours on 12 threads on the second's; up to 29.4 GB in detailed routing) |
 | `make signoff` | `make final`, then the whole `signoff run` and the project's checks on the routed database; it fails if any step fails |
+| `make revb-rtl`, `make revb-function` | revision B's RTL and bench, patched into `build/revb/`, and its function sign-off |
+| `make revb-eco`, `make signoff-revb` | revision B's synthesis and ECO stage on `build/flow`'s routed database, and its whole `signoff run` |
 | `make lint`, `make unit` | Verilator lint of the whole RTL, and the unit benches in `tests/unit/` |
 | `make model` | the Murphi models (installs rumur; outside CI) |
 
@@ -167,4 +195,4 @@ Yosys with `read_slang`, Verilator and Python 3. Only `SIGNOFF PASS` from
 | `doc/` | specification, interface, microarchitecture, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | unit benches, and test inputs in `tests/cases/` |
-| `eco/` | revision B's RTL patch |
+| `eco/` | revision B's RTL and bench patches, its ECO stage and the generator of its file list |
