@@ -13,7 +13,12 @@ checksum offload cut through the reorder buffer, is specified and passes its
 function checks; its layout ECO on revision A's routed database has had one
 trial, which is not yet usable.
 
-![Revision A, third pass, the final layout](runs/final-third-2026-12-23.png)
+![Revision A placed (third pass): the four ROBs flush south with channel A, the centre gap with META0 and META1, and channel B between them, TAGRF to their east, CTX0 and CTX1 in the north-west and DCACHE and INFL in the north-east; pins on the south, west and north edges](runs/place-third-2026-12-23.png)
+
+The picture is the placed design of the third full pass (clean clone of
+e45c88d), drawn by the flow's report stage without the supply straps; its
+routed layout is in the run record "Third full pass, with the macros on the
+register tree".
 
 ## RTL freeze
 
