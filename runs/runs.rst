@@ -31,6 +31,8 @@ third, clone    e45c88d      cts        -            -0.46     -1.49     -52.39 
 third, clone    e45c88d      groute     -            -89.31    -5,308    -15.15     0         not run   -
 third, clone    e45c88d      route      -            -142.86   -8,628    -35.17     0         0         -
 third, clone    e45c88d      eco        -            -40.64    -8,173    -16.72     0         0         -
+pocket tree     4110d4a      cts        -            -10.60    -47.64    -6.27      -         not run   -
+pocket tree     4110d4a      groute     -            -43.09    -108.20   -6.95      0         not run   -
 revision B      e45c88d      eco B      +1 -1        -45.90    -9,836    -16.73     -         5 shorts  -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
@@ -46,6 +48,10 @@ The rows "third, clone" come from ``make signoff`` on a clean clone of
 e45c88d; sign-off's timing equals its ECO row. The rows "frozen, clone" come from ``make signoff`` on a clean clone of
 51d78d2; their placement area is the standard-cell area after the scan swap.
 
+The rows "pocket tree" are the clock-tree and route stages of 4110d4a on
+the third pass's placement, on 8 threads, run record "Clock tree with a pocket
+branch".
+
 The row "revision B" is the revision B stage on the final database of
 "third, clone", run record "Revision B ECO on the third pass's database";
 its cells are those added and removed, and its DRC column gives the shorts that sign-off's lvs found (the router counted 0).
@@ -59,5 +65,5 @@ Records in this folder: "Placement of the full RTL" (the three placements),
 "First bench runs on the full RTL", "First mutant and coverage runs",
 "First clock-tree and global-route trials", "First full pass to GDS",
 "Second full pass, with calibrated wire estimates", "Third full pass,
-with the macros on the register tree" and "Revision B ECO on the third
-pass's database".
+with the macros on the register tree", "Clock tree with a pocket branch" and
+"Revision B ECO on the third pass's database".
