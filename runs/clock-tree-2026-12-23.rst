@@ -135,9 +135,8 @@ Global route on the kept tree
 
 The route stage of 4110d4a (resistance-aware global route, then repair to
 the 40 ps flow-only setup margin) ran on the kept tree on 8 threads. Global
-routing needed 16 extra iterations (9 minutes for the report stage's own
-global route on 2 threads, most of this stage's first hour), as in the third
-pass, and ended with no overflow at 32.48% of the tracks::
+routing needed 16 extra iterations, as in the third pass, and ended with no
+overflow at 32.48% of the tracks::
 
   [INFO GRT-0096] Final congestion report:
   Total          7775091       2525304           32.48%             0 /  0 /  0
@@ -147,7 +146,7 @@ pass, and ended with no overflow at 32.48% of the tracks::
 =====================  ===================  ===================
 global-route estimate  third pass           kept tree
 =====================  ===================  ===================
-before repair          -47.50 ps            -55.03 ps, -16.4 ns
+before repair          -47.50 ps, -5.51 ns  -55.03 ps, -16.4 ns
 after repair           -89.31 ps, -5.31 ns  -43.09 ps, -0.11 ns
 worst hold             -15.15 ps            -6.95 ps
 =====================  ===================  ===================
