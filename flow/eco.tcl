@@ -6,9 +6,9 @@ source $root/flow/hold_census.tcl
 # Read the routed design at both corners: the route stage's in the first
 # round, the previous round's after that
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set source [expr {$round == 1 ? "5_route" : "5_eco"}]
+set start [expr {$round == 1 ? "5_route" : "5_eco"}]
 read_corners
-read_db $build/$source.odb
+read_db $build/$start.odb
 set ::scan_pins_free 1
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 # Load the route stage's extraction at both corners. Extracting here would
 # drop the router's patches from the database that this stage writes.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/$source.spef
+  read_spef -corner $corner $build/$start.spef
 }
 
 # Report timing on the extracted routes
