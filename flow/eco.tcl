@@ -154,9 +154,9 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 puts [exec cat $report]
 
-# Keep this round's result, and stop once timing meets, or after a round that
-# made the worse of setup and hold slack no better, with the previous round's
-# result restored
+# Keep this round's result, and stop once timing meets or a round gains 1 ps
+# or less on the worse of setup and hold slack. A round that loses slack is
+# dropped and the previous round's result restored.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set worse [expr {min($setup, $hold)}]
@@ -175,11 +175,13 @@ close $stream
 set stop ""
 if {$setup >= 0 && $hold >= 0} {
   set stop "timing met in round $round"
-} elseif {$round > 1 && $worse <= $previous_worse + 1.0} {
+} elseif {$round > 1 && $worse < $previous_worse} {
   set previous [expr {$round - 1}]
   file copy -force $build/5_eco_round$previous.odb $build/5_eco.odb
   file copy -force $build/5_eco_round$previous.spef $build/5_eco.spef
-  set stop "round $round gained nothing, round $previous kept"
+  set stop "round $round lost slack, round $previous kept"
+} elseif {$round > 1 && $worse <= $previous_worse + 1.0} {
+  set stop "round $round gained 1 ps or less"
 }
 puts "eco: round $round, setup $setup ps, hold $hold ps"
 if {$stop ne ""} {
