@@ -124,7 +124,7 @@ Closed, as of the commit that carries this README:
   specification, read by a reviewer with no part in it (design review, Clock
   tree plan);
 - revision B's specification, interface and integration notes, reference
-  model and bench (`eco/revision_b_tb.patch`): `make revb-function` passes
+  model and bench (`eco/revision_b_tb.patch`): at commit eb9fb2f, `make revb-function` passes
   lock, design, bench (16 runs), mutants (28 of 30) and coverage (98.27% of
   lines), with `bench_cut_through_cycles` = 10, and the same bench fails on
   revision A's RTL (192 cycles);
@@ -153,12 +153,14 @@ Also open, without a row:
   shift-only paths, 6,548 on functional ones). Most serve the ROBs' write
   data, because the macros are clocked 24 to 35 ps after their registers
   and need 50 ps of hold. A trial that clocked them ahead of the registers
-  took 2,420 but loaded the trunk; it is not kept. The review of the tree's
+  took 2,420 but loaded the trunk; it is not kept (run record "Clock tree
+  with a pocket branch"). The review of the tree's
   plan (K1 to K8) adds that the gates' and registers' trees divide at the
   clock port, with no reconvergence credit between them;
 - the flow-only setup margin (40 ps) and the ECO's rounds (up to three) are
   in the flow but have not run to the end of a pass;
-- revision B's layout: its ECO stage (`eco/revision_b.tcl`) changes 2 cells
+- revision B's layout: its ECO stage (`eco/revision_b.tcl`, commit 15107a1,
+  run record "Revision B ECO on the third pass's database") changes 2 cells
   and passes frozen, equiv and rtl on the third pass's database, but
   sign-off's lvs finds 5 shorts from its routing, and the path through the
   new gate misses setup by 45.9 ps. `make signoff` does not yet run revision
