@@ -76,7 +76,9 @@ def stages(build, eco):
                        ROOT / "flow" / "hold_census.tcl"] + settings + sdc,
             "outputs": [build / "5_eco.odb", build / "5_eco.spef"],
             "command": openroad("eco.tcl"),
-            "rounds": 3,
+            # At most ECO_ROUNDS rounds (3 unless set): each costs a detailed
+            # route and an extraction, about an hour at 12 threads
+            "rounds": int(os.environ.get("ECO_ROUNDS", "3")),
             "stop": build / "5_eco.stop",
         },
         "final": {
@@ -124,7 +126,7 @@ def run_stage(name, stage, build, force):
     if missing:
         sys.exit(f"flow: {name} lacks {', '.join(map(str, missing))}")
     stamp = build / f"{name}.sha256"
-    current = digest(stage["inputs"], ["FLOW_THREADS", "FLOW_HOME", "ABC_AREA"])
+    current = digest(stage["inputs"], ["FLOW_THREADS", "FLOW_HOME", "ABC_AREA"] + (["ECO_ROUNDS"] if "rounds" in stage else []))
     environment = dict(os.environ, **stage.get("environment", {}))
     done = stamp.exists() and stamp.read_text().strip() == current
     if done and not force and all(path.exists() for path in stage["outputs"]):
