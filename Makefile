@@ -30,43 +30,57 @@ checks: flow
 	scripts/check_scan_shift.sh $(PLACED)
 	scripts/check_reset_x.sh build/flow/1_synth.v $(PLACED)
 
-# Sign-off: the flow to GDS, then the whole command in both modes, recording
-# its figures in runs/signoff.csv, beside the own checks on the routed database.
-# Every step runs, and the target fails if any did.
+# Sign-off: revision A's flow to GDS and revision B's ECO on it, then the
+# whole command on both, recording its figures in runs/signoff.csv, beside
+# the own checks on both routed databases. Every step runs, and the target
+# fails if any did.
 FINAL := build/flow/6_final.odb
+REVB_CONFIG := signoff/lonavala_vtx_revb.toml
+REVB_ECO := build/revb-eco
 
 final:
 	$(FLOW) final
 
-signoff: final
-	@mkdir -p build/checks; rm -f build/checks/failed build/checks/done; failed=""; \
-	( $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FINAL) --placed $(PLACED) > build/checks/floorplan.log 2>&1 || echo floorplan >> build/checks/failed; \
-	  $(OPENROAD_PYTHON) scripts/check_vt_share.py $(FINAL) > build/checks/vt_share.log 2>&1 || echo vt_share >> build/checks/failed; \
-	  scripts/check_scan_shift.sh $(FINAL) > build/checks/scan_shift.log 2>&1 || echo scan_shift >> build/checks/failed; \
-	  scripts/check_reset_x.sh build/flow/1_synth.v $(FINAL) > build/checks/reset_x.log 2>&1 || echo reset_x >> build/checks/failed; \
-	  echo done > build/checks/done ) & \
-	signoff run $(CONFIG) --record -j $(JOBS) || failed="$$failed signoff"; \
+signoff: final revb-eco
+	@failed=""; \
+	( scripts/own_checks.sh $(FINAL) build/flow/1_synth.v $(PLACED) build/checks/revision_a; \
+	  scripts/own_checks.sh $(REVB_ECO)/6_final.odb $(REVB_ECO)/1_synth.v $(PLACED) build/checks/revision_b ) \
+	  > build/own_checks.log 2>&1 & \
+	signoff run $(CONFIG) --record -j $(JOBS) > build/signoff_a.log 2>&1 & a=$$!; \
+	signoff run $(REVB_CONFIG) --record -j $(JOBS) > build/signoff_b.log 2>&1 & b=$$!; \
+	wait $$a || failed="$$failed signoff"; \
+	wait $$b || failed="$$failed signoff-revb"; \
 	wait; \
+	tail -n 40 build/signoff_a.log build/signoff_b.log; \
 	CLOCK_REPORT_DB=$(FINAL) CLOCK_REPORT_SPEF=build/signoff/lonavala_vtx/parasitics \
-	  openroad -exit -no_splash scripts/clock_report.tcl > build/checks/clock_report.log 2>&1 || failed="$$failed clock_report"; \
-	for log in floorplan vt_share scan_shift reset_x clock_report; do echo "== $$log"; cat build/checks/$$log.log; done; \
-	test -f build/checks/done || failed="$$failed checks"; \
-	test -f build/checks/failed && failed="$$failed $$(tr '\n' ' ' < build/checks/failed)"; \
+	  CLOCK_REPORT_OUT=build/checks/revision_a/clock_report openroad -exit -no_splash scripts/clock_report.tcl \
+	  > build/checks/revision_a/clock_report.log 2>&1 || failed="$$failed clock_report"; \
+	CLOCK_REPORT_DB=$(REVB_ECO)/6_final.odb CLOCK_REPORT_SPEF=build/signoff/lonavala_vtx_revb/parasitics \
+	  CLOCK_REPORT_OUT=build/checks/revision_b/clock_report openroad -exit -no_splash scripts/clock_report.tcl \
+	  > build/checks/revision_b/clock_report.log 2>&1 || failed="$$failed clock_report-revb"; \
+	for revision in revision_a revision_b; do \
+	  for log in floorplan vt_share scan_shift reset_x clock_report; do \
+	    echo "== $$revision $$log"; cat build/checks/$$revision/$$log.log; done; \
+	  test -f build/checks/$$revision/done || failed="$$failed checks-$$revision"; \
+	  test -f build/checks/$$revision/failed && failed="$$failed $$(sed "s/^/$$revision:/" build/checks/$$revision/failed | tr '\n' ' ')"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 # Revision B: the cut-through ECO on revision A's routed database, and the
 # synthesis of the patched RTL (from revb-rtl) that its equivalence check reads
-REVB_CONFIG := signoff/lonavala_vtx_revb.toml
-REVB_ECO := build/revb-eco
-
-.PHONY: revb-eco signoff-revb
+.PHONY: revb-eco signoff-revb views
 
 revb-eco: final revb-rtl
 	REVB_RTL=build/revb/rtl REVB_BUILD=$(REVB_ECO) $(FLOW) revb_synth revb
 
 signoff-revb: revb-eco
 	signoff run $(REVB_CONFIG) -j $(JOBS)
+
+# Hand-off views of both revisions, from their routed databases
+views: final revb-eco
+	scripts/write_views.sh build/flow 5_eco.spef build/views/revision_a
+	scripts/write_views.sh $(REVB_ECO) 6_final.spef build/views/revision_b
 
 # Development
 lint:

@@ -17,7 +17,7 @@ tests/scan/cell_library.sh build/reset_x/lib
 
 failed=0
 for input in "${inputs[@]}"; do
-  name=$(basename "${input%.*}")
+  name=$(basename "$(dirname "$input")")_$(basename "${input%.*}")
   work=build/reset_x/$name
   mkdir -p "$work"
   echo "reset_x: checking $input in $work"

@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 input=${1:-build/flow/3_place.odb}
-name=$(basename "${input%.*}")
+name=$(basename "$(dirname "$input")")_$(basename "${input%.*}")
 work=build/scan/$name
 mkdir -p "$work"
 echo "scan: checking $input in $work"
