@@ -134,13 +134,37 @@ clock gate. Hold ``scan_en`` and ``scan_mode`` low in functional operation.
 Hand-off
 --------
 
-The block is handed over for each revision (A, and B made by the ECO):
+``make views`` writes the views of each revision from its routed database
+into ``build/views/revision_a`` and ``build/views/revision_b``:
 
-* the routed database and the GDS,
-* the LEF abstract and the Liberty timing view,
-* the netlist, the SPEF and the SDC for the ``func`` and ``shift`` modes,
-* the pin-order file,
-* for revision B, the ECO script and its RTL patch.
+==========================  ====================================================
+file                        contents
+==========================  ====================================================
+``lonavala_vtx.gds``        the layout, with fill
+``lonavala_vtx.lef``        the abstract, with the occupied layers bloated
+``lonavala_vtx.v``          the gate-level netlist, without filler cells
+``lonavala_vtx.SS.lib``     the timing model at SS (0.63 V, 100 C), and
+``.TT.lib``, ``.FF.lib``    at TT and FF, in the ``func`` mode
+``lonavala_vtx.SS.spef``    the extraction, and ``.TT.spef`` and ``.FF.spef``
+``lonavala_vtx.func.sdc``   the constraints of the ``func`` and ``shift`` modes,
+``lonavala_vtx.shift.sdc``  as the timer resolved them on the routed block
+==========================  ====================================================
+
+Each timing model is written in a session with its corner alone, because
+with several corners loaded the fast model takes the slow clock-to-output and
+hides hold misses at the tile. The models are written from the ``func``
+constraints without their ``set_driving_cell`` lines, so that no arc carries
+the block's assumed port driver, and the tile's own drivers add their delay
+in the tile's timing. The platform has one extraction rule set, and sign-off
+reads it at every corner, so the three SPEF files are one extraction. The
+written SDC names the register nearest the mean clock arrival as the
+reference pin of each port delay, so the tile's timing counts the budgets
+from the tree that this layout built.
+
+The block is also handed over with the pin-order file
+(``flow/pin_order.txt``, written by ``scripts/flow_pin_order.py``) and, for
+revision B, the ECO script and its RTL patch in ``eco/``.
 
 Timing and power figures that depend on the SRAM macros rest on typical-only
-views with a 10% derate, and are estimates.
+views with a 10% derate, and are estimates. The SRAM macros' timing in every
+model is that of their typical view.
