@@ -130,7 +130,47 @@ puts "eco: [llength $changed] cells new, resized or moved, [dict size $neighbour
 global_route -end_incremental -resistance_aware
 global_connect
 set_thread_count $threads
-detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
+
+# Route again after a DRT-1231 stop, with the wires taken off every net of
+# the cells whose pins lost their access points and of the cells beside them.
+# In the fourth full pass the router stopped so in its second optimization
+# iteration, on the scan input of u_assembler.insert_data[177], a flop that
+# the repair had not touched.
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $build/5_eco_route_$round.$attempt.log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set stream [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  if {![llength $pins] || $attempt >= 3} {
+    error "eco: detailed route failed in attempt $attempt: $message"
+  }
+  set touched {}
+  set stopped {}
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no cell for $pin" }
+    lappend stopped $pin
+    eco_touch $inst
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry low high other
+      if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
+        eco_touch $other
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: DRT-1231 on [lsort -unique $stopped], [dict size $touched] more nets to route again"
+}
 check_antennas
 write_db $build/5_eco.odb
 puts "eco: wrote $build/5_eco.odb"
