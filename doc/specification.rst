@@ -420,8 +420,8 @@ four-phase handshakes (request and acknowledge each through ``vtx_sync``, with
 the data word held and not reset) and each domain's reset as a level. Freeze
 and restore are level bits, not pulses.
 
-The macros' clock pins hang on the register tree, so they are clocked with
-their flops. Clock gates sit at the leaves, one for each 256-bit register
+The macros' clock pins hang on the register tree, 40 ps ahead of its
+registers. Clock gates sit at the leaves, one for each 256-bit register
 group and for each idle unit.
 
 Timing budgets at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 33 ps setup
@@ -456,7 +456,15 @@ builds its tree in this order:
    20 within 50 um under BUFx8 leaf buffers, with BUFx12 above. It balances the
    two by delay buffers at the registers' root. Clock wires are estimated on
    M5 and routed on M4 to M7.
-4. The register leaves in the pocket west of and between ROB0 and ROB1 (west
+4. Each macro is clocked 40 ps ahead of the register mean at SS, within
+   8 ps. A BUFx12 beside its clock pins is fed by a BUFx4 tap placed beside
+   the nearest pin of an upper net of the register tree, starting at the net
+   that feeds the parent of a leaf near the macro. A tap climbs a level while
+   its macro comes less than 32 ps ahead, and a BUFx4 ahead of the macro's
+   BUFx12 delays a macro that comes more than 48 ps ahead. The macros need
+   50 ps of hold on their inputs, and clocked with their registers they took
+   about 6,500 hold buffers on their write data at the tree stage.
+5. The register leaves in the pocket west of and between ROB0 and ROB1 (west
    of ROB1 and up to 18 um above the banks) are moved onto a branch of their
    own. The register H-tree has no branch point on that side of ROB0, so the
    builder places those leaves' parents at ROB1's east edge, up to 110 um
@@ -465,9 +473,6 @@ builds its tree in this order:
    of at most eight leaves, and it is fed from the level-3 buffer nearest the
    pocket, or from a higher level if the pocket's flops would still arrive
    after the mean.
-5. Each macro is hung by a BUFx12 beside its clock pins on the input net of a
-   nearby leaf buffer whose flops arrive closest to the mean, so that the
-   macro is clocked with its registers.
 6. BUFx2 delay buffers are added, one round at a time, ahead of each leaf
    gate and of the pocket's root whose flops' mean arrival at SS lies more
    than 12 ps before the mean of the ungated flops.
@@ -483,7 +488,11 @@ offset from its clock's mean arrival is 5% of the period, 55.6 ps for
 setup and hold against its neighbours, and the third full pass, with 160 ps
 of spread, needed 7,275 hold buffers at the tree stage alone. On-chip
 variation of 5% on each side costs up to a tenth of the insertion delay below
-the point where launch and capture clocks divide.
+the point where launch and capture clocks divide. The macros' lead of 40 ps
+covers most of their 50 ps of hold and the 8 ps of hold uncertainty, since the
+launching flops' clock-to-output supplies the rest. It is taken from the setup
+of the macros' write paths, which start at registers and leave the macro
+inputs their 50 ps of setup, and is given to their read paths.
 
 =============================  =====================  ========================
 figure                         tree stage (SS)        sign-off
@@ -492,6 +501,8 @@ port register offset from      40 ps                  55.6 ps, every corner
 the mean (``core_clk``)
 register spread (min to max)   100 ps                 none
 mean insertion delay           470 ps                 none
+macro clock offset from the    -40 ps, within 8 ps    none
+register mean
 clock slew at a register pin   no leaf net across a   60 ps at TT
                                15-um gap
 =============================  =====================  ========================

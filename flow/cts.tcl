@@ -18,8 +18,9 @@ set_dont_use $dont_use
 # more than twice M5's resistance and would overbuild them.
 set_wire_rc -clock -layer M5
 
-# Take the macros' clock pins off core_clk. The builder would give them a
-# tree of their own, clocked well before their registers.
+# Take the macros' clock pins off core_clk. The builder would balance them
+# into the register tree with delay buffers, which moved the port registers
+# up to 56 ps from the mean at SS.
 set block [ord::get_db_block]
 set core_clock_net [[$block findBTerm core_clk] getNet]
 set macro_clock_pins {}
@@ -141,6 +142,178 @@ proc leaf_arrival_times {clocks} {
   return $times
 }
 
+# Clock each macro 40 ps ahead of its registers. Clocked with them, the
+# macros' 50 ps of hold on their write data took about 6,500 hold buffers at
+# the tree stage. A BUFx12 beside the macro's clock pins is fed by a BUFx4
+# tap beside the nearest pin of an upper tree net, so that the trunk takes
+# one small input and a short stub. A tap starts on the net that feeds the
+# parent of a leaf near the macro, and climbs while the macro comes less than
+# 32 ps ahead of the flops' mean at SS. A BUFx4 ahead of the macro's buffer
+# then delays a macro that comes more than 48 ps ahead.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_arrivals [leaf_arrival_times core_clk]
+set flop_mean [mean [concat {*}[dict values $leaf_arrivals]]]
+set leaf_drivers {}
+foreach net [clock_leaf_nets core_clk] {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![dict exists $leaf_arrivals $net]} continue
+  set upper 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    # A buffer that also feeds buffers or clock gates sits a level up
+    if {[regexp {^BUF} [[$inst getMaster] getName]] || [$inst findITerm GCLK] ne "NULL"} {
+      set upper 1
+    }
+  }
+  if {!$upper} {
+    lappend leaf_drivers [list [$output getInst] [mean [dict get $leaf_arrivals $net]]]
+  }
+}
+
+proc nearest_pin {net x y} {
+  set best Inf
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set found [list $pin_x $pin_y]
+    }
+  }
+  return $found
+}
+
+proc upper_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "NULL" }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} { return "NULL" }
+  return $upper
+}
+
+# Add the macro buffers and their taps. Among the leaves within 20 um of
+# the nearest, the one whose flops arrive closest to the mean is taken, as
+# the nearest alone can be a leaf of the gates' tree.
+set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set macro_pins {}
+foreach iterm $macro_clock_pins {
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+set dbu [$block getDbUnitsPerMicron]
+set leaf_reach [expr {20 * $dbu}]
+set macro_buffers {}
+set macro_taps {}
+dict for {macro pins} $macro_pins {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set candidates {}
+  foreach driver $leaf_drivers {
+    lassign [[lindex $driver 0] getLocation] driver_x driver_y
+    lappend candidates [list {*}$driver [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+  }
+  set candidates [lsort -real -index 2 $candidates]
+  set nearest [lindex $candidates 0 2]
+  set best Inf
+  foreach candidate $candidates {
+    lassign $candidate driver arrival distance
+    if {$distance > $nearest + $leaf_reach} break
+    if {abs($arrival - $flop_mean) < $best} {
+      set best [expr {abs($arrival - $flop_mean)}]
+      set leaf $driver
+    }
+  }
+  set name [string map {. _} [$macro getName]]
+  set buffer [odb::dbInst_create $block $buffer_master clock_macro_$name]
+  set net [odb::dbNet_create $block clock_macro_net_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set tap [odb::dbInst_create $block $tap_master clock_macro_tap_$name]
+  set tap_net [odb::dbNet_create $block clock_macro_tap_net_$name]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+  set feed [upper_net [[$leaf findITerm A] getNet]]
+  [$tap findITerm A] connect $feed
+  $tap setLocation {*}[nearest_pin $feed $x $y]
+  $tap setPlacementStatus PLACED
+  dict set macro_buffers $macro $buffer
+  dict set macro_taps $macro $tap
+}
+
+# Each macro's clock arrival at SS less the flops' mean
+proc macro_offsets {} {
+  global macro_pins
+  estimate_parasitics -placement
+  set flop_times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    lappend flop_times [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set flop_mean [mean $flop_times]
+  set offsets {}
+  dict for {macro pins} $macro_pins {
+    set pin [get_pins "[$macro getName]/[[[lindex $pins 0] getMTerm] getName]"]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict set offsets $macro [expr {[sta::time_sta_ui [dict get $times core_clk slow]] - $flop_mean}]
+  }
+  return [list $flop_mean $offsets]
+}
+
+proc offset_line {offsets} {
+  join [lmap {macro offset} $offsets {format "%s %+.1f" [$macro getName] $offset}] ", "
+}
+
+# Climb the late macros' taps
+set macro_lead 40.0
+set macro_tolerance 8.0
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [macro_offsets] flop_mean offsets
+  set climbed 0
+  dict for {macro offset} $offsets {
+    if {$offset <= -$macro_lead + $macro_tolerance} continue
+    set tap [dict get $macro_taps $macro]
+    set feed [upper_net [[$tap findITerm A] getNet]]
+    if {$feed eq "NULL"} continue
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $feed
+    lassign [[lindex [dict get $macro_pins $macro] 0] getAvgXY] found x y
+    $tap setLocation {*}[nearest_pin $feed $x $y]
+    incr climbed
+  }
+  puts [format "cts: macro tap round %d, flops at %.1f ps, %d taps climbed; %s" $round $flop_mean $climbed [offset_line $offsets]]
+  if {!$climbed} break
+}
+
+# Delay the early macros
+for {set round 1} {$round <= 8} {incr round} {
+  lassign [macro_offsets] flop_mean offsets
+  set delayed 0
+  dict for {macro offset} $offsets {
+    if {$offset >= -$macro_lead - $macro_tolerance} continue
+    set buffer [dict get $macro_buffers $macro]
+    set name [string map {. _} [$macro getName]]
+    set delay [odb::dbInst_create $block $tap_master clock_macro_delay_${round}_$name]
+    set net [odb::dbNet_create $block clock_macro_delay_net_${round}_$name]
+    $net setSigType CLOCK
+    set feed [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    incr delayed
+  }
+  puts [format "cts: macro delay round %d, flops at %.1f ps, %d delayed; %s" $round $flop_mean $delayed [offset_line $offsets]]
+  if {!$delayed} break
+}
+
 # Feed the register leaves in the pocket west of and between the first two
 # ROBs from a branch of their own. The builder's H-tree has no branch point on
 # that side of the first ROB: it put those leaves' parents at the second
@@ -241,78 +414,6 @@ foreach level {3 2 1 0} {
   [$pocket_root findITerm A] disconnect
 }
 if {!$tapped} { error "cts: no tap clocks the pocket's flops by the others' mean" }
-
-# Hang each macro on the register tree by a buffer of its own beside its
-# clock pins, fed from the net that feeds a leaf buffer near it. The macro is
-# then clocked with that leaf's flops and their leaf keeps its load: wired
-# onto the leaf net itself, the macro's pin and wire held its flops 100 ps
-# late. Only leaves that clock flops and no clock gate are taken, and among
-# those within 20 um of the nearest, the one whose flops' mean arrival lies
-# closest to the mean of all flops: the nearest leaf alone put the first ROB
-# 87 ps after the mean, beside a leaf of the gates' tree.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set leaf_arrivals [leaf_arrival_times core_clk]
-set flop_mean [mean [concat {*}[dict values $leaf_arrivals]]]
-set leaf_drivers {}
-foreach net [clock_leaf_nets core_clk] {
-  set output [$net getFirstOutput]
-  if {$output eq "NULL" || ![dict exists $leaf_arrivals $net]} continue
-  set upper 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    # A buffer that also feeds buffers or clock gates sits a level up
-    if {[regexp {^BUF} [[$inst getMaster] getName]] || [$inst findITerm GCLK] ne "NULL"} {
-      set upper 1
-    }
-  }
-  if {!$upper} {
-    lappend leaf_drivers [list [$output getInst] [mean [dict get $leaf_arrivals $net]]]
-  }
-}
-# Drive each macro's clock pins, about 70 fF, with the tree's largest buffer
-set macro_clock_master [[ord::get_db] findMaster $clock_root_buffer]
-set macro_pins {}
-foreach iterm $macro_clock_pins {
-  dict lappend macro_pins [$iterm getInst] $iterm
-}
-set dbu [$block getDbUnitsPerMicron]
-set leaf_reach [expr {20 * $dbu}]
-dict for {macro pins} $macro_pins {
-  lassign [[lindex $pins 0] getAvgXY] found x y
-  set candidates {}
-  foreach driver $leaf_drivers {
-    lassign [[lindex $driver 0] getLocation] driver_x driver_y
-    lappend candidates [list {*}$driver [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-  }
-  set candidates [lsort -real -index 2 $candidates]
-  set nearest [lindex $candidates 0 2]
-  set best Inf
-  foreach candidate $candidates {
-    lassign $candidate driver arrival distance
-    if {$distance > $nearest + $leaf_reach} break
-    if {abs($arrival - $flop_mean) < $best} {
-      set best [expr {abs($arrival - $flop_mean)}]
-      set leaf $driver
-      set leaf_arrival $arrival
-      set leaf_distance $distance
-    }
-  }
-  set name [string map {. _} [$macro getName]]
-  set buffer [odb::dbInst_create $block $macro_clock_master clock_macro_$name]
-  set net [odb::dbNet_create $block clock_macro_net_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked beside %s, %.1f um away, its flops %+.1f ps from the mean" \
-    [$macro getName] [$leaf getName] [expr {$leaf_distance / double($dbu)}] [expr {$leaf_arrival - $flop_mean}]]
-}
 
 # Delay the early clock-gate branches. The builder clocks every gate at about
 # one depth, so a gate over a few flops clocks them up to 100 ps before the

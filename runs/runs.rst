@@ -34,6 +34,11 @@ third, clone    e45c88d      eco        -            -40.64    -8,173    -16.72 
 pocket tree     4110d4a      cts        -            -10.60    -47.64    -6.27      -         not run   -
 pocket tree     4110d4a      groute     -            -43.09    -108.20   -6.95      0         not run   -
 revision B      e45c88d      eco B      +1 -1        -45.90    -9,836    -16.73     -         5 shorts  -
+fourth, clone   c3d8d33      cts        -            -10.60    -47.64    -6.27      -         not run   -
+fourth, clone   c3d8d33      groute     -            -43.09    -108.20   -6.95      0         not run   -
+fourth, clone   c3d8d33      route      -            -18.78    -33.50    -25.11     0         0         -
+macros ahead    (trial)      cts        -            -10.82    -29.27    -7.83      -         not run   -
+macros ahead    (trial)      groute     -            -43.18    -109.85   -2.71      0         not run   -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -56,6 +61,12 @@ The row "revision B" is the revision B stage on the final database of
 "third, clone", run record "Revision B ECO on the third pass's database";
 its cells are those added and removed, and its DRC column gives the shorts that sign-off's lvs found (the router counted 0).
 
+The rows "fourth, clone" come from ``make signoff`` on a clean clone of
+c3d8d33 on 12 threads with ``ECO_ROUNDS=1``, the first full pass with the
+pocket tree; its ECO is recorded separately. The rows "macros ahead" are the
+clock-tree and global-route stages of the macro-lead tree on that pass's
+placement, on 3 threads, run record "Clock tree with the macros 40 ps ahead".
+
 The rows "second, clone" come from ``make signoff`` on a clean clone of
 75b77a4 on 12 threads, the first with the calibrated wire estimates and the
 flop names kept through synthesis; their placement cells are Yosys's count
@@ -65,5 +76,6 @@ Records in this folder: "Placement of the full RTL" (the three placements),
 "First bench runs on the full RTL", "First mutant and coverage runs",
 "First clock-tree and global-route trials", "First full pass to GDS",
 "Second full pass, with calibrated wire estimates", "Third full pass,
-with the macros on the register tree", "Clock tree with a pocket branch" and
-"Revision B ECO on the third pass's database".
+with the macros on the register tree", "Clock tree with a pocket branch",
+"Revision B ECO on the third pass's database" and "Clock tree with the
+macros 40 ps ahead".
