@@ -397,3 +397,123 @@ gave K1 to K8. The fixes are proposals for that subsection and the stage.
        Limit the reach (for example 30 um), feed a macro beyond it from a
        separate buffer on the level-7 net, and measure its pin.
      - clock report (macros)
+
+Macro clock lead
+----------------
+
+The step that clocks the macros 40 ps ahead of their registers (the
+specification, Clock trees, step 4) was read with its trial record by a
+reviewer who had no part in it, from the stage's code, the record and the
+earlier findings, with no run of its own. It gave L1 to L12. A trial of the
+fixes for L1 and L9 failed the port-register bar and was not kept (run record
+"Clock tree with the macros 40 ps ahead"); the stage now reports what L1 and
+L8 ask for, and the rest stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - serious
+     - The macros were aligned to the flops' mean before the pocket branch
+       and the gate rounds moved it by 10 ps, so they ended 36 to 55 ps
+       ahead of the final mean, outside the window that the specification
+       gives, and nothing reported it.
+     - Open. The stage now prints each macro's offset from the final mean
+       and whether it lies in the window. Running the delay rounds after the
+       alignment, with a 12-ps window, put every macro 32 to 51 ps ahead, but
+       six port registers then came up to 48 ps early at SS, past the
+       tree-stage bar, so that trial was not kept.
+     - the stage's log, clock report (macros)
+   * - L2
+     - serious
+     - The lead is taken from the setup of the macros' write paths,
+       including the head release, whose budget in the specification was
+       derived with the macros clocked with their registers. No
+       head-release slack was reported.
+     - Open. The whole design's slack after global-route repair is the same
+       as without the lead (-43.18 against -43.09 ps), which bounds the head
+       release on estimates only. Its budget is to be derived again and its
+       worst slack reported at the tree and after extraction.
+     - sign-off slack
+   * - L3
+     - moderate
+     - Hold binds at FF, where the macros' typical-only 50 ps of hold does
+       not shrink but the lead does.
+     - Open. On the kept tree the macros' mean lies 47.2 ps ahead of the
+       registers' at SS, 34.4 ps at TT and 27.6 ps at FF (240.5 against
+       268.1 ps). Aiming each macro at its own launching registers at FF is
+       the better target.
+     - sign-off hold at FF
+   * - L4
+     - moderate
+     - Each climb shortens the clock path that a macro shares with its
+       registers, which costs variation credit, and the taps' levels were
+       not logged.
+     - Partly done: the stage logs each tap's net. The variation budget per
+       macro is open.
+     - the stage's log
+   * - L5
+     - moderate
+     - The port registers have 0.9 ps to the 40-ps tree-stage bar at SS, and
+       routing moved them by about 11 ps in the third pass.
+     - Open. The tree is kept on its tree-stage and global-route figures;
+       the first routed pass with it decides. A climb that pushes a port
+       register past the bar is not yet refused.
+     - clock report, sign-off clocks
+   * - L6
+     - moderate
+     - Slew on the tap nets and at the macro clock pins is not checked; the
+       clock report reads register pins only.
+     - Open.
+     - sign-off electrical
+   * - L7
+     - moderate
+     - Macros that start on one feed net get taps at one place, and the
+       load per trunk net is neither bounded nor logged.
+     - Open. The log now names each tap's net, which shows the sharing.
+     - the stage's log
+   * - L8
+     - serious
+     - The climb loop ended on its bound of four rounds while taps were
+       still climbing, and a tap at the root was skipped silently.
+     - Done in part: a line for a tap that cannot climb, and the final
+       measurement of L1. The bound stays at four rounds, because more
+       rounds change the kept tree.
+     - the stage's log
+   * - L9
+     - moderate
+     - The delay rounds add a fixed step of about 24 ps against a window of
+       16 ps, and only push later.
+     - Open. The 12-ps window tried for L1 is half a step, but it failed
+       the port bar with the rounds moved. A finer delay cell is open.
+     - the stage's log
+   * - L10
+     - minor
+     - A leaf near a macro could be a gate's net, and a feed at the root
+       has no driver.
+     - The leaf list comes from buffer-driven register leaves only, so a
+       gate's net is never taken. A first feed at the root would stop the
+       stage with a Tcl error; it does not arise in this floorplan, and it is
+       not handled.
+     - none
+   * - L11
+     - moderate
+     - The trial record's table and text disagree on the BUFx12 trial's
+       order, the kept row changed two things at once, and the rise in
+       shift-only hold buffers is not explained.
+     - Done: the record is corrected and says what was not separated, and
+       it gives the macro rows at every corner.
+     - the run record
+   * - L12
+     - minor
+     - The design review did not record that the lead replaces the fix
+       proposed in K2.
+     - Done: this table. K2's proposal (aim each ROB at its queue entries'
+       gates) is not taken; the lead serves every macro alike.
+     - none

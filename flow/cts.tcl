@@ -279,7 +279,10 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$offset <= -$macro_lead + $macro_tolerance} continue
     set tap [dict get $macro_taps $macro]
     set feed [upper_net [[$tap findITerm A] getNet]]
-    if {$feed eq "NULL"} continue
+    if {$feed eq "NULL"} {
+      puts "cts: the tap of [$macro getName] is at the root, [format %+.1f $offset] ps off the mean"
+      continue
+    }
     [$tap findITerm A] disconnect
     [$tap findITerm A] connect $feed
     lassign [[lindex [dict get $macro_pins $macro] 0] getAvgXY] found x y
@@ -481,6 +484,15 @@ for {set round 1} {$round <= 8} {incr round} {
     [dict size $gated]]
   if {!$early} break
   estimate_parasitics -placement
+}
+
+# Report where each macro and its tap end, against the flops' final mean
+lassign [macro_offsets] flop_mean offsets
+dict for {macro offset} $offsets {
+  set feed [[[dict get $macro_taps $macro] findITerm A] getNet]
+  set state [expr {abs($offset + $macro_lead) <= $macro_tolerance ? "inside" : "outside"}]
+  puts [format "cts: %s %+.1f ps off the final mean at SS, %s the window, tap on %s" [$macro getName] $offset \
+    $state [$feed getName]]
 }
 
 # Stitch the chains again, grouped by clock leaf, with each leaf's mean
