@@ -115,6 +115,30 @@ foreach inst $changed {
     }
   }
 }
+# Take the cells whose pins lost their access points in an earlier attempt
+# as changed ones. In the fourth full pass the router stopped so on the scan
+# input of u_assembler.insert_data[177], a flop that the repair had not
+# touched, in its second optimization iteration.
+set access_file $build/5_eco_access.txt
+if {[file exists $access_file]} {
+  set stream [open $access_file]
+  set stopped [lsort -unique [split [string trim [read $stream]] \n]]
+  close $stream
+  foreach pin $stopped {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no cell for $pin" }
+    eco_touch $inst
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry low high other
+      if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+  puts "eco: [llength $stopped] pins that lost their access points before: $stopped"
+}
 dict for {name other} $neighbours {
   eco_touch $other
 }
@@ -131,45 +155,24 @@ global_route -end_incremental -resistance_aware
 global_connect
 set_thread_count $threads
 
-# Route again after a DRT-1231 stop, with the wires taken off every net of
-# the cells whose pins lost their access points and of the cells beside them.
-# In the fourth full pass the router stopped so in its second optimization
-# iteration, on the scan input of u_assembler.insert_data[177], a flop that
-# the repair had not touched.
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $build/5_eco_route_$round.$attempt.log
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} break
+# Note the pins of a DRT-1231 stop for the next attempt, which takes the
+# wires off their cells' nets and their neighbours' from the start. Routing
+# again in the same session after the stop left 2,430 violations that no
+# later iteration cleared, in the fourth full pass.
+set route_log $build/5_eco_route_$round.log
+utl::teeFileBegin $route_log
+set failed [catch {detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1} message]
+utl::teeFileEnd
+if {$failed} {
   set stream [open $route_log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
   close $stream
-  if {![llength $pins] || $attempt >= 3} {
-    error "eco: detailed route failed in attempt $attempt: $message"
-  }
-  set touched {}
-  set stopped {}
+  set stream [open $access_file a]
   foreach {line pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "eco: no cell for $pin" }
-    lappend stopped $pin
-    eco_touch $inst
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry low high other
-      if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
-        eco_touch $other
-      }
-    }
+    puts $stream $pin
   }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: DRT-1231 on [lsort -unique $stopped], [dict size $touched] more nets to route again"
+  close $stream
+  error "eco: detailed route stopped: $message"
 }
 check_antennas
 write_db $build/5_eco.odb

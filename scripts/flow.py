@@ -80,6 +80,7 @@ def stages(build, eco):
             # route and an extraction, about an hour at 12 threads
             "rounds": int(os.environ.get("ECO_ROUNDS", "3")),
             "stop": build / "5_eco.stop",
+            "retry": build / "5_eco_access.txt",
         },
         "final": {
             "inputs": [build / "5_eco.odb", ROOT / "flow" / "final.tcl"]
@@ -137,15 +138,26 @@ def run_stage(name, stage, build, force):
     start = time.monotonic()
     # Repeat a stage in rounds until it leaves its stop file or the rounds run out
     rounds = stage.get("rounds", 1)
-    if "stop" in stage:
-        stage["stop"].unlink(missing_ok=True)
+    for path in (stage.get("stop"), stage.get("retry")):
+        if path:
+            path.unlink(missing_ok=True)
     with open(build / f"{name}.log", "w") as log:
         for round_number in range(1, rounds + 1):
             if rounds > 1:
                 environment["ECO_ROUND"] = str(round_number)
                 print(f"flow: {name} round {round_number} of {rounds}", flush=True)
-            log.flush()
-            result = subprocess.run(stage["command"], cwd=ROOT, env=environment, stdout=log, stderr=subprocess.STDOUT)
+            # Run a round again, up to three attempts, while a failed attempt
+            # adds to the stage's retry file
+            for attempt in range(1, 4):
+                retry = stage.get("retry")
+                noted = retry.read_text() if retry and retry.exists() else ""
+                log.flush()
+                result = subprocess.run(stage["command"], cwd=ROOT, env=environment, stdout=log, stderr=subprocess.STDOUT)
+                now = retry.read_text() if retry and retry.exists() else ""
+                if result.returncode == 0 or now == noted:
+                    break
+                print(f"flow: {name} attempt {attempt} stopped, {retry.name} now names "
+                      f"{len(now.split())} pins; running again", flush=True)
             if result.returncode != 0 or ("stop" in stage and stage["stop"].exists()):
                 break
     minutes = (time.monotonic() - start) / 60
