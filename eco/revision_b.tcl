@@ -108,6 +108,39 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Take head_needs_csum from the branch of its buffer tree whose driver lies
+# nearest the release gate. Every branch carries the same value. In the first
+# trial the new pin hung on the source itself, an AO21x1, whose routed branch
+# of about 70 um cost some 95 ps at SS. Even where the nearest driver is far,
+# the branch is taken directly: a buffer beside the new gate, fed from it,
+# came out 6 ps worse after routing, with seven more threshold swaps.
+proc buffer_tree {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      lappend nets {*}[buffer_tree [[[$iterm getInst] getFirstOutput] getNet]]
+    }
+  }
+  return $nets
+}
+set dbu [$block getDbUnitsPerMicron]
+set gate_box [$release_gate getBBox]
+set branches {}
+foreach net [buffer_tree $needs_csum] {
+  set driver [[$net getFirstOutput] getInst]
+  set box [$driver getBBox]
+  set separation [expr {(abs([$box xMin] + [$box xMax] - [$gate_box xMin] - [$gate_box xMax])
+                         + abs([$box yMin] + [$box yMax] - [$gate_box yMin] - [$gate_box yMax])) / 2.0 / $dbu}]
+  lappend branches [list $separation $net $driver]
+}
+set branches [lsort -real -index 0 $branches]
+foreach branch $branches {
+  lassign $branch separation net driver
+  puts [format "revb: head_needs_csum branch %s, driven by %s (%s) %.1f um from the release gate" \
+          [$net getName] [$driver getName] [[$driver getMaster] getName] $separation]
+}
+set csum_branch [lindex $branches 0 1]
+
 # Replace the NOR2 by an AOI21 that also takes head_needs_csum:
 # !(!head_slot_done | (start_wait & head_needs_csum)), so that a packet
 # without checksum offload starts once its head slot is done
@@ -117,7 +150,7 @@ set orient [$release_gate getOrient]
 delete_instance [$release_gate getName]
 make_instance $cut_through AOI21x1_ASAP7_75t_SL
 connect_pin [$start_wait getName] $cut_through/A1
-connect_pin [$needs_csum getName] $cut_through/A2
+connect_pin [$csum_branch getName] $cut_through/A2
 connect_pin [$slot_wait getName] $cut_through/B
 connect_pin [$release getName] $cut_through/Y
 place_inst -name $cut_through -origin $origin -orientation $orient -status PLACED
@@ -149,10 +182,9 @@ puts "revb: $cut_through at [lmap value [$new getLocation] {expr {$value / doubl
   [format %.1f [lindex [lsort -real -index 0 $distance] 0 0]] um from [lindex [lsort -real -index 0 $distance] 0 1]"
 
 # Speed up the paths through the new gate by threshold swaps alone, which
-# keep every footprint and wire. The new pin on head_needs_csum has no
-# parasitics until it is routed, so the margin is meant to allow for its
-# wire. It does not: on the third pass's database the routed branch of about
-# 70 um cost some 95 ps at SS, and the path came out at -45.9 ps.
+# keep every footprint and wire. The new pin has no parasitics until it is
+# routed, so the margin allows for its wire: a branch of 67 um from a BUFx5
+# read 29 ps worse at SS once routed and extracted than it did here.
 proc speed_up {pin margin} {
   set swapped {}
   while {1} {
@@ -184,7 +216,7 @@ proc speed_up {pin margin} {
   puts "revb: [llength $swapped] cells swapped to SLVT, worst slack through $pin [get_property $path slack] ps"
   return $swapped
 }
-set swapped [speed_up $cut_through/Y 30]
+set swapped [speed_up $cut_through/Y 55]
 foreach line $swapped {
   puts "  $line"
 }
@@ -225,9 +257,9 @@ puts "revb: $neighbours cells beside the new gate, [dict size $touched] nets to 
 # on 4 threads and stopped in its first iteration with DRT-1231 on the
 # scan-enable pin of an untouched flop (u_fetch.land_data[5][152]), so every
 # other net is marked special while the routers run, so that neither router
-# routes it. Note that this does not hold its wires: on the third pass's
-# database sign-off's lvs found 5 shorts between the new routes and held
-# nets, which the router never reported.
+# routes it. A special net's regular wire is not in the detailed router's
+# view, so the held wires near the change are given to it as special wires
+# below.
 write_db $eco_build/revb_placed.odb
 set held {}
 foreach net [$block getNets] {
@@ -257,10 +289,145 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -resistance_aware
+
+# Decode a wire into boxes and vias
+# Boxes are {layer xMin yMin xMax yMax} and vias {via x y}. A segment ends
+# half the layer's or rule's width past its points unless a point gives its
+# own extension, as in DEF. The decoder does not return a patch's corners,
+# so they are read from the wire's operands.
+proc wire_shapes {wire} {
+  set patches {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set boxes {}
+  set vias {}
+  set last {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                  $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set width [$layer getWidth]
+      set last {}
+    } elseif {$op == $::odb::dbWireDecoder_RULE} {
+      set width [[$decoder getRule] getWidth]
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      if {$op == $::odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+        set ext [expr {$width / 2}]
+      } else {
+        lassign [$decoder getPoint_ext] x y ext
+      }
+      if {$last ne {}} {
+        lassign $last x0 y0 ext0
+        set half [expr {$width / 2}]
+        if {$x0 == $x && $y0 != $y} {
+          lassign [expr {$y0 < $y ? [list $y0 $ext0 $y $ext] : [list $y $ext $y0 $ext0]}] low low_ext high high_ext
+          lappend boxes [list $layer [expr {$x - $half}] [expr {$low - $low_ext}] [expr {$x + $half}] [expr {$high + $high_ext}]]
+        } elseif {$y0 == $y && $x0 != $x} {
+          lassign [expr {$x0 < $x ? [list $x0 $ext0 $x $ext] : [list $x $ext $x0 $ext0]}] low low_ext high high_ext
+          lappend boxes [list $layer [expr {$low - $low_ext}] [expr {$y - $half}] [expr {$high + $high_ext}] [expr {$y + $half}]]
+        } else {
+          set reach [expr {max($ext, $half)}]
+          lappend boxes [list $layer [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+        }
+      }
+      set last [list $x $y $ext]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+      lassign $last x y
+      lappend vias [list [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}] $x $y]
+      set layer [$decoder getLayer]
+      set width [$layer getWidth]
+      set last [list $x $y [expr {$width / 2}]]
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      lassign [lindex $patches 0] x1 y1 x2 y2
+      set patches [lrange $patches 1 end]
+      lassign $last x y
+      lappend boxes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  return [list $boxes $vias]
+}
+
+# Expand vias into boxes on their layers
+proc via_boxes {vias} {
+  set boxes {}
+  foreach entry $vias {
+    lassign $entry via x y
+    foreach box [$via getBoxes] {
+      lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                       [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+    }
+  }
+  return $boxes
+}
+
+# Test a box against a window
+proc overlaps {box window} {
+  lassign $box layer x1 y1 x2 y2
+  lassign $window wx1 wy1 wx2 wy2
+  expr {$x1 <= $wx2 && $x2 >= $wx1 && $y1 <= $wy2 && $y2 >= $wy1}
+}
+
+# Find the window that the touched nets' pins and guides span, 20 um wider
+set spans {}
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    lappend spans [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend spans [$bterm getBBox]
+  }
+  foreach guide [$net getGuides] {
+    lappend spans [$guide getBox]
+  }
+}
+set margin [expr {20 * $dbu}]
+set window [list [expr {[::tcl::mathfunc::min {*}[lmap box $spans {$box xMin}]] - $margin}] \
+               [expr {[::tcl::mathfunc::min {*}[lmap box $spans {$box yMin}]] - $margin}] \
+               [expr {[::tcl::mathfunc::max {*}[lmap box $spans {$box xMax}]] + $margin}] \
+               [expr {[::tcl::mathfunc::max {*}[lmap box $spans {$box yMax}]] + $margin}]]
+puts "revb: window [lmap value $window {expr {$value / double($dbu)}}] um"
+
+# Give each held net whose wire enters the window special wires of its own
+# shapes, one box for each segment and patch and one for each via, so that
+# the detailed router keeps clear of them
+set obstacles {}
+set obstacle_boxes 0
+dict for {name entry} $kept {
+  lassign $entry net copy
+  lassign [wire_shapes $copy] boxes vias
+  set inside 0
+  foreach box [concat $boxes [via_boxes $vias]] {
+    if {[overlaps $box $window]} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach box $boxes {
+    odb::dbSBox_create $swire {*}$box NONE
+  }
+  foreach via $vias {
+    odb::dbSBox_create $swire {*}$via NONE
+  }
+  lappend obstacles $swire
+  incr obstacle_boxes [expr {[llength $boxes] + [llength $vias]}]
+}
+puts "revb: [llength $obstacles] held nets in the window, $obstacle_boxes boxes as obstacles"
+
 set_thread_count $threads
 detailed_route -output_drc $eco_build/revb_drc.rpt -verbose 1
 
-# Give the held nets their wires back
+# Give the held nets their wires back, without the obstacles
+foreach swire $obstacles {
+  odb::dbSWire_destroy $swire
+}
 dict for {name entry} $kept {
   lassign $entry net copy
   if {[$net getWire] ne "NULL"} {
@@ -272,6 +439,7 @@ foreach net $held {
   $net clearSpecial
 }
 puts "revb: [dict size $kept] held wires restored"
+
 global_connect
 check_antennas
 
