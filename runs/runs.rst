@@ -37,6 +37,7 @@ revision B      e45c88d      eco B      +1 -1        -45.90    -9,836    -16.73 
 fourth, clone   c3d8d33      cts        -            -10.60    -47.64    -6.27      -         not run   -
 fourth, clone   c3d8d33      groute     -            -43.09    -108.20   -6.95      0         not run   -
 fourth, clone   c3d8d33      route      -            -18.78    -33.50    -25.11     0         0         -
+fourth, clone   aa612ef      eco        -            -31.95    -1,449    -19.14     0         2,430     -
 macros ahead    (trial)      cts        -            -10.82    -29.27    -7.83      -         not run   -
 macros ahead    (trial)      groute     -            -43.18    -109.85   -2.71      0         not run   -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
@@ -63,7 +64,9 @@ its cells are those added and removed, and its DRC column gives the shorts that 
 
 The rows "fourth, clone" come from ``make signoff`` on a clean clone of
 c3d8d33 on 12 threads with ``ECO_ROUNDS=1``, the first full pass with the
-pocket tree; its ECO is recorded separately. The rows "macros ahead" are the
+pocket tree, run record "Fourth full pass, with the pocket tree"; its ECO
+row is on the ECO's own extraction, with the router's 2,430 markers after
+the same-session retry of aa612ef. The rows "macros ahead" are the
 clock-tree and global-route stages of the macro-lead tree on that pass's
 placement, on 3 threads, run record "Clock tree with the macros 40 ps ahead".
 
@@ -77,5 +80,5 @@ Records in this folder: "Placement of the full RTL" (the three placements),
 "First clock-tree and global-route trials", "First full pass to GDS",
 "Second full pass, with calibrated wire estimates", "Third full pass,
 with the macros on the register tree", "Clock tree with a pocket branch",
-"Revision B ECO on the third pass's database" and "Clock tree with the
-macros 40 ps ahead".
+"Revision B ECO on the third pass's database", "Fourth full pass, with the
+pocket tree" and "Clock tree with the macros 40 ps ahead".
