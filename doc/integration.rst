@@ -12,8 +12,10 @@ Clocks
 ------
 
 Connect ``core_clk`` to the tile's 900 MHz core clock at the north-centre
-pin. The block has one clock tree below that pin, with the macro clock pins on
-the register tree. Connect ``ring_clk`` to the tile's 100 MHz ring clock. It
+pin. The block has one clock tree below that pin. The SRAM macros' clock pins
+hang on buffers beside them, tapped from the register tree so that the
+macros are clocked about 30 to 50 ps ahead of their registers (Clock trees
+section of the Lonavala-VTX specification). Connect ``ring_clk`` to the tile's 100 MHz ring clock. It
 is asynchronous to ``core_clk``, and only the two four-phase handshakes and
 the two reset levels cross inside the block, each through its own two-flop
 synchronizer. Treat the two clocks as asynchronous groups in the tile's

@@ -10,8 +10,8 @@ the engine and writes its queue contexts and inflight chains to host memory,
 and a restore reads them back. The block is `lonavala_vtx`, built flat in ASAP7
 at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
 checksum offload cut through the reorder buffer, is specified and passes its
-function checks; its layout ECO on revision A's routed database has had one
-trial, which is not yet usable.
+function checks; its layout ECO runs on revision A's routed database in
+`make signoff`.
 
 ![Revision A placed (third pass): the four ROBs flush south with channel A, the centre gap with META0 and META1, and channel B between them, TAGRF to their east, CTX0 and CTX1 in the north-west and DCACHE and INFL in the north-east; pins on the south, west and north edges](runs/place-third-2026-12-23.png)
 
@@ -62,6 +62,15 @@ a mean arrival of 438.8 ps at SS (465.1 before), a register spread of 77.8 ps
 SS, TT and FF (99.8, 90.8 and 84.5 before), against the tree-stage bar of
 40 ps, and 32.0 ps of estimated clock slew at TT. It has not been routed to
 sign-off yet, so the table below still gives the third pass.
+
+Commit 41b8b9d then clocks the eleven macros ahead of their registers, from
+taps on the register tree beside their clock pins (Clock trees section of
+the specification, step 4; run record "Clock tree with the macros 40 ps
+ahead"). On the fourth pass's placement, on 3 threads, the tree reads a mean
+of 458.5 ps and a spread of 78.4 ps at SS, port registers within +39.1,
++33.7 and +30.8 ps of the mean at SS, TT and FF, and the macros 36 to 55 ps
+ahead; the tree stage inserts 2,546 hold buffers (1,656 on shift-only paths,
+890 on functional ones) against 7,722 with the macros on the mean.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -149,22 +158,23 @@ Open, each with its row in `signoff/pending`:
 
 Also open, without a row:
 
-- hold buffers: the kept tree still takes 7,722 at the tree stage (1,174 on
-  shift-only paths, 6,548 on functional ones). Most serve the ROBs' write
-  data, because the macros are clocked 24 to 35 ps after their registers
-  and need 50 ps of hold. A trial that clocked them ahead of the registers
-  took 2,420 but loaded the trunk; it is not kept (run record "Clock tree
-  with a pocket branch"). The review of the tree's
-  plan (K1 to K8) adds that the gates' and registers' trees divide at the
-  clock port, with no reconvergence credit between them;
+- the macro-lead tree (2,546 hold buffers at the tree stage) has not been
+  routed to sign-off. Its review (design review, Macro clock lead, L1 to
+  L12) leaves open the head-release budget (L2), the FF lead (L3), the
+  0.9-ps margin of the port registers at SS (L5), the tap nets' slew (L6)
+  and the trunk's loading (L7). The review of the tree's plan (K1 to K8)
+  adds that the gates' and registers' trees divide at the clock port, with
+  no reconvergence credit between them;
 - the flow-only setup margin (40 ps) and the ECO's rounds (up to three) are
   in the flow but have not run to the end of a pass;
-- revision B's layout: its ECO stage (`eco/revision_b.tcl`, commit 15107a1,
-  run record "Revision B ECO on the third pass's database") changes 2 cells
-  and passes frozen, equiv and rtl on the third pass's database, but
-  sign-off's lvs finds 5 shorts from its routing, and the path through the
-  new gate misses setup by 45.9 ps. `make signoff` does not yet run revision
-  B, and `make views`, the hand-off views and release 1.0 do not exist yet;
+- revision B's layout: its first trial (run record "Revision B ECO on the
+  third pass's database") passed frozen, equiv and rtl, but sign-off's lvs
+  found 5 shorts from its routing and the path through the new gate missed
+  setup by 45.9 ps. Commit da38700 holds the untouched wires near the change
+  as special-wire obstacles while the new nets route, and takes the new
+  input from the nearest branch of its net; it has not yet run to sign-off;
+- `make views` has run only on a placed database, and release 1.0 is not
+  marked;
 - a `make signoff` that ends well inside a session: the third pass took
   about 6 hours (route 166 minutes, ECO 67, `signoff run` over 2 hours, of
   which its clocks check took 101 minutes).
@@ -177,9 +187,10 @@ Also open, without a row:
 | `make flow` | synthesis, floorplan and placement into `build/flow/` (`python3 scripts/flow.py STAGE` runs one stage) |
 | `make report` | placed timing, congestion and the layout picture |
 | `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (about 2.5 hours on 8 threads on the first pass's machine; over 4.5 hours on 12 threads on the second's; up to 29.4 GB in detailed routing) |
-| `make signoff` | `make final`, then the whole `signoff run` and the project's checks on the routed database; it fails if any step fails |
+| `make signoff` | `make final` and `make revb-eco`, then the whole `signoff run` of both revisions side by side (with `--record`), the project's checks and the clock report on both routed databases; it fails if any step fails. `ECO_ROUNDS` bounds the timing ECO's rounds (default 3) |
+| `make views` | the hand-off views of both revisions from their routed databases into `build/views/` (GDS, LEF abstract, netlist, Liberty models at SS, TT and FF a corner a session, SPEF, the SDC of each mode); nothing it writes is committed |
 | `make revb-rtl`, `make revb-function` | revision B's RTL and bench, patched into `build/revb/`, and its function sign-off |
-| `make revb-eco`, `make signoff-revb` | revision B's synthesis and ECO stage on `build/flow`'s routed database, and its whole `signoff run` |
+| `make revb-eco`, `make signoff-revb` | revision B's synthesis and ECO stage on `build/flow`'s routed database, and its whole `signoff run` alone |
 | `make lint`, `make unit` | Verilator lint of the whole RTL, and the unit benches in `tests/unit/` |
 | `make model` | the Murphi models (installs rumur; outside CI) |
 
