@@ -183,7 +183,7 @@ Also open, without a row:
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (31 minutes for `.ci/run` on a clean clone of 75b77a4, beside another run) |
+| `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (50 minutes for `.ci/run` with `JOBS=3 FLOW_THREADS=3` on a clean clone of 3174760, beside a 12-thread flow run; it passed) |
 | `make flow` | synthesis, floorplan and placement into `build/flow/` (`python3 scripts/flow.py STAGE` runs one stage) |
 | `make report` | placed timing, congestion and the layout picture |
 | `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (about 2.5 hours on 8 threads on the first pass's machine; over 4.5 hours on 12 threads on the second's; up to 29.4 GB in detailed routing) |
