@@ -40,6 +40,10 @@ fourth, clone   c3d8d33      route      -            -18.78    -33.50    -25.11 
 fourth, clone   aa612ef      eco        -            -31.95    -1,449    -19.14     0         2,430     -
 macros ahead    (trial)      cts        -            -10.82    -29.27    -7.83      -         not run   -
 macros ahead    (trial)      groute     -            -43.18    -109.85   -2.71      0         not run   -
+fifth, clone    da38700      placement  106,184      -29.74    -34.87    -          -         not run   -
+fifth, clone    da38700      cts        -            -10.82    -29.27    -7.83      -         not run   -
+fifth, clone    da38700      groute     -            -43.18    -109.85   -2.71      0         not run   -
+fifth, clone    da38700      route      -            -18.30    -27.45    -8.03      0         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -70,6 +74,11 @@ the same-session retry of aa612ef. The rows "macros ahead" are the
 clock-tree and global-route stages of the macro-lead tree on that pass's
 placement, on 3 threads, run record "Clock tree with the macros 40 ps ahead".
 
+The rows "fifth, clone" come from ``make signoff`` on a clean clone of
+da38700 on 12 threads with ``ECO_ROUNDS=2``, the first full pass with the
+macros clocked ahead of their registers, run record "Fifth full pass, with
+the macros ahead of their registers".
+
 The rows "second, clone" come from ``make signoff`` on a clean clone of
 75b77a4 on 12 threads, the first with the calibrated wire estimates and the
 flop names kept through synthesis; their placement cells are Yosys's count
@@ -81,4 +90,5 @@ Records in this folder: "Placement of the full RTL" (the three placements),
 "Second full pass, with calibrated wire estimates", "Third full pass,
 with the macros on the register tree", "Clock tree with a pocket branch",
 "Revision B ECO on the third pass's database", "Fourth full pass, with the
-pocket tree" and "Clock tree with the macros 40 ps ahead".
+pocket tree", "Clock tree with the macros 40 ps ahead" and "Fifth full
+pass, with the macros ahead of their registers".

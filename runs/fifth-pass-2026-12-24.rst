@@ -1,0 +1,109 @@
+Fifth full pass, with the macros ahead of their registers
+=========================================================
+
+The fifth pass is the first to route the macro-lead tree of commit 41b8b9d
+to sign-off, and the first to run revision B's ECO in the same pass. It ran
+``FLOW_THREADS=12 ECO_ROUNDS=2 JOBS=8 make signoff`` on a clean clone of
+da38700. The make run was stopped once ``make final`` had ended, and the
+steps that ``make signoff`` runs after it were started by hand in the same
+clone, so that revision A's ``signoff run`` and the two clock reports could
+run beside revision B's ECO instead of after it; every step is the one that
+``make signoff`` names, with the same settings. The ECO's second round was
+cut by hand (its stop file written while round 1 ran), because a second
+round and both sign-off runs would not have ended within the session.
+
+Times are on 12 threads on this machine. The placement and the tree ran
+beside ``.ci/run`` on 3 threads (50 minutes, which passed ``make test``
+on 3174760), and the tree beside a clock report on 3 threads, so both took
+about twice as long as alone. Timing is in ``func`` mode, setup at SS and
+the worst hold over SS and FF, on the flow's estimates up to global route
+and on OpenRCX's extraction with the platform's rules after it.
+
+==========================  ========  ============  ============  ==========
+step                        minutes   setup WNS     setup TNS     worst hold
+==========================  ========  ============  ============  ==========
+synthesis                   4.0       -             -             -
+placement, legalized        18.1      -29.74 ps     -34.87 ps     -
+clock tree, after repair    36.2      -10.82 ps     -29.27 ps     -7.83 ps
+global route, before repair           -48.55 ps     -12,699 ps    -6.91 ps
+global route, after repair            -43.18 ps     -109.85 ps    -2.71 ps
+detailed route, extracted  197.4     -18.30 ps     -27.45 ps     -8.03 ps
+ECO, round 1 (3 attempts)  (below)
+==========================  ========  ============  ============  ==========
+
+Synthesis and placement repeated the fourth pass exactly, and the tree
+stage and global route repeated the 3-thread trial of the macro-lead tree
+exactly (run record "Clock tree with the macros 40 ps ahead").
+
+The clock tree
+--------------
+
+The tree stage inserted 2,546 hold buffers (1,656 on shift-only paths, 890
+on functional ones), against 7,722 with the macros on the register mean in
+the fourth pass. Its macro rounds ended with the macros 36.6 to 55.6 ps
+ahead of the final register mean at SS (five of the eleven outside the
+stage's window). ``scripts/clock_report.tcl`` on the tree stage's database
+(estimates, 3 threads) reads::
+
+  core_clk  SS     registers    21766    457.0    417.8    492.7     74.8        -       -
+  core_clk  SS     port regs     1021    454.7    417.9    492.6     74.7    -39.1   40.00  u_completion.port_data[162]$_DFF_P_/CLK
+  core_clk  SS     macros          14    411.6    402.9    423.1     20.2    -54.1       -  u_assembler.u_meta0.u_macro/rclk
+  core_clk  TT     port regs     1021    334.2    304.4    366.7     62.3    +31.6   40.00  u_completion.port_data[134]$_DFF_P_/CLK
+  core_clk  FF     port regs     1021    267.2    241.2    296.3     55.1    +29.1   40.00  u_completion.port_data[134]$_DFF_P_/CLK
+  core_clk  TT     clock slew   21766        -        -     33.3        -        -    60.0  u_completion.fetch_beat_data[183]$_DFF_P_/CLK
+  clock_report: PASS
+
+Global route
+------------
+
+Global routing needed 15 extra iterations and 37.7 minutes and ended with
+no overflow (32.44% of the tracks; M3 42.84%, M2 38.99%). Its repair fixed
+478 slew misses with 863 buffers, took setup from -48.55 to -27.57 ps on
+its own estimate with 1,099 resized cells, 112 buffers and 154 pin swaps
+(``RSZ-0062``: the flow margin was not reached), and inserted 226 hold
+buffers, for 2,772 in all (1,800 on shift-only paths, 972 on functional
+ones). After the incremental route the stage reads -43.18 ps, -109.85 ps
+of TNS and -2.71 ps of hold.
+
+Detailed route
+--------------
+
+Detailed routing took 73.2 minutes and ended with 0 violations after its
+iteration 4 (50,841 after iteration 0), and 0 antenna violations. On the
+extraction the route stage reads -18.30 ps and -27.45 ps of TNS at SS, and
+-8.03 ps of hold, against -18.78 ps, -33.50 ps and -25.11 ps in the fourth
+pass. The worst path is the fourth pass's,
+``u_context.ring_access_rsp_rdata[16]`` to
+``u_used_writer.ring_high_next[45]``.
+
+The ECO
+-------
+
+Round 1 of the ECO repaired 125 slew misses (144 buffers, 6 resized cells)
+with its 15% margin, took setup from -18.30 ps to +13.49 ps on the route
+stage's extraction with 51 resized cells and 33 pin swaps (``RSZ-0062``:
+the 40-ps flow margin was not reached; ``RSZ-0075`` makeBufferedNet failed
+on many drivers, among them ``u_context.ring_access_rsp_rdata[16]`` and
+``u_snapshot.part[1]``), and inserted 919 hold buffers for 800 endpoints
+(1,806 for 1,293 in the fourth pass). The pass then holds 3,691 hold
+buffers in all, 2,256 on shift-only paths and 1,435 on functional ones,
+against 9,791 in the fourth pass. It touched 1,114 cells and 2,142 beside
+them, and routed 7,490 nets again.
+
+The detailed route of the first attempt stopped in its iteration 0::
+
+  [ERROR DRT-1231] Pin u_completion.fetch_beat_data\[116\]$_DFF_P_/SE does not have access point
+
+and ``scripts/flow.py`` ran the round again, with that flop's and its
+neighbours' nets unrouted from the start (7,500 nets). The second attempt
+passed the point of the first stop and reached iteration 2 (40,670
+violations after iteration 0, 2,600 after iteration 1), then stopped on
+another flop that the repair had not touched::
+
+  [ERROR DRT-1231] Pin u_used_writer.skid_data\[190\]$_DFF_P_/D does not have access point
+
+The third and last attempt takes both pins' cells and neighbours.
+
+The third attempt was still routing when this record was first committed; its result is entered below.
+
+
