@@ -25,10 +25,10 @@ step                        minutes   setup WNS     setup TNS     worst hold
 synthesis                   4.0       -             -             -
 placement, legalized        18.1      -29.74 ps     -34.87 ps     -
 clock tree, after repair    36.2      -10.82 ps     -29.27 ps     -7.83 ps
-global route, before repair           -48.55 ps     -12,699 ps    -6.91 ps
-global route, after repair            -43.18 ps     -109.85 ps    -2.71 ps
-detailed route, extracted  197.4     -18.30 ps     -27.45 ps     -8.03 ps
-ECO, round 1 (3 attempts)  (below)
+global route, unrepaired    -         -48.55 ps     -12,699 ps    -6.91 ps
+global route, after repair  -         -43.18 ps     -109.85 ps    -2.71 ps
+detailed route, extracted   197.4     -18.30 ps     -27.45 ps     -8.03 ps
+ECO, round 1, 3 attempts    (below)
 ==========================  ========  ============  ============  ==========
 
 Synthesis and placement repeated the fourth pass exactly, and the tree
