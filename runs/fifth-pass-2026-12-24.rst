@@ -104,6 +104,42 @@ another flop that the repair had not touched::
 
 The third and last attempt takes both pins' cells and neighbours.
 
-The third attempt was still routing when this record was first committed; its result is entered below.
+The third attempt, with both pins' cells and neighbours unrouted (7,508
+nets), routed to 0 violations after its iteration 4 (40,650 after iteration
+0, 2,628 after iteration 1, 14 after iteration 3). The three attempts took
+133.6 minutes. On its own extraction the ECO reads::
+
+  round 1 setup -35.68 ps hold -12.31 ps
+  tns max -157.66
+
+worse than the route stage's -18.30 ps, -27.45 ps and -8.03 ps. The second
+round, which would have repaired again on this extraction, did not run
+(above).
+
+Setup. The worst path is again ``u_context.ring_access_rsp_rdata[16]`` to
+``u_used_writer.ring_high_next[45]``: 44 gates of a ripple carry chain
+(alternating NAND2x2 and NOR2x2, all SLVT already) of 1,004 ps, launched at
+504.4 ps of clock and captured at 419.5 ps, so 84.9 ps of skew runs
+against it. The repair could size nothing more on it (``RSZ-0075`` on every
+gate of the chain), and its +13.49 ps came from estimates on the nets that
+the ECO routed again. The chain is the synthesis of an adder in
+``u_used_writer`` without carry look-ahead (Yosys maps without ABC in this
+flow); neither the repair nor the tree can close it, and a faster adder
+structure or a launch register on an earlier leaf is the cause-level fix.
+The next worst paths are its neighbours ``ring_high_next[44]`` (-23.0 ps)
+and ``[43]`` (-21.1 ps), then ``u_completion.partial_packet[0]`` into
+``u_checksum.sums`` (-5.2 ps).
+
+Hold. The worst hold path is the third pass's: the scan hop from
+``u_gather.meta0_write_data[2]`` to the scan input of
+``u_reorder.g_queue[3].g_entry[1].data[178]`` at FF, -12.31 ps. The scan
+input hangs directly on the launch flop's QN (1.2 ps of wire), and the
+capture clock arrives 39.9 ps after the launch clock (286.9 against
+247.0 ps), on a leaf behind a clock gate. The ECO's hold repair read this
+hop as met on a net that it timed without parasitics (``EST-0027``), so it
+inserted nothing there. The same hop is the third pass's hold miss: it
+arises in the scan stitching, which lets a hop cross into a later leaf, and
+was not fixed there in this pass.
+
 
 

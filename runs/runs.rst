@@ -44,6 +44,7 @@ fifth, clone    da38700      placement  106,184      -29.74    -34.87    -      
 fifth, clone    da38700      cts        -            -10.82    -29.27    -7.83      -         not run   -
 fifth, clone    da38700      groute     -            -43.18    -109.85   -2.71      0         not run   -
 fifth, clone    da38700      route      -            -18.30    -27.45    -8.03      0         0         -
+fifth, clone    da38700      eco        -            -35.68    -157.66   -12.31     0         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
