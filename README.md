@@ -72,6 +72,19 @@ of 458.5 ps and a spread of 78.4 ps at SS, port registers within +39.1,
 ahead; the tree stage inserts 2,546 hold buffers (1,656 on shift-only paths,
 890 on functional ones) against 7,722 with the macros on the mean.
 
+The fifth full pass (`FLOW_THREADS=12 ECO_ROUNDS=2 make signoff` on a clean
+clone of da38700, run record "Fifth full pass, with the macros ahead of
+their registers") routed that tree: global route without overflow (15
+extra iterations), detailed route with 0 violations, and on the extraction
+-18.30 ps of setup (-27.45 ps TNS) and -8.03 ps of hold, with 3,691 hold
+buffers in the whole pass against 9,791 in the fourth. Its ECO routed clean
+only at the third attempt after two DRT-1231 stops, and its own extraction
+then read -35.68 ps of setup and -12.31 ps of hold: the worst setup path is
+a 46-bit incrementer in the used-ring writer, mapped as a ripple carry chain,
+and the worst hold path the scan hop that the third pass also missed. The
+pass's `signoff run` had not ended when this README was written, so the
+table below still gives the third pass's sign-off.
+
 | target | specification | measured | state |
 |---|---|---|---|
 | core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | WNS -40.6 ps, TNS -8.17 ns over 614 of 46,754 endpoints | open |
@@ -165,8 +178,18 @@ Also open, without a row:
   and the trunk's loading (L7). The review of the tree's plan (K1 to K8)
   adds that the gates' and registers' trees divide at the clock port, with
   no reconvergence credit between them;
-- the flow-only setup margin (40 ps) and the ECO's rounds (up to three) are
-  in the flow but have not run to the end of a pass;
+- the ECO loses the slack that its repair gains: in the fifth pass it went
+  from -18.30 to -35.68 ps of setup and from -8.03 to -12.31 ps of hold on
+  the extraction, because it times the nets that it routes again without
+  parasitics (`EST-0027`). Its second round, which repairs on its own
+  extraction, was cut for the session's time and has not run in a pass;
+- the setup path through `u_used_writer`'s 46-bit incrementer
+  (`used_grant_used_addr[63:18] + 1`), which synthesis without ABC maps as a
+  44-gate ripple chain, and the scan hop from `u_gather.meta0_write_data[2]`
+  into a later clock leaf: both are read in the fifth pass's record and
+  neither is fixed at its cause yet;
+- the ECO's DRT-1231 stops: in the fifth pass it took three attempts, each
+  about 40 minutes, on flops that the repair had not touched;
 - revision B's layout: its first trial (run record "Revision B ECO on the
   third pass's database") passed frozen, equiv and rtl, but sign-off's lvs
   found 5 shorts from its routing and the path through the new gate missed
