@@ -143,3 +143,14 @@ was not fixed there in this pass.
 
 
 
+
+Final
+-----
+
+``make final`` placed the fill and wrote the GDS in 8.7 minutes (beside
+revision B's synthesis). Its picture, drawn by the final stage at 800
+pixels and reduced to 600 with ImageMagick for the repository:
+
+.. image:: final-fifth-2026-12-24.png
+
+Sign-off was started on the final database after ``make final``; its results are entered below where they were read within the session.
