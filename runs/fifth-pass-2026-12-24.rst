@@ -147,8 +147,8 @@ was not fixed there in this pass.
 Final
 -----
 
-``make final`` placed the fill and wrote the GDS in 8.7 minutes (beside
-revision B's synthesis). Its picture, drawn by the final stage at 800
+``make final`` placed the fill and wrote the GDS in 8.7 minutes. Its
+picture, drawn by the final stage at 800
 pixels and reduced to 600 with ImageMagick for the repository:
 
 .. image:: final-fifth-2026-12-24.png
