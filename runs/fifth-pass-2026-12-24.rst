@@ -153,4 +153,21 @@ pixels and reduced to 600 with ImageMagick for the repository:
 
 .. image:: final-fifth-2026-12-24.png
 
-Sign-off was started on the final database after ``make final``; its results are entered below where they were read within the session.
+Own checks and sign-off
+-----------------------
+
+``scripts/own_checks.sh`` on the final database passed every check:
+floorplan (52.6% placed within a point of 52%, 55.3% routed, not judged),
+SLVT share 3.1% of 1,023,437 cells with the fill counted, scan shift of all
+22,176 scan flops on 16 chains, and the four-state reset.
+
+Because the full ``signoff run`` of both revisions takes over two hours and
+the ECO ended 6.5 hours into the session, the pass ran sign-off's timing
+checks alone on revision A's final database,
+``signoff run signoff/lonavala_vtx.toml --only
+slack,electrical,parasitics,routing,antenna --out build/signoff/a-timing``,
+and, after revision B's ECO, ``--only frozen,goals,equiv,slack`` on
+revision B. Neither is a sign-off, and ``runs/signoff.csv`` is not renewed
+from them. Their results are entered below where they were read within the
+session.
+
