@@ -171,3 +171,32 @@ revision B. Neither is a sign-off, and ``runs/signoff.csv`` is not renewed
 from them. Their results are entered below where they were read within the
 session.
 
+The clock report (``scripts/clock_report.tcl``, 3 threads) on the final
+database with the SPEF that sign-off's parasitics step wrote in that run
+passed at every corner::
+
+  core_clk  SS     port regs     1021    450.9    426.6    498.9     72.4    +40.9   55.55  u_fetch.land_data[4][208]$_DFFE_PP_/CLK
+  core_clk  TT     port regs     1021    329.0    309.2    366.8     57.6    +33.0   55.55  u_fetch.land_data[4][208]$_DFFE_PP_/CLK
+  core_clk  FF     port regs     1021    261.0    243.7    293.4     49.6    +28.8   55.55  u_fetch.land_data[4][208]$_DFFE_PP_/CLK
+  core_clk  TT     clock slew   21766        -        -     29.1        -        -    60.0  u_completion.fetch_beat_data[156]$_DFF_P_/CLK
+  core_clk  SS     registers    21766    458.0    409.5    502.3     92.7        -       -
+  core_clk  SS     macros          14    403.7    385.5    430.5     45.0    -72.5       -  u_fetch.u_dcache.u_macro/clk
+  clock_report: PASS
+
+Routing moved the worst port register from -39.1 ps on the placed tree to
++40.9 ps at SS, inside the 55.55-ps bar, and the clock slew is 29.1 ps at
+TT against 60 ps (third pass 88.7 ps and 110.9 ps). Sign-off's own clocks
+check was not run in this pass.
+
+Sign-off's timing checks on revision A had printed only ``N/A antenna`` (the
+kit has no antenna rules) when this record was last written, 40 minutes
+after they started; their slack verdict was not read in the session.
+
+Revision B's ECO on this pass's final database added 1 cell
+(``u_reorder.cut_through_release``), removed 1 (the NOR2 it replaces),
+resized 28 to SLVT and moved none. Its new input took ``head_needs_csum``
+at its source, an AO21x1 73.3 um away, because that net has no buffer tree
+in this pass. The worst slack through the new gate read +61.8 ps before
+routing. With 41,612 held nets in the window given 1,570,442 obstacle boxes,
+it routed 8 nets and restored 124,048 held wires. Its sign-off checks had
+not reported when this record was last written.

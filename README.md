@@ -81,9 +81,14 @@ buffers in the whole pass against 9,791 in the fourth. Its ECO routed clean
 only at the third attempt after two DRT-1231 stops, and its own extraction
 then read -35.68 ps of setup and -12.31 ps of hold: the worst setup path is
 a 46-bit incrementer in the used-ring writer, mapped as a ripple carry chain,
-and the worst hold path the scan hop that the third pass also missed. The
-pass's `signoff run` had not ended when this README was written, so the
-table below still gives the third pass's sign-off.
+and the worst hold path the scan hop that the third pass also missed. On that
+routed database, with the SPEF of sign-off's parasitics step, the clock
+report passes: port registers within +40.9, +33.0 and +28.8 ps of the mean
+at SS, TT and FF (bar 55.55 ps) and 29.1 ps of clock slew at TT (bar 60 ps),
+where the third pass read 88.7 ps and 110.9 ps; the project's floorplan,
+SLVT, scan-shift and reset checks pass on it too. Only sign-off's timing
+checks were started on it, and they had not reported by the end of the
+session, so the table below still gives the third pass's sign-off.
 
 | target | specification | measured | state |
 |---|---|---|---|
