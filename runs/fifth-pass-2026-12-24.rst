@@ -189,8 +189,11 @@ TT against 60 ps (third pass 88.7 ps and 110.9 ps). Sign-off's own clocks
 check was not run in this pass.
 
 Sign-off's timing checks on revision A had printed only ``N/A antenna`` (the
-kit has no antenna rules) when this record was last written, 40 minutes
-after they started; their slack verdict was not read in the session.
+kit has no antenna rules) 50 minutes after they started, so their verdict
+was not read in the session. The timing reports that they had written by
+then for ``func`` at SS give a worst setup slack of -35.7 ps (the ECO's own
+extraction read -35.68 ps) and a worst hold slack of -3.3 ps; the TT and FF
+reports and the ``shift`` mode's verdict were not read.
 
 Revision B's ECO on this pass's final database added 1 cell
 (``u_reorder.cut_through_release``), removed 1 (the NOR2 it replaces),
