@@ -201,5 +201,14 @@ resized 28 to SLVT and moved none. Its new input took ``head_needs_csum``
 at its source, an AO21x1 73.3 um away, because that net has no buffer tree
 in this pass. The worst slack through the new gate read +61.8 ps before
 routing. With 41,612 held nets in the window given 1,570,442 obstacle boxes,
-it routed 8 nets and restored 124,048 held wires. Its sign-off checks had
-not reported when this record was last written.
+it routed 8 nets and restored 124,048 held wires; the stage took 33.6
+minutes after 5.0 of synthesis. ``signoff run
+signoff/lonavala_vtx_revb.toml --only frozen,goals,equiv,slack --out
+build/signoff/b-timing`` printed, before the session ended::
+
+  PASS  equiv        6 of 6 items passed, 210 s
+          note: compared only with scan_en = 0, scan_mode = 0
+  PASS  frozen       5 of 5 items passed, 517 s
+
+Its goals and slack results were not read, and its lvs and drc, which
+found the first trial's shorts, were not run on this ECO.

@@ -200,7 +200,9 @@ Also open, without a row:
   found 5 shorts from its routing and the path through the new gate missed
   setup by 45.9 ps. Commit da38700 holds the untouched wires near the change
   as special-wire obstacles while the new nets route, and takes the new
-  input from the nearest branch of its net; it has not yet run to sign-off;
+  input from the nearest branch of its net. On the fifth pass's database it
+  added 1 cell, removed 1, resized 28 and moved none, and sign-off's equiv
+  and frozen checks pass on it; its lvs, drc and slack have not been read;
 - `make views` has run only on a placed database, and release 1.0 is not
   marked;
 - a `make signoff` that ends well inside a session: the third pass took
