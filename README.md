@@ -171,8 +171,9 @@ Open, each with its row in `signoff/pending`:
   branch that the pocket branch now replaces at the tree stage;
 - slew on 1 signal pin and 13 clock pins (a 116-um leaf net of a split clock
   gate, which the gap split now prevents at the tree stage);
-- the clock report on the third pass's routed database, with the same
-  misses.
+- the clock report's misses on the third pass's routed database are gone on
+  the fifth pass's (above), so it has no row; sign-off's clocks check has
+  not judged that database yet.
 
 Also open, without a row:
 
