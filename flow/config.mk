@@ -12,7 +12,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/lonavala_vtx.func.sdc
 
 # Arrays, mapped to flops before synthesis
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_memories.tcl
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
 
 # Macros
 MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x256 fakeregfile_64x64

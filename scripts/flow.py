@@ -35,7 +35,7 @@ def stages(build, eco):
     patched = revb_rtl_files()
     return {
         "synth": {
-            "inputs": rtl_files() + [ROOT / "flow" / "config.mk", ROOT / "flow" / "synth_memories.tcl",
+            "inputs": rtl_files() + [ROOT / "flow" / "config.mk", ROOT / "flow" / "synth_canonicalize.tcl", ROOT / "flow" / "adder_prefix.v",
                                     ROOT / "scripts" / "flow_synth.sh"],
             "outputs": [build / "1_synth.v"],
             "command": [str(ROOT / "scripts" / "flow_synth.sh")],
@@ -90,7 +90,7 @@ def stages(build, eco):
             "command": openroad("final.tcl"),
         },
         "revb_synth": {
-            "inputs": patched + [ROOT / "flow" / "config.mk", ROOT / "flow" / "synth_memories.tcl",
+            "inputs": patched + [ROOT / "flow" / "config.mk", ROOT / "flow" / "synth_canonicalize.tcl", ROOT / "flow" / "adder_prefix.v",
                                  ROOT / "scripts" / "flow_synth.sh"],
             "outputs": [eco / "1_synth.v"],
             "command": [str(ROOT / "scripts" / "flow_synth.sh")],
