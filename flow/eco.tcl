@@ -104,16 +104,21 @@ foreach inst [$block getInsts] {
 }
 set reach [expr {[$block getDbUnitsPerMicron] / 2}]
 set neighbours {}
-foreach inst $changed {
-  eco_touch $inst
+# Note the cells in the same row within half a micron of a cell
+proc note_row_neighbours {inst} {
+  global rows reach neighbours
   set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
+  if {![dict exists $rows [$box yMin]]} return
   foreach entry [dict get $rows [$box yMin]] {
     lassign $entry low high other
     if {$other ne $inst && $high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
       dict set neighbours [$other getName] $other
     }
   }
+}
+foreach inst $changed {
+  eco_touch $inst
+  note_row_neighbours $inst
 }
 # Take the cells whose pins lost their access points in an earlier attempt
 # as changed ones. In the fourth full pass the router stopped so on the scan
@@ -128,14 +133,7 @@ if {[file exists $access_file]} {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} { error "eco: no cell for $pin" }
     eco_touch $inst
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry low high other
-      if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
-        dict set neighbours [$other getName] $other
-      }
-    }
+    note_row_neighbours $inst
   }
   puts "eco: [llength $stopped] pins that lost their access points before: $stopped"
 }
