@@ -45,6 +45,8 @@ fifth, clone    da38700      cts        -            -10.82    -29.27    -7.83  
 fifth, clone    da38700      groute     -            -43.18    -109.85   -2.71      0         not run   -
 fifth, clone    da38700      route      -            -18.30    -27.45    -8.03      0         0         -
 fifth, clone    da38700      eco        -            -35.68    -157.66   -12.31     0         0         -
+sixth, clone    423a93f      placement  107,990      0.00      0         -          -         not run   -
+sixth, clone    423a93f      cts        -            -2.60     -7.72     +2.97      -         not run   -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -80,6 +82,12 @@ da38700 on 12 threads with ``ECO_ROUNDS=2``, the first full pass with the
 macros clocked ahead of their registers, run record "Fifth full pass, with
 the macros ahead of their registers".
 
+The rows "sixth, clone" come from ``make final`` on a clean clone of
+423a93f on 12 threads with ``ECO_ROUNDS=2``, the first pass with the wide
+adders mapped as prefix adders, run record "Sixth full pass, with the wide
+adders as prefix adders"; its placement cells are Yosys's count after
+synthesis, and its route stage had not ended when the record was written.
+
 The rows "second, clone" come from ``make signoff`` on a clean clone of
 75b77a4 on 12 threads, the first with the calibrated wire estimates and the
 flop names kept through synthesis; their placement cells are Yosys's count
@@ -91,5 +99,6 @@ Records in this folder: "Placement of the full RTL" (the three placements),
 "Second full pass, with calibrated wire estimates", "Third full pass,
 with the macros on the register tree", "Clock tree with a pocket branch",
 "Revision B ECO on the third pass's database", "Fourth full pass, with the
-pocket tree", "Clock tree with the macros 40 ps ahead" and "Fifth full
-pass, with the macros ahead of their registers".
+pocket tree", "Clock tree with the macros 40 ps ahead", "Fifth full
+pass, with the macros ahead of their registers" and "Sixth full pass, with
+the wide adders as prefix adders".

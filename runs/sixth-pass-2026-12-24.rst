@@ -1,0 +1,120 @@
+Sixth full pass, with the wide adders as prefix adders
+======================================================
+
+The sixth pass is the first with the synthesis map of commit 423a93f, which
+makes every adder of 24 bits or more a Sklansky prefix adder whose levels
+ABC may not merge (flow notes, Settings). It ran ``FLOW_THREADS=12
+ECO_ROUNDS=2 make final`` on a clean clone of 423a93f. The stages up to the
+clock tree ran beside ``.ci/run`` on 3 threads on another clean clone of the
+same commit. The route stage started at 15:04 and had not ended when the
+session's records were written, so nothing after the clock tree was read in
+this pass, and no layout picture of a final pass comes with it.
+
+Timing is in ``func`` mode, setup at SS and the worst hold over SS and FF,
+on the flow's estimates.
+
+==========================  ========  ============  ============  ==========
+step                        minutes   setup WNS     setup TNS     worst hold
+==========================  ========  ============  ============  ==========
+synthesis                   2.1       -             -             -
+placement, before repair    -         -149.19 ps    -113,891 ps   -
+placement, legalized        8.1       0.00 ps       0 ps          -
+clock tree, after repair    17.0      -2.60 ps      -7.72 ps      +2.97 ps
+route                       running   -             -             -
+==========================  ========  ============  ============  ==========
+
+The fifth pass (run record "Fifth full pass, with the macros ahead of their
+registers") read -29.74 ps and -34.87 ps after placement and -10.82 ps,
+-29.27 ps and -7.83 ps after the tree, with its placement and tree beside
+the CI run.
+
+Synthesis
+---------
+
+The same synthesis without the map, run in this session on 9cf445e with 4
+threads, gave 106,184 cells and 30,587.9 um2; with the map it gives 107,990
+cells and 30,719.7 um2 (1,806 cells and 0.43% more). On the synthesized
+netlists, timed by OpenROAD at SS with ideal clocks and no wires, the worst
+path into ``u_used_writer.ring_high_next[45]`` passes 44 cells without the
+map (the ripple chain of the fifth pass) and 10 with it.
+``tests/unit/adder_prefix/run.sh`` proved the map equal to Yosys's own adder
+at ten width and signedness cases, failed with a counterexample on a map
+whose carry join was broken, and left a 23-bit adder unmapped.
+
+Placement
+---------
+
+Placement's repair began at -149.19 ps (worst ``u_snapshot.buffer[2][153]``),
+ended at +0.85 ps after 65 resized cells and 9 buffers, and read 0.00 ps
+with no TNS after legalization. The project's checks on the placed database
+passed: floorplan (52.5% placed, within a point of 52%), SLVT 6.7% of
+119,261 cells, scan shift of 22,176 flops on 16 chains.
+
+The clock tree
+--------------
+
+The tree stage inserted 3,326 hold buffers, 1,725 on shift-only paths and
+1,601 on functional ones, against 2,546 (1,656 and 890) in the fifth pass;
+the cause of the 711 more functional ones was not read. The worst setup
+path after repair runs from the read data of ``u_completion.u_tagrf`` into
+the enable of the clock gate ``u_reorder.g_queue[1].g_entry[3].u_gate``, with
+the macro clocked at 465.7 ps and the gate at 368.0 ps.
+
+``scripts/clock_report.tcl`` on the tree stage's database (estimates, 3
+threads) reads::
+
+  core_clk  SS     registers    21766    476.8    437.7    524.1     86.4        -       -
+  core_clk  SS     port regs     1021    480.0    440.7    524.1     83.4    +47.3   40.00  u_completion.port_data[194]$_DFF_P_/CLK
+  core_clk  SS     macros          14    436.8    425.0    445.6     20.7    -51.8       -  u_context.u_ctx1.u_macro/clk
+  core_clk  TT     port regs     1021    352.9    325.0    390.7     65.8    +39.6   40.00  u_completion.port_data[194]$_DFF_P_/CLK
+  core_clk  TT     clock slew   21766        -        -     30.9        -        -    60.0  u_used_writer.dma_wr_data[210]$_DFFE_PP_/CLK
+  core_clk  FF     port regs     1021    281.6    260.0    316.1     56.1    +35.6   40.00  u_completion.port_data[194]$_DFF_P_/CLK
+  clock_report: SS FAIL, core_clk: 12 of 1021 port registers lie more than 40.00 ps (tree-stage bar) from the mean, up to +47.3 ps
+  clock_report: FAIL
+
+The twelve port registers over the tree-stage bar are all
+``u_completion.port_data`` flops at the south edge, on two leaves,
+``clkbuf_leaf_1216_core_clk_regs`` at (237.5, 5.9) um and
+``clkbuf_leaf_1217_core_clk_regs`` at (237.4, 13.5) um, with 8 and 7 flops,
+at 521.3 and 524.0 ps. They are inside the sign-off bar of 55.55 ps on these
+estimates. In the fifth pass the worst port register moved from -39.1 ps on
+the tree to +40.9 ps on the routed database, so the tree's estimate does not
+predict the routed offset to within the room that the bar leaves; the
+routed figure of this pass was not reached.
+
+The clock path of ``u_completion.port_data[194]`` at SS (estimates, read
+with ``report_checks -format full_clock_expanded`` on the tree stage's
+database) runs down the register tree to ``clkbuf_7_101__f_core_clk_regs`` at
+(226.8, 88.3) um, mid-height, which then drives its leaf buffer at the south
+edge, about 85 um away: 37.6 ps in that stage and 63.0 ps in the leaf, so the
+flop's clock arrives at 556.0 ps. The builder's tree has no branch point
+near the south edge there, as it had none in the pocket beside ROB0 before
+the pocket branch (Clock trees section of the specification). The same
+lateness costs hold buffers on the inputs: with the inputs' minimum delay of
+0 ps counted from the mean arrival, the tree stage put 605 hold buffers on
+input-port paths ahead of their first logic cell (510 on
+``dma_rd_cpl_data``, whose port registers are ``u_completion.port_data``;
+eight on ``dma_rd_cpl_data[194]`` alone), read on the tree stage's database
+by an OpenROAD Python query that follows each input's net through buffers.
+Of the 256 ``port_data`` flops, 12 sit over 30 ps after the mean at SS, 22
+between 15 and 30 ps, 91 between 0 and 15 ps and 131 at or before it.
+A branch of their own for the south-edge leaves, as for the pocket, is the
+fix that this reading points to; it was not tried in this pass, because it
+would start the tree and the route again.
+
+What was not run
+----------------
+
+The route stage, the ECO, the final stage, revision B's ECO and both
+``signoff run``\ s were not reached or not finished in this pass, and
+``runs/signoff.csv`` is not renewed. The route stage's global routing ended
+within 14 minutes of the stage's start (seen between two readings of its
+log), with no overflow and 31.96% of the tracks used (M2 38.77%, M3
+42.85%), after 14 extra iterations: the congestion over ROB0 is still
+there, but routing took about a third of the fifth pass's 37.7 minutes.
+
+``.ci/run`` on the other clean clone of 423a93f (``JOBS=3 FLOW_THREADS=3``,
+empty HOME) printed PASS for every check of ``make test`` (lock, design,
+bench, coverage, mutants, placement, constrained, exceptions, sdc, and the
+floorplan, threshold, scan shift and reset checks) and ended after 29
+minutes; its exit status was not captured.

@@ -90,6 +90,22 @@ SLVT, scan-shift and reset checks pass on it too. Only sign-off's timing
 checks were started on it, and they had not reported by the end of the
 session, so the table below still gives the third pass's sign-off.
 
+Commit 423a93f maps every adder of 24 bits or more to a Sklansky prefix
+adder whose levels ABC may not merge (flow notes, Settings), which takes the
+path into `ring_high_next[45]` from 44 cells to 10 on the synthesized
+netlist for 1,806 more cells (+0.43% of area), with a SAT proof of the map
+in `tests/unit/adder_prefix`. The sixth pass (`FLOW_THREADS=12
+ECO_ROUNDS=2 make final` on a clean clone of 423a93f, run record "Sixth full
+pass, with the wide adders as prefix adders") meets setup after placement
+(0.00 ps, against -29.74 ps in the fifth pass) at 52.5% utilization, and
+reads -2.60 ps of setup (-7.72 ps TNS) and +2.97 ps of hold after the tree
+(fifth pass -10.82, -29.27 and -7.83 ps) with 3,326 hold buffers (1,725 on
+shift-only paths, 1,601 on functional ones). On that tree the clock report
+fails its tree-stage bar of 40 ps: twelve port registers of
+`u_completion.port_data` on two south-edge leaves sit +47.3 ps after the mean
+at SS (+39.6 at TT, +35.6 at FF), inside the sign-off bar of 55.55 ps. Its
+route stage had not ended when this README was written.
+
 | target | specification | measured | state |
 |---|---|---|---|
 | core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | WNS -40.6 ps, TNS -8.17 ns over 614 of 46,754 endpoints | open |
@@ -190,10 +206,17 @@ Also open, without a row:
   parasitics (`EST-0027`). Its second round, which repairs on its own
   extraction, was cut for the session's time and has not run in a pass;
 - the setup path through `u_used_writer`'s 46-bit incrementer
-  (`used_grant_used_addr[63:18] + 1`), which synthesis without ABC maps as a
-  44-gate ripple chain, and the scan hop from `u_gather.meta0_write_data[2]`
-  into a later clock leaf: both are read in the fifth pass's record and
-  neither is fixed at its cause yet;
+  (`used_grant_used_addr[63:18] + 1`), which ABC's area recovery made a
+  44-gate ripple chain: the prefix-adder map of 423a93f fixes it in
+  synthesis and the sixth pass meets setup at placement, but no pass with
+  the map has been routed yet;
+- the scan hop from `u_gather.meta0_write_data[2]` into a later clock leaf:
+  the leaf order sorts each run of eight leaves latest first, so the hop
+  from one run into the next goes from the earliest leaf of the one to the
+  latest of the other; not fixed at its cause yet;
+- the sixth pass's tree puts twelve port registers 47.3 ps after the mean at
+  SS, over the tree-stage bar of 40 ps (run record "Sixth full pass, with
+  the wide adders as prefix adders");
 - the ECO's DRT-1231 stops: in the fifth pass it took three attempts, each
   about 40 minutes, on flops that the repair had not touched;
 - revision B's layout: its first trial (run record "Revision B ECO on the
@@ -214,7 +237,7 @@ Also open, without a row:
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (50 minutes for `.ci/run` with `JOBS=3 FLOW_THREADS=3` on a clean clone of 3174760, beside a 12-thread flow run; it passed) |
+| `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (29 minutes for `.ci/run` with `JOBS=3 FLOW_THREADS=3` on a clean clone of 423a93f, beside a 12-thread flow run; every check printed PASS) |
 | `make flow` | synthesis, floorplan and placement into `build/flow/` (`python3 scripts/flow.py STAGE` runs one stage) |
 | `make report` | placed timing, congestion and the layout picture |
 | `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (about 2.5 hours on 8 threads on the first pass's machine; over 4.5 hours on 12 threads on the second's; up to 29.4 GB in detailed routing) |
