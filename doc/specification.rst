@@ -473,10 +473,21 @@ builds its tree in this order:
    of at most eight leaves, and it is fed from the level-3 buffer nearest the
    pocket, or from a higher level if the pocket's flops would still arrive
    after the mean.
-6. BUFx2 delay buffers are added, one round at a time, ahead of each leaf
-   gate and of the pocket's root whose flops' mean arrival at SS lies more
-   than 12 ps before the mean of the ungated flops.
-7. The scan chains are stitched again grouped by clock leaf.
+6. Every other ungated register leaf whose flops' mean arrival at SS lies
+   more than 20 ps after the mean of the ungated flops is moved onto a branch
+   of its own, one for each 60-um square of the die that holds such leaves,
+   built and fed like the pocket's and tapped while its flops would still
+   arrive more than 6 ps after the mean. Where the H-tree's branch points
+   lie far from a group of leaves, the builder drives them over a long net:
+   on the placement of the sixth full pass, two leaves of
+   ``u_completion.port_data`` at the south edge hung on a level-7 buffer
+   85 um away at mid-height, and twelve port registers arrived 47 ps after
+   the mean.
+7. BUFx2 delay buffers are added, one round at a time, ahead of each leaf
+   gate and of each branch root (the pocket's and step 6's) whose flops'
+   mean arrival at SS lies more than 12 ps before the mean of the ungated
+   flops.
+8. The scan chains are stitched again grouped by clock leaf.
 
 ``ring_clk`` gets its own small tree over the ring node's 420 registers in the
 west region from the same builder.

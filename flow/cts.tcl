@@ -418,6 +418,98 @@ foreach level {3 2 1 0} {
 }
 if {!$tapped} { error "cts: no tap clocks the pocket's flops by the others' mean" }
 
+# Feed the register leaves that still come more than 20 ps after the mean of
+# the ungated flops from branches of their own, one for each 60-um square of
+# the die that holds such leaves. In the sixth full pass the builder drove two
+# leaves of u_completion.port_data at the south edge from a level-7 buffer
+# 85 um away at mid-height, which clocked twelve port registers 47 ps after
+# the mean. Each branch root is tapped like the pocket's, and the alignment
+# below delays it like an early clock gate.
+set late_limit 20.0
+set late_square [expr {60 * $dbu}]
+set ungated_nets [clock_leaf_nets core_clk]
+set late_times [leaf_arrival_times core_clk]
+set ungated_times {}
+dict for {net times} $late_times {
+  if {$net in $ungated_nets} { lappend ungated_times {*}$times }
+}
+set ungated_mean [mean $ungated_times]
+set late_groups {}
+dict for {net times} $late_times {
+  if {$net ni $ungated_nets || $net in $pocket_leaf_nets} continue
+  if {[mean $times] <= $ungated_mean + $late_limit} continue
+  set driver [[$net getFirstOutput] getInst]
+  set upper 0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$load getMaster] getName]]} continue
+    set output [[$load getFirstOutput] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} { set upper 1 }
+  }
+  if {$upper} continue
+  lassign [$driver getLocation] x y
+  dict lappend late_groups "[expr {$x / $late_square}]_[expr {$y / $late_square}]" [list $net [$driver findITerm A]]
+}
+set late_roots {}
+dict for {square members} $late_groups {
+  set nets [lmap member $members {lindex $member 0}]
+  set pins [lmap member $members {lindex $member 1}]
+  set root [odb::dbInst_create $block $branch_master clock_late_root_$square]
+  set root_net [odb::dbNet_create $block clock_late_net_$square]
+  $root_net setSigType CLOCK
+  [$root findITerm Y] connect $root_net
+  set branch_pins {}
+  foreach group [bisect $pins 8] {
+    set index [llength $branch_pins]
+    set branch [odb::dbInst_create $block $branch_master clock_late_branch_${square}_$index]
+    set branch_net [odb::dbNet_create $block clock_late_branch_net_${square}_$index]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $root_net
+    [$branch findITerm Y] connect $branch_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+    $branch setLocation {*}[centre $group]
+    $branch setPlacementStatus PLACED
+    lappend branch_pins [$branch findITerm A]
+  }
+  $root setLocation {*}[centre $branch_pins]
+  $root setPlacementStatus PLACED
+  lassign [$root getLocation] root_x root_y
+  set tapped 0
+  foreach level {3 2 1 0} {
+    set nearest Inf
+    foreach inst [$block getInsts] {
+      if {![regexp "^clkbuf_${level}_\[0-9_\]*core_clk(_regs)?\$" [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set tap $inst
+      }
+    }
+    if {$nearest == Inf} continue
+    [$root findITerm A] connect [[$tap getFirstOutput] getNet]
+    estimate_parasitics -placement
+    set group_times {}
+    dict for {net times} [leaf_arrival_times core_clk] {
+      if {$net in $nets} { lappend group_times {*}$times }
+    }
+    set group_mean [mean $group_times]
+    puts [format "cts: late square %s, %d leaves on %d branches, fed from %s %.1f um away, its flops at %.1f ps against %.1f ps" \
+      $square [llength $nets] [llength $branch_pins] [$tap getName] [expr {$nearest / double($dbu)}] $group_mean $ungated_mean]
+    if {$group_mean <= $ungated_mean + 6.0} {
+      set tapped 1
+      break
+    }
+    [$root findITerm A] disconnect
+  }
+  if {!$tapped} { error "cts: no tap clocks the late leaves of square $square by the mean" }
+  lappend late_roots $root
+}
+puts "cts: [llength $late_roots] branches for late register leaves, [dict size $late_groups] squares"
+
 # Delay the early clock-gate branches. The builder clocks every gate at about
 # one depth, so a gate over a few flops clocks them up to 100 ps before the
 # ungated flops, which costs hold on their scan and data inputs and setup on
@@ -430,7 +522,7 @@ proc first_gate {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {[$net getFirstOutput] ne "NULL"} {
     set driver [[$net getFirstOutput] getInst]
-    if {[$driver findITerm GCLK] ne "NULL" || $driver eq $::pocket_root} { return $driver }
+    if {[$driver findITerm GCLK] ne "NULL" || $driver eq $::pocket_root || $driver in $::late_roots} { return $driver }
     set net [[$driver findITerm A] getNet]
   }
   return ""
