@@ -47,6 +47,8 @@ fifth, clone    da38700      route      -            -18.30    -27.45    -8.03  
 fifth, clone    da38700      eco        -            -35.68    -157.66   -12.31     0         0         -
 sixth, clone    423a93f      placement  107,990      0.00      0         -          -         not run   -
 sixth, clone    423a93f      cts        -            -2.60     -7.72     +2.97      -         not run   -
+sixth, clone    423a93f      groute     -            -1.69     -3.82     -4.52      0         not run   -
+late leaves     0f2716a      cts        -            -1.60     -4.24     +1.42      -         not run   -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -87,6 +89,9 @@ The rows "sixth, clone" come from ``make final`` on a clean clone of
 adders mapped as prefix adders, run record "Sixth full pass, with the wide
 adders as prefix adders"; its placement cells are Yosys's count after
 synthesis, and its route stage had not ended when the record was written.
+The row "late leaves" is the tree stage of 0f2716a, with branches for the
+late register leaves, on that pass's placement on 3 threads, in the same
+record.
 
 The rows "second, clone" come from ``make signoff`` on a clean clone of
 75b77a4 on 12 threads, the first with the calibrated wire estimates and the

@@ -6,9 +6,9 @@ makes every adder of 24 bits or more a Sklansky prefix adder whose levels
 ABC may not merge (flow notes, Settings). It ran ``FLOW_THREADS=12
 ECO_ROUNDS=2 make final`` on a clean clone of 423a93f. The stages up to the
 clock tree ran beside ``.ci/run`` on 3 threads on another clean clone of the
-same commit. The route stage started at 15:04 and had not ended when the
-session's records were written, so nothing after the clock tree was read in
-this pass, and no layout picture of a final pass comes with it.
+same commit. The route stage started at 15:04 and had not ended when this
+record was written, so nothing after its global route was read in this
+pass, and no layout picture of a final pass comes with it.
 
 Timing is in ``func`` mode, setup at SS and the worst hold over SS and FF,
 on the flow's estimates.
@@ -20,7 +20,9 @@ synthesis                   2.1       -             -             -
 placement, before repair    -         -149.19 ps    -113,891 ps   -
 placement, legalized        8.1       0.00 ps       0 ps          -
 clock tree, after repair    17.0      -2.60 ps      -7.72 ps      +2.97 ps
-route                       running   -             -             -
+global route, unrepaired    -         -43.98 ps     -8,449 ps     -10.12 ps
+global route, after repair  -         -1.69 ps      -3.82 ps      -4.52 ps
+detailed route              running   -             -             -
 ==========================  ========  ============  ============  ==========
 
 The fifth pass (run record "Fifth full pass, with the macros ahead of their
@@ -99,8 +101,54 @@ by an OpenROAD Python query that follows each input's net through buffers.
 Of the 256 ``port_data`` flops, 12 sit over 30 ps after the mean at SS, 22
 between 15 and 30 ps, 91 between 0 and 15 ps and 131 at or before it.
 A branch of their own for the south-edge leaves, as for the pocket, is the
-fix that this reading points to; it was not tried in this pass, because it
-would start the tree and the route again.
+fix that this reading points to.
+
+Branches for the late leaves
+----------------------------
+
+Commit 0f2716a adds that step (Clock trees section of the specification,
+step 6): every ungated register leaf whose flops come more than 20 ps after
+the ungated mean at SS moves onto a branch of its own, one for each 60-um
+square, tapped at the nearest level-3 buffer and delayed by the gate rounds
+like the pocket. It was tried on this pass's placement, on 3 threads in a
+build folder of its own, beside the route stage; the pass itself goes on with
+the tree of 423a93f. The stage found 49 late leaves in 7 squares::
+
+  cts: late square 3_0, 8 leaves on 3 branches, fed from clkbuf_3_5_0_core_clk 59.9 um away, its flops at 378.8 ps against 478.4 ps
+  cts: late square 3_1, 28 leaves on 6 branches, fed from clkbuf_3_6_0_core_clk 11.3 um away, its flops at 367.8 ps against 478.4 ps
+  cts: 7 branches for late register leaves, 7 squares
+
+and the gate rounds then delayed them back toward the mean (eight rounds,
+the last delaying none). The clock report on the trial's tree passed::
+
+  core_clk  SS     registers    21766    476.9    437.7    499.5     61.8        -       -
+  core_clk  SS     port regs     1021    478.7    440.7    499.4     58.7    -36.2   40.00  u_completion.port_data[156]$_DFF_P_/CLK
+  core_clk  TT     port regs     1021    351.8    325.0    369.2     44.2    -26.1   40.00  u_completion.port_data[156]$_DFF_P_/CLK
+  core_clk  FF     port regs     1021    280.5    260.0    297.6     37.6    -20.3   40.00  u_completion.port_data[156]$_DFF_P_/CLK
+  core_clk  TT     clock slew   21766        -        -     30.9        -        -    60.0  u_used_writer.dma_wr_data[210]$_DFFE_PP_/CLK
+  clock_report: PASS
+
+==============================  ===============  ===============
+tree stage, same placement      423a93f          0f2716a (trial)
+==============================  ===============  ===============
+register spread at SS           86.4 ps          61.8 ps
+latest register at SS           524.1 ps         499.5 ps
+worst port register, SS         +47.3 ps         -36.2 ps
+worst port register, TT / FF    +39.6 / +35.6    -26.1 / -20.3
+setup after repair              -2.60 ps         -1.60 ps
+setup TNS after repair          -7.72 ps         -4.24 ps
+hold after repair               +2.97 ps         +1.42 ps
+hold buffers (shift, func)      3,326 (1,725,    3,172 (1,650,
+                                1,601)           1,522)
+hold buffers on input ports     605              521
+==============================  ===============  ===============
+
+The earliest port registers now sit 32.8 to 36.2 ps before the mean at SS
+(three ``u_completion.port_data`` flops, the second stage of the core
+reset synchronizer and ``u_used_writer.skid_valid``), 4 ps inside the tree-stage bar. The trial's
+tree was not routed. Because the step changes the clock structure, the plan
+was read by a reviewer who had no part in it (design review, Late register
+leaves).
 
 What was not run
 ----------------
@@ -112,6 +160,13 @@ within 14 minutes of the stage's start (seen between two readings of its
 log), with no overflow and 31.96% of the tracks used (M2 38.77%, M3
 42.85%), after 14 extra iterations: the congestion over ROB0 is still
 there, but routing took about a third of the fifth pass's 37.7 minutes.
+Its repair fixed 377 slew misses with 650 buffers, took setup from -43.98
+ps to +24.55 ps on its own estimate with 830 resized cells, 82 buffers and
+67 pin swaps (``RSZ-0062``: the flow margin was not reached), and inserted
+176 hold buffers, for 3,502 in all (1,816 on shift-only paths, 1,686 on
+functional ones). After the incremental route the stage reads -1.69 ps,
+-3.82 ps of TNS and -4.52 ps of hold, against -43.18 ps, -109.85 ps and
+-2.71 ps in the fifth pass. Detailed routing started at about 15:50.
 
 ``.ci/run`` on the other clean clone of 423a93f (``JOBS=3 FLOW_THREADS=3``,
 empty HOME) printed PASS for every check of ``make test`` (lock, design,

@@ -103,8 +103,19 @@ reads -2.60 ps of setup (-7.72 ps TNS) and +2.97 ps of hold after the tree
 shift-only paths, 1,601 on functional ones). On that tree the clock report
 fails its tree-stage bar of 40 ps: twelve port registers of
 `u_completion.port_data` on two south-edge leaves sit +47.3 ps after the mean
-at SS (+39.6 at TT, +35.6 at FF), inside the sign-off bar of 55.55 ps. Its
-route stage had not ended when this README was written.
+at SS (+39.6 at TT, +35.6 at FF), inside the sign-off bar of 55.55 ps.
+Global routing ended without overflow after 14 extra iterations, in under a
+third of the fifth pass's time, and after its repair the stage reads -1.69
+ps of setup and -4.52 ps of hold (fifth pass -43.18 and -2.71 ps); its
+detailed route had not ended when this README was written.
+
+Commit 0f2716a gives the late register leaves branches of their own, as the
+pocket has (Clock trees section of the specification, step 6). On the sixth
+pass's placement, on 3 threads, its tree passes the clock report at the tree
+stage: a register spread of 61.8 ps at SS (86.4 before), port registers
+within -36.2, -26.1 and -20.3 ps of the mean at SS, TT and FF, -1.60 ps of
+setup and +1.42 ps of hold after repair, and 3,172 hold buffers. It has not
+been routed.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -214,9 +225,11 @@ Also open, without a row:
   the leaf order sorts each run of eight leaves latest first, so the hop
   from one run into the next goes from the earliest leaf of the one to the
   latest of the other; not fixed at its cause yet;
-- the sixth pass's tree puts twelve port registers 47.3 ps after the mean at
-  SS, over the tree-stage bar of 40 ps (run record "Sixth full pass, with
-  the wide adders as prefix adders");
+- the sixth pass's tree put twelve port registers 47.3 ps after the mean at
+  SS, over the tree-stage bar of 40 ps, on two south-edge leaves fed from
+  85 um away; the late-leaf branches of 0f2716a bring the worst to -36.2 ps
+  at the tree stage, not yet routed (run record "Sixth full pass, with the
+  wide adders as prefix adders");
 - the ECO's DRT-1231 stops: in the fifth pass it took three attempts, each
   about 40 minutes, on flops that the repair had not touched;
 - revision B's layout: its first trial (run record "Revision B ECO on the
