@@ -517,3 +517,201 @@ L8 ask for, and the rest stay open.
      - Done: this table. K2's proposal (aim each ROB at its queue entries'
        gates) is not taken; the lead serves every macro alike.
      - none
+
+Late register leaves
+--------------------
+
+The step that moves late register leaves onto branches of their own (the
+specification, Clock trees, step 6) was read with its trial figures by a
+reviewer who had no part in it, from the stage's code, the specification and
+the trial's log, with no run of its own. It gave N1 to N13. The log that was
+read holds step 6's lines, the clock report on the tree stage's database and
+the repair's totals. The lines of the delay rounds (step 7), the macros' final
+offsets, the worst setup and hold paths and the database itself were not
+read, and this tree has not been routed. The figures
+before the change come from the clock report on the same placement. Squares
+are named as the code names them, by their column and row in 60-um steps from
+the die's origin, and their contents are worked out from the floorplan's
+figures. All thirteen findings are open. The step is kept for the next full
+pass because its tree passes the clock report at the tree stage, and that
+pass's routed figures will show how much N1, N3 and N4 cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - N1
+     - serious
+     - Five of the seven squares (3_0, 3_1, 4_0, 4_1 and 5_0, with 40 of the
+       49 moved leaves) were fed from level-3 buffers of the leaf-gate tree
+       (``clkbuf_3_5_0_core_clk``, ``clkbuf_3_6_0_core_clk`` and
+       ``clkbuf_3_7_0_core_clk``), because the tap is the nearest buffer of
+       either tree. The two trees share no buffer (K1), so a path between
+       one of these registers and an ungated register loses all of its
+       common-path credit. By the plan's rule that is a tenth of the
+       insertion delay, about 48 ps at SS and 28 ps at FF. The trial's
+       totals (3,172 hold buffers against 3,326, hold slack +1.42 ps against
+       +2.97 ps) do not separate this cost.
+     - Tap the register tree only, by walking up from the moved leaves'
+       former parents (as K7 proposes for the pocket), and state in the
+       specification which tree a register leaf may hang on.
+     - hold buffer census by moved leaf, sign-off slack (hold at FF in
+       func and shift)
+   * - N2
+     - moderate
+     - The search starts at level 3 and only climbs, and the 6-ps test has no
+       lower bound, so every square was taken at its first tap while its
+       flops came 35 to 120 ps before the ungated mean (358.8 to 443.1 ps
+       against 478.4 ps). Step 7 then makes up the difference with BUFx2
+       rounds of about 24 ps (L9), up to five in series ahead of one root by
+       that step. All of that delay lies below the point where the moved
+       leaves divide from their neighbours, and it adds to their on-chip
+       variation. The count of delay buffers is inferred, since their lines
+       were not read.
+     - Start from the leaves' former grandparent in the register tree and
+       climb to the first tap whose square lands within 12 ps of the mean on
+       either side. Log each root's level and delay buffers.
+     - the stage's log, sign-off slack
+   * - N3
+     - serious
+     - The step selects a leaf by its mean (more than 20 ps late), accepts a
+       square by its mean (at most 6 ps late), and step 7 aligns the root by
+       the square's mean from below only. The bar applies to each port
+       register, on both sides, against the mean of all registers, and the
+       stage checks no single register after step 7. In the trial the worst
+       port register at SS went from +47.3 ps to -36.2 ps
+       (``u_completion.port_data[156]``), which leaves 3.8 ps to the 40-ps
+       bar. The log does not show whether that register lies on a moved
+       leaf.
+     - Align by branch of up to eight leaves, not by square. After step 7,
+       measure each port register against the final mean and add or remove
+       a delay round, or stop, when one lies within a stated margin of the
+       bar. Log the worst port register at each corner.
+     - clock report (port registers, tree stage and routed)
+   * - N4
+     - serious
+     - The taps of squares 3_0, 4_0 and 5_0 lie 59.9, 67.5 and 50.5 um from
+       their roots, and a root net can span a 60-um square. These wires are
+       estimated from placement on N5 by straight distance, while they run
+       through the band of the reorder banks and their crowded channels,
+       where routes go round the macros. Earlier passes saw the routed port
+       offset differ from the tree estimate by up to 80 ps, the plan keeps
+       15 ps for routing and the ECO, and the trial leaves 3.8 ps at the
+       tree stage.
+     - Tap through a BUFx4 beside the nearest pin of the feeding net, as
+       step 4 does, so that the long wire is a small branch. Judge the port
+       registers on global-routed clock nets before the tree is kept, and
+       derive the routing reserve from the routed passes.
+     - clock report (routed), sign-off clocks (port skew at every corner)
+   * - N5
+     - moderate
+     - Squares are cut from the die's origin without regard to the
+       floorplan. Square 3_0 (x from 180 to 240 um, y up to 60 um) holds the
+       east part of the centre gap, all of ROB2 and the west part of
+       channel B, and channel B is cut at x = 240 um between squares 3_0 and
+       4_0. Square 3_0's 8 leaves went onto 3 branches, which fits the 15-um
+       split on either side of ROB2, but its root is placed at the centre of
+       its branches, which can lie over ROB2, and the root net then crosses
+       the macro. The new buffers are legalized only after repair, so a root
+       that is moved off a macro changes the tree after it was aligned.
+     - Group the late leaves by the floorplan's regions (centre gap,
+       channels, band above the banks) with the 15-um rule, place each root
+       at a legal site outside the macro halos and toward its tap, and
+       legalize the new buffers before they are measured. Log each root's
+       location.
+     - the stage's log, check_placement, clock report
+   * - N6
+     - moderate
+     - Each root's input and its stub hang directly on a level-3 net of the
+       tree. ``clkbuf_3_5_0_core_clk`` took the roots of three squares with
+       178 um of stubs between them, which delays every leaf gate below it.
+       The ungated mean is taken once (478.4 ps in every line) and no other
+       leaf is measured again before step 7, which can only delay, so a gate
+       that this makes late stays late.
+     - Tap through a small buffer (see N4), measure every leaf again after
+       each square, and bound and log the taps on each net.
+     - the stage's log, clock report (registers)
+   * - N7
+     - moderate
+     - The macros are aligned (step 4) before the pocket and the late
+       branches move the leaves and load the trunk. Squares 5_1 and 4_2 hang
+       on register-tree nets at level 3 (``clkbuf_3_5_0_core_clk_regs`` and
+       ``clkbuf_3_7_0_core_clk_regs``), above the nets that can feed macro
+       taps. In the trial the macros at SS lie -51.9 ps
+       (``u_context.u_ctx1.u_macro``) to -31.3 ps from the register mean,
+       outside the window of 40 ps within 8 ps at both ends, and the clock
+       report shows the macro row without a bar. This adds to L1.
+     - Align the macros after step 7, or repeat their rounds there, and give
+       the macro row of the clock report the specification's window as its
+       bar.
+     - clock report (macros), the stage's log
+   * - N8
+     - minor
+     - Step 6 takes ungated leaves only and step 7 only delays, so a leaf
+       gate whose flops come late (for example, one below
+       ``clkbuf_3_5_0_core_clk`` after N6) is neither moved nor reported. In
+       the trial the latest register lies 22.6 ps after the mean at SS
+       (499.5 against 476.9 ps), so no case is shown.
+     - Move a late leaf gate's clock pin onto a branch as for a register
+       leaf, or log the latest gated leaf against the bar.
+     - clock report (registers, port registers)
+   * - N9
+     - minor
+     - When no tap brings a square within 6 ps, the stage stops with an
+       error after the tree has been built and partly changed, and writes no
+       database. When no builder name matches (K7), every level is skipped
+       and the message speaks of timing. The trial took every square at its
+       first tap, so the exit was not reached.
+     - Skip the square with a line in the log and let the clock report
+       judge the result, as K7 proposes for the pocket.
+     - the stage's log
+   * - N10
+     - minor
+     - The moved leaves keep the builder's dummy loads, which were sized to
+       balance them under their former parents, and a former parent left
+       with nothing but dummy loads is swept with them after the alignment
+       and after the scan order is taken (K8). The step's own figures (358.8
+       to 443.1 ps) therefore come before the sweep, and only the clock
+       report shows the tree as kept.
+     - Build with ``-dont_use_dummy_load``, or sweep the dead cells before
+       step 4 and measure afterwards.
+     - clock report
+   * - N11
+     - minor
+     - The steps measure against different means. Step 4 uses all flops,
+       step 5 all flops outside the pocket, step 6 the ungated flops once,
+       step 7 the ungated flops outside the pocket and the late branches, and
+       the clock report all registers. In the trial step 6 aimed at 478.4 ps
+       and the report's mean is 476.9 ps, so the 20-ps and 6-ps tests are
+       1.5 ps off the bar's reference.
+     - Use one procedure for the mean that the port budgets count from, and
+       measure it again at each step.
+     - the stage's log
+   * - N12
+     - minor
+     - Step 8 orders the chains by the leaves' SS means, taken before the
+       sweep, although hold binds at FF (K4). A shift hop between a moved
+       leaf on the leaf-gate tree and a neighbour on the register tree has no
+       common clock path (N1). The trial's shift-only hold buffers fell from
+       1,725 to 1,650, so no harm is shown.
+     - Order by FF means after the sweep, with K4's lockup latches where a
+       hop captures on a later leaf.
+     - hold buffer census (shift-only), sign-off slack (hold in shift at
+       FF)
+   * - N13
+     - minor
+     - The step moves the clocks of port registers, which shifts their input
+       paths' setup and hold directly (K5). A port register 36.2 ps early
+       (N3) loses that much setup on its input path. Before the change 605
+       hold buffers sat on input-port paths, and the trial gives neither
+       that count nor the worst input-port slack.
+     - Open for the slack. A query of the trial's database, by the same
+       method as the count before the change, finds 521 hold buffers on
+       input-port paths (424 on ``dma_rd_cpl_data``). Report the worst
+       input-port setup and hold slack in every trial of the tree.
+     - hold buffer census, sign-off slack (port paths)

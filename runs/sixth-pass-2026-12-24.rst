@@ -6,9 +6,9 @@ makes every adder of 24 bits or more a Sklansky prefix adder whose levels
 ABC may not merge (flow notes, Settings). It ran ``FLOW_THREADS=12
 ECO_ROUNDS=2 make final`` on a clean clone of 423a93f. The stages up to the
 clock tree ran beside ``.ci/run`` on 3 threads on another clean clone of the
-same commit. The route stage started at 15:04 and had not ended when this
-record was written, so nothing after its global route was read in this
-pass, and no layout picture of a final pass comes with it.
+same commit. The route stage started at 15:04 and was stopped in its detailed
+route (below), so nothing after its global route was read in this pass, and
+no layout picture of a final pass comes with it.
 
 Timing is in ``func`` mode, setup at SS and the worst hold over SS and FF,
 on the flow's estimates.
@@ -22,7 +22,7 @@ placement, legalized        8.1       0.00 ps       0 ps          -
 clock tree, after repair    17.0      -2.60 ps      -7.72 ps      +2.97 ps
 global route, unrepaired    -         -43.98 ps     -8,449 ps     -10.12 ps
 global route, after repair  -         -1.69 ps      -3.82 ps      -4.52 ps
-detailed route              running   -             -             -
+detailed route              stopped   -             -             -
 ==========================  ========  ============  ============  ==========
 
 The fifth pass (run record "Fifth full pass, with the macros ahead of their
@@ -150,12 +150,10 @@ tree was not routed. Because the step changes the clock structure, the plan
 was read by a reviewer who had no part in it (design review, Late register
 leaves).
 
-What was not run
-----------------
+Global route
+------------
 
-The route stage, the ECO, the final stage, revision B's ECO and both
-``signoff run``\ s were not reached or not finished in this pass, and
-``runs/signoff.csv`` is not renewed. The route stage's global routing ended
+The route stage's global routing ended
 within 14 minutes of the stage's start (seen between two readings of its
 log), with no overflow and 31.96% of the tracks used (M2 38.77%, M3
 42.85%), after 14 extra iterations: the congestion over ROB0 is still
@@ -166,7 +164,22 @@ ps to +24.55 ps on its own estimate with 830 resized cells, 82 buffers and
 176 hold buffers, for 3,502 in all (1,816 on shift-only paths, 1,686 on
 functional ones). After the incremental route the stage reads -1.69 ps,
 -3.82 ps of TNS and -4.52 ps of hold, against -43.18 ps, -109.85 ps and
--2.71 ps in the fifth pass. Detailed routing started at about 15:50.
+-2.71 ps in the fifth pass. Detailed routing started at about 15:50 and
+ended its iteration 0 with 47,556 violations (50,841 in the fifth pass).
+
+The pass was stopped there, at 16:04, once the tree of 0f2716a (below) had
+passed the clock report: routing a tree that the next pass replaces would
+have held the machine until the end of the session. A pass of 0f2716a
+(``FLOW_THREADS=12 ECO_ROUNDS=2 make final`` on a clean clone of 63baf06,
+which differs from 0f2716a in records alone) then started from this pass's
+placement, which its stage digests reuse.
+
+What was not run
+----------------
+
+The detailed route, the ECO, the final stage, revision B's ECO and both
+``signoff run``\ s were not reached or not finished in this pass, and
+``runs/signoff.csv`` is not renewed.
 
 ``.ci/run`` on the other clean clone of 423a93f (``JOBS=3 FLOW_THREADS=3``,
 empty HOME) printed PASS for every check of ``make test`` (lock, design,
