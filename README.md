@@ -210,7 +210,11 @@ Also open, without a row:
   0.9-ps margin of the port registers at SS (L5), the tap nets' slew (L6)
   and the trunk's loading (L7). The review of the tree's plan (K1 to K8)
   adds that the gates' and registers' trees divide at the clock port, with
-  no reconvergence credit between them;
+  no reconvergence credit between them. The review of the late-leaf branches
+  (design review, Late register leaves, N1 to N13) adds that five of their
+  seven roots hang on the gates' tree, that the worst port register keeps
+  only 3.8 ps to the tree-stage bar, and that their unrouted tap wires are
+  estimated by straight distance;
 - the ECO loses the slack that its repair gains: in the fifth pass it went
   from -18.30 to -35.68 ps of setup and from -8.03 to -12.31 ps of hold on
   the extraction, because it times the nets that it routes again without
