@@ -172,7 +172,10 @@ passed the clock report: routing a tree that the next pass replaces would
 have held the machine until the end of the session. A pass of 0f2716a
 (``FLOW_THREADS=12 ECO_ROUNDS=2 make final`` on a clean clone of 63baf06,
 which differs from 0f2716a in records alone) then started from this pass's
-placement, which its stage digests reuse.
+placement, which its stage digests reuse. Its tree stage took 20.7 minutes
+on 12 threads and repeated the 3-thread trial's figures exactly (-1.60 ps,
+-4.24 ps of TNS and +1.42 ps of hold after repair); its route stage started
+at 16:27 and its figures belong to that pass's own record.
 
 What was not run
 ----------------
@@ -185,4 +188,6 @@ The detailed route, the ECO, the final stage, revision B's ECO and both
 empty HOME) printed PASS for every check of ``make test`` (lock, design,
 bench, coverage, mutants, placement, constrained, exceptions, sdc, and the
 floorplan, threshold, scan shift and reset checks) and ended after 29
-minutes; its exit status was not captured.
+minutes; its exit status was not captured. ``make unit`` on the
+checkout of 5d73f5d ran all ten unit benches, ``tests/unit/adder_prefix``
+among them, and each printed its pass line.
