@@ -189,5 +189,5 @@ empty HOME) printed PASS for every check of ``make test`` (lock, design,
 bench, coverage, mutants, placement, constrained, exceptions, sdc, and the
 floorplan, threshold, scan shift and reset checks) and ended after 29
 minutes; its exit status was not captured. ``make unit`` on the
-checkout of 5d73f5d ran all ten unit benches, ``tests/unit/adder_prefix``
+checkout of bba9f6d ran all ten unit benches, ``tests/unit/adder_prefix``
 among them, and each printed its pass line.
