@@ -177,6 +177,32 @@ on 12 threads and repeated the 3-thread trial's figures exactly (-1.60 ps,
 -4.24 ps of TNS and +1.42 ps of hold after repair); its route stage started
 at 16:27 and its figures belong to that pass's own record.
 
+Scan hops on the tree of 0f2716a
+--------------------------------
+
+An OpenROAD query on the tree stage's database of the 0f2716a pass (12
+threads) followed each scan input back through buffers to its launching
+flop and took both flops' clock arrivals at FF from the constraints' own
+arrival procedures, on placement estimates. Of 22,160 hops, 1,227 have
+hold buffers between the flops:
+
+====================================  ==========  =============
+capture clock minus launch clock, FF  bare hops   buffered hops
+====================================  ==========  =============
+earlier                               11,108      598
+0 to 10 ps later                      9,821       470
+10 to 20 ps later                     4           125
+20 to 30 ps later                     0           27
+30 ps or more later                   0           7
+====================================  ==========  =============
+
+So the hops that cross into a later leaf at a run boundary of the leaf order
+number a few dozen, and the tree stage buffers every one of them. Most
+shift-only hold buffers sit on hops whose clocks differ by less than 10 ps.
+The fifth pass's hold miss on such a hop arose after the ECO had changed its
+launching net, which points at the ECO's repair rather than at the
+stitching.
+
 What was not run
 ----------------
 

@@ -228,7 +228,10 @@ Also open, without a row:
 - the scan hop from `u_gather.meta0_write_data[2]` into a later clock leaf:
   the leaf order sorts each run of eight leaves latest first, so the hop
   from one run into the next goes from the earliest leaf of the one to the
-  latest of the other; not fixed at its cause yet;
+  latest of the other, but on the tree of 0f2716a only 34 of 22,160 hops
+  reach more than 20 ps into a later leaf at FF and the tree stage buffers
+  every one. The fifth pass's miss arose after the ECO changed the launching
+  net, so its fix belongs in the ECO's repair, which is not done yet;
 - the sixth pass's tree put twelve port registers 47.3 ps after the mean at
   SS, over the tree-stage bar of 40 ps, on two south-edge leaves fed from
   85 um away; the late-leaf branches of 0f2716a bring the worst to -36.2 ps
