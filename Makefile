@@ -54,10 +54,12 @@ signoff: final revb-eco
 	tail -n 40 build/signoff_a.log build/signoff_b.log; \
 	CLOCK_REPORT_DB=$(FINAL) CLOCK_REPORT_SPEF=build/signoff/lonavala_vtx/parasitics \
 	  CLOCK_REPORT_OUT=build/checks/revision_a/clock_report openroad -exit -no_splash scripts/clock_report.tcl \
-	  > build/checks/revision_a/clock_report.log 2>&1 || failed="$$failed clock_report"; \
+	  > build/checks/revision_a/clock_report.log 2>&1 & a=$$!; \
 	CLOCK_REPORT_DB=$(REVB_ECO)/6_final.odb CLOCK_REPORT_SPEF=build/signoff/lonavala_vtx_revb/parasitics \
 	  CLOCK_REPORT_OUT=build/checks/revision_b/clock_report openroad -exit -no_splash scripts/clock_report.tcl \
-	  > build/checks/revision_b/clock_report.log 2>&1 || failed="$$failed clock_report-revb"; \
+	  > build/checks/revision_b/clock_report.log 2>&1 & b=$$!; \
+	wait $$a || failed="$$failed clock_report"; \
+	wait $$b || failed="$$failed clock_report-revb"; \
 	for revision in revision_a revision_b; do \
 	  for log in floorplan vt_share scan_shift reset_x clock_report; do \
 	    echo "== $$revision $$log"; cat build/checks/$$revision/$$log.log; done; \
