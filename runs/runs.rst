@@ -49,6 +49,8 @@ sixth, clone    423a93f      placement  107,990      0.00      0         -      
 sixth, clone    423a93f      cts        -            -2.60     -7.72     +2.97      -         not run   -
 sixth, clone    423a93f      groute     -            -1.69     -3.82     -4.52      0         not run   -
 late leaves     0f2716a      cts        -            -1.60     -4.24     +1.42      -         not run   -
+seventh, clone  63baf06      cts        -            -1.60     -4.24     +1.42      -         not run   -
+seventh, clone  63baf06      groute     -            -4.02     -4.02     +2.13      0         not run   -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -89,6 +91,10 @@ The rows "sixth, clone" come from ``make final`` on a clean clone of
 adders mapped as prefix adders, run record "Sixth full pass, with the wide
 adders as prefix adders"; its placement cells are Yosys's count after
 synthesis, and its route stage had not ended when the record was written.
+The rows "seventh, clone" come from ``make final`` on a clean clone of
+63baf06 (the stage inputs of 0f2716a) on 12 threads with ``ECO_ROUNDS=2``,
+which reused the sixth pass's placement, run record "Seventh full pass, with
+branches for the late leaves".
 The row "late leaves" is the tree stage of 0f2716a, with branches for the
 late register leaves, on that pass's placement on 3 threads, in the same
 record.
@@ -105,5 +111,6 @@ Records in this folder: "Placement of the full RTL" (the three placements),
 with the macros on the register tree", "Clock tree with a pocket branch",
 "Revision B ECO on the third pass's database", "Fourth full pass, with the
 pocket tree", "Clock tree with the macros 40 ps ahead", "Fifth full
-pass, with the macros ahead of their registers" and "Sixth full pass, with
-the wide adders as prefix adders".
+pass, with the macros ahead of their registers", "Sixth full pass, with
+the wide adders as prefix adders" and "Seventh full pass, with branches for
+the late leaves".

@@ -114,8 +114,12 @@ pocket has (Clock trees section of the specification, step 6). On the sixth
 pass's placement, on 3 threads, its tree passes the clock report at the tree
 stage: a register spread of 61.8 ps at SS (86.4 before), port registers
 within -36.2, -26.1 and -20.3 ps of the mean at SS, TT and FF, -1.60 ps of
-setup and +1.42 ps of hold after repair, and 3,172 hold buffers. It has not
-been routed.
+setup and +1.42 ps of hold after repair, and 3,172 hold buffers. The
+seventh pass (`FLOW_THREADS=12 ECO_ROUNDS=2 make final` on a clean clone of
+63baf06, run record "Seventh full pass, with branches for the late leaves")
+routes it: after global-route repair one endpoint misses setup by 4.02 ps
+and hold holds +2.13 ps, with 3,356 hold buffers; its detailed route had not
+ended when this README was written.
 
 | target | specification | measured | state |
 |---|---|---|---|
