@@ -51,6 +51,7 @@ sixth, clone    423a93f      groute     -            -1.69     -3.82     -4.52  
 late leaves     0f2716a      cts        -            -1.60     -4.24     +1.42      -         not run   -
 seventh, clone  63baf06      cts        -            -1.60     -4.24     +1.42      -         not run   -
 seventh, clone  63baf06      groute     -            -4.02     -4.02     +2.13      0         not run   -
+seventh, clone  63baf06      route      -            -15.87    -32.23    -17.02     0         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean

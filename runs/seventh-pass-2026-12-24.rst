@@ -19,7 +19,7 @@ step                        minutes   setup WNS     setup TNS     worst hold
 clock tree, after repair    20.7      -1.60 ps      -4.24 ps      +1.42 ps
 global route, unrepaired    -         -45.78 ps     -11,053 ps    -11.50 ps
 global route, after repair  -         -4.02 ps      -4.02 ps      +2.13 ps
-detailed route              running   -             -             -
+detailed route, extracted   85.6      -15.87 ps     -32.23 ps     -17.02 ps
 ==========================  ========  ============  ============  ==========
 
 The tree stage repeated the sixth pass's 3-thread trial of the same tree
@@ -36,13 +36,49 @@ paths, 1,619 on functional ones). After the incremental route a single
 endpoint misses setup, by 4.02 ps, and hold holds +2.13 ps. The sixth pass's
 tree read -1.69 ps and -4.52 ps at the same point.
 
-Detailed routing started at about 17:05. Its iteration 0 left 47,193
-violations (47,556 in the sixth pass).
+Detailed routing took 36.5 minutes and ended with 0 violations after 7
+iterations (47,193 after iteration 0, 5,811 after 2, 117 after 3, 7 after 4),
+and 0 antenna violations. The whole route stage took 85.6 minutes, against
+197.4 in the fifth pass. On OpenRCX's extraction the stage reads -15.87 ps
+of setup, -32.23 ps of TNS and -17.02 ps of hold (fifth pass -18.30, -27.45
+and -8.03 ps).
+
+Setup. The worst path is the head release into the address of ROB1, from
+``u_reorder.head_packet[0]`` through a BUFx10 of fanout 57 and fourteen
+stages to ``u_reorder.u_rob1.u_macro/addr_in[6]``::
+
+                      515.5  515.5   clock network delay (propagated)
+                13.6    2.3 1480.8 v u_reorder.u_rob1.u_macro/addr_in[6] (fakeram7_256x256)
+                      414.4 1525.4   clock network delay (propagated)
+                       22.5 1514.9   clock reconvergence pessimism
+                             -15.9   slack (VIOLATED)
+
+The macro's clock comes 101.1 ps before the launching flop's, the 40-ps
+macro lead and a launch flop clocked 38.6 ps after the register mean of the tree stage (476.9 ps). This is the
+cost that the design review's finding L2 (Macro clock lead) foresaw for the
+head release; the next paths are the same release into ROB1 (-9.1 ps,
+-2.2 ps).
+
+Hold. The worst hold paths are doorbell inputs into their port registers,
+which routing moved later than the tree estimated::
+
+   445.1  445.1   clock network delay (propagated)
+   0.0  445.1 v input external delay
+        499.1   data arrival time
+ 507.8  507.8   clock network delay (propagated)
+        -17.0   slack (VIOLATED)
+
+``u_doorbell.port_queue[2]`` is clocked at 507.8 ps, 62.7 ps after the
+inputs' reference, where the tree stage had every port register within
+36.2 ps of the mean. This is the routing drift of the design review's
+finding N4 (Late register leaves). The ECO's hold repair, which reads this
+extraction, is where such an input path gets its buffers.
 
 What was not run
 ----------------
 
-The ECO, the final stage, revision B's ECO and both ``signoff run``\ s had
-not started when this record was written, and ``runs/signoff.csv`` is not
+The ECO started at about 17:46 and had not ended when this record was
+written. The final stage, revision B's ECO and both ``signoff run``\ s had
+not started, and ``runs/signoff.csv`` is not
 renewed. A later session that gets the build folder back reuses every stage
 up to the last that ended, with ``FLOW_THREADS=12``.

@@ -118,8 +118,13 @@ setup and +1.42 ps of hold after repair, and 3,172 hold buffers. The
 seventh pass (`FLOW_THREADS=12 ECO_ROUNDS=2 make final` on a clean clone of
 63baf06, run record "Seventh full pass, with branches for the late leaves")
 routes it: after global-route repair one endpoint misses setup by 4.02 ps
-and hold holds +2.13 ps, with 3,356 hold buffers; its detailed route had not
-ended when this README was written.
+and hold holds +2.13 ps, with 3,356 hold buffers. The route stage took 85.6
+minutes (197.4 in the fifth pass) and routed with 0 violations, and on the
+extraction it reads -15.87 ps of setup (the head release into ROB1, with
+the macro clocked 101 ps before its launching flop, as review finding L2
+foresaw) and -17.02 ps of hold (doorbell inputs into port registers that
+routing moved 63 ps after the inputs' reference). Its ECO had not ended
+when this README was written.
 
 | target | specification | measured | state |
 |---|---|---|---|
