@@ -54,10 +54,10 @@ stages to ``u_reorder.u_rob1.u_macro/addr_in[6]``::
                              -15.9   slack (VIOLATED)
 
 The macro's clock comes 101.1 ps before the launching flop's, the 40-ps
-macro lead and a launch flop clocked 38.6 ps after the register mean of the tree stage (476.9 ps). This is the
-cost that the design review's finding L2 (Macro clock lead) foresaw for the
-head release; the next paths are the same release into ROB1 (-9.1 ps,
--2.2 ps).
+macro lead and a launch flop clocked 38.6 ps after the register mean of the
+tree stage (476.9 ps). This is the cost that the design review's finding L2
+(Macro clock lead) foresaw for the head release; the next paths are the same
+release into ROB1 (-9.1 ps, -2.2 ps).
 
 Hold. The worst hold paths are doorbell inputs into their port registers,
 which routing moved later than the tree estimated::
@@ -77,7 +77,7 @@ extraction, is where such an input path gets its buffers.
 What was not run
 ----------------
 
-The ECO started at about 17:46 and had not ended when this record was
+The ECO started at 17:50 and had not ended when this record was
 written. The final stage, revision B's ECO and both ``signoff run``\ s had
 not started, and ``runs/signoff.csv`` is not
 renewed. A later session that gets the build folder back reuses every stage
