@@ -173,8 +173,10 @@ Closed, as of the commit that carries this README:
   on the placed one, with the 117 registers that Yosys merges into equal
   ones listed under `[[retimed]]`; 1,265 of the 69,573 compare points rest
   on 20,000 random cycles instead of a proof (a weakness);
-- the flow from synthesis to GDS (`make final`): scan chains stitched by
-  clock leaf, clock trees with the macros on the register tree, resistance-aware
+- the flow from synthesis to GDS (`make final`): wide adders mapped as
+  prefix adders (proved equal to Yosys's adder by `tests/unit/adder_prefix`),
+  scan chains stitched by clock leaf, clock trees with the macros on the
+  register tree and branches for the pocket and the late leaves, resistance-aware
   global routing, detailed routing, a timing ECO on the extracted routes
   (which no longer stops with DRT-1231), fill and stream-out;
 - the clock report (`scripts/clock_report.tcl`), which runs a session a
