@@ -52,6 +52,7 @@ late leaves     0f2716a      cts        -            -1.60     -4.24     +1.42  
 seventh, clone  63baf06      cts        -            -1.60     -4.24     +1.42      -         not run   -
 seventh, clone  63baf06      groute     -            -4.02     -4.02     +2.13      0         not run   -
 seventh, clone  63baf06      route      -            -15.87    -32.23    -17.02     0         0         -
+seventh, clone  63baf06      eco        -            +21.15    0         -11.14     0         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean

@@ -20,6 +20,7 @@ clock tree, after repair    20.7      -1.60 ps      -4.24 ps      +1.42 ps
 global route, unrepaired    -         -45.78 ps     -11,053 ps    -11.50 ps
 global route, after repair  -         -4.02 ps      -4.02 ps      +2.13 ps
 detailed route, extracted   85.6      -15.87 ps     -32.23 ps     -17.02 ps
+ECO round 1, extracted      30.6      +21.15 ps     0 ps          -11.14 ps
 ==========================  ========  ============  ============  ==========
 
 The tree stage repeated the sixth pass's 3-thread trial of the same tree
@@ -74,11 +75,37 @@ inputs' reference, where the tree stage had every port register within
 finding N4 (Late register leaves). The ECO's hold repair, which reads this
 extraction, is where such an input path gets its buffers.
 
+The ECO
+-------
+
+Round 1 of the ECO repaired 97 slew misses (122 buffers, 4 resized cells)
+and took setup from -15.87 ps to +40.11 ps on the route stage's extraction
+with 54 resized cells and 27 pin swaps, reaching the 40-ps flow margin
+(``RSZ-0075`` makeBufferedNet failed on the head release's drivers,
+``u_reorder.head_packet[0]`` among them). It inserted 787 hold buffers, for
+4,143 in the pass (2,151 on shift-only paths, 1,992 on functional ones),
+touched 960 cells and 1,812 beside them, and routed 6,801 nets again. Its
+detailed route ended with 0 violations after 7 iterations at the first
+attempt, with no ``DRT-1231`` stop, and the round took 30.6 minutes (the
+fifth pass's round took three attempts and 133.6 minutes). On its own
+extraction::
+
+  eco: round 1, setup 21.150636882042708 ps, hold -11.143502831719246 ps
+
+so setup is met with 21 ps to spare. The worst hold path is a bare scan hop
+at FF, ``u_reorder.read_bank[1]`` into the scan input of
+``u_used_writer.dma_wr_addr[30]`` on 1.2 ps of wire, whose capture clock
+routing put 34.6 ps after the launch (250.1 against 284.7 ps). On the tree
+stage's estimates no bare hop had more than 20 ps (run record "Sixth full
+pass, with the wide adders as prefix adders", Scan hops), so this is again
+the routing drift of finding N4 rather than the stitching. Round 2, which
+repairs hold on this extraction, had inserted 70 hold buffers and 15 slew
+buffers and was routing when this record was written.
+
 What was not run
 ----------------
 
-The ECO started at 17:50 and had not ended when this record was
-written. The final stage, revision B's ECO and both ``signoff run``\ s had
+The final stage, revision B's ECO and both ``signoff run``\ s had
 not started, and ``runs/signoff.csv`` is not
 renewed. A later session that gets the build folder back reuses every stage
 up to the last that ended, with ``FLOW_THREADS=12``.

@@ -123,8 +123,11 @@ minutes (197.4 in the fifth pass) and routed with 0 violations, and on the
 extraction it reads -15.87 ps of setup (the head release into ROB1, with
 the macro clocked 101 ps before its launching flop, as review finding L2
 foresaw) and -17.02 ps of hold (doorbell inputs into port registers that
-routing moved 63 ps after the inputs' reference). Its ECO had not ended
-when this README was written.
+routing moved 63 ps after the inputs' reference). Round 1 of its ECO, in
+30.6 minutes and one routing attempt, meets setup with +21.15 ps on its own
+extraction and leaves -11.14 ps of hold on a bare scan hop whose capture
+clock routing put 34.6 ps late; round 2 had not ended when this README was
+written.
 
 | target | specification | measured | state |
 |---|---|---|---|
