@@ -97,8 +97,10 @@ at FF, ``u_reorder.read_bank[1]`` into the scan input of
 ``u_used_writer.dma_wr_addr[30]`` on 1.2 ps of wire, whose capture clock
 routing put 34.6 ps after the launch (250.1 against 284.7 ps). On the tree
 stage's estimates no bare hop had more than 20 ps (run record "Sixth full
-pass, with the wide adders as prefix adders", Scan hops), so this is again
-the routing drift of finding N4 rather than the stitching. Round 2, which
+pass, with the wide adders as prefix adders", Scan hops), so the skew came
+after the tree stage. Whether the route stage or the ECO's own reroute moved
+it was not read: round 1's hold repair, which read the route stage's
+extraction, left the hop bare. Round 2, which
 repairs hold on this extraction, had inserted 70 hold buffers and 15 slew
 buffers and was routing when this record was written.
 

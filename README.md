@@ -126,7 +126,7 @@ foresaw) and -17.02 ps of hold (doorbell inputs into port registers that
 routing moved 63 ps after the inputs' reference). Round 1 of its ECO, in
 30.6 minutes and one routing attempt, meets setup with +21.15 ps on its own
 extraction and leaves -11.14 ps of hold on a bare scan hop whose capture
-clock routing put 34.6 ps late; round 2 had not ended when this README was
+clock came 34.6 ps late after routing; round 2 had not ended when this README was
 written.
 
 | target | specification | measured | state |
