@@ -101,8 +101,14 @@ pass, with the wide adders as prefix adders", Scan hops), so the skew came
 after the tree stage. Whether the route stage or the ECO's own reroute moved
 it was not read: round 1's hold repair, which read the route stage's
 extraction, left the hop bare. Round 2, which
-repairs hold on this extraction, had inserted 70 hold buffers and 15 slew
-buffers and was routing when this record was written.
+repairs hold on this extraction, inserted 70 hold buffers and 15 slew
+buffers, and its detailed route stopped in iteration 0::
+
+  [ERROR DRT-1231] Pin u_reorder.g_queue\[0\].g_entry\[0\].data\[245\]$_DFF_P_/SE does not have access point
+
+``scripts/flow.py`` then started the round again with that pin's cell and
+neighbours unrouted from the start; that attempt was running when the
+session ended. Round 1's database and SPEF are kept as ``5_eco_round1``.
 
 What was not run
 ----------------
