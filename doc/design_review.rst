@@ -432,19 +432,19 @@ L8 ask for, and the rest stay open.
      - the stage's log, clock report (macros)
    * - L2
      - serious
-     - The lead is taken from the setup of the macros' write paths,
+     - The macro clock lead is taken from the setup of the macros' write paths,
        including the head release, whose budget in the specification was
        derived with the macros clocked with their registers. No
        head-release slack was reported.
      - Open. The whole design's slack after global-route repair is the same
-       as without the lead (-43.18 against -43.09 ps), which bounds the head
+       as without the macro lead (-43.18 against -43.09 ps), which bounds the head
        release on estimates only. Its budget is to be derived again and its
        worst slack reported at the tree and after extraction.
      - sign-off slack
    * - L3
      - moderate
      - Hold binds at FF, where the macros' typical-only 50 ps of hold does
-       not shrink but the lead does.
+       not shrink but the macro lead does.
      - Open. On the kept tree the macros' mean lies 47.2 ps ahead of the
        registers' at SS, 34.4 ps at TT and 27.6 ps at FF (240.5 against
        268.1 ps). Aiming each macro at its own launching registers at FF is
@@ -512,10 +512,10 @@ L8 ask for, and the rest stay open.
      - the run record
    * - L12
      - minor
-     - The design review did not record that the lead replaces the fix
+     - The design review did not record that the macro clock lead replaces the fix
        proposed in K2.
      - Done: this table. K2's proposal (aim each ROB at its queue entries'
-       gates) is not taken; the lead serves every macro alike.
+       gates) is not taken, and the macro clock lead serves every macro alike.
      - none
 
 Late register leaves
