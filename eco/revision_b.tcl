@@ -70,22 +70,22 @@ set needs_csum [source_net [flop_data {u_reorder.beat_needs_csum$*}]]
 set at_start [source_net [flop_data {u_reorder.beat_sop$*}]]
 puts "revb: head_needs_csum is [$needs_csum getName], head_at_start is [$at_start getName]"
 
-# The only gate on head_at_start holds a packet's first beat until the packet
-# is all done (head_at_start & !head_all_done). Its only load joins that with
-# the head slot's done term: NOR2(!head_slot_done, start_wait) is the release
-# term that revision B widens.
-set start_gate [[only [logic_loads $at_start] head_at_start] getInst]
-set start_wait [[$start_gate getFirstOutput] getNet]
-set release_pin [only [logic_loads $start_wait] [$start_wait getName]]
-set release_gate [$release_pin getInst]
-if {![string match NOR2* [[$release_gate getMaster] getName]] || [[$release_pin getMTerm] getName] ne "B"} {
-  error "revb: [$release_gate getName] is not the NOR2 of the head release"
-}
-set slot_wait [[$release_gate findITerm A] getNet]
-set release [[$release_gate getFirstOutput] getNet]
-puts "revb: start gate [$start_gate getName] ([[$start_gate getMaster] getName]),\
-  release gate [$release_gate getName] ([[$release_gate getMaster] getName]),\
-  nets slot [$slot_wait getName], start [$start_wait getName], release [$release getName]"
+# A packet's first beat waits while head_at_start && !head_all_done.
+# Revision B's start term, head_all_done || (head_slot_done &&
+# !head_needs_csum), inside a release that already requires head_slot_done,
+# gives the same release with head_at_start replaced by head_at_start &&
+# head_needs_csum. head_at_start's only other load is the beat_sop flop,
+# which keeps the ungated value, so the one logic gate that takes it is the
+# head release's, in whatever form synthesis gave the release (a NOR2 after
+# an AND gate in the third pass's netlist, one AO21 that gives the stall
+# term in the seventh pass's).
+set start_pin [only [logic_loads $at_start] head_at_start]
+set start_gate [$start_pin getInst]
+set start_input [[$start_pin getMTerm] getName]
+set start_net [$start_pin getNet]
+set start_output [[[$start_gate getFirstOutput] getMTerm] getName]
+puts "revb: the head release takes head_at_start on [$start_gate getName]/$start_input\
+  ([[$start_gate getMaster] getName]) from net [$start_net getName]"
 
 # Report timing through the head release before the change
 set report $eco_build/revb_timing.rpt
@@ -96,9 +96,9 @@ report_tns >> $report
 report_wns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
-report_checks -through [$release_gate getName]/Y -path_delay max -corner slow -format end -group_path_count 5 >> $report
-report_checks -through [$release_gate getName]/Y -path_delay min -corner fast -format end -group_path_count 5 >> $report
-report_checks -through [$release_gate getName]/Y -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $report
+report_checks -through [$start_gate getName]/$start_output -path_delay max -corner slow -format end -group_path_count 5 >> $report
+report_checks -through [$start_gate getName]/$start_output -path_delay min -corner fast -format end -group_path_count 5 >> $report
+report_checks -through [$start_gate getName]/$start_output -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $report
 report_checks -through [get_nets [$needs_csum getName]] -path_delay max -corner slow -format end >> $report
 
 # Note each cell's master and place, to count the disturbance
@@ -109,7 +109,7 @@ foreach inst [$block getInsts] {
 }
 
 # Take head_needs_csum from the branch of its buffer tree whose driver lies
-# nearest the release gate. Every branch carries the same value. In the first
+# nearest the head release's gate. Every branch carries the same value. In the first
 # trial the new pin hung on the source itself, an AO21x1, whose routed branch
 # of about 70 um cost some 95 ps at SS. Even where the nearest driver is far,
 # the branch is taken directly: a buffer beside the new gate, fed from it,
@@ -124,7 +124,7 @@ proc buffer_tree {net} {
   return $nets
 }
 set dbu [$block getDbUnitsPerMicron]
-set gate_box [$release_gate getBBox]
+set gate_box [$start_gate getBBox]
 set branches {}
 foreach net [buffer_tree $needs_csum] {
   set driver [[$net getFirstOutput] getInst]
@@ -136,23 +136,26 @@ foreach net [buffer_tree $needs_csum] {
 set branches [lsort -real -index 0 $branches]
 foreach branch $branches {
   lassign $branch separation net driver
-  puts [format "revb: head_needs_csum branch %s, driven by %s (%s) %.1f um from the release gate" \
+  puts [format "revb: head_needs_csum branch %s, driven by %s (%s) %.1f um from the head release's gate" \
           [$net getName] [$driver getName] [[$driver getMaster] getName] $separation]
 }
 set csum_branch [lindex $branches 0 1]
 
-# Replace the NOR2 by an AOI21 that also takes head_needs_csum:
-# !(!head_slot_done | (start_wait & head_needs_csum)), so that a packet
-# without checksum offload starts once its head slot is done
+# Gate head_at_start with head_needs_csum at the head release's input: a new
+# AND2 beside that gate, whose output takes the gate's pin
 set cut_through u_reorder.cut_through_release
-set origin [lmap value [$release_gate getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
-set orient [$release_gate getOrient]
-delete_instance [$release_gate getName]
-make_instance $cut_through AOI21x1_ASAP7_75t_SL
-connect_pin [$start_wait getName] $cut_through/A1
-connect_pin [$csum_branch getName] $cut_through/A2
-connect_pin [$slot_wait getName] $cut_through/B
-connect_pin [$release getName] $cut_through/Y
+set gated u_reorder.cut_through_start
+set origin [lmap value [$start_gate getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+set orient [$start_gate getOrient]
+make_instance $cut_through AND2x2_ASAP7_75t_SL
+# The net is made in the database: the timing tool's make_net printed no
+# error and made none here
+odb::dbNet_create $block $gated
+disconnect_pin [$start_net getName] [$start_gate getName]/$start_input
+connect_pin [$start_net getName] $cut_through/A
+connect_pin [$csum_branch getName] $cut_through/B
+connect_pin $gated $cut_through/Y
+connect_pin $gated [$start_gate getName]/$start_input
 place_inst -name $cut_through -origin $origin -orientation $orient -status PLACED
 
 # Legalize with every other cell locked, so that only the new gate moves
