@@ -100,20 +100,62 @@ stage's estimates no bare hop had more than 20 ps (run record "Sixth full
 pass, with the wide adders as prefix adders", Scan hops), so the skew came
 after the tree stage. Whether the route stage or the ECO's own reroute moved
 it was not read: round 1's hold repair, which read the route stage's
-extraction, left the hop bare. Round 2, which
-repairs hold on this extraction, inserted 70 hold buffers and 15 slew
-buffers, and its detailed route stopped in iteration 0::
+extraction, left the hop bare.
+
+The first session stopped in round 2. The next session (clean clone of
+a7e48c6, whose stage inputs are those of 63baf06, in the same build folder)
+ran ``FLOW_THREADS=12 ECO_ROUNDS=2 make final`` again: the eco stage's
+digest had no stamp, so it ran from round 1. Round 1 repeated the figures
+above, and its database has the same size to the byte (253,236,690).
+
+Round 2 read round 1's extraction, repaired two slew misses on the scan
+enables of clock gates in ``u_used_writer.u_grant_gate`` (323.5 and 323.2 ps
+against 320 ps) with 15 buffers, and inserted 70 hold buffers for 70
+endpoints, for 4,213 in the pass (2,193 on shift-only paths, 2,020 on
+functional ones). It touched 120 cells and 215 beside them and routed 900
+nets again. Its first routing attempt stopped in iteration 0::
 
   [ERROR DRT-1231] Pin u_reorder.g_queue\[0\].g_entry\[0\].data\[245\]$_DFF_P_/SE does not have access point
 
-``scripts/flow.py`` then started the round again with that pin's cell and
-neighbours unrouted from the start; that attempt was running when the
-session ended. Round 1's database and SPEF are kept as ``5_eco_round1``.
+and ``scripts/flow.py`` started the round again with that pin's cell and
+neighbours unrouted from the start (218 cells beside, 912 nets). The second
+attempt routed to 0 violations after 4 iterations (7,112 after iteration
+0). On its own extraction::
+
+  eco: round 2, setup 14.219181444703738 ps, hold 11.81291180709181 ps
+  eco: timing met in round 2
+
+==========================  ========  ============  ============  ==========
+step                        minutes   setup WNS     setup TNS     worst hold
+==========================  ========  ============  ============  ==========
+ECO round 1, extracted      about 35  +21.15 ps     0 ps          -11.14 ps
+ECO round 2, extracted      about 38  +14.22 ps     0 ps          +11.81 ps
+ECO stage, two rounds       72.3      +14.22 ps     0 ps          +11.81 ps
+==========================  ========  ============  ============  ==========
+
+The round times come from the log's progress read during the run (round 1's
+figures were printed by 19:55, round 2's at 20:34, the stage started at about
+19:20); the stage time is
+``scripts/flow.py``'s. The worst setup path after round 2 runs from
+``u_fetch.land_read_select[3]`` through 23 stages to
+``u_fetch.store_word[107]`` (+14.2 ps), and the worst hold paths are
+``u_completion.port_data`` into ``u_completion.fetch_beat_data`` at FF
+(+11.8 ps on an inverter, capture clock 29.5 ps after launch). The ECO's
+timing report writes the slew table before each repair only, so the slew
+after round 2 is sign-off's to read.
+
+Final
+-----
+
+The final stage placed the fill and wrote the GDS in 3.8 minutes. Its
+picture, drawn at 800 pixels and reduced to 600 with ImageMagick (64
+colours) for the repository:
+
+.. image:: final-seventh-2026-12-24.png
 
 What was not run
 ----------------
 
-The final stage, revision B's ECO and both ``signoff run``\ s had
-not started, and ``runs/signoff.csv`` is not
-renewed. A later session that gets the build folder back reuses every stage
-up to the last that ended, with ``FLOW_THREADS=12``.
+This record ends at the final stage. Revision B's ECO, both ``signoff
+run``\ s and the project's own checks on this database ran after it, and
+their results are in the run record that follows them.
