@@ -52,7 +52,9 @@ late leaves     0f2716a      cts        -            -1.60     -4.24     +1.42  
 seventh, clone  63baf06      cts        -            -1.60     -4.24     +1.42      -         not run   -
 seventh, clone  63baf06      groute     -            -4.02     -4.02     +2.13      0         not run   -
 seventh, clone  63baf06      route      -            -15.87    -32.23    -17.02     0         0         -
-seventh, clone  63baf06      eco        -            +21.15    0         -11.14     0         0         -
+seventh, clone  63baf06      eco        -            +14.22    0         +11.81     0         0         -
+release         925e12f      signoff    -            +14.22    0         +10.01     -         0         17,986
+revision B      2f88685      eco B      +1 -0        +11.73    0         +11.81     -         7         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -96,7 +98,16 @@ synthesis, and its route stage had not ended when the record was written.
 The rows "seventh, clone" come from ``make final`` on a clean clone of
 63baf06 (the stage inputs of 0f2716a) on 12 threads with ``ECO_ROUNDS=2``,
 which reused the sixth pass's placement, run record "Seventh full pass, with
-branches for the late leaves".
+branches for the late leaves". Its ECO row is the second round's own extraction
+(the first read +21.15 ps and -11.14 ps).
+The row "release" is sign-off's ``slack`` check in ``make signoff`` on a
+clean clone of 925e12f, on the seventh pass's final database, with
+sign-off's worst hold over all corners (FF), its drc markers and its cell
+area, run record "Release run of the seventh pass"; revision A passed
+sign-off there. The row "revision B" below it is revision B's ECO stage of
+2f88685 on that database, timed on its own extraction, with sign-off's 2 drc
+markers and 5 routing violations in its DRC column, run record "Revision B
+ECO on the seventh pass's database".
 The row "late leaves" is the tree stage of 0f2716a, with branches for the
 late register leaves, on that pass's placement on 3 threads, in the same
 record.
@@ -114,5 +125,6 @@ with the macros on the register tree", "Clock tree with a pocket branch",
 "Revision B ECO on the third pass's database", "Fourth full pass, with the
 pocket tree", "Clock tree with the macros 40 ps ahead", "Fifth full
 pass, with the macros ahead of their registers", "Sixth full pass, with
-the wide adders as prefix adders" and "Seventh full pass, with branches for
-the late leaves".
+the wide adders as prefix adders", "Seventh full pass, with branches for
+the late leaves", "Revision B ECO on the seventh pass's database" and
+"Release run of the seventh pass".
