@@ -21,6 +21,25 @@ the two reset levels cross inside the block, each through its own two-flop
 synchronizer. Treat the two clocks as asynchronous groups in the tile's
 constraints. In scan shift both clocks run at 10 ns.
 
+Clock latency from the clock pins, from the clock report with sign-off's
+parasitics on revision A's signed-off database (release run of 925e12f);
+revision B has the same tree and the same figures:
+
+==============================  ==========  ==========  ==========
+mean arrival                    SS          TT          FF
+==============================  ==========  ==========  ==========
+``core_clk`` registers          474.1 ps    347.0 ps    276.0 ps
+``core_clk`` port registers     474.6 ps    347.1 ps    275.8 ps
+``core_clk`` SRAM macros        424.2 ps    309.6 ps    245.5 ps
+``ring_clk`` registers          224.8 ps    170.3 ps    140.5 ps
+==============================  ==========  ==========  ==========
+
+The ``core_clk`` registers spread over 67.4 ps at SS (47.6 at TT, 38.2 at
+FF), and the port registers lie within 35.3 ps of the mean at SS. The
+tile's timing must carry this latency into the port budgets below: the SDC
+that ``make views`` writes names a register near the mean as the reference
+of each port delay.
+
 The port budgets of the block are taken against these clocks at its pins:
 the DMA ports against ``core_clk`` with 445 ps outside the block (the adapter
 abuts), the stream with 555 ps (the receiver is across the tile), the
@@ -122,8 +141,13 @@ Power
 
 The block's supply pins are its M7 straps. Static IR drop inside the block is
 held to 3% a rail, and the tile's grid adds its own drop on top, so the tile
-must plan its share of the total with that in mind. The eleven macros draw
-39.5 mW in the sign-off figures.
+must plan its share of the total with that in mind. In the release run of
+925e12f the block draws 122.8 mW on the sustained workload at TT
+(revision B 122.8 mW), and its static drop is 1.13% on VDD and 1.07% on
+VSS (7.9 and 7.5 mV, worst at META0), which leaves the tile 1.87% and
+1.93% of the 3% budget. The eleven macros drew 39.5 mW in an earlier
+pass's sign-off figures; the macros' power and timing rest on typical-only
+views, so these figures are estimates.
 
 Scan
 ----
