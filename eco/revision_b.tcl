@@ -140,13 +140,24 @@ foreach branch $branches {
           [$net getName] [$driver getName] [[$driver getMaster] getName] $separation]
 }
 set csum_branch [lindex $branches 0 1]
+set csum_driver [lindex $branches 0 2]
+
+# The global router follows the changes from here, so that only the nets
+# that lose their wires are routed again
+global_route -start_incremental
 
 # Gate head_at_start with head_needs_csum at the head release's input: a new
-# AND2 beside that gate, whose output takes the gate's pin
+# AND2 whose output takes that gate's pin. The AND2 stands beside the
+# driver of head_needs_csum's branch, so that the AND2, not that driver,
+# drives the wire to the release. On the seventh pass's database the driver
+# is an AOI22x1 26 um from the release; with the AND2 beside the release its
+# extra wire gave it 158.6 ps of slew and 80.5 ps of delay at SS, and the
+# path into ROB1's address missed by 0.78 ps after routing. head_at_start,
+# which then takes the long wire, arrives early.
 set cut_through u_reorder.cut_through_release
 set gated u_reorder.cut_through_start
-set origin [lmap value [$start_gate getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
-set orient [$start_gate getOrient]
+set origin [lmap value [$csum_driver getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+set orient [$csum_driver getOrient]
 make_instance $cut_through AND2x2_ASAP7_75t_SL
 # The net is made in the database: the timing tool's make_net printed no
 # error and made none here
@@ -225,223 +236,98 @@ foreach line $swapped {
 }
 
 # Take the wires off the nets on the new gate and on the cells that abut it
-# in its row, which also keeps the router from a pin without access
-# (DRT-1231, seen in revision A's own ECO)
+# in its row, which keeps the router from a pin without access (DRT-1231,
+# seen in revision A's own ECO). A clock net keeps its wire, because the
+# clock tree is frozen: in the stage's run on the seventh pass's database a
+# neighbour's clock leaf was routed again and came out with a corner-spacing
+# violation against a held wire.
 set touched {}
+proc is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 proc touch {inst} {
   global touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![is_clock_net $net]} {
       dict set touched [$net getName] $net
     }
   }
 }
+proc touch_row_neighbours {inst} {
+  global block
+  set box [$inst getBBox]
+  set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+  set count 0
+  foreach other [$block getInsts] {
+    set edge [$other getBBox]
+    if {$other eq $inst || [[$other getMaster] isBlock] || [$edge yMin] != [$box yMin]} continue
+    if {[$edge xMax] >= [$box xMin] - $reach && [$edge xMin] <= [$box xMax] + $reach} {
+      touch $other
+      incr count
+    }
+  }
+  return $count
+}
 touch $new
-set box [$new getBBox]
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-set neighbours 0
-foreach inst [$block getInsts] {
-  set other [$inst getBBox]
-  if {$inst eq $new || [[$inst getMaster] isBlock] || [$other yMin] != [$box yMin]} continue
-  if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach} {
+set neighbours [touch_row_neighbours $new]
+
+# Take the cells whose pins lost their access points in an earlier attempt
+# as changed ones, as the timing ECO does
+set access_file $eco_build/revb_access.txt
+if {[file exists $access_file]} {
+  set stream [open $access_file]
+  set stopped [lsort -unique [split [string trim [read $stream]] \n]]
+  close $stream
+  foreach pin $stopped {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "revb: no cell for $pin"
+    }
     touch $inst
-    incr neighbours
+    incr neighbours [touch_row_neighbours $inst]
   }
+  puts "revb: [llength $stopped] pins that lost their access points before: $stopped"
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "revb: $neighbours cells beside the new gate, [dict size $touched] nets to route again"
-
-# Route the touched nets again. Routing the whole database again took 23 GB
-# on 4 threads and stopped in its first iteration with DRT-1231 on the
-# scan-enable pin of an untouched flop (u_fetch.land_data[5][152]), so every
-# other net is marked special while the routers run, so that neither router
-# routes it. A special net's regular wire is not in the detailed router's
-# view, so the held wires near the change are given to it as special wires
-# below.
+puts "revb: $neighbours cells beside the changed ones, [dict size $touched] nets to route again:\
+  [lsort [dict keys $touched]]"
 write_db $eco_build/revb_placed.odb
-set held {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-    $net setSpecial
-    lappend held $net
-  }
-}
-puts "revb: [llength $held] nets held, [lsort [dict keys $touched]] routed"
 
-# Keep a copy of each held wire, because the detailed router writes every
-# net's routing back and leaves a special net without its wire. Drop the
-# held nets' guides (DRT-0218, a guide that misses its net's pins) and the
-# pins' stored access points (a crash in writing them back).
-set kept {}
-foreach net $held {
-  $net clearGuides
-  if {[$net getWire] ne "NULL"} {
-    set copy [odb::dbWire_create $block]
-    $copy append [$net getWire]
-    dict set kept [$net getName] [list $net $copy]
-  }
-}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-global_route -resistance_aware
-
-# Decode a wire into boxes and vias
-# Boxes are {layer xMin yMin xMax yMax} and vias {via x y}. A segment ends
-# half the layer's or rule's width past its points unless a point gives its
-# own extension, as in DEF. The decoder does not return a patch's corners,
-# so they are read from the wire's operands.
-proc wire_shapes {wire} {
-  set patches {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    if {([$wire getOpcode $index] & 31) == 14} {
-      lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
-    }
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set boxes {}
-  set vias {}
-  set last {}
-  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-                  $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-      set layer [$decoder getLayer]
-      set width [$layer getWidth]
-      set last {}
-    } elseif {$op == $::odb::dbWireDecoder_RULE} {
-      set width [[$decoder getRule] getWidth]
-    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-      if {$op == $::odb::dbWireDecoder_POINT} {
-        lassign [$decoder getPoint] x y
-        set ext [expr {$width / 2}]
-      } else {
-        lassign [$decoder getPoint_ext] x y ext
-      }
-      if {$last ne {}} {
-        lassign $last x0 y0 ext0
-        set half [expr {$width / 2}]
-        if {$x0 == $x && $y0 != $y} {
-          lassign [expr {$y0 < $y ? [list $y0 $ext0 $y $ext] : [list $y $ext $y0 $ext0]}] low low_ext high high_ext
-          lappend boxes [list $layer [expr {$x - $half}] [expr {$low - $low_ext}] [expr {$x + $half}] [expr {$high + $high_ext}]]
-        } elseif {$y0 == $y && $x0 != $x} {
-          lassign [expr {$x0 < $x ? [list $x0 $ext0 $x $ext] : [list $x $ext $x0 $ext0]}] low low_ext high high_ext
-          lappend boxes [list $layer [expr {$low - $low_ext}] [expr {$y - $half}] [expr {$high + $high_ext}] [expr {$y + $half}]]
-        } else {
-          set reach [expr {max($ext, $half)}]
-          lappend boxes [list $layer [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
-        }
-      }
-      set last [list $x $y $ext]
-    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
-      lassign $last x y
-      lappend vias [list [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}] $x $y]
-      set layer [$decoder getLayer]
-      set width [$layer getWidth]
-      set last [list $x $y [expr {$width / 2}]]
-    } elseif {$op == $::odb::dbWireDecoder_RECT} {
-      lassign [lindex $patches 0] x1 y1 x2 y2
-      set patches [lrange $patches 1 end]
-      lassign $last x y
-      lappend boxes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-    }
-  }
-  return [list $boxes $vias]
-}
-
-# Expand vias into boxes on their layers
-proc via_boxes {vias} {
-  set boxes {}
-  foreach entry $vias {
-    lassign $entry via x y
-    foreach box [$via getBoxes] {
-      lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                       [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
-    }
-  }
-  return $boxes
-}
-
-# Test a box against a window
-proc overlaps {box window} {
-  lassign $box layer x1 y1 x2 y2
-  lassign $window wx1 wy1 wx2 wy2
-  expr {$x1 <= $wx2 && $x2 >= $wx1 && $y1 <= $wy2 && $y2 >= $wy1}
-}
-
-# Find the window that the touched nets' pins and guides span, 20 um wider
-set spans {}
-dict for {name net} $touched {
-  foreach iterm [$net getITerms] {
-    lappend spans [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend spans [$bterm getBBox]
-  }
-  foreach guide [$net getGuides] {
-    lappend spans [$guide getBox]
-  }
-}
-set margin [expr {20 * $dbu}]
-set window [list [expr {[::tcl::mathfunc::min {*}[lmap box $spans {$box xMin}]] - $margin}] \
-               [expr {[::tcl::mathfunc::min {*}[lmap box $spans {$box yMin}]] - $margin}] \
-               [expr {[::tcl::mathfunc::max {*}[lmap box $spans {$box xMax}]] + $margin}] \
-               [expr {[::tcl::mathfunc::max {*}[lmap box $spans {$box yMax}]] + $margin}]]
-puts "revb: window [lmap value $window {expr {$value / double($dbu)}}] um"
-
-# Give each held net whose wire enters the window special wires of its own
-# shapes, one box for each segment and patch and one for each via, so that
-# the detailed router keeps clear of them
-set obstacles {}
-set obstacle_boxes 0
-dict for {name entry} $kept {
-  lassign $entry net copy
-  lassign [wire_shapes $copy] boxes vias
-  set inside 0
-  foreach box [concat $boxes [via_boxes $vias]] {
-    if {[overlaps $box $window]} {
-      set inside 1
-      break
-    }
-  }
-  if {!$inside} continue
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach box $boxes {
-    odb::dbSBox_create $swire {*}$box NONE
-  }
-  foreach via $vias {
-    odb::dbSBox_create $swire {*}$via NONE
-  }
-  lappend obstacles $swire
-  incr obstacle_boxes [expr {[llength $boxes] + [llength $vias]}]
-}
-puts "revb: [llength $obstacles] held nets in the window, $obstacle_boxes boxes as obstacles"
-
+# Route the touched nets again as the timing ECO does, with every other
+# net's routing in the router's view as regular wires. The stage of 2f88685
+# held the other nets as special-wire copies instead; on the seventh pass's
+# database the router reported 0 violations, and sign-off found 5
+# corner-spacing violations between the routed nets and those copies.
+global_route -end_incremental -resistance_aware
 set_thread_count $threads
-detailed_route -output_drc $eco_build/revb_drc.rpt -verbose 1
-
-# Give the held nets their wires back, without the obstacles
-foreach swire $obstacles {
-  odb::dbSWire_destroy $swire
-}
-dict for {name entry} $kept {
-  lassign $entry net copy
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set route_log $eco_build/revb_route.log
+utl::teeFileBegin $route_log
+set failed [catch {detailed_route -output_drc $eco_build/revb_drc.rpt -verbose 1} message]
+utl::teeFileEnd
+if {$failed} {
+  set stream [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  set stream [open $access_file a]
+  foreach {line pin} $pins {
+    puts $stream $pin
   }
-  $copy attach $net
+  close $stream
+  error "revb: detailed route stopped: $message"
 }
-foreach net $held {
-  $net clearSpecial
-}
-puts "revb: [dict size $kept] held wires restored"
 
 global_connect
 check_antennas

@@ -105,6 +105,9 @@ def stages(build, eco):
             "command": openroad("revision_b.tcl", "eco"),
             "environment": {"REVB_BUILD": str(eco)},
             "folder": eco,
+            # A routing attempt that stops on DRT-1231 names the pin here,
+            # and the next attempt takes the wires off its cell's nets
+            "retry": eco / "revb_access.txt",
         },
     }
 
