@@ -81,8 +81,8 @@ The stage unroutes the nets of the cells that abut the new gate in its
 row. One of them is a register's clock pin, so the clock leaf net
 ``clknet_1_0__leaf_u_reorder.g_queue[2].g_entry[3].entry_clock_leaf13`` was
 routed again. The tree's cells, placement and connections are unchanged,
-but that leaf's wire is not revision A's. The stage should leave clock nets of neighbouring cells
-alone; it was not changed in this run.
+but that leaf's wire is not revision A's. Since 0434d4f the stage leaves clock nets of
+neighbouring cells alone.
 
 Sign-off's drc finds the routing
 --------------------------------
@@ -111,14 +111,59 @@ The tech LEF gives M3 a corner spacing of 20 nm, and in revision A's own
 routing, where every net is a regular net, sign-off's drc finds none. Here
 the held wires stand in the detailed router as special-wire copies, and the
 router reported 0 violations, so it did not see these two corners against
-those copies (why was not read in its source). The fix belongs in the stage's
-routing (the held wires within reach of the routed nets given to the
-router as regular, fixed routing, or the whole database routed with the
-changed nets open, as the timing ECO does); it was not made in this
-session.
+those copies (why was not read in its source), where sign-off's routing
+check finds all five. The stage of 0434d4f
+therefore routes the whole database with the changed nets open, as the
+timing ECO does (below).
+
+Routing as the timing ECO does
+------------------------------
+
+The stage was changed twice and run again on the same database (commit
+0434d4f holds both changes; each run was a clean clone of 925e12f with
+the changed stage copied in, ``FLOW_THREADS=12 make revb-eco``):
+
+1. The stage now routes as revision A's timing ECO does: ``global_route
+   -start_incremental`` before the change, the wires taken off the touched
+   nets, ``global_route -end_incremental -resistance_aware`` and a detailed
+   route of the whole database, so that every other net is regular routing
+   in the router's view; a ``DRT-1231`` stop names its pin in
+   ``revb_access.txt`` and ``scripts/flow.py`` starts the stage again with
+   that cell's nets open. A neighbour's clock net keeps its wire. The router
+   ended with 0 violations (548 after iteration 0) without a ``DRT-1231``
+   stop, in 26.2 minutes for the stage; but with the AND2 beside the
+   release, its input from the AOI22x1 ran 26 um, and the stage's
+   extraction read -0.78 ps at SS into ROB1's address: the AOI22x1 drove
+   9.7 fF with 158.6 ps of slew (80.5 ps of delay).
+2. The AND2 now stands beside the driver of ``head_needs_csum``'s branch, so
+   that the AND2 drives the long wire and the AOI22x1 a short one;
+   ``head_at_start``, which takes the long wire to the AND2, arrives early.
+
+The second run's lines::
+
+  revb: u_reorder.cut_through_release at 208.926 96.93 um, 10.8 um from u_reorder.u_rob2.u_macro
+  revb: 30 cells swapped to SLVT, worst slack through u_reorder.cut_through_release/Y 55.959461 ps
+  revb: 3 cells beside the changed ones, 13 nets to route again: _000709_ _000857_ _029436_ _046739_ _046742_ _046743_ _046744_ _046745_ _068940_ net36190 u_reorder.cut_through_start u_reorder.head_at_start u_reorder.head_needs_csum
+  revb: 1 cells added (u_reorder.cut_through_release), 0 removed (), 30 resized, 0 moved ()
+
+The detailed route ended with 0 violations after 4 iterations (547 after
+iteration 0) in 10.2 minutes and 29.4 GB at its peak, without a
+``DRT-1231`` stop; the stage took 26.7 minutes. On its extraction:
+
+==========================  ============  ============  ============
+figure                      2f88685       first change  0434d4f
+==========================  ============  ============  ============
+worst setup, SS             +11.73 ps     -0.78 ps      +14.22 ps
+worst into ROB1 address     +11.7 ps      -0.8 ps       +31.8 ps
+worst hold                  +11.81 ps     +11.81 ps     +11.82 ps
+router violations           0             0             0
+==========================  ============  ============  ============
+
+Revision B's worst setup path is revision A's again (+14.22 ps).
 
 Sign-off
 --------
 
-Sign-off's results on this database are in the run record "Release run of
-the seventh pass".
+Sign-off's results on the database of 2f88685's stage are in the run
+record "Release run of the seventh pass". The sign-off run of revision B on
+the database of 0434d4f's stage had not ended when this record was written.

@@ -55,6 +55,7 @@ seventh, clone  63baf06      route      -            -15.87    -32.23    -17.02 
 seventh, clone  63baf06      eco        -            +14.22    0         +11.81     0         0         -
 release         925e12f      signoff    -            +14.22    0         +10.01     -         0         17,986
 revision B      2f88685      eco B      +1 -0        +11.73    0         +11.81     -         7         -
+revision B      0434d4f      eco B      +1 -0        +14.22    0         +11.82     -         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -107,7 +108,9 @@ area, run record "Release run of the seventh pass"; revision A passed
 sign-off there. The row "revision B" below it is revision B's ECO stage of
 2f88685 on that database, timed on its own extraction, with sign-off's 2 drc
 markers and 5 routing violations in its DRC column, run record "Revision B
-ECO on the seventh pass's database".
+ECO on the seventh pass's database". The second row "revision B" is the stage of
+0434d4f, which routes the whole database as the timing ECO does, on the
+same database; its DRC column is the router's count.
 The row "late leaves" is the tree stage of 0f2716a, with branches for the
 late register leaves, on that pass's placement on 3 threads, in the same
 record.

@@ -41,11 +41,17 @@ database of the seventh full pass, and the project's floorplan, SLVT,
 scan-shift, four-state reset and clock-report checks passed on it.
 Revision B is not signed off: the same run printed `SIGNOFF FAIL
 lonavala_vtx_revb (not signed off): 27 passed; failed: routing, drc` for
-two M3 corner spacings in the routing of its ECO (five violations in the
-routing check), which `signoff/pending` carries; everything else of
-revision B passed there. SRAM timing and power rest on the kit's
+the database of the ECO stage of 2f88685, with two M3 corner spacings (drc)
+and five corner-spacing violations (routing), each between a net that the
+ECO routed and one that it held as a special-wire copy; everything else of
+revision B passed there. The stage of 0434d4f routes as the timing ECO
+does and ends with 0 router violations, setup +14.22 ps and hold +11.82 ps
+on its own extraction (run record "Revision B ECO on the seventh pass's
+database"); its sign-off run had not ended when this README was written,
+so `signoff/pending` has no rows and the revision B column below gives
+the release run's figures. SRAM timing and power rest on the kit's
 typical-only fakeram views, so those figures are estimates. Every figure
-below comes from that run.
+below comes from that run unless it says otherwise.
 
 | target | specification | revision A | revision B | state |
 |---|---|---|---|---|
@@ -112,12 +118,12 @@ Closed, as of the commit that carries this README:
 
 Open:
 
-- revision B's layout: sign-off's drc finds 2 M3 corner spacings and its
-  routing check 5 corner-spacing violations, each between a net that the
-  ECO routed and one that it held as a special-wire copy while routing
-  (`signoff/pending`; run record "Revision B ECO on the seventh pass's
-  database"). The stage is to route as revision A's timing ECO does, with
-  every other net as regular routing in the router's view;
+- revision B's layout: in the release run sign-off's drc found 2 M3 corner
+  spacings and its routing check 5 corner-spacing violations, each between
+  a net that the ECO routed and one that it held as a special-wire copy
+  (run record "Revision B ECO on the seventh pass's database"). The stage
+  of 0434d4f routes the whole database with the changed nets open, as the
+  timing ECO does, to 0 router violations; its sign-off has not been read;
 - release 1.0 is not marked, because revision B is not signed off;
 - `make views` has run only on a placed database;
 - review findings left open in the design review: the macro clock lead on
