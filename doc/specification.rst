@@ -669,11 +669,18 @@ is not yet valid, and the ``NEEDS_CSUM`` flags already sit in 64 flops beside
 the head release. The flag of a packet is written from the header beat of
 its first read, at most one cycle after that read's slot is done, and the
 head release takes it in that cycle from the completion unit, so a stale flag
-of the number's previous packet is never used. The new cells go into spare
-area left in the centre gap. New flops join the nearest clock leaf and scan
-chain. The ECO is a Tcl stage on revision A's routed database, with its RTL
-change as a patch, proved equivalent to the patched RTL, and limited to 150
-added and 300 moved cells.
+of the number's previous packet is never used. Inside a release that already
+requires the head slot to be done, the new start term is revision A's
+release with ``head_at_start`` replaced by ``head_at_start &&
+head_needs_csum``, so the ECO is one AND2 in front of the one gate that
+takes ``head_at_start``, placed beside the driver of ``head_needs_csum``
+so that the AND2 drives the wire to the release; ``head_at_start``'s other
+load, the ``beat_sop`` flop, keeps the ungated value. The ECO adds no flop;
+a new flop would join the nearest clock leaf and scan chain. The ECO is a
+Tcl stage on revision A's routed database that routes the changed nets as
+revision A's timing ECO does, with its RTL change as a patch, proved
+equivalent to the patched RTL, and limited to 150 added and 300 moved
+cells.
 
 The revision B level ``lonavala_vtx_revb`` is signed off with the same
 limits, the goal ``bench_cut_through_cycles`` of at most 10, and the ECO's
