@@ -165,5 +165,30 @@ Sign-off
 --------
 
 Sign-off's results on the database of 2f88685's stage are in the run
-record "Release run of the seventh pass". The sign-off run of revision B on
-the database of 0434d4f's stage had not ended when this record was written.
+record "Release run of the seventh pass". On the database of 0434d4f's
+stage, a clean clone of 0434d4f (with ``signoff/pending`` empty) ran
+``make signoff``'s revision B steps by hand, because revision A's
+``signoff run`` had passed on the same revision A database in the release
+run: ``make revb-rtl``, ``scripts/flow.py revb_synth revb`` (both up to
+date), the project's checks on revision B's final database beside
+``signoff run signoff/lonavala_vtx_revb.toml --record -j 12`` (76
+minutes), then the clock report with that run's parasitics::
+
+  SIGNOFF PASS lonavala_vtx_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+- goals: ``cells_added`` 1 (at most 150), ``cells_moved`` 0 (at most 300),
+  ``bench_cut_through_cycles`` 10 (at most 10), and revision A's goals;
+- frozen: ports, pins, pin order, outline and clock tree, 0 changes each;
+- equiv against the synthesis of the patched RTL: every output, register
+  and macro input proved equal;
+- slack: setup +14.2 ps at SS (+177.9 at TT, +245.9 at FF), hold +14.1,
+  +16.2 and +10.0 ps at SS, TT and FF;
+- clocks: port registers within 35.3, 26.0 and 20.8 ps of the mean, clock
+  slew 29.1 ps at TT; electrical: 0 pins over, worst slew 289.1 ps at SS;
+- drc (258 rules), lvs (0 shorts, 0 opens) and routing (0 violations)
+  pass; power 122.8 mW at TT, IR drop 1.13% and 1.07%;
+- the project's checks pass: floorplan (52.5% placed, 55.1% routed, not
+  judged), SLVT 4.6% of 1,026,374 cells, scan shift of all 22,176 scan
+  flops, four-state reset.
+
+``runs/signoff.csv`` was renewed by that run's ``--record`` for revision B.

@@ -110,7 +110,8 @@ sign-off there. The row "revision B" below it is revision B's ECO stage of
 markers and 5 routing violations in its DRC column, run record "Revision B
 ECO on the seventh pass's database". The second row "revision B" is the stage of
 0434d4f, which routes the whole database as the timing ECO does, on the
-same database; its DRC column is the router's count.
+same database; its DRC column is sign-off's, which passed revision B
+there (``SIGNOFF PASS lonavala_vtx_revb``).
 The row "late leaves" is the tree stage of 0f2716a, with branches for the
 late register leaves, on that pass's placement on 3 threads, in the same
 record.

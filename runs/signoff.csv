@@ -31,8 +31,8 @@ lonavala_vtx_revb,exceptions,21
 lonavala_vtx_revb,hold_slack_ns,0.010009
 lonavala_vtx_revb,max_delays_ns,16.111
 lonavala_vtx_revb,period_ns,1.111
-lonavala_vtx_revb,power_mw,122.838
-lonavala_vtx_revb,setup_slack_ns,0.011734
+lonavala_vtx_revb,power_mw,122.84
+lonavala_vtx_revb,setup_slack_ns,0.014219
 lonavala_vtx_revb,synth_cells,106983
 lonavala_vtx_revb,timed_endpoints,95146
-lonavala_vtx_revb,wire_length_um,1.44228e+06
+lonavala_vtx_revb,wire_length_um,1.44227e+06

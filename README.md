@@ -10,9 +10,8 @@ the engine and writes its queue contexts and inflight chains to host memory,
 and a restore reads them back. The block is `lonavala_vtx`, built flat in ASAP7
 at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
 checksum offload cut through the reorder buffer, is one AND2 gate added to
-revision A's routed database by `eco/revision_b.tcl`. Revision A is signed
-off; revision B passes every sign-off check but the spacing of its ECO's
-routing (see Targets and results).
+revision A's routed database by `eco/revision_b.tcl`. Both revisions are
+signed off (see Targets and results); release 1.0 is not yet marked.
 
 ![Revision A placed (third pass): the four ROBs flush south with channel A, the centre gap with META0 and META1, and channel B between them, TAGRF to their east, CTX0 and CTX1 in the north-west and DCACHE and INFL in the north-east; pins on the south, west and north edges](runs/place-third-2026-12-23.png)
 
@@ -39,32 +38,30 @@ on a clean clone of commit 925e12f (run record "Release run of the seventh
 pass" in `runs/`) printed `SIGNOFF PASS lonavala_vtx: 28 passed` for the
 database of the seventh full pass, and the project's floorplan, SLVT,
 scan-shift, four-state reset and clock-report checks passed on it.
-Revision B is not signed off: the same run printed `SIGNOFF FAIL
-lonavala_vtx_revb (not signed off): 27 passed; failed: routing, drc` for
-the database of the ECO stage of 2f88685, with two M3 corner spacings (drc)
-and five corner-spacing violations (routing), each between a net that the
-ECO routed and one that it held as a special-wire copy; everything else of
-revision B passed there. The stage of 0434d4f routes as the timing ECO
-does and ends with 0 router violations, setup +14.22 ps and hold +11.82 ps
-on its own extraction (run record "Revision B ECO on the seventh pass's
-database"); its sign-off run had not ended when this README was written,
-so `signoff/pending` has no rows and the revision B column below gives
-the release run's figures. SRAM timing and power rest on the kit's
-typical-only fakeram views, so those figures are estimates. Every figure
-below comes from that run unless it says otherwise.
+Revision B is signed off on the ECO stage of 0434d4f: on a clean clone of
+that commit, `make signoff`'s revision B steps, run by hand on the same
+revision A database, printed `SIGNOFF PASS lonavala_vtx_revb: 29 passed`,
+and the project's checks passed on its database (run record "Revision B
+ECO on the seventh pass's database"). In the release run the stage of
+2f88685 had failed drc and routing on five corner spacings between the
+nets it routed and the wires it held as special-wire copies; 0434d4f
+routes as the timing ECO does. `signoff/pending` has no rows. SRAM timing
+and power rest on the kit's typical-only fakeram views, so those figures
+are estimates. The revision A column comes from the release run of
+925e12f and the revision B column from the run of 0434d4f.
 
 | target | specification | revision A | revision B | state |
 |---|---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup +14.2 ps at SS (+177.8 TT, +247.0 FF) | +11.7 ps at SS, through the new gate into ROB1's address | met |
-| hold | 8 ps at SS and FF | +14.5 ps at SS, +16.0 at TT, +10.0 at FF | the same | met |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup +14.2 ps at SS (+177.8 TT, +247.0 FF) | +14.2 ps at SS (+177.9 TT, +245.9 FF) | met |
+| hold | 8 ps at SS and FF | +14.5 ps at SS, +16.0 at TT, +10.0 at FF | +14.1, +16.2, +10.0 ps | met |
 | ring clock | 10 ns, asynchronous | setup and hold met; crossings pass 6 of 6 | the same | met |
 | port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns; port registers within 55.55 ps of the mean | met in `func`; port registers within 35.3, 26.0 and 20.8 ps at SS, TT and FF (0 of 1,021 over) | the same | met |
 | clock slew | 60 ps at TT on register clock pins | 29.1 ps, 0 of 22,186 pins over | the same | met |
 | signal slew | Liberty's 320 ps | 289.1 ps at SS, 0 pins over at any corner | the same | met |
 | SLVT share | at most 28% of cells | 4.6% of 1,026,376 cells (fill counted) | 4.6% | met |
 | utilization | 52% in a 2:1 rectangle, on the placed design | 52.5% placed, 55.1% routed (not judged); die 362.88 x 181.44 um | the same | met |
-| signal layers | M1 to M7 | M2 to M7; routing check 0 violations, 0 shorts, 0 opens | 5 corner-spacing violations (4 on M3, 1 on M4) | A met, B open |
-| DRC, LVS | no class of error beyond a stock block's | drc (258 rules) and lvs pass | lvs passes; drc finds 2 M3 corner spacings (M3.S.6) | A met, B open |
+| signal layers | M1 to M7 | M2 to M7; routing check 0 violations, 0 shorts, 0 opens | the same | met |
+| DRC, LVS | no class of error beyond a stock block's | drc (258 rules) and lvs pass | the same | met |
 | cells | about 50,000 (planned size corrected to 100,000 in the limits) | 107,979 synthesized | 1 cell added, 0 moved (at most 150 and 300) | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | 1000 | met |
 | cycles a 64-byte packet | at most 4.0 | 3.81 | 3.81 | met |
@@ -112,22 +109,18 @@ Closed, as of the commit that carries this README:
   report, read with sign-off's parasitics, gives sign-off's own port-register
   and clock-slew figures on it;
 - revision B's specification, interface and integration notes, reference
-  model, bench and function sign-off, and its ECO's frozen, goals (1 cell
-  added, 0 moved, cut-through 10 cycles), equiv, lvs, slack, clocks and
-  electrical checks in the release run.
+  model, bench and ECO, and its sign-off: `SIGNOFF PASS lonavala_vtx_revb`
+  on the stage of 0434d4f (1 cell added, 0 moved, cut-through 10 cycles),
+  with the project's checks passing on its database.
 
 Open:
 
-- revision B's layout: in the release run sign-off's drc found 2 M3 corner
-  spacings and its routing check 5 corner-spacing violations, each between
-  a net that the ECO routed and one that it held as a special-wire copy
-  (run record "Revision B ECO on the seventh pass's database"). The stage
-  of 0434d4f routes the whole database with the changed nets open, as the
-  timing ECO does, to 0 router violations; its sign-off has not been read;
-- release 1.0 is not marked, because revision B is not signed off;
+- release 1.0 is not marked: revision A passed in one `make signoff` (925e12f)
+  and revision B in its steps run by hand (0434d4f); one `make signoff`
+  of both from a clean checkout, its records and the `v1.0` tag are next;
 - `make views` has run only on a placed database;
 - review findings left open in the design review: the macro clock lead on
-  the head release (L2, which is now revision B's worst path at +11.7 ps),
+  the head release (L2; in the stage of 2f88685 it was revision B's worst path),
   the FF lead (L3), the tap nets' slew (L6), the trunk's loading (L7), the
   tree plan's findings K1 to K8 and the late-leaf branches' N1 to N13;
 - `make signoff` from an empty build takes about 5.1 hours on this machine
