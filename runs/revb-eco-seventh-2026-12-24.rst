@@ -189,6 +189,10 @@ minutes), then the clock report with that run's parasitics::
   pass; power 122.8 mW at TT, IR drop 1.13% and 1.07%;
 - the project's checks pass: floorplan (52.5% placed, 55.1% routed, not
   judged), SLVT 4.6% of 1,026,374 cells, scan shift of all 22,176 scan
-  flops, four-state reset.
+  flops, four-state reset; the clock report passes with the same figures
+  as revision A's (worst port register -35.3, -26.0 and -20.8 ps at SS, TT
+  and FF; clock slew 29.1 ps at TT).
+
+The steps ended at 01:56 after starting at 00:35, 81 minutes in all.
 
 ``runs/signoff.csv`` was renewed by that run's ``--record`` for revision B.
