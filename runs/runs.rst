@@ -130,5 +130,6 @@ with the macros on the register tree", "Clock tree with a pocket branch",
 pocket tree", "Clock tree with the macros 40 ps ahead", "Fifth full
 pass, with the macros ahead of their registers", "Sixth full pass, with
 the wide adders as prefix adders", "Seventh full pass, with branches for
-the late leaves", "Revision B ECO on the seventh pass's database" and
-"Release run of the seventh pass".
+the late leaves", "Revision B ECO on the seventh pass's database",
+"Release run of the seventh pass" and "Hand-off views of both signed-off
+databases".

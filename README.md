@@ -118,7 +118,10 @@ Open:
 - release 1.0 is not marked: revision A passed in one `make signoff` (925e12f)
   and revision B in its steps run by hand (0434d4f); one `make signoff`
   of both from a clean checkout, its records and the `v1.0` tag are next;
-- `make views` has run only on a placed database;
+- `make views`' two commands ran by hand on both signed-off databases
+  (run record "Hand-off views of both signed-off databases"); the timing
+  models' sessions, without the port drivers, read an input hold of -14.6 ps
+  at SS whose paths were not read;
 - review findings left open in the design review: the macro clock lead on
   the head release (L2; in the stage of 2f88685 it was revision B's worst path),
   the FF lead (L3), the tap nets' slew (L6), the trunk's loading (L7), the
