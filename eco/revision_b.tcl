@@ -1,25 +1,13 @@
 # Lonavala-VTX revision B on revision A's routed database
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source $root/flow/corners.tcl
+source $root/flow/routed.tcl
 set eco_build [file normalize [expr {[info exists ::env(REVB_BUILD)] ? $::env(REVB_BUILD) : "$root/build/revb-eco"}]]
 file mkdir $eco_build
 
 # Read revision A's final database at both corners, with the ECO stage's
 # extraction, which has the same routes
-read_corners
-read_db $build/6_final.odb
-set ::scan_pins_free 1
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
-set_flow_rc
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $clock_min_routing_layer-$max_routing_layer
-set_dont_use $dont_use
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_eco.spef
-}
+read_routed $build/6_final.odb $build/5_eco.spef
 set block [ord::get_db_block]
 
 # Netlist walks
@@ -89,13 +77,7 @@ puts "revb: the head release takes head_at_start on [$start_gate getName]/$start
 
 # Report timing through the head release before the change
 set report $eco_build/revb_timing.rpt
-set stream [open $report w]
-puts $stream "revision A, extracted routes"
-close $stream
-report_tns >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
+report_heading $report "revision A, extracted routes" w
 report_checks -through [$start_gate getName]/$start_output -path_delay max -corner slow -format end -group_path_count 5 >> $report
 report_checks -through [$start_gate getName]/$start_output -path_delay min -corner fast -format end -group_path_count 5 >> $report
 report_checks -through [$start_gate getName]/$start_output -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $report
@@ -240,68 +222,19 @@ foreach line $swapped {
 # seen in revision A's own ECO). A clock net keeps its wire, because the
 # clock tree is frozen: in the stage's run on the seventh pass's database a
 # neighbour's clock leaf was routed again and came out with a corner-spacing
-# violation against a held wire.
-set touched {}
-proc is_clock_net {net} {
-  if {[$net getSigType] eq "CLOCK"} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-proc touch {inst} {
-  global touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![is_clock_net $net]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-proc touch_row_neighbours {inst} {
-  global block
-  set box [$inst getBBox]
-  set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-  set count 0
-  foreach other [$block getInsts] {
-    set edge [$other getBBox]
-    if {$other eq $inst || [[$other getMaster] isBlock] || [$edge yMin] != [$box yMin]} continue
-    if {[$edge xMax] >= [$box xMin] - $reach && [$edge xMin] <= [$box xMax] + $reach} {
-      touch $other
-      incr count
-    }
-  }
-  return $count
-}
-touch $new
-set neighbours [touch_row_neighbours $new]
-
-# Take the cells whose pins lost their access points in an earlier attempt
-# as changed ones, as the timing ECO does
+# violation against a held wire. The cells whose pins lost their access
+# points in an earlier attempt count as changed ones, as in the timing ECO.
 set access_file $eco_build/revb_access.txt
-if {[file exists $access_file]} {
-  set stream [open $access_file]
-  set stopped [lsort -unique [split [string trim [read $stream]] \n]]
-  close $stream
-  foreach pin $stopped {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "revb: no cell for $pin"
-    }
-    touch $inst
-    incr neighbours [touch_row_neighbours $inst]
-  }
-  puts "revb: [llength $stopped] pins that lost their access points before: $stopped"
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+index_rows
+set neighbours 0
+foreach inst [concat [list $new] [access_file_cells $access_file revb]] {
+  touch_nets $inst 1
+  foreach other [row_neighbours $inst] {
+    touch_nets $other 1
+    incr neighbours
   }
 }
+destroy_touched_wires
 puts "revb: $neighbours cells beside the changed ones, [dict size $touched] nets to route again:\
   [lsort [dict keys $touched]]"
 write_db $eco_build/revb_placed.odb
@@ -313,34 +246,13 @@ write_db $eco_build/revb_placed.odb
 # corner-spacing violations between the routed nets and those copies.
 global_route -end_incremental -resistance_aware
 set_thread_count $threads
-set route_log $eco_build/revb_route.log
-utl::teeFileBegin $route_log
-set failed [catch {detailed_route -output_drc $eco_build/revb_drc.rpt -verbose 1} message]
-utl::teeFileEnd
-if {$failed} {
-  set stream [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  set stream [open $access_file a]
-  foreach {line pin} $pins {
-    puts $stream $pin
-  }
-  close $stream
-  error "revb: detailed route stopped: $message"
-}
+detailed_route_noting_access $eco_build/revb_route.log $eco_build/revb_drc.rpt $access_file revb
 
 global_connect
 check_antennas
 
 # Fill every row again, as in the final stage
-set fillers {}
-foreach vt $vt_tags {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-check_placement
-global_connect
-check_supplies
+fill_rows
 
 # Count the disturbance against revision A, fillers aside
 set added {}
@@ -365,36 +277,14 @@ puts "revb: [llength $added] cells added ($added), [llength $removed] removed ($
   [llength $resized] resized, [llength $moved] moved ($moved)"
 
 # Write the database, DEF, netlist and GDS
-write_db $eco_build/6_final.odb
-write_def $eco_build/6_final.def
-write_verilog $eco_build/6_final.v
-puts "revb: wrote $eco_build/6_final.odb, .def and .v"
-
-# Stream with revision A's copy of the KLayout technology, whose LEF paths
-# are absolute
-set cell_gds [lmap vt $vt_tags {string cat $platform/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
-set ::env(GDS_ALLOW_EMPTY) {fake.*}
-exec klayout -zz -rd design_name=$design -rd in_def=$eco_build/6_final.def \
-  -rd in_files=[join $cell_gds " "] -rd seal_file= -rd layer_map= \
-  -rd out_file=$eco_build/6_final.gds -rd tech_file=$build/klayout.lyt \
-  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+write_layout $eco_build revb
+stream_gds $eco_build/6_final.def $eco_build/6_final.gds
 puts "revb: wrote $eco_build/6_final.gds"
 
 # Report timing on the new routes, extracted after the database is written,
 # because extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_build/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco_build/6_final.spef
-}
-set stream [open $report a]
-puts $stream "revision B, extracted routes"
-close $stream
-report_tns >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
+extract_routes $eco_build/6_final.spef
+report_heading $report "revision B, extracted routes"
 report_checks -through $cut_through/Y -path_delay max -corner slow -format end -group_path_count 5 >> $report
 report_checks -through $cut_through/Y -path_delay min -corner fast -format end -group_path_count 5 >> $report
 report_checks -through $cut_through/Y -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $report

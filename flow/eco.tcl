@@ -2,39 +2,18 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $root/flow/corners.tcl
 source $root/flow/hold_census.tcl
+source $root/flow/routed.tcl
 
 # Read the routed design at both corners: the route stage's in the first
 # round, the previous round's after that
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set start [expr {$round == 1 ? "5_route" : "5_eco"}]
-read_corners
-read_db $build/$start.odb
-set ::scan_pins_free 1
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
-set_flow_rc
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $clock_min_routing_layer-$max_routing_layer
-set_dont_use $dont_use
+read_routed $build/$start.odb $build/$start.spef
 set block [ord::get_db_block]
-
-# Load the route stage's extraction at both corners. Extracting here would
-# drop the router's patches from the database that this stage writes.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/$start.spef
-}
 
 # Report timing on the extracted routes
 set report $build/5_eco_timing.rpt
-set stream [open $report [expr {$round == 1 ? "w" : "a"}]]
-puts $stream "round $round, before repair, extracted routes"
-close $stream
-report_tns >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
+report_heading $report "round $round, before repair, extracted routes" [expr {$round == 1 ? "w" : "a"}]
 report_check_types -max_slew -max_capacitance -violators >> $report
 puts [exec cat $report]
 
@@ -79,7 +58,6 @@ check_placement
 # nets the ECO had not touched (u_reorder.g_slot[33].info[9]), beside a new
 # cell; ``signoff help closing`` (ECOs) describes the same stop, mended by
 # taking those nets' wires too.
-set touched {}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -87,64 +65,23 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   lappend changed $inst
 }
-proc eco_touch {inst} {
-  global touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-set neighbours {}
-# Note the cells in the same row within half a micron of a cell
-proc note_row_neighbours {inst} {
-  global rows reach neighbours
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} return
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry low high other
-    if {$other ne $inst && $high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
-      dict set neighbours [$other getName] $other
-    }
-  }
-}
-foreach inst $changed {
-  eco_touch $inst
-  note_row_neighbours $inst
-}
 # Take the cells whose pins lost their access points in an earlier attempt
 # as changed ones. In the fourth full pass the router stopped so on the scan
 # input of u_assembler.insert_data[177], a flop that the repair had not
 # touched, in its second optimization iteration.
 set access_file $build/5_eco_access.txt
-if {[file exists $access_file]} {
-  set stream [open $access_file]
-  set stopped [lsort -unique [split [string trim [read $stream]] \n]]
-  close $stream
-  foreach pin $stopped {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "eco: no cell for $pin" }
-    eco_touch $inst
-    note_row_neighbours $inst
+index_rows
+set neighbours {}
+foreach inst [concat $changed [access_file_cells $access_file eco]] {
+  touch_nets $inst
+  foreach other [row_neighbours $inst] {
+    dict set neighbours [$other getName] $other
   }
-  puts "eco: [llength $stopped] pins that lost their access points before: $stopped"
 }
 dict for {name other} $neighbours {
-  eco_touch $other
+  touch_nets $other
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+destroy_touched_wires
 puts "eco: [llength $changed] cells new, resized or moved, [dict size $neighbours] cells beside them,\
   [dict size $touched] nets to route again"
 
@@ -153,43 +90,15 @@ global_route -end_incremental -resistance_aware
 global_connect
 set_thread_count $threads
 
-# Note the pins of a DRT-1231 stop for the next attempt, which takes the
-# wires off their cells' nets and their neighbours' from the start. Routing
-# again in the same session after the stop left 2,430 violations that no
-# later iteration cleared, in the fourth full pass.
-set route_log $build/5_eco_route_$round.log
-utl::teeFileBegin $route_log
-set failed [catch {detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1} message]
-utl::teeFileEnd
-if {$failed} {
-  set stream [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  set stream [open $access_file a]
-  foreach {line pin} $pins {
-    puts $stream $pin
-  }
-  close $stream
-  error "eco: detailed route stopped: $message"
-}
+# A stop on DRT-1231 names its pins in the access file for the next attempt
+detailed_route_noting_access $build/5_eco_route_$round.log $build/5_eco_drc.rpt $access_file eco
 check_antennas
 write_db $build/5_eco.odb
 puts "eco: wrote $build/5_eco.odb"
 
 # Report timing on the new routes, extracted after the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_eco.spef
-}
-set stream [open $report a]
-puts $stream "round $round, after repair, extracted routes"
-close $stream
-report_tns >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
+extract_routes $build/5_eco.spef
+report_heading $report "round $round, after repair, extracted routes"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report

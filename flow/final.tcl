@@ -1,26 +1,12 @@
 # Lonavala-VTX fill and stream-out
 source [file join [file dirname [info script]] settings.tcl]
+source $root/flow/routed.tcl
 
 read_db $build/5_eco.odb
 
-# Fill every row. The placer fills beside each cell with a filler of that
-# cell's threshold, so every threshold needs its own (DPL-0050 without).
-# Decap cells are left out, because placed after routing they can break
-# spacing to the wires.
-set fillers {}
-foreach vt $vt_tags {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-check_placement
-global_connect
-check_supplies
-
-# Write the database, DEF and netlist
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-puts "final: wrote $build/6_final.odb, .def and .v"
+# Fill every row, and write the database, DEF and netlist
+fill_rows
+write_layout $build final
 
 # Copy the platform's KLayout technology with absolute LEF paths. Its paths
 # count from the DEF's folder, and a LEF that is not found costs the GDS its
@@ -41,13 +27,8 @@ set stream [open $build/klayout.lyt w]
 puts -nonewline $stream $technology
 close $stream
 
-# Stream the DEF with the cells' GDS. The SRAM models have no layout.
-set cell_gds [lmap vt $vt_tags {string cat $platform/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
-set ::env(GDS_ALLOW_EMPTY) {fake.*}
-exec klayout -zz -rd design_name=$design -rd in_def=$build/6_final.def \
-  -rd in_files=[join $cell_gds " "] -rd seal_file= -rd layer_map= \
-  -rd out_file=$build/6_final.gds -rd tech_file=$build/klayout.lyt \
-  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+# Stream the DEF with the cells' GDS
+stream_gds $build/6_final.def $build/6_final.gds
 puts "final: wrote $build/6_final.gds"
 
 # Draw the routed layout without its supply straps, which hide the signal

@@ -72,7 +72,7 @@ def stages(build, eco):
         },
         "eco": {
             "inputs": [build / "5_route.odb", build / "5_route.spef", ROOT / "flow" / "eco.tcl",
-                       ROOT / "flow" / "corners.tcl",
+                       ROOT / "flow" / "routed.tcl", ROOT / "flow" / "corners.tcl",
                        ROOT / "flow" / "hold_census.tcl"] + settings + sdc,
             "outputs": [build / "5_eco.odb", build / "5_eco.spef"],
             "command": openroad("eco.tcl"),
@@ -83,7 +83,7 @@ def stages(build, eco):
             "retry": build / "5_eco_access.txt",
         },
         "final": {
-            "inputs": [build / "5_eco.odb", ROOT / "flow" / "final.tcl"]
+            "inputs": [build / "5_eco.odb", ROOT / "flow" / "final.tcl", ROOT / "flow" / "routed.tcl"]
                       + settings,
             "outputs": [build / "6_final.odb", build / "6_final.def", build / "6_final.v", build / "6_final.gds",
                         build / "6_final.png"],
@@ -99,7 +99,8 @@ def stages(build, eco):
         },
         "revb": {
             "inputs": [build / "6_final.odb", build / "5_eco.spef", build / "klayout.lyt",
-                       ROOT / "eco" / "revision_b.tcl", ROOT / "flow" / "corners.tcl"] + settings + sdc,
+                       ROOT / "eco" / "revision_b.tcl", ROOT / "flow" / "routed.tcl", ROOT / "flow" / "corners.tcl"]
+                      + settings + sdc,
             "outputs": [eco / "6_final.odb", eco / "6_final.def", eco / "6_final.v", eco / "6_final.gds",
                         eco / "6_final.spef"],
             "command": openroad("revision_b.tcl", "eco"),
