@@ -39,6 +39,19 @@ read_constraints $constraints
 set_propagated_clock [all_clocks]
 puts "views: $design at $corner in mode $mode, worst setup [sta::worst_slack -max] ps, worst hold [sta::worst_slack -min] ps"
 
+# Keep the worst endpoints of the session, and the worst path in full, so
+# that the figure above can be traced to its paths. Without the driving
+# cells, an input's hold is read with no driver's delay on the input and
+# none on the clock port, so the models' sessions read it worse than the
+# constraints sessions do.
+set timing $views/$design.$corner.$mode.$kind.timing.rpt
+file delete $timing
+foreach delay {max min} {
+  report_checks -path_delay $delay -group_path_count 10 -format end >> $timing
+  report_checks -path_delay $delay -digits 1 >> $timing
+}
+puts "views: wrote $timing"
+
 # Write the corner's timing model
 if {$kind eq "model"} {
   file delete $constraints

@@ -34,4 +34,10 @@ for name in lonavala_vtx.SS.lib lonavala_vtx.TT.lib lonavala_vtx.FF.lib lonavala
             lonavala_vtx.TT.spef lonavala_vtx.FF.spef lonavala_vtx.gds; do
   [[ -s $out/$name ]] || { echo "views: $out/$name is missing"; exit 1; }
 done
+for corner in SS TT FF; do
+  [[ -s $out/lonavala_vtx.$corner.func.model.timing.rpt ]] || { echo "views: the $corner model session wrote no timing report"; exit 1; }
+done
+for mode in func shift; do
+  [[ -s $out/lonavala_vtx.SS.$mode.constraints.timing.rpt ]] || { echo "views: the $mode constraints session wrote no timing report"; exit 1; }
+done
 echo "views: every view of $source_folder is in $out"
