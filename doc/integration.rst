@@ -181,7 +181,15 @@ with several corners loaded the fast model takes the slow clock-to-output and
 hides hold misses at the tile. The models are written from the ``func``
 constraints without their ``set_driving_cell`` lines, so that no arc carries
 the block's assumed port driver, and the tile's own drivers add their delay
-in the tile's timing. The platform has one extraction rule set, and sign-off
+in the tile's timing. Read so, the models' worst hold is an input's:
+``dma_rd_cpl_data[16]`` into ``u_completion.port_data[16]``, -14.6 ps at SS
+for revision A (-16.8 ps for revision B), where revision A's same path with
+the SDC's drivers reads +46.7 ps (run record "Hand-off views of both
+signed-off databases"). The models' hold arcs on the completion data are thus
+a requirement on the tile's drivers and wires into those ports, which the
+drivers that the constraints assume meet on revision A with 46.7 ps to spare. Each session's worst
+paths are in ``lonavala_vtx.CORNER.MODE.KIND.timing.rpt`` beside the views.
+The platform has one extraction rule set, and sign-off
 reads it at every corner, so the three SPEF files are one extraction. The
 written SDC names the register nearest the mean clock arrival as the
 reference pin of each port delay, so the tile's timing counts the budgets

@@ -56,6 +56,8 @@ seventh, clone  63baf06      eco        -            +14.22    0         +11.81 
 release         925e12f      signoff    -            +14.22    0         +10.01     -         0         17,986
 revision B      2f88685      eco B      +1 -0        +11.73    0         +11.81     -         7         -
 revision B      0434d4f      eco B      +1 -0        +14.22    0         +11.82     -         0         -
+release 1.0     bb958d2      signoff    -            +14.22    0         +10.01     -         0         17,986
+release 1.0 B   bb958d2      signoff B  +1 -0        +14.22    0         +10.01     -         0         17,986
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -112,6 +114,11 @@ ECO on the seventh pass's database". The second row "revision B" is the stage of
 0434d4f, which routes the whole database as the timing ECO does, on the
 same database; its DRC column is sign-off's, which passed revision B
 there (``SIGNOFF PASS lonavala_vtx_revb``).
+The rows "release 1.0" are sign-off's ``slack`` check for revision A and
+revision B in one ``make signoff`` on a clean clone of bb958d2, with the
+worst hold over all corners (FF), the drc markers and the cell area, run
+record "Release 1.0 run"; both revisions passed sign-off there, on databases
+the same to the byte as the seventh pass's and revision B's stage of 0434d4f.
 The row "late leaves" is the tree stage of 0f2716a, with branches for the
 late register leaves, on that pass's placement on 3 threads, in the same
 record.
@@ -131,5 +138,5 @@ pocket tree", "Clock tree with the macros 40 ps ahead", "Fifth full
 pass, with the macros ahead of their registers", "Sixth full pass, with
 the wide adders as prefix adders", "Seventh full pass, with branches for
 the late leaves", "Revision B ECO on the seventh pass's database",
-"Release run of the seventh pass" and "Hand-off views of both signed-off
-databases".
+"Release run of the seventh pass", "Hand-off views of both signed-off
+databases" and "Release 1.0 run".

@@ -11,7 +11,8 @@ and a restore reads them back. The block is `lonavala_vtx`, built flat in ASAP7
 at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
 checksum offload cut through the reorder buffer, is one AND2 gate added to
 revision A's routed database by `eco/revision_b.tcl`. Both revisions are
-signed off (see Targets and results); release 1.0 is not yet marked.
+signed off in one `make signoff`, and release 1.0 (tag `v1.0`) is marked
+(see Release 1.0).
 
 ![Revision A placed (third pass): the four ROBs flush south with channel A, the centre gap with META0 and META1, and channel B between them, TAGRF to their east, CTX0 and CTX1 in the north-west and DCACHE and INFL in the north-east; pins on the south, west and north edges](runs/place-third-2026-12-23.png)
 
@@ -20,6 +21,28 @@ e45c88d), drawn by the flow's report stage without the supply straps; the
 macros, channels and pin edges have not moved since. The signed-off layout
 of the seventh pass is in the run record "Seventh full pass, with branches
 for the late leaves" (`runs/final-seventh-2026-12-24.png`).
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`. Its figures come from one
+`JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=2 make signoff` on a clean clone of
+commit bb958d2, with the build folder of the seventh pass (run record
+"Release 1.0 run" in `runs/`):
+
+    SIGNOFF PASS lonavala_vtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lonavala_vtx_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    make signoff: every step passed
+
+The run rebuilt the ECO, final and revision B stages, whose scripts
+bb958d2 had changed (shared procedures in `flow/routed.tcl`); all three
+databases came out the same to the byte as before, and the stages before
+them were up to date by their content digests. The project's checks and
+clock report passed on both databases, and `runs/signoff.csv` was written
+by `--record` with the same content as committed. `make views` then wrote
+both revisions' hand-off views on a clean clone of e784e31 (run record
+"Hand-off views of both signed-off databases"). The tagged commit differs
+from bb958d2 only in `flow/views.tcl`, `scripts/write_views.sh`, the
+documents and the run records; no flow stage or sign-off input differs.
 
 ## RTL freeze
 
@@ -33,22 +56,18 @@ change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Revision A is signed off: `JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=2 make signoff`
-on a clean clone of commit 925e12f (run record "Release run of the seventh
-pass" in `runs/`) printed `SIGNOFF PASS lonavala_vtx: 28 passed` for the
-database of the seventh full pass, and the project's floorplan, SLVT,
-scan-shift, four-state reset and clock-report checks passed on it.
-Revision B is signed off on the ECO stage of 0434d4f: on a clean clone of
-that commit, `make signoff`'s revision B steps, run by hand on the same
-revision A database, printed `SIGNOFF PASS lonavala_vtx_revb: 29 passed`,
-and the project's checks passed on its database (run record "Revision B
-ECO on the seventh pass's database"). In the release run the stage of
-2f88685 had failed drc and routing on five corner spacings between the
-nets it routed and the wires it held as special-wire copies; 0434d4f
-routes as the timing ECO does. `signoff/pending` has no rows. SRAM timing
-and power rest on the kit's typical-only fakeram views, so those figures
-are estimates. The revision A column comes from the release run of
-925e12f and the revision B column from the run of 0434d4f.
+Both revisions are signed off: `JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=2 make
+signoff` on a clean clone of commit bb958d2 (run record "Release 1.0 run"
+in `runs/`) printed `SIGNOFF PASS lonavala_vtx: 28 passed` for the
+database of the seventh full pass and `SIGNOFF PASS lonavala_vtx_revb: 29
+passed` for revision B's ECO on it, and the project's floorplan, SLVT,
+scan-shift, four-state reset and clock-report checks passed on both. The
+same databases had passed before, revision A in the release run of 925e12f
+and revision B on the stage of 0434d4f (run records "Release run of the
+seventh pass" and "Revision B ECO on the seventh pass's database"), with
+the same figures. `signoff/pending` has no rows. SRAM timing and power rest
+on the kit's typical-only fakeram views, so those figures are estimates.
+Both columns come from the run of bb958d2.
 
 | target | specification | revision A | revision B | state |
 |---|---|---|---|---|
@@ -104,32 +123,38 @@ Closed, as of the commit that carries this README:
   resistance-aware global routing, detailed routing, a timing ECO in
   rounds on its own extraction (two in the release run), fill and
   stream-out;
-- revision A's sign-off: `SIGNOFF PASS lonavala_vtx` in the release run of
-  925e12f, with the project's checks passing on its database; the clock
-  report, read with sign-off's parasitics, gives sign-off's own port-register
-  and clock-slew figures on it;
+- revision A's sign-off: `SIGNOFF PASS lonavala_vtx`, with the project's
+  checks passing on its database; the clock report, read with sign-off's
+  parasitics, gives sign-off's own port-register and clock-slew figures on it;
 - revision B's specification, interface and integration notes, reference
   model, bench and ECO, and its sign-off: `SIGNOFF PASS lonavala_vtx_revb`
-  on the stage of 0434d4f (1 cell added, 0 moved, cut-through 10 cycles),
-  with the project's checks passing on its database.
+  (1 cell added, 0 moved, cut-through 10 cycles), with the project's checks
+  passing on its database;
+- release 1.0: both sign-offs in one `make signoff` on a clean clone of
+  bb958d2, and `make views` for both revisions on a clean clone of e784e31
+  (tag `v1.0`).
 
 Open:
 
-- release 1.0 is not marked: revision A passed in one `make signoff` (925e12f)
-  and revision B in its steps run by hand (0434d4f); one `make signoff`
-  of both from a clean checkout, its records and the `v1.0` tag are next;
-- `make views`' two commands ran by hand on both signed-off databases
-  (run record "Hand-off views of both signed-off databases"); the timing
-  models' sessions, without the port drivers, read an input hold of -14.6 ps
-  at SS whose paths were not read;
+- the timing models, written without the port drivers, carry a hold
+  requirement on the completion data inputs (their sessions read -14.6 ps
+  at SS on `dma_rd_cpl_data[16]`, +46.7 ps with the drivers); the tile has
+  to meet it, and a model's arcs have not been compared with the tile's
+  flat timing;
+- the route stage's reading of its database (`flow/route.tcl`) repeats
+  `read_routed` in `flow/routed.tcl`, and the late-leaf step of
+  `flow/cts.tcl` repeats the pocket step's code: changing either script
+  reruns the clock trees or routing and every stage after them (about 3 to
+  4.5 hours), so neither was changed for release 1.0;
 - review findings left open in the design review: the macro clock lead on
   the head release (L2; in the stage of 2f88685 it was revision B's worst path),
   the FF lead (L3), the tap nets' slew (L6), the trunk's loading (L7), the
   tree plan's findings K1 to K8 and the late-leaf branches' N1 to N13;
-- `make signoff` from an empty build takes about 5.1 hours on this machine
-  (run record "Release run of the seventh pass", Time), a little over the
-  5 hours aimed at; the route stage's repair phase takes about 30 minutes
-  before detailed routing, and the ECO's rounds 72 minutes;
+- `make signoff` from an empty build takes about 5.0 hours on this machine
+  as a sum of stage times (run record "Release 1.0 run", Time), not as one
+  run from an empty build; the route stage's repair phase
+  takes about 30 minutes before detailed routing, and the ECO's rounds 68
+  minutes;
 - the ECO's detailed route stops once or more a pass with DRT-1231 on a
   scan-enable pin, and `scripts/flow.py` starts the round again with that
   cell's nets open, at the cost of an attempt;
@@ -145,7 +170,7 @@ Open:
 | `make report` | placed timing, congestion and the layout picture |
 | `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (about 3.2 hours on 12 threads in the sixth and seventh passes, with two ECO rounds; up to 29 GB in detailed routing) |
 | `make signoff` | `make final` and `make revb-eco`, then the whole `signoff run` of both revisions side by side (with `--record`), the project's checks and the clock report on both routed databases; it fails if any step fails. `ECO_ROUNDS` bounds the timing ECO's rounds (default 3) |
-| `make views` | the hand-off views of both revisions from their routed databases into `build/views/` (GDS, LEF abstract, netlist, Liberty models at SS, TT and FF a corner a session, SPEF, the SDC of each mode); nothing it writes is committed |
+| `make views` | the hand-off views of both revisions from their routed databases into `build/views/` (GDS, LEF abstract, netlist, Liberty models at SS, TT and FF a corner a session, SPEF, the SDC of each mode, and each session's timing report); nothing it writes is committed (4.5 minutes with the flow cached, on a clean clone of e784e31) |
 | `make revb-rtl`, `make revb-function` | revision B's RTL and bench, patched into `build/revb/`, and its function sign-off |
 | `make revb-eco`, `make signoff-revb` | revision B's synthesis and ECO stage on `build/flow`'s routed database, and its whole `signoff run` alone |
 | `make lint`, `make unit` | Verilator lint of the whole RTL, and the unit benches in `tests/unit/` |
