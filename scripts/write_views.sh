@@ -28,16 +28,11 @@ done
 grep -h "^views:" "$out"/views_*.log || true
 [[ $failed == 0 ]] || { echo "views: a session failed, see $out/views_*.log"; exit 1; }
 
-# Check that every view is there
+# Check that every view and every session's timing report is there
 for name in lonavala_vtx.SS.lib lonavala_vtx.TT.lib lonavala_vtx.FF.lib lonavala_vtx.func.sdc \
             lonavala_vtx.shift.sdc lonavala_vtx.lef lonavala_vtx.v lonavala_vtx.SS.spef \
-            lonavala_vtx.TT.spef lonavala_vtx.FF.spef lonavala_vtx.gds; do
+            lonavala_vtx.TT.spef lonavala_vtx.FF.spef lonavala_vtx.gds \
+            lonavala_vtx.{SS,TT,FF}.func.model.timing.rpt lonavala_vtx.SS.{func,shift}.constraints.timing.rpt; do
   [[ -s $out/$name ]] || { echo "views: $out/$name is missing"; exit 1; }
-done
-for corner in SS TT FF; do
-  [[ -s $out/lonavala_vtx.$corner.func.model.timing.rpt ]] || { echo "views: the $corner model session wrote no timing report"; exit 1; }
-done
-for mode in func shift; do
-  [[ -s $out/lonavala_vtx.SS.$mode.constraints.timing.rpt ]] || { echo "views: the $mode constraints session wrote no timing report"; exit 1; }
 done
 echo "views: every view of $source_folder is in $out"
