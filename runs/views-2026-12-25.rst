@@ -19,7 +19,13 @@ Before e784e31 the same two commands ran by hand on the same databases
 the same timing lines.
 
 ``scripts/write_views.sh`` was seen to fail on a build folder that does
-not exist (``views: a session failed``, exit status 1).
+not exist (``views: a session failed``, exit status 1). Commit d504575
+folds the check of the sessions' timing reports into the list of views;
+``make views`` on a clean clone of it ended the same way for both
+revisions in 3.5 minutes (exit status 0), and the list's check, run alone
+on a copy of revision A's views without the TT model's report, printed
+``views: ... lonavala_vtx.TT.func.model.timing.rpt is missing`` and exit
+status 1.
 
 Each session prints the timing it read before writing::
 
