@@ -1,4 +1,4 @@
-"""Threshold-voltage share of lonavala_vtx's standard cells."""
+"""Threshold-voltage share of lonavala_vtx's logic cells."""
 # Run with: openroad -python -no_splash -exit scripts/check_vt_share.py [DESIGN.odb | DESIGN.def]
 import os
 import sys
@@ -11,6 +11,9 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 
 # Tile leakage budget of the specification
 SLVT_MOST_PERCENT = 28.0
+
+# Fillers, decaps and well taps carry no logic, whatever their flavour
+PHYSICAL_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
 
 
 def load(path):
@@ -32,23 +35,33 @@ def main():
     print(f"check_vt_share: {path}")
     tech, design = load(path)
 
-    # Count standard cells by their flavour suffix; macros have none
+    # Count logic cells by their flavour suffix; macros have none
     counts = {"L": 0, "R": 0, "SL": 0}
+    physical = {prefix: 0 for prefix in PHYSICAL_PREFIXES}
     for inst in design.getBlock().getInsts():
         name = inst.getMaster().getName()
-        flavour = name.rsplit("_", 1)[-1] if "_ASAP7_75t_" in name else None
+        if "_ASAP7_75t_" not in name:
+            continue
+        prefix = next((prefix for prefix in PHYSICAL_PREFIXES if name.startswith(prefix)), None)
+        if prefix:
+            physical[prefix] += 1
+            continue
+        flavour = name.rsplit("_", 1)[-1]
         if flavour in counts:
             counts[flavour] += 1
     total = sum(counts.values())
     if total == 0:
-        print("check_vt_share: FAIL (no standard cells found)")
+        print("check_vt_share: FAIL (no logic cells found)")
         sys.exit(1)
 
+    # Report physical cells apart
+    for prefix, count in physical.items():
+        print(f"{prefix + '*':10s} {count:7d} physical cells, not counted")
     for flavour, label in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT")):
-        print(f"{label:5s} {counts[flavour]:7d} cells {100.0 * counts[flavour] / total:5.1f}%")
+        print(f"{label:5s} {counts[flavour]:7d} logic cells {100.0 * counts[flavour] / total:5.1f}%")
     share = 100.0 * counts["SL"] / total
     passed = share <= SLVT_MOST_PERCENT
-    print(f"check_vt_share: {'PASS' if passed else 'FAIL'} (SLVT {share:.1f}% of {total} cells, at most {SLVT_MOST_PERCENT:g}%)")
+    print(f"check_vt_share: {'PASS' if passed else 'FAIL'} (SLVT {share:.1f}% of {total} logic cells, at most {SLVT_MOST_PERCENT:g}%)")
     sys.exit(0 if passed else 1)
 
 
