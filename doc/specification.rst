@@ -521,6 +521,25 @@ clock slew at a register pin   no leaf net across a   60 ps at TT
 The clock report (``scripts/clock_report.tcl``) measures these figures on the
 tree stage's database and on the routed one.
 
+Closure margin
+~~~~~~~~~~~~~~
+
+Sign-off needs setup and hold slack of 0 or more at every corner, but the
+routed block must sign off with a margin that does not depend on which build
+produced it. Two builds of the same committed flow (the release 1.0 build and
+a rebuild of the same commit from an empty build folder) reached the same
+tree-stage figures, and after detailed routing their worst extracted setup slack
+differed by 0.8 ps (-15.87 against -16.64 ps) and their worst hold slack by
+5.9 ps (-17.02 against -11.08 ps). The timing ECO stopped as soon as setup
+and hold read 0 or more, so they signed off at +14.2 and +0.1 ps. The ECO's
+extraction and sign-off's slow-corner timing agreed to 0.02 ps in both.
+
+The timing ECO therefore works to a setup target of 10 ps on its own
+extraction, which holds the larger of the two spreads (5.9 ps) with 4 ps to
+spare, and its hold repair may spend setup slack only down to that target. A
+build whose last ECO round ends short of the target says so in the ECO's log
+and its rounds file (``build/flow/5_eco_rounds.txt``).
+
 Floorplan
 ---------
 

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $flow_setup_margin -repair_tns 100 -sequence "sizeup,swap,vt_swap,buffer"
-repair_timing -hold -hold_margin 12 -setup_margin 0
+repair_timing -hold -hold_margin 12 -setup_margin $eco_setup_target
 hold_buffer_census eco
 
 # Legalize with every unchanged cell locked, so that only new and resized
@@ -104,18 +104,18 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 puts [exec cat $report]
 
-# Keep this round's result, and stop once timing meets or a round gains 1 ps
-# or less on the worse of setup and hold slack. A round that loses slack is
-# dropped and the previous round's result restored.
+# Keep this round's result, and stop once setup reaches the ECO's target
+# and hold meets, or a round gains 1 ps or less on the worse shortfall. A
+# round that loses is dropped and the previous round's result restored.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-set worse [expr {min($setup, $hold)}]
-set previous_worse Inf
+set shortfall [expr {min($setup - $eco_setup_target, $hold)}]
+set previous_shortfall Inf
 if {$round > 1} {
   set stream [open $build/5_eco_rounds.txt]
   regexp {setup (\S+) ps hold (\S+) ps} [lindex [split [string trim [read $stream]] \n] end] -> previous_setup previous_hold
   close $stream
-  set previous_worse [expr {min($previous_setup, $previous_hold)}]
+  set previous_shortfall [expr {min($previous_setup - $eco_setup_target, $previous_hold)}]
 }
 file copy -force $build/5_eco.odb $build/5_eco_round$round.odb
 file copy -force $build/5_eco.spef $build/5_eco_round$round.spef
@@ -123,20 +123,27 @@ set stream [open $build/5_eco_rounds.txt [expr {$round == 1 ? "w" : "a"}]]
 puts $stream [format "round %d setup %.2f ps hold %.2f ps" $round $setup $hold]
 close $stream
 set stop ""
-if {$setup >= 0 && $hold >= 0} {
-  set stop "timing met in round $round"
-} elseif {$round > 1 && $worse < $previous_worse} {
+if {$shortfall >= 0} {
+  set stop "setup target of $eco_setup_target ps and hold met in round $round"
+} elseif {$round > 1 && $shortfall < $previous_shortfall} {
   set previous [expr {$round - 1}]
   file copy -force $build/5_eco_round$previous.odb $build/5_eco.odb
   file copy -force $build/5_eco_round$previous.spef $build/5_eco.spef
   set stop "round $round lost slack, round $previous kept"
-} elseif {$round > 1 && $worse <= $previous_worse + 1.0} {
+  set shortfall $previous_shortfall
+} elseif {$round > 1 && $shortfall <= $previous_shortfall + 1.0} {
   set stop "round $round gained 1 ps or less"
 }
-puts "eco: round $round, setup $setup ps, hold $hold ps"
+puts "eco: round $round, setup $setup ps, hold $hold ps, target $eco_setup_target ps"
 if {$stop ne ""} {
   set stream [open $build/5_eco.stop w]
   puts $stream $stop
   close $stream
   puts "eco: $stop"
+}
+
+# Warn when the last round leaves setup under the target
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+if {$shortfall < 0 && ($stop ne "" || $round >= $rounds)} {
+  puts "eco: WARNING setup or hold short of the ECO's target by [format %.2f [expr {-$shortfall}]] ps after round $round"
 }

@@ -167,6 +167,11 @@ set clock_min_routing_layer M4
 # own branch now replaces. Sign-off keeps the specification's 33 ps.
 set flow_setup_margin 40
 
+# The ECO ends once setup on its own extraction reaches this target, which the
+# specification derives (Clocks and modes, Closure margin). Hold repair in the
+# ECO may spend setup slack only down to it.
+set eco_setup_target 10
+
 # Scan
 set scan_chains 16
 set sync_first_stage_pattern {*first_stage*}
