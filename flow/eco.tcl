@@ -105,17 +105,26 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 puts [exec cat $report]
 
 # Keep this round's result, and stop once setup reaches the ECO's target
-# and hold meets, or a round gains 1 ps or less on the worse shortfall. A
-# round that loses is dropped and the previous round's result restored.
+# and hold meets, or a round gains 1 ps or less. Rounds are compared first by
+# their sign-off violation and then by their shortfall from the target, so a
+# round that clears a hold miss by spending setup above zero counts as a
+# gain. A round that loses is dropped and the previous round's result
+# restored.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
+set violation [expr {min($setup, $hold, 0.0)}]
 set shortfall [expr {min($setup - $eco_setup_target, $hold)}]
-set previous_shortfall Inf
 if {$round > 1} {
   set stream [open $build/5_eco_rounds.txt]
   regexp {setup (\S+) ps hold (\S+) ps} [lindex [split [string trim [read $stream]] \n] end] -> previous_setup previous_hold
   close $stream
+  set previous_violation [expr {min($previous_setup, $previous_hold, 0.0)}]
   set previous_shortfall [expr {min($previous_setup - $eco_setup_target, $previous_hold)}]
+  if {$violation != $previous_violation} {
+    set gain [expr {$violation - $previous_violation}]
+  } else {
+    set gain [expr {$shortfall - $previous_shortfall}]
+  }
 }
 file copy -force $build/5_eco.odb $build/5_eco_round$round.odb
 file copy -force $build/5_eco.spef $build/5_eco_round$round.spef
@@ -125,13 +134,13 @@ close $stream
 set stop ""
 if {$shortfall >= 0} {
   set stop "setup target of $eco_setup_target ps and hold met in round $round"
-} elseif {$round > 1 && $shortfall < $previous_shortfall} {
+} elseif {$round > 1 && $gain < 0} {
   set previous [expr {$round - 1}]
   file copy -force $build/5_eco_round$previous.odb $build/5_eco.odb
   file copy -force $build/5_eco_round$previous.spef $build/5_eco.spef
   set stop "round $round lost slack, round $previous kept"
   set shortfall $previous_shortfall
-} elseif {$round > 1 && $shortfall <= $previous_shortfall + 1.0} {
+} elseif {$round > 1 && $gain <= 1.0} {
   set stop "round $round gained 1 ps or less"
 }
 puts "eco: round $round, setup $setup ps, hold $hold ps, target $eco_setup_target ps"
