@@ -618,9 +618,10 @@ set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 hold_buffer_census cts
 
-# Legalize
+# Legalize without optimize_mirroring. From the same placement, thread count
+# and machine, two clock-tree stages mirrored four hold buffers differently,
+# which changed every later stage's database and the signed-off slack.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
