@@ -251,6 +251,28 @@ queue adds one cycle, which is the margin to 10.
 Revision B releases packets without ``NEEDS_CSUM`` earlier, with its own
 reference beat for the same 10 cycles (see Revision B).
 
+Fetch to first read
+~~~~~~~~~~~~~~~~~~~
+
+When no chain waits ahead of it, the fetch hands a one-descriptor chain
+straight to the gather with the descriptor row that the walk has just read,
+instead of writing it to INFL and reading it back with its DCACHE row. The
+first data read of such a chain is valid on ``dma_rd_req_`` 10 cycles after
+the edge that takes its descriptor beat, when its descriptor read holds that
+descriptor alone. The walk starts only when the whole read is in DCACHE, which
+takes one cycle a descriptor, so each further descriptor in the read adds a
+cycle. The fetch reads up to 16 descriptors from the head and stops at the end
+of the table, and the descriptor beat is the first beat of that read. The
+count is exact in both revisions under these conditions:
+
+* No other claim, read or chain is in the fetch, and the gather holds no
+  buffer.
+* The beats of the descriptor read are taken on consecutive cycles.
+* ``dma_rd_req_ready`` is high and no freeze is pending.
+
+A chain of more descriptors, or one behind another chain, goes through INFL
+and a second DCACHE read before it reaches the gather.
+
 Checksum
 --------
 
@@ -724,8 +746,9 @@ small          back-to-back 64-byte frames, printing
                ``cycles_per_small_packet``, and the spread-queue case
                separately
 latency        first-beat latency with no packet ahead, both revisions,
-               including a separate header descriptor, and a last beat
-               that waits in a write queue (below)
+               including a separate header descriptor, a last beat that
+               waits in a write queue (below), and a lone chain's first
+               data read after its descriptor beat (Fetch to first read)
 freeze         freeze and restore in traffic, unfreeze, replay first
 reset_core     core reset alone in traffic and an access in the first cycle
                after it, and a second QUEUE_CMD written while the first
@@ -772,8 +795,8 @@ release order therefore fails the run rather than missing the queue.
 Weaknesses
 ~~~~~~~~~~
 
-Two mutants of the sign-off draw survive every run, and no test is written
-for them:
+One mutant of the sign-off draw survives every run, and no test is written
+for it:
 
 * ``u_assembler.u_meta0.read_enable`` stuck at 1. META0 is then read on every
   edge instead of only on a packet's first beat. Its read data is taken only
@@ -783,14 +806,17 @@ for them:
   output is the word that the first-beat read returned, and no input
   sequence can tell the two apart. The mutant is equivalent, although the
   prover did not decide it within its time.
-* ``finish_bypass`` stuck at 0 in ``vtx_descriptor_fetch``. The walk then
-  never hands a one-descriptor chain straight to the gather, and every chain
-  passes through INFL and a second DCACHE read. Only timing changes. A lone
-  chain's first data read leaves 4 cycles later after its descriptor beat,
-  and the bounded figures stay where they were (64-byte frames 3.80 cycles a
-  packet against 3.81, completion rate and first-beat latency unchanged). This specification sets no bound on the
-  time from a descriptor to the data read, so a test could only hold the RTL
-  to its own cycle count. The mutant is not equivalent and stays a survivor.
+
+The lone-chain case of the ``latency`` run catches ``finish_bypass`` stuck at
+0 in ``vtx_descriptor_fetch``. The walk then never hands a one-descriptor
+chain straight to the gather, and every chain passes through INFL and a second
+DCACHE read. Only timing changes, and the throughput and first-beat figures
+stay where they were (64-byte frames 3.80 cycles a packet against 3.81,
+completion rate and first-beat latency unchanged). A lone chain's first data
+read leaves 4 cycles later than Fetch to first read gives, 14 and 29 cycles
+after its descriptor beat for descriptor reads of 1 and 16 against 10 and 25
+(``+test=latency`` on the RTL of commit 688ca2d, with the mutant applied by
+hand to a copy), so the run fails.
 
 Protocol model
 ~~~~~~~~~~~~~~

@@ -93,7 +93,7 @@
    longint unsigned held_addr = 0;
    int held_tag = -1;
    longint unsigned chase_addr = 0;
-@@ -403,6 +481,7 @@
+@@ -409,6 +487,7 @@
            reads[tag].last_due = HELD;
            chaser_tag = tag;
          end
@@ -101,7 +101,7 @@
          issue_order.push_back(tag);
          outstanding_reads++;
          if (outstanding_reads > peak_outstanding_reads) begin
-@@ -428,6 +507,7 @@
+@@ -442,6 +521,7 @@
        last_cpl_cycle = cycle;
        reads[tag].sent++;
        if (reads[tag].sent == reads[tag].beats) begin
@@ -109,7 +109,7 @@
          // Offer the chaser's last beat for the edge chase_offset after this one
          if (tag == chase_tag && chaser_tag >= 0) begin
            chase_cycle = cycle;
-@@ -700,6 +780,38 @@
+@@ -714,6 +794,38 @@
    int replay_queue_ids[$];
    int replay_positions[$];
  
@@ -148,7 +148,7 @@
    function automatic void check_frame(int q, longint finish_cycle);
      queue_model queue = queues[q];
      int position;
-@@ -750,6 +862,7 @@
+@@ -764,6 +876,7 @@
          end
        end
      end
@@ -156,7 +156,7 @@
      entry.sent = 1;
      queue.next_frame = position + 1;
      frames_sent++;
-@@ -762,11 +875,25 @@
+@@ -776,11 +889,25 @@
        // The stream receiver is reset with the core and drops a cut frame
        frame_bytes.delete();
        frame_queue = -1;
@@ -182,7 +182,7 @@
      if (expect_quiet && tx_tvalid) begin
        fail("tx_tvalid while the engine is frozen");
      end
-@@ -796,6 +923,8 @@
+@@ -810,6 +937,8 @@
          check_frame(frame_queue, cycle);
          frame_bytes.delete();
          frame_queue = -1;
@@ -191,7 +191,7 @@
        end
      end
    endfunction
-@@ -1182,6 +1311,7 @@
+@@ -1196,6 +1325,7 @@
    endfunction
  
    longint chains_built = 0;
@@ -199,7 +199,7 @@
    int build_waits = 0;
  
    // Build one chain in host memory and return its head
-@@ -1213,6 +1343,10 @@
+@@ -1227,6 +1357,10 @@
        spec.descriptors = total;
      end
      split_chain(spec, total, lengths);
@@ -210,7 +210,7 @@
      if (spec.special == SPECIAL_SHORT_FIRST) begin
        // Move bytes of the first descriptor into the second
        int moved = lengths[0] - (HEADER_BYTES - 1);
-@@ -1308,6 +1442,9 @@
+@@ -1322,6 +1456,9 @@
        result.queue = q;
        result.position = queue.published;
        queue.entries.push_back(result);
@@ -220,7 +220,7 @@
        queue.published++;
      end
      announce_doorbell = doorbell;
-@@ -1415,6 +1552,8 @@
+@@ -1429,6 +1566,8 @@
        note($sformatf("%0d frames, %0d bytes, %0d completion beats, %0d reads, %0d writes, %0d doorbells",
                       frames_sent, frame_bytes_sent, cpl_beats_taken, read_requests, writes_taken,
                       doorbells_accepted));
@@ -229,7 +229,7 @@
        if (errors == 0) begin
          $display("BENCH PASS");
        end else begin
-@@ -1584,6 +1723,7 @@
+@@ -1598,6 +1737,7 @@
    localparam int KIND_MIXED = 1;
    localparam int KIND_SMALL = 2;
    localparam int KIND_RANDOM = 3;
@@ -237,7 +237,7 @@
  
    function automatic chain_spec_t pick_chain(int kind);
      chain_spec_t spec;
-@@ -1602,6 +1742,13 @@
+@@ -1616,6 +1756,13 @@
        KIND_SMALL: begin
          spec = simple_chain(64, int'(rng.below(21)), 0);
        end
@@ -251,7 +251,7 @@
        default: begin
          int size_class = int'(rng.below(10));
          int length = size_class < 4 ? rng.range(1, 128)
-@@ -1874,7 +2021,9 @@
+@@ -1888,7 +2035,9 @@
      latency = -1;
  
      specs.push_back(simple_chain(32 * first_beats - HEADER_BYTES, 0, 0));
@@ -262,7 +262,7 @@
      publish(q, specs, 0);
      first = queue.entries[queue.published - 2];
      second = queue.entries[queue.published - 1];
-@@ -2608,12 +2757,298 @@
+@@ -2665,12 +2814,298 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -561,7 +561,7 @@
      start_up();
      note($sformatf("run %s", test_name));
      case (test_name)
-@@ -2626,6 +3061,7 @@
+@@ -2683,6 +3118,7 @@
        "random": run_random();
        "chains": run_chains();
        "review": run_review();

@@ -331,6 +331,12 @@ module lonavala_vtx_tb;
   int chase_offset = 0;
   longint chase_cycle = -1;
 
+  // Descriptor beat and first data read of a lone chain, found by their address
+  longint unsigned fetch_desc_addr = 0;
+  longint unsigned fetch_data_addr = 0;
+  longint fetch_desc_cycle = -1;
+  longint fetch_data_cycle = -1;
+
   // Find what a read touches, for the access and split rules
   function automatic void check_read_request(longint unsigned addr, int length, int tag);
     longint bad;
@@ -411,6 +417,9 @@ module lonavala_vtx_tb;
       end
       read_requests++;
       last_request_cycle = cycle;
+      if (fetch_data_addr != 0 && addr == fetch_data_addr && fetch_data_cycle < 0) begin
+        fetch_data_cycle = cycle;
+      end
     end
   endfunction
 
@@ -425,6 +434,11 @@ module lonavala_vtx_tb;
       int tag = int'(dma_rd_cpl_tag);
       cpl_taken = 1;
       cpl_beats_taken++;
+      if (fetch_desc_addr != 0 && reads[tag].addr <= fetch_desc_addr
+          && fetch_desc_addr < reads[tag].addr + longint'(reads[tag].length)
+          && (reads[tag].addr >> 5) + longint'(reads[tag].sent) == (fetch_desc_addr >> 5)) begin
+        fetch_desc_cycle = cycle;
+      end
       last_cpl_cycle = cycle;
       reads[tag].sent++;
       if (reads[tag].sent == reads[tag].beats) begin
@@ -1922,6 +1936,43 @@ module lonavala_vtx_tb;
     wait_all_done(5000, "beat pair");
   endtask
 
+  // A lone one-descriptor chain, with its head placed from_end entries before
+  // the end of the descriptor table. The fetch reads descriptors from the head
+  // up to 16 or the table's end, and each one after the first adds a cycle.
+  localparam int FETCH_READ_CYCLES = 10;
+
+  task automatic fetch_case(int q, int from_end, string what);
+    queue_model queue = queues[q];
+    chain_spec_t specs[$];
+    chain_result entry;
+    int expected = FETCH_READ_CYCLES + ((from_end < 16) ? from_end : 16) - 1;
+    int cycles;
+    queue.desc_next = queue.size - from_end;
+    specs.push_back(simple_chain(64, 0, 0));
+    publish(q, specs, 0);
+    entry = queue.entries[queue.published - 1];
+    fetch_desc_addr = queue.desc_addr + 16 * longint'(entry.desc_indices[0]);
+    fetch_data_addr = entry.buffers_addr[0];
+    fetch_desc_cycle = -1;
+    fetch_data_cycle = -1;
+    ring_doorbell(q, queue.index_of(queue.published));
+    wait_all_done(5000, what);
+    fetch_desc_addr = 0;
+    fetch_data_addr = 0;
+    if (fetch_desc_cycle < 0 || fetch_data_cycle < fetch_desc_cycle) begin
+      fail($sformatf("%s: descriptor beat at cycle %0d, first data read at %0d", what, fetch_desc_cycle,
+                     fetch_data_cycle));
+    end else begin
+      cycles = int'(fetch_data_cycle - fetch_desc_cycle - 1);
+      note($sformatf("%s: first data read %0d cycles after the descriptor beat", what, cycles));
+      if (cycles != expected) begin
+        fail($sformatf("%s: first data read %0d cycles after the descriptor beat, expected exactly %0d",
+                       what, cycles, expected));
+      end
+    end
+    repeat (50) @(posedge core_clk);
+  endtask
+
   task automatic run_latency();
     int worst = 0;
     int reference[int];
@@ -1966,6 +2017,12 @@ module lonavala_vtx_tb;
       end
     end
     round_trip = 225;
+
+    // Time the fetch of a lone chain, its descriptor read of 1 and of 16
+    create_queue(6, 16, 0);
+    setup_queue(6);
+    fetch_case(6, 1, "lone chain, descriptor read alone");
+    fetch_case(6, 16, "lone chain, 16 descriptors read");
     check_settled(200);
     check_counters();
     $display("FIGURE first_beat_cycles %0d", worst);
