@@ -547,20 +547,24 @@ Closure margin
 ~~~~~~~~~~~~~~
 
 Sign-off needs setup and hold slack of 0 or more at every corner, but the
-routed block must sign off with a margin that does not depend on which build
-produced it. Two builds of the same committed flow (the release 1.0 build and
-a rebuild of the same commit from an empty build folder) reached the same
-tree-stage figures, and after detailed routing their worst extracted setup slack
-differed by 0.8 ps (-15.87 against -16.64 ps) and their worst hold slack by
-5.9 ps (-17.02 against -11.08 ps). The timing ECO stopped as soon as setup
-and hold read 0 or more, so they signed off at +14.2 and +0.1 ps. The ECO's
-extraction and sign-off's slow-corner timing agreed to 0.02 ps in both.
+routed block must sign off with a margin that does not depend on small
+differences between builds. Two builds of the same committed flow (the
+release 1.0 build and a rebuild of the same commit from an empty build
+folder) differed only in the orientation of four hold buffers after the
+clock-tree stage, and after detailed routing their worst extracted setup
+slack differed by 0.8 ps (-15.87 against -16.64 ps) and their worst hold
+slack by 5.9 ps (-17.02 against -11.08 ps). The timing ECO stopped as soon
+as setup and hold read 0 or more, so they signed off at +14.2 and +0.1 ps.
+The ECO's extraction and sign-off's slow-corner timing agreed to 0.02 ps in
+both.
 
-The timing ECO therefore works to a setup target of 10 ps on its own
-extraction, which holds the larger of the two spreads (5.9 ps) with 4 ps to
-spare, and its hold repair may spend setup slack only down to that target. A
-build whose last ECO round ends short of the target says so in the ECO's log
-and its rounds file (``build/flow/5_eco_rounds.txt``).
+The flow no longer mirrors cells, so builds at one thread count repeat, but
+a change of that size (a thread count, a tool version) moves the routed
+slack by as much. The timing ECO therefore works to a setup target of 10 ps
+on its own extraction, which holds the larger of the two spreads (5.9 ps)
+with 4 ps to spare, and its hold repair may spend setup slack only down to
+that target. A build whose last ECO round ends short of the target says so
+in the ECO's log and its rounds file (``build/flow/5_eco_rounds.txt``).
 
 Floorplan
 ---------
