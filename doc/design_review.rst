@@ -254,7 +254,24 @@ The Clocks and modes section and its Clock trees subsection were read later,
 with the clock-tree stage that carries them out, by a reviewer who had no part
 in the plan. The cases were worked on the first run of the stage as planned,
 from its log, its clock report and its tree database timed at FF, and they
-gave K1 to K8. The fixes are proposals for that subsection and the stage.
+gave K1 to K8. Their fixes were proposals for that subsection and the stage.
+
+The last column of this table and of the two that follow now gives each
+finding's state in the signed-off revision A. A fixed finding names the commit
+that fixed it, one that does not arise there names the figure that shows it,
+and an open one says what it costs. The states were read on release 1.0's
+database (the seventh full pass, signed off in the run of bb958d2) with its
+sign-off extraction by ``openroad -exit
+-no_splash -threads 2 scripts/review_figures.tcl``, which times ``func`` mode
+at SS, TT and FF with 5% OCV and prints each figure on a line labelled with
+the finding's id. On that database it reads sign-off's own worst setup (+14.2
+ps at SS) and hold (+10.0 ps at FF). It does not time ``shift`` mode, because
+the kit's clock-gate views clock no gated register while ``scan_en`` is held
+high, so scan hops are read in ``func`` mode. Figures on paths into the SRAM
+macros rest on the typical-only fakeram views and are estimates. No open
+finding is fixed in this release, because each fix changes the clock-tree
+stage, and a change there reruns the trees, routing and every stage after them
+(about five hours).
 
 .. list-table::
    :header-rows: 1
@@ -275,11 +292,13 @@ gave K1 to K8. The fixes are proposals for that subsection and the stage.
        44 ps at SS and 26 ps at FF. The plan blames the spread for the hold
        buffers, but its run halved the spread (159.9 to 77.8 ps) and still
        needed 7,722 hold buffers at the tree stage against 7,275.
-     - Hang the leaf gates on the register tree as the macros are, each at
-       the level whose arrival plus the gate's delay meets the ungated
-       mean. A gated register then shares its clock path with its neighbours
-       down to that level. The budget table gets a hold line derived from
-       the shared depth in place of the spread.
+     - Open. The clock port still drives both trees (``clkbuf_0_core_clk``,
+       over all 704 leaf gates, and ``delaybuf_84_core_clk``). In the release
+       run's database the worst hold paths at FF from a gated to an ungated
+       register and back hold +12.3 and +11.8 ps with no CRPR credit, where the
+       worst path inside the register tree gets 22.1 ps of it. The credit is
+       paid for in hold buffers, which are not counted by cause. The fix
+       changes the clock-tree stage, so it waits for the next release.
      - hold buffer census at the tree stage, sign-off slack
    * - K2
      - serious
@@ -292,10 +311,12 @@ gave K1 to K8. The fixes are proposals for that subsection and the stage.
        where CTX1 (launch and macro on one tree, 28.2 ps of credit) took
        none. Every macro clock pin arrives 11 to 35 ps after the register
        mean at SS.
-     - Hang each ROB on the net that feeds the leaf gates of its queue
-       entries and aim its clock pin at their arrival, with the head
-       release's setup as the limit. Measure every macro pin after it is
-       hung and give the macro row of the clock report a bar.
+     - Fixed by 41b8b9d, which clocks each macro ahead of its registers through
+       a tap of its own (L12). In release 1.0's database the macro clock
+       pins lie 33.4 to 73.9 ps ahead of the register mean at SS, the path from
+       ``u_reorder.g_queue[1].g_entry[3].data[22]`` into ROB1 holds +29.2 ps at
+       FF and the worst macro input +12.4 ps (estimates), and 198 hold buffers
+       have a macro input among their loads.
      - clock report (macros), hold buffer census by macro
    * - K3
      - serious
@@ -311,11 +332,11 @@ gave K1 to K8. The fixes are proposals for that subsection and the stage.
        and 9 of those nets span more than 50 um. The plan's tree-stage slew
        figure is this rule alone, and the third full pass failed sign-off
        slew at 110.9 ps.
-     - Also split a group wherever its bounding box overlaps a macro and its
-       halo, along that macro's edge. Set and state the clustering of the
-       leaf-gate tree (``-macro_clustering_size`` and
-       ``-macro_clustering_max_diameter``). Judge slew at TT on the routed
-       database.
+     - Does not arise. In release 1.0's database the worst clock slew at TT
+       is 29.1 ps at a register pin and 25.6 ps at a leaf gate, against 60 ps.
+       The widest register leaf net spans 39.0 x 25.6 um and the widest net
+       over leaf gates 20.5 x 13.8 um. The split rule and the clustering
+       settings are unchanged.
      - clock report (slew at TT, routed), sign-off clocks
    * - K4
      - serious
@@ -330,9 +351,11 @@ gave K1 to K8. The fixes are proposals for that subsection and the stage.
        ``u_completion.port_data[115]``, -5.0 ps). The third full pass failed
        sign-off hold on a scan hop into a gated queue entry, and 1,174 hold
        buffers serve shift alone.
-     - Order the leaves by their FF arrival. Where a hop captures on a later
-       leaf than it launches from, put a lockup latch (DLLx1, clocked by the
-       launching leaf) in the hop.
+     - Open. The chains are still ordered by SS arrival in runs of eight. In
+       release 1.0's database the worst scan hop holds +12.0 ps at FF, and
+       2,193 of the 4,213 hold buffers serve shift alone. How many of those the
+       order causes is not separated. The fix changes the clock-tree stage, so
+       it waits for the next release.
      - sign-off slack (hold in func and shift), hold buffer census
    * - K5
      - serious
@@ -348,11 +371,14 @@ gave K1 to K8. The fixes are proposals for that subsection and the stage.
        worst hold before repair was -56.8 ps at
        ``u_completion.port_data[213]`` in the mouth of channel B, and 380
        hold buffers sit on input port nets.
-     - Write each port budget as the period less the external delay, 33 ps,
-       the port register's offset and a tenth of the insertion delay, with
-       its hold twin at FF. Give the path from ``tx_tready`` to the stream
-       registers a line of its own, and take the insertion-delay target from
-       these budgets instead of from the last run.
+     - Open. The port budgets still leave out the clock. In the release run's
+       database the worst input path at SS, ``tx_tready`` into
+       ``u_assembler.tx_tkeep[30]``, has +43.8 ps of setup with its capture
+       clock 62.4 ps before the inputs' reference as timed with OCV, and the
+       worst input hold at FF is +12.7 ps (``dma_rd_cpl_data[117]``), which 670
+       hold buffers on input-port paths buy. Budgets written this way set the
+       tree's insertion-delay target, which changes the clock-tree stage, so
+       they wait for the next release.
      - sign-off slack (setup at SS, hold at FF), sign-off clocks (port skew)
    * - K6
      - minor
@@ -364,9 +390,11 @@ gave K1 to K8. The fixes are proposals for that subsection and the stage.
        register (``u_completion.port_data[134]``, +34.1 ps), which leaves
        5.9 ps to the 40-ps target. Revision B places its cells in the centre
        gap.
-     - Give a branch of its own to every register leaf whose parent lies
-       beyond a macro or more than about 40 um away, instead of to the
-       leaves inside a fixed rectangle.
+     - Fixed by 0f2716a, whose step 6 moves every ungated register leaf that
+       comes more than 20 ps late onto a branch of its own. In the release
+       run's database ``u_completion.port_data[134]`` lies 16.0 ps before the
+       register mean at SS, and the latest register leaf 23.6 ps after it (4 of
+       1,344 leaves over 20 ps).
      - clock report (port registers at the tree stage)
    * - K7
      - minor
@@ -378,11 +406,14 @@ gave K1 to K8. The fixes are proposals for that subsection and the stage.
        and the stage stops with a message about timing, and a pocket without
        leaves stops it on a division by zero. The plan states neither
        outcome.
-     - Walk up from the former parents of the moved leaves in the register
-       tree and take the buffer whose arrival plus the delay of the branch is
-       nearest the mean. When the pocket holds no leaf or no tap is found,
-       skip the branch with a line in the log and let the clock report judge
-       the result.
+     - Open. The pocket is still tapped by the builder's names, at
+       ``clkbuf_3_0_0_core_clk`` of the leaf-gate tree, with three BUFx2 in
+       series ahead of its root. In release 1.0's database its 279 flops
+       end 1.2 ps after the register mean at SS, and paths between them and the
+       register tree get no CRPR credit (worst hold at FF +18.2 ps into the
+       pocket). The exits for a missing tap or an empty pocket were not
+       reached. The fix changes the clock-tree stage, so it waits for the next
+       release.
      - the stage's log, clock report
    * - K8
      - minor
@@ -392,10 +423,12 @@ gave K1 to K8. The fixes are proposals for that subsection and the stage.
        loads (1,143 on the register tree) are passed over, while the pocket
        step counts them as leaves. The stage then sweeps 1,251 cells that
        drive nothing after the alignment has been measured.
-     - Use the pocket step's leaf test in both steps, or build with
-       ``-dont_use_dummy_load`` so that nothing is swept after measuring.
-       Limit the reach (for example 30 um), feed a macro beyond it from a
-       separate buffer on the level-7 net, and measure its pin.
+     - Fixed for the macros by 41b8b9d. In release 1.0's database each
+       macro has a clock net of its own (11 nets for 14 clock pins, none
+       shared), driven from within 3.4 um. The macro step still passes over
+       leaves that carry a dummy load, which now only chooses where a tap
+       starts to climb. The dummy loads are still swept after the alignment,
+       which N10 records.
      - clock report (macros)
 
 Macro clock lead
@@ -407,7 +440,9 @@ reviewer who had no part in it, from the stage's code, the record and the
 earlier findings, with no run of its own. It gave L1 to L12. A trial of the
 fixes for L1 and L9 failed the port-register bar and was not kept (run record
 "Clock tree with the macros 40 ps ahead"); the stage now reports what L1 and
-L8 ask for, and the rest stay open.
+L8 ask for. Read on release 1.0's database (the seventh full pass, signed off in the run of bb958d2) as the clock
+tree plan's findings were, L2, L3, L5 and L6 do not arise in the signed-off
+block, and L1, L7 and L9 stay open.
 
 .. list-table::
    :header-rows: 1
@@ -424,11 +459,13 @@ L8 ask for, and the rest stay open.
        and the gate rounds moved it by 10 ps, so they ended 36 to 55 ps
        ahead of the final mean, outside the window that the specification
        gives, and nothing reported it.
-     - Open. The stage now prints each macro's offset from the final mean
-       and whether it lies in the window. Running the delay rounds after the
-       alignment, with a 12-ps window, put every macro 32 to 51 ps ahead, but
-       six port registers then came up to 48 ps early at SS, past the
-       tree-stage bar, so that trial was not kept.
+     - Open. The macros end further ahead on the routed tree than the stage's
+       log gave. In release 1.0's database they lie 33.4 to 73.9 ps ahead
+       of the register mean at SS, and 6 of the 14 clock pins (TAGRF, CTX0,
+       CTX1, DCACHE and INFL) lie outside the window, all on the early side.
+       The cost is setup on the paths into them, +38.8 ps at worst (L2,
+       estimate). The fix changes the clock-tree stage, so it waits for the
+       next release.
      - the stage's log, clock report (macros)
    * - L2
      - serious
@@ -436,62 +473,78 @@ L8 ask for, and the rest stay open.
        including the head release, whose budget in the specification was
        derived with the macros clocked with their registers. No
        head-release slack was reported.
-     - Open. The whole design's slack after global-route repair is the same
-       as without the macro lead (-43.18 against -43.09 ps), which bounds the head
-       release on estimates only. Its budget is to be derived again and its
-       worst slack reported at the tree and after extraction.
+     - Does not arise. In release 1.0's database the head release's worst
+       setup at SS is +38.8 ps, from ``u_reorder.reads_left[40][1]`` into
+       ROB1's ``addr_in[3]``, with the macro clocked 91.4 ps before the
+       launching flop as timed with OCV (estimate). Its budget in the
+       specification has not been derived again.
      - sign-off slack
    * - L3
      - moderate
      - Hold binds at FF, where the macros' typical-only 50 ps of hold does
        not shrink but the macro lead does.
-     - Open. On the kept tree the macros' mean lies 47.2 ps ahead of the
-       registers' at SS, 34.4 ps at TT and 27.6 ps at FF (240.5 against
-       268.1 ps). Aiming each macro at its own launching registers at FF is
-       the better target.
+     - Does not arise. In release 1.0's database the macros lie 22.0 to
+       44.0 ps ahead of the register mean at FF (30.5 ps on average), and the
+       worst hold into a macro input at FF is +12.4 ps, on ROB0's write data
+       (estimate).
      - sign-off hold at FF
    * - L4
      - moderate
      - Each climb shortens the clock path that a macro shares with its
        registers, which costs variation credit, and the taps' levels were
        not logged.
-     - Partly done: the stage logs each tap's net. The variation budget per
-       macro is open.
+     - Partly done: the stage logs each tap's net. The rest does not arise in
+       release 1.0's database, where the worst setup into a macro input at
+       SS is +38.8 ps and the worst hold at FF +12.4 ps, each with the
+       variation of its own clock paths (estimates). No variation budget per
+       macro is written.
      - the stage's log
    * - L5
      - moderate
      - The port registers have 0.9 ps to the 40-ps tree-stage bar at SS, and
        routing moved them by about 11 ps in the third pass.
-     - Open. The tree is kept on its tree-stage and global-route figures;
-       the first routed pass with it decides. A climb that pushes a port
-       register past the bar is not yet refused.
+     - Does not arise. The signed-off tree is the late-leaf tree of 0f2716a. In
+       release 1.0's database the port registers lie within 35.3, 26.0 and
+       20.8 ps of the mean at SS, TT and FF, against 55.55 ps. A climb that
+       pushes a port register past the bar is still not refused.
      - clock report, sign-off clocks
    * - L6
      - moderate
      - Slew on the tap nets and at the macro clock pins is not checked; the
        clock report reads register pins only.
-     - Open.
+     - Does not arise. In release 1.0's database the worst clock slew at TT
+       is 35.4 ps at a macro clock pin and 47.0 ps on a tap net, under the 60
+       ps that register pins are held to.
      - sign-off electrical
    * - L7
      - moderate
      - Macros that start on one feed net get taps at one place, and the
        load per trunk net is neither bounded nor logged.
-     - Open. The log now names each tap's net, which shows the sharing.
+     - Open. The 11 taps sit on 7 trunk nets, four of which carry two. In the
+       release run's database the trunk nets with taps reach 86.0 ps of clock
+       slew at TT (the CTX taps' net ``clknet_2_1_0_core_clk_regs``), where the
+       trunk nets of levels 0 to 3 without taps reach 28.3 ps. The register
+       clock pins stay at 29.1 ps. The fix changes the clock-tree stage, so it
+       waits for the next release.
      - the stage's log
    * - L8
      - serious
      - The climb loop ended on its bound of four rounds while taps were
        still climbing, and a tap at the root was skipped silently.
      - Done in part: a line for a tap that cannot climb, and the final
-       measurement of L1. The bound stays at four rounds, because more
-       rounds change the kept tree.
+       measurement of L1. The bound stays at four rounds, because more rounds
+       change the kept tree. In the release run the fourth round still climbed
+       TAGRF's tap (the clock-tree stage's log), and TAGRF ends 64.9 to 65.8 ps
+       ahead at SS in release 1.0's database (L1).
      - the stage's log
    * - L9
      - moderate
      - The delay rounds add a fixed step of about 24 ps against a window of
        16 ps, and only push later.
-     - Open. The 12-ps window tried for L1 is half a step, but it failed
-       the port bar with the rounds moved. A finer delay cell is open.
+     - Open. The step is still one BUFx4 of about 24 ps against a window of 16
+       ps. In release 1.0's database META0, TAGRF and ROB1 carry one, two
+       and two of them, and the cost is within L1's. The fix changes the
+       clock-tree stage, so it waits for the next release.
      - the stage's log
    * - L10
      - minor
@@ -528,13 +581,15 @@ the trial's log, with no run of its own. It gave N1 to N13. The log that was
 read holds step 6's lines, the clock report on the tree stage's database and
 the repair's totals. The lines of the delay rounds (step 7), the macros' final
 offsets, the worst setup and hold paths and the database itself were not
-read, and this tree has not been routed. The figures
+read, and the tree had not yet been routed. The figures
 before the change come from the clock report on the same placement. Squares
 are named as the code names them, by their column and row in 60-um steps from
 the die's origin, and their contents are worked out from the floorplan's
-figures. All thirteen findings are open. The step is kept for the next full
-pass because its tree passes the clock report at the tree stage, and that
-pass's routed figures will show how much N1, N3 and N4 cost.
+figures. The step was kept, and the seventh full pass routed its tree into
+the signed-off revision A. Read on release 1.0's database (the seventh full pass, signed off in the run of bb958d2)
+as the clock tree plan's findings were, N3, N4, N6, N9, N12 and N13 do not
+arise there, and the other seven stay open, since each fix changes the
+clock-tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -557,9 +612,12 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        insertion delay, about 48 ps at SS and 28 ps at FF. The trial's
        totals (3,172 hold buffers against 3,326, hold slack +1.42 ps against
        +2.97 ps) do not separate this cost.
-     - Tap the register tree only, by walking up from the moved leaves'
-       former parents (as K7 proposes for the pocket), and state in the
-       specification which tree a register leaf may hang on.
+     - Open. Five of the seven squares (3_0, 3_1, 4_0, 4_1 and 5_0) still hang
+       on the leaf-gate tree. In release 1.0's database paths between their
+       registers and the register tree get no CRPR credit and hold +12.2 ps
+       into the squares and +14.8 ps out of them at FF. The credit is paid for
+       in hold buffers, which are not counted by cause. The fix changes the
+       clock-tree stage, so it waits for the next release.
      - hold buffer census by moved leaf, sign-off slack (hold at FF in
        func and shift)
    * - N2
@@ -573,9 +631,13 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        leaves divide from their neighbours, and it adds to their on-chip
        variation. The count of delay buffers is inferred, since their lines
        were not read.
-     - Start from the leaves' former grandparent in the register tree and
-       climb to the first tap whose square lands within 12 ps of the mean on
-       either side. Log each root's level and delay buffers.
+     - Open. Each square still takes its first level-3 tap. In the release
+       run's database five to seven BUFx2 lie in series ahead of the roots on
+       the leaf-gate tree (two and three on the register tree), and the
+       squares' flops end 15.1 ps before to 14.8 ps after the register mean at
+       SS. That delay lies below the point where the moved leaves divide from
+       the rest, and its variation is part of N1's cost. The fix changes the
+       clock-tree stage, so it waits for the next release.
      - the stage's log, sign-off slack
    * - N3
      - serious
@@ -588,10 +650,10 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        (``u_completion.port_data[156]``), which leaves 3.8 ps to the 40-ps
        bar. The log does not show whether that register lies on a moved
        leaf.
-     - Align by branch of up to eight leaves, not by square. After step 7,
-       measure each port register against the final mean and add or remove
-       a delay round, or stop, when one lies within a stated margin of the
-       bar. Log the worst port register at each corner.
+     - Does not arise. In release 1.0's database the worst port register
+       lies 35.3 ps before the mean at SS (``u_completion.port_data[156]``, as
+       in the trial), 26.0 ps at TT and 20.8 ps at FF, against 55.55 ps. No
+       single register is checked after step 7 yet.
      - clock report (port registers, tree stage and routed)
    * - N4
      - serious
@@ -603,10 +665,11 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        offset differ from the tree estimate by up to 80 ps, the plan keeps
        15 ps for routing and the ECO, and the trial leaves 3.8 ps at the
        tree stage.
-     - Tap through a BUFx4 beside the nearest pin of the feeding net, as
-       step 4 does, so that the long wire is a small branch. Judge the port
-       registers on global-routed clock nets before the tree is kept, and
-       derive the routing reserve from the routed passes.
+     - Does not arise. The worst port register moved from -36.2 ps at the tree
+       stage (run record "Seventh full pass, with branches for the late
+       leaves") to -35.3 ps at SS in release 1.0's database, and lies
+       within 26.0 and 20.8 ps at TT and FF, against 55.55 ps. The long taps
+       are unchanged.
      - clock report (routed), sign-off clocks (port skew at every corner)
    * - N5
      - moderate
@@ -619,11 +682,13 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        its branches, which can lie over ROB2, and the root net then crosses
        the macro. The new buffers are legalized only after repair, so a root
        that is moved off a macro changes the tree after it was aligned.
-     - Group the late leaves by the floorplan's regions (centre gap,
-       channels, band above the banks) with the 15-um rule, place each root
-       at a legal site outside the macro halos and toward its tap, and
-       legalize the new buffers before they are measured. Log each root's
-       location.
+     - Open. The stage places each root at its branches' centre, and the
+       centres of square 3_0's and the pocket's branches lie over ROB2 and
+       ROB0. In release 1.0's database those roots sit 9.0 and 11.6 um
+       away, where the legalization after the alignment put them. Their flops
+       end 4.0 ps before and 1.2 ps after the register mean at SS, so the cost
+       is a few picoseconds. The fix changes the clock-tree stage, so it waits
+       for the next release.
      - the stage's log, check_placement, clock report
    * - N6
      - moderate
@@ -633,8 +698,9 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        The ungated mean is taken once (478.4 ps in every line) and no other
        leaf is measured again before step 7, which can only delay, so a gate
        that this makes late stays late.
-     - Tap through a small buffer (see N4), measure every leaf again after
-       each square, and bound and log the taps on each net.
+     - Does not arise. In release 1.0's database the 252 gated leaves below
+       ``clkbuf_3_5_0_core_clk`` end 26.3 ps before to 7.3 ps after the
+       register mean at SS, so the three roots on that net leave no gate late.
      - the stage's log, clock report (registers)
    * - N7
      - moderate
@@ -646,9 +712,10 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        (``u_context.u_ctx1.u_macro``) to -31.3 ps from the register mean,
        outside the window of 40 ps within 8 ps at both ends, and the clock
        report shows the macro row without a bar. This adds to L1.
-     - Align the macros after step 7, or repeat their rounds there, and give
-       the macro row of the clock report the specification's window as its
-       bar.
+     - Open, as L1. In release 1.0's database the macros lie 33.4 to 73.9
+       ps ahead of the register mean at SS with 6 of 14 clock pins outside the
+       window, and the clock report still shows the macro row without a bar.
+       The fix changes the clock-tree stage, so it waits for the next release.
      - clock report (macros), the stage's log
    * - N8
      - minor
@@ -657,8 +724,12 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        ``clkbuf_3_5_0_core_clk`` after N6) is neither moved nor reported. In
        the trial the latest register lies 22.6 ps after the mean at SS
        (499.5 against 476.9 ps), so no case is shown.
-     - Move a late leaf gate's clock pin onto a branch as for a register
-       leaf, or log the latest gated leaf against the bar.
+     - Open. Late leaf gates are still neither moved nor reported. In the
+       release run's database 25 of the 1,394 gated leaves arrive more than 20
+       ps after the register mean at SS, the latest 29.2 ps after it (10 flops
+       of a reorder queue entry). No port register lies past the bar and the
+       design meets setup and hold, so they cost margin only. The fix changes
+       the clock-tree stage, so it waits for the next release.
      - clock report (registers, port registers)
    * - N9
      - minor
@@ -667,8 +738,9 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        database. When no builder name matches (K7), every level is skipped
        and the message speaks of timing. The trial took every square at its
        first tap, so the exit was not reached.
-     - Skip the square with a line in the log and let the clock report
-       judge the result, as K7 proposes for the pocket.
+     - Does not arise. In release 1.0's database each of the seven roots
+       hangs on a level-3 buffer, so every square took its first tap and the
+       error exit was not reached. The exit is still in the stage.
      - the stage's log
    * - N10
      - minor
@@ -678,8 +750,12 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        and after the scan order is taken (K8). The step's own figures (358.8
        to 443.1 ps) therefore come before the sweep, and only the clock
        report shows the tree as kept.
-     - Build with ``-dont_use_dummy_load``, or sweep the dead cells before
-       step 4 and measure afterwards.
+     - Open. The stage still sweeps the dead cells after the alignment (1,203
+       in the release run's clock-tree stage log), so its own figures come
+       before the sweep. No cost shows in release 1.0's database, where
+       every clock buffer has a load and the port registers lie within 35.3 ps
+       of the mean at SS. The fix changes the clock-tree stage, so it waits for
+       the next release.
      - clock report
    * - N11
      - minor
@@ -689,8 +765,11 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        the clock report all registers. In the trial step 6 aimed at 478.4 ps
        and the report's mean is 476.9 ps, so the 20-ps and 6-ps tests are
        1.5 ps off the bar's reference.
-     - Use one procedure for the mean that the port budgets count from, and
-       measure it again at each step.
+     - Open. In release 1.0's database the ungated flops' mean lies 2.1 ps
+       before the mean of all registers at SS, so the steps aim 2.1 ps away from
+       the reference of the port-register bar, which has 20.2 ps of margin left
+       at SS. The fix changes the clock-tree stage, so it waits for the next
+       release.
      - the stage's log
    * - N12
      - minor
@@ -699,8 +778,11 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        leaf on the leaf-gate tree and a neighbour on the register tree has no
        common clock path (N1). The trial's shift-only hold buffers fell from
        1,725 to 1,650, so no harm is shown.
-     - Order by FF means after the sweep, with K4's lockup latches where a
-       hop captures on a later leaf.
+     - Does not arise. Timed in ``func`` mode in release 1.0's database,
+       the worst path from a square on the leaf-gate tree into the register
+       tree is a scan hop at +14.8 ps at FF, with no CRPR credit, and the worst
+       scan hop of all holds +12.0 ps. Shift alone takes 2,193 hold buffers
+       (K4).
      - hold buffer census (shift-only), sign-off slack (hold in shift at
        FF)
    * - N13
@@ -710,8 +792,9 @@ pass's routed figures will show how much N1, N3 and N4 cost.
        (N3) loses that much setup on its input path. Before the change 605
        hold buffers sat on input-port paths, and the trial gives neither
        that count nor the worst input-port slack.
-     - Open for the slack. A query of the trial's database, by the same
-       method as the count before the change, finds 521 hold buffers on
-       input-port paths (424 on ``dma_rd_cpl_data``). Report the worst
-       input-port setup and hold slack in every trial of the tree.
+     - Does not arise. In release 1.0's database the worst DMA, stream or
+       doorbell input holds +43.8 ps of setup at SS and +12.7 ps of hold at FF,
+       with 670 hold buffers on input-port paths after routing and the ECO.
+       ``scripts/review_figures.tcl`` reports both slacks and the count on
+       every routed database.
      - hold buffer census, sign-off slack (port paths)

@@ -181,7 +181,7 @@ with several corners loaded the fast model takes the slow clock-to-output and
 hides hold misses at the tile. The models are written from the ``func``
 constraints without their ``set_driving_cell`` lines, so that no arc carries
 the block's assumed port driver, and the tile's own drivers add their delay
-in the tile's timing. Read so, the models' worst hold is an input's:
+in the tile's timing. Read so, the model sessions' worst hold slack is an input's:
 ``dma_rd_cpl_data[16]`` into ``u_completion.port_data[16]``, -14.6 ps at SS
 for revision A (-16.8 ps for revision B), where revision A's same path with
 the SDC's drivers reads +46.7 ps (run record "Hand-off views of both
@@ -194,6 +194,56 @@ reads it at every corner, so the three SPEF files are one extraction. The
 written SDC names the register nearest the mean clock arrival as the
 reference pin of each port delay, so the tile's timing counts the budgets
 from the tree that this layout built.
+
+Every clocked input of the models has a hold arc against its clock pin, and
+every input bus has a bit with a positive figure, so the tile's driver must
+hold the data that long after the clock edge reaches ``core_clk`` (or
+``ring_clk`` for the ring). The arcs are the block's timing with ideal port
+drivers and without the OCV derates and the clock uncertainty of the
+constraints, which the model writer leaves out. The flat figures below are
+the same paths timed on the routed block with the derates and the
+uncertainty, still without drivers, and they are the requirement that the
+tile must meet. They exceed the arcs by up to 38.7 ps at SS and 25.9 ps at
+FF, of which 8 ps is the hold uncertainty. The -14.6 ps above is the flat
+figure of ``dma_rd_cpl_data[16]`` (414.2 ps at SS) read against the
+constraints' minimum input delay of 0 ps after a register 399.6 ps down the
+clock tree. The resets carry no hold arc, because the constraints drop their
+removal checks, and ``scan_en`` and ``scan_mode`` carry none, because they
+are held low in ``func``.
+
+Input hold requirements in ps, at the worst bit of each bus and the worse
+data edge, from release 1.0's databases (the views of each revision written by make views on a clean clone of d504575, and
+``scripts/compare_models.tcl`` on the same routed databases without the
+drivers). Revision B's figures are revision A's to 0.1 ps, except
+``dma_wr_ready`` in the SS model (271.6 ps):
+
+======================  ====  ========  =======  ========  =======
+input                   bits  SS model  SS flat  FF model  FF flat
+======================  ====  ========  =======  ========  =======
+``dma_rd_cpl_valid``    1     294.0     329.8    200.9     225.3
+``dma_rd_cpl_tag``      6     301.2     336.3    204.0     227.9
+``dma_rd_cpl_last``     1     317.8     351.7    207.6     230.9
+``dma_rd_cpl_data``     256   382.0     414.2    226.3     249.1
+``dma_rd_req_ready``    1     292.8     328.6    196.3     220.6
+``dma_wr_ready``        1     271.7     309.6    170.5     196.4
+``tx_tready``           1     301.6     339.4    188.8     214.3
+``doorbell_valid``      1     264.6     303.3    190.6     216.5
+``doorbell_queue``      8     306.3     342.4    207.3     232.3
+``doorbell_avail_idx``  16    312.9     349.2    211.1     236.0
+``ring_in_valid``       1     12.4      38.1     35.8      54.9
+``ring_in_data``        8     75.6      98.2     65.1      82.8
+``scan_in``             16    313.6     351.0    207.0     232.3
+======================  ====  ========  =======  ========  =======
+
+The models carry one clock-to-output arc for each output edge, taken from
+the latest path, so they give no earliest change of an output. Take the hold
+at the receivers of the block's outputs from the port budgets or the flat
+timing, not from the models. On ``dma_rd_cpl_ready``, whose latest path
+starts at the core reset synchronizer, the SS model gives 893.5 ps where the
+block can change the output 596.2 ps after the clock edge at its pin (511.5
+and 347.2 ps at FF). The comparison of the models with the flat timing, port
+by port, is in the run record "Hand-off views of both signed-off databases",
+section "Models against flat timing".
 
 The block is also handed over with the pin-order file
 (``flow/pin_order.txt``, written by ``scripts/flow_pin_order.py``) and, for
