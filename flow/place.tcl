@@ -38,9 +38,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,
 report_tns
 report_wns
 
-# Legalize without optimize_mirroring, which does not repeat. In the clock-tree
-# stage it mirrored four hold buffers differently from one run to the next.
+# Legalize
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_tns
