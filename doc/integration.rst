@@ -141,13 +141,41 @@ Power
 
 The block's supply pins are its M7 straps. Static IR drop inside the block is
 held to 3% a rail, and the tile's grid adds its own drop on top, so the tile
-must plan its share of the total with that in mind. In the release run of
-925e12f the block draws 122.8 mW on the sustained workload at TT
-(revision B 122.8 mW), and its static drop is 1.13% on VDD and 1.07% on
-VSS (7.9 and 7.5 mV, worst at META0), which leaves the tile 1.87% and
-1.93% of the 3% budget. The eleven macros drew 39.5 mW in an earlier
-pass's sign-off figures; the macros' power and timing rest on typical-only
-views, so these figures are estimates.
+must plan its share of the total with that in mind. In the release 1.0 run
+(``make signoff`` on a clean clone of bb958d2) the block draws 122.8 mW on
+the sustained workload at TT (revision B 122.8 mW), and its static drop is
+1.13% on VDD and 1.07% on VSS (7.9 and 7.5 mV, worst at META0), which leaves
+the tile 1.87% and 1.93% of the 3% budget. Sign-off splits the power as
+follows:
+
+=====================  =======  =============================================
+part                   mW       made of
+=====================  =======  =============================================
+macros                 75.0     35.5 from the fakeram Liberty views on the
+                                workload (33.9 internal, 0.2 switching,
+                                1.4 leakage) and 39.5 of static power that
+                                the specification's limits add to each
+                                instance (3.0 for each fakeram_256x128, 2.0
+                                for fakeram_256x64, 1.5 for each
+                                fakeregfile_64x64 and 6.0 for each
+                                fakeram7_256x256)
+clock network          18.1     clock buffers, clock gates and clock wires
+sequential             16.7     flops and latches
+combinational          13.0     the rest of the standard cells
+total                  122.8    63.7 internal, 18.0 switching and 1.6
+                                leakage from the Liberty views, and the 39.5
+                                of static macro power
+=====================  =======  =============================================
+
+Revision B differs by less than 0.1 mW in every part. Everything that the
+macros draw, and therefore the total and the IR drop, rests on the
+typical-only fakeram views and the specification's static figures, so these
+figures are estimates.
+
+Of the logic cells, 7.2% are SLVT on the placed database (8,012 of 111,378)
+and on the routed one (8,826 of 122,573), against the tile's leakage budget of 28%
+(``scripts/check_vt_share.py``, which leaves out the 7,883 well taps and the
+895,920 fillers of the routed block, on release 1.0's databases).
 
 Scan
 ----

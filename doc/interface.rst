@@ -21,7 +21,11 @@ Ports
 -----
 
 Reset column: the value while the port's domain is in reset. Every output is
-driven from a flop next to its pin.
+driven from a flop next to its pin. The handshake outputs (``dma_rd_req_valid``,
+``dma_rd_cpl_ready``, ``dma_wr_valid``, ``tx_tvalid``, ``doorbell_ready`` and
+``ring_out_valid``) pass one AND gate with their domain's synchronized reset,
+which holds them low in reset, so their earliest change can come from the
+reset synchronizer as well as from their own flop.
 
 ========================  ===  =====  =========  =====  ==========================
 port                      dir  width  clock      reset  meaning
