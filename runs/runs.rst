@@ -58,6 +58,13 @@ revision B      2f88685      eco B      +1 -0        +11.73    0         +11.81 
 revision B      0434d4f      eco B      +1 -0        +14.22    0         +11.82     -         0         -
 release 1.0     bb958d2      signoff    -            +14.22    0         +10.01     -         0         17,986
 release 1.0 B   bb958d2      signoff B  +1 -0        +14.22    0         +10.01     -         0         17,986
+1.0.1 trial     4e302f1      placement  111,434      -6.52     -18.24    -          -         not run   17,827
+1.0.1 trial     4e302f1      cts        -            -18.12    -154.40   -20.48     -         not run   -
+1.0.1 trial     4e302f1      groute     -            0.00      0         +4.58      0         not run   -
+1.0.1 trial     4e302f1      route      -            +26.16    0         -22.42     0         0         -
+1.0.1 trial     4e302f1      eco        -            +41.46    0         +1.09      0         0         -
+1.0.1 trial     4e302f1      signoff    -            +41.46    0         +1.09      -         0         18,145
+1.0.1 trial B   4e302f1      signoff B  +1 -0        +38.39    0         +1.07      -         0         18,145
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -139,4 +146,7 @@ pass, with the macros ahead of their registers", "Sixth full pass, with
 the wide adders as prefix adders", "Seventh full pass, with branches for
 the late leaves", "Revision B ECO on the seventh pass's database",
 "Release run of the seventh pass", "Hand-off views of both signed-off
-databases" and "Release 1.0 run".
+databases", "Release 1.0 run" and "Release 1.0.1 run". The rows
+"1.0.1 trial" come from ``make signoff`` from an empty build on a clean
+clone of 4e302f1, which failed sign-off's port bar (``clocks``) in both
+revisions.

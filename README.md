@@ -12,7 +12,10 @@ at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
 checksum offload cut through the reorder buffer, is one AND2 gate added to
 revision A's routed database by `eco/revision_b.tcl`. Both revisions are
 signed off in one `make signoff`, and release 1.0 (tag `v1.0`) is marked
-(see Release 1.0).
+(see Release 1.0). A rebuild of release 1.0's commit from an empty build
+folder does not give release 1.0's database, and release 1.0.1, which is to
+rebuild the same from its commit, is not yet marked (see Rebuilding from an
+empty build).
 
 ![Revision A placed (third pass): the four ROBs flush south with channel A, the centre gap with META0 and META1, and channel B between them, TAGRF to their east, CTX0 and CTX1 in the north-west and DCACHE and INFL in the north-east; pins on the south, west and north edges](runs/place-third-2026-12-23.png)
 
@@ -44,6 +47,32 @@ both revisions' hand-off views on a clean clone of e784e31 (run record
 from bb958d2 only in `flow/views.tcl`, `scripts/write_views.sh`, the
 documents and the run records; no flow stage or sign-off input differs.
 
+## Rebuilding from an empty build
+
+A rebuild of release 1.0's commit from an empty build folder signed off both
+revisions, but revision A with +0.1 ps of setup against +14.2 ps. Repeating
+each stage on release 1.0's inputs found the step where the builds depart:
+synthesis, floorplan, placement and the clock trees repeat to the byte, and
+so do the global route and its repair (at 12 and at 4 threads), but
+`optimize_mirroring` at the end of the clock-tree stage mirrored four hold
+buffers differently in two runs from one placement, and the route then took
+other paths. The clock-tree stage now legalizes without it (commit 726f442),
+and the timing ECO works to a setup target of 10 ps on its own extraction
+that the specification derives from the spread between the two builds
+(Clocks and modes, Closure margin; commits 17182c5 and 8868e32).
+
+One `JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make signoff` from an empty build
+folder ran on a clean clone of 4e302f1, in which the placement stage also
+left the mirroring out (run record "Release 1.0.1 run"). Its clock-tree stage
+repeated to the byte in a second build, and the ECO met its target in its
+first round (setup +41.46 ps, hold +1.09 ps on its own extraction), but the
+tree that the placement without mirroring gave puts
+`u_completion.port_data[53]` 60.2 ps after the register mean at SS, past the
+port bar of 55.55 ps, and sign-off printed `SIGNOFF FAIL lonavala_vtx (not signed off): 27 passed; failed: clocks` and `SIGNOFF FAIL lonavala_vtx_revb (not signed off): 28 passed; failed: clocks`, every other check passing, after 5 h 6 min in all (peak 29.9 GB). Commit 51d301d restores the mirroring in the
+placement stage, whose placement is release 1.0's to the byte, and the run
+of that flow from an empty build has not reached sign-off. Release 1.0's
+database stays the signed-off one.
+
 ## RTL freeze
 
 The RTL is frozen at commit 39a962c, which adds the skid registers on the
@@ -65,7 +94,7 @@ scan-shift, four-state reset and clock-report checks passed on both. The
 same databases had passed before, revision A in the release run of 925e12f
 and revision B on the stage of 0434d4f (run records "Release run of the
 seventh pass" and "Revision B ECO on the seventh pass's database"), with
-the same figures. `signoff/pending` has no rows. SRAM timing and power rest
+the same figures. `signoff/pending` holds only the port-bar rows of the run of 4e302f1 (see Rebuilding from an empty build). SRAM timing and power rest
 on the kit's typical-only fakeram views, so those figures are estimates.
 Both columns come from the run of bb958d2.
 
@@ -77,7 +106,7 @@ Both columns come from the run of bb958d2.
 | port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns; port registers within 55.55 ps of the mean | met in `func`; port registers within 35.3, 26.0 and 20.8 ps at SS, TT and FF (0 of 1,021 over) | the same | met |
 | clock slew | 60 ps at TT on register clock pins | 29.1 ps, 0 of 22,186 pins over | the same | met |
 | signal slew | Liberty's 320 ps | 289.1 ps at SS, 0 pins over at any corner | the same | met |
-| SLVT share | at most 28% of cells | 4.6% of 1,026,376 cells (fill counted) | 4.6% | met |
+| SLVT share | at most 28% of cells | 7.2% of 122,573 logic cells routed, 7.2% of 111,378 placed (fillers, decaps and taps left out) | 7.2% routed | met |
 | utilization | 52% in a 2:1 rectangle, on the placed design | 52.5% placed, 55.1% routed (not judged); die 362.88 x 181.44 um | the same | met |
 | signal layers | M1 to M7 | M2 to M7; routing check 0 violations, 0 shorts, 0 opens | the same | met |
 | DRC, LVS | no class of error beyond a stock block's | drc (258 rules) and lvs pass | the same | met |
@@ -113,9 +142,11 @@ Closed, as of the commit that carries this README:
   protocol and the reorder pipeline (`make model`);
 - the full-size RTL, frozen, with its unit benches in `tests/unit/`;
 - the top-level bench and reference model: all runs pass, mutants and
-  coverage pass sign-off's bars (the two survivors and the reasons that no
-  test is written for them are under Weaknesses in the Verification section
-  of the Lonavala-VTX specification);
+  coverage pass sign-off's bars, and the latency run's lone-chain case
+  catches `finish_bypass` stuck at 0 (the one survivor, an equivalent
+  mutant, is under Weaknesses in the Verification section of the
+  Lonavala-VTX specification; `signoff run --only lock,design,bench,mutants`
+  on 688ca2d with the new case);
 - the flow from synthesis to GDS (`make final`): wide adders mapped as
   prefix adders (proved equal to Yosys's adder by `tests/unit/adder_prefix`),
   scan chains stitched by clock leaf, clock trees with the macros ahead of
@@ -132,32 +163,42 @@ Closed, as of the commit that carries this README:
   passing on its database;
 - release 1.0: both sign-offs in one `make signoff` on a clean clone of
   bb958d2, and `make views` for both revisions on a clean clone of e784e31
-  (tag `v1.0`).
+  (tag `v1.0`);
+- the design review's clock-tree, macro-lead and late-leaf findings each
+  have a state read on release 1.0's database by
+  `scripts/review_figures.tcl`: K2, K6 and K8 fixed, K3, L2, L3, L5, L6, N3,
+  N4, N6, N9, N12 and N13 not arising, the rest open with their cost;
+- the integration notes give the power split of the release 1.0 run, the
+  SLVT share of logic cells (`scripts/check_vt_share.py` now leaves fillers,
+  decaps and taps out) and every input hold requirement that the timing
+  models carry, beside the same paths timed flat
+  (`scripts/compare_models.tcl`, run record "Hand-off views of both
+  signed-off databases").
 
 Open:
 
-- the timing models, written without the port drivers, carry a hold
-  requirement on the completion data inputs (their sessions read -14.6 ps
-  at SS on `dma_rd_cpl_data[16]`, +46.7 ps with the drivers); the tile has
-  to meet it, and a model's arcs have not been compared with the tile's
-  flat timing;
+- release 1.0.1: the flow of 51d301d (placement with mirroring, clock-tree
+  stage without) has not been run from an empty build to sign-off, so the
+  10-ps ECO target and the repeat of a whole build at one thread count are
+  not shown on a signed-off database; the run of 4e302f1 from an empty build failed only sign-off's port bar in both revisions, and its two rows stand in `signoff/pending`;
+- the route stage's detailed route was not run twice from one global-route
+  database; the ECO's and revision B's detailed routes repeated to the byte
+  in the release 1.0 run;
+- the timing models carry no OCV derate and no clock uncertainty, so the
+  flat hold requirement on the inputs is up to 38.7 ps above the models' at
+  SS, and they give no earliest clock-to-output (integration notes,
+  Hand-off);
+- review findings open in the design review, with their cost on release
+  1.0's database: K1 and N1 (no common clock path between the gated and
+  ungated trees), K4, K5, K7, L1 and N7 (macros outside their window), L7,
+  L9, N2, N5, N8, N10 and N11; each fix changes the clock-tree stage;
 - the route stage's reading of its database (`flow/route.tcl`) repeats
   `read_routed` in `flow/routed.tcl`, and the late-leaf step of
-  `flow/cts.tcl` repeats the pocket step's code: changing either script
-  reruns the clock trees or routing and every stage after them (about 3 to
-  4.5 hours), so neither was changed for release 1.0;
-- review findings left open in the design review: the macro clock lead on
-  the head release (L2; in the stage of 2f88685 it was revision B's worst path),
-  the FF lead (L3), the tap nets' slew (L6), the trunk's loading (L7), the
-  tree plan's findings K1 to K8 and the late-leaf branches' N1 to N13;
-- `make signoff` from an empty build takes about 5.0 hours on this machine
-  as a sum of stage times (run record "Release 1.0 run", Time), not as one
-  run from an empty build; the route stage's repair phase
-  takes about 30 minutes before detailed routing, and the ECO's rounds 68
-  minutes;
-- the ECO's detailed route stops once or more a pass with DRT-1231 on a
-  scan-enable pin, and `scripts/flow.py` starts the round again with that
-  cell's nets open, at the cost of an attempt;
+  `flow/cts.tcl` repeats the pocket step's code;
+- the ECO's detailed route stops on DRT-1231 (twice in the first round of
+  the run of 4e302f1), and `scripts/flow.py` starts the round again with
+  that cell's nets open, at the cost of an attempt (about 15 minutes), and
+  at most three attempts a round;
 - the `rtl` check rests 1,265 of its 69,573 compare points on random cycles
   instead of a proof.
 
@@ -165,11 +206,11 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (16.6 minutes for `.ci/run` with its defaults, `JOBS=8` and 8 flow threads, on a clean clone of b1cd9c3 with an empty build and an empty environment, alone on the machine; every check printed PASS) |
+| `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (18.1 minutes for `.ci/run` with its defaults, `JOBS=8` and 8 flow threads, on a clean clone of 0054f7e with an empty build and an empty environment, beside a flow run; every check printed PASS) |
 | `make flow` | synthesis, floorplan and placement into `build/flow/` (`python3 scripts/flow.py STAGE` runs one stage) |
 | `make report` | placed timing, congestion and the layout picture |
 | `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (about 3.2 hours on 12 threads in the sixth and seventh passes, with two ECO rounds; up to 29 GB in detailed routing) |
-| `make signoff` | `make final` and `make revb-eco`, then the whole `signoff run` of both revisions side by side (with `--record`), the project's checks and the clock report on both routed databases; it fails if any step fails. `ECO_ROUNDS` bounds the timing ECO's rounds (default 3) |
+| `make signoff` | `make final` and `make revb-eco`, then the whole `signoff run` of both revisions side by side (with `--record`), the project's checks and the clock report on both routed databases; it fails if any step fails. `ECO_ROUNDS` bounds the timing ECO's rounds (default 3). From an empty build it took 5 h 6 min on 12 flow threads (clean clone of 4e302f1, peak 29.9 GB) |
 | `make views` | the hand-off views of both revisions from their routed databases into `build/views/` (GDS, LEF abstract, netlist, Liberty models at SS, TT and FF a corner a session, SPEF, the SDC of each mode, and each session's timing report); nothing it writes is committed (4.5 minutes with the flow cached, on a clean clone of e784e31) |
 | `make revb-rtl`, `make revb-function` | revision B's RTL and bench, patched into `build/revb/`, and its function sign-off |
 | `make revb-eco`, `make signoff-revb` | revision B's synthesis and ECO stage on `build/flow`'s routed database, and its whole `signoff run` alone |
