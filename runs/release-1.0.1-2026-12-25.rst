@@ -141,8 +141,10 @@ of three, so commit 51d301d restores it there and keeps the clock-tree
 stage without it. A build of that flow from an empty folder has given
 release 1.0's placement (45ac9e8a...) and tree (41fd797b...) to the byte,
 and its clock-tree stage, now without the final mirroring, reads -8.03 ps,
-TNS -68.04 ps and hold +0.89 ps after repair with 3,172 hold buffers; it has
-not been routed to sign-off.
+TNS -68.04 ps and hold +0.89 ps after repair with 3,172 hold buffers. Its
+route stage read -77.51 ps (TNS -31,727 ps, hold -11.55 ps) on the global
+routes and 0.00 ps with hold +3.60 ps after their repair; it has not been
+routed to sign-off.
 
 The project's checks passed on both final databases: floorplan, SLVT share
 (7.0% of 124,753 logic cells, revision B 7.1% of 124,754), scan shift over
