@@ -143,8 +143,10 @@ release 1.0's placement (45ac9e8a...) and tree (41fd797b...) to the byte,
 and its clock-tree stage, now without the final mirroring, reads -8.03 ps,
 TNS -68.04 ps and hold +0.89 ps after repair with 3,172 hold buffers. Its
 route stage read -77.51 ps (TNS -31,727 ps, hold -11.55 ps) on the global
-routes and 0.00 ps with hold +3.60 ps after their repair; it has not been
-routed to sign-off.
+routes and 0.00 ps with hold +3.60 ps after their repair, and after
+detailed routing (0 violations, 72.5 minutes for the stage) its extraction
+read setup +31.51 ps and hold -13.78 ps, for the ECO to repair. It had not
+reached the ECO's result or sign-off when this record was written.
 
 The project's checks passed on both final databases: floorplan, SLVT share
 (7.0% of 124,753 logic cells, revision B 7.1% of 124,754), scan shift over

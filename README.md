@@ -69,8 +69,10 @@ first round (setup +41.46 ps, hold +1.09 ps on its own extraction), but the
 tree that the placement without mirroring gave puts
 `u_completion.port_data[53]` 60.2 ps after the register mean at SS, past the
 port bar of 55.55 ps, and sign-off printed `SIGNOFF FAIL lonavala_vtx (not signed off): 27 passed; failed: clocks` and `SIGNOFF FAIL lonavala_vtx_revb (not signed off): 28 passed; failed: clocks`, every other check passing, after 5 h 6 min in all (peak 29.9 GB). Commit 51d301d restores the mirroring in the
-placement stage, whose placement is release 1.0's to the byte, and the run
-of that flow from an empty build has not reached sign-off. Release 1.0's
+placement stage, whose placement is release 1.0's to the byte, and a run
+of that flow from an empty build gave release 1.0's tree to the byte and, after
+detailed routing, setup +31.51 ps and hold -13.78 ps on its extraction, but
+has not reached the ECO's result or sign-off. Release 1.0's
 database stays the signed-off one.
 
 ## RTL freeze
