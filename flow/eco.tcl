@@ -151,8 +151,9 @@ if {$stop ne ""} {
   puts "eco: $stop"
 }
 
-# Warn when the last round leaves setup under the target
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# Warn when the last round leaves setup under the target. Run alone, outside
+# the flow's rounds, the stage is its own last round.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : $round}]
 if {$shortfall < 0 && ($stop ne "" || $round >= $rounds)} {
   puts "eco: WARNING setup or hold short of the ECO's target by [format %.2f [expr {-$shortfall}]] ps after round $round"
 }

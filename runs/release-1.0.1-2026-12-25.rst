@@ -54,10 +54,11 @@ mirrored buffer moves its pins, so global routing took other paths, and the
 rebuild's figures (global route -57.72 ps against -45.78, 15 extra
 iterations against 14) followed. The global route and its repair repeat to
 the byte from one tree database, at 12 and at 4 threads, so neither the
-route stage nor its thread count was the cause. The placement stage ran the
-same command and repeated three times out of three, but the command gives
-no way to pin what it did, so both stages now legalize without it (commit
-726f442).
+route stage nor its thread count was the cause. Commit 726f442 took the
+command out of the clock-tree stage and, because the same command gives no
+way to pin what it does, out of the placement stage too, although there it
+had repeated three times out of three. The run below shows what that cost,
+and commit 51d301d put it back in the placement stage only.
 
 The kit's math library picks its FMA and AVX2 code paths by the processor,
 and they give other last bits: over 2 million arguments, ``exp``, ``log``,

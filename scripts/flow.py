@@ -149,6 +149,7 @@ def run_stage(name, stage, build, force):
         for round_number in range(1, rounds + 1):
             if rounds > 1:
                 environment["ECO_ROUND"] = str(round_number)
+                environment["ECO_ROUNDS"] = str(rounds)
                 print(f"flow: {name} round {round_number} of {rounds}", flush=True)
             # Run a round again, up to three attempts, while a failed attempt
             # adds to the stage's retry file

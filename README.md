@@ -68,8 +68,13 @@ repeated to the byte in a second build, and the ECO met its target in its
 first round (setup +41.46 ps, hold +1.09 ps on its own extraction), but the
 tree that the placement without mirroring gave puts
 `u_completion.port_data[53]` 60.2 ps after the register mean at SS, past the
-port bar of 55.55 ps, and sign-off printed `SIGNOFF FAIL lonavala_vtx (not signed off): 27 passed; failed: clocks` and `SIGNOFF FAIL lonavala_vtx_revb (not signed off): 28 passed; failed: clocks`, every other check passing, after 5 h 6 min in all (peak 29.9 GB). Commit 51d301d restores the mirroring in the
-placement stage, whose placement is release 1.0's to the byte, and a run
+port bar of 55.55 ps. Sign-off printed
+
+    SIGNOFF FAIL lonavala_vtx (not signed off): 27 passed; failed: clocks
+    SIGNOFF FAIL lonavala_vtx_revb (not signed off): 28 passed; failed: clocks
+
+with every other check passing, after 5 h 6 min in all (peak 29.9 GB).
+Commit 51d301d restores the mirroring in the placement stage, whose placement is release 1.0's to the byte, and a run
 of that flow from an empty build gave release 1.0's tree to the byte and, after
 detailed routing, setup +31.51 ps and hold -13.78 ps on its extraction, but
 has not reached the ECO's result or sign-off. Release 1.0's
@@ -96,7 +101,8 @@ scan-shift, four-state reset and clock-report checks passed on both. The
 same databases had passed before, revision A in the release run of 925e12f
 and revision B on the stage of 0434d4f (run records "Release run of the
 seventh pass" and "Revision B ECO on the seventh pass's database"), with
-the same figures. `signoff/pending` holds only the port-bar rows of the run of 4e302f1 (see Rebuilding from an empty build). SRAM timing and power rest
+the same figures. `signoff/pending` holds only the port-bar rows of the
+run of 4e302f1 (see Rebuilding from an empty build). SRAM timing and power rest
 on the kit's typical-only fakeram views, so those figures are estimates.
 Both columns come from the run of bb958d2.
 
@@ -108,7 +114,7 @@ Both columns come from the run of bb958d2.
 | port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns; port registers within 55.55 ps of the mean | met in `func`; port registers within 35.3, 26.0 and 20.8 ps at SS, TT and FF (0 of 1,021 over) | the same | met |
 | clock slew | 60 ps at TT on register clock pins | 29.1 ps, 0 of 22,186 pins over | the same | met |
 | signal slew | Liberty's 320 ps | 289.1 ps at SS, 0 pins over at any corner | the same | met |
-| SLVT share | at most 28% of cells | 7.2% of 122,573 logic cells routed, 7.2% of 111,378 placed (fillers, decaps and taps left out) | 7.2% routed | met |
+| SLVT share | at most 28% of cells | 7.2% of 122,573 logic cells routed, 7.2% of 111,378 placed (fillers, decaps and taps left out; `scripts/check_vt_share.py` of 8790c98 on the same databases) | 7.2% of 122,574 routed | met |
 | utilization | 52% in a 2:1 rectangle, on the placed design | 52.5% placed, 55.1% routed (not judged); die 362.88 x 181.44 um | the same | met |
 | signal layers | M1 to M7 | M2 to M7; routing check 0 violations, 0 shorts, 0 opens | the same | met |
 | DRC, LVS | no class of error beyond a stock block's | drc (258 rules) and lvs pass | the same | met |
@@ -147,8 +153,8 @@ Closed, as of the commit that carries this README:
   coverage pass sign-off's bars, and the latency run's lone-chain case
   catches `finish_bypass` stuck at 0 (the one survivor, an equivalent
   mutant, is under Weaknesses in the Verification section of the
-  Lonavala-VTX specification; `signoff run --only lock,design,bench,mutants`
-  on 688ca2d with the new case);
+  Lonavala-VTX specification; the mutants check of the run of 4e302f1
+  caught 96.7% in both revisions with that one survivor);
 - the flow from synthesis to GDS (`make final`): wide adders mapped as
   prefix adders (proved equal to Yosys's adder by `tests/unit/adder_prefix`),
   scan chains stitched by clock leaf, clock trees with the macros ahead of
@@ -182,7 +188,9 @@ Open:
 - release 1.0.1: the flow of 51d301d (placement with mirroring, clock-tree
   stage without) has not been run from an empty build to sign-off, so the
   10-ps ECO target and the repeat of a whole build at one thread count are
-  not shown on a signed-off database; the run of 4e302f1 from an empty build failed only sign-off's port bar in both revisions, and its two rows stand in `signoff/pending`;
+  not shown on a signed-off database; the run of 4e302f1 from an empty
+  build failed only sign-off's port bar in both revisions, and its two rows
+  stand in `signoff/pending`;
 - the route stage's detailed route was not run twice from one global-route
   database; the ECO's and revision B's detailed routes repeated to the byte
   in the release 1.0 run;
