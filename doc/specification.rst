@@ -558,9 +558,12 @@ as setup and hold read 0 or more, so they signed off at +14.2 and +0.1 ps.
 The ECO's extraction and sign-off's slow-corner timing agreed to 0.02 ps in
 both.
 
-The clock-tree stage no longer mirrors cells, so that step repeats, but a
-change of that size (a thread count, a tool version) moves the routed slack
-by as much. The timing ECO therefore works to a setup target of 10 ps
+The clock-tree stage no longer mirrors cells, so that step repeats: two
+builds of the flow of 5999102 at 12 threads gave the same databases from
+the clock-tree stage to detailed routing, although their placements
+differed in two cells' orientation. A change of the size that parted the
+first two builds (a thread count, a tool version) still moves the routed
+slack by as much. The timing ECO therefore works to a setup target of 10 ps
 on its own extraction, which holds the larger of the two spreads (5.9 ps)
 with 4 ps to spare, and its hold repair may spend setup slack only down to
 that target. A build whose last ECO round ends short of the target says so

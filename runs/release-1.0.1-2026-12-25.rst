@@ -5,8 +5,10 @@ A rebuild of release 1.0's commit from an empty build folder signed off
 both revisions, but revision A with +0.1 ps of setup against release 1.0's
 +14.2 ps, although the route stage's inputs were unchanged. This record
 finds where the two builds departed, gives the fix and the ECO's new setup
-target, and records one ``make signoff`` from an empty build folder on the
-fixed commit, the run that release 1.0.1's figures come from.
+target, and records two runs of ``make signoff`` from an empty build folder:
+a first one on 4e302f1, which failed the port bar, and the release run on
+5999102, which met the port bar and every timing figure but failed sign-off's
+slew limit on one pin, so release 1.0.1 is not marked.
 
 Where the builds departed
 -------------------------
@@ -78,8 +80,8 @@ timing ECO stopped at the first round with 0 ps or more, at +14.2 and
 setup target of 10 ps for the ECO on its own extraction, and its hold repair
 spends setup only down to it (commits 17182c5 and 8868e32).
 
-The run from an empty build
----------------------------
+A first run from an empty build
+-------------------------------
 
 ``JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make signoff`` ran on a clean clone of
 4e302f1 with ``build`` a link to an empty folder, from 12:29 to
@@ -137,17 +139,9 @@ release 1.0's 479.9 in the stage's last delay round, the pocket's branch
 ended 42.9 ps late on the routed database, and 30 port
 registers came out more than 55.55 ps after the register mean
 (``scripts/review_figures.tcl`` on the routed database with sign-off's
-extraction). The placement stage's mirroring had repeated three times out
-of three, so commit 51d301d restores it there and keeps the clock-tree
-stage without it. A build of that flow from an empty folder has given
-release 1.0's placement (45ac9e8a...) and tree (41fd797b...) to the byte,
-and its clock-tree stage, now without the final mirroring, reads -8.03 ps,
-TNS -68.04 ps and hold +0.89 ps after repair with 3,172 hold buffers. Its
-route stage read -77.51 ps (TNS -31,727 ps, hold -11.55 ps) on the global
-routes and 0.00 ps with hold +3.60 ps after their repair, and after
-detailed routing (0 violations, 72.5 minutes for the stage) its extraction
-read setup +31.51 ps and hold -13.78 ps, for the ECO to repair. It had not
-reached the ECO's result or sign-off when this record was written.
+extraction). The placement stage's mirroring had repeated three times out of three, so
+commit 51d301d restores it there and keeps the clock-tree stage without it
+(the release run below).
 
 The project's checks passed on both final databases: floorplan, SLVT share
 (7.0% of 124,753 logic cells, revision B 7.1% of 124,754), scan shift over
@@ -169,12 +163,190 @@ The final stage's picture of revision A's routed block in this run:
 
 .. image:: final-release-1.0.1-2026-12-25.png
 
+The release run
+---------------
+
+``JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make signoff`` ran under
+``/usr/bin/time -v`` on a clean clone of 5999102 with ``build`` a link to an
+empty folder, started at 18:48 as the first run of the session. At 5999102
+the placement stage legalizes with ``optimize_mirroring`` and the clock-tree
+stage without it. Beside it ran only the placement tests below, and, once
+each database was written, the views and model comparisons (run record
+"Hand-off views of the release 1.0.1 run") and ``scripts/review_figures.tcl``.
+
+The second build that the MD5 column compares with is the build of 51d301d
+from an empty folder made earlier on the same day on this machine, at the
+same thread count. Its stage scripts are 5999102's but for the ECO's round
+count (``flow/eco.tcl`` and ``scripts/flow.py``), and it was stopped in its
+ECO, so it has no database after the route stage.
+
+==============  =======  ====================================================
+stage           minutes  result, and the database against the second build
+==============  =======  ====================================================
+synth           1.8      ``1_synth.v`` 1b2b2e6c..., the same as the second
+                         build's and release 1.0's
+floorplan       0.3      ``2_floorplan.odb`` 76132e73..., the same
+place           7.0      ``3_place.odb`` ea73127e..., not the second build's
+                         45ac9e8a... (release 1.0's): two cells'
+                         orientation, see below; -149.19 ps before repair,
+                         0.00 ps after
+cts             18.0     ``4_tree.odb`` 84103d1a... against 41fd797b..., in
+                         the same two cells' orientation only;
+                         ``4_cts.odb`` bcbf57a8..., the same as the second
+                         build's; after repair -8.03 ps, TNS -68.04 ps, hold
+                         +0.89 ps, 3,172 hold buffers
+route           67.4     ``5_1_global.odb`` 8891bc6e..., the same; global
+                         route -77.51 ps, TNS -31,727 ps, hold -11.55 ps, 17
+                         extra iterations, no overflow; after repair 0.00
+                         ps, hold +3.60 ps, 3,361 hold buffers;
+                         ``5_route.odb`` ebd7dbdc..., the same, 0
+                         violations; extracted +31.51 ps, hold -13.78 ps
+                         (``5_route.spef`` the same but for its date line)
+eco             35.0     one round: the first attempt stopped on DRT-1231 at
+                         ``u_reorder.g_queue[2].g_entry[3].packet[3]``'s D
+                         pin, the pin on which the second build's first
+                         attempt had stopped, and the second attempt routed;
+                         660 cells new, resized or moved, 4,719 nets routed
+                         again, 531 hold buffers added (3,892 in all); setup
+                         +42.86 ps and hold +7.98 ps on its extraction, so
+                         the target of 10 ps was met in round 1;
+                         ``5_eco.odb`` 237e1abd...
+final           3.4      ``6_final.odb`` e84f390e..., ``6_final.gds``
+                         acf529c3...
+revb            23.6     synthesis 1.9 (``1_synth.v`` 50b267f3..., as release
+                         1.0's); ECO 21.7: 1 cell added, 0 moved, 20 swaps
+                         to SLVT, 13 nets routed again, setup +32.65 ps and
+                         hold +7.98 ps on its extraction; ``6_final.odb``
+                         0ed8bb07...
+signoff         36       stopped, see below
+==============  =======  ====================================================
+
+The flow's stages, from synthesis to revision B's ECO, took 2 h 37 min
+(18:48 to 21:25). The route stage repeated to the byte from the same
+clock-tree database at 12 threads, after global route, after its repair and
+after detailed route, and the ECO's first attempt stopped on the same pin in
+both builds. The detailed route peaked at 27.7 GB in the route stage and
+28.7 GB in the ECO (the router's own figures).
+
+Placement in the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run's ``3_place.odb`` is not the placement that six other
+builds of the same inputs gave (release 1.0, three runs from release 1.0's
+floorplan, the second build, and a build at 4 threads made beside this
+run, which wrote its database just before ``optimize_mirroring`` as well).
+A dump of every instance's name, master, location and orientation differs
+in two lines::
+
+  _149839_ OA21x2_ASAP7_75t_R 90180 153090 MX    (the others: R180)
+  _149840_ NOR2x1_ASAP7_75t_R 90180 152820 MY    (the others: R0)
+
+The two cells lie in adjacent rows at one x, and ``optimize_mirroring``
+mirrored the NOR2 where the other builds mirrored the OA21. The logs are the
+same line for line but for ``DPL-0022`` (HPWL after mirroring 1,141,925.1
+um against 1,141,925.5), and both cells have the same connections. The
+command repeated in every test of it here: from the database written just
+before it, 4 runs at 1 thread and 44 at 12 threads each gave the other
+builds' orientations, and from the second build's placement with the two
+cells set back to their rows' orientation, 4 runs each mirrored the NOR2.
+Why the release run's mirroring chose the other cell was not found, and no
+OpenROAD source is on the machine, so the step that does not always repeat
+is ``optimize_mirroring`` in the placement stage, once in seven builds. The
+clock-tree stage, which legalizes without mirroring, set the two cells back
+to their rows' orientation, so its ``4_cts.odb`` and every later database
+are the second build's.
+
+Sign-off
+~~~~~~~~
+
+At 5999102 ``signoff/pending`` still held the two port-bar rows of the run
+of 4e302f1, and sign-off fails a pending row under which nothing fails (a
+trial row on another check, in a clone, printed ``fail pending/*: nothing
+fails under the pending row lonavala_vtx:design: remove the row``). On this
+database the worst port register lies 31.4 ps after the register mean at SS
+(``scripts/review_figures.tcl`` with sign-off's extraction), so both runs
+would have failed on their rows. The sign-off step was stopped 36 minutes
+in, after lock, size, structure, design, bench, equiv, coverage, lvs, grid,
+placement, gatesim, mutants, drc, power and rtl had passed for revision A,
+lock, size, structure, design, placement, coverage, bench, equiv,
+crossings, frozen, gatesim, mutants, rtl, grid and power for revision B, and
+the project's checks had passed on both databases. Commit 01b312c removes the two rows and nothing
+else, and ``JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make signoff`` ran on a
+clean clone of it with the same build folder, from 22:02 to 23:13 (1 h 11 min, 22.2 GB peak). Every
+flow stage of both revisions was up to date by its content digest, so it
+ran the sign-off step alone:
+
+::
+
+  SIGNOFF FAIL lonavala_vtx (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL lonavala_vtx_revb (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+  make signoff: failed: signoff signoff-revb
+
+Both fail the same two items and nothing else::
+
+  fail slew/func/SS: 1 pins over; worst place31982/A 0.3343 ns (at most 0.32)
+  fail slew/shift/SS: 1 pins over; worst place31982/A 0.3343 ns (at most 0.32)
+
+The project's checks and the clock report passed on both databases. The
+four rows stand in ``signoff/pending``.
+
+The failing pin is the input of ``place31982`` (BUFx3) on ``net31966``, which
+a BUFx5 (``place31983``, at 126.3, 37.8 um) drives to three loads: an
+INVx3 15 um north, a BUFx2 51 um north and ``place31982`` 51 um east. The
+same pin read 333.98 ps on the route stage's extraction, in the second
+build too, and 334.35 ps on the ECO's, whose report lists it as violated:
+the ECO's ``repair_design`` (15% margin) found 114 slew violations and
+buffered 113 nets, but not this one, and the ECO's stop test reads setup and
+hold only, so the flow went on. Timed by hand at SS with sign-off's
+extraction, the driver swapped to its SLVT flavour gives 324.4 ps (RVT
+351.8 ps), so a change of threshold alone does not mend it; the net needs a
+buffer near its far loads, which means routing again. The fix is open: a
+stop test in the ECO that counts slew and load violations on its own
+extraction, and a repair that reaches this net.
+
+Sign-off's figures for revision A, with revision B in brackets where they
+differ: setup +42.9 ps at SS (+32.7), +178.0 at TT (+179.3), +236.4 at FF
+(+237.1); hold +10.0 ps at SS (+7.6), +15.6 at TT, +8.0 at FF, on a scan hop
+from ``u_completion.fetch_beat_data[107]`` to ``[36]`` with 18.4 ps of
+common-path credit (``scripts/review_figures.tcl``); port registers within
+31.4 ps of the mean at SS (``u_completion.port_data[70]``), 21.3 at TT and
+16.7 at FF; clock slew 28.4 ps at TT; 122.6 mW (macros 75.0, clock 18.0,
+sequential 16.7, combinational 13.0; internal 63.7, switching 17.9,
+leakage 1.6), IR drop 1.13% (7.9 mV), all estimates where they rest on the
+fakeram views; 122,256 placed cells (122,257), 17,971 um2, 55.1%; routing
+and drc 0 violations; the rtl check rests 1,265 of its 69,573 compare points
+on random cycles (revision B 2 of 69,760); revision B 1 cell added, 0 moved, 20 resized, cut-through 10
+cycles; mutants 96.7% caught in both, with one survivor. SLVT is 7.4% of
+122,256 logic cells on the routed database (9,048; revision B 9,069 of
+122,257) and 7.2% of 111,378 on the placed one.
+
+``scripts/review_figures.tcl`` read the design review's figures on this
+revision A database with sign-off's extraction (67 figures, three sessions of
+2 threads, about 4 minutes each beside the first sign-off step). Every finding
+keeps the state that release 1.0's database gave it. The figures that moved
+most: 11 of the 14 macro clock pins lie outside the 40 +- 8 ps window at SS
+(6 in release 1.0), from 23.2 to 74.7 ps ahead of the register mean (L1,
+N7); the pocket's flops end 13.0 ps after the mean (1.2 ps in release 1.0;
+K7, N5); 19 register leaves and 60 gated leaves arrive more than 20 ps after
+it (4 and 25; K6, N8); and the worst scan hop holds +8.0 ps at FF (+12.0).
+The design review's table keeps release 1.0's figures, since that database
+is the signed-off one. ``runs/signoff.csv`` also keeps release 1.0's
+figures: the release run's ``--record`` wrote its own, which are not
+committed.
+
+The final stage's picture of revision A's routed block in the release run:
+
+.. image:: final-release-1.0.1-5999102.png
+
 What was not run
 ----------------
 
-The route stage's detailed route was not run a second time from one
-global-route database, because two detailed routes do not fit side by side
-in the machine's memory; the ECO's detailed route had repeated to the byte
-in the release 1.0 run. ``make views`` and ``scripts/compare_models.tcl``
-were not run on this run's databases, which are not signed off.
-``runs/signoff.csv`` is left as release 1.0 recorded it.
+The detailed route was not run twice from one database in one session,
+since two detailed routes do not fit side by side in the machine's memory;
+the release run and the second build each ran it once from the same
+clock-tree database. The release run's ECO, final and revision B stages have
+no second build: a second ECO (28.7 GB) did not fit beside the release
+run's revision B stage or its sign-off. In the release 1.0 run the ECO's and
+revision B's detailed routes had repeated to the byte. ``make views`` was
+not run on this build; ``scripts/write_views.sh`` ran on its own, as that
+target runs it (run record "Hand-off views of the release 1.0.1 run").

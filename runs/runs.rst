@@ -65,6 +65,13 @@ release 1.0 B   bb958d2      signoff B  +1 -0        +14.22    0         +10.01 
 1.0.1 trial     4e302f1      eco        -            +41.46    0         +1.09      0         0         -
 1.0.1 trial     4e302f1      signoff    -            +41.46    0         +1.09      -         0         18,145
 1.0.1 trial B   4e302f1      signoff B  +1 -0        +38.39    0         +1.07      -         0         18,145
+1.0.1 run       5999102      placement  111,434      0.00      0         -          -         not run   17,827
+1.0.1 run       5999102      cts        -            -8.03     -68.04    +0.89      -         not run   -
+1.0.1 run       5999102      groute     -            0.00      0         +3.60      0         not run   -
+1.0.1 run       5999102      route      -            +31.51    0         -13.78     0         0         -
+1.0.1 run       5999102      eco        -            +42.86    0         +7.98      0         0         -
+1.0.1 run       01b312c      signoff    -            +42.86    0         +7.98      -         0         17,971
+1.0.1 run B     01b312c      signoff B  +1 -0        +32.65    0         +7.65      -         0         17,971
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -149,4 +156,7 @@ the late leaves", "Revision B ECO on the seventh pass's database",
 databases", "Release 1.0 run" and "Release 1.0.1 run". The rows
 "1.0.1 trial" come from ``make signoff`` from an empty build on a clean
 clone of 4e302f1, which failed sign-off's port bar (``clocks``) in both
-revisions.
+revisions. The rows "1.0.1 run" come from ``make signoff`` from an empty
+build on a clean clone of 5999102, whose sign-off step ran again on a clean
+clone of 01b312c with the same build; both revisions failed sign-off's slew
+limit on one pin (``electrical``) and passed every other check.
