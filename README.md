@@ -12,10 +12,10 @@ at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
 checksum offload cut through the reorder buffer, is one AND2 gate added to
 revision A's routed database by `eco/revision_b.tcl`. Both revisions are
 signed off in one `make signoff`, and release 1.0 (tag `v1.0`) is marked
-(see Release 1.0). A rebuild of release 1.0's commit from an empty build
-folder does not give release 1.0's database, and release 1.0.1, which is to
-rebuild the same from its commit, is not yet marked (see Rebuilding from an
-empty build).
+(see Release 1.0). Release 1.0.1, which is to rebuild the same from its
+commit, is not marked: its run from an empty build met every timing figure
+and the port bar, but failed sign-off's slew limit on one pin (see Release
+1.0.1 run).
 
 ![Revision A placed (third pass): the four ROBs flush south with channel A, the centre gap with META0 and META1, and channel B between them, TAGRF to their east, CTX0 and CTX1 in the north-west and DCACHE and INFL in the north-east; pins on the south, west and north edges](runs/place-third-2026-12-23.png)
 
@@ -23,7 +23,59 @@ The picture is the placed design of the third full pass (clean clone of
 e45c88d), drawn by the flow's report stage without the supply straps; the
 macros, channels and pin edges have not moved since. The signed-off layout
 of the seventh pass is in the run record "Seventh full pass, with branches
-for the late leaves" (`runs/final-seventh-2026-12-24.png`).
+for the late leaves" (`runs/final-seventh-2026-12-24.png`), and that of the
+release 1.0.1 run, which is not signed off, in the run record "Release 1.0.1
+run" (`runs/final-release-1.0.1-5999102.png`).
+
+## Release 1.0.1 run (not marked)
+
+Release 1.0.1 answers a rebuild of release 1.0's commit from an empty build
+folder, which signed off revision A with +0.1 ps of setup where release 1.0
+had +14.2 ps. Synthesis, floorplan, placement, the clock trees and the
+route stage's global route and repair had repeated to the byte from release
+1.0's inputs (the route at 1, 4, 8 and 12 threads), but `optimize_mirroring`
+at the end of the clock-tree stage mirrored four hold buffers differently,
+and the routes departed from there. The clock-tree stage now legalizes
+without it (726f442; 51d301d keeps it in the placement stage, whose
+placement without it gave a tree that failed the port bar in a first run
+from an empty build of 4e302f1), and the timing ECO works to a setup target
+of 10 ps on its own extraction, derived in the specification from the
+spread between the two builds (Clocks and modes, Closure margin; commits
+17182c5 and 8868e32).
+
+`JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make signoff` then ran on a clean clone
+of 5999102 with an empty build folder (run record "Release 1.0.1 run" in
+`runs/`). Its flow took 2 h 37 min (synthesis 1.8 min, floorplan 0.3,
+placement 7.0, clock trees 18.0, route 67.4, ECO 35.0 with one round, final
+3.4, revision B 23.6), and the ECO met its target in its first round
+(setup +42.86 ps, hold +7.98 ps on its own extraction). Its sign-off step
+was stopped because `signoff/pending` still held the first run's port-bar
+rows, under which nothing failed any more and which sign-off fails;
+01b312c removes them, and `make signoff` on a clean clone of it with the
+same build folder found every flow stage up to date and ran the sign-off
+step in 1 h 11 min:
+
+    SIGNOFF FAIL lonavala_vtx (not signed off): 27 passed; failed: electrical
+    SIGNOFF FAIL lonavala_vtx_revb (not signed off): 28 passed; failed: electrical
+      fail slew/func/SS: 1 pins over; worst place31982/A 0.3343 ns (at most 0.32)
+
+Every other check passed, with setup +42.9 ps at SS (revision B +32.7),
+hold +8.0 ps at FF, the port registers within 31.4 ps of the mean and the
+project's checks and clock report passing on both databases. The one pin
+sits on a net that a BUFx5 drives 51 um to each of two far loads; the ECO's
+slew repair left it at 334.35 ps on its own extraction, and the ECO's stop
+test reads setup and hold only. The four rows stand in `signoff/pending`.
+
+Against a second build of the same flow on this machine at the same thread
+count, every database from the clock-tree stage's `4_cts.odb` to the route
+stage's detailed route (`5_route.odb`) was the same to the byte, and so were
+synthesis and floorplan. The placement differed in two cells' orientation
+after `optimize_mirroring` (once in seven builds; from one database the
+command repeated 48 times of 48), which the clock-tree stage's legalization
+undid. The ECO and later stages have no second build in this run. Views of
+both revisions and the models' comparison with flat timing were written
+from these databases (run record "Hand-off views of the release 1.0.1 run"),
+but release 1.0's views stand.
 
 ## Release 1.0
 
@@ -47,39 +99,6 @@ both revisions' hand-off views on a clean clone of e784e31 (run record
 from bb958d2 only in `flow/views.tcl`, `scripts/write_views.sh`, the
 documents and the run records; no flow stage or sign-off input differs.
 
-## Rebuilding from an empty build
-
-A rebuild of release 1.0's commit from an empty build folder signed off both
-revisions, but revision A with +0.1 ps of setup against +14.2 ps. Repeating
-each stage on release 1.0's inputs found the step where the builds depart:
-synthesis, floorplan, placement and the clock trees repeat to the byte, and
-so do the global route and its repair (at 12 and at 4 threads), but
-`optimize_mirroring` at the end of the clock-tree stage mirrored four hold
-buffers differently in two runs from one placement, and the route then took
-other paths. The clock-tree stage now legalizes without it (commit 726f442),
-and the timing ECO works to a setup target of 10 ps on its own extraction
-that the specification derives from the spread between the two builds
-(Clocks and modes, Closure margin; commits 17182c5 and 8868e32).
-
-One `JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make signoff` from an empty build
-folder ran on a clean clone of 4e302f1, in which the placement stage also
-left the mirroring out (run record "Release 1.0.1 run"). Its clock-tree stage
-repeated to the byte in a second build, and the ECO met its target in its
-first round (setup +41.46 ps, hold +1.09 ps on its own extraction), but the
-tree that the placement without mirroring gave puts
-`u_completion.port_data[53]` 60.2 ps after the register mean at SS, past the
-port bar of 55.55 ps. Sign-off printed
-
-    SIGNOFF FAIL lonavala_vtx (not signed off): 27 passed; failed: clocks
-    SIGNOFF FAIL lonavala_vtx_revb (not signed off): 28 passed; failed: clocks
-
-with every other check passing, after 5 h 6 min in all (peak 29.9 GB).
-Commit 51d301d restores the mirroring in the placement stage, whose placement is release 1.0's to the byte, and a run
-of that flow from an empty build gave release 1.0's tree to the byte and, after
-detailed routing, setup +31.51 ps and hold -13.78 ps on its extraction, but
-has not reached the ECO's result or sign-off. Release 1.0's
-database stays the signed-off one.
-
 ## RTL freeze
 
 The RTL is frozen at commit 39a962c, which adds the skid registers on the
@@ -101,8 +120,8 @@ scan-shift, four-state reset and clock-report checks passed on both. The
 same databases had passed before, revision A in the release run of 925e12f
 and revision B on the stage of 0434d4f (run records "Release run of the
 seventh pass" and "Revision B ECO on the seventh pass's database"), with
-the same figures. `signoff/pending` holds only the port-bar rows of the
-run of 4e302f1 (see Rebuilding from an empty build). SRAM timing and power rest
+the same figures. `signoff/pending` holds only the slew rows of the
+release 1.0.1 run (see Release 1.0.1 run). SRAM timing and power rest
 on the kit's typical-only fakeram views, so those figures are estimates.
 Both columns come from the run of bb958d2.
 
@@ -153,7 +172,7 @@ Closed, as of the commit that carries this README:
   coverage pass sign-off's bars, and the latency run's lone-chain case
   catches `finish_bypass` stuck at 0 (the one survivor, an equivalent
   mutant, is under Weaknesses in the Verification section of the
-  Lonavala-VTX specification; the mutants check of the run of 4e302f1
+  Lonavala-VTX specification; the mutants check of the release 1.0.1 run
   caught 96.7% in both revisions with that one survivor);
 - the flow from synthesis to GDS (`make final`): wide adders mapped as
   prefix adders (proved equal to Yosys's adder by `tests/unit/adder_prefix`),
@@ -185,18 +204,23 @@ Closed, as of the commit that carries this README:
 
 Open:
 
-- release 1.0.1: the flow of 51d301d (placement with mirroring, clock-tree
-  stage without) has not been run from an empty build to sign-off, so the
-  10-ps ECO target and the repeat of a whole build at one thread count are
-  not shown on a signed-off database; the run of 4e302f1 from an empty
-  build failed only sign-off's port bar in both revisions, and its two rows
-  stand in `signoff/pending`;
-- the route stage's detailed route was not run twice from one global-route
-  database; the ECO's and revision B's detailed routes repeated to the byte
-  in the release 1.0 run;
+- release 1.0.1: the run from an empty build of 5999102 (sign-off step on
+  01b312c) fails sign-off's slew limit on one pin in both revisions,
+  `place31982/A` at 334.3 ps against 320 at SS, and its four rows stand in
+  `signoff/pending`. The timing ECO's stop test reads setup and hold only,
+  and its `repair_design` left that net; a driver of lower threshold alone
+  reads 324.4 ps. Until a build passes, release 1.0's database stays the
+  signed-off one, and `runs/signoff.csv`, the design review's states and the
+  integration notes keep its figures;
+- `optimize_mirroring` in the placement stage gave another result once in
+  seven builds (two cells' orientation in the release 1.0.1 run), which the
+  clock-tree stage undid; the cause was not found. The ECO, final and
+  revision B stages of the release 1.0.1 run have no second build; in the
+  release 1.0 run the ECO's and revision B's detailed routes repeated to
+  the byte;
 - the timing models carry no OCV derate and no clock uncertainty, so the
   flat hold requirement on the inputs is up to 38.7 ps above the models' at
-  SS, and they give no earliest clock-to-output (integration notes,
+  SS (37.5 ps on the release 1.0.1 run's views), and they give no earliest clock-to-output (integration notes,
   Hand-off);
 - review findings open in the design review, with their cost on release
   1.0's database: K1 and N1 (no common clock path between the gated and
@@ -206,11 +230,12 @@ Open:
   `read_routed` in `flow/routed.tcl`, and the late-leaf step of
   `flow/cts.tcl` repeats the pocket step's code;
 - the ECO's detailed route stops on DRT-1231 (twice in the first round of
-  the run of 4e302f1), and `scripts/flow.py` starts the round again with
+  the run of 4e302f1, once in the release 1.0.1 run, on the same pin as in
+  a second build), and `scripts/flow.py` starts the round again with
   that cell's nets open, at the cost of an attempt (about 15 minutes), and
   at most three attempts a round;
 - the `rtl` check rests 1,265 of its 69,573 compare points on random cycles
-  instead of a proof.
+  instead of a proof (revision B 2 of 69,760 in the release 1.0.1 run).
 
 ## Using the repository
 
@@ -220,7 +245,7 @@ Open:
 | `make flow` | synthesis, floorplan and placement into `build/flow/` (`python3 scripts/flow.py STAGE` runs one stage) |
 | `make report` | placed timing, congestion and the layout picture |
 | `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (about 3.2 hours on 12 threads in the sixth and seventh passes, with two ECO rounds; up to 29 GB in detailed routing) |
-| `make signoff` | `make final` and `make revb-eco`, then the whole `signoff run` of both revisions side by side (with `--record`), the project's checks and the clock report on both routed databases; it fails if any step fails. `ECO_ROUNDS` bounds the timing ECO's rounds (default 3). From an empty build it took 5 h 6 min on 12 flow threads (clean clone of 4e302f1, peak 29.9 GB) |
+| `make signoff` | `make final` and `make revb-eco`, then the whole `signoff run` of both revisions side by side (with `--record`), the project's checks and the clock report on both routed databases; it fails if any step fails. `ECO_ROUNDS` bounds the timing ECO's rounds (default 3). From an empty build on 12 flow threads its flow took 2 h 37 min (clean clone of 5999102, up to 28.7 GB in detailed routing) and its sign-off step 1 h 11 min (clean clone of 01b312c, 22.2 GB); the run of 4e302f1 took 5 h 6 min in all |
 | `make views` | the hand-off views of both revisions from their routed databases into `build/views/` (GDS, LEF abstract, netlist, Liberty models at SS, TT and FF a corner a session, SPEF, the SDC of each mode, and each session's timing report); nothing it writes is committed (4.5 minutes with the flow cached, on a clean clone of e784e31) |
 | `make revb-rtl`, `make revb-function` | revision B's RTL and bench, patched into `build/revb/`, and its function sign-off |
 | `make revb-eco`, `make signoff-revb` | revision B's synthesis and ECO stage on `build/flow`'s routed database, and its whole `signoff run` alone |
