@@ -8,7 +8,10 @@ finds where the two builds departed, gives the fix and the ECO's new setup
 target, and records two runs of ``make signoff`` from an empty build folder:
 a first one on 4e302f1, which failed the port bar, and the release run on
 5999102, which met the port bar and every timing figure but failed sign-off's
-slew limit on one pin, so release 1.0.1 is not marked.
+slew limit on one pin. A fix in the ECO (333f5f3) then passed sign-off in
+both revisions on the release run's build, with the ECO and later stages
+built again (commit 7203162). Release 1.0.1 is not marked, since no single
+run from an empty build has passed.
 
 Where the builds departed
 -------------------------
@@ -337,6 +340,71 @@ committed.
 The final stage's picture of revision A's routed block in the release run:
 
 .. image:: final-release-1.0.1-5999102.png
+
+The ECO's slew repair
+~~~~~~~~~~~~~~~~~~~~~
+
+Commit 333f5f3 gives the timing ECO a step after ``repair_design``: a net
+whose load pins were over the 320-ps slew limit on the extracted routes,
+and which ``repair_design`` left with those loads on the same driver, gets
+a BUFx4 halfway between the driver and the loads (nets within 20 um of
+their driver excepted), and a round stops only with no pin over the slew
+limit, which also ranks rounds before slack. A run of the stage's code up to
+that step on the release run's route database buffered three nets,
+``net31966`` among them (at 152.1, 38.1 um, halfway to ``place31982``).
+Commit 7203162 empties ``signoff/pending``, and
+``JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make signoff`` ran on a clean clone of
+it with the release run's build folder, from 23:25 to 01:42 (2 h 17 min, 29.4 GB peak), with the
+release run's ECO, final and revision B databases kept aside. Synthesis to
+the route stage were up to date by their digests, and the ECO, final and
+revision B stages ran again:
+
+==============  =======  ====================================================
+stage           minutes  result
+==============  =======  ====================================================
+eco             36.8     one round: the first attempt stopped on DRT-1231 at
+                         the same D pin as before and the second routed; 3
+                         buffers for slew, 663 cells new, resized or moved,
+                         4,729 nets routed again; setup +42.63 ps, hold
+                         +7.15 ps and 0 pins over the slew limit on its
+                         extraction, so the round met the target, hold and
+                         the slew limit; ``5_eco.odb`` 92c56289...
+final           3.6      ``6_final.odb`` c238f952...
+revb            22.1     1 cell added, 0 moved, 39 swaps to SLVT, 13 nets
+                         routed again; setup +31.78 ps and hold +7.15 ps on
+                         its extraction; ``6_final.odb`` 57fc3c02...
+signoff         72       revision A and revision B side by side
+clock reports   4.5      both clock reports
+==============  =======  ====================================================
+
+Sign-off::
+
+  SIGNOFF PASS lonavala_vtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS lonavala_vtx_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  make signoff: every step passed
+
+The project's checks (floorplan, SLVT share, scan shift, four-state reset)
+and the clock report passed on both databases.
+
+Sign-off's figures for revision A, with revision B in brackets where they
+differ: setup +42.6 ps at SS (+31.8), +178.5 at TT (+179.6), +237.1 at FF
+(+236.7); hold +10.4 ps at SS (+11.5), +14.8 at TT, +7.1 at FF; port
+registers within 31.2 ps of the mean at SS (``u_completion.port_data[70]``,
+from the clock report: +31.2, +21.1 and +17.1 ps at SS, TT and FF); clock
+slew 28.9 ps at TT; 122.6 mW (macros 75.0, clock 18.0, sequential 16.7,
+combinational 12.9; internal 63.7, switching 17.9, leakage 1.6), IR drop
+1.13%, all estimates where they rest on the fakeram views; 122,259 placed
+cells (122,260), 17,971 um2, 55.1%; routing and drc 0 violations; SLVT 7.4%
+of 122,259 logic cells (revision B 9,088 of 122,260); revision B 1 cell
+added, 0 moved, 39 resized, cut-through 10 cycles; mutants 96.7% in both.
+``runs/signoff.csv`` holds this run's figures, written by ``--record``.
+
+These databases are signed off, but they come from a run on a cached
+build, not from one ``make signoff`` from an empty build folder: the stages
+up to the route stage are the release run's, and the ECO and later stages
+were built once. Release 1.0.1 is not marked on them. The design review's
+states, the integration notes' figures and the hand-off views were not read
+again on them.
 
 What was not run
 ----------------

@@ -72,6 +72,9 @@ release 1.0 B   bb958d2      signoff B  +1 -0        +14.22    0         +10.01 
 1.0.1 run       5999102      eco        -            +42.86    0         +7.98      0         0         -
 1.0.1 run       01b312c      signoff    -            +42.86    0         +7.98      -         0         17,971
 1.0.1 run B     01b312c      signoff B  +1 -0        +32.65    0         +7.65      -         0         17,971
+ECO slew fix    7203162      eco        -            +42.63    0         +7.15      0         0         -
+ECO slew fix    7203162      signoff    -            +42.63    0         +7.15      -         0         17,971
+ECO slew fix B  7203162      signoff B  +1 -0        +31.78    0         +7.15      -         0         17,972
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -159,4 +162,7 @@ clone of 4e302f1, which failed sign-off's port bar (``clocks``) in both
 revisions. The rows "1.0.1 run" come from ``make signoff`` from an empty
 build on a clean clone of 5999102, whose sign-off step ran again on a clean
 clone of 01b312c with the same build; both revisions failed sign-off's slew
-limit on one pin (``electrical``) and passed every other check.
+limit on one pin (``electrical``) and passed every other check. The rows
+"ECO slew fix" come from ``make signoff`` on a clean clone of 7203162 with
+the same build, in which the ECO, final and revision B stages ran again;
+both revisions passed sign-off.

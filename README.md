@@ -14,8 +14,10 @@ revision A's routed database by `eco/revision_b.tcl`. Both revisions are
 signed off in one `make signoff`, and release 1.0 (tag `v1.0`) is marked
 (see Release 1.0). Release 1.0.1, which is to rebuild the same from its
 commit, is not marked: its run from an empty build met every timing figure
-and the port bar, but failed sign-off's slew limit on one pin (see Release
-1.0.1 run).
+and the port bar, but failed sign-off's slew limit on one pin. With a fix in
+the timing ECO, the same build signs off both revisions (commit 7203162),
+but no single run from an empty build has passed yet (see Release 1.0.1
+run).
 
 ![Revision A placed (third pass): the four ROBs flush south with channel A, the centre gap with META0 and META1, and channel B between them, TAGRF to their east, CTX0 and CTX1 in the north-west and DCACHE and INFL in the north-east; pins on the south, west and north edges](runs/place-third-2026-12-23.png)
 
@@ -64,8 +66,26 @@ hold +8.0 ps at FF, the port registers within 31.4 ps of the mean and the
 project's checks and clock report passing on both databases. The one pin
 sits on a net that a BUFx5 drives 51 um to each of two far loads; the ECO's
 slew repair left it at 334.35 ps on its own extraction, and the ECO's stop
-test read setup and hold only (fixed in the ECO by 333f5f3, see the open
-list).
+test read setup and hold only.
+
+Commit 333f5f3 gives the ECO a step that buffers, halfway to their loads,
+the nets that `repair_design` leaves over the slew limit on the extracted
+routes, and stops a round only with no pin over the limit. `make signoff`
+on a clean clone of 7203162 (333f5f3 with `signoff/pending` emptied) with
+the release run's build folder ran the ECO, final and revision B stages
+again (one ECO round: 3 buffers for slew, setup +42.63 ps, hold +7.15 ps, 0
+pins over the slew limit) and then the sign-off step, in 2 h 17 min:
+
+    SIGNOFF PASS lonavala_vtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lonavala_vtx_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    make signoff: every step passed
+
+with setup +42.6 ps at SS (revision B +31.8), hold +7.1 ps at FF, the port
+registers within 31.2 ps of the mean and clock slew 28.9 ps; `runs/signoff.csv`
+holds this run's figures. These databases come from a cached build, not
+from one run from an empty folder, so release 1.0.1 is not marked on them,
+and the design review, integration notes and hand-off views were not read
+again on them.
 
 Against a second build of the same flow on this machine at the same thread
 count, every database from the clock-tree stage's `4_cts.odb` to the route
@@ -180,7 +200,8 @@ Closed, as of the commit that carries this README:
   scan chains stitched by clock leaf, clock trees with the macros ahead of
   their registers and branches for the pocket and the late leaves,
   resistance-aware global routing, detailed routing, a timing ECO in
-  rounds on its own extraction (two in the release run), fill and
+  rounds on its own extraction, with a step for nets that its slew repair
+  leaves (333f5f3), fill and
   stream-out;
 - revision A's sign-off: `SIGNOFF PASS lonavala_vtx`, with the project's
   checks passing on its database; the clock report, read with sign-off's
@@ -206,17 +227,13 @@ Closed, as of the commit that carries this README:
 Open:
 
 - release 1.0.1: the run from an empty build of 5999102 (sign-off step on
-  01b312c) fails sign-off's slew limit on one pin in both revisions,
-  `place31982/A` at 334.3 ps against 320 at SS. The timing ECO's stop test
-  read setup and hold only, and its `repair_design` left that net; a driver
-  of lower threshold alone reads 324.4 ps. 333f5f3 buffers the nets that
-  `repair_design` leaves over the limit and stops a round only with no pin
-  over it; its four rows leave `signoff/pending` with this commit, for a run
-  of `make signoff` on the same build folder in which the ECO and later
-  stages run again, not ended when this commit was made. Until a build
-  passes, release 1.0's database stays the signed-off one, and
-  `runs/signoff.csv`, the design review's states and the integration notes
-  keep its figures;
+  01b312c) failed sign-off's slew limit on one pin in both revisions,
+  `place31982/A` at 334.3 ps against 320 at SS. With the ECO's slew step of
+  333f5f3 the same build passes sign-off in both revisions (7203162), but
+  no single `make signoff` from an empty build of a commit with that step
+  has run, so the tag `v1.0.1` is not set. Release 1.0 stays the marked
+  release; the design review's states and the integration notes keep its
+  figures, and `runs/signoff.csv` holds the run of 7203162;
 - `optimize_mirroring` in the placement stage gave another result once in
   seven builds (two cells' orientation in the release 1.0.1 run), which the
   clock-tree stage undid; the cause was not found. The ECO, final and
@@ -246,7 +263,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (18.6 minutes for `.ci/run` with its defaults, `JOBS=8` and 8 flow threads, on a clean clone of 293084b with an empty build and an empty environment, beside a flow run; every check printed PASS) |
+| `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (16.4 minutes for `.ci/run` with its defaults, `JOBS=8` and 8 flow threads, on a clean clone of 137e43d with an empty build and an empty environment, beside a flow run; every check printed PASS) |
 | `make flow` | synthesis, floorplan and placement into `build/flow/` (`python3 scripts/flow.py STAGE` runs one stage) |
 | `make report` | placed timing, congestion and the layout picture |
 | `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (about 3.2 hours on 12 threads in the sixth and seventh passes, with two ECO rounds; up to 29 GB in detailed routing) |
