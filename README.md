@@ -93,10 +93,10 @@ stage's detailed route (`5_route.odb`) was the same to the byte, and so were
 synthesis and floorplan. The placement differed in two cells' orientation
 after `optimize_mirroring` (once in seven builds; from one database the
 command repeated 48 times of 48), which the clock-tree stage's legalization
-undid. The ECO and later stages have no second build in this run. Views of
-both revisions and the models' comparison with flat timing were written
-from these databases (run record "Hand-off views of the release 1.0.1 run"),
-but release 1.0's views stand.
+undid. The ECO and later stages have no second build. Views of both
+revisions and the models' comparison with flat timing were written from the
+databases of the run of 5999102 (run record "Hand-off views of the release
+1.0.1 run"), but release 1.0's views stand.
 
 ## Release 1.0
 
