@@ -17,6 +17,12 @@ report_heading $report "round $round, before repair, extracted routes" [expr {$r
 report_check_types -max_slew -max_capacitance -violators >> $report
 puts [exec cat $report]
 
+# The timer's pin of a name as its reports print it, brackets and all;
+# further arguments go to get_pins
+proc timer_pin {name args} {
+  return [get_pins {*}$args [string map {[ \\[ ] \\]} $name]]
+}
+
 # Load pins over the Liberty slew limit on the extracted routes, by net.
 # Their names are the timer's, as the report prints them.
 proc slew_violating_loads {} {
@@ -26,7 +32,7 @@ proc slew_violating_loads {} {
   set loads {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set pin [timer_pin $name -quiet]
     if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
     set iterm [sta::sta_to_db_pin $pin]
     dict lappend loads [[$iterm getNet] getName] [list $name $iterm]
@@ -83,7 +89,7 @@ dict for {name loads} $slew_loads {
   set load_x [expr {double($sum_x) / [llength $left]}]
   set load_y [expr {double($sum_y) / [llength $left]}]
   if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < 20 * $dbu} continue
-  set pins [concat {*}[lmap load $left {get_pins [string map {[ \\[ ] \\]} [lindex $load 0]]}]]
+  set pins [lmap load $left {timer_pin [lindex $load 0]}]
   set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location $location \
     -buffer_name eco_slew -net_name eco_slew_net
