@@ -269,9 +269,9 @@ signal                             dir  meaning
                                         rsp_entry[63:0]
 ``infl_snap_*``                    io   the same for ``vtx_snapshot``
 ``infl_retire``                    in   pulse: used writer retired the oldest
-``infl_head[7:0]``                 out  oldest entry (next to retire)
-``infl_begin[7:0]``                out  next entry that the gather begins
-``infl_tail[7:0]``                 out  next entry to write
+``infl_head[8:0]``                 out  oldest entry (next to retire)
+``infl_begin[8:0]``                out  next entry that the gather begins
+``infl_tail[8:0]``                 out  next entry to write
 ``replay_valid/ready``             in   from ``vtx_snapshot``: walk the
 ``replay_queue[7:0]``              in   chain at this head without reading
 ``replay_head[15:0]``              in   the avail ring
@@ -285,7 +285,8 @@ signal                             dir  meaning
 ``chain_first`` marks the chain's first descriptor and ``chain_last`` its
 last. ``chain_infl`` is the chain's INFL index. ``infl_begin`` advances when
 the gather accepts a chain's first descriptor (``chain_first``) and passes
-error entries at once.
+error entries at once. The three INFL positions count modulo 512, so that 256
+held entries differ from none, and bits [7:0] are the INFL index.
 
 vtx_gather
 ~~~~~~~~~~
@@ -578,7 +579,9 @@ vtx_snapshot
 Freeze: raises ``discard`` and ``freeze``, waits until the doorbell buffer is
 empty and the fetch, gather, reorder, assembler and used writer are idle, then
 writes the image (contexts through ``snap_access``, INFL entries from
-``infl_begin`` to ``infl_tail`` through ``infl_snap``) and raises ``frozen``.
+``infl_begin`` to ``infl_tail`` through ``infl_snap``) and raises ``frozen``
+once the used writer is idle again, that is after the write transfer of the
+last beat.
 When the freeze is lifted without a restore it refreshes every enabled
 queue's avail index (a 2-byte read at ``avail_addr + 2`` for each, through
 ``refresh_update``) and then lowers ``discard`` and ``freeze``.

@@ -259,9 +259,9 @@ module lonavala_vtx #(
   logic [63:0] infl_snap_rsp_entry;
 
   logic       infl_retire;
-  logic [7:0] infl_head;
-  logic [7:0] infl_begin;
-  logic [7:0] infl_tail;
+  logic [8:0] infl_head;
+  logic [8:0] infl_begin;
+  logic [8:0] infl_tail;
 
   logic        replay_valid;
   logic        replay_ready;

@@ -56,9 +56,9 @@ module vtx_descriptor_fetch (
   output logic         infl_snap_rsp_valid,
   output logic [63:0]  infl_snap_rsp_entry,
   input  logic         infl_retire,
-  output logic [7:0]   infl_head,
-  output logic [7:0]   infl_begin,
-  output logic [7:0]   infl_tail,
+  output logic [8:0]   infl_head,
+  output logic [8:0]   infl_begin,
+  output logic [8:0]   infl_tail,
 
   input  logic         replay_valid,
   output logic         replay_ready,
@@ -222,7 +222,7 @@ module vtx_descriptor_fetch (
   logic [7:0]   slow_row;
   logic [4:0]   slow_count;
   logic         rollback;
-  logic [7:0]   park_tail;
+  logic [8:0]   park_tail;
 
   // Finish stage
   logic         finish_valid;
@@ -247,7 +247,7 @@ module vtx_descriptor_fetch (
   logic [1:0]   queued_read_ptr;
   logic [1:0]   queued_write_ptr;
   logic [3:0]   stream_pos;
-  logic [7:0]   stream_next;
+  logic [8:0]   stream_next;
   logic         stream_fetch_stage;
   logic [7:0]   stream_infl;
 
@@ -1176,7 +1176,7 @@ module vtx_descriptor_fetch (
   // Count the entry of a chain that finished in the cycle before
   always_ff @(posedge clk) begin
     if (park_begin) begin
-      park_tail <= infl_tail + {7'd0, finish_valid};
+      park_tail <= infl_tail + {8'd0, finish_valid};
     end
   end
 
@@ -1224,7 +1224,7 @@ module vtx_descriptor_fetch (
 
   // Fetch walked entries back from INFL for the stream
   logic         stream_fetch;
-  logic [7:0]   stream_limit;
+  logic [8:0]   stream_limit;
 
   assign stream_limit = (walk_state == WALK_PARK) ? park_tail : infl_tail;
   assign stream_fetch = running && !finish_valid && (stream_next != stream_limit)
@@ -1232,12 +1232,12 @@ module vtx_descriptor_fetch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stream_next <= 8'd0;
+      stream_next <= 9'd0;
       stream_fetch_stage <= 1'b0;
     end else begin
       stream_fetch_stage <= stream_fetch;
       if (stream_fetch || bypass_commit) begin
-        stream_next <= stream_next + 8'd1;
+        stream_next <= stream_next + 9'd1;
       end
     end
   end
@@ -1255,12 +1255,12 @@ module vtx_descriptor_fetch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      infl_tail <= 8'd0;
+      infl_tail <= 9'd0;
       error_count <= 16'd0;
     end else if (unpark) begin
       infl_tail <= park_tail;
     end else if (finish_valid) begin
-      infl_tail <= infl_tail + 8'd1;
+      infl_tail <= infl_tail + 9'd1;
       error_count <= error_count + {15'd0, finish_error};
     end
   end
@@ -1360,7 +1360,7 @@ module vtx_descriptor_fetch (
       output_first[output_write_ptr] <= 1'b1;
       output_last[output_write_ptr] <= 1'b1;
       output_queue[output_write_ptr] <= finish_queue;
-      output_infl[output_write_ptr] <= infl_tail;
+      output_infl[output_write_ptr] <= infl_tail[7:0];
       output_frame[output_write_ptr] <= finish_frame;
       output_reads[output_write_ptr] <= finish_reads;
     end
@@ -1378,7 +1378,7 @@ module vtx_descriptor_fetch (
       output_read_ptr <= 1'b0;
       output_write_ptr <= 1'b0;
       output_fill <= 2'd0;
-      infl_begin <= 8'd0;
+      infl_begin <= 9'd0;
     end else begin
       if (output_push || bypass_commit) begin
         output_write_ptr <= !output_write_ptr;
@@ -1388,7 +1388,7 @@ module vtx_descriptor_fetch (
       end
       output_fill <= output_fill + {1'b0, output_push || bypass_commit} - {1'b0, output_pop};
       if (error_pass || (output_pop && output_first[output_read_ptr])) begin
-        infl_begin <= infl_begin + 8'd1;
+        infl_begin <= infl_begin + 9'd1;
       end
     end
   end
@@ -1450,8 +1450,8 @@ module vtx_descriptor_fetch (
   assign infl_read_take = infl_read_valid && infl_read_ready;
   assign infl_snap_take = infl_snap_valid && infl_snap_ready;
   assign infl_enable = finish_valid || stream_fetch || infl_read_take || infl_snap_take;
-  assign infl_addr = finish_valid ? infl_tail
-                   : stream_fetch ? stream_next
+  assign infl_addr = finish_valid ? infl_tail[7:0]
+                   : stream_fetch ? stream_next[7:0]
                    : (infl_read_take ? infl_read_index : infl_snap_index);
 
   vtx_sram_256x64 u_infl (
@@ -1469,14 +1469,14 @@ module vtx_descriptor_fetch (
       infl_snap_stage <= 1'b0;
       infl_read_rsp_valid <= 1'b0;
       infl_snap_rsp_valid <= 1'b0;
-      infl_head <= 8'd0;
+      infl_head <= 9'd0;
     end else begin
       infl_read_stage <= infl_read_take;
       infl_snap_stage <= infl_snap_take;
       infl_read_rsp_valid <= infl_read_stage;
       infl_snap_rsp_valid <= infl_snap_stage;
       if (infl_retire) begin
-        infl_head <= infl_head + 8'd1;
+        infl_head <= infl_head + 9'd1;
       end
     end
   end

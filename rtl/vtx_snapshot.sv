@@ -39,8 +39,8 @@ module vtx_snapshot (
   output logic [7:0]   infl_snap_index,
   input  logic         infl_snap_rsp_valid,
   input  logic [63:0]  infl_snap_rsp_entry,
-  input  logic [7:0]   infl_begin,
-  input  logic [7:0]   infl_tail,
+  input  logic [8:0]   infl_begin,
+  input  logic [8:0]   infl_tail,
 
   // replay to the descriptor fetch
   output logic         replay_valid,
@@ -84,6 +84,7 @@ module vtx_snapshot (
     STATE_SAVE_READ,
     STATE_SAVE_WAIT,
     STATE_SAVE_WRITE,
+    STATE_SAVE_FLUSH,
     STATE_FROZEN,
     STATE_LOAD,
     STATE_REFRESH_ENABLE,
@@ -116,7 +117,7 @@ module vtx_snapshot (
   logic [8:0]   beat;
   logic [1:0]   part;
   logic         context_beat;
-  logic [7:0]   infl_count;
+  logic [8:0]   infl_count;
   logic [7:0]   entry;
   logic         entry_present;
   logic [8:0]   address_beat;
@@ -182,7 +183,7 @@ module vtx_snapshot (
   assign context_beat = beat < 9'(CONTEXT_BEATS);
   assign infl_count = infl_tail - infl_begin;
   assign entry = {beat[5:0], part};
-  assign entry_present = entry < infl_count;
+  assign entry_present = {1'b0, entry} < infl_count;
   assign address_beat = (state == STATE_LOAD) ? read_beat : beat;
   assign image_beat_addr = image_addr[63:5] + 59'(address_beat);
 
@@ -309,7 +310,7 @@ module vtx_snapshot (
 
   // Read inflight entries and replay them
   assign infl_snap_valid = state == STATE_SAVE_READ && !context_beat && entry_present;
-  assign infl_snap_index = infl_begin + entry;
+  assign infl_snap_index = infl_begin[7:0] + entry;
 
   assign replay_valid = state == STATE_LOAD && !context_beat && buffer_count != 3'd0 && head_valid;
   assign replay_queue = head[64 * part + 2 +: 8];
@@ -435,10 +436,19 @@ module vtx_snapshot (
             part <= 2'd0;
             beat <= beat + 9'd1;
             if (beat == 9'(IMAGE_BEATS - 1)) begin
-              state <= STATE_FROZEN;
+              state <= STATE_SAVE_FLUSH;
             end else begin
               state <= STATE_SAVE_READ;
             end
+          end
+        end
+
+        // Wait for the write transfer of the last beat. The used writer is
+        // idle once its port and skid registers are empty, and it has no
+        // other work while the engine is drained.
+        STATE_SAVE_FLUSH: begin
+          if (used_idle) begin
+            state <= STATE_FROZEN;
           end
         end
 
@@ -536,6 +546,7 @@ module vtx_snapshot (
                 || state == STATE_SAVE_READ
                 || state == STATE_SAVE_WAIT
                 || state == STATE_SAVE_WRITE
+                || state == STATE_SAVE_FLUSH
                 || state == STATE_FROZEN
                 || (state == STATE_LOAD && context_beat);
 

@@ -21,8 +21,8 @@ module vtx_used_writer (
   input  logic [63:0]  infl_read_rsp_entry,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         infl_retire,
-  input  logic [7:0]   infl_head,
-  input  logic [7:0]   infl_begin,
+  input  logic [8:0]   infl_head,
+  input  logic [8:0]   infl_begin,
 
   input  logic         packet_sent,
 
@@ -71,21 +71,21 @@ module vtx_used_writer (
   assign port_room = !skid_valid;
 
   // Read begun entries in order, as far as the buffer has room
-  logic [7:0] read_index;
+  logic [8:0] read_index;
   logic [1:0] outstanding;
   logic [4:0] stored;
   logic       read_take;
 
-  assign infl_read_index = read_index;
+  assign infl_read_index = read_index[7:0];
   assign infl_read_valid = read_index != infl_begin && {1'b0, stored} + {4'd0, outstanding} < 6'(SLOTS);
   assign read_take = infl_read_valid && infl_read_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_index <= 8'd0;
+      read_index <= 9'd0;
       outstanding <= 2'd0;
     end else begin
-      read_index <= read_index + {7'd0, read_take};
+      read_index <= read_index + {8'd0, read_take};
       outstanding <= outstanding + {1'b0, read_take} - {1'b0, infl_read_rsp_valid};
     end
   end

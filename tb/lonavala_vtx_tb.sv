@@ -2028,6 +2028,129 @@ module lonavala_vtx_tb;
     $display("FIGURE first_beat_cycles %0d", worst);
   endtask
 
+  // Freeze an idle engine and hold dma_wr_ready low from the edge after the
+  // given number of image beats has been taken
+  task automatic freeze_write_held(int beats_taken, int ready_percent, string what);
+    bit [63:0] status;
+    longint unsigned offered;
+    longint hold_cycle;
+    write_ready_percent = ready_percent;
+    image_beats_written.delete();
+    fork
+      request_freeze();
+    join_none
+    do begin
+      @(posedge core_clk);
+      #0.1;
+    end while (image_beats_written.size() < beats_taken);
+    write_ready_percent = 0;
+    hold_cycle = cycle;
+    repeat (20) @(posedge core_clk);
+    if (image_beats_written.size() != beats_taken) begin
+      fail($sformatf("%s: %0d image beats taken, expected %0d", what, image_beats_written.size(), beats_taken));
+    end
+    offered = dma_wr_addr;
+    if (dma_wr_valid !== 1'b1 || offered != image_addr + 32 * longint'(beats_taken)) begin
+      fail($sformatf("%s: dma_wr_valid %0d at %h, expected image beat %0d offered",
+                     what, dma_wr_valid, offered, beats_taken));
+    end
+
+    // Read STATUS while the beat waits
+    for (int i = 0; i < 6; i++) begin
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_FROZEN]) begin
+        fail($sformatf("%s: STATUS %h reads FROZEN with %0d of %0d image beats taken, %0d cycles after the hold",
+                       what, status, image_beats_written.size(), IMAGE_BEATS, cycle - hold_cycle));
+        break;
+      end
+    end
+    if (!status[STATUS_FROZEN]) begin
+      note($sformatf("%s: FROZEN clear while image beat %0d is offered, %0d cycles after the hold",
+                     what, beats_taken, cycle - hold_cycle));
+    end
+    write_ready_percent = ready_percent;
+    wait_status(STATUS_FROZEN, 1, 40, what);
+    if (image_beats_written.size() != IMAGE_BEATS) begin
+      fail($sformatf("%s: FROZEN with %0d image beats taken", what, image_beats_written.size()));
+    end
+    check_image(what);
+    lift_freeze(64'h0);
+    wait_status(STATUS_FROZEN, 0, 100, $sformatf("unfreeze after %s", what));
+    write_ready_percent = 100;
+  endtask
+
+  // Freeze with every INFL entry held by a chain not begun, then reset the
+  // core and restore from the image
+  task automatic freeze_full_infl();
+    int queue_ids[4] = '{60, 61, 62, 63};
+    int claims_before = 0;
+    int claims = 0;
+    longint frames_before = frames_sent;
+    note("freeze with 256 chains claimed and none begun");
+    round_trip = 2500;
+    round_trip_jitter = 0;
+    foreach (queue_ids[i]) begin
+      create_queue(queue_ids[i], 128, 0);
+      setup_queue(queue_ids[i]);
+      claims_before += avail_reads_seen[queue_ids[i]];
+    end
+    foreach (queue_ids[i]) begin
+      chain_spec_t specs[$];
+      for (int k = 0; k < 100; k++) begin
+        specs.push_back(simple_chain(rng.range(60, 200), int'(rng.below(21)), 0));
+      end
+      publish(queue_ids[i], specs, 1);
+    end
+
+    // Each claim of 16 chains reads its avail entries once
+    while (claims < 16) begin
+      @(posedge core_clk);
+      claims = -claims_before;
+      foreach (queue_ids[i]) begin
+        claims += avail_reads_seen[queue_ids[i]];
+      end
+    end
+    note($sformatf("%0d avail reads issued, %0d reads outstanding", claims, outstanding_reads));
+    request_freeze();
+    wait_status(STATUS_FROZEN, 1, 200, "freeze with 256 chains claimed");
+    if (!expect_quiet) fail("FROZEN with the image not written");
+    if (frames_sent != frames_before) begin
+      fail($sformatf("%0d frames sent before the freeze, expected no chain begun", frames_sent - frames_before));
+    end
+    check_image("256 chains claimed");
+    if (replay_queue_ids.size() != 256) begin
+      fail($sformatf("image holds %0d valid INFL entries, expected 256", replay_queue_ids.size()));
+    end
+
+    // Reset the core and restore, with short reads to keep the run brief
+    round_trip = 60;
+    repeat (100) @(posedge core_clk);
+    expect_quiet = 0;
+    freeze_requested = 0;
+    note("core reset and restore of 256 chains");
+    @(negedge core_clk);
+    core_reset_request = 1;
+    repeat (20) @(negedge core_clk);
+    core_reset_request = 0;
+    frames_since_reset = 0;
+    rejected_since_reset = 0;
+    wait_status(STATUS_INIT_DONE, 1, 40, "after the core reset");
+    set_image_addr();
+    reg_write(REG_CONTROL, 64'h2);
+    wait_status(STATUS_RESTORE_DONE, 1, 400, "restore of 256 chains");
+    reg_write(REG_CONTROL, 64'h0);
+    wait_status(STATUS_RESTORE_DONE, 0, 40, "after RESTORE is cleared");
+    wait_all_done(30000, "after the restore of 256 chains");
+    if (replay_queue_ids.size() != 0) begin
+      fail($sformatf("%0d restored chains were never sent", replay_queue_ids.size()));
+    end
+    foreach (queue_ids[i]) begin
+      check_context(queue_ids[i]);
+    end
+    round_trip = 225;
+    round_trip_jitter = 60;
+  endtask
+
   // Freeze, check, unfreeze; freeze, reset, restore
   task automatic run_freeze();
     int queue_ids[4] = '{9, 10, 40, 200};
@@ -2117,6 +2240,19 @@ module lonavala_vtx_tb;
       fail($sformatf("%0d restored chains were never sent", replay_queue_ids.size()));
     end
     reg_read(REG_STATUS, status);
+    check_settled(300);
+    foreach (queue_ids[i]) begin
+      check_context(queue_ids[i]);
+    end
+    check_counters();
+
+    // Last image beat held at the DMA write port
+    note("image beat 319 offered with dma_wr_ready low");
+    freeze_write_held(319, 100, "beat 319 held");
+    note("image beat 318 offered with bursty dma_wr_ready, then low");
+    freeze_write_held(318, 30, "beat 318 held");
+
+    freeze_full_infl();
     check_settled(300);
     foreach (queue_ids[i]) begin
       check_context(queue_ids[i]);

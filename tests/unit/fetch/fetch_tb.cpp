@@ -654,8 +654,8 @@ static int test_mixed(unsigned seed, bool interleave, bool freezes = false) {
         b.fail("frozen INFL holds %u entries, %u chains claimed and not retired", held,
                b.chains_expected - b.chains_retired);
       b.snap_active = true;
-      b.snap_index = b.top->infl_begin;
-      b.snap_end = b.top->infl_tail;
+      b.snap_index = b.top->infl_begin & 255;
+      b.snap_end = b.top->infl_tail & 255;
     }
     if (b.freeze && b.cycle == window_start + 900) {
       if (!window_idle) b.fail("not idle 900 cycles into a freeze");
@@ -796,9 +796,9 @@ static int test_freeze(unsigned seed) {
              (unsigned long long)b.cycle, b.chains_expected, b.chains_streamed, b.top->infl_begin, b.top->infl_tail);
       streamed_at_idle = b.chains_streamed;
       b.snap_active = true;
-      snap_first = b.top->infl_begin;
-      b.snap_index = b.top->infl_begin;
-      b.snap_end = b.top->infl_tail;
+      snap_first = b.top->infl_begin & 255;
+      b.snap_index = b.top->infl_begin & 255;
+      b.snap_end = b.top->infl_tail & 255;
       if (((b.snap_end - b.top->infl_head) & 255) != b.chains_expected - b.chains_retired)
         b.fail("INFL holds %u entries, %u chains claimed and not retired", (b.snap_end - b.top->infl_head) & 255,
                b.chains_expected - b.chains_retired);

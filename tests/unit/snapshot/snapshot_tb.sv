@@ -37,8 +37,8 @@ module snapshot_tb;
   logic [7:0]   infl_snap_index;
   logic         infl_snap_rsp_valid;
   logic [63:0]  infl_snap_rsp_entry;
-  logic [7:0]   infl_begin = 8'd250;
-  logic [7:0]   infl_tail = 8'd5;
+  logic [8:0]   infl_begin = 9'd250;
+  logic [8:0]   infl_tail = 9'd261;
   logic         replay_valid;
   logic         replay_ready;
   logic [7:0]   replay_queue;
@@ -166,6 +166,23 @@ module snapshot_tb;
       host[snap_write_addr[63:5]] = snap_write_data;
       last_write_addr = snap_write_addr;
       image_writes++;
+    end
+  end
+
+  // Hold the last image beat in the used writer's port for 25 cycles
+  int port_hold = 0;
+
+  always @(posedge clk) begin
+    if (port_hold > 0) begin
+      check(!frozen, "frozen only after the last beat's write transfer");
+      port_hold--;
+      if (port_hold == 0) begin
+        used_idle <= 1'b1;
+      end
+    end
+    if (snap_write_valid && snap_write_ready && snap_write_addr == image_addr + 64'(32 * 319)) begin
+      port_hold = 25;
+      used_idle <= 1'b0;
     end
   end
 
@@ -441,8 +458,14 @@ module snapshot_tb;
     // Freeze, then reset, then restore from the second image
     $display("snapshot: freeze, reset, then restore with INFL entries");
     image_writes = 0;
+    infl_tail = infl_begin + 9'd256;
     control_freeze = 1'b1;
     wait_for(frozen, 20000, "frozen again");
+    for (int e = 0; e < 256; e++) begin
+      logic [255:0] data;
+      data = host_beat(IMAGE_A[63:5] + 59'(256 + e / 4));
+      check(data[64 * (e % 4) +: 64] == infl_pattern((250 + e) % 256), $sformatf("INFL entry %0d of 256", e));
+    end
     control_restore = 1'b1;
     cycles(4);
     check(!restore_done && frozen, "restore ignored while frozen");

@@ -19,8 +19,8 @@ module tb_vtx_used_writer;
   logic         infl_read_rsp_valid = 1'b0;
   logic [63:0]  infl_read_rsp_entry = '0;
   logic         infl_retire;
-  logic [7:0]   infl_head = '0;
-  logic [7:0]   infl_begin = '0;
+  logic [8:0]   infl_head = '0;
+  logic [8:0]   infl_begin = '0;
   logic         packet_sent = 1'b0;
   logic         used_update_valid;
   logic         used_update_ready = 1'b0;
@@ -267,7 +267,7 @@ module tb_vtx_used_writer;
           retired_normal++;
         end
         retired++;
-        infl_head <= infl_head + 8'd1;
+        infl_head <= infl_head + 9'd1;
       end
 
       // Context
@@ -311,7 +311,7 @@ module tb_vtx_used_writer;
       end
       if (begun < written && $urandom_range(99) < begin_percent) begin
         begun++;
-        infl_begin <= infl_begin + 8'd1;
+        infl_begin <= infl_begin + 9'd1;
       end
       packet_sent <= 1'b0;
       if (send_wait > 0) begin
