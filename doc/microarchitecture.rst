@@ -216,8 +216,10 @@ vtx_descriptor_fetch
 ~~~~~~~~~~~~~~~~~~~~
 
 Takes grants, claims blocks of up to 16 avail entries, reads them, reads
-descriptors in blocks of up to 16 contiguous entries, walks each chain, writes
-its descriptors into consecutive DCACHE rows and its INFL entry, and hands
+descriptors in blocks of up to 16 contiguous entries (15 from an address at
+16 mod 32, and then the next entry alone when it heads the block's next
+chain), walks each chain, writes its descriptors into consecutive DCACHE rows
+and its INFL entry, and hands
 the chains to the gather. It owns DCACHE and INFL. DCACHE rows 0 to 191 are
 the descriptor ring, and rows 192 to 255 hold 16 block areas of 4 rows, each
 with the block's claim in one row and its avail entries, as they landed, in
@@ -227,9 +229,11 @@ is issued only with room reserved for its beats, so ``hold`` rises only when
 reads return faster than they were spaced. A claim is made only while 16 INFL
 entries are free, and a one-descriptor chain with nothing queued ahead goes
 to the gather while its row is written. It checks each chain: at
-most 16 descriptors, no ``INDIRECT`` or ``WRITE`` flag, a first descriptor of
-at least 12 bytes, frame bytes from 1 to ``MAX_CHAIN_BYTES - 12``. A chain that
-fails is recorded in INFL with error = 1 and is not handed to the gather.
+most 16 descriptors, a head and ``next`` indices below the queue size, no
+``INDIRECT`` or ``WRITE`` flag, a first descriptor of at least 12 bytes, frame
+bytes from 1 to ``MAX_CHAIN_BYTES - 12``. A chain that fails is recorded in
+INFL with error = 1 and its head as posted, and is not handed to the gather. A
+head at or above the queue size takes a DCACHE row but issues no read.
 Once ``freeze`` is high it finishes the block that it has claimed, walks every
 chain of it, and then claims no more until ``freeze`` falls. DCACHE rows and
 INFL entries are reserved before a read is issued, so the walk never waits for

@@ -261,8 +261,9 @@ first data read of such a chain is valid on ``dma_rd_req_`` 10 cycles after
 the edge that takes its descriptor beat, when its descriptor read holds that
 descriptor alone. The walk starts only when the whole read is in DCACHE, which
 takes one cycle a descriptor, so each further descriptor in the read adds a
-cycle. The fetch reads up to 16 descriptors from the head and stops at the end
-of the table, and the descriptor beat is the first beat of that read. The
+cycle. The fetch reads up to 16 descriptors from the head (15 when the head's
+address is 16 mod 32) and stops at the end of the table, and the descriptor
+beat is the first beat of that read. The
 count is exact in both revisions under these conditions:
 
 * No other claim, read or chain is in the fetch, and the gather holds no

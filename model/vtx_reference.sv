@@ -241,7 +241,7 @@ package vtx_reference;
 
   // Walk a chain in host memory and build its frame
   function automatic chain_result evaluate_chain(host_memory memory, longint unsigned table_addr,
-                                                 int unsigned head);
+                                                 int unsigned size, int unsigned head);
     chain_result result = new;
     int unsigned index = head;
     longint unsigned total = 0;
@@ -253,16 +253,26 @@ package vtx_reference;
     result.csum_position = -1;
     for (int n = 0; ; n++) begin
       longint unsigned entry = table_addr + 16 * longint'(index);
-      longint unsigned addr = memory.read_le(entry, 8);
-      int unsigned length = int'(memory.read_le(entry + 8, 4));
-      int unsigned flags = int'(memory.read_le(entry + 12, 2));
-      int unsigned next = int'(memory.read_le(entry + 14, 2));
+      longint unsigned addr;
+      int unsigned length;
+      int unsigned flags;
+      int unsigned next;
 
       if (n == CHAIN_DESCRIPTORS) begin
         result.rejected = 1;
         result.reason = "more than 16 descriptors";
         break;
       end
+      // Reject an index outside the table before its descriptor is read
+      if (index >= size) begin
+        result.rejected = 1;
+        result.reason = (n == 0) ? "head index not below the queue size" : "next index not below the queue size";
+        break;
+      end
+      addr = memory.read_le(entry, 8);
+      length = int'(memory.read_le(entry + 8, 4));
+      flags = int'(memory.read_le(entry + 12, 2));
+      next = int'(memory.read_le(entry + 14, 2));
       result.descriptors = n + 1;
       if ((flags & FLAG_INDIRECT) != 0) begin
         result.rejected = 1;

@@ -117,11 +117,22 @@ module vtx_descriptor_fetch (
     return diff[7:0];
   endfunction
 
-  // Entries of a read, at most 16 and never past the ring end
-  function automatic logic [4:0] read_count(input logic [15:0] mask, input logic [15:0] index);
+  // Entries of a read, never past the ring end and at most 256 - addr mod 32
+  // bytes: 16, or 15 from an address at 16 mod 32
+  function automatic logic [4:0] read_count(input logic [15:0] mask, input logic [15:0] index,
+                                            input logic table_odd);
+    logic [16:0] remain;
+    logic [4:0]  limit;
+    remain = {1'b0, mask} + 17'd1 - {1'b0, index};
+    limit = (table_odd ^ index[0]) ? 5'd15 : 5'd16;
+    return (remain[16:4] != 13'd0) ? limit : remain[4:0];
+  endfunction
+
+  // A read that its address alone cuts from 16 entries to 15
+  function automatic logic read_cut(input logic [15:0] mask, input logic [15:0] index, input logic table_odd);
     logic [16:0] remain;
     remain = {1'b0, mask} + 17'd1 - {1'b0, index};
-    return (remain >= 17'd16) ? 5'd16 : remain[4:0];
+    return (table_odd ^ index[0]) && (remain >= 17'd16);
   endfunction
 
   // Claim and block state
@@ -156,6 +167,7 @@ module vtx_descriptor_fetch (
   logic [ENTRIES-1:0] entry_out;
   logic [ENTRIES-1:0] entry_landed;
   logic [ENTRIES-1:0] entry_discard;
+  logic [ENTRIES-1:0] entry_reject;
   logic [EB:0]  entry_next;
   logic [EB:0]  entry_tail;
   logic [EB-1:0] entry_current;
@@ -179,6 +191,9 @@ module vtx_descriptor_fetch (
   logic         issue_have_head;
   logic [15:0]  issue_head;
   logic [4:0]   issue_head_count;
+  logic         issue_reject;
+  logic         issue_head_cut;
+  logic         issue_cut;
   logic         issue_open;
   logic [15:0]  issue_prev;
   logic [15:0]  issue_end;
@@ -192,6 +207,7 @@ module vtx_descriptor_fetch (
   logic         walk_meta_valid;
   logic         walk_meta_capture;
   logic [15:0]  walk_mask;
+  logic         walk_table_odd;
   logic [7:0]   walk_queue;
   logic [4:0]   walk_count;
   logic         current_valid;
@@ -211,6 +227,7 @@ module vtx_descriptor_fetch (
   logic [2:0]   walk_desc_flags;
   logic [15:0]  walk_desc_next;
   logic [15:0]  chain_head_q;
+  logic         chain_reject_q;
   logic [7:0]   chain_row_q;
   logic [4:0]   chain_count_q;
   logic [14:0]  chain_bytes_q;
@@ -409,7 +426,7 @@ module vtx_descriptor_fetch (
     end
   end
 
-  assign meta_row = {claim_replay_head & meta_mask, 14'd0, claim_replay, meta_offset, meta_count,
+  assign meta_row = {claim_replay_head, 14'd0, claim_replay, meta_offset, meta_count,
                      claim_queue, meta_mask, meta_desc};
 
   logic         avail_go;
@@ -447,6 +464,7 @@ module vtx_descriptor_fetch (
   // Read request port: avail reads first, then slow reads, then the issuer
 
   logic         read_free;
+  logic         read_issue;
   logic         issue_try;
   logic [15:0]  new_index;
   logic [63:0]  new_addr;
@@ -482,11 +500,12 @@ module vtx_descriptor_fetch (
   assign issue_go = issue_try && !slow_request && new_rows_ok && new_slot_ok && read_free && !avail_pending
                   && (space_count == 5'd0);
   assign entry_create = slow_go || issue_go;
+  assign read_issue = avail_go || slow_go || (issue_go && !issue_reject);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-    end else if (avail_go || entry_create) begin
+    end else if (read_issue) begin
       read_valid <= 1'b1;
     end else if (read_ready) begin
       read_valid <= 1'b0;
@@ -514,7 +533,7 @@ module vtx_descriptor_fetch (
       space_count <= 5'd0;
     end else if (avail_go) begin
       space_count <= 5'd3;
-    end else if (issue_go) begin
+    end else if (issue_go && !issue_reject) begin
       space_count <= new_count;
     end else if (space_count != 5'd0) begin
       space_count <= space_count - 5'd1;
@@ -534,7 +553,8 @@ module vtx_descriptor_fetch (
   logic [7:0]   issue_read_row;
   logic         issue_load;
   logic [15:0]  issue_lane_head;
-  logic [15:0]  issue_head_next;
+  logic         issue_outside;
+  logic         issue_tail;
   logic         issue_extend;
   logic         issue_active;
   logic         issue_step;
@@ -554,7 +574,8 @@ module vtx_descriptor_fetch (
                         : {AREA_TOP, issue_slot, issue_position[4:3] + {1'b0, !issue_replay}};
   assign issue_load = issue_exists && issue_meta_valid && !issue_past && !issue_have_head && issue_row_hit;
   assign issue_lane_head = issue_heads[16*issue_position[2:0] +: 16];
-  assign issue_head_next = issue_lane_head & issue_mask;
+  assign issue_outside = (issue_lane_head & ~issue_mask) != 16'd0;
+  assign issue_tail = issue_open && issue_cut && (issue_lane_head == issue_end);
 
   assign issue_extend = issue_open && (issue_head > issue_prev) && (issue_head < issue_end);
   assign issue_active = issue_have_head && !parking && !freeze && !slow_mode && !rollback;
@@ -645,14 +666,22 @@ module vtx_descriptor_fetch (
     if (issue_row_capture) begin
       issue_heads <= dcache_rdata;
     end
+    // Give a head outside the table one DCACHE row and no read, so that
+    // the walk rejects it in order with its id as posted. A head just past
+    // a read cut to 15 entries reads only itself, so that the two reads
+    // cover what one read of 16 would and a block costs one beat more.
     if (issue_load) begin
-      issue_head <= issue_head_next;
-      issue_head_count <= read_count(issue_mask, issue_head_next);
+      issue_head <= issue_lane_head;
+      issue_head_count <= (issue_outside || issue_tail) ? 5'd1
+                        : read_count(issue_mask, issue_lane_head, issue_desc[4]);
+      issue_head_cut <= !issue_outside && !issue_tail && read_cut(issue_mask, issue_lane_head, issue_desc[4]);
+      issue_reject <= issue_outside;
     end
     if (issue_step) begin
       issue_prev <= issue_head;
     end
     if (issue_go) begin
+      issue_cut <= issue_head_cut;
       issue_end <= issue_head + {11'd0, issue_head_count};
       issue_base <= issue_head;
       issue_entry <= new_slot;
@@ -802,6 +831,7 @@ module vtx_descriptor_fetch (
       entry_count[new_slot] <= new_count;
       entry_row[new_slot] <= new_row;
       entry_chains[new_slot] <= {15'd0, !slow_request};
+      entry_reject[new_slot] <= !slow_request && issue_reject;
     end
     if (issue_active && issue_extend) begin
       entry_chains[issue_entry][issue_bit] <= 1'b1;
@@ -822,8 +852,8 @@ module vtx_descriptor_fetch (
         entry_discard <= entry_discard | (rollback_range & entry_out);
       end
       if (entry_create) begin
-        entry_out[new_slot] <= 1'b1;
-        entry_landed[new_slot] <= 1'b0;
+        entry_out[new_slot] <= slow_request || !issue_reject;
+        entry_landed[new_slot] <= !slow_request && issue_reject;
         entry_discard[new_slot] <= 1'b0;
       end
     end
@@ -847,6 +877,7 @@ module vtx_descriptor_fetch (
   logic [EB-1:0] entry_next_slot;
   logic [4:0]   walk_count_next;
   logic         desc_short;
+  logic         desc_next_outside;
   logic         desc_bad;
   logic [14:0]  walk_bytes_next;
   logic         walk_over_next;
@@ -904,16 +935,17 @@ module vtx_descriptor_fetch (
   // Check each descriptor
   assign walk_count_next = chain_count_q + 5'd1;
   assign desc_short = !walk_desc_big && (walk_desc_len < 14'd12);
-  assign desc_bad = walk_desc_flags[1] || walk_desc_flags[2]
+  assign desc_next_outside = (walk_desc_next & ~walk_mask) != 16'd0;
+  assign desc_bad = chain_reject_q || walk_desc_flags[1] || walk_desc_flags[2]
                   || ((chain_count_q == 5'd0) && desc_short)
-                  || (walk_desc_flags[0] && (walk_count_next == 5'd16));
+                  || (walk_desc_flags[0] && ((walk_count_next == 5'd16) || desc_next_outside));
   assign walk_bytes_next = chain_bytes_q + {1'b0, walk_desc_len};
   assign walk_over_next = chain_over_q || walk_desc_big || (walk_bytes_next > CHAIN_BYTES_MAX);
   assign desc_span = {1'b0, walk_desc_len} + {10'd0, walk_desc_offset} + 15'd255;
   assign desc_reads = (!walk_desc_big && (walk_desc_len == 14'd0)) ? 7'd0 : desc_span[14:8];
   assign walk_reads_next = chain_reads_q + desc_reads;
   assign walk_ends = !walk_desc_flags[0] || desc_bad;
-  assign walk_follow = walk_desc_next & walk_mask;
+  assign walk_follow = walk_desc_next;
   assign walk_in_place = (walk_follow == walk_index_next) && (walk_follow < walk_end);
   assign walk_block_last = ({1'b0, walk_chain} + 5'd1) == walk_count;
 
@@ -1076,6 +1108,7 @@ module vtx_descriptor_fetch (
   // Track the walk position and the chain totals
   always_ff @(posedge clk) begin
     if (walk_meta_capture) begin
+      walk_table_odd <= dcache_rdata[4];
       walk_mask <= dcache_rdata[79:64];
       walk_queue <= dcache_rdata[87:80];
       walk_count <= dcache_rdata[92:88];
@@ -1087,6 +1120,7 @@ module vtx_descriptor_fetch (
         chain_bytes_q <= 15'd0;
         chain_over_q <= 1'b0;
         chain_reads_q <= 7'd0;
+        chain_reject_q <= begin_switch && entry_reject[entry_next_slot];
         if (begin_switch) begin
           chain_head_q <= entry_base[entry_next_slot];
           chain_row_q <= entry_row[entry_next_slot];
@@ -1107,7 +1141,7 @@ module vtx_descriptor_fetch (
           chain_row_q <= row_add(walk_last_row, 5'd1);
           slow_index <= look_head;
           slow_row <= row_add(walk_last_row, 5'd1);
-          slow_count <= read_count(walk_mask, look_head);
+          slow_count <= read_count(walk_mask, look_head, walk_table_odd);
         end
       end
 
@@ -1126,6 +1160,7 @@ module vtx_descriptor_fetch (
             chain_bytes_q <= 15'd0;
             chain_over_q <= 1'b0;
             chain_reads_q <= 7'd0;
+            chain_reject_q <= 1'b0;
             chain_head_q <= look_head;
             chain_row_q <= look_row;
             chain_offset <= look_offset;
@@ -1143,7 +1178,7 @@ module vtx_descriptor_fetch (
           walk_row <= row_add(walk_row, 5'd1);
           slow_index <= walk_follow;
           slow_row <= row_add(walk_row, 5'd1);
-          slow_count <= read_count(walk_mask, walk_follow);
+          slow_count <= read_count(walk_mask, walk_follow, walk_table_odd);
         end
       end
 

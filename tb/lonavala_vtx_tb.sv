@@ -351,6 +351,10 @@ module lonavala_vtx_tb;
       fail($sformatf("read len %0d at %h outside 1 to 256", length, addr));
       return;
     end
+    if (longint'(length) > 256 - longint'(addr & 31)) begin
+      fail($sformatf("read len %0d at %h is above 256 - addr mod 32 (%0d beats)",
+                     length, addr, ((addr & 31) + longint'(length) + 31) >> 5));
+    end
     bad = memory.first_unreadable(addr, length);
     if (bad >= 0) begin
       fail($sformatf("read of %0d bytes at %h touches %h, which the engine must not read",
@@ -1020,12 +1024,15 @@ module lonavala_vtx_tb;
     return spec;
   endfunction
 
+  // Descriptor table placement of the next queue: 0 or 16 mod 32, or at random
+  int desc_table_lane = -1;
+
   // Lay out the host side of a queue
   function automatic void create_queue(int q, int size, int unsigned start_index);
     queue_model queue = new(q);
     queue.size = size;
     queue.start_index = start_index & 16'hFFFF;
-    queue.desc_addr = allocate(16 * size, rng.chance(50) ? 0 : 16);
+    queue.desc_addr = allocate(16 * size, (desc_table_lane >= 0) ? desc_table_lane : (rng.chance(50) ? 0 : 16));
     queue.avail_addr = allocate(4 + 2 * size, 2 * int'(rng.below(16)));
     queue.used_addr = allocate(4 + 8 * size, 4 * int'(rng.below(8)));
     queue.desc_busy = new[size];
@@ -1278,7 +1285,7 @@ module lonavala_vtx_tb;
     end
     head = indices[0];
 
-    result = evaluate_chain(memory, queue.desc_addr, head);
+    result = evaluate_chain(memory, queue.desc_addr, queue.size, head);
     foreach (indices[i]) begin
       result.desc_indices.push_back(indices[i]);
     end
@@ -2416,6 +2423,131 @@ module lonavala_vtx_tb;
     check_counters();
   endtask
 
+  // Put an avail entry with the given head on a queue's ring, with the
+  // chain that the engine must make of it
+  task automatic post_head(int q, int unsigned head, chain_result result);
+    queue_model queue = queues[q];
+    int slot = int'(queue.index_of(queue.published)) & (queue.size - 1);
+    memory.write_le(queue.avail_addr + 4 + 2 * longint'(slot), 2, head);
+    result.queue = q;
+    result.position = queue.published;
+    queue.entries.push_back(result);
+    queue.published++;
+  endtask
+
+  // Forbid reads of a chain's buffers from now on
+  function automatic void close_buffers(chain_result chain);
+    foreach (chain.buffers_addr[i]) begin
+      if (chain.buffers_len[i] > 0) begin
+        memory.mark(0, chain.buffers_addr[i], chain.buffers_len[i], 0);
+        memory.mark(2, chain.buffers_addr[i], chain.buffers_len[i], 0);
+      end
+    end
+  endfunction
+
+  // Heads and next indices at or above the queue size
+  task automatic index_cases(int q);
+    queue_model queue;
+    chain_spec_t specs[$];
+    chain_result x;
+    chain_result other;
+    chain_result bad;
+    int head_other;
+    int head_bad;
+    longint requests;
+    longint frames;
+    create_queue(q, 16, 0);
+    setup_queue(q);
+    queue = queues[q];
+
+    note("head index 33392 in a 16-entry queue, whose descriptor 0 heads a used chain");
+    queue.desc_next = 0;
+    specs.push_back(simple_chain(200, 3, 0));
+    publish(q, specs, 1);
+    wait_all_done(5000, "chain at descriptor 0");
+    x = queue.entries[queue.published - 1];
+    if (x.desc_indices[0] != 0) begin
+      fail($sformatf("chain X was built at descriptor %0d, not 0", x.desc_indices[0]));
+    end
+    check_counters();
+    close_buffers(x);
+    requests = read_requests;
+    frames = frames_sent;
+    post_head(q, 33392, evaluate_chain(memory, queue.desc_addr, queue.size, 33392));
+    announce(q);
+    wait_all_done(5000, "head 33392");
+    if (read_requests - requests != 1 || frames_sent != frames) begin
+      fail($sformatf("head 33392: %0d reads and %0d frames, expected the avail read alone and no frame",
+                     read_requests - requests, frames_sent - frames));
+    end
+    check_counters();
+
+    note("next index h + 16, where descriptor h heads a live chain");
+    queue.desc_next = 4;
+    build_chain(q, simple_chain(90, 7, 0), head_bad, bad);
+    head_other = queue.desc_next;
+    memory.write_le(queue.desc_addr + 16 * longint'(head_bad) + 12, 2, FLAG_NEXT);
+    memory.write_le(queue.desc_addr + 16 * longint'(head_bad) + 14, 2, head_other + 16);
+    close_buffers(bad);
+    begin
+      chain_result expected = evaluate_chain(memory, queue.desc_addr, queue.size, head_bad);
+      expected.desc_indices = bad.desc_indices;
+      if (!expected.rejected) begin
+        fail("the reference model accepts a next index of h + 16 in a 16-entry queue");
+      end
+      frames = frames_sent;
+      post_head(q, head_bad, expected);
+    end
+    specs.delete();
+    specs.push_back(simple_chain(300, 5, 1));
+    publish(q, specs, 1);
+    other = queue.entries[queue.published - 1];
+    if (other.head != head_other) begin
+      fail($sformatf("the live chain was built at descriptor %0d, not %0d", other.head, head_other));
+    end
+    wait_all_done(5000, "next index h + 16");
+    if (frames_sent - frames != 1) begin
+      fail($sformatf("next index h + 16: %0d frames, expected the other chain's alone", frames_sent - frames));
+    end
+    check_counters();
+  endtask
+
+  // Descriptor reads at 16 mod 32: 15 descriptors at most
+  task automatic read_size_cases(int q_odd, int q_even);
+    queue_model queue;
+    chain_spec_t specs[$];
+    chain_spec_t spec;
+    desc_table_lane = 16;
+    create_queue(q_odd, 32, 0);
+    desc_table_lane = 0;
+    create_queue(q_even, 32, 0);
+    desc_table_lane = -1;
+    setup_queue(q_odd);
+    setup_queue(q_even);
+
+    note("descriptor table at 16 mod 32: head 0, then a chain 30, 31, 0");
+    queue = queues[q_odd];
+    queue.desc_next = 0;
+    specs.push_back(simple_chain(100, 0, 0));
+    publish(q_odd, specs, 1);
+    wait_all_done(5000, "table at 16 mod 32, head 0");
+    queue.desc_next = 30;
+    specs.delete();
+    spec = simple_chain(400, 2, 0);
+    spec.descriptors = 3;
+    specs.push_back(spec);
+    publish(q_odd, specs, 1);
+    wait_all_done(5000, "table at 16 mod 32, chain across the table end");
+
+    note("32-byte aligned descriptor table: head 5");
+    queue = queues[q_even];
+    queue.desc_next = 5;
+    specs.delete();
+    specs.push_back(simple_chain(100, 0, 0));
+    publish(q_even, specs, 1);
+    wait_all_done(5000, "aligned table, head 5");
+  endtask
+
   // Chain shapes and limits
   task automatic run_chains();
     chain_spec_t specs[$];
@@ -2494,11 +2626,16 @@ module lonavala_vtx_tb;
       feed(32, 20, 1, KIND_RANDOM);
     join
     wait_all_done(60000, "chains");
+    index_cases(34);
+    read_size_cases(35, 36);
     check_settled(300);
     check_context(30);
     check_context(31);
     check_context(32);
     check_context(33);
+    check_context(34);
+    check_context(35);
+    check_context(36);
     check_counters();
   endtask
 

@@ -206,13 +206,18 @@ class Bench {
     Queue& queue = queues[q];
     Chain chain;
     chain.queue = q;
-    chain.head = head & (queue.size - 1);
+    chain.head = head;
     chain.error = false;
-    unsigned index = chain.head;
+    unsigned index = head;
     uint64_t bytes = 0;
     unsigned reads = 0;
     unsigned count = 0;
     while (true) {
+      // an index outside the table is rejected before it is read
+      if (index >= queue.size) {
+        chain.error = true;
+        break;
+      }
       uint64_t a = queue.desc_addr + 16ull * index;
       uint64_t addr = read64(a);
       uint32_t len = read32(a + 8);
@@ -231,7 +236,7 @@ class Bench {
         chain.error = true;
         break;
       }
-      index = next & (queue.size - 1);
+      index = next;
     }
     if (bytes < 13 || bytes > MAX_CHAIN_BYTES) chain.error = true;
     chain.count = count;
@@ -387,6 +392,8 @@ class Bench {
       r.beats = (unsigned)(((read_addr + read_len - 1) >> 5) - (read_addr >> 5) + 1);
       r.sent = 0;
       if (read_len == 0 || read_len > 256) fail("read length %u", read_len);
+      if (read_len > 256 - (read_addr & 31)) fail("read of %u bytes at %llx, above 256 - addr mod 32", read_len,
+                                                  (unsigned long long)read_addr);
       reads.push_back(r);
     }
 
@@ -747,8 +754,11 @@ static int test_limits(unsigned seed) {
   put(54, 0x80000000u, 0, 0);
   // one byte of frame: accepted
   put(55, 13, 0, 0);
+  // a next index of 55 + 64: rejected
+  put(56, 100, 1, 55 + 64);
   b.reset();
-  const unsigned heads[] = {0, 16, 33, 34, 36, 37, 38, 40, 63, 54, 55, 0, 63, 33, 40};
+  // heads 64 and 65535 are outside the table: rejected
+  const unsigned heads[] = {0, 16, 33, 34, 36, 37, 38, 40, 63, 54, 55, 0, 63, 33, 40, 64, 56, 65535, 55};
   unsigned posted = 0;
   b.feeding = true;
   auto feed = [&]() {
@@ -833,12 +843,12 @@ static int test_replay(unsigned seed) {
   b.reset();
   b.replays.push_back({q, 40});
   b.replays.push_back({q, 17});
-  Chain replayed = b.walk(q, 40);
-  replayed.replay = true;
-  b.expect_chain(replayed);
-  replayed = b.walk(q, 17);
-  replayed.replay = true;
-  b.expect_chain(replayed);
+  b.replays.push_back({q, 40 + 64});
+  for (unsigned head : {40u, 17u, 40u + 64u}) {
+    Chain replayed = b.walk(q, head);
+    replayed.replay = true;
+    b.expect_chain(replayed);
+  }
   for (unsigned i = 0; i < 20; i++) b.post(q, 20 + i);
   b.doorbell(q);
   bool done = b.run(20000);
