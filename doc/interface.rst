@@ -103,8 +103,9 @@ packet data  the buffer's first byte not yet read     up to
                                                       a read that does not
                                                       finish its buffer ends
                                                       on a 32-byte boundary
-image        ``IMAGE_ADDR + 256 x k``                 256, one at a time
-                                                      (restore)
+image        ``IMAGE_ADDR + 256 x k`` for k = 0 to    256 for the contexts,
+             31, then ``IMAGE_ADDR + 8192 + 128 x     then 128, one at a time
+             j`` for j = 0 to 15                      (restore)
 avail index  ``avail_addr + 2``                       2
 ===========  =======================================  =========================
 
@@ -120,10 +121,14 @@ interleave in any way. Lane ``k`` of a beat holds the byte at
 ``beat_address + k``. Lanes outside the read's range are ignored.
 
 ``dma_rd_cpl_ready`` is a register. It is low in reset and in the first cycle
-after it, and it falls for a cycle or more when a reorder write queue or the
-snapshot's image buffer is nearly full. It never falls while no five
-consecutive data beats address one reorder bank, which holds whenever at most
-four tags interleave. A beat offered while ``ready`` is low waits. A beat for
+after it, and it falls for a cycle or more when a reorder write queue, the
+descriptor landing buffer or the snapshot's image buffer is nearly full. A
+write queue fills only when five consecutive data beats address one reorder
+bank, which never happens while at most four tags interleave. The landing
+buffer (10 beats) drains half a beat a cycle and fills when avail and
+descriptor reads land faster than that. The engine spaces those reads by
+their drain time when it issues them, but reads with different round trips,
+of several queues for example, can still land back to back. A beat offered while ``ready`` is low waits. A beat for
 a tag with no read outstanding, or more or fewer beats than the read touches,
 is an adapter fault that the block does not detect.
 
@@ -197,16 +202,23 @@ the frame's bytes, ``tx_tkeep``, ``tx_tlast`` and ``tx_tuser`` are as in
 revision A. Frames leave in the same order, and checksums are inserted in
 the same frames with the same values. The receiver must therefore accept
 ``tx_tvalid`` low between any two beats of a frame, for any number of cycles.
-Revision A can also drop ``tx_tvalid`` inside a frame, but only for a cycle or
-two.
+Any other gap inside a cut-through frame, at a read boundary after
+``tx_tready`` has been low for example, is free in length as well. Revision A
+drops ``tx_tvalid`` inside a frame only while a stream beat built from short
+buffers is read out, for at most 29 cycles (fifteen 2-byte buffers, each
+across a 32-byte boundary).
 
 Doorbell
 --------
 
 A doorbell sets the avail index of one queue. ``doorbell_ready`` is a register
-and is low in reset, until INIT_DONE, and while the merge buffer (8 queues) is
-full. A doorbell for a queue already in the buffer replaces the waiting index
-and takes no new entry.
+and is low in reset and until INIT_DONE. The merge buffer holds 8 queues, and
+``ready`` keeps room in it for the doorbell taken on the last edge and for
+one more, counting each as a new queue. It is therefore low in the cycle
+after one in which the queues held, the doorbell taken on the last edge and
+``ready`` itself add up to 8, so with a doorbell a cycle it falls once six
+queues are held. A doorbell for a queue already in the buffer takes no new
+entry (Where requests meet).
 
 A doorbell's index is written into the queue's context only when the queue is
 enabled and ``distance(avail, next) < distance(new, next) <= size``, with
@@ -219,7 +231,8 @@ Register ring
 -------------
 
 The ring nodes of a tile are chained ``ring_out`` to ``ring_in``. A frame is
-11 bytes on consecutive ring cycles with ``ring_in_valid`` high:
+11 bytes on consecutive ring cycles with ``ring_in_valid`` high, and the next
+frame can start in the cycle after its last byte:
 
 ====  ==================================================================
 byte  contents
@@ -238,7 +251,8 @@ once the last data byte has arrived. A frame that ends (``ring_in_valid``
 low) before byte 10 is passed on as it is and not served. An address with no
 register reads as 0 and ignores writes, and the frame is still marked served.
 After a ring reset the node passes nothing until ``ring_in_valid`` has been
-low for a cycle.
+low for a cycle. The last cycle of the reset counts, so a frame can start in
+the first ring cycle after the reset.
 
 Registers
 ---------
@@ -252,18 +266,22 @@ handshake of a few ring cycles.
 address  name          type  reset                   fields
 =======  ============  ====  ======================  ===========================
 0x00     ID            ro    0x5654_5800_0000_0001
-0x01     CONTROL       rw    0                       bit 0 FREEZE, bit 1 RESTORE
+0x01     CONTROL       rw    0                       bit 0 FREEZE, bit 1 RESTORE,
+                                                     bits [63:2] read as 0
 0x02     STATUS        ro    0 (bit 4 as the core)   bit 0 INIT_DONE, bit 1
                                                      FROZEN, bit 2 RESTORE_DONE,
                                                      bit 3 BUSY, bit 4
-                                                     CORE_IN_RESET
+                                                     CORE_IN_RESET, bit 5
+                                                     DROPPED
 0x03     IMAGE_ADDR    rw    0                       image address, bits [4:0]
                                                      read as 0
-0x04     QUEUE_CMD     rw    0                       [7:0] queue, bit 8 select
+0x04     QUEUE_CMD     rw    not reset               [7:0] queue, bit 8 select
                                                      (0 CTX0, 1 CTX1), bit 9
                                                      write
-0x05     QUEUE_DATA0   rw    0                       row bits [63:0]
-0x06     QUEUE_DATA1   rw    0                       row bits [127:64]
+0x05     QUEUE_DATA0   rw    not reset               row bits [63:0] in bits
+                                                     [63:0]
+0x06     QUEUE_DATA1   rw    not reset               row bits [127:64] in bits
+                                                     [63:0]
 0x07     COUNTERS      ro    0                       [15:0] rejected chains,
                                                      [47:16] packets sent
 =======  ============  ====  ======================  ===========================
@@ -273,18 +291,22 @@ carries CONTROL, IMAGE_ADDR and, after a QUEUE_CMD write, the queue command
 with QUEUE_DATA0 and QUEUE_DATA1 as they are when the transfer starts. BUSY is
 1 from that write until the transfer and any transfer marked to follow it
 have been acknowledged. A queue read returns the row into QUEUE_DATA0 and
-QUEUE_DATA1 before BUSY falls. A queue write replaces the whole row (CTX1 bit
-127 is written as 0).
+QUEUE_DATA1 before BUSY falls. A queue write replaces the whole row with
+QUEUE_DATA0 and QUEUE_DATA1 as they are, so software writes CTX1 bit 127 as
+0. QUEUE_CMD, QUEUE_DATA0 and QUEUE_DATA1 are the held word of a queue
+command and have no reset. Bits that read as 0 ignore writes.
 
 STATUS bits INIT_DONE, FROZEN and RESTORE_DONE, and COUNTERS, are the last
 values that the core sent. The core sends whenever they change, so they lag
-the core by one transfer. BUSY and CORE_IN_RESET are made in the ring domain.
-The counters wrap.
+the core by one transfer. BUSY, CORE_IN_RESET and DROPPED are made in the
+ring domain. The counters wrap, and both restart from 0 at a core reset.
 
 INIT_DONE is 1 once CTX1 has been cleared after a core reset. FROZEN is 1
 from the last image beat's write transfer until FREEZE is cleared or a
 restore begins. RESTORE_DONE is 1 from the end of a restore until RESTORE is
-cleared.
+cleared. DROPPED is set when a command transfer meets a core reset, because
+the command may not have taken effect, and it is cleared by the next write to
+CONTROL, IMAGE_ADDR or QUEUE_CMD.
 
 Software sequences
 ~~~~~~~~~~~~~~~~~~
@@ -297,7 +319,9 @@ Wait for BUSY = 0 after every command before the next one.
 * Freeze: write CONTROL = FREEZE and wait for FROZEN. The image is then in
   host memory.
 * Lift a freeze: write CONTROL = 0. The engine re-reads the avail indices and
-  goes on.
+  goes on. FREEZE cleared before FROZEN does not cut the freeze short. The
+  image is still written whole, FROZEN can stay 0 in STATUS, and the engine
+  then goes on as after CONTROL = 0.
 * Restore: after a core reset and INIT_DONE, before any doorbell, write
   IMAGE_ADDR, then CONTROL = RESTORE, and wait for RESTORE_DONE. Then write
   CONTROL = 0. A frozen engine still holds its claimed chains, so reset the
@@ -362,13 +386,15 @@ after the beats before it have left            stop with ``tx_tvalid`` low and
 FREEZE while a cut-through frame waits for a   Revision B: the frame is
 read                                           finished first, and the image is
                                                written after its last beat.
-FREEZE against traffic                         Doorbells are dropped, the
-                                               claimed block is fetched and
-                                               walked, chains already begun
-                                               are sent and returned, and no
-                                               new chain begins. Chains
-                                               fetched but not begun go into
-                                               the image and are not sent.
+FREEZE against traffic                         Doorbells are dropped, no block
+                                               is claimed, and the avail
+                                               entries of every block already
+                                               claimed are read. Chains
+                                               already begun are sent and
+                                               returned, and no new chain
+                                               begins. Every claimed chain
+                                               not begun goes into the image
+                                               and is not sent.
 queue command while the engine is frozen or    The ring access goes first at
 draining, or against traffic on the same row   the context. A write replaces
                                                the row, and an update served
