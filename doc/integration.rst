@@ -71,8 +71,8 @@ Transmit stream
 ---------------
 
 The stream receiver of the NIC pipeline must accept ``tx_tvalid`` low between
-any two beats of a frame. Revision A leaves gaps of a cycle or two, and
-revision B, which sends frames without ``NEEDS_CSUM`` before all their reads
+any two beats of a frame. Revision A leaves gaps of up to 29 cycles, where a
+stream beat is built from many short buffers, and revision B, which sends frames without ``NEEDS_CSUM`` before all their reads
 have landed, leaves a gap for as long as a late DMA read takes. A receiver
 that starts sending a frame on the wire before its last beat must therefore
 buffer the whole frame, or it will underrun on revision B. A receiver that

@@ -104,9 +104,10 @@ Beats 0 to 127 hold the CTX0 rows, two a beat, queue ``2b`` in lanes 0 to 15
 and queue ``2b+1`` in lanes 16 to 31. Beats 128 to 255 hold the CTX1 rows in
 the same way. Beats 256 to 319 hold 256 INFL entries, four a beat, oldest
 first: the chains that were claimed but not begun, followed by entries with
-valid = 0. A restore uses only valid, queue and head. A chain that was claimed
-but not yet walked when the freeze came has its other fields 0, and a walked
-one has them as walked.
+valid = 0. Each row and entry is little-endian in its field, with its bits 0
+to 7 in the field's lowest lane. A restore uses only valid, queue and head. A
+chain that was claimed but not yet walked when the freeze came has its other
+fields 0, and a walked one has them as walked.
 
 Units and their signals
 -----------------------
@@ -136,8 +137,11 @@ signal                            dir  meaning
 ``empty``                         out  level: merge buffer empty
 ================================  ===  ========================================
 
-``doorbell_ready`` is low in reset and until ``init_done``, and low when the
-buffer is full. While ``discard`` is high, doorbells are accepted and dropped.
+``doorbell_ready`` is low in reset and until ``init_done``, and low in the
+cycle after one in which the entries held, the doorbell in the port register
+and ``doorbell_ready`` itself add up to 8, so that a doorbell taken in that
+cycle still fits. While ``discard`` is high, doorbells are accepted and
+dropped.
 
 vtx_context
 ~~~~~~~~~~~
@@ -223,17 +227,19 @@ the descriptor ring, and rows 192 to 255 hold 16 block areas of 4 rows, each
 with the block's claim in one row and its avail entries, as they landed, in
 up to three. Up to 16 blocks are in flight. Descriptor and avail beats land
 in a 10-beat buffer that drains half a beat a cycle into DCACHE, and each read
-is issued only with room reserved for its beats, so ``hold`` rises only when
-reads return faster than they were spaced. A claim is made only while 16 INFL
-entries are free, and a one-descriptor chain with nothing queued ahead goes
-to the gather while its row is written. It checks each chain: at
+is issued only once the read before it would have drained, so ``hold`` rises
+only when reads return faster than they were spaced. A claim is made only
+while 16 INFL entries are free, and a one-descriptor chain with nothing queued
+ahead goes to the gather while its row is written. It checks each chain: at
 most 16 descriptors, no ``INDIRECT`` or ``WRITE`` flag, a first descriptor of
 at least 12 bytes, frame bytes from 1 to ``MAX_CHAIN_BYTES - 12``. A chain that
 fails is recorded in INFL with error = 1 and is not handed to the gather.
-Once ``freeze`` is high it finishes the block that it has claimed, walks every
-chain of it, and then claims no more until ``freeze`` falls. DCACHE rows and
-INFL entries are reserved before a read is issued, so the walk never waits for
-space once its data has landed.
+Once ``freeze`` is high it claims no more, reads the avail entries of every
+block it has claimed, finishes the chain it is walking, and writes every
+claimed chain not yet walked into INFL with its queue and head alone. When
+``freeze`` falls it walks those chains from the first of them and writes their
+entries again. DCACHE rows and INFL entries are reserved before a read is
+issued, so the walk never waits for space once its data has landed.
 
 Each drained half beat passes through a store stage (``store_valid``,
 ``store_row``, ``store_word``) and is written into DCACHE one cycle later.
@@ -352,8 +358,9 @@ bits       packet data (dest 0)        other (dest 1 fetch, 2 image,
 [24:19]    packet
 [29:25]    first lane
 [34:30]    last lane
-[35]       swap (address parity differs
-           from frame-offset parity)
+[35]       swap (address parity
+           differs from frame-offset
+           parity)
 [36]       sop (the read begins with
            the header)
 [63:37]    0                           [63:34] 0
@@ -410,33 +417,33 @@ Three beats can reach cycle 1 after that: the one taken on the edge when
 ``ready`` falls and the two in the pipeline. Each ``hold`` is raised early
 enough for its unit to take those three.
 
-==============================  ===  ==========================================
-signal                          dir  meaning
-==============================  ===  ==========================================
-``dma_rd_cpl_*``                io   top-level port
-``tagrf_write_*``               in   from ``vtx_gather``
-``tag_free_valid/tag``          out  to ``vtx_gather``
-``rob_write_valid``             out  no ready: a beat for the ROB
-``rob_write_beat[9:0]``         out  ROB beat address
-``rob_write_data[255:0]``       out
-``rob_write_slot[6:0]``         out
-``rob_write_packet[5:0]``       out
-``rob_write_read_last``         out  the last beat of its read
-``rob_hold``                    in   level from ``vtx_reorder``
-``fetch_beat_*``, ``fetch_hold``  io  to ``vtx_descriptor_fetch``
-``snap_beat_*``, ``snap_hold``  io   to ``vtx_snapshot``, same form, plus
-                                     ``snap_beat_kind`` (0 image, 1 refresh)
-``partial_valid``               out  pulse, two cycles after its beat's
-                                     ``rob_write_valid``
-``partial_packet[5:0]``         out
-``partial_sum[15:0]``           out
-``header_valid``                out  pulse in cycle 2 for a flags byte
-                                     written on edge 2; the reorder takes the
-                                     flag from it directly in that cycle
-``header_packet[5:0]``          out
-``header_needs_csum``           out
-``meta1_write_*``               out  valid, addr[5:0], data[63:0], mask[63:0]
-==============================  ===  ==========================================
+====================================  ===  ==========================================
+signal                                dir  meaning
+====================================  ===  ==========================================
+``dma_rd_cpl_*``                      io   top-level port
+``tagrf_write_*``                     in   from ``vtx_gather``
+``tag_free_valid/tag``                out  to ``vtx_gather``
+``rob_write_valid``                   out  no ready: a beat for the ROB
+``rob_write_beat[9:0]``               out  ROB beat address
+``rob_write_data[255:0]``             out
+``rob_write_slot[6:0]``               out
+``rob_write_packet[5:0]``             out
+``rob_write_read_last``               out  the last beat of its read
+``rob_hold``                          in   level from ``vtx_reorder``
+``fetch_beat_*``, ``fetch_hold``      io   to ``vtx_descriptor_fetch``
+``snap_beat_*``, ``snap_hold``        io   to ``vtx_snapshot``, same form, plus
+                                           ``snap_beat_kind`` (0 image, 1 refresh)
+``partial_valid``                     out  pulse, two cycles after its beat's
+                                           ``rob_write_valid``
+``partial_packet[5:0]``               out
+``partial_sum[15:0]``                 out
+``header_valid``                      out  pulse in cycle 2 for a flags byte
+                                           written on edge 2; the reorder takes the
+                                           flag from it directly in that cycle
+``header_packet[5:0]``                out
+``header_needs_csum``                 out
+``meta1_write_*``                     out  valid, addr[5:0], data[63:0], mask[63:0]
+====================================  ===  ==========================================
 
 vtx_reorder
 ~~~~~~~~~~~
@@ -556,21 +563,21 @@ enable.
 While ``dma_wr_ready`` stays high the skid register stays empty and the port
 carries a beat every cycle.
 
-==============================  ===  ==========================================
-signal                          dir  meaning
-==============================  ===  ==========================================
-``dma_wr_*``                    io   top-level port
-``infl_read_*``, ``infl_retire``  io  to ``vtx_descriptor_fetch``
-``infl_head``, ``infl_begin``   in
-``packet_sent``                 in
-``used_update_*``, ``used_grant_*``  io  to ``vtx_context``
-``snap_write_valid/ready``      in   image beat
-``snap_write_addr[63:0]``       in
-``snap_write_data[255:0]``      in
-``idle``                        out  level: no entry at or before
-                                     ``infl_begin`` left to retire, and the
-                                     port and skid registers empty
-==============================  ===  ==========================================
+====================================  ===  ==========================================
+signal                                dir  meaning
+====================================  ===  ==========================================
+``dma_wr_*``                          io   top-level port
+``infl_read_*``, ``infl_retire``      io   to ``vtx_descriptor_fetch``
+``infl_head``, ``infl_begin``         in
+``packet_sent``                       in
+``used_update_*``, ``used_grant_*``   io   to ``vtx_context``
+``snap_write_valid/ready``            in   image beat
+``snap_write_addr[63:0]``             in
+``snap_write_data[255:0]``            in
+``idle``                              out  level: no entry at or before
+                                           ``infl_begin`` left to retire, and the
+                                           port and skid registers empty
+====================================  ===  ==========================================
 
 vtx_snapshot
 ~~~~~~~~~~~~

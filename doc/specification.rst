@@ -108,10 +108,14 @@ beat waits and ``tx_tready`` is high. It holds under these conditions:
   Macro access budgets).
 * ``tx_tready`` stays high.
 
-A packet whose descriptors are not contiguous, whose queue has fewer than 16
-entries pending at each claim (one queue among many, each with one packet),
-or whose buffer starts above lane 20 costs up to 5 completion beats, and the
-64-byte figure is then about 5 cycles a packet. The bench reports that
+A 64-byte packet whose buffer starts above lane 20 costs one more completion
+beat. A packet whose descriptors are not contiguous costs descriptor reads of
+its own, and one whose queue has fewer than 16 entries pending at each claim
+(one queue among many, each with one packet) also costs an avail read of its
+own. Each such descriptor read takes up to 16 descriptors (8 beats) from the
+chain's head, and the avail, descriptor and data reads of a chain follow one
+another, so the rate then depends on the round trip and on the number of
+queues with work, and no figure holds for it. The bench reports that
 spread-queue case separately and holds no goal on it.
 
 The bench prints ``FIGURE cpl_beats_per_kcycle`` over a steady-state window of
@@ -134,9 +138,10 @@ most once in four cycles, and a queue drains one beat in every cycle in
 which its bank is not read. A queue grows only in a cycle in which its bank is
 read and a beat for it arrives. To hold two beats it must receive a beat in
 each of the five cycles from one read of its bank to the next, which is the
-condition in the list above. The descriptor landing buffer never asks for
-``ready`` to fall, because the fetch reserves room for every beat of its read
-before it issues the read (see Macro access budgets).
+condition in the list above. The descriptor landing buffer also asks for
+``ready`` to fall, when it holds 9 of its 10 beats. The fetch spaces its
+avail and descriptor reads by their drain time, but reads with different
+round trips can land back to back (see Macro access budgets).
 
 Round trip
 ----------
@@ -217,8 +222,8 @@ waited through one doorbell update is served before the next doorbell update.
 The descriptor landing buffer holds 10 beats and drains one descriptor (half a
 beat) a cycle into DCACHE. A block of 16 descriptors is 8 beats and lands in 8
 cycles, faster than it drains. The fetch therefore issues an avail or
-descriptor read only when the landing buffer has room reserved for all of its
-beats, and frees the room as the beats drain. One 16-descriptor block in 64
+descriptor read only once the reads before it would have drained, a cycle for
+each descriptor and three for an avail read. One 16-descriptor block in 64
 cycles, the 64-byte rate, leaves the buffer empty most of the time. Reads of
 several queues can still return back to back; with 8 beats the sustained
 workload refused 7 cycles in 3,227, and with 10 it refused none.
@@ -337,27 +342,32 @@ Freeze and restore
 
 Software sets FREEZE in CONTROL. From the cycle the command reaches the core,
 doorbells are accepted and dropped, the merge buffer drains into CTX1, the
-scheduler stops, and the descriptor fetch finishes the block it has claimed:
-it reads and walks every entry of it, because next-avail already points past
-the block. The gather begins no new chain and finishes every chain it has
-begun. Once the merge buffer is empty and the fetch, gather, reorder,
-assembler and used writer are idle, and no rejected chain waits at the begin
-pointer, the snapshot writes the image (contexts, then the INFL entries of
-the chains fetched but not begun, oldest first) and sets FROZEN. The image
-format is in the microarchitecture document (Snapshot image).
+scheduler stops, and the descriptor fetch claims no new block. It reads the
+avail entries of every block it has claimed (up to 16), because next-avail
+already points past them, finishes the chain it is walking, and enters every
+claimed chain not yet walked in INFL by its queue and head alone. The gather
+begins no new chain and finishes every chain it has begun. Once the merge
+buffer is empty and the fetch, gather, reorder, assembler and used writer are
+idle, and no rejected chain waits at the begin pointer, the snapshot writes the
+image (contexts, then the INFL entries of the chains fetched but not begun,
+oldest first) and sets FROZEN. The image format is in the microarchitecture
+document (Snapshot image).
 
 When FREEZE is cleared without a restore, the engine first stops dropping
 doorbells, then re-reads the avail index of every enabled queue from host
 memory (2 bytes at ``avail_addr + 2``), and then starts the scheduler. The
 chains left in INFL go on where they stopped.
 
-Restore is set while the engine is frozen or after a core reset before any
-queue is enabled. The engine drops doorbells and waits for the merge buffer to
-drain, reads the image with 256-byte reads one at a time, writes every context
-row, and passes each valid INFL entry of the image to the fetch, which walks
-that chain again from its head without reading the avail ring. It then stops
-dropping doorbells, re-reads every enabled queue's avail index as above, sets
-RESTORE_DONE and starts the scheduler, so the replayed chains go first.
+Restore is set after a core reset and INIT_DONE, before any doorbell. Only an
+engine fresh from a core reset, with no block fetched, takes it, and a RESTORE
+set at any other time, frozen included, is ignored. The engine drops doorbells
+and waits for the merge buffer to drain, reads the image one read at a time
+(the contexts in 32 reads of 256 bytes, the INFL entries in 16 reads of 128
+bytes at ``IMAGE_ADDR + 8192 + 128 x j``), writes every context row, and passes
+each valid INFL entry of the image to the fetch, which walks that chain again
+from its head without reading the avail ring. It then stops dropping doorbells,
+re-reads every enabled queue's avail index as above, sets RESTORE_DONE and
+starts the scheduler, so the replayed chains go first.
 
 An avail index from a doorbell or a re-read is written only when the queue is
 enabled and the index is further ahead of next-avail than the stored one, and
@@ -407,7 +417,8 @@ writes CONTROL first after a core reset.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-A ring reset clears the ring node, which then passes and serves nothing until
+A ring reset clears the ring node's registers except QUEUE_CMD, QUEUE_DATA0 and
+QUEUE_DATA1, which have no reset. The node then passes and serves nothing until
 ``ring_in_valid`` has been low for a cycle, so the tail of a frame cut by the
 reset is dropped. The core keeps running with its last CONTROL, IMAGE_ADDR and
 queue values and sees the reset as a level that holds its side of the
@@ -696,9 +707,12 @@ full beat and stays low until the late read lands. It rises again through the
 same pipeline as a first beat. A beat offered on ``tx_`` is still held until
 it is taken, and ``tx_tdata``, ``tx_tkeep``, ``tx_tlast`` and ``tx_tuser`` are
 those of revision A. The gap has no bound of its own, because it lasts as long
-as the DMA read. In revision A, ``tx_tvalid`` can already fall inside a frame
-for a cycle or two (at most 2 cycles in the workload, review, freeze and
-reset_core runs), but never to wait for a read.
+as the DMA read. In revision A, ``tx_tvalid`` can already fall inside a frame,
+but never to wait for a read. The release reads one completion beat a cycle,
+so a stream beat whose bytes lie in ``k`` completion beats that hold no byte
+of the beat before follows that beat after ``k - 1`` idle cycles. The worst chain that Chains
+accepts has fifteen 2-byte buffers after the header's, each across a 32-byte
+boundary, which gives 30 beats and a gap of 29 cycles.
 
 Packets behind the waiting one wait too, since release stays in order. The
 packet's number, read slots and ROB beats are held until its last beat is

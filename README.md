@@ -176,10 +176,11 @@ the figure that sign-off gave.
 The cell count is about twice the estimate. `TAGS` moves it by 466 cells
 (78,343 generic Yosys cells at 64 tags against 77,877 at 40), so it stays at
 the planned 64: at 40 tags the sustained workload falls to 769 completion
-beats a kilocycle and 64-byte packets to 5.8 cycles at the 250 ns round trip
-that the specification derives. The flops of the reorder write queues, the
-slot table, the aligner, the fetch's landing buffer and the per-packet
-checksum accumulators make up most of the area.
+beats a kilocycle, and by the specification's rule `r x (round trip + 3) <=
+TAGS` a 64-byte packet takes at least 6.4 cycles at the 250 ns (225-cycle)
+round trip that it derives, and 5.7 cycles at 200 cycles. The flops of the
+reorder write queues, the slot table, the aligner, the fetch's landing buffer
+and the per-packet checksum accumulators make up most of the area.
 
 ## What is closed and what is open
 
