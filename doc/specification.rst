@@ -96,6 +96,10 @@ beat waits and ``tx_tready`` is high. It holds under these conditions:
 * Descriptors of consecutive chains are contiguous in the descriptor table,
   and each claim finds at least 16 entries pending, so avail entries and
   descriptors are read in blocks of 16.
+* Each block of 16 descriptors starts on a 32-byte boundary, as it does in a
+  32-byte aligned table when blocks start at even heads. A block at 16 mod 32
+  spans nine beats, which a read of at most 8 beats cannot take, so it costs
+  two descriptor reads (15 descriptors, then one).
 * For 64-byte frames the buffer (header and frame) starts at lane 20 or
   below.
 * The round trip stays within the workload's bound in the table of the next
@@ -116,7 +120,11 @@ own. Each such descriptor read takes up to 16 descriptors (8 beats) from the
 chain's head, and the avail, descriptor and data reads of a chain follow one
 another, so the rate then depends on the round trip and on the number of
 queues with work, and no figure holds for it. The bench reports that
-spread-queue case separately and holds no goal on it.
+spread-queue case separately and holds no goal on it. With every block at
+16 mod 32 the extra descriptor read a block uses up tags at the 200-cycle
+round trip, and a 64-byte packet takes about 4.2 cycles, which misses one
+packet in 4 cycles. The bench reports that case as
+``cycles_per_table16_packet`` and holds no goal on it.
 
 The bench prints ``FIGURE cpl_beats_per_kcycle`` over a steady-state window of
 the sustained workload (frames of 256 bytes and up) and
@@ -765,8 +773,8 @@ workload       frames of 256 bytes and up at full rate, with at most four tags
                interleaved, printing ``cpl_beats_per_kcycle`` and the
                stream rate and giving the activity for power
 small          back-to-back 64-byte frames, printing
-               ``cycles_per_small_packet``, and the spread-queue case
-               separately
+               ``cycles_per_small_packet``, and the tables at 16 mod 32
+               and the spread-queue case separately
 latency        first-beat latency with no packet ahead, both revisions,
                including a separate header descriptor, a last beat that
                waits in a write queue (below), and a lone chain's first

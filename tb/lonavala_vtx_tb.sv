@@ -1772,17 +1772,28 @@ module lonavala_vtx_tb;
 
   task automatic run_small();
     int queue_ids[4] = '{0, 1, 2, 3};
+    int table16_ids[4] = '{8, 9, 10, 11};
     real small_cycles;
+    real table16_cycles;
     real spread_cycles;
     longint cycles;
     longint base;
     round_trip = 200;
     void'($value$plusargs("spread_queues=%d", spread_queue_count));
     note("round trip 200 cycles (222 ns), inside the 250 ns bound for 64-byte frames");
+
+    // Tables 32-byte aligned for the figure, and at 16 mod 32 measured apart
+    desc_table_lane = 0;
     foreach (queue_ids[i]) begin
       create_queue(queue_ids[i], 256, 0);
       setup_queue(queue_ids[i]);
     end
+    desc_table_lane = 16;
+    foreach (table16_ids[i]) begin
+      create_queue(table16_ids[i], 256, 0);
+      setup_queue(table16_ids[i]);
+    end
+    desc_table_lane = -1;
     fork
       begin
         for (int q = spread_queue_base; q < spread_queue_base + spread_queue_count; q++) begin
@@ -1810,6 +1821,25 @@ module lonavala_vtx_tb;
                    frames_sent - window_frames, cycles, cpl_beats_taken - window_cpl));
     note(window_losses());
     wait_all_done(20000, "64-byte frames");
+
+    base = frames_sent;
+    fork
+      foreach (table16_ids[i]) begin
+        automatic int q = table16_ids[i];
+        fork
+          feed(q, 224, 16, KIND_SMALL);
+        join_none
+      end
+    join_none
+    wait (frames_sent >= base + 200);
+    open_window();
+    wait (frames_sent >= base + 800);
+    cycles = cycle - window_cycle;
+    table16_cycles = real'(cycles) / real'(frames_sent - window_frames);
+    note($sformatf("64-byte frames, tables at 16 mod 32: %0d frames in %0d cycles, %0d completion beats",
+                   frames_sent - window_frames, cycles, cpl_beats_taken - window_cpl));
+    note(window_losses());
+    wait_all_done(20000, "64-byte frames, tables at 16 mod 32");
     wait (spread_ready);
 
     base = frames_sent;
@@ -1837,6 +1867,7 @@ module lonavala_vtx_tb;
     check_counters();
     $display("FIGURE cycles_per_small_packet %0.2f", small_cycles);
     $display("FIGURE cycles_per_spread_packet %0.2f", spread_cycles);
+    $display("FIGURE cycles_per_table16_packet %0.2f", table16_cycles);
   endtask
 
   // One packet alone: last completion beat to the first stream beat
