@@ -205,8 +205,9 @@ Doorbell
 
 A doorbell sets the avail index of one queue. ``doorbell_ready`` is a register
 and is low in reset, until INIT_DONE, and while the merge buffer (8 queues) is
-full. A doorbell for a queue already in the buffer replaces the waiting index
-and takes no new entry.
+full. A doorbell for a queue already in the buffer takes no new entry. It
+replaces the waiting index if it is 1 to 2^15 ahead of it (modulo 2^16), and
+is dropped otherwise.
 
 A doorbell's index is written into the queue's context only when the queue is
 enabled and ``distance(avail, next) < distance(new, next) <= size``, with

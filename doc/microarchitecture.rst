@@ -118,8 +118,9 @@ vtx_doorbell
 ~~~~~~~~~~~~
 
 Holds the ``doorbell_`` port registers and an 8-entry merge buffer keyed by
-queue, each entry holding the latest avail index. A doorbell for a queue
-already in the buffer replaces its index. The oldest entry is written to the
+queue, each entry holding the furthest avail index rung for it. A doorbell
+for a queue already in the buffer replaces its index only when the new index
+is 1 to 2^15 ahead of it (modulo 2^16). The oldest entry is written to the
 context when the context accepts it.
 
 ================================  ===  ========================================
@@ -198,7 +199,10 @@ vtx_scheduler
 ~~~~~~~~~~~~~
 
 Round robin over ``pending & ~busy``, a 16 x 16 two-level arbiter whose first
-level (one request bit for each group of 16 queues) is registered.
+level (one request bit for each group of 16 queues) is registered. The group
+of the last grant is chosen again while it has a pending queue above the
+last one granted, and a newly chosen group starts from its lowest pending
+queue, so every pending queue is granted once a round in queue order.
 
 =============================  ===  ===========================================
 signal                         dir  meaning

@@ -64,14 +64,21 @@ module vtx_doorbell (
   // count, so each queue stays in at most one entry.
   logic [ENTRIES-1:0] held;
   logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] newer;
+  logic [15:0]        lead [ENTRIES];
   logic               merge;
   logic               append;
   logic [2:0]         tail;
 
+  // Replace a waiting index only with one 1 to 2^15 ahead of it, modulo
+  // 2^16, so that a late doorbell never moves the index back. The sum
+  // below is the new index minus the waiting one, less one.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       held[i] = count[3] || 3'(3'(i) - head) < count[2:0];
       match[i] = held[i] && entry_queue[i] == port_queue && !(drain && 3'(i) == head);
+      lead[i] = port_avail + ~entry_avail[i];
+      newer[i] = !lead[i][15];
     end
   end
 
@@ -81,7 +88,7 @@ module vtx_doorbell (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (merge && match[i]) begin
+      if (merge && match[i] && newer[i]) begin
         entry_avail[i] <= port_avail;
       end
     end

@@ -11,12 +11,14 @@ module vtx_scheduler (
   output logic [7:0]   grant_queue
 );
 
+  function automatic logic [15:0] above(input logic [3:0] last);
+    return ~((16'd2 << last) - 16'd1);
+  endfunction
+
   // Next request after the last grant, wrapping, as a one-hot vector
   function automatic logic [15:0] pick_after(input logic [15:0] request, input logic [3:0] last);
-    logic [15:0] above;
     logic [15:0] candidates;
-    above = ~((16'd2 << last) - 16'd1);
-    candidates = |(request & above) ? request & above : request;
+    candidates = |(request & above(last)) ? request & above(last) : request;
     return candidates & (~candidates + 16'd1);
   endfunction
 
@@ -30,13 +32,16 @@ module vtx_scheduler (
   endfunction
 
   // First level over one request bit for each group of 16 queues. The
-  // request bits and the group choice are both registered. A queue that
-  // stays pending is granted within 256 grants, because every requesting
-  // group is chosen once in 16 grants and each choice of a group moves
-  // that group's own pointer past one queue.
+  // request bits and the group choice are both registered. The last
+  // group is chosen again while it has pending queues after the last
+  // grant, and a group chosen anew starts from its lowest pending queue,
+  // so the grants go round the 256 queues in order.
   logic [15:0] group_request;
   logic [3:0]  group_last;
+  logic        group_stay;
+  logic [3:0]  group_next;
   logic [3:0]  group_choice;
+  logic        choice_stays;
   logic        choice_valid;
   logic        grant_held;
   logic        grant_free;
@@ -64,19 +69,38 @@ module vtx_scheduler (
     end
   end
 
+  // Search from just below the last group while it keeps its turn
+  assign group_next = encode(pick_after(group_request, group_stay ? group_last - 4'd1 : group_last));
+
   always_ff @(posedge clk) begin
-    group_choice <= encode(pick_after(group_request, group_last));
+    group_choice <= group_next;
+    choice_stays <= group_stay && group_next == group_last;
   end
 
   // Second level within the chosen group
-  logic [3:0]  index_last [16];
+  logic [3:0]  member_last;
   logic [15:0] member_request;
   logic [15:0] member_pick;
+  logic [15:0] member_above;
   logic        member_found;
+  logic        member_wraps;
 
   assign member_request = pending[16 * group_choice +: 16];
-  assign member_pick = pick_after(member_request, index_last[group_choice]);
+  assign member_pick = pick_after(member_request, choice_stays ? member_last : 4'd15);
   assign member_found = |member_request;
+
+  // Find whether the pick is the group's highest pending queue
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      member_above[i] = |(member_request >> (i + 1));
+    end
+  end
+
+  // The turn ends with the highest pending queue. A turn that finds
+  // nothing after the last grant, because a queue above it has stopped
+  // pending, also ends here, so the group does not go round twice.
+  assign member_wraps = !(|(member_pick & member_above))
+                        || (choice_stays && !(|(member_request & above(member_last))));
 
   // Withdraw a waiting grant at once when disabled, so that replays go first
   assign grant_valid = grant_held && enable;
@@ -101,12 +125,12 @@ module vtx_scheduler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_last <= 4'd15;
-      for (int g = 0; g < 16; g++) begin
-        index_last[g] <= 4'd15;
-      end
+      group_stay <= 1'b0;
+      member_last <= 4'd15;
     end else if (enable && attempt && member_found) begin
       group_last <= group_choice;
-      index_last[group_choice] <= encode(member_pick);
+      group_stay <= !member_wraps;
+      member_last <= encode(member_pick);
     end
   end
 

@@ -311,6 +311,7 @@ module lonavala_vtx_tb;
   longint cpl_idle_cycles = 0;
   longint last_cpl_cycle = -1;
   int avail_reads_seen[QUEUES];
+  int avail_read_order[$];
   int outstanding_reads = 0;
   int peak_outstanding_reads = 0;
   longint last_request_cycle = 0;
@@ -365,6 +366,7 @@ module lonavala_vtx_tb;
       if (queues[q].enabled && addr >= queues[q].avail_addr + 4
           && addr < queues[q].avail_addr + 4 + 2 * longint'(queues[q].size)) begin
         avail_reads_seen[q]++;
+        avail_read_order.push_back(q);
       end
     end
   endfunction
@@ -2502,6 +2504,119 @@ module lonavala_vtx_tb;
     check_counters();
   endtask
 
+  // A doorbell older than the one waiting for its queue in the merge buffer
+  // is dropped there (interface description, Where requests meet), so every
+  // chain up to the newer index is fetched and sent
+  task automatic review_older_doorbell();
+    chain_spec_t specs[$];
+    int unsigned newer;
+    int unsigned older;
+    note("older doorbell behind a newer one in the merge buffer");
+    for (int i = 0; i < 12; i++) begin
+      specs.push_back(simple_chain(rng.range(40, 200), int'(rng.below(21)), 0));
+    end
+    publish(50, specs, 0);
+    newer = queues[50].index_of(queues[50].published);
+    older = newer - 5;
+
+    // Fill the buffer with queues never set up, then ring queue 50 twice
+    for (int q = 100; q < 112; q++) begin
+      ring_doorbell(q, 3);
+    end
+    ring_doorbell(50, newer);
+    ring_doorbell(50, older);
+    wait_all_done(4000, "older doorbell");
+    if (!all_done()) begin
+      fail($sformatf("queue 50: doorbell %0d followed by %0d left chains unfetched", newer, older));
+    end
+
+    // Ring the newer index again, which fetches what a failure left and
+    // makes it the last doorbell that the image check expects
+    ring_doorbell(50, newer);
+    wait_all_done(4000, "older doorbell, rung again");
+  endtask
+
+  // Claims go round robin over queues, whatever their group of 16. Each
+  // claim reads its avail entries in one read (interface description, DMA
+  // read request), so the order of avail reads by address is the claim
+  // order. Once all five queues have been claimed, every five claims in a
+  // row must name five different queues.
+  task automatic review_round_robin();
+    int queue_ids[5] = '{4, 5, 6, 7, 40};
+    int claims[$];
+    int counts[QUEUES];
+    int first;
+    int start;
+    int seen;
+    int turn_errors;
+    string tally;
+    note("claims round robin over queues 4 to 7 and 40");
+    foreach (queue_ids[i]) begin
+      create_queue(queue_ids[i], 256, 0);
+      setup_queue(queue_ids[i]);
+    end
+    first = avail_read_order.size();
+    foreach (queue_ids[i]) begin
+      chain_spec_t specs[$];
+      for (int c = 0; c < 160; c++) begin
+        specs.push_back(simple_chain(64, int'(rng.below(21)), 0));
+      end
+      publish(queue_ids[i], specs, 1);
+    end
+    wait_all_done(20000, "round robin");
+    for (int i = first; i < avail_read_order.size(); i++) begin
+      if (avail_read_order[i] inside {queue_ids}) begin
+        claims.push_back(avail_read_order[i]);
+      end
+    end
+
+    // Find the claim by which every queue has had one
+    start = -1;
+    seen = 0;
+    foreach (claims[i]) begin
+      if (counts[claims[i]] == 0) begin
+        seen++;
+      end
+      counts[claims[i]]++;
+      if (seen == 5 && start < 0) begin
+        start = i;
+      end
+    end
+    if (start < 0 || claims.size() < start + 30) begin
+      fail($sformatf("round robin: %0d claims seen, all five queues by claim %0d", claims.size(), start));
+      return;
+    end
+
+    // Check five rounds after it, and the first 30 claims
+    turn_errors = 0;
+    for (int i = start + 5; i < start + 30; i++) begin
+      for (int back = 1; back < 5; back++) begin
+        if (claims[i] == claims[i - back]) begin
+          turn_errors++;
+          if (turn_errors <= 3) begin
+            fail($sformatf("round robin: claim %0d is queue %0d again after %0d claims", i, claims[i], back));
+          end
+        end
+      end
+    end
+    foreach (queue_ids[i]) begin
+      counts[queue_ids[i]] = 0;
+    end
+    for (int i = 0; i < 30; i++) begin
+      counts[claims[i]]++;
+    end
+    tally = "";
+    foreach (queue_ids[i]) begin
+      tally = {tally, $sformatf(" %0d:%0d", queue_ids[i], counts[queue_ids[i]])};
+      if (counts[queue_ids[i]] < 5 || counts[queue_ids[i]] > 7) begin
+        fail($sformatf("round robin: queue %0d has %0d of the first 30 claims, expected 5 to 7",
+                       queue_ids[i], counts[queue_ids[i]]));
+      end
+    end
+    note($sformatf("round robin: %0d claims, all five queues by claim %0d, %0d repeats within a round; first 30 claims by queue%s",
+                   claims.size(), start, turn_errors, tally));
+  endtask
+
   // Directed cases for the design review
   task automatic run_review();
     chain_spec_t specs[$];
@@ -2611,6 +2726,9 @@ module lonavala_vtx_tb;
     end
     publish(51, specs, 1);
     wait_all_done(20000, "lane 4");
+
+    review_older_doorbell();
+    review_round_robin();
 
     // 9000-byte frames at a 500 ns round trip
     note("9000-byte frames at a 450-cycle round trip");

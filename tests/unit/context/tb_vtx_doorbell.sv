@@ -53,6 +53,7 @@ module tb_vtx_doorbell;
   int          sent_count [256];
   int          sent_position [256];
   int          delivered_log [$];
+  int          delivered_avail_log [$];
   logic [15:0] next_avail [256];
 
   task automatic fail(input string what);
@@ -83,6 +84,7 @@ module tb_vtx_doorbell;
       int position;
       delivered++;
       delivered_log.push_back(int'(update_queue));
+      delivered_avail_log.push_back(int'(update_avail));
       since_update = 0;
       checks++;
       position = sent_position[update_queue];
@@ -141,6 +143,27 @@ module tb_vtx_doorbell;
 
   int delivered_before;
   int first;
+
+  // Offer one doorbell and wait until it is taken
+  task automatic offer(input int queue, input int index);
+    @(negedge clk);
+    doorbell_valid = 1'b1;
+    doorbell_queue = 8'(queue);
+    doorbell_avail_idx = 16'(index);
+    @(posedge clk);
+    while (!doorbell_ready) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Waiting index, later index and the index expected to be written
+  int merge_cases [5][3] = '{
+    '{100, 99, 100},
+    '{100, 100 - 32767 + 65536, 100},
+    '{100, 101, 101},
+    '{65534, 3, 3},
+    '{0, 32768, 32768}
+  };
 
   initial begin
     for (int q = 0; q < 256; q++) begin
@@ -220,6 +243,36 @@ module tb_vtx_doorbell;
       if (delivered_log[first + i] != 200 + (i * 7) % 6) begin
         fail("updates not in arrival order");
       end
+    end
+
+    $display("test: an index that is not ahead does not replace a waiting one");
+    ready_percent = 0;
+    step(2);
+    for (int i = 0; i < 5; i++) begin
+      offer(210 + i, merge_cases[i][0]);
+    end
+    for (int i = 0; i < 5; i++) begin
+      offer(210 + i, merge_cases[i][1]);
+    end
+    @(negedge clk);
+    doorbell_valid = 1'b0;
+    first = delivered_log.size();
+    ready_percent = 100;
+    settle();
+    checks++;
+    if (delivered_log.size() - first != 5) begin
+      fail($sformatf("%0d updates for five queues", delivered_log.size() - first));
+    end else begin
+      for (int i = 0; i < 5; i++) begin
+        if (delivered_log[first + i] != 210 + i || delivered_avail_log[first + i] != merge_cases[i][2]) begin
+          fail($sformatf("queue %0d: index %0d, then %0d, wrote %0d, expected %0d", delivered_log[first + i],
+                         merge_cases[i][0], merge_cases[i][1], delivered_avail_log[first + i], merge_cases[i][2]));
+        end
+      end
+    end
+    for (int q = 210; q < 215; q++) begin
+      sent_position[q] = 0;
+      sent_count[q] = 0;
     end
 
     $display("test: random doorbells and back-pressure");

@@ -157,6 +157,67 @@ module tb_vtx_scheduler;
       fail("single pending queue not granted repeatedly");
     end
 
+    $display("test: four queues of one group against one alone");
+    pending = '0;
+    step(4);
+    pending[4] = 1'b1;
+    pending[5] = 1'b1;
+    pending[6] = 1'b1;
+    pending[7] = 1'b1;
+    pending[40] = 1'b1;
+    step(4);
+    grant_log.delete();
+    step(200);
+    checks++;
+    if (grant_log.size() < 50) begin
+      fail($sformatf("only %0d grants in 200 cycles", grant_log.size()));
+    end
+    for (int q = 0; q < 256; q++) begin
+      count_of[q] = 0;
+    end
+    for (int i = 0; i < 50 && i < grant_log.size(); i++) begin
+      count_of[grant_log[i]]++;
+    end
+    for (int i = 5; i < 50 && i < grant_log.size(); i++) begin
+      if (grant_log[i] != grant_log[i - 5]) begin
+        fail($sformatf("grant %0d to queue %0d breaks the rotation of five", i, grant_log[i]));
+        break;
+      end
+    end
+    if (count_of[4] != 10 || count_of[5] != 10 || count_of[6] != 10 || count_of[7] != 10 || count_of[40] != 10) begin
+      fail($sformatf("of 50 grants queues 4 to 7 got %0d, %0d, %0d, %0d and queue 40 got %0d",
+                     count_of[4], count_of[5], count_of[6], count_of[7], count_of[40]));
+    end
+
+    $display("test: a group that begins to request waits for the group in its turn");
+    pending = '0;
+    step(4);
+    pending[20] = 1'b1;
+    pending[21] = 1'b1;
+    pending[22] = 1'b1;
+    step(7);
+    @(negedge clk);
+    pending[200] = 1'b1;
+    grant_log.delete();
+    step(40);
+    checks++;
+    first = -1;
+    foreach (grant_log[i]) begin
+      if (grant_log[i] == 200 && first < 0) begin
+        first = i;
+      end
+    end
+    if (first < 1 || grant_log[first - 1] != 22) begin
+      fail($sformatf("queue 200 first granted at grant %0d, not after queue 22", first));
+    end
+    for (int i = first + 1; i >= 1 && i < grant_log.size(); i++) begin
+      for (int back = 1; back < 4 && back <= i - first; back++) begin
+        if (grant_log[i] == grant_log[i - back]) begin
+          fail($sformatf("queue %0d granted again after %0d grants of four pending queues", grant_log[i], back));
+        end
+      end
+    end
+
     $display("test: disable drops the grant");
     ready_percent = 0;
     step(4);
