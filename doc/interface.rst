@@ -218,7 +218,8 @@ one more, counting each as a new queue. It is therefore low in the cycle
 after one in which the queues held, the doorbell taken on the last edge and
 ``ready`` itself add up to 8, so with a doorbell a cycle it falls once six
 queues are held. A doorbell for a queue already in the buffer takes no new
-entry (Where requests meet).
+entry. It replaces the waiting index if it is 1 to 2^15 ahead of it (modulo
+2^16), and is dropped otherwise.
 
 A doorbell's index is written into the queue's context only when the queue is
 enabled and ``distance(avail, next) < distance(new, next) <= size``, with
