@@ -308,7 +308,9 @@ Wait for BUSY = 0 after every command before the next one.
   engine's freeze state. A command transfer carries CONTROL and IMAGE_ADDR,
   with a mark for each saying whether it was written since the last
   transfer, and the core applies only the marked ones, so a FREEZE left set
-  in the ring node is not applied again by an unrelated queue command.
+  in the ring node is not applied again by an unrelated queue command. The
+  first transfer after a core reset also sets the core's IMAGE_ADDR, marked
+  or not (Core reset alone in the specification).
 * After a ring reset: CONTROL and IMAGE_ADDR read 0 while the core keeps its
   own values. Write them again before you read them back.
 

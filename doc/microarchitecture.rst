@@ -629,7 +629,10 @@ handshakes, each request and acknowledge through a ``vtx_sync``:
 
 Each domain's reset reaches the other side as a level through a ``vtx_sync``.
 While either reset is active both sides hold their handshakes idle, so a
-reset of one side alone never issues a command.
+reset of one side alone never issues a command. The ring node holds the
+status acknowledge high while it sees the core in reset, and the core raises
+``core_active`` only after it has seen that acknowledge, so a status transfer
+cut by a short core reset ends before the next word is loaded.
 
 Ring frames
 ~~~~~~~~~~~
@@ -669,7 +672,8 @@ address  name          type  meaning
 
 A write to CONTROL, IMAGE_ADDR or QUEUE_CMD starts a command transfer, or
 marks one to follow the transfer in progress. The transfer carries which of
-them were written, and the core applies only those. A write to QUEUE_CMD,
+them were written, and the core applies only those, except that the first
+transfer after a core reset also sets IMAGE_ADDR. A write to QUEUE_CMD,
 QUEUE_DATA0 or QUEUE_DATA1 while a queue command is still in progress is
 dropped. After a ring reset alone CONTROL and IMAGE_ADDR read 0 while the core
 keeps its values, and STATUS and COUNTERS read 0 until the core sends its next

@@ -398,11 +398,21 @@ transfer happens in it. ``dma_rd_cpl_ready`` rises on the next edge.
 
 The ring side sees the core reset as a level through ``vtx_sync``, reports
 CORE_IN_RESET in STATUS, and holds its command handshake idle, so the reset
-issues no command. The core's copy of CONTROL and IMAGE_ADDR is cleared, and
-the next command transfer carries the ring node's values, which still hold
-what software last wrote. A FREEZE left set there would start a freeze of the
-empty engine and write its image over the one at IMAGE_ADDR, so software
-writes CONTROL first after a core reset.
+issues no command. The ring node's CONTROL and IMAGE_ADDR keep what software
+last wrote. In the core, CONTROL is cleared and IMAGE_ADDR is taken from the
+first command transfer after the reset, whether or not that transfer marks
+IMAGE_ADDR as written. No freeze or restore can start before that transfer,
+so every freeze or restore after a core reset (power-up included) uses the
+IMAGE_ADDR that the ring node reads, even when an IMAGE_ADDR write met the
+reset and was dropped. CONTROL is applied only from a transfer that marks it
+as written, as the interface description gives, so a FREEZE left set in the
+ring node is not applied by an unrelated queue command. The engine then runs
+unfrozen while CONTROL reads FREEZE, so after a core reset you write CONTROL
+(normally 0) before you rely on the freeze state.
+
+A status transfer cut by a core reset of any width is finished before the
+core loads its next word, so the first word after the reset (INIT_DONE = 0)
+reaches STATUS within about 100 ns of the release.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -759,7 +769,10 @@ latency        first-beat latency with no packet ahead, both revisions,
 freeze         freeze and restore in traffic, unfreeze, replay first
 reset_core     core reset alone in traffic and an access in the first cycle
                after it, and a second QUEUE_CMD written while the first
-               waits for the core in reset, which is dropped
+               waits for the core in reset, which is dropped, two freezes
+               (IMAGE_ADDR never written, and after a core reset that met an
+               IMAGE_ADDR write), and STATUS read after 154 core resets of 1
+               to 14 cycles with a status transfer in flight
 reset_ring     ring reset alone in traffic, a frame cut by the reset, an
                access in the first cycle after it
 random         random completion order, interleave and back-pressure on every

@@ -72,6 +72,7 @@ module vtx_register_access (
   logic ring_active_seen;
 
   command_state_t command_state;
+  logic           image_refresh;
   logic           abandoned;
   logic           start;
   logic           withdrawn;
@@ -80,6 +81,7 @@ module vtx_register_access (
   logic          status_current;
   logic [31:0]   packets;
   logic          status_changed;
+  logic          status_start;
 
   // Synchronize the ring-side levels
   vtx_sync u_sync_command_request (
@@ -103,15 +105,18 @@ module vtx_register_access (
     .q     (ring_active_seen)
   );
 
-  // Raise core_active once the command channel is idle
+  // Raise core_active once the ring node has seen the reset
   // The three synchronizers leave reset together, so ring_active_seen rising
-  // means command_request_seen holds a sampled value. Waiting for the request
-  // to be low keeps a request made before a core reset from being taken
-  // again, and holds CORE_IN_RESET up until the ring node has withdrawn it.
+  // means the other two hold sampled values. Waiting for the request to be
+  // low keeps a request made before a core reset from being taken again, and
+  // holds CORE_IN_RESET up until the ring node has withdrawn it. Waiting for
+  // the status acknowledge, which the node holds high while it sees the core
+  // in reset, lets an acknowledge still due for a request from before the
+  // reset arrive before a new status word is loaded.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_active <= 1'b0;
-    end else if (ring_active_seen && !command_request_seen) begin
+    end else if (ring_active_seen && !command_request_seen && status_acknowledge_seen) begin
       core_active <= 1'b1;
     end
   end
@@ -129,8 +134,19 @@ module vtx_register_access (
     end
   end
 
+  // Take IMAGE_ADDR from the first command after a reset, marked or not
+  // The copy then matches the ring node's before any FREEZE or RESTORE can
+  // arrive, also when an IMAGE_ADDR write was dropped by the reset.
   always_ff @(posedge clk) begin
-    if (start && command_image_write) begin
+    if (!rst_n) begin
+      image_refresh <= 1'b1;
+    end else if (start) begin
+      image_refresh <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && (command_image_write || image_refresh)) begin
       image_addr <= {command_image_addr, 5'd0};
     end
   end
@@ -221,7 +237,9 @@ module vtx_register_access (
 
   // Send the status word when it changes
   // status_current is cleared by a core reset and while the ring node is in
-  // reset, so that each side's reset is followed by a fresh word.
+  // reset, so that each side's reset is followed by a fresh word. After a
+  // core reset the first word waits for core_active and then for the
+  // acknowledge to fall.
   assign status_changed = !status_current
                        || status_init_done != init_done
                        || status_frozen != frozen
@@ -229,8 +247,10 @@ module vtx_register_access (
                        || status_rejected != error_count
                        || status_packets != packets;
 
+  assign status_start = core_active && ring_active_seen && !status_acknowledge_seen && status_changed;
+
   always_ff @(posedge clk) begin
-    if (status_state == STATUS_IDLE && ring_active_seen && !status_acknowledge_seen && status_changed) begin
+    if (status_state == STATUS_IDLE && status_start) begin
       status_init_done <= init_done;
       status_frozen <= frozen;
       status_restore_done <= restore_done;
@@ -247,7 +267,7 @@ module vtx_register_access (
     end else begin
       case (status_state)
         STATUS_IDLE: begin
-          if (ring_active_seen && !status_acknowledge_seen && status_changed) begin
+          if (status_start) begin
             status_state <= STATUS_LOAD;
           end
         end

@@ -89,6 +89,7 @@ module vtx_ring_node (
   logic command_acknowledge_seen;
   logic status_request_seen;
   logic core_active_seen;
+  logic core_active_valid;
   logic load;
 
   // Synchronize the core-side levels
@@ -128,6 +129,17 @@ module vtx_ring_node (
       ring_active <= 1'b0;
     end else begin
       ring_active <= 1'b1;
+    end
+  end
+
+  // Mark core_active_seen as sampled from the third edge after the reset
+  // Its reset value must not hold the status acknowledge after a ring reset
+  // alone, while the core runs on.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      core_active_valid <= 1'b0;
+    end else begin
+      core_active_valid <= ring_active;
     end
   end
 
@@ -365,7 +377,11 @@ module vtx_ring_node (
   // Take status words
   // The word is held by the core from before the request rises until the
   // acknowledge has been seen low, so it is sampled only behind the
-  // synchronized request.
+  // synchronized request. While the core is seen in reset the acknowledge is
+  // held high without taking a word, and the core waits for it before it
+  // raises core_active. An acknowledge due for a request from before a short
+  // core reset, whose fall this node never saw, is then also seen by the core
+  // before it loads its next word.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       status_acknowledge <= 1'b0;
@@ -374,6 +390,8 @@ module vtx_ring_node (
       restore_done <= 1'b0;
       rejected <= 16'd0;
       packets <= 32'd0;
+    end else if (core_active_valid && !core_active_seen) begin
+      status_acknowledge <= 1'b1;
     end else if (!status_acknowledge && status_request_seen) begin
       status_acknowledge <= 1'b1;
       init_done <= status_init_done;

@@ -92,13 +92,13 @@ reason = "reset inputs, asserted at any time and released through each domain's 
 scheme = "synchroniser"
 from = ["u_register_access.command_acknowledge", "u_register_access.core_active", "u_register_access.status_request",
         "u_ring_node.command_request", "u_ring_node.status_acknowledge", "u_ring_node.ring_active"]
-reason = "four-phase request and acknowledge of the command and status handshakes, and each domain's active level"
+reason = "four-phase request and acknowledge of the command and status handshakes, the status acknowledge also held high while the ring node sees the core in reset, and each domain's active level"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_access.response_row", "u_register_access.status_frozen", "u_register_access.status_init_done",
         "u_register_access.status_packets", "u_register_access.status_rejected", "u_register_access.status_restore_done"]
-reason = "response and status words held by the core domain from its request until the synchronized acknowledge"
+reason = "response and status words held by the core domain while the ring node can sample them: a response row from the cycle before its acknowledge rises until the next command, a status word from before its request until the core has seen the acknowledge fall, across a core reset as well"
 
 [[crossing]]
 scheme = "qualified"

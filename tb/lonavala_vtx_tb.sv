@@ -2124,6 +2124,168 @@ module lonavala_vtx_tb;
     check_counters();
   endtask
 
+  // Freeze with IMAGE_ADDR never written: the image goes to address 0
+  task automatic freeze_at_reset_address();
+    int queue_ids[2] = '{30, 31};
+    bit [63:0] value;
+    longint unsigned first_write = '1;
+    note("freeze with IMAGE_ADDR at its reset value");
+    image_addr = 0;
+    memory.mark(0, 0, IMAGE_BYTES, 1);
+    memory.mark(1, 0, IMAGE_BYTES, 1);
+    foreach (queue_ids[i]) begin
+      create_queue(queue_ids[i], 64, 0);
+      setup_queue(queue_ids[i]);
+    end
+    fork
+      feed(queue_ids[0], 4, 4, KIND_MIXED);
+      feed(queue_ids[1], 3, 3, KIND_MIXED);
+    join
+    wait_all_done(20000, "before the freeze at IMAGE_ADDR 0");
+    reg_read(REG_IMAGE_ADDR, value);
+    if (value != 0) begin
+      fail($sformatf("IMAGE_ADDR reads %h before any write, expected 0", value));
+    end
+
+    // Catch the first write after the request, which is the first image beat
+    fork
+      begin
+        request_freeze();
+        wait_status(STATUS_FROZEN, 1, 400, "freeze at IMAGE_ADDR 0");
+      end
+      begin
+        do @(posedge core_clk); while (!(dma_wr_valid && dma_wr_ready));
+        first_write = dma_wr_addr;
+      end
+    join
+    note($sformatf("first image beat written at %h", first_write));
+    if (first_write != 0) begin
+      fail($sformatf("first image beat written at %h, expected 0 (IMAGE_ADDR reads 0)", first_write));
+    end
+    if (!expect_quiet) fail("FROZEN with the image at 0 not written");
+    check_image("freeze at IMAGE_ADDR 0");
+  endtask
+
+  // Freeze after a core reset that dropped the IMAGE_ADDR command
+  task automatic freeze_after_dropped_address(longint unsigned address);
+    bit [63:0] value;
+    bit [127:0] row;
+    longint writes;
+    longint unsigned first_write = '1;
+    note("IMAGE_ADDR written as a core reset begins, then FREEZE");
+
+    // Reset the core on the edge after the write, so the command meets the reset
+    fork
+      reg_write(REG_IMAGE_ADDR, address);
+      begin
+        repeat (12) @(negedge ring_clk);
+        core_reset_request = 1;
+      end
+    join
+    expect_quiet = 0;
+    freeze_requested = 0;
+    image_addr = address;
+    doorbell_fifo_queue.delete();
+    doorbell_fifo_index.delete();
+    for (int q = 0; q < QUEUES; q++) begin
+      retire_queue(q);
+    end
+    repeat (40) @(posedge core_clk);
+    core_reset_request = 0;
+    frames_since_reset = 0;
+    rejected_since_reset = 0;
+    wait_status(STATUS_INIT_DONE, 1, 40, "after the core reset that met IMAGE_ADDR");
+    reg_read(REG_IMAGE_ADDR, value);
+    if (value != address) begin
+      fail($sformatf("IMAGE_ADDR reads %h after the core reset, expected %h", value, address));
+    end
+
+    // An unrelated command must not apply the FREEZE left in the ring node
+    writes = writes_taken;
+    read_context(30, 1, row);
+    if (row != '0) begin
+      fail($sformatf("CTX1 row of queue 30 after the core reset is %h, expected cleared", row));
+    end
+    repeat (1500) @(posedge core_clk);
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_FROZEN] || writes_taken != writes) begin
+      fail($sformatf("STATUS %h and %0d writes after a queue command with FREEZE left from before the core reset",
+                     value, writes_taken - writes));
+    end
+
+    fork
+      begin
+        request_freeze();
+        wait_status(STATUS_FROZEN, 1, 400, "freeze after the core reset");
+      end
+      begin
+        do @(posedge core_clk); while (!(dma_wr_valid && dma_wr_ready));
+        first_write = dma_wr_addr;
+      end
+    join
+    note($sformatf("first image beat written at %h", first_write));
+    if (first_write != address) begin
+      fail($sformatf("first image beat after the core reset written at %h, expected %h (IMAGE_ADDR)",
+                     first_write, address));
+    end
+    if (!expect_quiet) fail("FROZEN with the image after the core reset not written");
+    check_image("freeze after the core reset");
+    lift_freeze(64'h0);
+    wait_status(STATUS_FROZEN, 0, 100, "unfreeze after the core reset");
+  endtask
+
+  // Pulse core_rst_n low for a number of core cycles
+  task automatic pulse_core_reset(int width, output realtime released);
+    core_reset_request = 1;
+    repeat (width) @(posedge core_clk);
+    core_reset_request = 0;
+    wait (core_rst_n === 1'b1);
+    released = $realtime;
+  endtask
+
+  // Short core resets while the INIT_DONE word is in transfer
+  // doorbell_ready rises with INIT_DONE, which the core then sends. Each
+  // pulse after the first starts 0 to 25 cycles after that rise, and STATUS
+  // is taken 150 to 200 ns after the release, before INIT_DONE can rise
+  // again (256 cycles).
+  task automatic short_core_resets(int pulses);
+    int stale = 0;
+    realtime released;
+    note($sformatf("%0d short core resets with a status transfer in flight", pulses));
+    @(posedge core_clk);
+    pulse_core_reset(1, released);
+    for (int k = 0; k < pulses; k++) begin
+      int width = 1 + k % 14;
+      real delay_ns = 120.0 + real'((k * 13) % 41);
+      realtime read_released = released;
+      fork
+        begin
+          bit [63:0] status;
+          realtime taken;
+          // Start from a ring edge, so the node takes the value 30 ns later
+          #(delay_ns);
+          @(posedge ring_clk);
+          taken = $realtime + 30.0 - read_released;
+          reg_read(REG_STATUS, status);
+          if (status[STATUS_INIT_DONE]) begin
+            stale++;
+            fail($sformatf("STATUS %h taken %0.0f ns after a core reset of %0d cycles (pulse %0d), expected INIT_DONE 0",
+                           status, taken, width, k));
+          end
+        end
+        begin
+          @(posedge doorbell_ready);
+          if (k + 1 < pulses) begin
+            repeat ((k * 5) % 26) @(posedge core_clk);
+            pulse_core_reset(1 + (k + 1) % 14, released);
+          end
+        end
+      join
+    end
+    note($sformatf("short core resets: %0d of %0d STATUS reads showed INIT_DONE from before the reset",
+                   stale, pulses));
+  endtask
+
   // Core reset alone in mid-traffic
   task automatic run_reset_core();
     int queue_ids[4] = '{4, 8, 15, 16};
@@ -2131,9 +2293,16 @@ module lonavala_vtx_tb;
     bit [127:0] row;
     bit [127:0] written;
     longint release_cycle;
+    longint unsigned written_image = image_addr;
     round_trip = 225;
     completion_mode = 1;
     round_trip_jitter = 40;
+
+    // IMAGE_ADDR across power-up and a core reset
+    freeze_at_reset_address();
+    freeze_after_dropped_address(written_image);
+    note("core reset in traffic");
+
     foreach (queue_ids[i]) begin
       create_queue(queue_ids[i], 64, 0);
       setup_queue(queue_ids[i]);
@@ -2288,6 +2457,8 @@ module lonavala_vtx_tb;
                        row, old_row8));
       end
     end
+
+    short_core_resets(154);
   endtask
 
   // Ring reset alone in mid-traffic and mid-frame
