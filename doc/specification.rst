@@ -164,11 +164,14 @@ only
 ===============  =====  ==========  ========  =============  ============
 
 The tolerated round trip is ``TAGS x period / reads - 3``. The requirements'
-569 ns is the last row without the 3 cycles of pipeline. It holds only because
-tags are freed on landing. A tag held until the head release passes its read
-would add the wait for the packet's other reads and for the packets ahead, and
-a 9000-byte frame (36 reads, 282 stream beats) would then tolerate only about
-250 ns, at 0.56 beat a cycle for a 500-ns round trip.
+bound of 569 ns at 64 tags (512 cycles) is missed by 3 cycles, because a tag
+lives about 3 cycles longer than the round trip. For 256-byte reads full rate
+holds up to 509 cycles (about 565 ns) at 64 tags and up to 317 cycles (about
+352 ns) at 40 tags. These figures hold only because tags are freed on
+landing. A tag held until the head release passes its read would add the wait
+for the packet's other reads and for the packets ahead, and a 9000-byte frame
+(36 reads, 282 stream beats) would then tolerate only about 250 ns, at 0.56
+beat a cycle for a 500-ns round trip.
 
 The other resources that live for a round trip are larger than the tags need:
 
@@ -226,8 +229,14 @@ workload refused 7 cycles in 3,227, and with 10 it refused none.
 Release latency
 ---------------
 
-With no packet ahead, a packet's first stream beat leaves at most 10 cycles
-after its last completion beat is taken. The pipeline gives 9:
+With no packet ahead, a packet's first stream beat leaves ``7 + k`` cycles
+after its last completion beat is taken. ``k`` is the number of completion
+beats that hold the header and frame bytes 0 to 31 (the whole frame when it is
+shorter than 32 bytes). The head release reads one ROB beat a cycle, and the
+aligner sends a stream beat only when it holds 32 frame bytes or the frame's
+last byte, so each of these beats adds a cycle. For a buffer at lane 0 the
+first stream beat holds lanes 12 to 31 of beat 0 and lanes 0 to 11 of beat 1,
+``k`` is 2, and the pipeline gives 9:
 
 =====  ======================================================================
 edge   event
@@ -243,13 +252,37 @@ edge   event
 9      ``tx_tvalid`` is high
 =====  ======================================================================
 
-For a buffer at lane 0 the first stream beat holds lanes 12 to 31 of beat 0
-and lanes 0 to 11 of beat 1, so the release reads two beats before the aligner can start. The
-final checksum fold runs beside the release. A beat that waits in a write
-queue adds one cycle, which is the margin to 10.
+The final checksum fold runs beside the release. ``k`` counts the beats of
+every descriptor that holds any of these bytes, however few it holds:
 
-Revision B releases packets without ``NEEDS_CSUM`` earlier, with its own
-reference beat for the same 10 cycles (see Revision B).
+================================================================  ===  ======
+chain                                                             k    cycles
+================================================================  ===  ======
+header and frame bytes 0 to 31 in the first buffer, lane 0 to 20  2    9
+the same at lane 21 to 31                                         3    10
+header alone, eight 4-byte buffers, an 8-byte buffer, lane 0      9    16
+the same with the header at lane 21 to 31                         10   17
+header alone, twelve 1-byte buffers                               13   20
+16 descriptors, each across a beat boundary                       32   39
+================================================================  ===  ======
+
+The requirements' 10 cycles therefore hold only when ``k`` is at most 3. Every
+chain whose first buffer holds the header and frame bytes 0 to 31 meets this,
+and so does a header alone followed by a buffer of 32 bytes or more, unless
+the header lies at lane 21 to 31 and the buffer does not start at lane 0. Any
+other chain takes one cycle more for each further beat, up to 39 cycles at
+16 descriptors.
+
+A packet released directly behind another waits one cycle more when the
+aligner flushes the other packet's last stream beat, which it does when that
+packet's last completion beat leaves more than 32 bytes in the aligner. A last
+completion beat that waits in a bank's write queue adds one cycle. It waits
+only while the head release reads a packet ahead from that bank. The
+queued-beat cases of the latency run, whose packet ahead ends in a flush,
+take ``7 + k + 2`` cycles, 11 for a buffer at lane 0 and 12 at lane 21 to 31.
+
+Revision B releases packets without ``NEEDS_CSUM`` earlier, from its own
+reference beat through the same pipeline (see Revision B).
 
 Fetch to first read
 ~~~~~~~~~~~~~~~~~~~
@@ -664,10 +697,18 @@ restore, and every revision A target are unchanged.
 Cut-through latency
 ~~~~~~~~~~~~~~~~~~~
 
-With no packet ahead, the first stream beat of a cut-through packet leaves at
-most 10 cycles after the reference beat. The reference beat is the last
-completion beat of the reads that hold any byte of that stream beat, which
-are the 12 header bytes and frame bytes 0 to 31 (the whole frame when it is
+With no packet ahead, the first stream beat of a cut-through packet leaves
+``7 + m`` cycles after the reference beat. ``m`` is the number of its
+completion beats (the ``k`` beats of Release latency) that the head release
+still has to read once the reference read has landed, because the release
+reads the beats of each landed read in chain order, one a cycle, while later
+reads are outstanding. Reads that land in chain order, a cycle apart, leave
+only the reference read's beats (8 cycles for a header alone followed by
+twelve 1-byte buffers), while a header read that lands after all the others
+leaves all ``k`` (20 cycles for the same chain). The requirements' 10 cycles
+therefore hold only when ``m`` is at most 3. The reference beat is the last
+completion beat of the reads that hold any byte of that stream beat, which are
+the 12 header bytes and frame bytes 0 to 31 (the whole frame when it is
 shorter than 32 bytes):
 
 * When the first buffer holds the header and 32 frame bytes, one read holds

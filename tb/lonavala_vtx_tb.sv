@@ -1973,6 +1973,191 @@ module lonavala_vtx_tb;
     repeat (50) @(posedge core_clk);
   endtask
 
+  // With no packet ahead, tx_tvalid rises this many cycles after the last
+  // completion beat, plus one for each completion beat of the first stream beat
+  localparam int RELEASE_BASE_CYCLES = 7;
+
+  // Count the completion beats that hold the header and frame bytes 0 to 31,
+  // in all reads or in the last read that holds any of them
+  function automatic int first_beat_span(chain_result entry, bit last_read);
+    int need = first_beat_bytes(entry);
+    int offset = 0;
+    int beats = 0;
+    foreach (entry.buffers_addr[i]) begin
+      int take = int'(entry.buffers_len[i]);
+      if (take > need - offset) begin
+        take = need - offset;
+      end
+      if (take > 0) begin
+        int read_beats = int'(((entry.buffers_addr[i] & 31) + longint'(take) + 31) >> 5);
+        beats = last_read ? read_beats : beats + read_beats;
+        offset += take;
+      end
+    end
+    return beats;
+  endfunction
+
+  // Publish one chain with these descriptor lengths and lanes, the header in
+  // the first, and with NEEDS_CSUM its checksum field at frame offset 0
+  task automatic publish_laid(int q, int lengths[$], int lanes[$], bit csum, bit doorbell);
+    queue_model queue = queues[q];
+    chain_result result;
+    int indices[$];
+    int frame_length = -HEADER_BYTES;
+    int chain_offset = 0;
+    int slot;
+    bit [95:0] header;
+
+    foreach (lengths[d]) begin
+      frame_length += lengths[d];
+    end
+    while (!take_descriptors(queue, lengths.size(), 0, indices)) begin
+      announce(q);
+      @(posedge core_clk);
+    end
+
+    // Write the buffers and descriptors
+    header = make_header(0, frame_length);
+    header[0] = csum;
+    header[63:48] = 16'd0;
+    header[79:64] = 16'd0;
+    foreach (lengths[d]) begin
+      longint unsigned addr = allocate(lengths[d], lanes[d]);
+      longint unsigned entry = queue.desc_addr + 16 * longint'(indices[d]);
+      bit last = d == lengths.size() - 1;
+      for (int i = 0; i < lengths[d]; i++) begin
+        memory.write_byte(addr + longint'(i),
+                          chain_offset < HEADER_BYTES ? header[chain_offset*8 +: 8] : 8'(data_rng.next()));
+        chain_offset++;
+      end
+      memory.write_le(entry, 8, addr);
+      memory.write_le(entry + 8, 4, lengths[d]);
+      memory.write_le(entry + 12, 2, last ? 0 : FLAG_NEXT);
+      memory.write_le(entry + 14, 2, last ? 0 : indices[d + 1]);
+      memory.mark(0, addr, lengths[d], 1);
+      memory.mark(2, addr, lengths[d], 1);
+      memory.buffer_end[addr + longint'(lengths[d])] = 1;
+    end
+    result = evaluate_chain(memory, queue.desc_addr, indices[0]);
+    foreach (indices[i]) begin
+      result.desc_indices.push_back(indices[i]);
+    end
+    chains_built++;
+
+    // Put it on the avail ring
+    slot = int'(queue.index_of(queue.published)) & (queue.size - 1);
+    memory.write_le(queue.avail_addr + 4 + 2 * longint'(slot), 2, indices[0]);
+    result.queue = q;
+    result.position = queue.published;
+    queue.entries.push_back(result);
+`ifdef VTX_REVISION_B
+    watch_packet(q, queue.published, result);
+`endif
+    queue.published++;
+    announce_doorbell = doorbell;
+    announce(q);
+    announce_doorbell = 1;
+  endtask
+
+  // One laid-out chain alone: tx_tvalid against the beats of its first stream
+  // beat. With hold_header the header read lands after every other read.
+  task automatic span_case(int q, int lengths[$], int lanes[$], bit csum, bit hold_header, string what);
+    queue_model queue = queues[q];
+    chain_result entry;
+    int span;
+    int expected;
+    int cycles;
+    first_tvalid_cycle = -1;
+    publish_laid(q, lengths, lanes, csum, 0);
+    entry = queue.entries[queue.published - 1];
+    span = first_beat_span(entry, 0);
+
+    // Reads that land in order a cycle apart leave a cut-through packet only
+    // the last read's beats to release
+    expected = RELEASE_BASE_CYCLES + ((cuts_through(entry) && !hold_header) ? first_beat_span(entry, 1) : span);
+    held_tag = -1;
+    held_addr = hold_header ? entry.buffers_addr[0] : 0;
+    ring_doorbell(q, queue.index_of(queue.published));
+    if (hold_header) begin
+      longint start = cycle;
+      while (!(held_tag >= 0 && outstanding_reads == 1 && cycle - last_request_cycle > round_trip + 16)
+             && cycle - start < 5000) begin
+        @(posedge core_clk);
+      end
+      if (held_tag >= 0) begin
+        reads[held_tag].due = cycle;
+      end
+      held_addr = 0;
+    end
+    wait (first_tvalid_cycle >= 0);
+    cycles = int'(first_tvalid_cycle - last_cpl_cycle - 1);
+    note($sformatf("%s: first stream beat of %0d completion beats, tx_tvalid %0d cycles after the last completion beat, requirement at most 10",
+                   what, span, cycles));
+    if (cycles != expected) begin
+      fail($sformatf("%s: tx_tvalid %0d cycles after the last completion beat, expected exactly %0d",
+                     what, cycles, expected));
+    end
+    wait_all_done(5000, what);
+    repeat (50) @(posedge core_clk);
+  endtask
+
+  // Packet A of first_beats beats at lane 0, then packet B of 352 bytes at
+  // lane 21 to 31 in two reads (12 beats), timed as in beat_pair
+  task automatic span_pair(int q, int first_beats, int lane, int shift, output int latency, output int span);
+    queue_model queue = queues[q];
+    chain_spec_t specs[$];
+    chain_result first;
+    chain_result second;
+    longint base = frames_sent;
+    longint start;
+    latency = -1;
+
+    specs.push_back(simple_chain(32 * first_beats - HEADER_BYTES, 0, 0));
+    publish(q, specs, 0);
+    publish_laid(q, '{352}, '{lane}, CUT_THROUGH, 0);
+    first = queue.entries[queue.published - 2];
+    second = queue.entries[queue.published - 1];
+    span = first_beat_span(second, 0);
+    held_addr = first.buffers_addr[0];
+    chase_addr = first.buffers_addr[0];
+    chaser_addr = second.buffers_addr[0] + longint'(256 - lane);
+    chase_offset = first_beats + shift;
+    held_tag = -1;
+    chase_tag = -1;
+    chaser_tag = -1;
+    chase_cycle = -1;
+    frame_start_cycles.delete();
+    record_frame_starts = 1;
+    ring_doorbell(q, queue.index_of(queue.published));
+
+    // Release A once all of B but its last beat has landed
+    start = cycle;
+    while (!(held_tag >= 0 && chaser_tag >= 0 && outstanding_reads == 2
+             && reads[chaser_tag].sent == reads[chaser_tag].beats - 1) && cycle - start < 5000) begin
+      @(posedge core_clk);
+    end
+    if (held_tag >= 0) begin
+      reads[held_tag].due = cycle + 2;
+    end
+    while (frames_sent < base + 2 && cycle - start < 5000) begin
+      @(posedge core_clk);
+    end
+    record_frame_starts = 0;
+    held_addr = 0;
+    chase_addr = 0;
+    chaser_addr = 0;
+
+    if (frame_start_cycles.size() != 2 || chase_cycle < 0) begin
+      fail($sformatf("span pair: %0d of 2 frames sent", frames_sent - base));
+    end else if (last_cpl_cycle != chase_cycle + first_beats + shift) begin
+      fail($sformatf("span pair: B's last beat taken %0d cycles after A's, not %0d",
+                     last_cpl_cycle - chase_cycle, first_beats + shift));
+    end else begin
+      latency = int'(frame_start_cycles[1] - last_cpl_cycle - 1);
+    end
+    wait_all_done(5000, "span pair");
+  endtask
+
   task automatic run_latency();
     int worst = 0;
     int reference[int];
@@ -2014,6 +2199,38 @@ module lonavala_vtx_tb;
                            bank, cycles, reference[beats] + 1));
           end
         end
+      end
+    end
+
+    // First stream beats of more than two completion beats, reads answered in
+    // order 20 cycles after each request. Each beat past the second costs a cycle.
+    round_trip = 20;
+    span_case(5, '{12, 4, 4, 4, 4, 4, 4, 4, 4, 8}, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, 1, 0,
+              "header alone, eight 4-byte buffers and an 8-byte buffer at lane 0, checksum at 0");
+    span_case(5, '{12, 4, 4, 4, 4, 4, 4, 4, 4, 8}, '{24, 0, 0, 0, 0, 0, 0, 0, 0, 0}, 1, 0,
+              "the same with the header at lane 24");
+    span_case(5, '{12, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, 0, 0,
+              "header alone and twelve 1-byte buffers");
+    span_case(5, '{12, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, 0, 1,
+              "the same with the header read landing last");
+    span_case(5, '{12, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 4},
+              '{24, 31, 31, 31, 31, 31, 31, 31, 31, 31, 31, 31, 31, 31, 31, 30}, 1, 0,
+              "16 descriptors, each across a beat boundary");
+
+    // A buffer at lane 21 or 31 behind packet A: its last beat one cycle after
+    // the reader's edge, then queued in bank 0
+    round_trip = 40;
+    for (int lane = 21; lane <= 31; lane += 10) begin
+      int span;
+      int unqueued;
+      int queued;
+      span_pair(5, beats_to_bank(0), lane, 1, unqueued, span);
+      span_pair(5, beats_to_bank(0), lane, 0, queued, span);
+      note($sformatf("buffer at lane %0d behind packet A, first stream beat of %0d completion beats: %0d cycles, %0d with its last beat queued, requirement at most 10",
+                     lane, span, unqueued, queued));
+      if (unqueued != RELEASE_BASE_CYCLES + span + 1 || queued != RELEASE_BASE_CYCLES + span + 2) begin
+        fail($sformatf("buffer at lane %0d behind packet A: %0d and %0d cycles, expected exactly %0d and %0d",
+                       lane, unqueued, queued, RELEASE_BASE_CYCLES + span + 1, RELEASE_BASE_CYCLES + span + 2));
       end
     end
     round_trip = 225;

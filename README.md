@@ -141,8 +141,9 @@ scan-shift, four-state reset and clock-report checks passed on both. The
 same databases had passed before, revision A in the release run of 925e12f
 and revision B on the stage of 0434d4f (run records "Release run of the
 seventh pass" and "Revision B ECO on the seventh pass's database"), with
-the same figures. `signoff/pending` is empty (see the open list for the
-release 1.0.1 run's slew miss). SRAM timing and power rest
+the same figures. `signoff/pending` holds only the project's own row for the
+release latency miss below, which leaves the verdict as it is (see the open
+list for the release 1.0.1 run's slew miss). SRAM timing and power rest
 on the kit's typical-only fakeram views, so those figures are estimates.
 Both columns come from the run of bb958d2.
 
@@ -161,8 +162,10 @@ Both columns come from the run of bb958d2.
 | cells | about 50,000 (planned size corrected to 100,000 in the limits) | 107,979 synthesized | 1 cell added, 0 moved (at most 150 and 300) | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | 1000 | met |
 | cycles a 64-byte packet | at most 4.0 | 3.81 | 3.81 | met |
-| first stream beat after the last completion beat | at most 10 cycles | 10 | 10 | met |
+| first stream beat after the last completion beat, at most three completion beats in it | at most 10 cycles | 10 | 10 | met |
+| first stream beat of k completion beats, k above 3 | at most 10 cycles with none ahead | 7 + k cycles: 16 and 17 for a header alone, eight 4-byte buffers and an 8-byte buffer, 20 for twelve 1-byte buffers, 39 at 16 descriptors (`+test=latency`) | the same with checksum; a cut-through packet 7 + m after its reference beat, m of the k beats still to be read (20 for twelve 1-byte buffers whose header read lands last) | missed for such chains |
 | cut-through first beat | revision B: at most 10 cycles after the first read's last beat | - | 10 | met |
+| DMA round trip at full rate | 569 ns at 64 tags | 509 cycles, about 565 ns, for 256-byte reads at 64 tags (317 cycles, about 352 ns, at 40 tags), from the specification's formula | the same | missed by 3 cycles |
 | static IR drop | 3% a rail | 1.13% VDD, 1.07% VSS at 122.8 mW on the workload | the same | met (estimate) |
 | netlist against its reference | equal | equiv proves every output, register and macro input equal to the synthesized netlist; the rtl check passes with 1,265 of 69,573 compare points on random cycles | equiv against the synthesis of the patched RTL passes | met (rtl not a full proof) |
 
