@@ -441,8 +441,8 @@ forgotten tag could not be told from a new read's, so the tile must reset the
 fabric adapter's read channel and the stream receiver with ``core_rst_n`` (see
 the Lonavala-VTX integration notes).
 
-After the release the context clears all 256 CTX1 rows, one a cycle. Until it
-has finished (256 cycles, INIT_DONE in STATUS), ``doorbell_ready`` is low and
+After the release the context clears all 256 CTX1 rows, one a cycle, and
+CTX0 rows keep their contents. Until it has finished (256 cycles, INIT_DONE in STATUS), ``doorbell_ready`` is low and
 queue commands from the ring wait. Every queue is then disabled. In the first
 cycle after the release, ``dma_rd_cpl_ready``, ``dma_wr_valid``,
 ``dma_rd_req_valid``, ``tx_tvalid`` and ``doorbell_ready`` are low, so no
