@@ -2078,7 +2078,7 @@ module lonavala_vtx_tb;
       memory.mark(2, addr, lengths[d], 1);
       memory.buffer_end[addr + longint'(lengths[d])] = 1;
     end
-    result = evaluate_chain(memory, queue.desc_addr, indices[0]);
+    result = evaluate_chain(memory, queue.desc_addr, queue.size, indices[0]);
     foreach (indices[i]) begin
       result.desc_indices.push_back(indices[i]);
     end
