@@ -1985,13 +1985,20 @@ module lonavala_vtx_tb;
     queue_model queue = queues[q];
     chain_spec_t specs[$];
     chain_result entry;
-    int expected = FETCH_READ_CYCLES + ((from_end < 16) ? from_end : 16) - 1;
+    int count = (from_end < 16) ? from_end : 16;
+    int expected;
     int cycles;
     queue.desc_next = queue.size - from_end;
     specs.push_back(simple_chain(64, 0, 0));
     publish(q, specs, 0);
     entry = queue.entries[queue.published - 1];
     fetch_desc_addr = queue.desc_addr + 16 * longint'(entry.desc_indices[0]);
+
+    // A read takes at most 256 - addr mod 32 bytes
+    if (fetch_desc_addr % 32 == 16 && count > 15) begin
+      count = 15;
+    end
+    expected = FETCH_READ_CYCLES + count - 1;
     fetch_data_addr = entry.buffers_addr[0];
     fetch_desc_cycle = -1;
     fetch_data_cycle = -1;
