@@ -3234,25 +3234,29 @@ module lonavala_vtx_tb;
     ring_doorbell(50, newer);
     wait_all_done(4000, "older doorbell, rung again");
 
-    // Newer doorbell behind an older one: the waiting index moves ahead
-    note("newer doorbell behind an older one in the merge buffer");
-    specs.delete();
-    for (int i = 0; i < 12; i++) begin
-      specs.push_back(simple_chain(rng.range(40, 200), int'(rng.below(21)), 0));
-    end
-    publish(50, specs, 0);
-    newer = queues[50].index_of(queues[50].published);
-    older = newer - 7;
-    for (int q = 100; q < 112; q++) begin
-      ring_doorbell(q, 4);
-    end
-    ring_doorbell(50, older);
-    ring_doorbell(50, newer);
-    wait_all_done(4000, "newer doorbell");
-    if (!all_done()) begin
-      fail($sformatf("queue 50: doorbell %0d followed by %0d left chains unfetched", older, newer));
+    // Newer doorbell behind an older one: the waiting index moves ahead. Five
+    // entries a round step queue 50's slot by 5, so eight rounds put it in
+    // each of the eight slots of the buffer.
+    note("newer doorbell behind an older one, in each slot of the merge buffer");
+    for (int round = 0; round < 8; round++) begin
+      specs.delete();
+      for (int i = 0; i < 6; i++) begin
+        specs.push_back(simple_chain(rng.range(40, 120), int'(rng.below(21)), 0));
+      end
+      publish(50, specs, 0);
+      newer = queues[50].index_of(queues[50].published);
+      older = newer - 4;
+      for (int q = 100; q < 104; q++) begin
+        ring_doorbell(q, 4);
+      end
+      ring_doorbell(50, older);
       ring_doorbell(50, newer);
-      wait_all_done(4000, "newer doorbell, rung again");
+      wait_all_done(4000, $sformatf("newer doorbell, round %0d", round));
+      if (!all_done()) begin
+        fail($sformatf("queue 50: doorbell %0d followed by %0d left chains unfetched", older, newer));
+        ring_doorbell(50, newer);
+        wait_all_done(4000, "newer doorbell, rung again");
+      end
     end
   endtask
 
