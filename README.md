@@ -122,13 +122,15 @@ documents and the run records; no flow stage or sign-off input differs.
 
 ## RTL freeze
 
-The RTL is frozen at commit 39a962c, which adds the skid registers on the
+The RTL was frozen at commit 39a962c, which adds the skid registers on the
 `dma_wr_ready` and `tx_tready` paths and the descriptor fetch's store stage.
 Its synthesis gives 105,775 cells and 15,681 um2 of standard cells after the
 scan swap, and 52% utilization in a 2:1 rectangle fixes the die at
 **362.88 x 181.44 um (65,841 um2)**, core 358.56 x 177.12 um. The derivation
 is in the Floorplan section of the Lonavala-VTX specification. A later RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. The RTL of
+4894af5 mends nine faults that the bench's new cases show (run record
+"Rebuild with the repaired RTL"), on the same die.
 
 ## Targets and results
 
