@@ -828,9 +828,13 @@ small          back-to-back 64-byte frames, printing
                and the spread-queue case separately
 latency        first-beat latency with no packet ahead, both revisions,
                including a separate header descriptor, a last beat that
-               waits in a write queue (below), and a lone chain's first
-               data read after its descriptor beat (Fetch to first read)
-freeze         freeze and restore in traffic, unfreeze, replay first
+               waits in a write queue (below), first stream beats of 9 to
+               32 completion beats (Release latency), and a lone chain's
+               first data read after its descriptor beat (Fetch to first
+               read)
+freeze         freeze and restore in traffic, unfreeze, replay first, a
+               freeze with all 256 INFL entries held by unbegun chains, and
+               FROZEN against the write transfer of the last image beat
 reset_core     core reset alone in traffic and an access in the first cycle
                after it, and a second QUEUE_CMD written while the first
                waits for the core in reset, which is dropped, two freezes
@@ -841,9 +845,13 @@ reset_ring     ring reset alone in traffic, a frame cut by the reset, an
                access in the first cycle after it
 random         random completion order, interleave and back-pressure on every
                port, index and ROB wrap
-chains         16-descriptor chains, oversized, empty and malformed chains
+chains         16-descriptor chains, oversized, empty and malformed chains,
+               head and next indices at or above the queue size, and
+               descriptor tables at 16 mod 32
 review         one directed case for each review finding and each model
-               counterexample
+               counterexample, older and newer doorbells for one queue in
+               the merge buffer, and round-robin claims over queues of
+               different groups
 cut_through    revision B only: first-beat latency of cut-through packets
                with their later reads held back, packets with
                ``NEEDS_CSUM`` and late reads, mixed traffic with random late
