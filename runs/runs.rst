@@ -75,6 +75,11 @@ release 1.0 B   bb958d2      signoff B  +1 -0        +14.22    0         +10.01 
 ECO slew fix    7203162      eco        -            +42.63    0         +7.15      0         0         -
 ECO slew fix    7203162      signoff    -            +42.63    0         +7.15      -         0         17,971
 ECO slew fix B  7203162      signoff B  +1 -0        +31.78    0         +7.15      -         0         17,972
+repaired RTL    4894af5      placement  111,794      0.00      0         -          -         not run   17,798
+repaired RTL    4894af5      cts        -            -7.19     -37.16    -34.73     -         not run   -
+repaired RTL    4894af5      groute     -            0.00      0         -18.99     0         not run   -
+repaired RTL    4894af5      route      -            +41.23    0         -18.49     0         0         -
+repaired RTL    4894af5      eco 1      -            -5.66     -         +6.48      0         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -165,4 +170,8 @@ clone of 01b312c with the same build; both revisions failed sign-off's slew
 limit on one pin (``electrical``) and passed every other check. The rows
 "ECO slew fix" come from ``make signoff`` on a clean clone of 7203162 with
 the same build, in which the ECO, final and revision B stages ran again;
-both revisions passed sign-off.
+both revisions passed sign-off. The rows "repaired RTL" come from ``make
+final revb-eco`` from an empty build on a clean clone of 4894af5, which was
+stopped in the timing ECO's second round (run record "Rebuild with the
+repaired RTL"); its placed area is the placer's figure after timing-driven
+placement.

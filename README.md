@@ -10,14 +10,10 @@ the engine and writes its queue contexts and inflight chains to host memory,
 and a restore reads them back. The block is `lonavala_vtx`, built flat in ASAP7
 at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
 checksum offload cut through the reorder buffer, is one AND2 gate added to
-revision A's routed database by `eco/revision_b.tcl`. Both revisions are
-signed off in one `make signoff`, and release 1.0 (tag `v1.0`) is marked
-(see Release 1.0). Release 1.0.1, which is to rebuild the same from its
-commit, is not marked: its run from an empty build met every timing figure
-and the port bar, but failed sign-off's slew limit on one pin. With a fix in
-the timing ECO, the same build signs off both revisions (commit 7203162),
-but no single run from an empty build has passed yet (see Release 1.0.1
-run).
+revision A's routed database by `eco/revision_b.tcl`. The RTL of 4894af5
+mends nine faults that simulation against the interface description found
+in release 1.0's RTL (see Repaired RTL). Release 1.0's databases, built from the RTL before those mends, are signed off in both revisions. The repaired RTL passes the bench, mutants and coverage in both revisions, but its rebuild to GDS has not reached sign-off yet, so it is not signed off. Release 1.0 (tag
+`v1.0`) marks the RTL before those mends.
 
 ![Revision A placed (third pass): the four ROBs flush south with channel A, the centre gap with META0 and META1, and channel B between them, TAGRF to their east, CTX0 and CTX1 in the north-west and DCACHE and INFL in the north-east; pins on the south, west and north edges](runs/place-third-2026-12-23.png)
 
@@ -29,74 +25,55 @@ for the late leaves" (`runs/final-seventh-2026-12-24.png`), and that of the
 release 1.0.1 run, which is not signed off, in the run record "Release 1.0.1
 run" (`runs/final-release-1.0.1-5999102.png`).
 
+## Repaired RTL
+
+Each fault has a case in the top-level bench that fails on the RTL before
+its mend and passes after it (run record "Rebuild with the repaired RTL" in
+`runs/`):
+
+| unit | fault | mend |
+|---|---|---|
+| `vtx_register_access` | a freeze before software wrote IMAGE_ADDR, or after a core reset alone, used the core's unreset copy of IMAGE_ADDR | the first command transfer after any core reset loads IMAGE_ADDR, marked or not |
+| `vtx_register_access`, `vtx_ring_node` | after a core reset of 1 to 14 cycles STATUS kept the word from before it until INIT_DONE rose | the node holds the status acknowledge while it sees the core in reset, and the core sends its first word only after that acknowledge has fallen |
+| `vtx_snapshot` and the INFL pointers | with all 256 INFL entries held by unbegun chains the image held none | INFL positions carry a lap bit |
+| `vtx_snapshot` | FROZEN rose before the write transfer of the last image beat | FROZEN rises the cycle after that transfer |
+| `vtx_doorbell` | an older index replaced a newer one in the merge buffer | a waiting index is replaced only by one 1 to 2^15 ahead |
+| `vtx_scheduler` | grants went round groups of 16 queues, not queues | round robin over the 256 queues, with the two-level search kept |
+| `vtx_descriptor_fetch` | heads and next indices at or above the queue size were walked modulo the size | such chains are rejected with the head as posted |
+| `vtx_descriptor_fetch` | a descriptor read at 16 mod 32 was nine beats | at most 15 descriptors there, so at most 8 beats |
+
+Two targets are missed by the architecture, not by a fault, and the
+specification states what holds: a first stream beat made of k completion
+beats leaves 7 + k cycles after the last completion beat (Release latency),
+so the 10-cycle bound holds only for k up to 3, and full rate holds to a
+round trip of 509 cycles at 64 tags, 3 cycles short of the requirements'
+569 ns (Round trip). `signoff/pending` lists the first as the project's own
+row `release_latency`, which leaves sign-off's verdict as it is. The 64-byte
+rate of one packet in 4 cycles holds for descriptor blocks on 32-byte
+boundaries (3.81 cycles); with every block at 16 mod 32 a packet takes 4.2
+cycles (Throughput).
+
+The rebuild (`JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make final revb-eco` on
+a clean clone of 4894af5 with an empty build folder) placed, clocked and
+routed the block with 0 routing violations and +41.2 ps of setup on the
+route's extraction, but the timing ECO's first round ended at -5.7 ps of
+setup and +6.5 ps of hold after 3,230 hold buffers, and the run was stopped
+in its second round, before the final, revision B and sign-off stages. The
+run record gives each stage's figures. Until one `make signoff` on the
+repaired RTL passes, the layout figures in the targets table are release
+1.0's.
+
 ## Release 1.0.1 run (not marked)
 
-Release 1.0.1 answers a rebuild of release 1.0's commit from an empty build
-folder, which signed off revision A with +0.1 ps of setup where release 1.0
-had +14.2 ps. Synthesis, floorplan, placement, the clock trees and the
-route stage's global route and repair had repeated to the byte from release
-1.0's inputs (the route at 1, 4, 8 and 12 threads), but `optimize_mirroring`
-at the end of the clock-tree stage mirrored four hold buffers differently,
-and the routes departed from there. The clock-tree stage now legalizes
-without it (726f442; 51d301d keeps it in the placement stage, whose
-placement without it gave a tree that failed the port bar in a first run
-from an empty build of 4e302f1), and the timing ECO works to a setup target
-of 10 ps on its own extraction, derived in the specification from the
-spread between the two builds (Clocks and modes, Closure margin; commits
-17182c5 and 8868e32).
-
-`JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make signoff` then ran on a clean clone
-of 5999102 with an empty build folder (run record "Release 1.0.1 run" in
-`runs/`). Its flow took 2 h 37 min (synthesis 1.8 min, floorplan 0.3,
-placement 7.0, clock trees 18.0, route 67.4, ECO 35.0 with one round, final
-3.4, revision B 23.6), and the ECO met its target in its first round
-(setup +42.86 ps, hold +7.98 ps on its own extraction). Its sign-off step
-was stopped because `signoff/pending` still held the first run's port-bar
-rows, under which nothing failed any more and which sign-off fails;
-01b312c removes them, and `make signoff` on a clean clone of it with the
-same build folder found every flow stage up to date and ran the sign-off
-step in 1 h 11 min:
-
-    SIGNOFF FAIL lonavala_vtx (not signed off): 27 passed; failed: electrical
-    SIGNOFF FAIL lonavala_vtx_revb (not signed off): 28 passed; failed: electrical
-      fail slew/func/SS: 1 pins over; worst place31982/A 0.3343 ns (at most 0.32)
-
-Every other check passed, with setup +42.9 ps at SS (revision B +32.7),
-hold +8.0 ps at FF, the port registers within 31.4 ps of the mean and the
-project's checks and clock report passing on both databases. The one pin
-sits on a net that a BUFx5 drives 51 um to each of two far loads; the ECO's
-slew repair left it at 334.35 ps on its own extraction, and the ECO's stop
-test read setup and hold only.
-
-Commit 333f5f3 gives the ECO a step that buffers, halfway to their loads,
-the nets that `repair_design` leaves over the slew limit on the extracted
-routes, and stops a round only with no pin over the limit. `make signoff`
-on a clean clone of 7203162 (333f5f3 with `signoff/pending` emptied) with
-the release run's build folder ran the ECO, final and revision B stages
-again (one ECO round: 3 buffers for slew, setup +42.63 ps, hold +7.15 ps, 0
-pins over the slew limit) and then the sign-off step, in 2 h 17 min:
-
-    SIGNOFF PASS lonavala_vtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS lonavala_vtx_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    make signoff: every step passed
-
-with setup +42.6 ps at SS (revision B +31.8), hold +7.1 ps at FF, the port
-registers within 31.2 ps of the mean and clock slew 28.9 ps; `runs/signoff.csv`
-holds this run's figures. These databases come from a cached build, not
-from one run from an empty folder, so release 1.0.1 is not marked on them,
-and the design review, integration notes and hand-off views were not read
-again on them.
-
-Against a second build of the same flow on this machine at the same thread
-count, every database from the clock-tree stage's `4_cts.odb` to the route
-stage's detailed route (`5_route.odb`) was the same to the byte, and so were
-synthesis and floorplan. The placement differed in two cells' orientation
-after `optimize_mirroring` (once in seven builds; from one database the
-command repeated 48 times of 48), which the clock-tree stage's legalization
-undid. The ECO and later stages have no second build. Views of both
-revisions and the models' comparison with flat timing were written from the
-databases of the run of 5999102 (run record "Hand-off views of the release
-1.0.1 run"), but release 1.0's views stand.
+Release 1.0.1 was to rebuild release 1.0's commit the same from an empty
+build folder. It keeps `optimize_mirroring` out of the clock-tree stage,
+gives the timing ECO a setup target of 10 ps on its own extraction (Clocks
+and modes, Closure margin) and a step for nets that its slew repair leaves
+(333f5f3). With them, `make signoff` passed in both revisions on the build
+of the release 1.0.1 run (commit 7203162, run record "Release 1.0.1 run"),
+but no single run from an empty build passed, and the tag `v1.0.1` is not
+set. The flow used for the repaired RTL is that of 5f23c93, which carries
+all three changes.
 
 ## Release 1.0
 
@@ -134,20 +111,19 @@ change needs a reason from a report, a review or a failing test. The RTL of
 
 ## Targets and results
 
-Both revisions are signed off: `JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=2 make
-signoff` on a clean clone of commit bb958d2 (run record "Release 1.0 run"
-in `runs/`) printed `SIGNOFF PASS lonavala_vtx: 28 passed` for the
-database of the seventh full pass and `SIGNOFF PASS lonavala_vtx_revb: 29
-passed` for revision B's ECO on it, and the project's floorplan, SLVT,
-scan-shift, four-state reset and clock-report checks passed on both. The
-same databases had passed before, revision A in the release run of 925e12f
-and revision B on the stage of 0434d4f (run records "Release run of the
-seventh pass" and "Revision B ECO on the seventh pass's database"), with
-the same figures. `signoff/pending` holds only the project's own row for the
-release latency miss below, which leaves the verdict as it is (see the open
-list for the release 1.0.1 run's slew miss). SRAM timing and power rest
-on the kit's typical-only fakeram views, so those figures are estimates.
-Both columns come from the run of bb958d2.
+The layout columns are release 1.0's: `JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=2
+make signoff` on a clean clone of commit bb958d2 (run record "Release 1.0
+run" in `runs/`) printed `SIGNOFF PASS lonavala_vtx: 28 passed` and
+`SIGNOFF PASS lonavala_vtx_revb: 29 passed` for the RTL before the mends
+above, and the project's floorplan, SLVT, scan-shift, four-state reset and
+clock-report checks passed on both databases. The repaired RTL has no
+signed-off layout yet. The bench rows come from `signoff run --only
+lock,design,bench,mutants,coverage` on a clean clone of 40de344 (revision
+B: `make revb-function` on c60567e), which passed every check in both
+revisions. `signoff/pending` holds only the project's own row for the
+release latency miss, which leaves sign-off's verdict as it is. SRAM
+timing and power rest on the kit's typical-only fakeram views, so those
+figures are estimates.
 
 | target | specification | revision A | revision B | state |
 |---|---|---|---|---|
@@ -161,9 +137,9 @@ Both columns come from the run of bb958d2.
 | utilization | 52% in a 2:1 rectangle, on the placed design | 52.5% placed, 55.1% routed (not judged); die 362.88 x 181.44 um | the same | met |
 | signal layers | M1 to M7 | M2 to M7; routing check 0 violations, 0 shorts, 0 opens | the same | met |
 | DRC, LVS | no class of error beyond a stock block's | drc (258 rules) and lvs pass | the same | met |
-| cells | about 50,000 (planned size corrected to 100,000 in the limits) | 107,979 synthesized | 1 cell added, 0 moved (at most 150 and 300) | size check passes; over the estimate, see below |
+| cells | about 50,000 (planned size corrected to 100,000 in the limits) | 107,979 synthesized (108,972 for the repaired RTL, not signed off) | 1 cell added, 0 moved (at most 150 and 300) | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | 1000 | met |
-| cycles a 64-byte packet | at most 4.0 | 3.81 | 3.81 | met |
+| cycles a 64-byte packet | at most 4.0 | 3.81 with descriptor blocks on 32-byte boundaries; 4.2 with every block at 16 mod 32 (`cycles_per_table16_packet`) | the same | met on 32-byte boundaries, missed at 16 mod 32 |
 | first stream beat after the last completion beat, at most three completion beats in it | at most 10 cycles | 10 | 10 | met |
 | first stream beat of k completion beats, k above 3 | at most 10 cycles with none ahead | 7 + k cycles: 16 and 17 for a header alone, eight 4-byte buffers and an 8-byte buffer, 20 for twelve 1-byte buffers, 39 at 16 descriptors (`+test=latency`) | the same with checksum; a cut-through packet 7 + m after its reference beat, m of the k beats still to be read (20 for twelve 1-byte buffers whose header read lands last) | missed for such chains |
 | cut-through first beat | revision B: at most 10 cycles after the first read's last beat | - | 10 | met |
@@ -194,62 +170,55 @@ Closed, as of the commit that carries this README:
 - the specification, interface description, microarchitecture, design review
   and integration notes in `doc/`, with the Murphi models of the message
   protocol and the reorder pipeline (`make model`);
-- the full-size RTL, frozen, with its unit benches in `tests/unit/`;
-- the top-level bench and reference model: all runs pass, mutants and
-  coverage pass sign-off's bars, and the latency run's lone-chain case
-  catches `finish_bypass` stuck at 0 (the one survivor, an equivalent
-  mutant, is under Weaknesses in the Verification section of the
-  Lonavala-VTX specification; the mutants check of the release 1.0.1 run
-  caught 96.7% in both revisions with that one survivor);
+- the full-size RTL with the nine mends of 4894af5, and its unit benches in
+  `tests/unit/`;
+- the top-level bench and reference model: all runs pass in both
+  revisions, each mend has a case that fails on the RTL before it, and
+  mutants and coverage pass sign-off's bars (96.7% of mutants caught in
+  both revisions, the one survivor the equivalent META0 read enable under
+  Weaknesses in the Verification section of the Lonavala-VTX
+  specification); the case with IMAGE_ADDR never written passes on the RTL
+  before its mend too, because the simulator starts its flops at 0, and
+  only the case with a core reset shows that fault;
 - the flow from synthesis to GDS (`make final`): wide adders mapped as
   prefix adders (proved equal to Yosys's adder by `tests/unit/adder_prefix`),
   scan chains stitched by clock leaf, clock trees with the macros ahead of
   their registers and branches for the pocket and the late leaves,
   resistance-aware global routing, detailed routing, a timing ECO in
   rounds on its own extraction, with a step for nets that its slew repair
-  leaves (333f5f3), fill and
-  stream-out;
-- revision A's sign-off: `SIGNOFF PASS lonavala_vtx`, with the project's
-  checks passing on its database; the clock report, read with sign-off's
-  parasitics, gives sign-off's own port-register and clock-slew figures on it;
-- revision B's specification, interface and integration notes, reference
-  model, bench and ECO, and its sign-off: `SIGNOFF PASS lonavala_vtx_revb`
-  (1 cell added, 0 moved, cut-through 10 cycles), with the project's checks
-  passing on its database;
-- release 1.0: both sign-offs in one `make signoff` on a clean clone of
-  bb958d2, and `make views` for both revisions on a clean clone of e784e31
-  (tag `v1.0`);
-- the design review's clock-tree, macro-lead and late-leaf findings each
-  have a state read on release 1.0's database by
-  `scripts/review_figures.tcl`: K2, K6 and K8 fixed, K3, L2, L3, L5, L6, N3,
-  N4, N6, N9, N12 and N13 not arising, the rest open with their cost;
-- the integration notes give the power split of the release 1.0 run, the
-  SLVT share of logic cells (`scripts/check_vt_share.py` now leaves fillers,
-  decaps and taps out) and every input hold requirement that the timing
-  models carry, beside the same paths timed flat
-  (`scripts/compare_models.tcl`, run record "Hand-off views of both
-  signed-off databases").
+  leaves (333f5f3), fill and stream-out;
+- release 1.0 (tag `v1.0`), on the RTL before the mends: both sign-offs,
+  `SIGNOFF PASS lonavala_vtx` and `SIGNOFF PASS lonavala_vtx_revb` (1 cell
+  added, 0 moved, cut-through 10 cycles), in one `make signoff` on a clean
+  clone of bb958d2, the project's checks and clock report passing on both
+  databases, and `make views` for both revisions on a clean clone of
+  e784e31;
+- the design review's findings, the integration notes' power split, SLVT
+  share, clock latency and input hold table, and the hand-off views give
+  release 1.0's databases, as each says.
 
 Open:
 
-- release 1.0.1: the run from an empty build of 5999102 (sign-off step on
-  01b312c) failed sign-off's slew limit on one pin in both revisions,
-  `place31982/A` at 334.3 ps against 320 at SS. With the ECO's slew step of
-  333f5f3 the same build passes sign-off in both revisions (7203162), but
-  no single `make signoff` from an empty build of a commit with that step
-  has run, so the tag `v1.0.1` is not set. Release 1.0 stays the marked
-  release; the design review's states and the integration notes keep its
-  figures, and `runs/signoff.csv` holds the run of 7203162;
+- the repaired RTL's layout: its rebuild from an empty build (run record
+  "Rebuild with the repaired RTL") was stopped in the timing ECO's second
+  round (round 1: -5.7 ps setup, +6.5 ps hold after 3,230 hold buffers), so
+  neither revision is signed off on it. Next is one `make signoff` from an
+  empty build of this commit; the design review's states, the integration
+  notes' figures and the views are then to be read again on its databases;
+- misses of the architecture, stated in the specification and the targets
+  table: a first stream beat of k completion beats leaves 7 + k cycles
+  after the last one (10 only for k up to 3; `release_latency` in
+  `signoff/pending`), full rate holds to a round trip of 509 cycles at 64
+  tags against the requirements' 512, and 64-byte packets take 4.2 cycles
+  with every descriptor block at 16 mod 32;
+- release 1.0.1 is not marked (see Release 1.0.1 run);
 - `optimize_mirroring` in the placement stage gave another result once in
   seven builds (two cells' orientation in the release 1.0.1 run), which the
-  clock-tree stage undid; the cause was not found. The ECO, final and
-  revision B stages of the release 1.0.1 run have no second build; in the
-  release 1.0 run the ECO's and revision B's detailed routes repeated to
-  the byte;
+  clock-tree stage undid; the cause was not found;
 - the timing models carry no OCV derate and no clock uncertainty, so the
   flat hold requirement on the inputs is up to 38.7 ps above the models' at
-  SS (37.5 ps on the release 1.0.1 run's views), and they give no earliest clock-to-output (integration notes,
-  Hand-off);
+  SS on release 1.0's views, and they give no earliest clock-to-output
+  (integration notes, Hand-off);
 - review findings open in the design review, with their cost on release
   1.0's database: K1 and N1 (no common clock path between the gated and
   ungated trees), K4, K5, K7, L1 and N7 (macros outside their window), L7,
@@ -257,13 +226,17 @@ Open:
 - the route stage's reading of its database (`flow/route.tcl`) repeats
   `read_routed` in `flow/routed.tcl`, and the late-leaf step of
   `flow/cts.tcl` repeats the pocket step's code;
-- the ECO's detailed route stops on DRT-1231 (twice in the first round of
-  the run of 4e302f1, once in the release 1.0.1 run, on the same pin as in
-  a second build), and `scripts/flow.py` starts the round again with
-  that cell's nets open, at the cost of an attempt (about 15 minutes), and
-  at most three attempts a round;
+- the ECO's detailed route stops on DRT-1231 in almost every round (each
+  round of the repaired RTL's rebuild, on a reorder queue entry's D pin),
+  and `scripts/flow.py` starts the round again with that cell's nets open,
+  at the cost of an attempt (10 to 15 minutes), and at most three attempts
+  a round;
 - the `rtl` check rests 1,265 of its 69,573 compare points on random cycles
-  instead of a proof (revision B 2 of 69,760 in the release 1.0.1 run).
+  instead of a proof on release 1.0's netlist;
+- the doorbell merge buffer replaces a waiting index with any index 1 to
+  2^15 ahead, so a newer doorbell more than a queue size past next-avail (a
+  guest error) replaces it, the context then drops it, and the waiting
+  chains wait for the next doorbell.
 
 ## Using the repository
 
