@@ -65,12 +65,19 @@ The run
 
 ``JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make final revb-eco`` started at
 14:02 on a clean clone of 4894af5 (the RTL, bench and documents of the
-fixes) with an empty build folder, as the first run of the session, to be
-followed by ``make signoff`` on the same build folder. The commits after
-4894af5 change only the bench, the documents and ``signoff/pending``, so the
-flow stages would be up to date for that step. The run had not reached
-sign-off when the session's time for it ran out, and it was stopped in the
-timing ECO's second round. Its stages up to then:
+fixes) with an empty build folder, as the first run of the session. The
+clone was then brought to 7f84b03, whose commits after 4894af5
+change only the bench, the documents and ``signoff/pending``, and the steps
+of ``make signoff`` were run by hand on the same build folder, so that
+revision A's sign-off could start while the revision B stage still ran:
+``signoff run signoff/lonavala_vtx.toml --record -j 8`` from 18:13 and the
+project's checks (``scripts/own_checks.sh``) on revision A's database beside
+it. That was a mistake: the revision B stage's detailed route (28.9 GB)
+and the sign-off beside it needed more than the machine's 47 GB, the
+kernel's out-of-memory killer stopped the detailed route, and the revision
+B stage failed. It was not run again in the session, so revision B has no
+database on the repaired RTL. A detailed route must run alone, as the
+README's ``make signoff`` row says of its memory.
 
 =========  =======  ===========================================================
 stage      minutes  result
@@ -90,32 +97,61 @@ route      102.3    global route -34.96 ps before repair and no overflow,
                     detailed route 0 violations after 7 iterations; +41.23 ps
                     and hold -18.49 ps on the route's extraction;
                     ``5_route.odb`` 2c72e6f4...
-eco        >90      round 1 (two attempts, DRT-1231 on
-                    ``u_reorder.g_queue[1].g_entry[1].data[72]/D``): 4 buffers
-                    for slew, 889 cells new, resized or moved, setup -5.66 ps,
-                    hold +6.48 ps, 0 pins over the slew limit, short of the
-                    10-ps target; round 2 (63 cells, 520 nets) stopped again
-                    on DRT-1231 with two pins and was in its second attempt
+eco        106.9    round 1: 4 buffers for slew, 889 cells new, resized or
+                    moved, setup -5.66 ps, hold +6.48 ps, 0 pins over the slew
+                    limit, short of the 10-ps target; round 2: 63 cells,
+                    setup +43.28 ps, hold +9.96 ps, 0 pins over the slew
+                    limit, target met; each round's detailed route stopped
+                    once on DRT-1231 (``u_reorder.g_queue[1].g_entry[1].data[72]/D``,
+                    then also ``g_queue[2].g_entry[1].data[142]/SE``) and ran
+                    again; ``5_eco.odb`` 0a171df8...
+final      5.2      ``6_final.odb`` a15dfbb1..., ``6_final.gds`` 52f49301...
+revb       20.6     failed: synthesis of the patched RTL (2.5 min,
+                    ``revb-eco/1_synth.v``), the AND2 and its placement, then
+                    the detailed route killed for memory (above)
 =========  =======  ===========================================================
 
 Against the release 1.0.1 run (5999102) the placement and the tree stage
-came out cleaner (0.00 ps placed in both; tree -7.19 ps against -8.03, 2,301
-hold buffers against 3,172), global route started 42 ps nearer (-34.96
-against -77.51) and the detailed route's extraction had about the same
-setup (+41.23 against +31.51 ps), but hold after the route's repair was
--18.99 ps against +3.60. The ECO's first round then needed 3,230 hold
-buffers in all and lost 47 ps of setup to them, which the 10-ps target sends
-into a second round. Each round's detailed route stopped at least once on
-DRT-1231, on a reorder queue entry's D pin as in every earlier ECO, at
-about 10 to 15 minutes an attempt.
+came out cleaner (tree -7.19 ps against -8.03, 2,301 hold buffers against
+3,172), global route started 42 ps nearer (-34.96 against -77.51) and the
+detailed route's extraction had more setup (+41.23 against +31.51 ps), but
+hold after the route's repair was -18.99 ps against +3.60. The ECO's first
+round therefore needed 3,230 hold buffers in all and lost 47 ps of setup to
+them, and its second round won it back with 63 cells. The two DRT-1231
+retries cost about 25 minutes.
+
+.. image:: final-repaired-4894af5.png
+   :alt: Revision A of the repaired RTL after the final stage
+
+The picture is ``6_final.png`` of this run, written by the final stage and
+reduced to 64 colours.
+
+Sign-off
+--------
+
+Revision A's sign-off (``signoff run signoff/lonavala_vtx.toml --record -j
+8``, from 18:13) had passed 20 checks and failed none when the session's time
+ran out at 19:30, with ``ir`` and ``routing`` still running and ``clocks``,
+``antenna``, ``macros``, ``sdc``, ``constrained``, ``exceptions``,
+``rebuilt``, ``levels``, ``goals``, ``faults`` and ``record`` not yet
+reached, so no verdict line was printed and revision A is not signed off on
+the repaired RTL. The checks passed, in the order printed: lock, size,
+design, structure, equiv, placement, crossings (6 of 6), bench (15 of 15),
+coverage, gatesim (22 of 22), mutants, lvs, grid, drc, rtl, power,
+electrical (13 of 13), parasitics, slack (42 of 42) and corners (11 of
+11). The project's checks on revision A's routed database
+(``scripts/own_checks.sh``) all passed: floorplan, SLVT 7.5% of 121,969
+logic cells, scan shift through all 16 chains, and no control output
+unknown after reset. ``runs/signoff.csv`` is not renewed, since the run
+ended before its record step.
 
 What was not run
 ----------------
 
-The final, revision B and sign-off stages, the project's checks on the
-routed databases and the clock report did not run, so neither revision is
-signed off on the repaired RTL, and the README's targets table keeps release
-1.0's layout figures. The function checks ran apart on clean clones:
+Revision B's stage, its sign-off and checks, the end of revision A's
+sign-off and the clock report did not run, so neither revision is signed
+off on the repaired RTL, and the README's targets table keeps release 1.0's
+layout figures. The function checks ran apart on clean clones:
 ``signoff run signoff/lonavala_vtx.toml --only
 lock,design,bench,mutants,coverage`` on 40de344 passed every check (mutants
 29 of 30 over all modules and 20 of 20 in control logic, the survivor being

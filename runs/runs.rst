@@ -80,6 +80,7 @@ repaired RTL    4894af5      cts        -            -7.19     -37.16    -34.73 
 repaired RTL    4894af5      groute     -            0.00      0         -18.99     0         not run   -
 repaired RTL    4894af5      route      -            +41.23    0         -18.49     0         0         -
 repaired RTL    4894af5      eco 1      -            -5.66     -         +6.48      0         0         -
+repaired RTL    4894af5      eco 2      -            +43.28    0         +9.96      0         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -171,7 +172,7 @@ limit on one pin (``electrical``) and passed every other check. The rows
 "ECO slew fix" come from ``make signoff`` on a clean clone of 7203162 with
 the same build, in which the ECO, final and revision B stages ran again;
 both revisions passed sign-off. The rows "repaired RTL" come from ``make
-final revb-eco`` from an empty build on a clean clone of 4894af5, which was
-stopped in the timing ECO's second round (run record "Rebuild with the
+final revb-eco`` from an empty build on a clean clone of 4894af5, whose
+revision B stage failed for memory beside revision A's sign-off (run record "Rebuild with the
 repaired RTL"); its placed area is the placer's figure after timing-driven
 placement.

@@ -12,7 +12,7 @@ at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
 checksum offload cut through the reorder buffer, is one AND2 gate added to
 revision A's routed database by `eco/revision_b.tcl`. The RTL of 4894af5
 mends nine faults that simulation against the interface description found
-in release 1.0's RTL (see Repaired RTL). Release 1.0's databases, built from the RTL before those mends, are signed off in both revisions. The repaired RTL passes the bench, mutants and coverage in both revisions, but its rebuild to GDS has not reached sign-off yet, so it is not signed off. Release 1.0 (tag
+in release 1.0's RTL (see Repaired RTL). Release 1.0's databases, built from the RTL before those mends, are signed off in both revisions. On the repaired RTL, revision A was built again from an empty build folder and its sign-off passed every check that ran but did not reach its verdict; revision B's ECO stage on it failed for memory in that run, so revision B is not signed off on the repaired RTL. Release 1.0 (tag
 `v1.0`) marks the RTL before those mends.
 
 ![Revision A placed (third pass): the four ROBs flush south with channel A, the centre gap with META0 and META1, and channel B between them, TAGRF to their east, CTX0 and CTX1 in the north-west and DCACHE and INFL in the north-east; pins on the south, west and north edges](runs/place-third-2026-12-23.png)
@@ -54,14 +54,24 @@ boundaries (3.81 cycles); with every block at 16 mod 32 a packet takes 4.2
 cycles (Throughput).
 
 The rebuild (`JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make final revb-eco` on
-a clean clone of 4894af5 with an empty build folder) placed, clocked and
-routed the block with 0 routing violations and +41.2 ps of setup on the
-route's extraction, but the timing ECO's first round ended at -5.7 ps of
-setup and +6.5 ps of hold after 3,230 hold buffers, and the run was stopped
-in its second round, before the final, revision B and sign-off stages. The
-run record gives each stage's figures. Until one `make signoff` on the
-repaired RTL passes, the layout figures in the targets table are release
-1.0's.
+a clean clone of 4894af5 with an empty build folder) reached revision A's
+GDS in 4 h 10 min with 0 routing violations. The timing ECO met its 10-ps
+target in its second round (+43.28 ps setup, +9.96 ps hold, 0 pins over the
+slew limit, on its own extraction), after a first round that 3,230 hold
+buffers left at -5.66 ps. `signoff run signoff/lonavala_vtx.toml --record
+-j 8` on the same build, in a clean clone of 7f84b03 (later commits change
+only the bench, documents and `signoff/pending`), then printed:
+
+    (no verdict: revision A's sign-off had passed 20 checks and failed none when the session's time ran out, with ir, routing and 12 more checks still to run)
+
+The checks passed were lock, size, design, structure, equiv, placement, crossings, bench, coverage, gatesim, mutants, lvs, grid, drc, rtl, power, electrical, parasitics, slack and corners, and the project's checks (floorplan, SLVT 7.5% of 121,969 logic cells, scan shift, four-state reset) passed on the routed database. Without the verdict line revision A is not signed off on the repaired RTL.
+
+The revision B stage ran beside that sign-off, and its detailed route was
+stopped by the kernel's out-of-memory killer, so revision B has no database
+on the repaired RTL yet. The run record "Rebuild with the repaired RTL"
+gives each stage's figures and the layout picture
+(`runs/final-repaired-4894af5.png`). The targets table below keeps release
+1.0's layout figures for both revisions.
 
 ## Release 1.0.1 run (not marked)
 
@@ -199,12 +209,13 @@ Closed, as of the commit that carries this README:
 
 Open:
 
-- the repaired RTL's layout: its rebuild from an empty build (run record
-  "Rebuild with the repaired RTL") was stopped in the timing ECO's second
-  round (round 1: -5.7 ps setup, +6.5 ps hold after 3,230 hold buffers), so
-  neither revision is signed off on it. Next is one `make signoff` from an
-  empty build of this commit; the design review's states, the integration
-  notes' figures and the views are then to be read again on its databases;
+- sign-off of the repaired RTL: revision A's sign-off passed 20 checks
+  and failed none before the session's time ran out, without a verdict,
+  and revision B's ECO stage failed for memory beside it, so neither
+  revision is signed off on the repaired RTL. Then one `make signoff` from an empty build
+  of this commit is to give both verdicts in one run; the design review's
+  states, the integration notes' figures and the views are then to be read
+  again on its databases, and `runs/signoff.csv` renewed;
 - misses of the architecture, stated in the specification and the targets
   table: a first stream beat of k completion beats leaves 7 + k cycles
   after the last one (10 only for k up to 3; `release_latency` in
