@@ -65,7 +65,7 @@ The run
 
 ``JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make final revb-eco`` started at
 14:02 on a clean clone of 4894af5 (the RTL, bench and documents of the
-fixes) with an empty build folder, as the first run of the session. The
+fixes) with an empty build folder, as the first run on the machine that day. The
 clone was then brought to 7f84b03, whose commits after 4894af5
 change only the bench, the documents and ``signoff/pending``, and the steps
 of ``make signoff`` were run by hand on the same build folder, so that
@@ -75,7 +75,7 @@ project's checks (``scripts/own_checks.sh``) on revision A's database beside
 it. That was a mistake: the revision B stage's detailed route (28.9 GB)
 and the sign-off beside it needed more than the machine's 47 GB, the
 kernel's out-of-memory killer stopped the detailed route, and the revision
-B stage failed. It was not run again in the session, so revision B has no
+B stage failed. It was not run again, so revision B has no
 database on the repaired RTL. A detailed route must run alone, as the
 README's ``make signoff`` row says of its memory.
 
@@ -130,8 +130,8 @@ Sign-off
 --------
 
 Revision A's sign-off (``signoff run signoff/lonavala_vtx.toml --record -j
-8``, from 18:13) had passed 20 checks and failed none when the session's time
-ran out at 19:30, with ``ir`` and ``routing`` still running and ``clocks``,
+8``, from 18:13) had passed 20 checks and failed none when the run was
+stopped at 19:30, with ``ir`` and ``routing`` still running and ``clocks``,
 ``antenna``, ``macros``, ``sdc``, ``constrained``, ``exceptions``,
 ``rebuilt``, ``levels``, ``goals``, ``faults`` and ``record`` not yet
 reached, so no verdict line was printed and revision A is not signed off on

@@ -62,7 +62,7 @@ buffers left at -5.66 ps. `signoff run signoff/lonavala_vtx.toml --record
 -j 8` on the same build, in a clean clone of 7f84b03 (later commits change
 only the bench, documents and `signoff/pending`), then printed:
 
-    (no verdict: revision A's sign-off had passed 20 checks and failed none when the session's time ran out, with ir, routing and 12 more checks still to run)
+    (no verdict: revision A's sign-off had passed 20 checks and failed none when the run was stopped at 19:30, with ir, routing and 12 more checks still to run)
 
 The checks passed were lock, size, design, structure, equiv, placement, crossings, bench, coverage, gatesim, mutants, lvs, grid, drc, rtl, power, electrical, parasitics, slack and corners, and the project's checks (floorplan, SLVT 7.5% of 121,969 logic cells, scan shift, four-state reset) passed on the routed database. Without the verdict line revision A is not signed off on the repaired RTL.
 
@@ -210,7 +210,7 @@ Closed, as of the commit that carries this README:
 Open:
 
 - sign-off of the repaired RTL: revision A's sign-off passed 20 checks
-  and failed none before the session's time ran out, without a verdict,
+  and failed none before the run was stopped, without a verdict,
   and revision B's ECO stage failed for memory beside it, so neither
   revision is signed off on the repaired RTL. Then one `make signoff` from an empty build
   of this commit is to give both verdicts in one run; the design review's
