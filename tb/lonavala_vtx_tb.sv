@@ -3203,31 +3203,36 @@ module lonavala_vtx_tb;
     check_counters();
   endtask
 
+  // Ring queue 50 twice while its entry waits in the merge buffer
+  task automatic doorbell_pair(int chains, int longest, int fillers, int filler_index, int first_back,
+                               int second_back, string what, output int unsigned newer);
+    chain_spec_t specs[$];
+    for (int i = 0; i < chains; i++) begin
+      specs.push_back(simple_chain(rng.range(40, longest), int'(rng.below(21)), 0));
+    end
+    publish(50, specs, 0);
+    newer = queues[50].index_of(queues[50].published);
+
+    // Fill the buffer with queues never set up, then ring queue 50 twice
+    for (int q = 100; q < 100 + fillers; q++) begin
+      ring_doorbell(q, filler_index);
+    end
+    ring_doorbell(50, newer - first_back);
+    ring_doorbell(50, newer - second_back);
+    wait_all_done(4000, what);
+    if (!all_done()) begin
+      fail($sformatf("queue 50: doorbell %0d followed by %0d left chains unfetched", newer - first_back,
+                     newer - second_back));
+    end
+  endtask
+
   // A doorbell older than the one waiting for its queue in the merge buffer
   // is dropped there (interface description, Where requests meet), so every
   // chain up to the newer index is fetched and sent
   task automatic review_older_doorbell();
-    chain_spec_t specs[$];
     int unsigned newer;
-    int unsigned older;
     note("older doorbell behind a newer one in the merge buffer");
-    for (int i = 0; i < 12; i++) begin
-      specs.push_back(simple_chain(rng.range(40, 200), int'(rng.below(21)), 0));
-    end
-    publish(50, specs, 0);
-    newer = queues[50].index_of(queues[50].published);
-    older = newer - 5;
-
-    // Fill the buffer with queues never set up, then ring queue 50 twice
-    for (int q = 100; q < 112; q++) begin
-      ring_doorbell(q, 3);
-    end
-    ring_doorbell(50, newer);
-    ring_doorbell(50, older);
-    wait_all_done(4000, "older doorbell");
-    if (!all_done()) begin
-      fail($sformatf("queue 50: doorbell %0d followed by %0d left chains unfetched", newer, older));
-    end
+    doorbell_pair(12, 200, 12, 3, 0, 5, "older doorbell", newer);
 
     // Ring the newer index again, which fetches what a failure left and
     // makes it the last doorbell that the image check expects
@@ -3239,21 +3244,8 @@ module lonavala_vtx_tb;
     // each of the eight slots of the buffer.
     note("newer doorbell behind an older one, in each slot of the merge buffer");
     for (int round = 0; round < 8; round++) begin
-      specs.delete();
-      for (int i = 0; i < 6; i++) begin
-        specs.push_back(simple_chain(rng.range(40, 120), int'(rng.below(21)), 0));
-      end
-      publish(50, specs, 0);
-      newer = queues[50].index_of(queues[50].published);
-      older = newer - 4;
-      for (int q = 100; q < 104; q++) begin
-        ring_doorbell(q, 4);
-      end
-      ring_doorbell(50, older);
-      ring_doorbell(50, newer);
-      wait_all_done(4000, $sformatf("newer doorbell, round %0d", round));
+      doorbell_pair(6, 120, 4, 4, 4, 0, $sformatf("newer doorbell, round %0d", round), newer);
       if (!all_done()) begin
-        fail($sformatf("queue 50: doorbell %0d followed by %0d left chains unfetched", older, newer));
         ring_doorbell(50, newer);
         wait_all_done(4000, "newer doorbell, rung again");
       end
