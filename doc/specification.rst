@@ -796,8 +796,11 @@ requires the head slot to be done, the new start term is revision A's
 release with ``head_at_start`` replaced by ``head_at_start &&
 head_needs_csum``, so the ECO is one AND2 in front of the one gate that
 takes ``head_at_start``, placed beside the driver of ``head_needs_csum``
-so that the AND2 drives the wire to the release; ``head_at_start``'s other
-load, the ``beat_sop`` flop, keeps the ungated value. The ECO adds no flop;
+so that the AND2 drives the wire to the release. Where that gate is an
+inverter, as in the repaired RTL's netlist, the AND2 and the inverter fold
+into one NAND2 in the inverter's stead, which saves a stage on the path
+from ``head_needs_csum``. ``head_at_start``'s other load, the ``beat_sop``
+flop, keeps the ungated value. The ECO adds no flop;
 a new flop would join the nearest clock leaf and scan chain. The ECO is a
 Tcl stage on revision A's routed database that routes the changed nets as
 revision A's timing ECO does, with its RTL change as a patch, proved

@@ -136,19 +136,49 @@ global_route -start_incremental
 # extra wire gave it 158.6 ps of slew and 80.5 ps of delay at SS, and the
 # path into ROB1's address missed by 0.78 ps after routing. head_at_start,
 # which then takes the long wire, arrives early.
+#
+# Where the release takes head_at_start through an inverter, the inverter
+# and the AND2 fold into one NAND2 in the inverter's stead, which drives the
+# inverter's loads: !(head_at_start & head_needs_csum). On the repaired RTL's
+# database (4894af5) the inverter is an INVx1 65 um from head_needs_csum's
+# driver, and the AND2 and inverter in series missed by 3.83 ps after
+# routing (55.9 and 37.9 ps of delay at SS).
 set cut_through u_reorder.cut_through_release
 set gated u_reorder.cut_through_start
 set origin [lmap value [$csum_driver getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
 set orient [$csum_driver getOrient]
-make_instance $cut_through AND2x2_ASAP7_75t_SL
+set fold [regexp {^INV} [[$start_gate getMaster] getName]]
+make_instance $cut_through [expr {$fold ? "NAND2x2_ASAP7_75t_SL" : "AND2x2_ASAP7_75t_SL"}]
 # The net is made in the database: the timing tool's make_net printed no
 # error and made none here
 odb::dbNet_create $block $gated
 disconnect_pin [$start_net getName] [$start_gate getName]/$start_input
+if {$fold} {
+  set release_net [[$start_gate getFirstOutput] getNet]
+  set release_loads {}
+  foreach iterm [$release_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend release_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  foreach load $release_loads {
+    lassign $load load_inst load_pin
+    disconnect_pin [$release_net getName] $load_inst/$load_pin
+    connect_pin $gated $load_inst/$load_pin
+  }
+  set folded [$start_gate getName]
+  disconnect_pin [$release_net getName] $folded/$start_output
+  delete_instance $folded
+  if {[llength [$release_net getITerms]] == 0 && [llength [$release_net getBTerms]] == 0} {
+    odb::dbNet_destroy $release_net
+  }
+  puts "revb: $folded ([llength $release_loads] loads) folded into $cut_through"
+} else {
+  connect_pin $gated [$start_gate getName]/$start_input
+}
 connect_pin [$start_net getName] $cut_through/A
 connect_pin [$csum_branch getName] $cut_through/B
 connect_pin $gated $cut_through/Y
-connect_pin $gated [$start_gate getName]/$start_input
 place_inst -name $cut_through -origin $origin -orientation $orient -status PLACED
 
 # Legalize with every other cell locked, so that only the new gate moves
@@ -178,9 +208,11 @@ puts "revb: $cut_through at [lmap value [$new getLocation] {expr {$value / doubl
   [format %.1f [lindex [lsort -real -index 0 $distance] 0 0]] um from [lindex [lsort -real -index 0 $distance] 0 1]"
 
 # Speed up the paths through the new gate by threshold swaps alone, which
-# keep every footprint and wire. The new pin has no parasitics until it is
-# routed, so the margin allows for its wire: a branch of 67 um from a BUFx5
-# read 29 ps worse at SS once routed and extracted than it did here.
+# keep every footprint and wire. The margin allows for what the new net's
+# wire load (below) leaves out, its resistance and the routes of the nets
+# whose pins moved: before that load was modelled, a branch of 67 um from a
+# BUFx5 read 29 ps worse at SS once routed and extracted than it did here,
+# and on the repaired RTL's database the new gate's path 62 ps worse.
 proc speed_up {pin margin} {
   set swapped {}
   while {1} {
@@ -212,10 +244,39 @@ proc speed_up {pin margin} {
   puts "revb: [llength $swapped] cells swapped to SLVT, worst slack through $pin [get_property $path slack] ps"
   return $swapped
 }
+# The new gate's output net has no parasitics until it is routed, so the
+# swaps read it with a wire load: the half-perimeter of its cells' centres at
+# the flow's signal wire capacitance (the platform's, scaled as in
+# set_flow_rc). The load is taken off again before routing.
+proc wire_load_estimate {net} {
+  global platform wire_cap_scale
+  set stream [open $platform/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  if {![regexp {set_wire_rc -signal -resistance \S+ -capacitance (\S+)} $text -> per_um]} {
+    error "revb: no signal wire capacitance in $platform/setRC.tcl"
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $span [expr {$span * $per_um * $wire_cap_scale}]]
+}
+lassign [wire_load_estimate [$block findNet $gated]] span wire_load
+set_load $wire_load [get_nets $gated]
+puts [format "revb: %s spans %.1f um, read with %.2f fF of wire until it is routed" $gated $span $wire_load]
 set swapped [speed_up $cut_through/Y 55]
 foreach line $swapped {
   puts "  $line"
 }
+set_load 0 [get_nets $gated]
 
 # Take the wires off the nets on the new gate and on the cells that abut it
 # in its row, which keeps the router from a pin without access (DRT-1231,
