@@ -259,19 +259,23 @@ gave K1 to K8. Their fixes were proposals for that subsection and the stage.
 The last column of this table and of the two that follow now gives each
 finding's state in the signed-off revision A. A fixed finding names the commit
 that fixed it, one that does not arise there names the figure that shows it,
-and an open one says what it costs. The states were read on release 1.0's
-database (the seventh full pass, signed off in the run of bb958d2) with its
-sign-off extraction by ``openroad -exit
--no_splash -threads 2 scripts/review_figures.tcl``, which times ``func`` mode
-at SS, TT and FF with 5% OCV and prints each figure on a line labelled with
-the finding's id. On that database it reads sign-off's own worst setup (+14.2
-ps at SS) and hold (+10.0 ps at FF). It does not time ``shift`` mode, because
-the kit's clock-gate views clock no gated register while ``scan_en`` is held
-high, so scan hops are read in ``func`` mode. Figures on paths into the SRAM
-macros rest on the typical-only fakeram views and are estimates. No open
-finding is fixed in this release, because each fix changes the clock-tree
-stage, and a change there reruns the trees, routing and every stage after them
-(about five hours).
+and an open one says what it costs. The states were read on the repaired
+RTL's database (revision A of the RTL of 4894af5, built from an empty build
+folder and signed off in the run of eaf3419) with that sign-off's extraction
+by ``openroad -exit -no_splash -threads 2 scripts/review_figures.tcl``, which
+times ``func`` mode at SS, TT and FF with 5% OCV and prints each figure on a
+line labelled with the finding's id. On that database it reads sign-off's own
+worst setup (+37.8 ps at SS) and hold (+10.0 ps at FF). A few figures come
+from the rebuild's clock-tree stage log instead, and each says so. Release
+1.0's database (the seventh full pass, signed off in the run of bb958d2) was
+read the same way before, and a figure that the script does not print and
+that was not read again is marked as release 1.0's. The script does not time
+``shift`` mode, because the kit's clock-gate views clock no gated register
+while ``scan_en`` is held high, so scan hops are read in ``func`` mode.
+Figures on paths into the SRAM macros rest on the typical-only fakeram views
+and are estimates. No open finding is fixed in this release, because each fix
+changes the clock-tree stage, and a change there reruns the trees, routing and
+every stage after them (about five hours).
 
 .. list-table::
    :header-rows: 1
@@ -293,12 +297,13 @@ stage, and a change there reruns the trees, routing and every stage after them
        buffers, but its run halved the spread (159.9 to 77.8 ps) and still
        needed 7,722 hold buffers at the tree stage against 7,275.
      - Open. The clock port still drives both trees (``clkbuf_0_core_clk``,
-       over all 704 leaf gates, and ``delaybuf_84_core_clk``). In the release
-       run's database the worst hold paths at FF from a gated to an ungated
-       register and back hold +12.3 and +11.8 ps with no CRPR credit, where the
-       worst path inside the register tree gets 22.1 ps of it. The credit is
-       paid for in hold buffers, which are not counted by cause. The fix
-       changes the clock-tree stage, so it waits for the next release.
+       over all 688 leaf gates, and ``delaybuf_96_core_clk``). In the repaired
+       RTL's database the worst hold paths at FF from a gated to an ungated
+       register and back hold +10.0 and +11.1 ps with no CRPR credit, where the
+       worst path inside the register tree gets 26.9 ps of it. The first is
+       sign-off's worst hold path. The credit is paid for in hold buffers,
+       which are not counted by cause. The fix changes the clock-tree stage,
+       so it waits for the next release.
      - hold buffer census at the tree stage, sign-off slack
    * - K2
      - serious
@@ -312,10 +317,10 @@ stage, and a change there reruns the trees, routing and every stage after them
        none. Every macro clock pin arrives 11 to 35 ps after the register
        mean at SS.
      - Fixed by 41b8b9d, which clocks each macro ahead of its registers through
-       a tap of its own (L12). In release 1.0's database the macro clock
-       pins lie 33.4 to 73.9 ps ahead of the register mean at SS, the path from
-       ``u_reorder.g_queue[1].g_entry[3].data[22]`` into ROB1 holds +29.2 ps at
-       FF and the worst macro input +12.4 ps (estimates), and 198 hold buffers
+       a tap of its own (L12). In the repaired RTL's database the macro clock
+       pins lie 39.2 to 62.6 ps ahead of the register mean at SS, the path from
+       ``u_reorder.g_queue[1].g_entry[3].data[22]`` into ROB1 holds +23.5 ps at
+       FF and the worst macro input +13.5 ps (estimates), and 45 hold buffers
        have a macro input among their loads.
      - clock report (macros), hold buffer census by macro
    * - K3
@@ -332,11 +337,11 @@ stage, and a change there reruns the trees, routing and every stage after them
        and 9 of those nets span more than 50 um. The plan's tree-stage slew
        figure is this rule alone, and the third full pass failed sign-off
        slew at 110.9 ps.
-     - Does not arise. In release 1.0's database the worst clock slew at TT
-       is 29.1 ps at a register pin and 25.6 ps at a leaf gate, against 60 ps.
-       The widest register leaf net spans 39.0 x 25.6 um and the widest net
-       over leaf gates 20.5 x 13.8 um. The split rule and the clustering
-       settings are unchanged.
+     - Does not arise. In the repaired RTL's database the worst clock slew at
+       TT is 28.9 ps at a register pin and 37.4 ps at a leaf gate, against 60
+       ps. The widest register leaf net spans 44.0 x 12.7 um and the widest net
+       over leaf gates 50.1 x 6.2 um (4 loads). The split rule and the
+       clustering settings are unchanged.
      - clock report (slew at TT, routed), sign-off clocks
    * - K4
      - serious
@@ -352,8 +357,8 @@ stage, and a change there reruns the trees, routing and every stage after them
        sign-off hold on a scan hop into a gated queue entry, and 1,174 hold
        buffers serve shift alone.
      - Open. The chains are still ordered by SS arrival in runs of eight. In
-       release 1.0's database the worst scan hop holds +12.0 ps at FF, and
-       2,193 of the 4,213 hold buffers serve shift alone. How many of those the
+       the repaired RTL's database the worst scan hop holds +11.6 ps at FF, and
+       2,106 of the 3,273 hold buffers serve shift alone. How many of those the
        order causes is not separated. The fix changes the clock-tree stage, so
        it waits for the next release.
      - sign-off slack (hold in func and shift), hold buffer census
@@ -371,11 +376,11 @@ stage, and a change there reruns the trees, routing and every stage after them
        worst hold before repair was -56.8 ps at
        ``u_completion.port_data[213]`` in the mouth of channel B, and 380
        hold buffers sit on input port nets.
-     - Open. The port budgets still leave out the clock. In the release run's
+     - Open. The port budgets still leave out the clock. In the repaired RTL's
        database the worst input path at SS, ``tx_tready`` into
-       ``u_assembler.tx_tkeep[30]``, has +43.8 ps of setup with its capture
-       clock 62.4 ps before the inputs' reference as timed with OCV, and the
-       worst input hold at FF is +12.7 ps (``dma_rd_cpl_data[117]``), which 670
+       ``u_assembler.tx_tkeep[11]``, has +52.0 ps of setup with its capture
+       clock 48.0 ps before the inputs' reference as timed with OCV, and the
+       worst input hold at FF is +10.8 ps (``dma_rd_cpl_data[206]``), which 551
        hold buffers on input-port paths buy. Budgets written this way set the
        tree's insertion-delay target, which changes the clock-tree stage, so
        they wait for the next release.
@@ -391,10 +396,10 @@ stage, and a change there reruns the trees, routing and every stage after them
        5.9 ps to the 40-ps target. Revision B places its cells in the centre
        gap.
      - Fixed by 0f2716a, whose step 6 moves every ungated register leaf that
-       comes more than 20 ps late onto a branch of its own. In the release
-       run's database ``u_completion.port_data[134]`` lies 16.0 ps before the
-       register mean at SS, and the latest register leaf 23.6 ps after it (4 of
-       1,344 leaves over 20 ps).
+       comes more than 20 ps late onto a branch of its own. In the repaired
+       RTL's database ``u_completion.port_data[134]`` lies 18.0 ps after the
+       register mean at SS, and the latest register leaf 21.0 ps after it (8 of
+       1,307 leaves over 20 ps).
      - clock report (port registers at the tree stage)
    * - K7
      - minor
@@ -406,14 +411,16 @@ stage, and a change there reruns the trees, routing and every stage after them
        and the stage stops with a message about timing, and a pocket without
        leaves stops it on a division by zero. The plan states neither
        outcome.
-     - Open. The pocket is still tapped by the builder's names, at
-       ``clkbuf_3_0_0_core_clk`` of the leaf-gate tree, with three BUFx2 in
-       series ahead of its root. In release 1.0's database its 279 flops
-       end 1.2 ps after the register mean at SS, and paths between them and the
-       register tree get no CRPR credit (worst hold at FF +18.2 ps into the
-       pocket). The exits for a missing tap or an empty pocket were not
-       reached. The fix changes the clock-tree stage, so it waits for the next
-       release.
+     - Open. The pocket is still tapped by the builder's names. In the
+       rebuild the stage's log shows it tried ``clkbuf_3_0_0_core_clk_regs`` of
+       the register tree first and then fed the pocket from
+       ``clkbuf_2_0_0_core_clk`` of the leaf-gate tree, and five BUFx2 lie in
+       series ahead of its root. In the repaired RTL's database its 511 flops
+       end 7.1 ps before the register mean at SS, and paths between them and
+       the register tree get no CRPR credit (worst hold at FF +15.5 ps into the
+       pocket and +70.6 ps out of it). The exits for a missing tap or an empty
+       pocket were not reached. The fix changes the clock-tree stage, so it
+       waits for the next release.
      - the stage's log, clock report
    * - K8
      - minor
@@ -423,9 +430,9 @@ stage, and a change there reruns the trees, routing and every stage after them
        loads (1,143 on the register tree) are passed over, while the pocket
        step counts them as leaves. The stage then sweeps 1,251 cells that
        drive nothing after the alignment has been measured.
-     - Fixed for the macros by 41b8b9d. In release 1.0's database each
+     - Fixed for the macros by 41b8b9d. In the repaired RTL's database each
        macro has a clock net of its own (11 nets for 14 clock pins, none
-       shared), driven from within 3.4 um. The macro step still passes over
+       shared), driven from within 3.1 um. The macro step still passes over
        leaves that carry a dummy load, which now only chooses where a tap
        starts to climb. The dummy loads are still swept after the alignment,
        which N10 records.
@@ -440,9 +447,10 @@ reviewer who had no part in it, from the stage's code, the record and the
 earlier findings, with no run of its own. It gave L1 to L12. A trial of the
 fixes for L1 and L9 failed the port-register bar and was not kept (run record
 "Clock tree with the macros 40 ps ahead"); the stage now reports what L1 and
-L8 ask for. Read on release 1.0's database (the seventh full pass, signed off in the run of bb958d2) as the clock
-tree plan's findings were, L2, L3, L5 and L6 do not arise in the signed-off
-block, and L1, L7 and L9 stay open.
+L8 ask for. Read on the repaired RTL's database as the clock tree plan's
+findings were, L2, L3 and L5 do not arise in the signed-off block, L1, L7 and
+L9 stay open, and L6 is open, because one tap net now exceeds the register
+pins' slew bar.
 
 .. list-table::
    :header-rows: 1
@@ -460,12 +468,12 @@ block, and L1, L7 and L9 stay open.
        ahead of the final mean, outside the window that the specification
        gives, and nothing reported it.
      - Open. The macros end further ahead on the routed tree than the stage's
-       log gave. In release 1.0's database they lie 33.4 to 73.9 ps ahead
-       of the register mean at SS, and 6 of the 14 clock pins (TAGRF, CTX0,
-       CTX1, DCACHE and INFL) lie outside the window, all on the early side.
-       The cost is setup on the paths into them, +38.8 ps at worst (L2,
-       estimate). The fix changes the clock-tree stage, so it waits for the
-       next release.
+       log gave. In the repaired RTL's database they lie 39.2 to 62.6 ps
+       ahead of the register mean at SS, and 6 of the 14 clock pins (TAGRF's
+       read clock, CTX1, DCACHE, INFL, ROB1 and ROB3) lie outside the window,
+       all on the early side. The cost is setup on the paths into them, +65.8
+       ps at worst (L4, estimate). The fix changes the clock-tree stage, so it
+       waits for the next release.
      - the stage's log, clock report (macros)
    * - L2
      - serious
@@ -473,9 +481,9 @@ block, and L1, L7 and L9 stay open.
        including the head release, whose budget in the specification was
        derived with the macros clocked with their registers. No
        head-release slack was reported.
-     - Does not arise. In release 1.0's database the head release's worst
-       setup at SS is +38.8 ps, from ``u_reorder.reads_left[40][1]`` into
-       ROB1's ``addr_in[3]``, with the macro clocked 91.4 ps before the
+     - Does not arise. In the repaired RTL's database the head release's
+       worst setup at SS is +78.9 ps, from ``u_reorder.entry_valid[1][0]`` into
+       ROB3's ``addr_in[4]``, with the macro clocked 123.2 ps before the
        launching flop as timed with OCV (estimate). Its budget in the
        specification has not been derived again.
      - sign-off slack
@@ -483,10 +491,10 @@ block, and L1, L7 and L9 stay open.
      - moderate
      - Hold binds at FF, where the macros' typical-only 50 ps of hold does
        not shrink but the macro lead does.
-     - Does not arise. In release 1.0's database the macros lie 22.0 to
-       44.0 ps ahead of the register mean at FF (30.5 ps on average), and the
-       worst hold into a macro input at FF is +12.4 ps, on ROB0's write data
-       (estimate).
+     - Does not arise. In the repaired RTL's database the macros lie 21.3 to
+       38.2 ps ahead of the register mean at FF (28.4 ps on average), and the
+       worst hold into a macro input at FF is +13.5 ps, on ROB2's
+       ``addr_in[0]`` (estimate).
      - sign-off hold at FF
    * - L4
      - moderate
@@ -494,8 +502,8 @@ block, and L1, L7 and L9 stay open.
        registers, which costs variation credit, and the taps' levels were
        not logged.
      - Partly done: the stage logs each tap's net. The rest does not arise in
-       release 1.0's database, where the worst setup into a macro input at
-       SS is +38.8 ps and the worst hold at FF +12.4 ps, each with the
+       the repaired RTL's database, where the worst setup into a macro input
+       at SS is +65.8 ps and the worst hold at FF +13.5 ps, each with the
        variation of its own clock paths (estimates). No variation budget per
        macro is written.
      - the stage's log
@@ -504,28 +512,33 @@ block, and L1, L7 and L9 stay open.
      - The port registers have 0.9 ps to the 40-ps tree-stage bar at SS, and
        routing moved them by about 11 ps in the third pass.
      - Does not arise. The signed-off tree is the late-leaf tree of 0f2716a. In
-       release 1.0's database the port registers lie within 35.3, 26.0 and
-       20.8 ps of the mean at SS, TT and FF, against 55.55 ps. A climb that
+       the repaired RTL's database the port registers lie within 36.0, 31.2 and
+       27.8 ps of the mean at SS, TT and FF, against 55.55 ps. A climb that
        pushes a port register past the bar is still not refused.
      - clock report, sign-off clocks
    * - L6
      - moderate
      - Slew on the tap nets and at the macro clock pins is not checked; the
        clock report reads register pins only.
-     - Does not arise. In release 1.0's database the worst clock slew at TT
-       is 35.4 ps at a macro clock pin and 47.0 ps on a tap net, under the 60
-       ps that register pins are held to.
+     - Open. In the repaired RTL's database the worst clock slew at TT on a
+       tap net is 60.8 ps, at the input of CTX0's delay buffer
+       (``clock_macro_delay_1_u_context_u_ctx0_u_macro``), 0.8 ps over the 60
+       ps that register pins are held to. The macro clock pins reach 35.2 ps,
+       and sign-off's electrical checks pass, so the cost is margin only. The
+       clock report still reads register pins only, and bringing the tap net
+       under the bar changes the clock-tree stage, so it waits for the next
+       release.
      - sign-off electrical
    * - L7
      - moderate
      - Macros that start on one feed net get taps at one place, and the
        load per trunk net is neither bounded nor logged.
-     - Open. The 11 taps sit on 7 trunk nets, four of which carry two. In the
-       release run's database the trunk nets with taps reach 86.0 ps of clock
-       slew at TT (the CTX taps' net ``clknet_2_1_0_core_clk_regs``), where the
-       trunk nets of levels 0 to 3 without taps reach 28.3 ps. The register
-       clock pins stay at 29.1 ps. The fix changes the clock-tree stage, so it
-       waits for the next release.
+     - Open. The 11 taps sit on 5 trunk nets, four of which carry two and
+       ``clknet_2_3_0_core_clk_regs`` three. In the repaired RTL's database the
+       trunk nets with taps reach 69.3 ps of clock slew at TT (at the input of
+       META1's tap), where the trunk nets of levels 0 to 3 without taps reach
+       34.6 ps. The register clock pins stay at 28.9 ps. The fix changes the
+       clock-tree stage, so it waits for the next release.
      - the stage's log
    * - L8
      - serious
@@ -533,17 +546,18 @@ block, and L1, L7 and L9 stay open.
        still climbing, and a tap at the root was skipped silently.
      - Done in part: a line for a tap that cannot climb, and the final
        measurement of L1. The bound stays at four rounds, because more rounds
-       change the kept tree. In the release run the fourth round still climbed
-       TAGRF's tap (the clock-tree stage's log), and TAGRF ends 64.9 to 65.8 ps
-       ahead at SS in release 1.0's database (L1).
+       change the kept tree. In release 1.0's run the fourth round still
+       climbed TAGRF's tap. In the rebuild's clock-tree stage log the fourth
+       round climbed no tap (the third climbed two), and TAGRF ends 47.2 to
+       48.2 ps ahead at SS in the repaired RTL's database (L1).
      - the stage's log
    * - L9
      - moderate
      - The delay rounds add a fixed step of about 24 ps against a window of
        16 ps, and only push later.
      - Open. The step is still one BUFx4 of about 24 ps against a window of 16
-       ps. In release 1.0's database META0, TAGRF and ROB1 carry one, two
-       and two of them, and the cost is within L1's. The fix changes the
+       ps. In the repaired RTL's database TAGRF, CTX0, CTX1, ROB0, ROB2 and ROB3
+       carry one each, and the cost is within L1's. The fix changes the
        clock-tree stage, so it waits for the next release.
      - the stage's log
    * - L10
@@ -585,11 +599,12 @@ read, and the tree had not yet been routed. The figures
 before the change come from the clock report on the same placement. Squares
 are named as the code names them, by their column and row in 60-um steps from
 the die's origin, and their contents are worked out from the floorplan's
-figures. The step was kept, and the seventh full pass routed its tree into
-the signed-off revision A. Read on release 1.0's database (the seventh full pass, signed off in the run of bb958d2)
-as the clock tree plan's findings were, N3, N4, N6, N9, N12 and N13 do not
-arise there, and the other seven stay open, since each fix changes the
-clock-tree stage.
+figures. The step was kept, and its tree is routed in release 1.0's revision A
+(the seventh full pass) and in the signed-off revision A of the repaired RTL.
+Read on the repaired RTL's database as the clock tree plan's findings were,
+N3, N4, N9, N12 and N13 do not arise there, and the other eight are open,
+since each fix changes the clock-tree stage. N6 is among them because three
+roots now share one level-3 net whose leaf gates were not measured.
 
 .. list-table::
    :header-rows: 1
@@ -612,12 +627,13 @@ clock-tree stage.
        insertion delay, about 48 ps at SS and 28 ps at FF. The trial's
        totals (3,172 hold buffers against 3,326, hold slack +1.42 ps against
        +2.97 ps) do not separate this cost.
-     - Open. Five of the seven squares (3_0, 3_1, 4_0, 4_1 and 5_0) still hang
-       on the leaf-gate tree. In release 1.0's database paths between their
-       registers and the register tree get no CRPR credit and hold +12.2 ps
-       into the squares and +14.8 ps out of them at FF. The credit is paid for
-       in hold buffers, which are not counted by cause. The fix changes the
-       clock-tree stage, so it waits for the next release.
+     - Open. In the repaired RTL's database four of the six squares (3_0,
+       3_1, 4_0 and 4_1) hang on the leaf-gate tree and two (2_1 and 2_2) on
+       the register tree. Paths between the four squares' registers and the
+       register tree get no CRPR credit and hold +20.8 ps into the squares and
+       +14.7 ps out of them at FF. The credit is paid for in hold buffers,
+       which are not counted by cause. The fix changes the clock-tree stage,
+       so it waits for the next release.
      - hold buffer census by moved leaf, sign-off slack (hold at FF in
        func and shift)
    * - N2
@@ -631,10 +647,12 @@ clock-tree stage.
        leaves divide from their neighbours, and it adds to their on-chip
        variation. The count of delay buffers is inferred, since their lines
        were not read.
-     - Open. Each square still takes its first level-3 tap. In the release
-       run's database five to seven BUFx2 lie in series ahead of the roots on
-       the leaf-gate tree (two and three on the register tree), and the
-       squares' flops end 15.1 ps before to 14.8 ps after the register mean at
+     - Open. The search still starts at level 3 with no lower bound. In the
+       repaired RTL's database five squares hang on their level-3 tap and
+       square 3_1 on a level-2 buffer (``clkbuf_2_3_0_core_clk``), so it
+       climbed once. Eight BUFx2 lie in series ahead of each of the four roots
+       on the leaf-gate tree (one ahead of each on the register tree), and the
+       squares' flops end 10.4 ps before to 19.2 ps after the register mean at
        SS. That delay lies below the point where the moved leaves divide from
        the rest, and its variation is part of N1's cost. The fix changes the
        clock-tree stage, so it waits for the next release.
@@ -650,10 +668,11 @@ clock-tree stage.
        (``u_completion.port_data[156]``), which leaves 3.8 ps to the 40-ps
        bar. The log does not show whether that register lies on a moved
        leaf.
-     - Does not arise. In release 1.0's database the worst port register
-       lies 35.3 ps before the mean at SS (``u_completion.port_data[156]``, as
-       in the trial), 26.0 ps at TT and 20.8 ps at FF, against 55.55 ps. No
-       single register is checked after step 7 yet.
+     - Does not arise. In the repaired RTL's database the worst port register
+       is ``u_completion.port_data[38]`` at every corner, 36.0 ps before the
+       mean at SS, 31.2 ps at TT and 27.8 ps at FF, against 55.55 ps. The
+       trial's ``u_completion.port_data[156]`` lies 11.0 ps after the mean at
+       SS. No single register is checked after step 7 yet.
      - clock report (port registers, tree stage and routed)
    * - N4
      - serious
@@ -665,11 +684,13 @@ clock-tree stage.
        offset differ from the tree estimate by up to 80 ps, the plan keeps
        15 ps for routing and the ECO, and the trial leaves 3.8 ps at the
        tree stage.
-     - Does not arise. The worst port register moved from -36.2 ps at the tree
-       stage (run record "Seventh full pass, with branches for the late
-       leaves") to -35.3 ps at SS in release 1.0's database, and lies
-       within 26.0 and 20.8 ps at TT and FF, against 55.55 ps. The long taps
-       are unchanged.
+     - Does not arise. In the repaired RTL's database the worst port register
+       lies within 36.0, 31.2 and 27.8 ps of the mean at SS, TT and FF, against
+       55.55 ps. Its offset at the tree stage was read on release 1.0's build
+       only, where routing moved it from -36.2 ps (run record "Seventh full
+       pass, with branches for the late leaves") to -35.3 ps at SS, and was not
+       read for the rebuild. The stage still estimates the taps by straight
+       distance.
      - clock report (routed), sign-off clocks (port skew at every corner)
    * - N5
      - moderate
@@ -682,13 +703,13 @@ clock-tree stage.
        its branches, which can lie over ROB2, and the root net then crosses
        the macro. The new buffers are legalized only after repair, so a root
        that is moved off a macro changes the tree after it was aligned.
-     - Open. The stage places each root at its branches' centre, and the
-       centres of square 3_0's and the pocket's branches lie over ROB2 and
-       ROB0. In release 1.0's database those roots sit 9.0 and 11.6 um
-       away, where the legalization after the alignment put them. Their flops
-       end 4.0 ps before and 1.2 ps after the register mean at SS, so the cost
-       is a few picoseconds. The fix changes the clock-tree stage, so it waits
-       for the next release.
+     - Open. The stage places each root at its branches' centre. In the
+       repaired RTL's database the centre of square 3_1's two branches lies
+       over ROB2, and its root sits 10.8 um away, where the legalization after
+       the alignment put it. Every other centre lies clear of the macros, with
+       its root within 1.1 um. The 12 flops of square 3_1 end 10.4 ps before
+       the register mean at SS, so the cost is at most about 10 ps on them. The
+       fix changes the clock-tree stage, so it waits for the next release.
      - the stage's log, check_placement, clock report
    * - N6
      - moderate
@@ -698,9 +719,13 @@ clock-tree stage.
        The ungated mean is taken once (478.4 ps in every line) and no other
        leaf is measured again before step 7, which can only delay, so a gate
        that this makes late stays late.
-     - Does not arise. In release 1.0's database the 252 gated leaves below
-       ``clkbuf_3_5_0_core_clk`` end 26.3 ps before to 7.3 ps after the
-       register mean at SS, so the three roots on that net leave no gate late.
+     - Open, its cost not read. In the repaired RTL's database no root hangs
+       on ``clkbuf_3_5_0_core_clk``, and its 120 gated leaves end 2.4 ps
+       before to 12.1 ps after the register mean at SS. The roots of squares
+       3_0, 4_0 and 4_1 now share ``clkbuf_3_4_0_core_clk``, whose leaf gates
+       were not measured, so whether they leave a gate late is not known (N8
+       counts 55 late gated leaves). The fix changes the clock-tree stage, so
+       it waits for the next release.
      - the stage's log, clock report (registers)
    * - N7
      - moderate
@@ -712,10 +737,11 @@ clock-tree stage.
        (``u_context.u_ctx1.u_macro``) to -31.3 ps from the register mean,
        outside the window of 40 ps within 8 ps at both ends, and the clock
        report shows the macro row without a bar. This adds to L1.
-     - Open, as L1. In release 1.0's database the macros lie 33.4 to 73.9
-       ps ahead of the register mean at SS with 6 of 14 clock pins outside the
-       window, and the clock report still shows the macro row without a bar.
-       The fix changes the clock-tree stage, so it waits for the next release.
+     - Open, as L1. In the repaired RTL's database the macros lie 39.2 to
+       62.6 ps ahead of the register mean at SS with 6 of 14 clock pins outside
+       the window, and the clock report still shows the macro row without a
+       bar. The fix changes the clock-tree stage, so it waits for the next
+       release.
      - clock report (macros), the stage's log
    * - N8
      - minor
@@ -725,11 +751,14 @@ clock-tree stage.
        the trial the latest register lies 22.6 ps after the mean at SS
        (499.5 against 476.9 ps), so no case is shown.
      - Open. Late leaf gates are still neither moved nor reported. In the
-       release run's database 25 of the 1,394 gated leaves arrive more than 20
-       ps after the register mean at SS, the latest 29.2 ps after it (10 flops
-       of a reorder queue entry). No port register lies past the bar and the
-       design meets setup and hold, so they cost margin only. The fix changes
-       the clock-tree stage, so it waits for the next release.
+       repaired RTL's database 55 of the 1,358 gated leaves arrive more than 20
+       ps after the register mean at SS, the latest 83.2 ps after it (7 flops
+       of a reorder queue entry, below the gate
+       ``u_reorder.g_queue[3].g_entry[3].u_gate.u_icg_leaf4``, whose clock pin
+       also has the worst slew of any clock gate, 37.4 ps at TT). No port
+       register lies past the bar and the design meets setup and hold, so they
+       cost margin only. The fix changes the clock-tree stage, so it waits for
+       the next release.
      - clock report (registers, port registers)
    * - N9
      - minor
@@ -738,9 +767,11 @@ clock-tree stage.
        database. When no builder name matches (K7), every level is skipped
        and the message speaks of timing. The trial took every square at its
        first tap, so the exit was not reached.
-     - Does not arise. In release 1.0's database each of the seven roots
-       hangs on a level-3 buffer, so every square took its first tap and the
-       error exit was not reached. The exit is still in the stage.
+     - Does not arise. In the repaired RTL's database five of the six late
+       roots hang on a level-3 buffer and square 3_1's on a level-2 one, so one
+       square climbed past its first tap. Every square found a tap, the stage
+       wrote its database and the error exit was not reached. The exit is
+       still in the stage.
      - the stage's log
    * - N10
      - minor
@@ -750,12 +781,12 @@ clock-tree stage.
        and after the scan order is taken (K8). The step's own figures (358.8
        to 443.1 ps) therefore come before the sweep, and only the clock
        report shows the tree as kept.
-     - Open. The stage still sweeps the dead cells after the alignment (1,203
-       in the release run's clock-tree stage log), so its own figures come
-       before the sweep. No cost shows in release 1.0's database, where
-       every clock buffer has a load and the port registers lie within 35.3 ps
-       of the mean at SS. The fix changes the clock-tree stage, so it waits for
-       the next release.
+     - Open. The stage still sweeps the dead cells after the alignment (1,164
+       in the rebuild's clock-tree stage log, 1,203 in release 1.0's), so its
+       own figures come before the sweep. No cost shows in the repaired RTL's
+       database, where every clock buffer has a load and the port registers
+       lie within 36.0 ps of the mean at SS. The fix changes the clock-tree
+       stage, so it waits for the next release.
      - clock report
    * - N11
      - minor
@@ -765,11 +796,11 @@ clock-tree stage.
        the clock report all registers. In the trial step 6 aimed at 478.4 ps
        and the report's mean is 476.9 ps, so the 20-ps and 6-ps tests are
        1.5 ps off the bar's reference.
-     - Open. In release 1.0's database the ungated flops' mean lies 2.1 ps
-       before the mean of all registers at SS, so the steps aim 2.1 ps away from
-       the reference of the port-register bar, which has 20.2 ps of margin left
-       at SS. The fix changes the clock-tree stage, so it waits for the next
-       release.
+     - Open. In the repaired RTL's database the ungated flops' mean lies 5.0
+       ps before the mean of all registers at SS, so the steps aim 5.0 ps away
+       from the reference of the port-register bar, which has 19.5 ps of margin
+       left at SS. The fix changes the clock-tree stage, so it waits for the
+       next release.
      - the stage's log
    * - N12
      - minor
@@ -778,10 +809,10 @@ clock-tree stage.
        leaf on the leaf-gate tree and a neighbour on the register tree has no
        common clock path (N1). The trial's shift-only hold buffers fell from
        1,725 to 1,650, so no harm is shown.
-     - Does not arise. Timed in ``func`` mode in release 1.0's database,
+     - Does not arise. Timed in ``func`` mode in the repaired RTL's database,
        the worst path from a square on the leaf-gate tree into the register
-       tree is a scan hop at +14.8 ps at FF, with no CRPR credit, and the worst
-       scan hop of all holds +12.0 ps. Shift alone takes 2,193 hold buffers
+       tree is a scan hop at +14.7 ps at FF, with no CRPR credit, and the worst
+       scan hop of all holds +11.6 ps. Shift alone takes 2,106 hold buffers
        (K4).
      - hold buffer census (shift-only), sign-off slack (hold in shift at
        FF)
@@ -792,9 +823,9 @@ clock-tree stage.
        (N3) loses that much setup on its input path. Before the change 605
        hold buffers sat on input-port paths, and the trial gives neither
        that count nor the worst input-port slack.
-     - Does not arise. In release 1.0's database the worst DMA, stream or
-       doorbell input holds +43.8 ps of setup at SS and +12.7 ps of hold at FF,
-       with 670 hold buffers on input-port paths after routing and the ECO.
-       ``scripts/review_figures.tcl`` reports both slacks and the count on
+     - Does not arise. In the repaired RTL's database the worst DMA, stream
+       or doorbell input holds +52.0 ps of setup at SS and +10.8 ps of hold at
+       FF, with 551 hold buffers on input-port paths after routing and the
+       ECO. ``scripts/review_figures.tcl`` reports both slacks and the count on
        every routed database.
      - hold buffer census, sign-off slack (port paths)
