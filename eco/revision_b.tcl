@@ -342,13 +342,9 @@ write_layout $eco_build revb
 stream_gds $eco_build/6_final.def $eco_build/6_final.gds
 puts "revb: wrote $eco_build/6_final.gds"
 
-# Report timing on the new routes, extracted after the database is written,
-# because extraction drops the router's patches
+# Extract the new routes after the database is written, because extraction
+# drops the router's patches, and report their timing in a session of its
+# own: here the new net's wire load from the swaps would take precedence
+# over its extracted parasitics
 extract_routes $eco_build/6_final.spef
-report_heading $report "revision B, extracted routes"
-report_checks -through $cut_through/Y -path_delay max -corner slow -format end -group_path_count 5 >> $report
-report_checks -through $cut_through/Y -path_delay min -corner fast -format end -group_path_count 5 >> $report
-report_checks -through $cut_through/Y -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $report
-report_checks -through $cut_through/Y -path_delay min -corner fast -fields {slew cap fanout} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -violators >> $report
-puts [exec cat $report]
+exec openroad -exit -no_splash -threads $threads $root/eco/revision_b_report.tcl >@ stdout 2>@ stderr
