@@ -22,20 +22,21 @@ synchronizer. Treat the two clocks as asynchronous groups in the tile's
 constraints. In scan shift both clocks run at 10 ns.
 
 Clock latency from the clock pins, from the clock report with sign-off's
-parasitics on revision A's signed-off database (release run of 925e12f);
-revision B has the same tree and the same figures:
+parasitics on revision A's signed-off database of the repaired RTL (``make
+signoff`` on a clean clone of eaf3419); revision B has the same tree:
 
 ==============================  ==========  ==========  ==========
 mean arrival                    SS          TT          FF
 ==============================  ==========  ==========  ==========
-``core_clk`` registers          474.1 ps    347.0 ps    276.0 ps
-``core_clk`` port registers     474.6 ps    347.1 ps    275.8 ps
-``core_clk`` SRAM macros        424.2 ps    309.6 ps    245.5 ps
-``ring_clk`` registers          224.8 ps    170.3 ps    140.5 ps
+``core_clk`` registers          436.8 ps    318.7 ps    252.8 ps
+``core_clk`` port registers     435.0 ps    317.9 ps    252.5 ps
+``core_clk`` SRAM macros        389.0 ps    283.3 ps    224.4 ps
+``ring_clk`` registers          205.1 ps    155.0 ps    127.2 ps
 ==============================  ==========  ==========  ==========
 
-The ``core_clk`` registers spread over 67.4 ps at SS (47.6 at TT, 38.2 at
-FF), and the port registers lie within 35.3 ps of the mean at SS. The
+The ``core_clk`` registers spread over 120.1 ps at SS (83.0 at TT, 61.8 at
+FF), most of it in gated leaves that come late, and the port registers lie
+within 36.0 ps of the mean at SS. The
 tile's timing must carry this latency into the port budgets below: the SDC
 that ``make views`` writes names a register near the mean as the reference
 of each port delay.
@@ -141,12 +142,11 @@ Power
 
 The block's supply pins are its M7 straps. Static IR drop inside the block is
 held to 3% a rail, and the tile's grid adds its own drop on top, so the tile
-must plan its share of the total with that in mind. In the release 1.0 run
-(``make signoff`` on a clean clone of bb958d2) the block draws 122.8 mW on
-the sustained workload at TT (revision B 122.8 mW), and its static drop is
-1.13% on VDD and 1.07% on VSS (7.9 and 7.5 mV, worst at META0), which leaves
-the tile 1.87% and 1.93% of the 3% budget. Sign-off splits the power as
-follows:
+must plan its share of the total with that in mind. In the sign-off of the
+repaired RTL (``make signoff`` on a clean clone of eaf3419) revision A draws
+121.7 mW on the sustained workload at TT, and its static drop is 1.12% on
+VDD and 1.07% on VSS (7.9 and 7.5 mV, worst at META0), which leaves the tile
+1.88% and 1.93% of the 3% budget. Sign-off splits the power as follows:
 
 =====================  =======  =============================================
 part                   mW       made of
@@ -159,10 +159,10 @@ macros                 75.0     35.5 from the fakeram Liberty views on the
                                 for fakeram_256x64, 1.5 for each
                                 fakeregfile_64x64 and 6.0 for each
                                 fakeram7_256x256)
-clock network          18.1     clock buffers, clock gates and clock wires
-sequential             16.7     flops and latches
-combinational          13.0     the rest of the standard cells
-total                  122.8    63.7 internal, 18.0 switching and 1.6
+clock network          17.5     clock buffers, clock gates and clock wires
+sequential             16.6     flops and latches
+combinational          12.6     the rest of the standard cells
+total                  121.7    63.1 internal, 17.5 switching and 1.6
                                 leakage from the Liberty views, and the 39.5
                                 of static macro power
 =====================  =======  =============================================
@@ -172,10 +172,10 @@ macros draw, and therefore the total and the IR drop, rests on the
 typical-only fakeram views and the specification's static figures, so these
 figures are estimates.
 
-Of the logic cells, 7.2% are SLVT on the placed database (8,012 of 111,378)
-and on the routed one (8,826 of 122,573), against the tile's leakage budget of 28%
-(``scripts/check_vt_share.py``, which leaves out the 7,883 well taps and the
-895,920 fillers of the routed block, on release 1.0's databases).
+Of the logic cells, 7.1% are SLVT on the placed database (of 111,725) and
+7.5% on the routed one (9,126 of 121,969), against the tile's leakage budget
+of 28% (``scripts/check_vt_share.py``, which leaves out the well taps and
+the fillers, on the repaired RTL's databases of revision A).
 
 Scan
 ----
@@ -210,12 +210,13 @@ hides hold misses at the tile. The models are written from the ``func``
 constraints without their ``set_driving_cell`` lines, so that no arc carries
 the block's assumed port driver, and the tile's own drivers add their delay
 in the tile's timing. Read so, the model sessions' worst hold slack is an input's:
-``dma_rd_cpl_data[16]`` into ``u_completion.port_data[16]``, -14.6 ps at SS
-for revision A (-16.8 ps for revision B), where revision A's same path with
-the SDC's drivers reads +46.7 ps (run record "Hand-off views of both
-signed-off databases"). The models' hold arcs on the completion data are thus
-a requirement on the tile's drivers and wires into those ports, which the
-drivers that the constraints assume meet on revision A with 46.7 ps to spare. Each session's worst
+``dma_rd_cpl_data[148]`` into ``u_completion.port_data[148]``, -7.3 ps at SS
+for revision A (-7.6 ps for revision B), where the constraints session,
+which keeps the SDC's drivers, reads the block's worst hold at +12.9 ps
+(run record "Sign-off of the repaired RTL", section "Hand-off views"). The
+models' hold arcs on the completion data are thus a requirement on the
+tile's drivers and wires into those ports, which the drivers that the
+constraints assume meet. Each session's worst
 paths are in ``lonavala_vtx.CORNER.MODE.KIND.timing.rpt`` beside the views.
 The platform has one extraction rule set, and sign-off
 reads it at every corner, so the three SPEF files are one extraction. The
@@ -224,54 +225,52 @@ reference pin of each port delay, so the tile's timing counts the budgets
 from the tree that this layout built.
 
 Every clocked input of the models has a hold arc against its clock pin, and
-every input bus has a bit with a positive figure, so the tile's driver must
-hold the data that long after the clock edge reaches ``core_clk`` (or
-``ring_clk`` for the ring). The arcs are the block's timing with ideal port
+where the figure is positive the tile's driver must hold the data that long
+after the clock edge reaches ``core_clk`` (or ``ring_clk`` for the ring).
+Only ``ring_in_valid`` in the SS model has a negative figure. The arcs are the block's timing with ideal port
 drivers and without the OCV derates and the clock uncertainty of the
 constraints, which the model writer leaves out. The flat figures below are
 the same paths timed on the routed block with the derates and the
 uncertainty, still without drivers, and they are the requirement that the
-tile must meet. They exceed the arcs by up to 38.7 ps at SS and 25.9 ps at
-FF, of which 8 ps is the hold uncertainty. The -14.6 ps above is the flat
-figure of ``dma_rd_cpl_data[16]`` (414.2 ps at SS) read against the
-constraints' minimum input delay of 0 ps after a register 399.6 ps down the
-clock tree. The resets carry no hold arc, because the constraints drop their
+tile must meet. They exceed the arcs by up to 37.4 ps at SS and 26.0 ps at
+FF, of which 8 ps is the hold uncertainty. The resets carry no hold arc, because the constraints drop their
 removal checks, and ``scan_en`` and ``scan_mode`` carry none, because they
 are held low in ``func``.
 
 Input hold requirements in ps, at the worst bit of each bus and the worse
-data edge, from release 1.0's databases (the views of each revision written by make views on a clean clone of d504575, and
-``scripts/compare_models.tcl`` on the same routed databases without the
-drivers). Revision B's figures are revision A's to 0.1 ps, except
-``dma_wr_ready`` in the SS model (271.6 ps):
+data edge, from the repaired RTL's signed-off databases (the views of each
+revision written by ``scripts/write_views.sh`` as ``make views`` runs it,
+from a clean clone of a5ae274, and ``scripts/compare_models.tcl`` on the
+same routed databases without the drivers). Revision B's figures are revision
+A's or up to 0.4 ps above them:
 
 ======================  ====  ========  =======  ========  =======
 input                   bits  SS model  SS flat  FF model  FF flat
 ======================  ====  ========  =======  ========  =======
-``dma_rd_cpl_valid``    1     294.0     329.8    200.9     225.3
-``dma_rd_cpl_tag``      6     301.2     336.3    204.0     227.9
-``dma_rd_cpl_last``     1     317.8     351.7    207.6     230.9
-``dma_rd_cpl_data``     256   382.0     414.2    226.3     249.1
-``dma_rd_req_ready``    1     292.8     328.6    196.3     220.6
-``dma_wr_ready``        1     271.7     309.6    170.5     196.4
-``tx_tready``           1     301.6     339.4    188.8     214.3
-``doorbell_valid``      1     264.6     303.3    190.6     216.5
-``doorbell_queue``      8     306.3     342.4    207.3     232.3
-``doorbell_avail_idx``  16    312.9     349.2    211.1     236.0
-``ring_in_valid``       1     12.4      38.1     35.8      54.9
-``ring_in_data``        8     75.6      98.2     65.1      82.8
-``scan_in``             16    313.6     351.0    207.0     232.3
+``dma_rd_cpl_valid``    1     289.7     320.1    184.3     205.8
+``dma_rd_cpl_tag``      6     284.4     315.1    188.1     209.5
+``dma_rd_cpl_last``     1     270.8     302.1    181.4     203.2
+``dma_rd_cpl_data``     256   339.7     369.0    203.3     225.5
+``dma_rd_req_ready``    1     282.8     314.1    185.1     207.1
+``dma_wr_ready``        1     317.2     349.6    188.3     211.4
+``tx_tready``           1     213.1     250.5    160.2     186.2
+``doorbell_valid``      1     261.3     294.9    181.2     204.3
+``doorbell_queue``      8     257.6     292.6    185.2     209.1
+``doorbell_avail_idx``  16    270.6     304.8    191.6     215.1
+``ring_in_valid``       1     -20.8     4.5      10.9      29.8
+``ring_in_data``        8     1.6       25.6     11.1      30.1
+``scan_in``             16    316.9     348.5    191.4     213.9
 ======================  ====  ========  =======  ========  =======
 
 The models carry one clock-to-output arc for each output edge, taken from
 the latest path, so they give no earliest change of an output. Take the hold
 at the receivers of the block's outputs from the port budgets or the flat
 timing, not from the models. On ``dma_rd_cpl_ready``, whose latest path
-starts at the core reset synchronizer, the SS model gives 893.5 ps where the
-block can change the output 596.2 ps after the clock edge at its pin (511.5
-and 347.2 ps at FF). The comparison of the models with the flat timing, port
-by port, is in the run record "Hand-off views of both signed-off databases",
-section "Models against flat timing".
+starts at the core reset synchronizer, the SS model gives 918.6 ps where the
+block can change the output 582.7 ps after the clock edge at its pin (536.9
+and 341.8 ps at FF). The comparison of the models with the flat timing, port
+by port, is in the run record "Sign-off of the repaired RTL", section
+"Hand-off views".
 
 The block is also handed over with the pin-order file
 (``flow/pin_order.txt``, written by ``scripts/flow_pin_order.py``) and, for

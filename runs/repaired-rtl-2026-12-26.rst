@@ -5,8 +5,8 @@ Simulation of both revisions against the interface description and the
 specification found nine faults in the RTL of 5f23c93. Each is mended at
 its cause, and each has a case in the top-level bench that fails on the
 RTL before the mend. Revision A was then built again from an empty build
-folder, revision B's ECO was applied to the new database, and both were
-signed off with the same limits. No ECO of the fixes was made on the old
+folder. The sign-off runs on that build, and revision B's ECO on the new
+database, are in the run record "Sign-off of the repaired RTL". No ECO of the fixes was made on the old
 database, since the fixes touch six units and a rebuild is simpler to
 repeat.
 

@@ -81,6 +81,11 @@ repaired RTL    4894af5      groute     -            0.00      0         -18.99 
 repaired RTL    4894af5      route      -            +41.23    0         -18.49     0         0         -
 repaired RTL    4894af5      eco 1      -            -5.66     -         +6.48      0         0         -
 repaired RTL    4894af5      eco 2      -            +43.28    0         +9.96      0         0         -
+repaired RTL    eaf3419      signoff    -            +37.83    0         +9.96      -         0         17,938
+repaired RTL B  eaf3419      signoff B  +1 -0        -3.83     -6.64     +10.07     -         0         -
+repaired RTL B  a5ae274      revb       +1 -1        +30.85    0         +10.07     -         0         -
+repaired RTL    a5ae274      signoff    -            +37.83    0         +9.96      -         0         17,938
+repaired RTL B  a5ae274      signoff B  +1 -1        +30.85    0         +10.07     -         0         17,938
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -162,7 +167,9 @@ pass, with the macros ahead of their registers", "Sixth full pass, with
 the wide adders as prefix adders", "Seventh full pass, with branches for
 the late leaves", "Revision B ECO on the seventh pass's database",
 "Release run of the seventh pass", "Hand-off views of both signed-off
-databases", "Release 1.0 run" and "Release 1.0.1 run". The rows
+databases", "Release 1.0 run", "Release 1.0.1 run", "Hand-off views of
+the release 1.0.1 run", "Rebuild with the repaired RTL" and "Sign-off of the
+repaired RTL". The rows
 "1.0.1 trial" come from ``make signoff`` from an empty build on a clean
 clone of 4e302f1, which failed sign-off's port bar (``clocks``) in both
 revisions. The rows "1.0.1 run" come from ``make signoff`` from an empty
@@ -175,4 +182,8 @@ both revisions passed sign-off. The rows "repaired RTL" come from ``make
 final revb-eco`` from an empty build on a clean clone of 4894af5, whose
 revision B stage failed for memory beside revision A's sign-off (run record "Rebuild with the
 repaired RTL"); its placed area is the placer's figure after timing-driven
-placement.
+placement. The later rows "repaired RTL" come from the two ``make signoff`` runs on
+that build, on clean clones of eaf3419 and a5ae274 (run record "Sign-off of
+the repaired RTL"); the row "revb" of a5ae274 is that stage's database read
+by the closing report of b258c30 on its own extraction, and the first run's
+revision B failed sign-off's setup.

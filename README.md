@@ -9,21 +9,24 @@ each frame on a 256-bit AXI4-Stream port. For live migration a freeze drains
 the engine and writes its queue contexts and inflight chains to host memory,
 and a restore reads them back. The block is `lonavala_vtx`, built flat in ASAP7
 at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
-checksum offload cut through the reorder buffer, is one AND2 gate added to
-revision A's routed database by `eco/revision_b.tcl`. The RTL of 4894af5
-mends nine faults that simulation against the interface description found
-in release 1.0's RTL (see Repaired RTL). Release 1.0's databases, built from the RTL before those mends, are signed off in both revisions. On the repaired RTL, revision A was built again from an empty build folder and its sign-off passed every check that ran but did not reach its verdict; revision B's ECO stage on it failed for memory in that run, so revision B is not signed off on the repaired RTL. Release 1.0 (tag
-`v1.0`) marks the RTL before those mends.
+checksum offload cut through the reorder buffer, is one gate on revision A's
+routed database, made by `eco/revision_b.tcl` (a NAND2 in place of an
+inverter on the repaired RTL's netlist).
+
+The RTL of 4894af5 mends nine faults that simulation against the interface
+description found in release 1.0's RTL (see Repaired RTL). Both revisions of
+the repaired RTL are signed off: `make signoff` on a clean clone of a5ae274
+printed `SIGNOFF PASS lonavala_vtx` and `SIGNOFF PASS lonavala_vtx_revb`,
+with revision A's layout built from an empty build folder (run record
+"Sign-off of the repaired RTL" in `runs/`).
 
 ![Revision A placed (third pass): the four ROBs flush south with channel A, the centre gap with META0 and META1, and channel B between them, TAGRF to their east, CTX0 and CTX1 in the north-west and DCACHE and INFL in the north-east; pins on the south, west and north edges](runs/place-third-2026-12-23.png)
 
 The picture is the placed design of the third full pass (clean clone of
 e45c88d), drawn by the flow's report stage without the supply straps; the
 macros, channels and pin edges have not moved since. The signed-off layout
-of the seventh pass is in the run record "Seventh full pass, with branches
-for the late leaves" (`runs/final-seventh-2026-12-24.png`), and that of the
-release 1.0.1 run, which is not signed off, in the run record "Release 1.0.1
-run" (`runs/final-release-1.0.1-5999102.png`).
+of the repaired RTL's revision A is in the run record "Rebuild with the
+repaired RTL" (`runs/final-repaired-4894af5.png`).
 
 ## Repaired RTL
 
@@ -53,25 +56,30 @@ rate of one packet in 4 cycles holds for descriptor blocks on 32-byte
 boundaries (3.81 cycles); with every block at 16 mod 32 a packet takes 4.2
 cycles (Throughput).
 
-The rebuild (`JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make final revb-eco` on
-a clean clone of 4894af5 with an empty build folder) reached revision A's
-GDS in 4 h 10 min with 0 routing violations. The timing ECO met its 10-ps
-target in its second round (+43.28 ps setup, +9.96 ps hold, 0 pins over the
-slew limit, on its own extraction), after a first round that 3,230 hold
-buffers left at -5.66 ps. `signoff run signoff/lonavala_vtx.toml --record
--j 8` on the same build, in a clean clone of 7f84b03 (later commits change
-only the bench, documents and `signoff/pending`), then printed:
+No ECO of the mends was made on release 1.0's database: revision A was
+built again from an empty build folder (`JOBS=8 FLOW_THREADS=12
+ECO_ROUNDS=3 make final revb-eco` on a clean clone of 4894af5), which
+reached GDS in 4 h 10 min with 0 routing violations. The timing ECO met its
+10-ps target in its second round (+43.28 ps setup, +9.96 ps hold, 0 pins
+over the slew limit, on its own extraction). The first `make signoff` on
+that build (clean clone of eaf3419) passed revision A and failed revision B
+by 3.83 ps of setup on the path through the new gate. Commit a5ae274 folds
+the release's inverter into the new gate and lets the stage's threshold
+swaps see the new net's wire, and the second `make signoff` (clean clone of
+a5ae274, same build) printed:
 
-    (no verdict: revision A's sign-off had passed 20 checks and failed none when the run was stopped at 19:30, with ir, routing and 12 more checks still to run)
+    SIGNOFF PASS lonavala_vtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lonavala_vtx_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    make signoff: every step passed
 
-The checks passed were lock, size, design, structure, equiv, placement, crossings, bench, coverage, gatesim, mutants, lvs, grid, drc, rtl, power, electrical, parasitics, slack and corners, and the project's checks (floorplan, SLVT 7.5% of 121,969 logic cells, scan shift, four-state reset) passed on the routed database. Without the verdict line revision A is not signed off on the repaired RTL.
-
-The revision B stage ran beside that sign-off, and its detailed route was
-stopped by the kernel's out-of-memory killer, so revision B has no database
-on the repaired RTL yet. The run record "Rebuild with the repaired RTL"
-gives each stage's figures and the layout picture
-(`runs/final-repaired-4894af5.png`). The targets table below keeps release
-1.0's layout figures for both revisions.
+Revision A's stages were up to date by their content digests in both runs,
+with the rebuild's MD5 sums, and only revision B's stage ran. Commit b258c30
+moves the stage's closing timing report into a session of its own, since
+the new net's wire load read 0.6 fF there instead of its extracted 13.7 fF;
+the commands that write revision B's database are unchanged, and b258c30
+was not run through the stage. The run records "Rebuild with the repaired
+RTL" and "Sign-off of the repaired RTL" give each stage's figures and the
+layout picture.
 
 ## Release 1.0.1 run (not marked)
 
@@ -87,7 +95,9 @@ all three changes.
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`. Its figures come from one
+Release 1.0 is commit b1cd9c3, the RTL before the mends. The repository
+carries no tag for it, although earlier text named a tag `v1.0`. Its figures
+come from one
 `JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=2 make signoff` on a clean clone of
 commit bb958d2, with the build folder of the seventh pass (run record
 "Release 1.0 run" in `runs/`):
@@ -103,7 +113,7 @@ them were up to date by their content digests. The project's checks and
 clock report passed on both databases, and `runs/signoff.csv` was written
 by `--record` with the same content as committed. `make views` then wrote
 both revisions' hand-off views on a clean clone of e784e31 (run record
-"Hand-off views of both signed-off databases"). The tagged commit differs
+"Hand-off views of both signed-off databases"). Commit b1cd9c3 differs
 from bb958d2 only in `flow/views.tcl`, `scripts/write_views.sh`, the
 documents and the run records; no flow stage or sign-off input differs.
 
@@ -121,48 +131,49 @@ change needs a reason from a report, a review or a failing test. The RTL of
 
 ## Targets and results
 
-The layout columns are release 1.0's: `JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=2
-make signoff` on a clean clone of commit bb958d2 (run record "Release 1.0
-run" in `runs/`) printed `SIGNOFF PASS lonavala_vtx: 28 passed` and
-`SIGNOFF PASS lonavala_vtx_revb: 29 passed` for the RTL before the mends
-above, and the project's floorplan, SLVT, scan-shift, four-state reset and
-clock-report checks passed on both databases. The repaired RTL has no
-signed-off layout yet. The bench rows come from `signoff run --only
-lock,design,bench,mutants,coverage` on a clean clone of 40de344 (revision
-B: `make revb-function` on c60567e), which passed every check in both
-revisions. `signoff/pending` holds only the project's own row for the
-release latency miss, which leaves sign-off's verdict as it is. SRAM
-timing and power rest on the kit's typical-only fakeram views, so those
-figures are estimates.
+The layout columns come from the second `JOBS=8 FLOW_THREADS=12
+ECO_ROUNDS=3 make signoff` on the repaired RTL (clean clone of a5ae274,
+run record "Sign-off of the repaired RTL" in `runs/`), which printed
+`SIGNOFF PASS` for both revisions; the project's floorplan, SLVT,
+scan-shift, four-state reset and clock-report checks passed on both
+databases. The bench rows come from the same run and equal those of
+`signoff run --only lock,design,bench,mutants,coverage` on a clean clone of
+40de344 (revision B: `make revb-function` on c60567e). `signoff/pending`
+holds only the project's own row for the release latency miss, which leaves
+sign-off's verdict as it is. SRAM timing and power rest on the kit's
+typical-only fakeram views, so those figures are estimates.
 
 | target | specification | revision A | revision B | state |
 |---|---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup +14.2 ps at SS (+177.8 TT, +247.0 FF) | +14.2 ps at SS (+177.9 TT, +245.9 FF) | met |
-| hold | 8 ps at SS and FF | +14.5 ps at SS, +16.0 at TT, +10.0 at FF | +14.1, +16.2, +10.0 ps | met |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup +37.8 ps at SS (+168.0 TT, +227.7 FF) | +30.9 ps at SS (+168.0 TT, +227.6 FF), into ROB0's address through the new gate (estimate) | met |
+| hold | 8 ps at SS and FF | +12.9 ps at SS, +14.2 at TT, +10.0 at FF | +12.9, +14.1, +10.1 ps | met |
 | ring clock | 10 ns, asynchronous | setup and hold met; crossings pass 6 of 6 | the same | met |
-| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns; port registers within 55.55 ps of the mean | met in `func`; port registers within 35.3, 26.0 and 20.8 ps at SS, TT and FF (0 of 1,021 over) | the same | met |
-| clock slew | 60 ps at TT on register clock pins | 29.1 ps, 0 of 22,186 pins over | the same | met |
-| signal slew | Liberty's 320 ps | 289.1 ps at SS, 0 pins over at any corner | the same | met |
-| SLVT share | at most 28% of cells | 7.2% of 122,573 logic cells routed, 7.2% of 111,378 placed (fillers, decaps and taps left out; `scripts/check_vt_share.py` of 8790c98 on the same databases) | 7.2% of 122,574 routed | met |
-| utilization | 52% in a 2:1 rectangle, on the placed design | 52.5% placed, 55.1% routed (not judged); die 362.88 x 181.44 um | the same | met |
+| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns; port registers within 55.55 ps of the mean | met in `func`; port registers within 36.0, 31.2 and 27.8 ps at SS, TT and FF (0 of 1,021 over) | the same (36.0, 31.2 and 27.7 ps) | met |
+| clock slew | 60 ps at TT on register clock pins | 28.9 ps, 0 of 22,149 pins over | the same | met |
+| signal slew | Liberty's 320 ps | 312.7 ps at SS, 0 pins over at any corner | the same | met |
+| SLVT share | at most 28% of cells | 7.5% of 121,969 logic cells routed, 7.1% of 111,725 placed (fillers, decaps and taps left out, `scripts/check_vt_share.py`) | 7.5% of 121,969 routed | met |
+| utilization | 52% in a 2:1 rectangle, on the placed design | 52.5% placed, 55.0% routed (not judged); die 362.88 x 181.44 um | the same | met |
 | signal layers | M1 to M7 | M2 to M7; routing check 0 violations, 0 shorts, 0 opens | the same | met |
 | DRC, LVS | no class of error beyond a stock block's | drc (258 rules) and lvs pass | the same | met |
-| cells | about 50,000 (planned size corrected to 100,000 in the limits) | 107,979 synthesized (108,972 for the repaired RTL, not signed off) | 1 cell added, 0 moved (at most 150 and 300) | size check passes; over the estimate, see below |
+| cells | about 50,000 (planned size corrected to 100,000 in the limits) | 108,961 synthesized | 1 cell added, 1 removed, 0 moved (at most 150 added and 300 moved) | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | 1000 | met |
 | cycles a 64-byte packet | at most 4.0 | 3.81 with descriptor blocks on 32-byte boundaries; 4.2 with every block at 16 mod 32 (`cycles_per_table16_packet`) | the same | met on 32-byte boundaries, missed at 16 mod 32 |
 | first stream beat after the last completion beat, at most three completion beats in it | at most 10 cycles | 10 | 10 | met |
 | first stream beat of k completion beats, k above 3 | at most 10 cycles with none ahead | 7 + k cycles: 16 and 17 for a header alone, eight 4-byte buffers and an 8-byte buffer, 20 for twelve 1-byte buffers, 39 at 16 descriptors (`+test=latency`) | the same with checksum; a cut-through packet 7 + m after its reference beat, m of the k beats still to be read (20 for twelve 1-byte buffers whose header read lands last) | missed for such chains |
 | cut-through first beat | revision B: at most 10 cycles after the first read's last beat | - | 10 | met |
 | DMA round trip at full rate | 569 ns at 64 tags | 509 cycles, about 565 ns, for 256-byte reads at 64 tags (317 cycles, about 352 ns, at 40 tags), from the specification's formula | the same | missed by 3 cycles |
-| static IR drop | 3% a rail | 1.13% VDD, 1.07% VSS at 122.8 mW on the workload | the same | met (estimate) |
-| netlist against its reference | equal | equiv proves every output, register and macro input equal to the synthesized netlist; the rtl check passes with 1,265 of 69,573 compare points on random cycles | equiv against the synthesis of the patched RTL passes | met (rtl not a full proof) |
+| static IR drop | 3% a rail | 1.12% VDD, 1.07% VSS at 121.7 mW on the workload | the same, at 121.7 mW | met (estimate) |
+| netlist against its reference | equal | equiv proves every output, register and macro input equal to the synthesized netlist; the rtl check passes with 1,265 of 69,462 compare points on random cycles | equiv against the synthesis of the patched RTL passes | met (rtl not a full proof) |
 
 The flow's own figures before sign-off, and how they came about pass by
 pass (the clock trees with the macros ahead and the branches for the
 pocket and the late leaves, the prefix adders, the ECO's rounds), are in
-the runs table `runs/runs.rst` and its records. On the seventh pass the
-flow's extraction after the ECO's second round read +14.22 ps of setup,
-the figure that sign-off gave.
+the runs table `runs/runs.rst` and its records. On the repaired RTL the
+ECO's own extraction after its second round read +43.28 ps of setup, where
+sign-off reads +37.8 ps on the output path from the core reset synchronizer
+to `tx_tvalid`. The views' constraints session reads +37.8 ps on the ECO's
+extraction too, so the difference lies in how the ECO's session reads the
+constraints.
 
 The cell count is about twice the estimate. `TAGS` moves it by 466 cells
 (78,343 generic Yosys cells at 64 tags against 77,877 at 40), so it stays at
@@ -197,43 +208,49 @@ Closed, as of the commit that carries this README:
   resistance-aware global routing, detailed routing, a timing ECO in
   rounds on its own extraction, with a step for nets that its slew repair
   leaves (333f5f3), fill and stream-out;
-- release 1.0 (tag `v1.0`), on the RTL before the mends: both sign-offs,
-  `SIGNOFF PASS lonavala_vtx` and `SIGNOFF PASS lonavala_vtx_revb` (1 cell
-  added, 0 moved, cut-through 10 cycles), in one `make signoff` on a clean
-  clone of bb958d2, the project's checks and clock report passing on both
-  databases, and `make views` for both revisions on a clean clone of
-  e784e31;
-- the design review's findings, the integration notes' power split, SLVT
-  share, clock latency and input hold table, and the hand-off views give
-  release 1.0's databases, as each says.
+- sign-off of the repaired RTL: `SIGNOFF PASS lonavala_vtx` and `SIGNOFF
+  PASS lonavala_vtx_revb` in one `make signoff` on a clean clone of
+  a5ae274, revision A's layout built from an empty build folder at 4894af5
+  (same flow inputs), revision B 1 cell added, 1 removed, 0 moved, the
+  project's checks and clock report passing on both databases, and
+  `runs/signoff.csv` written by that run's `--record`;
+- release 1.0 (commit b1cd9c3), on the RTL before the mends: both
+  sign-offs in one `make signoff` on a clean clone of bb958d2, and `make
+  views` for both revisions on a clean clone of e784e31;
+- the design review's states, and the integration notes' power split, SLVT
+  share and clock latency, read on the repaired RTL's signed-off revision
+  A, and the hand-off views of both signed-off databases with the
+  integration notes' input hold table (`scripts/write_views.sh` as `make
+  views` runs it, on a clean clone of a5ae274; `make views` itself was not
+  run).
 
 Open:
 
-- sign-off of the repaired RTL: revision A's sign-off passed 20 checks
-  and failed none before the run was stopped, without a verdict,
-  and revision B's ECO stage failed for memory beside it, so neither
-  revision is signed off on the repaired RTL. Then one `make signoff` from an empty build
-  of this commit is to give both verdicts in one run; the design review's
-  states, the integration notes' figures and the views are then to be read
-  again on its databases, and `runs/signoff.csv` renewed;
+- revision B's stage of b258c30, whose closing report runs in a session
+  of its own, was not run through; the commands that write its database are
+  those of a5ae274;
 - misses of the architecture, stated in the specification and the targets
   table: a first stream beat of k completion beats leaves 7 + k cycles
   after the last one (10 only for k up to 3; `release_latency` in
   `signoff/pending`), full rate holds to a round trip of 509 cycles at 64
   tags against the requirements' 512, and 64-byte packets take 4.2 cycles
   with every descriptor block at 16 mod 32;
-- release 1.0.1 is not marked (see Release 1.0.1 run);
+- release 1.0.1 is not marked (see Release 1.0.1 run), and the signed-off
+  repaired RTL carries no release number or tag;
 - `optimize_mirroring` in the placement stage gave another result once in
   seven builds (two cells' orientation in the release 1.0.1 run), which the
   clock-tree stage undid; the cause was not found;
 - the timing models carry no OCV derate and no clock uncertainty, so the
-  flat hold requirement on the inputs is up to 38.7 ps above the models' at
-  SS on release 1.0's views, and they give no earliest clock-to-output
-  (integration notes, Hand-off);
-- review findings open in the design review, with their cost on release
-  1.0's database: K1 and N1 (no common clock path between the gated and
-  ungated trees), K4, K5, K7, L1 and N7 (macros outside their window), L7,
-  L9, N2, N5, N8, N10 and N11; each fix changes the clock-tree stage;
+  flat hold requirement on the inputs lies above the models' arcs (up to
+  37.4 ps at SS), and they give no earliest
+  clock-to-output (integration notes, Hand-off);
+- review findings open in the design review, with their cost on the
+  repaired RTL's database: K1 and N1 (no common clock path between the gated
+  and ungated trees), K4, K5, K7, L1 and N7 (macros 39.2 to 62.6 ps ahead at
+  SS, 6 of 14 pins outside their window), L6 (one macro tap net at 60.8 ps
+  of slew at TT), L7, L9, N2, N5, N6, N8 (55 gated leaves more than 20 ps
+  late, the latest +83.2 ps), N10 and N11; each fix changes the clock-tree
+  stage;
 - the route stage's reading of its database (`flow/route.tcl`) repeats
   `read_routed` in `flow/routed.tcl`, and the late-leaf step of
   `flow/cts.tcl` repeats the pocket step's code;
@@ -242,12 +259,18 @@ Open:
   and `scripts/flow.py` starts the round again with that cell's nets open,
   at the cost of an attempt (10 to 15 minutes), and at most three attempts
   a round;
-- the `rtl` check rests 1,265 of its 69,573 compare points on random cycles
-  instead of a proof on release 1.0's netlist;
+- the `rtl` check rests 1,265 of its 69,462 compare points on random cycles
+  instead of a proof;
+- sign-off reads revision A's worst setup 5.5 ps below the ECO's own
+  report on the same extraction, because the ECO's session sets up the
+  constraints in its own way; which part of that causes it was not looked
+  into;
 - the doorbell merge buffer replaces a waiting index with any index 1 to
   2^15 ahead, so a newer doorbell more than a queue size past next-avail (a
   guest error) replaces it, the context then drops it, and the waiting
-  chains wait for the next doorbell.
+  chains wait for the next doorbell;
+- the scheduler's wait bound is measured in its unit bench (206 grants),
+  not proved.
 
 ## Using the repository
 
@@ -256,8 +279,8 @@ Open:
 | `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (16.4 minutes for `.ci/run` with its defaults, `JOBS=8` and 8 flow threads, on a clean clone of 137e43d with an empty build and an empty environment, beside a flow run; every check printed PASS) |
 | `make flow` | synthesis, floorplan and placement into `build/flow/` (`python3 scripts/flow.py STAGE` runs one stage) |
 | `make report` | placed timing, congestion and the layout picture |
-| `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (about 3.2 hours on 12 threads in the sixth and seventh passes, with two ECO rounds; up to 29 GB in detailed routing) |
-| `make signoff` | `make final` and `make revb-eco`, then the whole `signoff run` of both revisions side by side (with `--record`), the project's checks and the clock report on both routed databases; it fails if any step fails. `ECO_ROUNDS` bounds the timing ECO's rounds (default 3). From an empty build on 12 flow threads its flow took 2 h 37 min (clean clone of 5999102, up to 28.7 GB in detailed routing) and its sign-off step 1 h 11 min (clean clone of 01b312c, 22.2 GB); the run of 4e302f1 took 5 h 6 min in all |
+| `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (4 h 10 min on 12 threads for the repaired RTL from an empty build, with two ECO rounds; up to 29 GB in detailed routing) |
+| `make signoff` | `make final` and `make revb-eco`, then the whole `signoff run` of both revisions side by side (with `--record`), the project's checks and the clock report on both routed databases; it fails if any step fails. `ECO_ROUNDS` bounds the timing ECO's rounds (default 3). On the repaired RTL, with revision A's stages up to date, it took 2 h 15 min on 12 flow threads (clean clone of eaf3419): revision B's stage 29 minutes and the two sign-offs side by side 1 h 39 min; from an empty build add revision A's flow, 4 h 10 min (clean clone of 4894af5). Its largest process was revision B's detailed route, 28.6 GB, so run no other large job beside it |
 | `make views` | the hand-off views of both revisions from their routed databases into `build/views/` (GDS, LEF abstract, netlist, Liberty models at SS, TT and FF a corner a session, SPEF, the SDC of each mode, and each session's timing report); nothing it writes is committed (4.5 minutes with the flow cached, on a clean clone of e784e31) |
 | `make revb-rtl`, `make revb-function` | revision B's RTL and bench, patched into `build/revb/`, and its function sign-off |
 | `make revb-eco`, `make signoff-revb` | revision B's synthesis and ECO stage on `build/flow`'s routed database, and its whole `signoff run` alone |
@@ -283,4 +306,4 @@ Yosys with `read_slang`, Verilator and Python 3. Only `SIGNOFF PASS` from
 | `doc/` | specification, interface, microarchitecture, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | unit benches, and test inputs in `tests/cases/` |
-| `eco/` | revision B's RTL and bench patches, its ECO stage and the generator of its file list |
+| `eco/` | revision B's RTL and bench patches, its ECO stage and its timing report, and the generator of its file list |
