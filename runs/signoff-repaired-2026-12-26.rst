@@ -40,14 +40,13 @@ long wire (13.0 fF) into the inverter. Before routing the stage read +58.1
 ps through the new gate, because the new net had no parasitics then, and
 routing took 62 ps of that:
 
-==================================  ============  =========  =========
-cell on the worst path at SS        drives        slew (ps)  delay (ps)
-==================================  ============  =========  =========
-``_179326_`` AOI22x1 (SLVT)         11.0 fF       134.1      54.3
-``u_reorder.cut_through_release``   13.6 fF       81.9       55.9
-AND2x2
-``_125297_`` INVx1                  0.8 fF        27.1       37.9
-==================================  ============  =========  =========
+==========================================  ============  =========  =========
+cell on the worst path at SS                drives        slew (ps)  delay (ps)
+==========================================  ============  =========  =========
+``_179326_``, AOI22x1 (SLVT)                11.0 fF       134.1      54.3
+``u_reorder.cut_through_release``, AND2x2   13.6 fF       81.9       55.9
+``_125297_``, INVx1                         0.8 fF        27.1       37.9
+==========================================  ============  =========  =========
 
 The change
 ----------
@@ -78,8 +77,8 @@ Second run
 a5ae274 with the same build folder started at 22:22. Revision A's stages
 were up to date, and the revision B stage ran alone in 30.1 minutes before
 the two sign-offs. The views and model comparisons below ran beside the
-sign-offs, and the run took 2 h 40 min, its largest process 28.6 GiB
-(revision B's detailed route). It printed::
+sign-offs, and the run took 2 h 40 min, its largest process 28.6 GiB. It
+printed::
 
   SIGNOFF PASS lonavala_vtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS lonavala_vtx_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -112,7 +111,8 @@ cells                       108,961 synthesized           1 added, 1 removed, 0 
    :alt: Revision A of the repaired RTL after the final stage
 
 The picture is revision A's ``6_final.png`` from the rebuild, whose database
-both runs signed off; revision B differs from it by one gate.
+both runs signed off; revision B differs from it by the ECO's gate and 20
+threshold swaps.
 
 Notes
 -----
