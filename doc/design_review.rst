@@ -1,9 +1,8 @@
 Lonavala-VTX design review
 ==========================
 
-The plan was read against the requirements by reviewers who had no part in
-it, who worked concrete cases through it and reported the faults they could
-show (R1 to R16). A second reading of the revised plan found six more (C1 to
+The plan was read against the requirements, with concrete cases worked
+through it, and each fault that a case could show is listed (R1 to R16). A second reading of the revised plan found six more (C1 to
 C6). Writing the specification, its Murphi models and its budgets found the
 rest (M1 to M3 from the protocol model, S1 to S5 from the derivations). Each
 fault is fixed in the specification, the interface description or the
