@@ -68,7 +68,12 @@ at 0.6 fF and +43.45 ps. Commit b258c30 moves that report into a session of
 its own (``eco/revision_b_report.tcl``), which on the same database and
 extraction reads the net at 13.7 fF and the worst setup at +30.85 ps, hold
 +10.07 ps. The commands that write the database are the same in both
-commits, and b258c30 was not run through the whole stage.
+commits. The stage of b258c30, run on a clean clone of 5b16873 with
+``REVB_BUILD`` set to another folder (revision B's synthesis 3.5 minutes,
+the stage 41.5 minutes beside nothing else), wrote ``6_final.odb``,
+``.def`` and ``.v`` the same to the byte as the signed-off ones, and a GDS
+whose records are the same but for the dates in its library and structure
+headers. Its report reads +30.85 ps and +10.07 ps.
 
 Second run
 ----------
@@ -198,8 +203,7 @@ What was not run
 ----------------
 
 The first run's revision B database had no views written, and its sign-off
-stopped after its slack check. The stage of b258c30 was not run, as said
-above. ``make views`` itself was not run; its script was. The design
+stopped after its slack check. ``make views`` itself was not run; its script was. The design
 review's states were read on revision A's database with the first run's
 extraction (``scripts/review_figures.tcl``, 66 figures, reproducing
 sign-off's +37.8 ps setup and +10.0 ps hold); revision A's sign-off inputs

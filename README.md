@@ -75,9 +75,11 @@ a5ae274, same build) printed:
 Revision A's stages were up to date by their content digests in both runs,
 with the rebuild's MD5 sums, and only revision B's stage ran. Commit b258c30
 moves the stage's closing timing report into a session of its own, since
-the new net's wire load read 0.6 fF there instead of its extracted 13.7 fF;
-the commands that write revision B's database are unchanged, and b258c30
-was not run through the stage. The run records "Rebuild with the repaired
+the new net's wire load read 0.6 fF there instead of its extracted 13.7 fF.
+That stage, run again on a clean clone of 5b16873 into another folder,
+wrote `6_final.odb`, `.def` and `.v` the same to the byte as the signed-off
+ones, and a GDS that differs only in its date records; its report reads
++30.85 ps. The run records "Rebuild with the repaired
 RTL" and "Sign-off of the repaired RTL" give each stage's figures and the
 layout picture.
 
@@ -226,9 +228,6 @@ Closed, as of the commit that carries this README:
 
 Open:
 
-- revision B's stage of b258c30, whose closing report runs in a session
-  of its own, was not run through; the commands that write its database are
-  those of a5ae274;
 - misses of the architecture, stated in the specification and the targets
   table: a first stream beat of k completion beats leaves 7 + k cycles
   after the last one (10 only for k up to 3; `release_latency` in
