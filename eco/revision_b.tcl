@@ -247,7 +247,9 @@ proc speed_up {pin margin} {
 # The new gate's output net has no parasitics until it is routed, so the
 # swaps read it with a wire load: the half-perimeter of its cells' centres at
 # the flow's signal wire capacitance (the platform's, scaled as in
-# set_flow_rc). The load is taken off again before routing.
+# set_flow_rc). The timer cannot remove a load, and even at 0 it takes
+# precedence over the net's extracted parasitics in this session, so the
+# routed timing is reported by eco/revision_b_report.tcl.
 proc wire_load_estimate {net} {
   global platform wire_cap_scale
   set stream [open $platform/setRC.tcl]
