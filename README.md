@@ -79,7 +79,7 @@ the new net's wire load read 0.6 fF there instead of its extracted 13.7 fF.
 That stage, run again on a clean clone of 5b16873 into another folder,
 wrote `6_final.odb`, `.def` and `.v` the same to the byte as the signed-off
 ones, and a GDS that differs only in its date records; its report reads
-+30.85 ps. The run records "Rebuild with the repaired
++30.85 ps. Later commits change only a comment in that stage (cb4e31d). The run records "Rebuild with the repaired
 RTL" and "Sign-off of the repaired RTL" give each stage's figures and the
 layout picture.
 
