@@ -89,7 +89,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Resets
 # Each reset pin is asserted asynchronously and released through its
 # synchronizer, so it has no clocked budget. Bound the core reset pin to its
-# synchronizer within one core period.
+# synchronizers on both clocks within one core period.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
 # Drop the removal check of the core reset, since the synchronizer takes any arrival
 set_false_path -hold -from [get_ports core_rst_n]

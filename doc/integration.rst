@@ -17,7 +17,7 @@ hang on buffers beside them, tapped from the register tree so that the
 macros are clocked about 30 to 50 ps ahead of their registers (Clock trees
 section of the Lonavala-VTX specification). Connect ``ring_clk`` to the tile's 100 MHz ring clock. It
 is asynchronous to ``core_clk``, and only the two four-phase handshakes and
-the two reset levels cross inside the block, each through its own two-flop
+the reset levels cross inside the block, each through its own two-flop
 synchronizer. Treat the two clocks as asynchronous groups in the tile's
 constraints. In scan shift both clocks run at 10 ns.
 
@@ -52,7 +52,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released inside the block on the
-second edge of its own clock, so any pulse width works for the block itself.
+second edge of its own clock, and ``core_rst_n`` is also released on the
+second ``ring_clk`` edge for the ring node, so any pulse width works for the
+block itself.
 
 Drive ``core_rst_n`` into the fabric adapter's read channel and into the
 stream receiver as well, so that they are reset with the engine. A core reset
@@ -182,7 +184,7 @@ Scan
 
 There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the
 ``ring_clk`` flops and chains 1 to 15 the ``core_clk`` flops. In shift,
-``scan_mode`` bypasses both reset synchronizers and ``scan_en`` opens every
+``scan_mode`` bypasses the three reset synchronizers and ``scan_en`` opens every
 clock gate. Hold ``scan_en`` and ``scan_mode`` low in functional operation.
 
 Hand-off

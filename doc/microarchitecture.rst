@@ -645,12 +645,38 @@ handshakes, each request and acknowledge through a ``vtx_sync``:
   The core starts a transfer whenever the word differs from the last one
   sent.
 
-Each domain's reset reaches the other side as a level through a ``vtx_sync``.
-While either reset is active both sides hold their handshakes idle, so a
-reset of one side alone never issues a command. The ring node holds the
-status acknowledge high while it sees the core in reset, and the core raises
-``core_active`` only after it has seen that acknowledge, so a status transfer
-cut by a short core reset ends before the next word is loaded.
+Each domain's active level (``ring_active``, ``core_active``) reaches the
+other side through a ``vtx_sync``. While either reset is active both sides
+hold their handshakes idle, so a reset of one side alone never issues a
+command.
+
+A core reset also reaches the ring node directly, as ``core_reset_ring_n``
+from a ``vtx_reset_sync`` on ``ring_clk`` at the top level. It is asserted
+for a pulse of any width and released on the second ring edge after
+``core_rst_n`` rises, which is after the core has left its own reset. While
+it is low the node clears its three core-side synchronizers, drops the status
+acknowledge without taking a word, and withdraws a command request (setting
+DROPPED). The node returns ``core_reset_seen``, a registered level that is
+high while it holds the core as in reset: from the core reset until it sees
+``core_active`` again after the release. A ring reset clears it, and after a
+ring reset alone it stays low while the node's ``core_active`` synchronizer
+fills, so a running core is not stopped. The core raises ``core_active`` once
+it sees ``core_reset_seen`` high after its reset, and starts status and
+command transfers only once it also sees it low again. By then both
+handshakes are idle at the node, so the first word and the first command
+after a core reset start fresh handshakes.
+
+=======================  ==============================  ==============================
+signal                   from                            meaning
+=======================  ==============================  ==============================
+``ring_active``          ``vtx_ring_node``               node out of ring reset
+``core_active``          ``vtx_register_access``         core out of reset, after it
+                                                         has seen ``core_reset_seen``
+``core_reset_ring_n``    ``vtx_reset_sync`` on           core reset as a ring-domain
+                         ``ring_clk``                    level, low while active
+``core_reset_seen``      ``vtx_ring_node``               node holds the core as in
+                                                         reset
+=======================  ==============================  ==============================
 
 Ring frames
 ~~~~~~~~~~~

@@ -448,9 +448,10 @@ cycle after the release, ``dma_rd_cpl_ready``, ``dma_wr_valid``,
 ``dma_rd_req_valid``, ``tx_tvalid`` and ``doorbell_ready`` are low, so no
 transfer happens in it. ``dma_rd_cpl_ready`` rises on the next edge.
 
-The ring side sees the core reset as a level through ``vtx_sync``, reports
-CORE_IN_RESET in STATUS, and holds its command handshake idle, so the reset
-issues no command. The ring node's CONTROL and IMAGE_ADDR keep what software
+The ring side receives the core reset through its own ``vtx_reset_sync`` on
+``ring_clk``, so it sees a pulse of any width, and it holds the reset until
+the second ring edge after ``core_rst_n`` rises. It reports CORE_IN_RESET in
+STATUS and holds its command handshake idle, so the reset issues no command. The ring node's CONTROL and IMAGE_ADDR keep what software
 last wrote. In the core, CONTROL is cleared and IMAGE_ADDR is taken from the
 first command transfer after the reset, whether or not that transfer marks
 IMAGE_ADDR as written. No freeze or restore can start before that transfer,
@@ -462,9 +463,11 @@ ring node is not applied by an unrelated queue command. The engine then runs
 unfrozen while CONTROL reads FREEZE, so after a core reset you write CONTROL
 (normally 0) before you rely on the freeze state.
 
-A status transfer cut by a core reset of any width is finished before the
-core loads its next word, so the first word after the reset (INIT_DONE = 0)
-reaches STATUS within about 100 ns of the release.
+A core reset of any width ends a status or command transfer in progress at
+the ring side, and the core starts its next transfer only after the ring side
+has seen the reset end and seen the core active again. The first word after
+the reset (INIT_DONE = 0) then reaches STATUS within about 100 ns of the
+release.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -502,7 +505,9 @@ synchronizer's first stage.
 
 Only two things cross between the clocks: the command and status
 four-phase handshakes (request and acknowledge each through ``vtx_sync``, with
-the data word held and not reset) and each domain's reset as a level. Freeze
+the data word held and not reset) and the reset levels. Each domain's active
+level and the ring side's view of the core reset cross through ``vtx_sync``,
+and ``core_rst_n`` also enters the ring domain through a ``vtx_reset_sync``. Freeze
 and restore are level bits, not pulses.
 
 The macros' clock pins hang on the register tree, 40 ps ahead of its
@@ -843,7 +848,8 @@ reset_core     core reset alone in traffic and an access in the first cycle
                waits for the core in reset, which is dropped, two freezes
                (IMAGE_ADDR never written, and after a core reset that met an
                IMAGE_ADDR write), and STATUS read after 154 core resets of 1
-               to 14 cycles with a status transfer in flight
+               to 14 cycles with a status transfer in flight and after 45
+               resets of 10 to 14 cycles just behind a frame's status word
 reset_ring     ring reset alone in traffic, a frame cut by the reset, an
                access in the first cycle after it
 random         random completion order, interleave and back-pressure on every

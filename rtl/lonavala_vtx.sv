@@ -51,6 +51,7 @@ module lonavala_vtx #(
   // Resets
   logic rst_n;
   logic ring_rst_sync_n;
+  logic core_reset_ring_n;
 
   vtx_reset_sync u_core_reset_sync (
     .clk         (core_clk),
@@ -64,6 +65,14 @@ module lonavala_vtx #(
     .rst_async_n (ring_rst_n),
     .scan_mode   (scan_mode),
     .rst_n       (ring_rst_sync_n)
+  );
+
+  // Core reset as a ring-domain level for the ring node
+  vtx_reset_sync u_core_reset_ring_sync (
+    .clk         (ring_clk),
+    .rst_async_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (core_reset_ring_n)
   );
 
   // Hold every handshake low while its domain is in reset
@@ -729,6 +738,7 @@ module lonavala_vtx #(
   logic [31:0]  status_packets;
   logic         ring_active;
   logic         core_active;
+  logic         core_reset_seen;
 
   // Register access, core side
   vtx_register_access u_register_access (
@@ -755,6 +765,7 @@ module lonavala_vtx #(
     .status_packets        (status_packets),
     .ring_active           (ring_active),
     .core_active           (core_active),
+    .core_reset_seen       (core_reset_seen),
     .control_freeze        (control_freeze),
     .control_restore       (control_restore),
     .image_addr            (image_addr),
@@ -801,7 +812,9 @@ module lonavala_vtx #(
     .status_rejected       (status_rejected),
     .status_packets        (status_packets),
     .ring_active           (ring_active),
-    .core_active           (core_active)
+    .core_active           (core_active),
+    .core_reset_ring_n     (core_reset_ring_n),
+    .core_reset_seen       (core_reset_seen)
   );
 
 endmodule

@@ -29,6 +29,7 @@ module vtx_register_access (
   // reset levels
   input  logic         ring_active,
   output logic         core_active,
+  input  logic         core_reset_seen,
 
   // snapshot control
   output logic         control_freeze,
@@ -70,6 +71,8 @@ module vtx_register_access (
   logic command_request_seen;
   logic status_acknowledge_seen;
   logic ring_active_seen;
+  logic core_reset_seen_sync;
+  logic handshakes_open;
 
   command_state_t command_state;
   logic           image_refresh;
@@ -105,24 +108,31 @@ module vtx_register_access (
     .q     (ring_active_seen)
   );
 
+  vtx_sync u_sync_core_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_reset_seen),
+    .q     (core_reset_seen_sync)
+  );
+
   // Raise core_active once the ring node has seen the reset
-  // The three synchronizers leave reset together, so ring_active_seen rising
-  // means the other two hold sampled values. Waiting for the request to be
-  // low keeps a request made before a core reset from being taken again, and
-  // holds CORE_IN_RESET up until the ring node has withdrawn it. Waiting for
-  // the status acknowledge, which the node holds high while it sees the core
-  // in reset, lets an acknowledge still due for a request from before the
-  // reset arrive before a new status word is loaded.
+  // The synchronizer is cleared by this reset, so a high sample comes from
+  // after it. The node keeps core_reset_seen high from the reset until it has
+  // seen core_active, and meanwhile drops its status acknowledge and
+  // withdraws its command request. Transfers wait for the level to fall, so
+  // neither handshake can meet a value from before the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_active <= 1'b0;
-    end else if (ring_active_seen && !command_request_seen && status_acknowledge_seen) begin
+    end else if (core_reset_seen_sync) begin
       core_active <= 1'b1;
     end
   end
 
+  assign handshakes_open = core_active && !core_reset_seen_sync;
+
   // Take a command
-  assign start = command_state == COMMAND_IDLE && core_active && ring_active_seen && command_request_seen;
+  assign start = command_state == COMMAND_IDLE && handshakes_open && ring_active_seen && command_request_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,9 +247,7 @@ module vtx_register_access (
 
   // Send the status word when it changes
   // status_current is cleared by a core reset and while the ring node is in
-  // reset, so that each side's reset is followed by a fresh word. After a
-  // core reset the first word waits for core_active and then for the
-  // acknowledge to fall.
+  // reset, so that each side's reset is followed by a fresh word.
   assign status_changed = !status_current
                        || status_init_done != init_done
                        || status_frozen != frozen
@@ -247,7 +255,7 @@ module vtx_register_access (
                        || status_rejected != error_count
                        || status_packets != packets;
 
-  assign status_start = core_active && ring_active_seen && !status_acknowledge_seen && status_changed;
+  assign status_start = handshakes_open && ring_active_seen && !status_acknowledge_seen && status_changed;
 
   always_ff @(posedge clk) begin
     if (status_state == STATUS_IDLE && status_start) begin

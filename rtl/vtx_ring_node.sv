@@ -34,7 +34,9 @@ module vtx_ring_node (
 
   // reset levels
   output logic         ring_active,
-  input  logic         core_active
+  input  logic         core_active,
+  input  logic         core_reset_ring_n,
+  output logic         core_reset_seen
 );
 
   localparam logic [63:0] ID_VALUE = 64'h5654_5800_0000_0001;
@@ -90,35 +92,38 @@ module vtx_ring_node (
   logic status_request_seen;
   logic core_active_seen;
   logic core_active_valid;
+  logic core_side_rst_n;
   logic load;
 
   // Synchronize the core-side levels
-  // These flops take the ring reset and read 0 during it, which is the safe
-  // value of each: the core reads as in reset, and no acknowledge or status
-  // request is seen. A command starts only while core_active_seen is high.
-  // That synchronizer fills on the same edges as the acknowledge one, so an
-  // acknowledge left over from before a ring reset is seen before any request
-  // can rise. A ring reset drops command_request, which the core answers
-  // without an acknowledge, so it never issues a command. A core reset holds
-  // core_active low until the request is low, so the node always sees it,
-  // drops the command and never sends it again.
+  // These flops are cleared by either reset and read 0 meanwhile, which is
+  // the safe value of each: the core reads as in reset, and no acknowledge or
+  // status request is seen. A command starts only while core_active_seen is
+  // high. That synchronizer fills on the same edges as the acknowledge one,
+  // so an acknowledge left over from before a reset is seen before any
+  // request can rise. A ring reset drops command_request, which the core
+  // answers without an acknowledge, so it never issues a command. The core
+  // reset level is asserted for any pulse width and released two ring edges
+  // after the pin rises, so no sample from before a core reset survives it.
+  assign core_side_rst_n = ring_rst_n && core_reset_ring_n;
+
   vtx_sync u_sync_command_acknowledge (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (core_side_rst_n),
     .d     (command_acknowledge),
     .q     (command_acknowledge_seen)
   );
 
   vtx_sync u_sync_status_request (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (core_side_rst_n),
     .d     (status_request),
     .q     (status_request_seen)
   );
 
   vtx_sync u_sync_core_active (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (core_side_rst_n),
     .d     (core_active),
     .q     (core_active_seen)
   );
@@ -133,13 +138,26 @@ module vtx_ring_node (
   end
 
   // Mark core_active_seen as sampled from the third edge after the reset
-  // Its reset value must not hold the status acknowledge after a ring reset
-  // alone, while the core runs on.
+  // Its reset value must not raise core_reset_seen after a ring reset alone,
+  // while the core runs on.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       core_active_valid <= 1'b0;
     end else begin
       core_active_valid <= ring_active;
+    end
+  end
+
+  // Tell the core that this node holds it as in reset
+  // The level rises with every core reset and falls only once core_active
+  // from after that reset has been seen. The core starts no transfer before
+  // it has seen the level rise and fall, and by then this node has dropped
+  // the status acknowledge and withdrawn any command request.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      core_reset_seen <= 1'b0;
+    end else begin
+      core_reset_seen <= !core_reset_ring_n || (core_active_valid && !core_active_seen);
     end
   end
 
@@ -377,11 +395,8 @@ module vtx_ring_node (
   // Take status words
   // The word is held by the core from before the request rises until the
   // acknowledge has been seen low, so it is sampled only behind the
-  // synchronized request. While the core is seen in reset the acknowledge is
-  // held high without taking a word, and the core waits for it before it
-  // raises core_active. An acknowledge due for a request from before a short
-  // core reset, whose fall this node never saw, is then also seen by the core
-  // before it loads its next word.
+  // synchronized request. A core reset drops the acknowledge without taking
+  // a word, so the first word after it starts a fresh handshake.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       status_acknowledge <= 1'b0;
@@ -390,8 +405,8 @@ module vtx_ring_node (
       restore_done <= 1'b0;
       rejected <= 16'd0;
       packets <= 32'd0;
-    end else if (core_active_valid && !core_active_seen) begin
-      status_acknowledge <= 1'b1;
+    end else if (!core_reset_ring_n) begin
+      status_acknowledge <= 1'b0;
     end else if (!status_acknowledge && status_request_seen) begin
       status_acknowledge <= 1'b1;
       init_done <= status_init_done;

@@ -91,13 +91,14 @@ workload = "test=workload"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
-reason = "reset inputs, asserted at any time and released through each domain's two-stage reset synchronizer"
+reason = "reset inputs, asserted at any time and released through two-stage reset synchronizers, one in each pin's own domain and one more that takes core_rst_n into the ring domain for the ring node"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_access.command_acknowledge", "u_register_access.core_active", "u_register_access.status_request",
-        "u_ring_node.command_request", "u_ring_node.status_acknowledge", "u_ring_node.ring_active"]
-reason = "four-phase request and acknowledge of the command and status handshakes, the status acknowledge also held high while the ring node sees the core in reset, and each domain's active level"
+        "u_ring_node.command_request", "u_ring_node.status_acknowledge", "u_ring_node.ring_active",
+        "u_ring_node.core_reset_seen"]
+reason = "four-phase request and acknowledge of the command and status handshakes, each domain's active level, and the ring node's level that it holds the core as in reset, which rises with every core reset and falls once the node has seen core_active after it"
 
 [[crossing]]
 scheme = "qualified"

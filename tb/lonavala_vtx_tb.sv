@@ -2686,6 +2686,54 @@ module lonavala_vtx_tb;
                    stale, pulses));
   endtask
 
+  // Core resets of 10 to 14 cycles just after a status word
+  // The frame's packet count starts a status transfer, and the reset falls
+  // 33 or 34 cycles after the edge that takes the last stream beat, as the
+  // core drops its request. The idle cycles before the doorbell step the
+  // ring clock's phase through one ring period. STATUS is taken 150 to 200 ns
+  // after the release, before INIT_DONE can rise again.
+  task automatic resets_after_status_word(int trials);
+    int q = 30;
+    int stale = 0;
+    round_trip = 60;
+    round_trip_jitter = 0;
+    note($sformatf("%0d core resets of 10 to 14 cycles after a status word", trials));
+    for (int k = 0; k < trials; k++) begin
+      int phase = k % 9;
+      int width = 10 + k % 5;
+      int offset = 33 + (k / 9) % 2;
+      real delay_ns = 120.0 + real'((k * 7) % 31);
+      longint frames = frames_sent;
+      realtime released;
+      bit [63:0] status;
+      realtime taken;
+      create_queue(q, 16, 0);
+      setup_queue(q);
+      repeat (phase) @(posedge core_clk);
+      publish(q, '{simple_chain(60 + (k * 37) % 141, 0, 0)}, 1);
+      wait (frames_sent != frames);
+      repeat (offset) @(posedge core_clk);
+      pulse_core_reset(width, released);
+      retire_queue(q);
+      doorbell_fifo_queue.delete();
+      doorbell_fifo_index.delete();
+
+      // Start from a ring edge, so the node takes the value 30 ns later
+      #(delay_ns);
+      @(posedge ring_clk);
+      taken = $realtime + 30.0 - released;
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_INIT_DONE]) begin
+        stale++;
+        fail($sformatf("STATUS %h taken %0.0f ns after a core reset of %0d cycles, %0d cycles after the last beat (trial %0d), expected INIT_DONE 0",
+                       status, taken, width, offset, k));
+      end
+      wait_status(STATUS_INIT_DONE, 1, 40, "after a core reset behind a status word");
+    end
+    note($sformatf("core resets after a status word: %0d of %0d STATUS reads showed INIT_DONE from before the reset",
+                   stale, trials));
+  endtask
+
   // Core reset alone in mid-traffic
   task automatic run_reset_core();
     int queue_ids[4] = '{4, 8, 15, 16};
@@ -2859,6 +2907,7 @@ module lonavala_vtx_tb;
     end
 
     short_core_resets(154);
+    resets_after_status_word(45);
   endtask
 
   // Ring reset alone in mid-traffic and mid-frame

@@ -10,6 +10,7 @@ module ring_tb;
   logic ring_rst_async_n = 1'b0;
   logic core_rst_async_n = 1'b0;
   logic core_rst_n;
+  logic core_reset_ring_n;
 
   always #(RING_PERIOD / 2) ring_clk = !ring_clk;
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
@@ -42,6 +43,7 @@ module ring_tb;
   logic [31:0]  status_packets;
   logic         ring_active;
   logic         core_active;
+  logic         core_reset_seen;
 
   // core side
   logic         control_freeze;
@@ -75,6 +77,13 @@ module ring_tb;
     .rst_n       (ring_rst_n)
   );
 
+  vtx_reset_sync u_core_reset_ring (
+    .clk         (ring_clk),
+    .rst_async_n (core_rst_async_n),
+    .scan_mode   (1'b0),
+    .rst_n       (core_reset_ring_n)
+  );
+
   vtx_ring_node u_node (
     .ring_clk              (ring_clk),
     .ring_rst_n            (ring_rst_n),
@@ -102,7 +111,9 @@ module ring_tb;
     .status_rejected       (status_rejected),
     .status_packets        (status_packets),
     .ring_active           (ring_active),
-    .core_active           (core_active)
+    .core_active           (core_active),
+    .core_reset_ring_n     (core_reset_ring_n),
+    .core_reset_seen       (core_reset_seen)
   );
 
   vtx_register_access u_access (
@@ -129,6 +140,7 @@ module ring_tb;
     .status_packets        (status_packets),
     .ring_active           (ring_active),
     .core_active           (core_active),
+    .core_reset_seen       (core_reset_seen),
     .control_freeze        (control_freeze),
     .control_restore       (control_restore),
     .image_addr            (image_addr),

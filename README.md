@@ -37,7 +37,7 @@ its mend and passes after it (run record "Rebuild with the repaired RTL" in
 | unit | fault | mend |
 |---|---|---|
 | `vtx_register_access` | a freeze before software wrote IMAGE_ADDR, or after a core reset alone, used the core's unreset copy of IMAGE_ADDR | the first command transfer after any core reset loads IMAGE_ADDR, marked or not |
-| `vtx_register_access`, `vtx_ring_node` | after a core reset of 1 to 14 cycles STATUS kept the word from before it until INIT_DONE rose | the node holds the status acknowledge while it sees the core in reset, and the core sends its first word only after that acknowledge has fallen |
+| `vtx_register_access`, `vtx_ring_node` | after a core reset of 1 to 14 cycles STATUS kept the word from before it until INIT_DONE rose | the core reset reaches the ring node through its own synchronizer on `ring_clk`, which drops the node's acknowledge and request, and the core starts a transfer only after the node has seen the reset and then `core_active` |
 | `vtx_snapshot` and the INFL pointers | with all 256 INFL entries held by unbegun chains the image held none | INFL positions carry a lap bit |
 | `vtx_snapshot` | FROZEN rose before the write transfer of the last image beat | FROZEN rises the cycle after that transfer |
 | `vtx_doorbell` | an older index replaced a newer one in the merge buffer | a waiting index is replaced only by one 1 to 2^15 ahead |
