@@ -465,21 +465,26 @@ case it joins the queue. Each bank writes one beat a cycle from its queue or
 from the write path. The reader has priority over writes in its bank.
 
 A slot is *landed* when the last beat of its read has passed cycle 1, and
-*done* when it is landed and no beat of it waits in a queue. A packet is
-*all-done* when every read of it is landed and no beat of it waits in a
-queue. Each packet's count of reads not yet landed is loaded from
-``packet_alloc`` and counted down by ``rob_write_read_last``.
+*done* when it is landed and no beat of it waits in a queue. Each packet's
+count of reads not yet landed is loaded from ``packet_alloc`` and counted
+down by ``rob_write_read_last`` two cycles late, on the edge that adds the
+read's last partial to the packet's total.
 
-The head release works in one cycle: it checks the head slot's done bit and,
-at the start of a packet, the packet's all-done term (revision A), advances
-the read pointer and drives the chip enable and address of the next bank. It
-reads the slot's beats in order, one a cycle, while ``asm_ready`` is high.
-The release of the first beat of a packet is the *packet start*.
+The head release works in one cycle: it checks the head slot's done bit,
+advances the read pointer and drives the chip enable and address of the next
+bank. It reads the slot's beats in order, one a cycle, while ``asm_ready`` is
+high, so a packet's beats leave as their reads land.
 
-Revision A starts a packet when it is all-done. Revision B also starts it when
-its head slot is done and its ``NEEDS_CSUM`` flag is 0. The flags are held in
-64 flops beside the head release, written from ``header_*``, and the head
-packet's flag is passed with its beats to the assembler in both revisions.
+The permit register beside it answers for the assembler's start packet, the
+packet whose first stream beat is next: it is loaded every cycle with
+``start_term``, which is 1 when every read of that packet has been counted.
+Revision B adds ``~needs_csum[start_packet]`` to the term. The flags are
+held in 64 flops beside the head release, written from ``header_*``, and the
+head packet's flag is passed with its beats to the assembler in both
+revisions. A packet number is freed (``packet_released``) once its last beat
+is released and the start packet has moved past it, whichever is later,
+because its total and its permit are read until its first stream beat
+leaves.
 
 ==============================  ===  ==========================================
 signal                          dir  meaning
@@ -491,6 +496,9 @@ signal                          dir  meaning
 ``slot_released``               out  to ``vtx_gather``
 ``beats_released``              out
 ``packet_released``             out
+``start_packet[5:0]``           in   from ``vtx_assembler``
+``start_permit``                out  registered ``start_term`` of the start
+                                     packet of the cycle before
 ``asm_ready``                   in   level from ``vtx_assembler``
 ``beat_valid``                  out  no ready: a released beat, one cycle
                                      after its read was issued
@@ -512,15 +520,15 @@ Per-packet 16-bit one's-complement accumulators (end-around carry), cleared by
 ``packet_alloc`` and summed from ``partial_*``. A partial that meets the
 allocation of its packet number is dropped, since it can only be a late one of
 the number's previous packet. The sum of a beat written on edge 2 is in the
-accumulator on edge 4, so the assembler asks for a packet's total no earlier
-than cycle 4 of the release timing below.
+accumulator on edge 4, the edge on which the reorder counts the read, so the
+total of a permitted packet is final.
 
 ==============================  ===  ==========================================
 signal                          dir  meaning
 ==============================  ===  ==========================================
 ``packet_alloc_valid/id``       in
 ``partial_*``                   in   from ``vtx_completion``
-``total_packet[5:0]``           in   from ``vtx_assembler``
+``total_packet[5:0]``           in   ``start_packet`` from ``vtx_assembler``
 ``total_sum[15:0]``             out  that packet's sum, one cycle later
 ==============================  ===  ==========================================
 
@@ -537,13 +545,23 @@ registers are backed by a one-beat skid register in the same way as the used
 writer's ``dma_wr_`` port. While the skid register is full the aligner and
 checksum stages stall, and ``tx_tready`` reaches no clock gate enable.
 
+A packet's first stream beat waits in the checksum stage until
+``start_permit`` allows it, and every stage behind it stalls meanwhile. The
+wait is a register (``start_hold``), and it clears only once
+``start_packet`` has held for two cycles, because the permit and the total
+(registered again as ``start_total``) answer for the start packet of two
+cycles before. ``start_packet`` counts the first beats that leave the stage,
+since packets are numbered in stream order.
+
 ==============================  ===  ==========================================
 signal                          dir  meaning
 ==============================  ===  ==========================================
 ``tx_*``                        io   top-level port
 ``beat_*``                      in   from ``vtx_reorder``
 ``asm_ready``                   out  level: room for the reader's next beat
-``total_*``                     io   to ``vtx_checksum``
+``start_packet[5:0]``           out  to ``vtx_reorder`` and ``vtx_checksum``
+``start_permit``                in   from ``vtx_reorder``
+``total_sum[15:0]``             in   from ``vtx_checksum``
 ``meta0_write_*``               in   from ``vtx_gather``
 ``meta1_write_*``               in   from ``vtx_completion``
 ``packet_sent``                 out  pulse: a packet's last beat left
@@ -706,13 +724,15 @@ edge   event (last completion beat of a packet, no packet ahead)
 =====  =========================================================================
 0      beat taken into the completion port register
 1      TAGRF row read
-2      beat written into its bank, slot landed, packet all-done
+2      beat written into its bank, slot landed
 3      head release reads beat 0 of the packet
-4      reads beat 1
-5      both beats registered in the assembler
-6, 7   aligner stages
+4      reads beat 1, read counted, partial in the total
+5      both beats registered in the assembler, permit registered
+6, 7   aligner stages, the wait for the permit cleared on edge 6
 8      checksum insert
 9      ``tx_tvalid`` rises
 =====  =========================================================================
 
-A beat that waits in a write queue adds one cycle.
+A first stream beat assembled before the last read lands leaves the checksum
+stage in cycle 6, and ``tx_tvalid`` rises on edge 7. A beat that waits in a
+write queue adds one cycle when it is one of the first stream beat's.

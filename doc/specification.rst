@@ -188,12 +188,12 @@ beat a cycle for a 500-ns round trip.
 
 The other resources that live for a round trip are larger than the tags need:
 
-* A packet number (64) is held from the start of a chain to its last released
-  beat, about the round trip plus 10 cycles for a 64-byte frame. At one packet
-  in 4 cycles they last for a round trip of about 245 cycles, above the tags'
-  224.
+* A packet number (64) is held from the start of a chain until its last beat
+  is released and its first stream beat has left the assembler, about the
+  round trip plus 13 cycles for a 64-byte frame. At one packet in 4 cycles
+  they last for a round trip of about 243 cycles, above the tags' 224.
 * A read slot (128) and its ROB beats (1024) are held from the start of a
-  chain to their release. For 9000-byte frames revision A releases a packet
+  chain to their release. For 9000-byte frames revision A sends a packet
   only when all of it has landed, so a beat is held for about the round trip,
   the packet's arrival (282 cycles) and half its release (141 cycles). At one
   beat a cycle the ROB lasts for a round trip of about 590 cycles and the
@@ -242,60 +242,77 @@ workload refused 7 cycles in 3,227, and with 10 it refused none.
 Release latency
 ---------------
 
-With no packet ahead, a packet's first stream beat leaves ``7 + k`` cycles
-after its last completion beat is taken. ``k`` is the number of completion
-beats that hold the header and frame bytes 0 to 31 (the whole frame when it is
-shorter than 32 bytes). The head release reads one ROB beat a cycle, and the
-aligner sends a stream beat only when it holds 32 frame bytes or the frame's
-last byte, so each of these beats adds a cycle. For a buffer at lane 0 the
-first stream beat holds lanes 12 to 31 of beat 0 and lanes 0 to 11 of beat 1,
-``k`` is 2, and the pipeline gives 9:
+The head release reads each beat of a packet as soon as its read slot is
+done, in chain order and one beat a cycle, so the aligner assembles the first
+stream beat while later reads are still outstanding. The assembler holds that
+beat in its checksum stage until the reorder permits it, which in revision A
+is once every read of the packet has landed and the checksum total is final.
+With no packet ahead, the first stream beat then leaves ``7 + m`` cycles after
+the packet's last completion beat is taken. ``m`` counts the completion beats
+that hold the header and frame bytes 0 to 31 (the whole frame when it is
+shorter than 32 bytes), however few of them a beat holds, and that the release
+still has to read once the last read has landed. For one read holding the
+header and the first 32 frame bytes at lane 0, ``m`` is 2 and the pipeline
+gives 9:
 
 =====  ======================================================================
 edge   event
 =====  ======================================================================
 0      last beat taken into the completion port register
 1      TAGRF row read
-2      beat written into its bank, slot landed, packet all-done
+2      beat written into its bank, slot landed
 3      head release reads beat 0 of the packet
-4      head release reads beat 1
-5      both beats registered in the assembler
+4      head release reads beat 1, the read is counted for the permit
+5      both beats registered in the assembler, permit registered
 6, 7   aligner stages
 8      checksum insert
 9      ``tx_tvalid`` is high
 =====  ======================================================================
 
-The final checksum fold runs beside the release. ``k`` counts the beats of
-every descriptor that holds any of these bytes, however few it holds:
+A read is counted on the edge that adds its last partial sum to the total.
+A first stream beat that is already assembled leaves the checksum stage in
+cycle 6, so ``tx_tvalid`` rises 7 cycles after the last completion beat at the
+earliest. When the reads are answered in chain order, each after the last beat
+of the one before, the release keeps pace with the completion port, because
+both move one beat a cycle. Every read before the last one that the first
+stream beat needs holds only some of the first 44 chain bytes, so it is at
+most 3 beats long, and at most 3 beats are left once the last read has landed.
+``m`` is then at most 3, and the requirements' 10 cycles hold for every chain
+that Chains accepts (``+test=latency``):
 
 ================================================================  ===  ======
-chain                                                             k    cycles
+chain, reads answered in chain order                              m    cycles
 ================================================================  ===  ======
 header and frame bytes 0 to 31 in the first buffer, lane 0 to 20  2    9
 the same at lane 21 to 31                                         3    10
-header alone, eight 4-byte buffers, an 8-byte buffer, lane 0      9    16
-the same with the header at lane 21 to 31                         10   17
-header alone, twelve 1-byte buffers                               13   20
-16 descriptors, each across a beat boundary                       32   39
+header alone, eight 4-byte buffers, an 8-byte buffer, lane 0      0    7
+the same with the header at lane 21 to 31                         0    7
+header alone, twelve 1-byte buffers                               1    8
+16 descriptors, each across a beat boundary                       2    9
 ================================================================  ===  ======
 
-The requirements' 10 cycles therefore hold only when ``k`` is at most 3. Every
-chain whose first buffer holds the header and frame bytes 0 to 31 meets this,
-and so does a header alone followed by a buffer of 32 bytes or more, unless
-the header lies at lane 21 to 31 and the buffer does not start at lane 0. Any
-other chain takes one cycle more for each further beat, up to 39 cycles at
-16 descriptors.
+Reads that land out of chain order, or whose beats are interleaved, can leave
+more. The release stops at the first read that has not landed, so every beat
+of the first stream beat behind it counts. A header read that lands after all the others leaves all of them,
+13 for twelve 1-byte buffers (20 cycles) and up to 32 at 16 descriptors
+(39 cycles), and the requirements' 10 cycles then hold only when ``m`` is at
+most 3.
 
-A packet released directly behind another waits one cycle more when the
-aligner flushes the other packet's last stream beat, which it does when that
-packet's last completion beat leaves more than 32 bytes in the aligner. A last
-completion beat that waits in a bank's write queue adds one cycle. It waits
-only while the head release reads a packet ahead from that bank. The
-queued-beat cases of the latency run, whose packet ahead ends in a flush,
-take ``7 + k + 2`` cycles, 11 for a buffer at lane 0 and 12 at lane 21 to 31.
+A packet released directly behind another follows the other packet's last
+beat through the release, and waits one cycle more when the aligner flushes
+the other packet's last stream beat, which it does when that packet's last
+completion beat leaves more than 32 bytes in the aligner. A last completion
+beat that waits in a bank's write queue delays its slot by one cycle, which
+counts only when that beat is one of the ``m``. It waits only while the head
+release reads a packet ahead from that bank. In the queued-beat cases of the
+latency run the first stream beat follows the release of the packet ahead, so
+it leaves ``7 + k + 1`` cycles after its own queued last beat, ``k`` being the
+completion beats of the first stream beat, 10 for a buffer at lane 0 and 11 at
+lane 21 to 31, one more than when that beat arrives a cycle later.
 
-Revision B releases packets without ``NEEDS_CSUM`` earlier, from its own
-reference beat through the same pipeline (see Revision B).
+Revision B permits packets without ``NEEDS_CSUM`` as soon as their first
+stream beat is assembled, counted from their own reference beat (see
+Revision B).
 
 Fetch to first read
 ~~~~~~~~~~~~~~~~~~~
@@ -716,12 +733,12 @@ Revision B
 ----------
 
 Revision B lets a packet whose virtio-net header has ``NEEDS_CSUM`` clear cut
-through the reorder buffer. The head release starts such a packet as soon as
-the read slot at its head is done, and then releases each later read as its
-own done bit is set, instead of waiting until the whole packet is all-done.
-A packet with ``NEEDS_CSUM`` set still waits until it is all-done, because
-the checksum field can lie anywhere in the frame and the insert needs the
-whole sum. Order, checksums, the frame bytes, the used elements, freeze and
+through the reorder buffer. The head release reads the beats of each landed
+read in chain order in both revisions, and revision B permits the first
+stream beat of such a packet as soon as it is assembled, instead of once every
+read has landed. A packet with ``NEEDS_CSUM`` set is still permitted only once
+every read has landed, because the checksum field can lie anywhere in the
+frame and the insert needs the whole sum. Order, checksums, the frame bytes, the used elements, freeze and
 restore, and every revision A target are unchanged.
 
 Cut-through latency
@@ -729,14 +746,12 @@ Cut-through latency
 
 With no packet ahead, the first stream beat of a cut-through packet leaves
 ``7 + m`` cycles after the reference beat. ``m`` is the number of its
-completion beats (the ``k`` beats of Release latency) that the head release
-still has to read once the reference read has landed, because the release
-reads the beats of each landed read in chain order, one a cycle, while later
-reads are outstanding. Reads that land in chain order, a cycle apart, leave
-only the reference read's beats (8 cycles for a header alone followed by
-twelve 1-byte buffers), while a header read that lands after all the others
-leaves all ``k`` (20 cycles for the same chain). The requirements' 10 cycles
-therefore hold only when ``m`` is at most 3. The reference beat is the last
+completion beats (those that hold the header and frame bytes 0 to 31) that
+the head release still has to read once the reference read has landed, as in
+Release latency. Reads answered in chain order leave at most 3 (8 cycles for a
+header alone followed by twelve 1-byte buffers), while a header read that
+lands after all the others leaves all of them (20 cycles for the same chain).
+The requirements' 10 cycles therefore hold whenever ``m`` is at most 3. The reference beat is the last
 completion beat of the reads that hold any byte of that stream beat, which are
 the 12 header bytes and frame bytes 0 to 31 (the whole frame when it is
 shorter than 32 bytes):
@@ -776,7 +791,7 @@ boundary, which gives 30 beats and a gap of 29 cycles.
 
 Packets behind the waiting one wait too, since release stays in order. The
 packet's number, read slots and ROB beats are held until its last beat is
-released, as in revision A. A freeze waits for a frame that has begun, so
+released. A freeze waits for a frame that has begun, so
 the snapshot is written only after the late read has landed and the frame
 has left. A core reset during the gap cuts the frame without ``tx_tlast``, as
 in revision A.
@@ -784,28 +799,23 @@ in revision A.
 ECO
 ~~~
 
-Revision B adds the cut-through term to the packet start of the head release
-and changes nothing else. Revision A already checks each read's done bit
-before it reads that read's beats, so the assembler already takes a beat that
-is not yet valid, and the ``NEEDS_CSUM`` flags already sit in 64 flops beside
-the head release. The flag of a packet is written from the header beat of
-its first read, at most one cycle after that read's slot is done, and the
-head release takes it in that cycle from the completion unit, so a stale flag
-of the number's previous packet is never used. Inside a release that already
-requires the head slot to be done, the new start term is revision A's
-release with ``head_at_start`` replaced by ``head_at_start &&
-head_needs_csum``, so the ECO is one AND2 in front of the one gate that
-takes ``head_at_start``, placed beside the driver of ``head_needs_csum``
-so that the AND2 drives the wire to the release. Where that gate is an
-inverter, as in the repaired RTL's netlist, the AND2 and the inverter fold
-into one NAND2 in the inverter's stead, which saves a stage on the path
-from ``head_needs_csum``. ``head_at_start``'s other load, the ``beat_sop``
-flop, keeps the ungated value. The ECO adds no flop;
-a new flop would join the nearest clock leaf and scan chain. The ECO is a
-Tcl stage on revision A's routed database that routes the changed nets as
-revision A's timing ECO does, with its RTL change as a patch, proved
-equivalent to the patched RTL, and limited to 150 added and 300 moved
-cells.
+Revision B adds the cut-through term to the permit beside the head release
+and changes nothing else. The permit register is loaded every cycle with
+``start_term``, the landed bit of the assembler's start packet
+(``reads_landed[start_packet]``), and revision B makes the term
+``reads_landed[start_packet] | ~needs_csum[start_packet]``. The
+``NEEDS_CSUM`` flags already sit in 64 flops beside the head release, and
+the start packet's six register outputs already select the landed bits. The
+flag of a packet is written from the header beat of its first read, and the
+assembler uses the permit only for the packet's first stream beat, which
+follows that header beat through the release and the aligner, so a stale flag
+of the number's previous packet is never used. The ECO is therefore a
+64-to-1 selection of the flags by the same six nets and one gate that joins
+it to the landed term in front of the permit register's D input. It adds no
+flop; a new flop would join the nearest clock leaf and scan chain. The ECO
+is a Tcl stage on revision A's routed database that routes the changed nets
+as revision A's timing ECO does, with its RTL change as a patch, proved
+equivalent to the patched RTL, and limited to 150 added and 300 moved cells.
 
 The revision B level ``lonavala_vtx_revb`` is signed off with the same
 limits, the goal ``bench_cut_through_cycles`` of at most 10, and the ECO's
@@ -831,10 +841,10 @@ small          back-to-back 64-byte frames, printing
                and the spread-queue case separately
 latency        first-beat latency with no packet ahead, both revisions,
                including a separate header descriptor, a last beat that
-               waits in a write queue (below), first stream beats of 9 to
-               32 completion beats (Release latency), and a lone chain's
-               first data read after its descriptor beat (Fetch to first
-               read)
+               waits in a write queue (below), chains of short buffers with
+               reads answered in chain order and with the header read
+               landing last (Release latency), and a lone chain's first
+               data read after its descriptor beat (Fetch to first read)
 freeze         freeze and restore in traffic, unfreeze, replay first, a
                freeze with all 256 INFL entries held by unbegun chains, and
                FROZEN against the write transfer of the last image beat
@@ -857,7 +867,8 @@ review         one directed case for each review finding and each model
                different groups
 cut_through    revision B only: first-beat latency of cut-through packets
                with their later reads held back, packets with
-               ``NEEDS_CSUM`` and late reads, mixed traffic with random late
+               ``NEEDS_CSUM`` and late reads, chains of short buffers with
+               and without ``NEEDS_CSUM``, mixed traffic with random late
                reads, a freeze behind a frame that waits for a read, a freeze
                in traffic, and a ring reset and a core reset in traffic while
                a frame waits, printing ``cut_through_cycles``
@@ -880,12 +891,13 @@ The queued-beat case of the latency run sends packet A (3 to 6 beats) and
 packet B (384 bytes in two reads) and holds B's last beat until the edge on
 which the head release reads A's last beat from the same bank. The bench
 finds that bank from the read requests, since ROB beats are allocated in
-ring order from 0 after reset. B's first stream beat must then leave exactly
-one cycle later, counted from its last completion beat, than when that beat
-arrives a cycle after the read. The case runs four times in a row for each
-bank, so that the beat takes every entry of the bank's write queue, with B's
-packet number ending in 00 and in 11. A change to the allocation or the
-release order therefore fails the run rather than missing the queue.
+ring order from 0 after reset. B's first stream beat follows A's release, so
+it must leave exactly one cycle later, counted from B's last completion beat,
+than when that beat arrives a cycle after the read. The case runs four times
+in a row for each bank, so that the beat takes every entry of the bank's
+write queue, with B's packet number ending in 00 and in 11, and the frame
+check covers the beat that waited. Because the queued beat holds none of B's
+first stream beat, its wait does not show in the latency.
 
 Weaknesses
 ~~~~~~~~~~

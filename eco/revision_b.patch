@@ -1,11 +1,11 @@
 --- a/rtl/vtx_reorder.sv
 +++ b/rtl/vtx_reorder.sv
-@@ -227,7 +227,7 @@
+@@ -244,7 +244,7 @@
+   // Permit the first stream beat of the assembler's start packet once every read
+   // of it has been counted. Revision B adds the cut-through term for packets that
+   // need no checksum.
+-  assign start_term = reads_landed[start_packet];
++  assign start_term = reads_landed[start_packet] | ~needs_csum[start_packet];
  
-   // Start a packet once every read of it has landed and left the queues.
-   // Revision B adds the cut-through term for packets that need no checksum.
--  assign packet_start = head_all_done;
-+  assign packet_start = head_all_done | (head_slot_done & ~head_needs_csum);
- 
-   assign release_beat = asm_ready && head_slot_done && (!head_at_start || packet_start);
-   assign slot_advance = release_beat && head_slot_last;
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin

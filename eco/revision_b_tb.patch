@@ -1,6 +1,6 @@
 --- a/tb/lonavala_vtx_tb.sv
 +++ b/tb/lonavala_vtx_tb.sv
-@@ -315,13 +315,91 @@
+@@ -316,13 +316,91 @@
    int peak_outstanding_reads = 0;
    longint last_request_cycle = 0;
    longint rob_beats_allocated = 0;
@@ -93,7 +93,7 @@
    longint unsigned held_addr = 0;
    int held_tag = -1;
    longint unsigned chase_addr = 0;
-@@ -409,6 +487,7 @@
+@@ -415,6 +493,7 @@
            reads[tag].last_due = HELD;
            chaser_tag = tag;
          end
@@ -101,7 +101,7 @@
          issue_order.push_back(tag);
          outstanding_reads++;
          if (outstanding_reads > peak_outstanding_reads) begin
-@@ -442,6 +521,7 @@
+@@ -448,6 +527,7 @@
        last_cpl_cycle = cycle;
        reads[tag].sent++;
        if (reads[tag].sent == reads[tag].beats) begin
@@ -109,7 +109,7 @@
          // Offer the chaser's last beat for the edge chase_offset after this one
          if (tag == chase_tag && chaser_tag >= 0) begin
            chase_cycle = cycle;
-@@ -714,6 +794,38 @@
+@@ -720,6 +800,38 @@
    int replay_queue_ids[$];
    int replay_positions[$];
  
@@ -148,7 +148,7 @@
    function automatic void check_frame(int q, longint finish_cycle);
      queue_model queue = queues[q];
      int position;
-@@ -764,6 +876,7 @@
+@@ -770,6 +882,7 @@
          end
        end
      end
@@ -156,7 +156,7 @@
      entry.sent = 1;
      queue.next_frame = position + 1;
      frames_sent++;
-@@ -776,11 +889,25 @@
+@@ -782,11 +895,25 @@
        // The stream receiver is reset with the core and drops a cut frame
        frame_bytes.delete();
        frame_queue = -1;
@@ -182,7 +182,7 @@
      if (expect_quiet && tx_tvalid) begin
        fail("tx_tvalid while the engine is frozen");
      end
-@@ -810,6 +937,8 @@
+@@ -816,6 +943,8 @@
          check_frame(frame_queue, cycle);
          frame_bytes.delete();
          frame_queue = -1;
@@ -191,7 +191,7 @@
        end
      end
    endfunction
-@@ -1196,6 +1325,7 @@
+@@ -1205,6 +1334,7 @@
    endfunction
  
    longint chains_built = 0;
@@ -199,7 +199,7 @@
    int build_waits = 0;
  
    // Build one chain in host memory and return its head
-@@ -1227,6 +1357,10 @@
+@@ -1236,6 +1366,10 @@
        spec.descriptors = total;
      end
      split_chain(spec, total, lengths);
@@ -210,7 +210,7 @@
      if (spec.special == SPECIAL_SHORT_FIRST) begin
        // Move bytes of the first descriptor into the second
        int moved = lengths[0] - (HEADER_BYTES - 1);
-@@ -1322,6 +1456,9 @@
+@@ -1331,6 +1465,9 @@
        result.queue = q;
        result.position = queue.published;
        queue.entries.push_back(result);
@@ -220,7 +220,7 @@
        queue.published++;
      end
      announce_doorbell = doorbell;
-@@ -1429,6 +1566,8 @@
+@@ -1438,6 +1575,8 @@
        note($sformatf("%0d frames, %0d bytes, %0d completion beats, %0d reads, %0d writes, %0d doorbells",
                       frames_sent, frame_bytes_sent, cpl_beats_taken, read_requests, writes_taken,
                       doorbells_accepted));
@@ -229,7 +229,7 @@
        if (errors == 0) begin
          $display("BENCH PASS");
        end else begin
-@@ -1598,6 +1737,7 @@
+@@ -1607,6 +1746,7 @@
    localparam int KIND_MIXED = 1;
    localparam int KIND_SMALL = 2;
    localparam int KIND_RANDOM = 3;
@@ -237,7 +237,7 @@
  
    function automatic chain_spec_t pick_chain(int kind);
      chain_spec_t spec;
-@@ -1616,6 +1756,13 @@
+@@ -1625,6 +1765,13 @@
        KIND_SMALL: begin
          spec = simple_chain(64, int'(rng.below(21)), 0);
        end
@@ -251,7 +251,7 @@
        default: begin
          int size_class = int'(rng.below(10));
          int length = size_class < 4 ? rng.range(1, 128)
-@@ -1888,7 +2035,9 @@
+@@ -1928,7 +2075,9 @@
      latency = -1;
  
      specs.push_back(simple_chain(32 * first_beats - HEADER_BYTES, 0, 0));
@@ -262,7 +262,7 @@
      publish(q, specs, 0);
      first = queue.entries[queue.published - 2];
      second = queue.entries[queue.published - 1];
-@@ -2665,12 +2814,298 @@
+@@ -3528,12 +3677,344 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -333,6 +333,34 @@
 +      end
 +    end
 +    late_read_cycles.delete();
++    repeat (30) @(posedge core_clk);
++  endtask
++
++  // One laid-out chain alone, its reads answered in order. The latency counts
++  // from the last beat of the reads that the model says the first stream beat
++  // waits for.
++  task automatic laid_cut_case(int q, int lengths[$], int lanes[$], bit csum, string what, inout int worst);
++    queue_model queue = queues[q];
++    release_watch watch;
++    int cycles;
++    if (csum) begin
++      what = {what, " with checksum"};
++    end
++    first_tvalid_cycle = -1;
++    publish_laid(q, lengths, lanes, csum, 1);
++    watch = watch_of_entry[entry_key(q, queue.published - 1)];
++    wait (first_tvalid_cycle >= 0);
++    cycles = int'(first_tvalid_cycle - watch.gate_cycle - 1);
++    note($sformatf("%s: %0d reads; tx_tvalid %0d cycles after the reference beat, requirement at most %0d",
++                   what, watch.reads.size(), cycles, RELEASE_CYCLES));
++    if (watch.gate_cycle < 0 || cycles > RELEASE_CYCLES) begin
++      fail($sformatf("%s: first stream beat %0d cycles after the last beat of the reads it needs (at most %0d)",
++                     what, cycles, RELEASE_CYCLES));
++    end
++    if (!csum && cycles > worst) begin
++      worst = cycles;
++    end
++    wait_all_done(5000, what);
 +    repeat (30) @(posedge core_clk);
 +  endtask
 +
@@ -414,6 +442,24 @@
 +    // Packets with NEEDS_CSUM still wait for every read
 +    cut_case(60, simple_chain(1514, 0, 1), 1, 150, "1514 bytes with checksum, second read late", worst);
 +    cut_case(60, sized_chain('{12, 300}, 1), 1, 150, "header alone with checksum, frame read late", worst);
++
++    // Chains of short buffers with and without NEEDS_CSUM, reads answered in
++    // order 20 cycles after each request
++    round_trip = 20;
++    for (int csum = 1; csum >= 0; csum--) begin
++      laid_cut_case(60, '{12, 4, 4, 4, 4, 4, 4, 4, 4, 8}, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, csum,
++                    "header alone, eight 4-byte buffers and an 8-byte buffer at lane 0", worst);
++      laid_cut_case(60, '{12, 4, 4, 4, 4, 4, 4, 4, 4, 8}, '{31, 0, 0, 0, 0, 0, 0, 0, 0, 0}, csum,
++                    "the same with the header at lane 31", worst);
++      laid_cut_case(60, '{12, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, csum,
++                    "header alone and twelve 1-byte buffers", worst);
++      laid_cut_case(60, '{12, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 4},
++                    '{24, 31, 31, 31, 31, 31, 31, 31, 31, 31, 31, 31, 31, 31, 31, 30}, csum,
++                    "16 descriptors, each across a beat boundary", worst);
++      laid_cut_case(60, '{12, 4, 4, 4, 4, 4, 4, 4, 4, 1200}, '{31, 0, 0, 0, 0, 0, 0, 0, 0, 0}, csum,
++                    "header alone at lane 31, eight 4-byte buffers and a 1200-byte buffer", worst);
++    end
++    round_trip = 120;
 +
 +    // Mixed traffic with random order, back-pressure and late reads
 +    note("mixed checksum and cut-through traffic, later reads late at random");
@@ -561,7 +607,7 @@
      start_up();
      note($sformatf("run %s", test_name));
      case (test_name)
-@@ -2683,6 +3118,7 @@
+@@ -3546,6 +4027,7 @@
        "random": run_random();
        "chains": run_chains();
        "review": run_review();

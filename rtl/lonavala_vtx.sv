@@ -508,6 +508,8 @@ module lonavala_vtx #(
   logic         beat_header;
   logic [5:0]   beat_packet;
   logic         beat_needs_csum;
+  logic [5:0]   start_packet;
+  logic         start_permit;
   logic         reorder_idle;
 
   vtx_reorder u_reorder (
@@ -536,6 +538,8 @@ module lonavala_vtx #(
     .slot_released         (slot_released),
     .beats_released        (beats_released),
     .packet_released       (packet_released),
+    .start_packet          (start_packet),
+    .start_permit          (start_permit),
     .asm_ready             (asm_ready),
     .beat_valid            (beat_valid),
     .beat_data             (beat_data),
@@ -550,7 +554,6 @@ module lonavala_vtx #(
   );
 
   // Packet checksums
-  logic [5:0]  total_packet;
   logic [15:0] total_sum;
 
   vtx_checksum u_checksum (
@@ -560,7 +563,7 @@ module lonavala_vtx #(
     .partial_valid      (partial_valid),
     .partial_packet     (partial_packet),
     .partial_sum        (partial_sum),
-    .total_packet       (total_packet),
+    .total_packet       (start_packet),
     .total_sum          (total_sum)
   );
 
@@ -588,7 +591,8 @@ module lonavala_vtx #(
     .beat_packet       (beat_packet),
     .beat_needs_csum   (beat_needs_csum),
     .asm_ready         (asm_ready),
-    .total_packet      (total_packet),
+    .start_packet      (start_packet),
+    .start_permit      (start_permit),
     .total_sum         (total_sum),
     .meta0_write_valid (meta0_write_valid),
     .meta0_write_addr  (meta0_write_addr),

@@ -22,7 +22,8 @@ module vtx_assembler (
   input  logic         beat_needs_csum,
   output logic         asm_ready,
 
-  output logic [5:0]   total_packet,
+  output logic [5:0]   start_packet,
+  input  logic         start_permit,
   input  logic [15:0]  total_sum,
 
   input  logic         meta0_write_valid,
@@ -73,7 +74,7 @@ module vtx_assembler (
   logic [63:0] meta1_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        lookup_valid;
-  logic [5:0]  lookup_packet;
+  logic [2:0]  lookup_context;
   logic        lookup_needs_csum;
   logic        fetch_valid;
   logic [2:0]  fetch_context;
@@ -86,7 +87,6 @@ module vtx_assembler (
   logic        insert_odd_start;
   logic [15:0] checksum_even;
   logic [15:0] context_csum_start [8];
-  logic [15:0] context_total [8];
   logic [13:0] context_field [8];
   logic [7:0]  context_insert;
 
@@ -164,6 +164,10 @@ module vtx_assembler (
   logic [31:0]  tree6;
 
   // Checksum stage
+  logic         start_hold;
+  logic         start_moved;
+  logic         start_next;
+  logic [15:0]  start_total;
   logic         insert_valid;
   logic [255:0] insert_data;
   logic [5:0]   insert_bytes;
@@ -171,7 +175,6 @@ module vtx_assembler (
   logic         insert_first;
   logic [15:0]  insert_sum;
   logic [15:0]  insert_carry;
-  logic [15:0]  insert_total;
   logic [31:0]  insert_high_lane;
   logic [31:0]  insert_low_lane;
   logic         insert_low_next;
@@ -237,26 +240,24 @@ module vtx_assembler (
   // Capture metadata into the packet's context, indexed by packet number modulo 8.
   // At most seven packets are between the input and the checksum stage.
   always_ff @(posedge clk) begin
-    lookup_packet     <= beat_packet;
+    lookup_context    <= beat_packet[2:0];
     lookup_needs_csum <= beat_needs_csum;
-    fetch_context     <= lookup_packet[2:0];
+    fetch_context     <= lookup_context;
     fetch_needs_csum  <= lookup_needs_csum;
     fetch_frame_bytes <= meta0_rdata[21:8];
     fetch_csum_start  <= meta1_rdata[23:8];
     fetch_csum_offset <= meta1_rdata[39:24];
     if (lookup_valid) begin
-      context_queue[lookup_packet[2:0]]      <= meta0_rdata[7:0];
-      context_csum_start[lookup_packet[2:0]] <= meta1_rdata[23:8];
+      context_queue[lookup_context]      <= meta0_rdata[7:0];
+      context_csum_start[lookup_context] <= meta1_rdata[23:8];
     end
     if (fetch_valid) begin
-      context_total[fetch_context]  <= total_sum;
       context_field[fetch_context]  <= fetch_field[13:0];
       context_insert[fetch_context] <= fetch_needs_csum && fetch_field + 17'd1 < {3'b000, fetch_frame_bytes};
     end
   end
 
-  assign total_packet = lookup_packet;
-  assign fetch_field  = {1'b0, fetch_csum_start} + {1'b0, fetch_csum_offset};
+  assign fetch_field = {1'b0, fetch_csum_start} + {1'b0, fetch_csum_offset};
 
   // Find the frame bytes of an arriving beat, dropping the 12 header bytes
   always_comb begin
@@ -338,8 +339,9 @@ module vtx_assembler (
     assign input_context[e] = context_index;
   end
 
-  // Stall every stage while the skid register is full, and stage 1 during a flush
-  assign advance    = !skid_valid;
+  // Stall every stage while the skid register is full or a first beat is held,
+  // and stage 1 during a flush
+  assign advance    = !skid_valid && !start_hold;
   assign align_load = advance && !flush_pending;
   assign merge      = align_load && rotated_valid;
 
@@ -548,12 +550,34 @@ module vtx_assembler (
     insert_first   <= packed_first;
     insert_sum     <= tree6[31:16];
     insert_carry   <= tree6[15:0];
-    insert_total   <= context_total[packed_context];
     insert_queue   <= context_queue[packed_context];
     insert_high_lane <= packed_high_lane;
     insert_low_lane  <= packed_low_lane;
     insert_low_next  <= packed_hit && packed_field[4:0] == 5'd31;
     insert_odd_start <= context_csum_start[packed_context][0];
+  end
+
+  // Hold a packet's first beat in the insert stage until the reorder permits it.
+  // The permit and the total answer for the start packet of two cycles before,
+  // so a first beat leaves only once the start packet has held for two cycles.
+  assign start_next = advance ? packed_valid && packed_first : insert_valid && insert_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_packet <= '0;
+      start_moved  <= 1'b0;
+      start_hold   <= 1'b0;
+    end else begin
+      if (insert_move && insert_first) begin
+        start_packet <= start_packet + 6'd1;
+      end
+      start_moved <= insert_move && insert_first;
+      start_hold  <= start_next && !(start_permit && !start_moved && !(insert_move && insert_first));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_total <= total_sum;
   end
 
   // Find the checksum field lanes of the packed beat
@@ -571,7 +595,7 @@ module vtx_assembler (
   // A result of 0x0000 is sent as 0xFFFF, its other form in one's complement, so
   // that the value is the same whichever zero the subtraction gives and UDP reads
   // it as a checksum.
-  assign remaining_base  = insert_first ? insert_total : remaining;
+  assign remaining_base  = insert_first ? start_total : remaining;
   assign remaining_terms = csa(remaining_base, ~insert_sum, ~insert_carry);
   assign remaining_next  = add_wrap(remaining_terms[31:16], remaining_terms[15:0]);
   assign checksum_even   = ~remaining_next | {16{remaining_next == 16'hFFFF}};

@@ -31,6 +31,9 @@ module vtx_reorder (
   output logic [2:0]   beats_released,
   output logic         packet_released,
 
+  input  logic [5:0]   start_packet,
+  output logic         start_permit,
+
   input  logic         asm_ready,
   output logic         beat_valid,
   output logic [255:0] beat_data,
@@ -55,6 +58,8 @@ module vtx_reorder (
   logic [6:0]   reads_left [64];
   logic [63:0]  reads_landed;
   logic [63:0]  needs_csum;
+  logic [1:0]   counted_valid;
+  logic [5:0]   counted_packet [2];
 
   // Head release state
   logic [9:0]   read_pointer;
@@ -65,13 +70,13 @@ module vtx_reorder (
   logic [14:0]  hold_info;
   logic [2:0]   head_beat;
   logic [5:0]   head_packet;
+  logic [5:0]   retire_packet;
   logic [1:0]   read_bank;
 
   // Write queues, four entries a bank
   logic [3:0]   entry_valid [4];
   logic [7:0]   entry_addr [4][4];
   logic [6:0]   entry_slot [4][4];
-  logic [5:0]   entry_packet [4][4];
   logic [255:0] entry_data [4][4];
   logic [1:0]   queue_head [4];
   logic [1:0]   queue_tail [4];
@@ -101,11 +106,9 @@ module vtx_reorder (
   logic         head_slot_last;
   logic         head_at_start;
   logic         head_slot_queued;
-  logic         head_packet_queued;
   logic         head_slot_done;
-  logic         head_all_done;
   logic         head_needs_csum;
-  logic         packet_start;
+  logic         start_term;
   logic         release_beat;
   logic         slot_advance;
   logic         landing_last;
@@ -155,11 +158,26 @@ module vtx_reorder (
     end
   end
 
+  // Count a read landed on the edge that adds its last partial to the packet
+  // total, two edges after the landing, so that a landed packet's total is final
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted_valid <= '0;
+    end else begin
+      counted_valid <= {counted_valid[0], landing_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    counted_packet[0] <= rob_write_packet;
+    counted_packet[1] <= counted_packet[0];
+  end
+
   for (genvar p = 0; p < 64; p++) begin : g_packet
     always_ff @(posedge clk) begin
       if (packet_alloc_valid && packet_alloc_id == 6'(p)) begin
         reads_left[p] <= packet_alloc_reads;
-      end else if (landing_last && rob_write_packet == 6'(p)) begin
+      end else if (counted_valid[1] && counted_packet[1] == 6'(p)) begin
         reads_left[p] <= reads_left[p] - 7'd1;
       end
     end
@@ -206,31 +224,36 @@ module vtx_reorder (
   assign head_needs_csum = (header_valid && header_packet == head_packet) ? header_needs_csum
                                                                          : needs_csum[head_packet];
 
-  // Find queued beats of the head slot and head packet
+  // Find queued beats of the head slot
   always_comb begin
-    head_slot_queued   = 1'b0;
-    head_packet_queued = 1'b0;
+    head_slot_queued = 1'b0;
     for (int b = 0; b < 4; b++) begin
       for (int e = 0; e < 4; e++) begin
         if (entry_valid[b][e] && entry_slot[b][e] == head_index) begin
           head_slot_queued = 1'b1;
-        end
-        if (entry_valid[b][e] && entry_packet[b][e] == head_packet) begin
-          head_packet_queued = 1'b1;
         end
       end
     end
   end
 
   assign head_slot_done = slot_landed[head_index] && !head_slot_queued;
-  assign head_all_done  = reads_landed[head_packet] && !head_packet_queued;
 
-  // Start a packet once every read of it has landed and left the queues.
-  // Revision B adds the cut-through term for packets that need no checksum.
-  assign packet_start = head_all_done;
-
-  assign release_beat = asm_ready && head_slot_done && (!head_at_start || packet_start);
+  // Release every beat once its slot is done, in chain order
+  assign release_beat = asm_ready && head_slot_done;
   assign slot_advance = release_beat && head_slot_last;
+
+  // Permit the first stream beat of the assembler's start packet once every read
+  // of it has been counted. Revision B adds the cut-through term for packets that
+  // need no checksum.
+  assign start_term = reads_landed[start_packet];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_permit <= 1'b0;
+    end else begin
+      start_permit <= start_term;
+    end
+  end
 
   // Advance the head
   always_ff @(posedge clk) begin
@@ -255,6 +278,17 @@ module vtx_reorder (
     end
   end
 
+  // Free a packet number once its last beat is released and its first stream
+  // beat has left the assembler, whichever comes later. Its total and permit
+  // are read until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_packet <= '0;
+    end else if (retire_packet != head_packet && retire_packet != start_packet) begin
+      retire_packet <= retire_packet + 6'd1;
+    end
+  end
+
   // Register release pulses
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,7 +299,7 @@ module vtx_reorder (
     end else begin
       beat_valid      <= release_beat;
       slot_released   <= release_beat && head_slot_last;
-      packet_released <= release_beat && head_slot_last && head_eop;
+      packet_released <= retire_packet != head_packet && retire_packet != start_packet;
       beats_released  <= {2'b00, release_beat};
     end
   end
@@ -334,7 +368,6 @@ module vtx_reorder (
       logic         entry_clock;
       logic [7:0]   addr;
       logic [6:0]   slot;
-      logic [5:0]   packet;
       logic [255:0] data;
 
       vtx_clock_gate u_gate (
@@ -345,15 +378,13 @@ module vtx_reorder (
       );
 
       always_ff @(posedge entry_clock) begin
-        addr   <= rob_write_beat[9:2];
-        slot   <= rob_write_slot;
-        packet <= rob_write_packet;
-        data   <= rob_write_data;
+        addr <= rob_write_beat[9:2];
+        slot <= rob_write_slot;
+        data <= rob_write_data;
       end
 
       assign entry_addr[b][e]   = addr;
       assign entry_slot[b][e]   = slot;
-      assign entry_packet[b][e] = packet;
       assign entry_data[b][e]   = data;
     end
 

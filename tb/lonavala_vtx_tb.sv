@@ -2022,6 +2022,7 @@ module lonavala_vtx_tb;
 
   // With no packet ahead, tx_tvalid rises this many cycles after the last
   // completion beat, plus one for each completion beat of the first stream beat
+  // that the release still has to read then
   localparam int RELEASE_BASE_CYCLES = 7;
 
   // Count the completion beats that hold the header and frame bytes 0 to 31,
@@ -2042,6 +2043,20 @@ module lonavala_vtx_tb;
       end
     end
     return beats;
+  endfunction
+
+  // Count the completion beats of the first stream beat in the chain's last read
+  function automatic int last_read_span(chain_result entry);
+    int offset = 0;
+    int last = entry.buffers_addr.size() - 1;
+    for (int i = 0; i < last; i++) begin
+      offset += int'(entry.buffers_len[i]);
+    end
+    if (offset >= first_beat_bytes(entry)
+        || int'(entry.buffers_len[last]) > 256 - int'(entry.buffers_addr[last] & 31)) begin
+      return 0;
+    end
+    return first_beat_span(entry, 1);
   endfunction
 
   // Publish one chain with these descriptor lengths and lanes, the header in
@@ -2119,9 +2134,14 @@ module lonavala_vtx_tb;
     entry = queue.entries[queue.published - 1];
     span = first_beat_span(entry, 0);
 
-    // Reads that land in order a cycle apart leave a cut-through packet only
-    // the last read's beats to release
-    expected = RELEASE_BASE_CYCLES + ((cuts_through(entry) && !hold_header) ? first_beat_span(entry, 1) : span);
+    // Reads that land in order leave the release only the first stream beat's
+    // beats of the last read, or of the last read it needs when it cuts through.
+    // A header read that lands last leaves all of them.
+    if (hold_header) begin
+      expected = RELEASE_BASE_CYCLES + span;
+    end else begin
+      expected = RELEASE_BASE_CYCLES + (cuts_through(entry) ? first_beat_span(entry, 1) : last_read_span(entry));
+    end
     held_tag = -1;
     held_addr = hold_header ? entry.buffers_addr[0] : 0;
     ring_doorbell(q, queue.index_of(queue.published));
@@ -2143,6 +2163,10 @@ module lonavala_vtx_tb;
     if (cycles != expected) begin
       fail($sformatf("%s: tx_tvalid %0d cycles after the last completion beat, expected exactly %0d",
                      what, cycles, expected));
+    end
+    if (!hold_header && cycles > RELEASE_CYCLES) begin
+      fail($sformatf("%s: tx_tvalid %0d cycles after the last completion beat (at most %0d)",
+                     what, cycles, RELEASE_CYCLES));
     end
     wait_all_done(5000, what);
     repeat (50) @(posedge core_clk);
@@ -2221,10 +2245,12 @@ module lonavala_vtx_tb;
     latency_case(5, spec, "header alone, then two buffers", worst);
     latency_case(5, simple_chain(1514, 7, 1), "1514 bytes at lane 7 with checksum", worst);
 
-    // A last beat that waits in a write queue adds one cycle. Measure packet B
-    // with its last beat one cycle after the reader's edge for each length of A,
-    // then queue it in every bank, four times in a row so that it takes every
-    // entry of the bank's queue, with B's packet number ending in 00 and in 11.
+    // B's first stream beat follows A's release, not B's last beat, so a last
+    // beat taken one cycle earlier, on the reader's edge, where it waits in a
+    // write queue, measures one cycle more. Measure packet B with its last beat
+    // one cycle after the reader's edge for each length of A, then queue it in
+    // every bank, four times in a row so that it takes every entry of the
+    // bank's queue, with B's packet number ending in 00 and in 11.
     round_trip = 40;
     for (int beats = 3; beats <= 6; beats++) begin
       beat_pair(5, beats, 1, reference[beats]);
@@ -2249,13 +2275,15 @@ module lonavala_vtx_tb;
       end
     end
 
-    // First stream beats of more than two completion beats, reads answered in
-    // order 20 cycles after each request. Each beat past the second costs a cycle.
+    // First stream beats of many completion beats, reads answered in order 20
+    // cycles after each request. The release reads each beat as its read lands.
     round_trip = 20;
     span_case(5, '{12, 4, 4, 4, 4, 4, 4, 4, 4, 8}, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, 1, 0,
               "header alone, eight 4-byte buffers and an 8-byte buffer at lane 0, checksum at 0");
     span_case(5, '{12, 4, 4, 4, 4, 4, 4, 4, 4, 8}, '{24, 0, 0, 0, 0, 0, 0, 0, 0, 0}, 1, 0,
               "the same with the header at lane 24");
+    span_case(5, '{12, 4, 4, 4, 4, 4, 4, 4, 4, 1200}, '{31, 0, 0, 0, 0, 0, 0, 0, 0, 0}, 1, 0,
+              "header alone at lane 31, eight 4-byte buffers and a 1200-byte buffer, checksum at 0");
     span_case(5, '{12, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, 0, 0,
               "header alone and twelve 1-byte buffers");
     span_case(5, '{12, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, 0, 1,
@@ -2265,7 +2293,8 @@ module lonavala_vtx_tb;
               "16 descriptors, each across a beat boundary");
 
     // A buffer at lane 21 or 31 behind packet A: its last beat one cycle after
-    // the reader's edge, then queued in bank 0
+    // the reader's edge, then queued in bank 0. The flush of A's last stream
+    // beat and the cycle between B's last beat and the edge cancel.
     round_trip = 40;
     for (int lane = 21; lane <= 31; lane += 10) begin
       int span;
@@ -2275,9 +2304,9 @@ module lonavala_vtx_tb;
       span_pair(5, beats_to_bank(0), lane, 0, queued, span);
       note($sformatf("buffer at lane %0d behind packet A, first stream beat of %0d completion beats: %0d cycles, %0d with its last beat queued, requirement at most 10",
                      lane, span, unqueued, queued));
-      if (unqueued != RELEASE_BASE_CYCLES + span + 1 || queued != RELEASE_BASE_CYCLES + span + 2) begin
+      if (unqueued != RELEASE_BASE_CYCLES + span || queued != RELEASE_BASE_CYCLES + span + 1) begin
         fail($sformatf("buffer at lane %0d behind packet A: %0d and %0d cycles, expected exactly %0d and %0d",
-                       lane, unqueued, queued, RELEASE_BASE_CYCLES + span + 1, RELEASE_BASE_CYCLES + span + 2));
+                       lane, unqueued, queued, RELEASE_BASE_CYCLES + span, RELEASE_BASE_CYCLES + span + 1));
       end
     end
     round_trip = 225;

@@ -42,7 +42,8 @@ module tb_release_latency;
   logic [31:0]  tx_tkeep;
   logic         tx_tlast;
   logic [7:0]   tx_tuser;
-  logic [5:0]   total_packet;
+  logic [5:0]   start_packet;
+  logic         start_permit;
   logic [15:0]  total_sum = '0;
   logic         meta0_write_valid = 1'b0;
   logic [5:0]   meta0_write_addr = '0;
@@ -67,7 +68,7 @@ module tb_release_latency;
     .packet_alloc_reads (packet_alloc_reads),
     .header_valid (header_valid), .header_packet (header_packet), .header_needs_csum (header_needs_csum),
     .slot_released (slot_released), .beats_released (beats_released), .packet_released (packet_released),
-    .asm_ready (asm_ready), .beat_valid (beat_valid), .beat_data (beat_data),
+    .start_packet (start_packet), .start_permit (start_permit), .asm_ready (asm_ready), .beat_valid (beat_valid), .beat_data (beat_data),
     .beat_first_lane (beat_first_lane), .beat_last_lane (beat_last_lane),
     .beat_sop (beat_sop), .beat_eop (beat_eop), .beat_header (beat_header),
     .beat_packet (beat_packet), .beat_needs_csum (beat_needs_csum), .idle (reorder_idle)
@@ -80,7 +81,8 @@ module tb_release_latency;
     .beat_valid (beat_valid), .beat_data (beat_data), .beat_first_lane (beat_first_lane),
     .beat_last_lane (beat_last_lane), .beat_sop (beat_sop), .beat_eop (beat_eop),
     .beat_header (beat_header), .beat_packet (beat_packet), .beat_needs_csum (beat_needs_csum),
-    .asm_ready (asm_ready), .total_packet (total_packet), .total_sum (total_sum),
+    .asm_ready (asm_ready), .start_packet (start_packet), .start_permit (start_permit),
+    .total_sum (total_sum),
     .meta0_write_valid (meta0_write_valid), .meta0_write_addr (meta0_write_addr),
     .meta0_write_data (meta0_write_data),
     .meta1_write_valid (meta1_write_valid), .meta1_write_addr (meta1_write_addr),
@@ -230,13 +232,14 @@ module tb_release_latency;
 
     // One read of three beats: header and 52 frame bytes, then 12
     measure("64-byte frame, one read", 1'b1, '{3}, 0, 0, 9);
-    // Two reads, the second 20 cycles late; counted from the last read
-    measure("64-byte frame, second read late", 1'b1, '{2, 1}, 20, 1, 9);
+    // Two reads, the second 20 cycles late; counted from the last read, the
+    // first stream beat waiting in the assembler for its permit
+    measure("64-byte frame, second read late", 1'b1, '{2, 1}, 20, 1, 7);
     // Revision B: the first read holds the first stream beat; counted from the first read
     if (revision_b) begin
-      measure("cut-through, second read late", 1'b0, '{2, 1}, 20, 0, 10);
+      measure("cut-through, second read late", 1'b0, '{2, 1}, 20, 0, 9);
     end else begin
-      measure("no checksum, second read late (revision A waits)", 1'b0, '{2, 1}, 20, 1, 9);
+      measure("no checksum, second read late (revision A waits)", 1'b0, '{2, 1}, 20, 1, 7);
     end
 
     if (errors == 0) begin

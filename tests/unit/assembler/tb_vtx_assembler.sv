@@ -21,7 +21,8 @@ module tb_vtx_assembler;
   logic [5:0]   beat_packet = '0;
   logic         beat_needs_csum = 1'b0;
   logic         asm_ready;
-  logic [5:0]   total_packet;
+  logic [5:0]   start_packet;
+  logic         start_permit = 1'b0;
   logic [15:0]  total_sum = '0;
   logic         meta0_write_valid = 1'b0;
   logic [5:0]   meta0_write_addr = '0;
@@ -40,7 +41,8 @@ module tb_vtx_assembler;
     .beat_valid (beat_valid), .beat_data (beat_data), .beat_first_lane (beat_first_lane),
     .beat_last_lane (beat_last_lane), .beat_sop (beat_sop), .beat_eop (beat_eop),
     .beat_header (beat_header), .beat_packet (beat_packet), .beat_needs_csum (beat_needs_csum),
-    .asm_ready (asm_ready), .total_packet (total_packet), .total_sum (total_sum),
+    .asm_ready (asm_ready), .start_packet (start_packet), .start_permit (start_permit),
+    .total_sum (total_sum),
     .meta0_write_valid (meta0_write_valid), .meta0_write_addr (meta0_write_addr),
     .meta0_write_data (meta0_write_data),
     .meta1_write_valid (meta1_write_valid), .meta1_write_addr (meta1_write_addr),
@@ -316,7 +318,14 @@ module tb_vtx_assembler;
 
   // Checksum unit model: total of the asked packet, one cycle later
   always @(posedge clk) begin
-    total_sum <= totals[total_packet];
+    total_sum <= totals[start_packet];
+  end
+
+  // Reorder permit model: every total is final, so permit at random
+  int permit_percent = 100;
+
+  always @(posedge clk) begin
+    start_permit <= $urandom_range(1, 100) <= permit_percent;
   end
 
   // Drive one cycle: the reorder's registered beat, then its next release
@@ -478,6 +487,14 @@ module tb_vtx_assembler;
     size_high = 100;
     small_reads = 1'b0;
     run_phase("short frames, tready 30%", 300);
+
+    // First beats held for their permit
+    size_low = 1;
+    size_high = 600;
+    ready_percent = 80;
+    permit_percent = 40;
+    run_phase("random sizes, permits withheld at random", 300);
+    permit_percent = 100;
 
     $display("%0d checksums inserted (%0d across a beat boundary), %0d packet_sent pulses",
              inserted_checksums, straddled_checksums, sent_pulses);

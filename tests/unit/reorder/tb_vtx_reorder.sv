@@ -28,6 +28,8 @@ module tb_vtx_reorder;
   logic         slot_released;
   logic [2:0]   beats_released;
   logic         packet_released;
+  logic [5:0]   start_packet = '0;
+  logic         start_permit;
   logic         asm_ready = 1'b0;
   logic         beat_valid;
   logic [255:0] beat_data;
@@ -53,7 +55,7 @@ module tb_vtx_reorder;
     .packet_alloc_reads (packet_alloc_reads),
     .header_valid (header_valid), .header_packet (header_packet), .header_needs_csum (header_needs_csum),
     .slot_released (slot_released), .beats_released (beats_released), .packet_released (packet_released),
-    .asm_ready (asm_ready), .beat_valid (beat_valid), .beat_data (beat_data),
+    .start_packet (start_packet), .start_permit (start_permit), .asm_ready (asm_ready), .beat_valid (beat_valid), .beat_data (beat_data),
     .beat_first_lane (beat_first_lane), .beat_last_lane (beat_last_lane),
     .beat_sop (beat_sop), .beat_eop (beat_eop), .beat_header (beat_header),
     .beat_packet (beat_packet), .beat_needs_csum (beat_needs_csum), .idle (idle)
@@ -144,6 +146,12 @@ module tb_vtx_reorder;
   int  first_release = -1;
   int  last_release = 0;
 
+  // Assembler model: the start packet moves on once permitted and begun
+  int  permitted_packets = 0;
+  bit  packet_needs [64];
+  bit  sop_released [64];
+  int  permit_cycle [64];
+
   // Allocate one packet: a packet number, then a slot and ROB beats for each read
   task automatic allocate_packet();
     int reads;
@@ -216,6 +224,9 @@ module tb_vtx_reorder;
     landing_clear[next_packet] = 1'b0;
     first_read_cycle[next_packet] = -1;
     all_landed_cycle[next_packet] = -1;
+    packet_needs[next_packet] = list[0].needs_csum;
+    sop_released[next_packet] = 1'b0;
+    permit_cycle[next_packet] = -1;
     next_packet = (next_packet + 1) % 64;
     packet_sequence++;
   endtask
@@ -321,6 +332,7 @@ module tb_vtx_reorder;
   task automatic check_outputs();
     beat_t x;
     hold_seen = rob_hold;
+    check_permit();
     if (rob_hold) begin
       hold_cycles++;
     end
@@ -356,6 +368,7 @@ module tb_vtx_reorder;
       end
       if (x.sop) begin
         bool_check_start(x);
+        sop_released[x.packet] = 1'b1;
       end
       if (x.sop && landing_clear[x.packet] && !(revision_b && !x.needs_csum)) begin
         int latency;
@@ -367,30 +380,46 @@ module tb_vtx_reorder;
     end
   endtask
 
-  // Check when a packet may start: all reads landed, or in revision B its first read
-  // when it needs no checksum
+  // Check when a packet may start: once its first read has landed
   function automatic void bool_check_start(beat_t x);
     bit landed_all;
     landed_all = all_landed_cycle[x.packet] >= 0 && all_landed_cycle[x.packet] + 2 <= cycle;
-    if (!landed_all) begin
-      if (!revision_b || x.needs_csum) begin
-        $display("ERROR cycle %0d: packet %0d started before all its reads landed", cycle, x.packet);
-        errors++;
-      end else if (first_read_cycle[x.packet] < 0 || first_read_cycle[x.packet] + 2 > cycle) begin
-        $display("ERROR cycle %0d: packet %0d started before its first read landed", cycle, x.packet);
-        errors++;
-      end else begin
-        cut_through_starts++;
-      end
+    if (first_read_cycle[x.packet] < 0 || first_read_cycle[x.packet] + 2 > cycle) begin
+      $display("ERROR cycle %0d: packet %0d started before its first read landed", cycle, x.packet);
+      errors++;
+    end else if (!landed_all) begin
+      cut_through_starts++;
     end
   endfunction
 
-  // Record the cycle of each packet's last landing beat, and whether the head was waiting for it
+  // Check the permit of the start packet: every read counted, two cycles after its
+  // landing and a cycle for the register, or in revision B no checksum needed
+  task automatic check_permit();
+    int p = int'(start_packet);
+    if (!start_permit || !sop_released[p] || permit_cycle[p] >= 0) begin
+      return;
+    end
+    if (!revision_b || packet_needs[p]) begin
+      if (all_landed_cycle[p] < 0 || all_landed_cycle[p] + 4 > cycle) begin
+        $display("ERROR cycle %0d: packet %0d permitted before all its reads were counted", cycle, p);
+        errors++;
+      end
+    end
+    permit_cycle[p] = cycle;
+    permitted_packets++;
+    start_packet = 6'(p + 1);
+  endtask
+
+  // Record the cycle of each packet's first and last landing read, and whether the
+  // head was waiting for the first
   task automatic note_landing();
     if (rob_write_valid && rob_write_read_last) begin
       bit last_of_packet;
       if (stage_read[1].sop) begin
         first_read_cycle[rob_write_packet] = cycle;
+        last_landing_cycle[rob_write_packet] = cycle;
+        landing_clear[rob_write_packet] = expected.size() != 0 && expected[0].packet == int'(rob_write_packet)
+                                          && expected[0].sop && ready_percent == 100;
       end
       last_of_packet = 1'b1;
       foreach (active_reads[i]) begin
@@ -401,10 +430,7 @@ module tb_vtx_reorder;
       end
       if (stage_valid[0] && stage_read[0].packet == int'(rob_write_packet)) last_of_packet = 1'b0;
       if (last_of_packet) begin
-        last_landing_cycle[rob_write_packet] = cycle;
         all_landed_cycle[rob_write_packet] = cycle;
-        landing_clear[rob_write_packet] = expected.size() != 0 && expected[0].packet == int'(rob_write_packet)
-                                          && expected[0].sop && ready_percent == 100;
       end
     end
   endtask
@@ -429,7 +455,8 @@ module tb_vtx_reorder;
       #1;
       edge_update();
       if (packet_sequence >= goal && expected.size() == 0 && pending_reads.size() == 0
-          && active_reads.size() == 0 && !stage_valid[0] && !stage_valid[1]) begin
+          && active_reads.size() == 0 && !stage_valid[0] && !stage_valid[1]
+          && permitted_packets == packet_sequence) begin
         break;
       end
     end
@@ -443,11 +470,12 @@ module tb_vtx_reorder;
       edge_update();
     end
     @(negedge clk);
-    if (expected.size() != 0 || !idle) begin
-      $display("ERROR phase %s: %0d beats not released, idle %0d", name, expected.size(), idle);
+    if (expected.size() != 0 || !idle || permitted_packets != packet_sequence) begin
+      $display("ERROR phase %s: %0d beats not released, idle %0d, %0d of %0d packets permitted", name,
+               expected.size(), idle, permitted_packets, packet_sequence);
       errors++;
     end
-    $display("  released %0d beats in %0d cycles, hold cycles %0d, start latency after last landing (head waiting): 2:%0d 3:%0d other:%0d",
+    $display("  released %0d beats in %0d cycles, hold cycles %0d, start latency after the first read landed (head waiting): 2:%0d 3:%0d other:%0d",
              released_beats, last_release - first_release + 1, hold_cycles - hold_before,
              latency_count[2], latency_count[3],
              latency_count[0] + latency_count[1] + latency_count[4] + latency_count[5] + latency_count[6] + latency_count[7]);
@@ -467,6 +495,7 @@ module tb_vtx_reorder;
     int sop_cycle;
     int beat1_cycle;
     int goal;
+    int goal_packet;
     $display("phase latency: one packet, no packet ahead");
     max_reads = 1;
     max_tags = 1;
@@ -477,7 +506,9 @@ module tb_vtx_reorder;
     sop_cycle = -1;
     beat1_cycle = -1;
     goal = packet_sequence + 1;
-    while (cycle < CYCLES_LIMIT && (sop_cycle < 0 || beat1_cycle < 0 || expected.size() != 0)) begin
+    goal_packet = next_packet;
+    while (cycle < CYCLES_LIMIT && (sop_cycle < 0 || beat1_cycle < 0 || expected.size() != 0
+                                    || permitted_packets != packet_sequence)) begin
       @(negedge clk);
       cycle++;
       if (beat_valid && beat_sop) sop_cycle = cycle;
@@ -490,10 +521,11 @@ module tb_vtx_reorder;
       #1;
       edge_update();
     end
-    $display("  last beat in cycle 1 at %0d, beat 0 out at +%0d, beat 1 out at +%0d (edges 3 and 4 expected: +2, +3)",
-             land_cycle, sop_cycle - land_cycle, beat1_cycle - land_cycle);
-    if (sop_cycle - land_cycle != 2 || (beat1_cycle >= 0 && beat1_cycle - land_cycle != 3)) begin
-      $display("ERROR latency: expected +2 and +3");
+    $display("  last beat in cycle 1 at %0d, beat 0 out at +%0d, beat 1 out at +%0d (edges 3 and 4 expected: +2, +3), permit at +%0d (+4 expected)",
+             land_cycle, sop_cycle - land_cycle, beat1_cycle - land_cycle, permit_cycle[goal_packet] - land_cycle);
+    if (sop_cycle - land_cycle != 2 || (beat1_cycle >= 0 && beat1_cycle - land_cycle != 3)
+        || permit_cycle[goal_packet] - land_cycle != 4) begin
+      $display("ERROR latency: expected +2, +3 and +4");
       errors++;
     end
   endtask
@@ -515,7 +547,8 @@ module tb_vtx_reorder;
     packet = next_packet;
     goal = packet_sequence + 1;
     max_reads = 3;
-    while (cycle < CYCLES_LIMIT && (sop_cycle < 0 || expected.size() != 0 || packet_sequence < goal)) begin
+    while (cycle < CYCLES_LIMIT && (sop_cycle < 0 || expected.size() != 0 || packet_sequence < goal
+                                    || permitted_packets != packet_sequence)) begin
       @(negedge clk);
       cycle++;
       if (beat_valid && beat_sop) sop_cycle = cycle;
@@ -526,15 +559,19 @@ module tb_vtx_reorder;
       #1;
       edge_update();
     end
-    $display("  first read landed in cycle %0d, all reads in cycle %0d, packet start released in cycle %0d",
-             first_read_cycle[packet], all_landed_cycle[packet], sop_cycle);
+    $display("  first read landed in cycle %0d, all reads in cycle %0d, packet start released in cycle %0d, permitted in cycle %0d",
+             first_read_cycle[packet], all_landed_cycle[packet], sop_cycle, permit_cycle[packet]);
+    if (sop_cycle != first_read_cycle[packet] + 2) begin
+      $display("ERROR: start expected 2 cycles after the first read landed");
+      errors++;
+    end
     if (revision_b && needs == 0) begin
-      if (sop_cycle != first_read_cycle[packet] + 2) begin
-        $display("ERROR cut-through: start expected 2 cycles after the first read landed");
+      if (permit_cycle[packet] < 0 || permit_cycle[packet] >= all_landed_cycle[packet]) begin
+        $display("ERROR cut-through: permit expected before the last read landed");
         errors++;
       end
-    end else if (sop_cycle != all_landed_cycle[packet] + 2) begin
-      $display("ERROR: start expected 2 cycles after the last read landed");
+    end else if (permit_cycle[packet] != all_landed_cycle[packet] + 4) begin
+      $display("ERROR: permit expected 4 cycles after the last read landed");
       errors++;
     end
     delay_later_reads = 0;

@@ -46,12 +46,14 @@ its mend and passes after it (run record "Rebuild with the repaired RTL" in
 | `vtx_descriptor_fetch` | a descriptor read at 16 mod 32 was nine beats | at most 15 descriptors there, so at most 8 beats |
 
 Two targets are missed by the architecture, not by a fault, and the
-specification states what holds: a first stream beat made of k completion
-beats leaves 7 + k cycles after the last completion beat (Release latency),
-so the 10-cycle bound holds only for k up to 3, and full rate holds to a
-round trip of 509 cycles at 64 tags, 3 cycles short of the requirements'
-569 ns (Round trip). `signoff/pending` lists the first as the project's own
-row `release_latency`, which leaves sign-off's verdict as it is. The 64-byte
+specification states what holds: a first stream beat leaves 7 + m cycles
+after the last completion beat, m of its completion beats still to be read
+once the last read has landed (Release latency), so the 10-cycle bound holds
+for reads answered in chain order (m at most 3) but not for every order, and
+full rate holds to a round trip of 509 cycles at 64 tags, 3 cycles short of
+the requirements' 569 ns (Round trip). `signoff/pending` lists the first as
+the project's own row `release_latency`, which leaves sign-off's verdict as
+it is. The 64-byte
 rate of one packet in 4 cycles holds for descriptor blocks on 32-byte
 boundaries (3.81 cycles); with every block at 16 mod 32 a packet takes 4.2
 cycles (Throughput).
@@ -160,8 +162,8 @@ typical-only fakeram views, so those figures are estimates.
 | cells | about 50,000 (planned size corrected to 100,000 in the limits) | 108,961 synthesized | 1 cell added, 1 removed, 0 moved (at most 150 added and 300 moved) | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | 1000 | met |
 | cycles a 64-byte packet | at most 4.0 | 3.81 with descriptor blocks on 32-byte boundaries; 4.2 with every block at 16 mod 32 (`cycles_per_table16_packet`) | the same | met on 32-byte boundaries, missed at 16 mod 32 |
-| first stream beat after the last completion beat, at most three completion beats in it | at most 10 cycles | 10 | 10 | met |
-| first stream beat of k completion beats, k above 3 | at most 10 cycles with none ahead | 7 + k cycles: 16 and 17 for a header alone, eight 4-byte buffers and an 8-byte buffer, 20 for twelve 1-byte buffers, 39 at 16 descriptors (`+test=latency`) | the same with checksum; a cut-through packet 7 + m after its reference beat, m of the k beats still to be read (20 for twelve 1-byte buffers whose header read lands last) | missed for such chains |
+| first stream beat after the last completion beat, reads answered in chain order | at most 10 cycles with none ahead | 10; 7 for a header alone, eight 4-byte buffers and an 8-byte buffer, 8 for twelve 1-byte buffers, 9 at 16 descriptors (`+test=latency`) | the same; a cut-through packet 8 or 9 after its reference beat for the same chains (`+test=cut_through`) | met |
+| first stream beat, reads landing out of chain order | at most 10 cycles with none ahead | 7 + m cycles, m of its completion beats still to be read once the last read has landed: 20 for twelve 1-byte buffers whose header read lands last (`+test=latency`) | the same | missed when m is above 3 |
 | cut-through first beat | revision B: at most 10 cycles after the first read's last beat | - | 10 | met |
 | DMA round trip at full rate | 569 ns at 64 tags | 509 cycles, about 565 ns, for 256-byte reads at 64 tags (317 cycles, about 352 ns, at 40 tags), from the specification's formula | the same | missed by 3 cycles |
 | static IR drop | 3% a rail | 1.12% VDD, 1.07% VSS at 121.7 mW on the workload | the same, at 121.7 mW | met (estimate) |
@@ -229,8 +231,9 @@ Closed, as of the commit that carries this README:
 Open:
 
 - misses of the architecture, stated in the specification and the targets
-  table: a first stream beat of k completion beats leaves 7 + k cycles
-  after the last one (10 only for k up to 3; `release_latency` in
+  table: a first stream beat leaves 7 + m cycles after the last completion
+  beat, which exceeds 10 only when reads land out of chain order and leave
+  more than 3 of its beats to be read (`release_latency` in
   `signoff/pending`), full rate holds to a round trip of 509 cycles at 64
   tags against the requirements' 512, and 64-byte packets take 4.2 cycles
   with every descriptor block at 16 mod 32;
