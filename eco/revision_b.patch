@@ -1,6 +1,6 @@
 --- a/rtl/vtx_reorder.sv
 +++ b/rtl/vtx_reorder.sv
-@@ -244,7 +244,7 @@
+@@ -245,7 +245,7 @@
    // Permit the first stream beat of the assembler's start packet once every read
    // of it has been counted. Revision B adds the cut-through term for packets that
    // need no checksum.
