@@ -7,5 +7,5 @@
 -  assign start_term = reads_landed[start_packet];
 +  assign start_term = reads_landed[start_packet] | ~needs_csum[start_packet];
  
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
+   // Keep the permit without a reset, so that the flop takes the term alone and
+   // revision B's ECO can add its term in front of the flop. The assembler reads

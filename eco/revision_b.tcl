@@ -10,78 +10,16 @@ file mkdir $eco_build
 read_routed $build/6_final.odb $build/5_eco.spef
 set block [ord::get_db_block]
 
-# Netlist walks
-proc is_buffer {inst} {
-  regexp {^BUF} [[$inst getMaster] getName]
-}
-
-proc source_net {net} {
-  while {[is_buffer [[$net getFirstOutput] getInst]]} {
-    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-  }
-  return $net
-}
-
-proc logic_loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      lappend found {*}[logic_loads [[$inst getFirstOutput] getNet]]
-    } elseif {[$inst findITerm CLK] eq "NULL"} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-proc flop_data {pattern} {
-  set found [get_cells -quiet $pattern]
-  if {[llength $found] != 1} {
-    error "revb: $pattern matches [llength $found] cells"
-  }
-  [[sta::sta_to_db_inst $found] findITerm D] getNet
-}
-
-proc only {iterms what} {
-  if {[llength $iterms] != 1} {
-    error "revb: $what has [llength $iterms] gates: [lmap iterm $iterms {[$iterm getInst] getName}]"
-  }
-  return [lindex $iterms 0]
-}
-
-# Find the head release. head_at_start and head_needs_csum are registered
-# with the released beat as beat_sop and beat_needs_csum, so their nets are
-# found from those flops.
-set needs_csum [source_net [flop_data {u_reorder.beat_needs_csum$*}]]
-set at_start [source_net [flop_data {u_reorder.beat_sop$*}]]
-puts "revb: head_needs_csum is [$needs_csum getName], head_at_start is [$at_start getName]"
-
-# A packet's first beat waits while head_at_start && !head_all_done.
-# Revision B's start term, head_all_done || (head_slot_done &&
-# !head_needs_csum), inside a release that already requires head_slot_done,
-# gives the same release with head_at_start replaced by head_at_start &&
-# head_needs_csum. head_at_start's only other load is the beat_sop flop,
-# which keeps the ungated value, so the one logic gate that takes it is the
-# head release's, in whatever form synthesis gave the release (a NOR2 after
-# an AND gate in the third pass's netlist, one AO21 that gives the stall
-# term in the seventh pass's).
-set start_pin [only [logic_loads $at_start] head_at_start]
-set start_gate [$start_pin getInst]
-set start_input [[$start_pin getMTerm] getName]
-set start_net [$start_pin getNet]
-set start_output [[[$start_gate getFirstOutput] getMTerm] getName]
-puts "revb: the head release takes head_at_start on [$start_gate getName]/$start_input\
-  ([[$start_gate getMaster] getName]) from net [$start_net getName]"
-
-# Report timing through the head release before the change
+# Report timing into the permit flop before the change
 set report $eco_build/revb_timing.rpt
+set permit_flop [get_cells -quiet {u_reorder.start_permit$*}]
+if {[llength $permit_flop] != 1} {
+  error "revb: u_reorder.start_permit matches [llength $permit_flop] cells"
+}
 report_heading $report "revision A, extracted routes" w
-report_checks -through [$start_gate getName]/$start_output -path_delay max -corner slow -format end -group_path_count 5 >> $report
-report_checks -through [$start_gate getName]/$start_output -path_delay min -corner fast -format end -group_path_count 5 >> $report
-report_checks -through [$start_gate getName]/$start_output -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $report
-report_checks -through [get_nets [$needs_csum getName]] -path_delay max -corner slow -format end >> $report
+report_checks -to [get_full_name $permit_flop]/D -path_delay max -corner slow -format end -group_path_count 5 >> $report
+report_checks -to [get_full_name $permit_flop]/D -path_delay min -corner fast -format end -group_path_count 5 >> $report
+report_checks -to [get_full_name $permit_flop]/D -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $report
 
 # Note each cell's master and place, to count the disturbance
 remove_fillers
@@ -90,101 +28,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Take head_needs_csum from the branch of its buffer tree whose driver lies
-# nearest the head release's gate. Every branch carries the same value. In the first
-# trial the new pin hung on the source itself, an AO21x1, whose routed branch
-# of about 70 um cost some 95 ps at SS. Even where the nearest driver is far,
-# the branch is taken directly: a buffer beside the new gate, fed from it,
-# came out 6 ps worse after routing, with seven more threshold swaps.
-proc buffer_tree {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-      lappend nets {*}[buffer_tree [[[$iterm getInst] getFirstOutput] getNet]]
-    }
-  }
-  return $nets
-}
-set dbu [$block getDbUnitsPerMicron]
-set gate_box [$start_gate getBBox]
-set branches {}
-foreach net [buffer_tree $needs_csum] {
-  set driver [[$net getFirstOutput] getInst]
-  set box [$driver getBBox]
-  set separation [expr {(abs([$box xMin] + [$box xMax] - [$gate_box xMin] - [$gate_box xMax])
-                         + abs([$box yMin] + [$box yMax] - [$gate_box yMin] - [$gate_box yMax])) / 2.0 / $dbu}]
-  lappend branches [list $separation $net $driver]
-}
-set branches [lsort -real -index 0 $branches]
-foreach branch $branches {
-  lassign $branch separation net driver
-  puts [format "revb: head_needs_csum branch %s, driven by %s (%s) %.1f um from the head release's gate" \
-          [$net getName] [$driver getName] [[$driver getMaster] getName] $separation]
-}
-set csum_branch [lindex $branches 0 1]
-set csum_driver [lindex $branches 0 2]
-
 # The global router follows the changes from here, so that only the nets
 # that lose their wires are routed again
 global_route -start_incremental
 
-# Gate head_at_start with head_needs_csum at the head release's input: a new
-# AND2 whose output takes that gate's pin. The AND2 stands beside the
-# driver of head_needs_csum's branch, so that the AND2, not that driver,
-# drives the wire to the release. On the seventh pass's database the driver
-# is an AOI22x1 26 um from the release; with the AND2 beside the release its
-# extra wire gave it 158.6 ps of slew and 80.5 ps of delay at SS, and the
-# path into ROB1's address missed by 0.78 ps after routing. head_at_start,
-# which then takes the long wire, arrives early.
-#
-# Where the release takes head_at_start through an inverter, the inverter
-# and the AND2 fold into one NAND2 in the inverter's stead, which drives the
-# inverter's loads: !(head_at_start & head_needs_csum). On the repaired RTL's
-# database (4894af5) the inverter is an INVx1 65 um from head_needs_csum's
-# driver, and the AND2 and inverter in series missed by 3.83 ps after
-# routing (55.9 and 37.9 ps of delay at SS).
-set cut_through u_reorder.cut_through_release
-set gated u_reorder.cut_through_start
-set origin [lmap value [$csum_driver getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
-set orient [$csum_driver getOrient]
-set fold [regexp {^INV} [[$start_gate getMaster] getName]]
-make_instance $cut_through [expr {$fold ? "NAND2x2_ASAP7_75t_SL" : "AND2x2_ASAP7_75t_SL"}]
-# The net is made in the database: the timing tool's make_net printed no
-# error and made none here
-odb::dbNet_create $block $gated
-disconnect_pin [$start_net getName] [$start_gate getName]/$start_input
-if {$fold} {
-  set release_net [[$start_gate getFirstOutput] getNet]
-  set release_loads {}
-  foreach iterm [$release_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend release_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    }
-  }
-  foreach load $release_loads {
-    lassign $load load_inst load_pin
-    disconnect_pin [$release_net getName] $load_inst/$load_pin
-    connect_pin $gated $load_inst/$load_pin
-  }
-  set folded [$start_gate getName]
-  disconnect_pin [$release_net getName] $folded/$start_output
-  delete_instance $folded
-  if {[llength [$release_net getITerms]] == 0 && [llength [$release_net getBTerms]] == 0} {
-    odb::dbNet_destroy $release_net
-  }
-  puts "revb: $folded ([llength $release_loads] loads) folded into $cut_through"
-} else {
-  connect_pin $gated [$start_gate getName]/$start_input
-}
-connect_pin [$start_net getName] $cut_through/A
-connect_pin [$csum_branch getName] $cut_through/B
-connect_pin $gated $cut_through/Y
-place_inst -name $cut_through -origin $origin -orientation $orient -status PLACED
+# Add the selection of ~needs_csum and the OR2 in front of the permit flop
+source $root/eco/revision_b_select.tcl
 
-# Legalize with every other cell locked, so that only the new gate moves
+# Legalize with every other cell locked, so that only the new gates move
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] eq $cut_through} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || $inst in $select_cells} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -193,26 +47,18 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
-set new [$block findInst $cut_through]
-set distance {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match u_reorder.u_rob* [$inst getName]]} {
-    set box [$inst getBBox]
-    set location [$new getLocation]
-    set dx [expr {max([$box xMin] - [lindex $location 0], [lindex $location 0] - [$box xMax], 0)}]
-    set dy [expr {max([$box yMin] - [lindex $location 1], [lindex $location 1] - [$box yMax], 0)}]
-    lappend distance [list [expr {hypot($dx, $dy) / [$block getDbUnitsPerMicron]}] [$inst getName]]
-  }
+set moves {}
+foreach inst $select_cells {
+  lappend moves [format %.1f [expr {hypot([lindex [$inst getLocation] 0] - [lindex [dict get $intended $inst] 0],
+                                          [lindex [$inst getLocation] 1] - [lindex [dict get $intended $inst] 1]) / $dbu}]]
 }
-puts "revb: $cut_through at [lmap value [$new getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}] um,\
-  [format %.1f [lindex [lsort -real -index 0 $distance] 0 0]] um from [lindex [lsort -real -index 0 $distance] 0 1]"
+puts "revb: [llength $select_cells] gates legalized, at most [tcl::mathfunc::max {*}$moves] um from their intended places"
 
-# Speed up the paths through the new gate by threshold swaps alone, which
-# keep every footprint and wire. The margin allows for what the new net's
-# wire load (below) leaves out, its resistance and the routes of the nets
-# whose pins moved: before that load was modelled, a branch of 67 um from a
-# BUFx5 read 29 ps worse at SS once routed and extracted than it did here,
-# and on the repaired RTL's database the new gate's path 62 ps worse.
+# Speed up the paths through the OR2 by threshold swaps alone, which keep
+# every footprint and wire. The margin allows for what the new nets' wire
+# loads (below) leave out, their resistance and the new routes of the nets
+# that gain a pin, which have cost a new gate's path up to 62 ps at SS once
+# routed and extracted.
 proc speed_up {pin margin} {
   set swapped {}
   while {1} {
@@ -244,12 +90,12 @@ proc speed_up {pin margin} {
   puts "revb: [llength $swapped] cells swapped to SLVT, worst slack through $pin [get_property $path slack] ps"
   return $swapped
 }
-# The new gate's output net has no parasitics until it is routed, so the
-# swaps read it with a wire load: the half-perimeter of its cells' centres at
-# the flow's signal wire capacitance (the platform's, scaled as in
-# set_flow_rc). The timer cannot remove a load, and even at 0 it takes
-# precedence over the net's extracted parasitics in this session, so the
-# routed timing is reported by eco/revision_b_report.tcl.
+# The new nets have no parasitics until they are routed, so the swaps read
+# each with a wire load: the half-perimeter of its cells' centres at the
+# flow's signal wire capacitance (the platform's, scaled as in set_flow_rc).
+# The timer cannot remove a load, and even at 0 it takes precedence over the
+# net's extracted parasitics in this session, so the routed timing is
+# reported by eco/revision_b_report.tcl.
 proc wire_load_estimate {net} {
   global platform wire_cap_scale
   set stream [open $platform/setRC.tcl]
@@ -271,26 +117,32 @@ proc wire_load_estimate {net} {
                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   return [list $span [expr {$span * $per_um * $wire_cap_scale}]]
 }
-lassign [wire_load_estimate [$block findNet $gated]] span wire_load
-set_load $wire_load [get_nets $gated]
-puts [format "revb: %s spans %.1f um, read with %.2f fF of wire until it is routed" $gated $span $wire_load]
+set spans {}
+set total_load 0
+foreach net $select_nets {
+  lassign [wire_load_estimate $net] span wire_load
+  set_load $wire_load [get_nets [$net getName]]
+  lappend spans $span
+  set total_load [expr {$total_load + $wire_load}]
+}
+puts [format "revb: %d new nets, up to %.1f um, read with %.1f fF of wire in all until they are routed" \
+        [llength $select_nets] [tcl::mathfunc::max {*}$spans] $total_load]
 set swapped [speed_up $cut_through/Y 55]
 foreach line $swapped {
   puts "  $line"
 }
-set_load 0 [get_nets $gated]
 
-# Take the wires off the nets on the new gate and on the cells that abut it
-# in its row, which keeps the router from a pin without access (DRT-1231,
-# seen in revision A's own ECO). A clock net keeps its wire, because the
-# clock tree is frozen: in the stage's run on the seventh pass's database a
-# neighbour's clock leaf was routed again and came out with a corner-spacing
-# violation against a held wire. The cells whose pins lost their access
-# points in an earlier attempt count as changed ones, as in the timing ECO.
+# Take the wires off the nets on the new gates and on the cells that abut
+# them in their rows, which keeps the router from a pin without access
+# (DRT-1231, seen in revision A's own ECO). A clock net keeps its wire,
+# because the clock tree is frozen and a clock leaf routed again can meet a
+# held wire at a corner-spacing violation. The cells whose pins lost their
+# access points in an earlier attempt count as changed ones, as in the
+# timing ECO.
 set access_file $eco_build/revb_access.txt
 index_rows
 set neighbours 0
-foreach inst [concat [list $new] [access_file_cells $access_file revb]] {
+foreach inst [concat $select_cells [access_file_cells $access_file revb]] {
   touch_nets $inst 1
   foreach other [row_neighbours $inst] {
     touch_nets $other 1
@@ -303,10 +155,9 @@ puts "revb: $neighbours cells beside the changed ones, [dict size $touched] nets
 write_db $eco_build/revb_placed.odb
 
 # Route the touched nets again as the timing ECO does, with every other
-# net's routing in the router's view as regular wires. The stage of 2f88685
-# held the other nets as special-wire copies instead; on the seventh pass's
-# database the router reported 0 violations, and sign-off found 5
-# corner-spacing violations between the routed nets and those copies.
+# net's routing in the router's view as regular wires. Held as special-wire
+# copies instead, they met the routed nets at corner-spacing violations that
+# only sign-off reported.
 global_route -end_incremental -resistance_aware
 set_thread_count $threads
 detailed_route_noting_access $eco_build/revb_route.log $eco_build/revb_drc.rpt $access_file revb
@@ -346,7 +197,7 @@ puts "revb: wrote $eco_build/6_final.gds"
 
 # Extract the new routes after the database is written, because extraction
 # drops the router's patches, and report their timing in a session of its
-# own: here the new net's wire load from the swaps would take precedence
-# over its extracted parasitics
+# own: here the new nets' wire loads from the swaps would take precedence
+# over their extracted parasitics
 extract_routes $eco_build/6_final.spef
 exec openroad -exit -no_splash -threads $threads $root/eco/revision_b_report.tcl >@ stdout 2>@ stderr

@@ -6,7 +6,7 @@ set eco_build [file normalize [expr {[info exists ::env(REVB_BUILD)] ? $::env(RE
 
 # Read revision B's database with its own extraction
 read_routed $eco_build/6_final.odb $eco_build/6_final.spef
-set cut_through u_reorder.cut_through_release
+set cut_through u_reorder.cut_through_permit
 if {[get_cells -quiet $cut_through] eq ""} {
   error "revb: $eco_build/6_final.odb has no $cut_through"
 }

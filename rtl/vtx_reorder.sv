@@ -247,12 +247,11 @@ module vtx_reorder (
   // need no checksum.
   assign start_term = reads_landed[start_packet];
 
+  // Keep the permit without a reset, so that the flop takes the term alone and
+  // revision B's ECO can add its term in front of the flop. The assembler reads
+  // the permit only for a first beat that has waited two cycles.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_permit <= 1'b0;
-    end else begin
-      start_permit <= start_term;
-    end
+    start_permit <= start_term;
   end
 
   // Advance the head

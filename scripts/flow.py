@@ -99,7 +99,8 @@ def stages(build, eco):
         },
         "revb": {
             "inputs": [build / "6_final.odb", build / "5_eco.spef", build / "klayout.lyt",
-                       ROOT / "eco" / "revision_b.tcl", ROOT / "eco" / "revision_b_report.tcl",
+                       ROOT / "eco" / "revision_b.tcl", ROOT / "eco" / "revision_b_select.tcl",
+                       ROOT / "eco" / "revision_b_report.tcl",
                        ROOT / "flow" / "routed.tcl", ROOT / "flow" / "corners.tcl"]
                       + settings + sdc,
             "outputs": [eco / "6_final.odb", eco / "6_final.def", eco / "6_final.v", eco / "6_final.gds",
