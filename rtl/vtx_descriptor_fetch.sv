@@ -72,7 +72,7 @@ module vtx_descriptor_fetch (
 
   localparam int BLOCKS = 16;
   localparam int BB = $clog2(BLOCKS);
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 16;
   localparam int EB = $clog2(ENTRIES);
   localparam int LAND = 10;
   localparam int QUEUED = 2;
@@ -522,7 +522,7 @@ module vtx_descriptor_fetch (
     end else if (entry_create) begin
       read_addr <= new_addr;
       read_len <= {new_count, 4'd0};
-      read_info <= {26'd0, new_odd, (BB-EB)'(0), new_slot, 1'b1};
+      read_info <= {26'd0, new_odd, new_slot, 1'b1};
     end
   end
 

@@ -1772,11 +1772,53 @@ module lonavala_vtx_tb;
     end
   endtask
 
+  // Keep one queue fed with 64-byte frames in doorbell blocks of 16, with
+  // at most 256 chains outstanding, until capped_stop is set
+  bit capped_stop = 0;
+
+  task automatic feed_capped(int q);
+    feeders_running++;
+    while (!capped_stop) begin
+      chain_spec_t specs[$];
+      while (queues[q].pending_entries() > 256 - 16) begin
+        @(posedge core_clk);
+      end
+      for (int i = 0; i < 16; i++) begin
+        specs.push_back(simple_chain(64, int'(rng.below(21)), rng.chance(50)));
+      end
+      publish(q, specs, 1);
+    end
+    feeders_running--;
+  endtask
+
+  // Measure the 64-byte rate of one queue whose descriptor table starts at
+  // lane 0 or 16 of a beat
+  task automatic single_queue_rate(int q, int lane, int warm, int window, output real rate);
+    capped_stop = 0;
+    fork
+      feed_capped(q);
+    join_none
+    repeat (warm) @(posedge core_clk);
+    open_window();
+    repeat (window) @(posedge core_clk);
+    rate = real'(cycle - window_cycle) / real'(frames_sent - window_frames);
+    capped_stop = 1;
+    note($sformatf("one queue of %0d, table at %0d mod 32: %0d frames in %0d cycles, %0.2f cycles a packet, %0d completion beats",
+                   queues[q].size, lane, frames_sent - window_frames, cycle - window_cycle, rate, cpl_beats_taken - window_cpl));
+    note(window_losses());
+    wait_all_done(20000, $sformatf("one queue, table at %0d mod 32", lane));
+    if (rate > 4.0) begin
+      fail($sformatf("one queue, table at %0d mod 32: %0.2f cycles a packet (at most 4.0)", lane, rate));
+    end
+  endtask
+
   task automatic run_small();
     int queue_ids[4] = '{0, 1, 2, 3};
     int table16_ids[4] = '{8, 9, 10, 11};
     real small_cycles;
     real table16_cycles;
+    real single16_cycles;
+    real single0_cycles;
     real spread_cycles;
     longint cycles;
     longint base;
@@ -1784,7 +1826,7 @@ module lonavala_vtx_tb;
     void'($value$plusargs("spread_queues=%d", spread_queue_count));
     note("round trip 200 cycles (222 ns), inside the 250 ns bound for 64-byte frames");
 
-    // Tables 32-byte aligned for the figure, and at 16 mod 32 measured apart
+    // Tables 32-byte aligned and at 16 mod 32, each held to 4 cycles a packet
     desc_table_lane = 0;
     foreach (queue_ids[i]) begin
       create_queue(queue_ids[i], 256, 0);
@@ -1795,6 +1837,11 @@ module lonavala_vtx_tb;
       create_queue(table16_ids[i], 256, 0);
       setup_queue(table16_ids[i]);
     end
+    create_queue(20, 2048, 0);
+    setup_queue(20);
+    desc_table_lane = 0;
+    create_queue(21, 2048, 0);
+    setup_queue(21);
     desc_table_lane = -1;
     fork
       begin
@@ -1842,6 +1889,10 @@ module lonavala_vtx_tb;
                    frames_sent - window_frames, cycles, cpl_beats_taken - window_cpl));
     note(window_losses());
     wait_all_done(20000, "64-byte frames, tables at 16 mod 32");
+
+    note("one queue of 2048 entries, one-descriptor chains in table order, doorbells of 16, at most 256 outstanding");
+    single_queue_rate(20, 16, 4000, 12000, single16_cycles);
+    single_queue_rate(21, 0, 4000, 12000, single0_cycles);
     wait (spread_ready);
 
     base = frames_sent;
@@ -1867,6 +1918,18 @@ module lonavala_vtx_tb;
     wait_all_done(20000, "spread queues");
     check_settled(300);
     check_counters();
+    if (small_cycles > 4.0) begin
+      fail($sformatf("64-byte frames: %0.2f cycles a packet (at most 4.0)", small_cycles));
+    end
+    if (table16_cycles > 4.0) begin
+      fail($sformatf("64-byte frames, tables at 16 mod 32: %0.2f cycles a packet (at most 4.0)", table16_cycles));
+    end
+    if (single0_cycles > small_cycles) begin
+      small_cycles = single0_cycles;
+    end
+    if (single16_cycles > table16_cycles) begin
+      table16_cycles = single16_cycles;
+    end
     $display("FIGURE cycles_per_small_packet %0.2f", small_cycles);
     $display("FIGURE cycles_per_spread_packet %0.2f", spread_cycles);
     $display("FIGURE cycles_per_table16_packet %0.2f", table16_cycles);

@@ -855,15 +855,16 @@ static int test_replay(unsigned seed) {
   return b.finish(done);
 }
 
-// four queues kept 224 chains deep with doorbells of 16, 200-cycle round trip
-static int test_queues(unsigned seed) {
-  Bench b("rate64_queues", seed);
+// four queues kept 224 chains deep with doorbells of 16, 200-cycle round
+// trip, tables 32-byte aligned or at 16 mod 32
+static int test_queues(unsigned seed, unsigned table_lane) {
+  Bench b(table_lane ? "rate64_queues_table16" : "rate64_queues", seed);
   b.latency = 200;
   const unsigned queue_count = 4;
   const unsigned size = 256;
   const unsigned total = 1024;
   for (unsigned q = 0; q < queue_count; q++) {
-    b.setup_queue(q, size, 0x10000 + q * 0x1000, 0x40002 + q * 0x200);
+    b.setup_queue(q, size, 0x10000 + q * 0x1000 + table_lane, 0x40002 + q * 0x200);
     for (unsigned i = 0; i < size; i++) b.set_desc(q, i, 0x200000ull + q * 0x10000 + i * 128, 76, 0, 0);
   }
   b.reset();
@@ -884,8 +885,9 @@ static int test_queues(unsigned seed) {
   size_t n = b.first_accept_cycles.size();
   if (n > 1200) {
     double per_chain = double(b.first_accept_cycles[n - 200] - b.first_accept_cycles[800]) / double(n - 1000);
-    printf("FIGURE fetch_cycles_per_chain_queues %.3f (chains 800 to %zu)\n", per_chain, n - 200);
-    printf("rate64_queues: %lu reads, %lu beats for %zu chains\n", b.reads_taken, b.beats_sent, n);
+    printf("FIGURE fetch_cycles_per_chain_queues%s %.3f (chains 800 to %zu)\n", table_lane ? "_table16" : "",
+           per_chain, n - 200);
+    printf("%s: %lu reads, %lu beats for %zu chains\n", b.name.c_str(), b.reads_taken, b.beats_sent, n);
     if (per_chain > 4.0) b.fail("chain rate %.3f cycles, target 4.0", per_chain);
   } else {
     b.fail("only %zu chains streamed, rate not measured", n);
@@ -908,7 +910,8 @@ int main(int argc, char** argv) {
   if (want("mixed_freeze")) failed += test_mixed(9 + seed, true, true);
   if (want("replay")) failed += test_replay(6);
   if (want("rate")) failed += test_contiguous(7, true);
-  if (want("queues")) failed += test_queues(11);
+  if (want("queues")) failed += test_queues(11, 0);
+  if (want("queues16")) failed += test_queues(12, 16);
   printf("%s: %d test(s) failed\n", failed ? "FAIL" : "PASS", failed);
   return failed ? 1 : 0;
 }
