@@ -228,7 +228,10 @@ descriptors in blocks of up to 16 contiguous entries (15 from an address at
 16 mod 32, and then the next entry alone when it heads the block's next
 chain), walks each chain, writes its descriptors into consecutive DCACHE rows
 and its INFL entry, and hands
-the chains to the gather. It owns DCACHE and INFL. DCACHE rows 0 to 191 are
+the chains to the gather. It owns DCACHE and INFL. It keeps up to 16
+descriptor reads, the one that the walk is in and 15 issued ahead of it, so
+that blocks at 16 mod 32, two reads each, still cover the round trip at the
+64-byte rate. DCACHE rows 0 to 191 are
 the descriptor ring, and rows 192 to 255 hold 16 block areas of 4 rows, each
 with the block's claim in one row and its avail entries, as they landed, in
 up to three. Up to 16 blocks are in flight. Descriptor and avail beats land

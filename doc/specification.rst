@@ -96,10 +96,6 @@ beat waits and ``tx_tready`` is high. It holds under these conditions:
 * Descriptors of consecutive chains are contiguous in the descriptor table,
   and each claim finds at least 16 entries pending, so avail entries and
   descriptors are read in blocks of 16.
-* Each block of 16 descriptors starts on a 32-byte boundary, as it does in a
-  32-byte aligned table when blocks start at even heads. A block at 16 mod 32
-  spans nine beats, which a read of at most 8 beats cannot take, so it costs
-  two descriptor reads (15 descriptors, then one).
 * For 64-byte frames the buffer (header and frame) starts at lane 20 or
   below.
 * The round trip stays within the workload's bound in the table of the next
@@ -120,16 +116,22 @@ own. Each such descriptor read takes up to 16 descriptors (8 beats) from the
 chain's head, and the avail, descriptor and data reads of a chain follow one
 another, so the rate then depends on the round trip and on the number of
 queues with work, and no figure holds for it. The bench reports that
-spread-queue case separately and holds no goal on it. With every block at
-16 mod 32 the extra descriptor read a block uses up tags at the 200-cycle
-round trip, and a 64-byte packet takes about 4.2 cycles, which misses one
-packet in 4 cycles. The bench reports that case as
-``cycles_per_table16_packet`` and holds no goal on it.
+spread-queue case separately and holds no goal on it.
+
+A virtio descriptor table is aligned to 16 bytes only, so a block of 16
+descriptors can start at 16 mod 32. It then spans nine beats, which a read of
+at most 8 beats cannot take, so it is read as 15 descriptors and then the
+sixteenth alone. That adds 1/16 of a beat and 1/16 of a read to each packet,
+1.1875 reads a packet for 64-byte frames, and lowers the tolerated round trip
+in the next section from 224 to 212 cycles. Full rate holds at either
+alignment within that bound.
 
 The bench prints ``FIGURE cpl_beats_per_kcycle`` over a steady-state window of
 the sustained workload (frames of 256 bytes and up) and
-``FIGURE cycles_per_small_packet`` for back-to-back 64-byte frames. The goals
-are at least 1000 and at most 4.0. The 256-byte stream rate is reported
+``FIGURE cycles_per_small_packet`` for back-to-back 64-byte frames with
+32-byte aligned descriptor tables, and ``FIGURE cycles_per_table16_packet``
+for the same frames with tables at 16 mod 32. The goals are at least 1000 and
+at most 4.0 for both 64-byte figures. The 256-byte stream rate is reported
 beside them against its bound of 0.83.
 
 Completion ready and the write queues
@@ -168,6 +170,9 @@ frame            lane   packet      reads a   tolerated      at 64 tags
                         (cycles)              (cycles)
 ===============  =====  ==========  ========  =============  ============
 64 bytes         0-20   4           1.125     224            about 250 ns
+64 bytes,        0-20   4           1.1875    212            about 235 ns
+blocks at
+16 mod 32
 256 bytes        0-20   9.625       2.125     287            about 320 ns
 1514 bytes       0-10   48.625      6.125     505            about 560 ns
 1514 bytes       11-31  49.625      7.125     443            about 490 ns
@@ -826,9 +831,11 @@ run            what it covers
 workload       frames of 256 bytes and up at full rate, with at most four tags
                interleaved, printing ``cpl_beats_per_kcycle`` and the
                stream rate and giving the activity for power
-small          back-to-back 64-byte frames, printing
-               ``cycles_per_small_packet``, and the tables at 16 mod 32
-               and the spread-queue case separately
+small          back-to-back 64-byte frames from four queues and from one
+               queue of 2048 entries, with descriptor tables 32-byte aligned
+               and at 16 mod 32, printing ``cycles_per_small_packet`` and
+               ``cycles_per_table16_packet``, and the spread-queue case
+               separately
 latency        first-beat latency with no packet ahead, both revisions,
                including a separate header descriptor, a last beat that
                waits in a write queue (below), first stream beats of 9 to

@@ -51,10 +51,7 @@ beats leaves 7 + k cycles after the last completion beat (Release latency),
 so the 10-cycle bound holds only for k up to 3, and full rate holds to a
 round trip of 509 cycles at 64 tags, 3 cycles short of the requirements'
 569 ns (Round trip). `signoff/pending` lists the first as the project's own
-row `release_latency`, which leaves sign-off's verdict as it is. The 64-byte
-rate of one packet in 4 cycles holds for descriptor blocks on 32-byte
-boundaries (3.81 cycles); with every block at 16 mod 32 a packet takes 4.2
-cycles (Throughput).
+row `release_latency`, which leaves sign-off's verdict as it is.
 
 No ECO of the mends was made on release 1.0's database: revision A was
 built again from an empty build folder (`JOBS=8 FLOW_THREADS=12
@@ -159,7 +156,7 @@ typical-only fakeram views, so those figures are estimates.
 | DRC, LVS | no class of error beyond a stock block's | drc (258 rules) and lvs pass | the same | met |
 | cells | about 50,000 (planned size corrected to 100,000 in the limits) | 108,961 synthesized | 1 cell added, 1 removed, 0 moved (at most 150 added and 300 moved) | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | 1000 | met |
-| cycles a 64-byte packet | at most 4.0 | 3.81 with descriptor blocks on 32-byte boundaries; 4.2 with every block at 16 mod 32 (`cycles_per_table16_packet`) | the same | met on 32-byte boundaries, missed at 16 mod 32 |
+| cycles a 64-byte packet | at most 4.0 | 3.84 with descriptor tables 32-byte aligned, 3.97 with tables at 16 mod 32 (`cycles_per_small_packet`, `cycles_per_table16_packet`; `+test=small` at 4fc006e) | the same (revision B bench at 4fc006e) | met |
 | first stream beat after the last completion beat, at most three completion beats in it | at most 10 cycles | 10 | 10 | met |
 | first stream beat of k completion beats, k above 3 | at most 10 cycles with none ahead | 7 + k cycles: 16 and 17 for a header alone, eight 4-byte buffers and an 8-byte buffer, 20 for twelve 1-byte buffers, 39 at 16 descriptors (`+test=latency`) | the same with checksum; a cut-through packet 7 + m after its reference beat, m of the k beats still to be read (20 for twelve 1-byte buffers whose header read lands last) | missed for such chains |
 | cut-through first beat | revision B: at most 10 cycles after the first read's last beat | - | 10 | met |
@@ -231,9 +228,8 @@ Open:
 - misses of the architecture, stated in the specification and the targets
   table: a first stream beat of k completion beats leaves 7 + k cycles
   after the last one (10 only for k up to 3; `release_latency` in
-  `signoff/pending`), full rate holds to a round trip of 509 cycles at 64
-  tags against the requirements' 512, and 64-byte packets take 4.2 cycles
-  with every descriptor block at 16 mod 32;
+  `signoff/pending`), and full rate holds to a round trip of 509 cycles at 64
+  tags against the requirements' 512;
 - release 1.0.1 is not marked (see Release 1.0.1 run), and the signed-off
   repaired RTL carries no release number or tag;
 - `optimize_mirroring` in the placement stage gave another result once in
