@@ -53,10 +53,7 @@ for reads answered in chain order (m at most 3) but not for every order, and
 full rate holds to a round trip of 509 cycles at 64 tags, 3 cycles short of
 the requirements' 569 ns (Round trip). `signoff/pending` lists the first as
 the project's own row `release_latency`, which leaves sign-off's verdict as
-it is. The 64-byte
-rate of one packet in 4 cycles holds for descriptor blocks on 32-byte
-boundaries (3.81 cycles); with every block at 16 mod 32 a packet takes 4.2
-cycles (Throughput).
+it is.
 
 No ECO of the mends was made on release 1.0's database: revision A was
 built again from an empty build folder (`JOBS=8 FLOW_THREADS=12
@@ -161,7 +158,7 @@ typical-only fakeram views, so those figures are estimates.
 | DRC, LVS | no class of error beyond a stock block's | drc (258 rules) and lvs pass | the same | met |
 | cells | about 50,000 (planned size corrected to 100,000 in the limits) | 108,961 synthesized | 1 cell added, 1 removed, 0 moved (at most 150 added and 300 moved) | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | 1000 | met |
-| cycles a 64-byte packet | at most 4.0 | 3.81 with descriptor blocks on 32-byte boundaries; 4.2 with every block at 16 mod 32 (`cycles_per_table16_packet`) | the same | met on 32-byte boundaries, missed at 16 mod 32 |
+| cycles a 64-byte packet | at most 4.0 | 3.84 with descriptor tables 32-byte aligned, 3.97 with tables at 16 mod 32 (`cycles_per_small_packet`, `cycles_per_table16_packet`; `+test=small` at 4fc006e) | the same (revision B bench at 4fc006e) | met |
 | first stream beat after the last completion beat, reads answered in chain order | at most 10 cycles with none ahead | 10; 7 for a header alone, eight 4-byte buffers and an 8-byte buffer, 8 for twelve 1-byte buffers, 9 at 16 descriptors (`+test=latency`) | the same; a cut-through packet 8 or 9 after its reference beat for the same chains (`+test=cut_through`) | met |
 | first stream beat, reads landing out of chain order | at most 10 cycles with none ahead | 7 + m cycles, m of its completion beats still to be read once the last read has landed: 20 for twelve 1-byte buffers whose header read lands last (`+test=latency`) | the same | missed when m is above 3 |
 | cut-through first beat | revision B: at most 10 cycles after the first read's last beat | - | 10 | met |
@@ -234,9 +231,8 @@ Open:
   table: a first stream beat leaves 7 + m cycles after the last completion
   beat, which exceeds 10 only when reads land out of chain order and leave
   more than 3 of its beats to be read (`release_latency` in
-  `signoff/pending`), full rate holds to a round trip of 509 cycles at 64
-  tags against the requirements' 512, and 64-byte packets take 4.2 cycles
-  with every descriptor block at 16 mod 32;
+  `signoff/pending`), and full rate holds to a round trip of 509 cycles at 64
+  tags against the requirements' 512;
 - release 1.0.1 is not marked (see Release 1.0.1 run), and the signed-off
   repaired RTL carries no release number or tag;
 - `optimize_mirroring` in the placement stage gave another result once in
