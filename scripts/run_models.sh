@@ -15,7 +15,7 @@ fi
 failed=0
 for name in vtx_protocol vtx_reorder; do
   echo "model $name: generating the verifier"
-  rumur --threads 4 --deadlock-detection stuck \
+  rumur --threads 3 --deadlock-detection stuck \
     --output "$out/$name.c" "$root/model/murphi/$name.m"
 
   echo "model $name: compiling"
