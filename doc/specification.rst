@@ -994,27 +994,42 @@ Reorder model
 
 ``model/murphi/vtx_reorder.m`` models the reorder pipeline cycle by cycle at 2
 banks, 8 ROB beats, 3 slots, 2 tags, 2 packet numbers, reads of 1 or 2 beats,
-packets of 1 or 2 reads and 3 packets in all, in both revisions. Each cycle
-the host offers a beat of any issued tag or none and the assembler has room
-or not. It holds the completion port register, the TAGRF lookup stage, the
-registered ``ready``, the write queues with the reader's priority and the
-hold at fewer than three free entries, the slot table with landed bits and
-queued-beat counts, the packets' reads-not-landed and queued counts, the
-``NEEDS_CSUM`` flags, tag free on landing and the one-cycle head release. It
-checks that the reader never reads a beat before it is written, that no write
-lands on an unreleased beat, that every beat is released once and in order,
-that a packet with ``NEEDS_CSUM`` starts only when every partial has been
-summed, and that every packet can still be released from every state.
+packets of 1 or 2 reads and 3 packets in all, in both revisions (revision B
+is a start state). Each cycle the host offers a beat of any issued tag or
+none, and the stream output takes a beat or stalls. It holds the completion
+port register, the TAGRF lookup stage, the registered ``ready``, the write
+queues with the reader's priority and the hold at fewer than three free
+entries, the slot table with landed bits and queued-beat counts, the
+``NEEDS_CSUM`` flags, the head release in chain order, the per-number counts
+of landed reads and partials taken two edges after landing, the permit and
+total registers, and the assembler's input queue, aligner stages and
+checksum stage with ``start_packet`` and ``start_hold``. A packet number is
+freed only once its last beat is released and its first stream beat has
+left. The model checks that:
 
-It found no fault in the rules as written. Made to set done on landing
-without the queued-beat count, it shows a slot done while one of its beats
-still waits in a queue, and with revision B's start term but no done check on
-later slots it shows a beat read before it is written. With reads of up to 3
-beats it also passes (3.7 million states, 180 s), which the script does not
-run.
+* the reader never reads a beat before it is written, no write lands on an
+  unreleased beat, and every beat is released once and in order;
+* a read is counted only after it lands;
+* a first stream beat belongs to the start packet, is let go by its own
+  packet's permit, and leaves only once every read of its packet is counted
+  (in revision B, only for a packet with ``NEEDS_CSUM``);
+* the first stream beat takes its own packet's checksum total, and only once
+  that total is final;
+* a packet number is not reused while its last beat, its first stream beat
+  or a count for it is still outstanding;
+* every packet can still be released from every state.
 
-A write queue never holds more than one beat in the model, even with 3 tags
-and 4 slots (also run, 3.3 million states). A bank is read at most every
+It found no fault in the rules as written (``make model``: 5,563,740 states,
+136 s on 3 threads at 5035b4c). Each of the following changes is caught
+with an error trace: a hold cleared one edge before the permit, a permit
+taken for the head packet instead of the start packet, a read counted
+before it lands or without the two-edge delay, a packet number freed before
+its first beat has left, a revision B flag written only for a number's first
+packet, and a permit never given. The aligner's flush cycle is not modelled,
+and the per-number state, which the RTL does not reset, starts at 0.
+
+A write queue never holds more than one beat in the model at 2 tags and 3
+slots. A bank is read at most every
 other cycle, and 8 ROB beats cannot hold enough outstanding reads to put three
 beats in a row into one bank. The queue depth and the hold threshold are
 therefore not checked by the model. They rest on the derivation in
