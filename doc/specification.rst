@@ -866,7 +866,13 @@ reset_core     core reset alone in traffic and an access in the first cycle
                (IMAGE_ADDR never written, and after a core reset that met an
                IMAGE_ADDR write), and STATUS read after 154 core resets of 1
                to 14 cycles with a status transfer in flight and after 45
-               resets of 10 to 14 cycles just behind a frame's status word
+               resets of 10 to 14 cycles just behind a frame's status word.
+               Queue reads meet a core reset at each ring cycle of their
+               transfer, and QUEUE_DATA0 read on the second ring edge after
+               the fall must already hold what the transfer ends with (the
+               row, or the written value with DROPPED). A core reset with
+               ``scan_mode`` high and both clocks running must leave
+               CORE_IN_RESET at 0 while ``core_rst_n`` is high.
 reset_ring     ring reset alone in traffic, a frame cut by the reset, an
                access in the first cycle after it
 random         random completion order, interleave and back-pressure on every

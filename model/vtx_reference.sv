@@ -31,6 +31,7 @@ package vtx_reference;
   localparam int STATUS_RESTORE_DONE = 2;
   localparam int STATUS_BUSY = 3;
   localparam int STATUS_CORE_IN_RESET = 4;
+  localparam int STATUS_DROPPED = 5;
 
   // Deterministic random numbers (xorshift64*)
   class random_source;

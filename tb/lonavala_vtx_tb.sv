@@ -2826,6 +2826,120 @@ module lonavala_vtx_tb;
                    stale, trials));
   endtask
 
+  // Queue reads met by a core reset at each ring cycle of the transfer
+  // A QUEUE_DATA0 read frame follows the QUEUE_CMD write after 0 to 7 idle
+  // cycles, and the core reset falls just after the edge that takes its first
+  // byte. The reset ends the transfer at the ring side on the next edge, so
+  // the value that the frame's address byte takes one edge later must be
+  // final: the row read, or the written value with DROPPED set.
+  task automatic queue_reads_met_by_reset(int q);
+    bit [127:0] row;
+    int performed = 0;
+    int dropped = 0;
+    read_context(q, 0, row);
+    note($sformatf("queue reads of queue %0d met by a core reset", q));
+    for (int gap = 0; gap < 8; gap++) begin
+      bit [63:0] written = 64'hD0D0_0000_0000_0000 | 64'(gap);
+      bit [87:0] command = ring_frame(0, 1, REG_QUEUE_CMD, {54'b0, 1'b0, 1'b0, 8'(q)});
+      bit [87:0] probe = ring_frame(0, 0, REG_QUEUE_DATA0, '0);
+      bit [63:0] taken;
+      bit [63:0] final_value;
+      bit [63:0] status;
+      reg_write(REG_QUEUE_DATA0, written);
+
+      // Send the command and the read, resetting the core after the read's first byte
+      wait (!ring_lock);
+      ring_lock = 1;
+      ring_rx_bytes.delete();
+      ring_rx_lengths.delete();
+      for (int i = 0; i < 11; i++) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = command[i*8 +: 8];
+      end
+      repeat (gap) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+      end
+      for (int i = 0; i < 11; i++) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = probe[i*8 +: 8];
+        if (i == 0) begin
+          @(posedge ring_clk);
+          core_reset_request = 1;
+        end
+      end
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      repeat (3) @(posedge ring_clk);
+      core_reset_request = 0;
+      taken = '0;
+      if (ring_rx_bytes.size() != 2 || ring_rx_lengths[1] != 11) begin
+        fail($sformatf("QUEUE_CMD and QUEUE_DATA0 frames %0d idle cycles apart did not both come back", gap));
+      end else begin
+        taken = ring_rx_bytes[1][87:24];
+      end
+      ring_lock = 0;
+
+      // Wait for the core, then read how the transfer ended
+      repeat (300) @(posedge core_clk);
+      wait_status(STATUS_INIT_DONE, 1, 40, "after a core reset that met a queue read");
+      reg_read(REG_STATUS, status);
+      reg_read(REG_QUEUE_DATA0, final_value);
+      if (status[STATUS_BUSY] || status[STATUS_CORE_IN_RESET]) begin
+        fail($sformatf("STATUS %h after a core reset that met a queue read", status));
+      end
+      if (final_value != taken) begin
+        fail($sformatf("QUEUE_DATA0 read %0d idle cycles behind QUEUE_CMD took %h on the second ring edge of the core reset, and the transfer ended with %h",
+                       gap, taken, final_value));
+      end
+      if (final_value == row[63:0] && !status[STATUS_DROPPED]) begin
+        performed++;
+      end else if (final_value == written && status[STATUS_DROPPED]) begin
+        dropped++;
+      end else begin
+        fail($sformatf("queue read met by a core reset ended with QUEUE_DATA0 %h and STATUS %h, expected %h, or %h with DROPPED",
+                       final_value, status, row[63:0], written));
+      end
+    end
+    note($sformatf("queue reads met by a core reset: %0d performed, %0d dropped", performed, dropped));
+    if (performed == 0 || dropped == 0) begin
+      fail("the core resets did not span the queue read's transfer");
+    end
+  endtask
+
+  // Core reset with scan_mode high and both clocks running
+  // scan_mode bypasses the reset synchronizers, so each domain is in reset
+  // exactly while its pin is low, and the ring side must see the core active
+  // while core_rst_n is high.
+  task automatic core_reset_in_scan_mode(int q);
+    bit [127:0] expected;
+    bit [127:0] row;
+    bit [63:0] status;
+    realtime released;
+    read_context(q, 0, expected);
+    note("core reset with scan_mode high");
+    scan_mode = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_CORE_IN_RESET]) begin
+      fail($sformatf("STATUS %h with scan_mode high and core_rst_n high, CORE_IN_RESET expected 0", status));
+    end
+
+    // Reset the core through the bypass and use the ring once it is back
+    pulse_core_reset(4, released);
+    repeat (300) @(posedge core_clk);
+    wait_status(STATUS_INIT_DONE, 1, 40, "after a core reset in scan mode");
+    read_context(q, 0, row);
+    reg_read(REG_STATUS, status);
+    if (row != expected || status[STATUS_CORE_IN_RESET] || status[STATUS_DROPPED]) begin
+      fail($sformatf("CTX0 row of queue %0d reads %h and STATUS %h after a core reset in scan mode, expected %h",
+                     q, row, status, expected));
+    end
+    scan_mode = 1'b0;
+  endtask
+
   // Core reset alone in mid-traffic
   task automatic run_reset_core();
     int queue_ids[4] = '{4, 8, 15, 16};
@@ -2998,6 +3112,8 @@ module lonavala_vtx_tb;
       end
     end
 
+    queue_reads_met_by_reset(15);
+    core_reset_in_scan_mode(15);
     short_core_resets(154);
     resets_after_status_word(45);
   endtask
