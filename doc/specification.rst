@@ -921,8 +921,8 @@ first stream beat, its wait does not show in the latency.
 Weaknesses
 ~~~~~~~~~~
 
-One mutant of the sign-off draw survives every run, and no test is written
-for it:
+Two mutants of the sign-off draw survive every run, and no test is written
+for them:
 
 * ``u_assembler.u_meta0.read_enable`` stuck at 1. META0 is then read on every
   edge instead of only on a packet's first beat. Its read data is taken only
@@ -932,6 +932,17 @@ for it:
   output is the word that the first-beat read returned, and no input
   sequence can tell the two apart. The mutant is equivalent, although the
   prover did not decide it within its time.
+* The first stage of the ring node's synchronizer of the core's command
+  acknowledge (``u_ring_node.u_sync_command_acknowledge``) never reset. Its
+  second stage is still cleared while the node holds the core reset, so the
+  two differ only in the value that the second stage takes on the first ring
+  edge after the release, which the node reads one edge later. On that edge
+  the node is idle, because any command that met the reset has been ended as
+  DROPPED, and no new command can start, because ``core_active_seen`` is
+  still 0. From the next edge on both hold the same samples. The mutant is
+  taken as equivalent, although the prover did not decide it within its
+  time. The ``reset_core`` run catches the same synchronizer with both stages
+  unreset.
 
 The lone-chain case of the ``latency`` run catches ``finish_bypass`` stuck at
 0 in ``vtx_descriptor_fetch``. The walk then never hands a one-descriptor
