@@ -144,19 +144,25 @@ def run_stage(name, stage, build, force):
     start = time.monotonic()
     # Repeat a stage in rounds until it leaves its stop file or the rounds run out
     rounds = stage.get("rounds", 1)
-    for path in (stage.get("stop"), stage.get("retry")):
-        if path:
-            path.unlink(missing_ok=True)
+    # Keep the pins that a failed run of the same inputs named, since every
+    # attempt starts again from the stage's inputs and would name them again
+    stop, retry = stage.get("stop"), stage.get("retry")
+    if stop:
+        stop.unlink(missing_ok=True)
+    if retry:
+        retry_stamp = build / f"{retry.name}.sha256"
+        if not (retry_stamp.exists() and retry_stamp.read_text().strip() == current):
+            retry.unlink(missing_ok=True)
+        retry_stamp.write_text(current + "\n")
     with open(build / f"{name}.log", "w") as log:
         for round_number in range(1, rounds + 1):
             if rounds > 1:
                 environment["ECO_ROUND"] = str(round_number)
                 environment["ECO_ROUNDS"] = str(rounds)
                 print(f"flow: {name} round {round_number} of {rounds}", flush=True)
-            # Run a round again, up to three attempts, while a failed attempt
-            # adds to the stage's retry file
-            for attempt in range(1, 4):
-                retry = stage.get("retry")
+            # Run a round again while a failed attempt adds to the stage's
+            # retry file, up to eight attempts. Each stop names one more pin.
+            for attempt in range(1, 9):
                 noted = retry.read_text() if retry and retry.exists() else ""
                 log.flush()
                 result = subprocess.run(stage["command"], cwd=ROOT, env=environment, stdout=log, stderr=subprocess.STDOUT)
