@@ -9,41 +9,46 @@ each frame on a 256-bit AXI4-Stream port. For live migration a freeze drains
 the engine and writes its queue contexts and inflight chains to host memory,
 and a restore reads them back. The block is `lonavala_vtx`, built flat in ASAP7
 at 900 MHz with 11 SRAM macros. Revision B, an ECO that lets packets without
-checksum offload cut through the reorder buffer, is one gate on revision A's
-routed database, made by `eco/revision_b.tcl` (a NAND2 in place of an
-inverter on the repaired RTL's netlist).
+checksum offload cut through the reorder buffer, adds 88 cells to revision
+A's routed database: `eco/revision_b.tcl`, with `eco/revision_b_select.tcl`,
+builds a 64-to-1 selection of the packets' `NEEDS_CSUM` flags by the
+assembler's start packet and an OR2 in front of the permit register.
 
-The RTL of 4894af5 mends nine faults that simulation against the interface
-description found in release 1.0's RTL (see Repaired RTL). Both revisions of
-the repaired RTL are signed off: `make signoff` on a clean clone of a5ae274
-printed `SIGNOFF PASS lonavala_vtx` and `SIGNOFF PASS lonavala_vtx_revb`,
-with revision A's layout built from an empty build folder (run record
-"Sign-off of the repaired RTL" in `runs/`).
+The RTL of 08a7676 carries twelve mends (see Repaired RTL). Its revision A
+was built again from an empty build folder by `JOBS=8 FLOW_THREADS=12
+ECO_ROUNDS=3 make signoff` on a clean clone of 1b84596 (after a first run on
+08a7676 whose timing ECO stopped on DRT-1231 in all three attempts that the
+flow then allowed), and reached GDS with the timing ECO's target met in its
+second round: +46.49 ps setup, +10.98 ps hold and 0 pins over the slew limit
+on the ECO's own extraction (run record "Rebuild with the core reset, fetch
+and release mends" in `runs/`). Revision B's ECO on that database and the
+sign-off of both revisions have not finished at this commit, so neither
+revision of the RTL of 08a7676 is signed off yet.
 
-![Revision A placed (third pass): the four ROBs flush south with channel A, the centre gap with META0 and META1, and channel B between them, TAGRF to their east, CTX0 and CTX1 in the north-west and DCACHE and INFL in the north-east; pins on the south, west and north edges](runs/place-third-2026-12-23.png)
-
-The picture is the placed design of the third full pass (clean clone of
-e45c88d), drawn by the flow's report stage without the supply straps; the
-macros, channels and pin edges have not moved since. The signed-off layout
-of the repaired RTL's revision A is in the run record "Rebuild with the
-repaired RTL" (`runs/final-repaired-4894af5.png`).
+![Revision A of the RTL of 08a7676 after the final stage: the four ROBs along the south edge, CTX0 and CTX1 in the north-west, DCACHE and INFL in the north-east, pins on the south, west and north edges](runs/final-rebuild-08a7676.png)
 
 ## Repaired RTL
 
-Each fault has a case in the top-level bench that fails on the RTL before
-its mend and passes after it (run record "Rebuild with the repaired RTL" in
-`runs/`):
+Simulation against the interface description and the specification found
+nine faults in release 1.0's RTL, mended at 4894af5, and three more in that
+RTL, mended at 08a7676: the first core reset mend missed resets of 10 to 14
+cycles, the split descriptor reads at 16 mod 32 slowed 64-byte packets, and
+chains of short buffers missed the first-beat bound. Each fault has a case
+in the top-level bench that fails on the RTL before its mend and passes
+after it (run records "Rebuild with the repaired RTL" and "Rebuild with the
+core reset, fetch and release mends" in `runs/`):
 
-| unit | fault | mend |
-|---|---|---|
-| `vtx_register_access` | a freeze before software wrote IMAGE_ADDR, or after a core reset alone, used the core's unreset copy of IMAGE_ADDR | the first command transfer after any core reset loads IMAGE_ADDR, marked or not |
-| `vtx_register_access`, `vtx_ring_node` | after a core reset of 1 to 14 cycles STATUS kept the word from before it until INIT_DONE rose | the core reset reaches the ring node through its own synchronizer on `ring_clk`, which drops the node's acknowledge and request, and the core starts a transfer only after the node has seen the reset and then `core_active` |
-| `vtx_snapshot` and the INFL pointers | with all 256 INFL entries held by unbegun chains the image held none | INFL positions carry a lap bit |
-| `vtx_snapshot` | FROZEN rose before the write transfer of the last image beat | FROZEN rises the cycle after that transfer |
-| `vtx_doorbell` | an older index replaced a newer one in the merge buffer | a waiting index is replaced only by one 1 to 2^15 ahead |
-| `vtx_scheduler` | grants went round groups of 16 queues, not queues | round robin over the 256 queues, with the two-level search kept |
-| `vtx_descriptor_fetch` | heads and next indices at or above the queue size were walked modulo the size | such chains are rejected with the head as posted |
-| `vtx_descriptor_fetch` | a descriptor read at 16 mod 32 was nine beats | at most 15 descriptors there, so at most 8 beats |
+| unit | fault | mend | commit |
+|---|---|---|---|
+| `vtx_register_access` | a freeze before software wrote IMAGE_ADDR, or after a core reset alone, used the core's unreset copy of IMAGE_ADDR | the first command transfer after any core reset loads IMAGE_ADDR, marked or not | 4894af5 |
+| `lonavala_vtx`, `vtx_ring_node`, `vtx_register_access` | after a core reset of 1 to 14 cycles STATUS kept the word from before it until INIT_DONE rose | the core reset reaches the ring node through its own synchronizer on `ring_clk`, which drops the node's acknowledge and request, and the core starts a transfer only after the node has seen the reset and then `core_active` | e8b4aa9 |
+| `vtx_snapshot` and the INFL pointers | with all 256 INFL entries held by unbegun chains the image held none | INFL positions carry a lap bit | 4894af5 |
+| `vtx_snapshot` | FROZEN rose before the write transfer of the last image beat | FROZEN rises the cycle after that transfer | 4894af5 |
+| `vtx_doorbell` | an older index replaced a newer one in the merge buffer | a waiting index is replaced only by one 1 to 2^15 ahead | 4894af5 |
+| `vtx_scheduler` | grants went round groups of 16 queues, not queues | round robin over the 256 queues, with the two-level search kept | 4894af5 |
+| `vtx_descriptor_fetch` | heads and next indices at or above the queue size were walked modulo the size | such chains are rejected with the head as posted | 4894af5 |
+| `vtx_descriptor_fetch` | a descriptor read at 16 mod 32 was nine beats; split in two, such blocks slowed 64-byte packets to 4.2 cycles | at most 15 descriptors there, so at most 8 beats, and 16 descriptor reads tracked, 15 of them ahead of the walk | 4894af5, 4fc006e |
+| `vtx_reorder`, `vtx_assembler` | a first stream beat of k completion beats left 7 + k cycles after the last one, 39 at 16 descriptors | beats leave the reorder as their reads land, and the first stream beat waits in the assembler for its packet's permit | 21a1467 |
 
 Two targets are missed by the architecture, not by a fault, and the
 specification states what holds: a first stream beat leaves 7 + m cycles
@@ -55,68 +60,24 @@ the requirements' 569 ns (Round trip). `signoff/pending` lists the first as
 the project's own row `release_latency`, which leaves sign-off's verdict as
 it is.
 
-No ECO of the mends was made on release 1.0's database: revision A was
-built again from an empty build folder (`JOBS=8 FLOW_THREADS=12
-ECO_ROUNDS=3 make final revb-eco` on a clean clone of 4894af5), which
-reached GDS in 4 h 10 min with 0 routing violations. The timing ECO met its
-10-ps target in its second round (+43.28 ps setup, +9.96 ps hold, 0 pins
-over the slew limit, on its own extraction). The first `make signoff` on
-that build (clean clone of eaf3419) passed revision A and failed revision B
-by 3.83 ps of setup on the path through the new gate. Commit a5ae274 folds
-the release's inverter into the new gate and lets the stage's threshold
-swaps see the new net's wire, and the second `make signoff` (clean clone of
-a5ae274, same build) printed:
+## Earlier layouts and releases
 
-    SIGNOFF PASS lonavala_vtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS lonavala_vtx_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    make signoff: every step passed
+The RTL of 4894af5, with the first nine mends, was built from an empty
+build folder and signed off in both revisions by `make signoff` on a clean
+clone of a5ae274 (run records "Rebuild with the repaired RTL" and "Sign-off
+of the repaired RTL"). That layout is superseded. Its revision B stage, a
+NAND2 in place of an inverter at `head_at_start`, and its RTL and bench
+patches are kept in `eco/layout-4894af5/`, outside the build and CI; they
+apply to that layout's database and run as `make revb-eco` at commit
+d3af74f.
 
-Revision A's stages were up to date by their content digests in both runs,
-with the rebuild's MD5 sums, and only revision B's stage ran. Commit b258c30
-moves the stage's closing timing report into a session of its own, since
-the new net's wire load read 0.6 fF there instead of its extracted 13.7 fF.
-That stage, run again on a clean clone of 5b16873 into another folder,
-wrote `6_final.odb`, `.def` and `.v` the same to the byte as the signed-off
-ones, and a GDS that differs only in its date records; its report reads
-+30.85 ps. Later commits change only a comment in that stage (cb4e31d). The run records "Rebuild with the repaired
-RTL" and "Sign-off of the repaired RTL" give each stage's figures and the
-layout picture.
-
-## Release 1.0.1 run (not marked)
-
-Release 1.0.1 was to rebuild release 1.0's commit the same from an empty
-build folder. It keeps `optimize_mirroring` out of the clock-tree stage,
-gives the timing ECO a setup target of 10 ps on its own extraction (Clocks
-and modes, Closure margin) and a step for nets that its slew repair leaves
-(333f5f3). With them, `make signoff` passed in both revisions on the build
-of the release 1.0.1 run (commit 7203162, run record "Release 1.0.1 run"),
-but no single run from an empty build passed, and the tag `v1.0.1` is not
-set. The flow used for the repaired RTL is that of 5f23c93, which carries
-all three changes.
-
-## Release 1.0
-
-Release 1.0 is commit b1cd9c3, the RTL before the mends. The repository
-carries no tag for it, although earlier text named a tag `v1.0`. Its figures
-come from one
-`JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=2 make signoff` on a clean clone of
-commit bb958d2, with the build folder of the seventh pass (run record
-"Release 1.0 run" in `runs/`):
-
-    SIGNOFF PASS lonavala_vtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS lonavala_vtx_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    make signoff: every step passed
-
-The run rebuilt the ECO, final and revision B stages, whose scripts
-bb958d2 had changed (shared procedures in `flow/routed.tcl`); all three
-databases came out the same to the byte as before, and the stages before
-them were up to date by their content digests. The project's checks and
-clock report passed on both databases, and `runs/signoff.csv` was written
-by `--record` with the same content as committed. `make views` then wrote
-both revisions' hand-off views on a clean clone of e784e31 (run record
-"Hand-off views of both signed-off databases"). Commit b1cd9c3 differs
-from bb958d2 only in `flow/views.tcl`, `scripts/write_views.sh`, the
-documents and the run records; no flow stage or sign-off input differs.
+Release 1.0 is commit b1cd9c3, the RTL before the mends, signed off in both
+revisions by `JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=2 make signoff` on a clean
+clone of bb958d2 (run record "Release 1.0 run"), with its hand-off views
+written by `make views` on a clean clone of e784e31. The repository carries
+no tag for it. Release 1.0.1, a rebuild of release 1.0 from an empty build
+folder, is not marked, since no single run from an empty build passed (run
+record "Release 1.0.1 run"); its flow changes are in every later build.
 
 ## RTL freeze
 
@@ -126,23 +87,21 @@ Its synthesis gives 105,775 cells and 15,681 um2 of standard cells after the
 scan swap, and 52% utilization in a 2:1 rectangle fixes the die at
 **362.88 x 181.44 um (65,841 um2)**, core 358.56 x 177.12 um. The derivation
 is in the Floorplan section of the Lonavala-VTX specification. A later RTL
-change needs a reason from a report, a review or a failing test. The RTL of
-4894af5 mends nine faults that the bench's new cases show (run record
-"Rebuild with the repaired RTL"), on the same die.
+change needs a reason from a report, a review or a failing test. The mended RTL
+of 08a7676 keeps the same die.
 
 ## Targets and results
 
-The layout columns come from the second `JOBS=8 FLOW_THREADS=12
-ECO_ROUNDS=3 make signoff` on the repaired RTL (clean clone of a5ae274,
-run record "Sign-off of the repaired RTL" in `runs/`), which printed
-`SIGNOFF PASS` for both revisions; the project's floorplan, SLVT,
-scan-shift, four-state reset and clock-report checks passed on both
-databases. The bench rows come from the same run and equal those of
-`signoff run --only lock,design,bench,mutants,coverage` on a clean clone of
-40de344 (revision B: `make revb-function` on c60567e). `signoff/pending`
-holds only the project's own row for the release latency miss, which leaves
-sign-off's verdict as it is. SRAM timing and power rest on the kit's
-typical-only fakeram views, so those figures are estimates.
+At this commit the layout rows still give the superseded layout of the RTL
+of 4894af5, from the second `JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make
+signoff` on it (clean clone of a5ae274, run record "Sign-off of the repaired
+RTL" in `runs/`), which printed `SIGNOFF PASS` for both revisions. The bench
+rows (completion beats, 64-byte packets, first stream beat, cut-through)
+are those of the RTL of 08a7676, from `signoff run --only design,bench` in
+both revisions. `signoff/pending` holds only the project's own row for the
+release latency miss, which leaves sign-off's verdict as it is. SRAM timing
+and power rest on the kit's typical-only fakeram views, so those figures are
+estimates.
 
 | target | specification | revision A | revision B | state |
 |---|---|---|---|---|
@@ -191,39 +150,27 @@ Closed, as of the commit that carries this README:
 
 - the specification, interface description, microarchitecture, design review
   and integration notes in `doc/`, with the Murphi models of the message
-  protocol and the reorder pipeline (`make model`);
-- the full-size RTL with the nine mends of 4894af5, and its unit benches in
+  protocol and the reorder pipeline (`make model`, both passing at 5035b4c);
+- the full-size RTL with the twelve mends, and its unit benches in
   `tests/unit/`;
 - the top-level bench and reference model: all runs pass in both
   revisions, each mend has a case that fails on the RTL before it, and
-  mutants and coverage pass sign-off's bars (96.7% of mutants caught in
-  both revisions, the one survivor the equivalent META0 read enable under
-  Weaknesses in the Verification section of the Lonavala-VTX
-  specification); the case with IMAGE_ADDR never written passes on the RTL
-  before its mend too, because the simulator starts its flops at 0, and
-  only the case with a core reset shows that fault;
+  mutants and coverage pass sign-off's bars (28 of 30 mutants caught in both revisions, the two survivors taken as
+  equivalent under Weaknesses in the Verification section of the
+  Lonavala-VTX specification; `make revb-function` on c15a097, and the same
+  checks of revision A on the same bench and RTL); the case with
+  IMAGE_ADDR never written passes on the RTL before its mend too, because
+  the simulator starts its flops at 0, and only the case with a core reset
+  shows that fault;
 - the flow from synthesis to GDS (`make final`): wide adders mapped as
   prefix adders (proved equal to Yosys's adder by `tests/unit/adder_prefix`),
   scan chains stitched by clock leaf, clock trees with the macros ahead of
   their registers and branches for the pocket and the late leaves,
   resistance-aware global routing, detailed routing, a timing ECO in
   rounds on its own extraction, with a step for nets that its slew repair
-  leaves (333f5f3), fill and stream-out;
-- sign-off of the repaired RTL: `SIGNOFF PASS lonavala_vtx` and `SIGNOFF
-  PASS lonavala_vtx_revb` in one `make signoff` on a clean clone of
-  a5ae274, revision A's layout built from an empty build folder at 4894af5
-  (same flow inputs), revision B 1 cell added, 1 removed, 0 moved, the
-  project's checks and clock report passing on both databases, and
-  `runs/signoff.csv` written by that run's `--record`;
-- release 1.0 (commit b1cd9c3), on the RTL before the mends: both
-  sign-offs in one `make signoff` on a clean clone of bb958d2, and `make
-  views` for both revisions on a clean clone of e784e31;
-- the design review's states, and the integration notes' power split, SLVT
-  share and clock latency, read on the repaired RTL's signed-off revision
-  A, and the hand-off views of both signed-off databases with the
-  integration notes' input hold table (`scripts/write_views.sh` as `make
-  views` runs it, on a clean clone of a5ae274; `make views` itself was not
-  run).
+  leaves, fill and stream-out;
+- revision A of the RTL of 08a7676 built to GDS from an empty build folder
+  (clean clone of 1b84596), with the timing ECO's target met;
 
 Open:
 
@@ -233,42 +180,33 @@ Open:
   more than 3 of its beats to be read (`release_latency` in
   `signoff/pending`), and full rate holds to a round trip of 509 cycles at 64
   tags against the requirements' 512;
-- release 1.0.1 is not marked (see Release 1.0.1 run), and the signed-off
-  repaired RTL carries no release number or tag;
-- `optimize_mirroring` in the placement stage gave another result once in
-  seven builds (two cells' orientation in the release 1.0.1 run), which the
-  clock-tree stage undid; the cause was not found;
-- the timing models carry no OCV derate and no clock uncertainty, so the
-  flat hold requirement on the inputs lies above the models' arcs (up to
-  37.4 ps at SS), and they give no earliest
-  clock-to-output (integration notes, Hand-off);
-- review findings open in the design review, with their cost on the
-  repaired RTL's database: K1 and N1 (no common clock path between the gated
-  and ungated trees), K4, K5, K7, L1 and N7 (macros 39.2 to 62.6 ps ahead at
-  SS, 6 of 14 pins outside their window), L6 (one macro tap net at 60.8 ps
-  of slew at TT), L7, L9, N2, N5, N6, N8 (55 gated leaves more than 20 ps
-  late, the latest +83.2 ps), N10 and N11; each fix changes the clock-tree
-  stage;
+- no release number or tag marks the signed-off RTL, and release 1.0.1 is
+  not marked;
+- revision B's ECO on the new database and `signoff run` of both
+  revisions on it (running at this commit); the targets table's layout
+  columns are still those of the superseded layout of 4894af5;
+- the timing ECO's detailed route stops on DRT-1231 at flops beside cells
+  that the repair changed (three in the first round of the RTL of 08a7676),
+  and `scripts/flow.py` starts the round again with that cell's nets taken
+  up, at the cost of an attempt (10 to 15 minutes) for each pin;
+- review findings open in the design review, and the integration notes'
+  figures, still read on the layout of 4894af5;
 - the route stage's reading of its database (`flow/route.tcl`) repeats
   `read_routed` in `flow/routed.tcl`, and the late-leaf step of
   `flow/cts.tcl` repeats the pocket step's code;
-- the ECO's detailed route stops on DRT-1231 in almost every round (each
-  round of the repaired RTL's rebuild, on a reorder queue entry's D pin),
-  and `scripts/flow.py` starts the round again with that cell's nets open,
-  at the cost of an attempt (10 to 15 minutes), and at most three attempts
-  a round;
-- the `rtl` check rests 1,265 of its 69,462 compare points on random cycles
+- the `rtl` check rests 1,265 of its 69,462 (layout of 4894af5) compare points on random cycles
   instead of a proof;
-- sign-off reads revision A's worst setup 5.5 ps below the ECO's own
-  report on the same extraction, because the ECO's session sets up the
-  constraints in its own way; which part of that causes it was not looked
-  into;
 - the doorbell merge buffer replaces a waiting index with any index 1 to
   2^15 ahead, so a newer doorbell more than a queue size past next-avail (a
   guest error) replaces it, the context then drops it, and the waiting
   chains wait for the next doorbell;
 - the scheduler's wait bound is measured in its unit bench (206 grants),
-  not proved.
+  not proved;
+- a core reset pulse shorter than the reset synchronizers' minimum pulse
+  width is outside what the core reset handshake is built for, and a
+  command that completes just before a core reset can report DROPPED;
+- the 64-byte rate at `TAGS = 40` with descriptor tables at 16 mod 32 was
+  not measured on the mended fetch.
 
 ## Using the repository
 
