@@ -86,6 +86,13 @@ repaired RTL B  eaf3419      signoff B  +1 -0        -3.83     -6.64     +10.07 
 repaired RTL B  a5ae274      revb       +1 -1        +30.85    0         +10.07     -         0         -
 repaired RTL    a5ae274      signoff    -            +37.83    0         +9.96      -         0         17,938
 repaired RTL B  a5ae274      signoff B  +1 -1        +30.85    0         +10.07     -         0         17,938
+three mends     08a7676      placement  111,995      -7.81     -15.92    +13.4      -         not run   17,992
+three mends     08a7676      cts        -            -9.86     -72.14    -3.29      -         not run   -
+three mends     08a7676      groute     -            0.00      0         -3.27      0         not run   -
+three mends     08a7676      route      -            +10.49    0         -36.53     0         0         -
+three mends     1b84596      eco 1      -            +9.06     -         +7.48      0         0         -
+three mends     1b84596      eco 2      -            +46.49    0         +10.98     0         0         -
+three mends B   1b84596      revb       +88 -0       +46.49    0         +10.98     -         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -168,8 +175,9 @@ the wide adders as prefix adders", "Seventh full pass, with branches for
 the late leaves", "Revision B ECO on the seventh pass's database",
 "Release run of the seventh pass", "Hand-off views of both signed-off
 databases", "Release 1.0 run", "Release 1.0.1 run", "Hand-off views of
-the release 1.0.1 run", "Rebuild with the repaired RTL" and "Sign-off of the
-repaired RTL". The rows
+the release 1.0.1 run", "Rebuild with the repaired RTL", "Sign-off of the
+repaired RTL" and "Rebuild with the core reset, fetch and release mends".
+The rows
 "1.0.1 trial" come from ``make signoff`` from an empty build on a clean
 clone of 4e302f1, which failed sign-off's port bar (``clocks``) in both
 revisions. The rows "1.0.1 run" come from ``make signoff`` from an empty
@@ -186,4 +194,10 @@ placement. The later rows "repaired RTL" come from the two ``make signoff`` runs
 that build, on clean clones of eaf3419 and a5ae274 (run record "Sign-off of
 the repaired RTL"); the row "revb" of a5ae274 is that stage's database read
 by the closing report of b258c30 on its own extraction, and the first run's
-revision B failed sign-off's setup.
+revision B failed sign-off's setup. The rows "three mends" come
+from ``make signoff`` from an empty build on a clean clone of 08a7676,
+brought to c15a097 and then to 1b84596, whose flow allows more attempts to
+the ECO's detailed route (run record "Rebuild with the core reset, fetch and
+release mends"); the placed area is the placer's figure after timing-driven
+placement, and the hold at placement is the report stage's figure with
+ideal clocks.
