@@ -60,18 +60,20 @@ proc centre {insts} {
   return [list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]]
 }
 
-# Add a gate at a point, its inputs on existing nets and its output on a new net
+# Add a gate at a point, its inputs on existing nets and its output on a new
+# net. The net takes the gate's name with _out, because a netlist reader
+# rejects a wire and a cell of one name.
 set select_cells {}
 set select_nets {}
 set intended {}
 proc add_gate {name master inputs point} {
   global block dbu select_cells select_nets intended
   make_instance $name $master
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   dict for {pin net} $inputs {
     connect_pin [$net getName] $name/$pin
   }
-  connect_pin $name $name/Y
+  connect_pin ${name}_out $name/Y
   lassign $point x y
   place_inst -name $name -origin [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -status PLACED
   set inst [$block findInst $name]
