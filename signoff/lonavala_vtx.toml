@@ -84,6 +84,14 @@ registers = [
   "u_assembler.input_count[1]"]
 reason = "the netlist keeps these names, but the check finds no partner for them: the assembler's input count and write pointer load beat_valid, which synthesis merges into u_reorder.beats_released[0] (entry above)"
 
+[[retimed]]
+registers = ["u_assembler.input_read", "u_assembler.fill"]
+reason = "the netlist keeps these names, but the check finds no partner for them, as for the input count and write pointer above: the input queue's read pointer and the aligner's fill load on each read of that queue"
+
+[[retimed]]
+registers = ["u_reorder.counted_packet"]
+reason = "the two stages of the landed-read count's packet number repeat rob_write_packet one and two edges late, as u_completion.sum_packet and u_completion.partial_packet do, and synthesis merges each stage into that register"
+
 [power]
 workload = "test=workload"
 
