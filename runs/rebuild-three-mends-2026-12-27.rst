@@ -163,8 +163,41 @@ register, has +242.5 ps at SS, and the shortest, from
 Sign-off
 --------
 
-Both sign-offs started side by side at 11:38 and had not finished when this
-record was written.
+The two sign-offs of ``make signoff`` started side by side at 11:32.
+Revision B's stopped at once in four checks that read the final netlist, as
+in its frozen check::
+
+  ERROR frozen       0 of 1 items passed, 332 s
+          error run: yosys exited with 1: .../lonavala_vtx_revb/layout/final.v:510943: ERROR: Cannot add cell `\u_reorder.cut_through_decode0_0' because a signal with the same name
+
+The stage had given each new gate's output net the gate's own name.
+Commit ac0b2b1 names the nets with ``_out``. Revision B's sign-off was
+stopped, and its stage ran again on a clean clone of ac0b2b1 into
+``revb-eco-fix`` beside the build (``REVB_RTL=build/revb/rtl
+REVB_BUILD=... FLOW_THREADS=12 ECO_ROUNDS=3 python3 scripts/flow.py
+revb_synth revb``), beside revision A's sign-off.
+
+Revision A's sign-off passed its first twelve checks (bench 15 of 15,
+mutants, coverage, gatesim 22 of 22, crossings 6 of 6, equiv 6 of 6) and
+failed ``rtl``::
+
+  FAIL  rtl          3 of 6 items passed, 1624 s
+          fail registers: 1623 of 22517 registers' next states differ from the RTL: ...
+          note: 136 registers of the RTL have no partner: dma_wr_be[28], ...
+          note: 11 registers of the final netlist have no partner: u_assembler.fill[0], ...
+          note: every difference comes through those registers: ...
+
+The registers without a partner were those already listed as retimed, and
+three more: ``u_reorder.counted_packet``, new in the release mend, which
+repeats ``rob_write_packet`` one and two edges late as
+``u_completion.sum_packet`` and ``partial_packet`` do, so that synthesis
+merges it into them, and ``u_assembler.input_read`` and ``u_assembler.fill``,
+which keep their names in the netlist but found no partner, as
+``input_count`` and ``input_write`` already did. Commit 0270453 lists the
+three in both configurations with their reasons. Revision A's sign-off was
+stopped, ``make signoff`` with it, and ``signoff run
+signoff/lonavala_vtx.toml --record -j 8`` started again at 12:05 on a clean
+clone of 0270453, with the project's checks beside it.
 
 Not run or not checked
 ----------------------
@@ -172,3 +205,17 @@ Not run or not checked
 The gate-level runs of the new bench cases were not made outside sign-off's
 own ``gatesim`` check. The 64-byte rate at ``TAGS = 40`` with descriptor
 tables at 16 mod 32 was not measured on the mended fetch.
+
+A slip in the build folder
+---------------------------
+
+Revision B's stage was first started again from a second clone without
+``ECO_ROUNDS`` set. The ECO stage's digest includes that variable, so
+``scripts/flow.py`` took the ECO stage as out of date, deleted its stamp and
+its access file, and began the ECO again over ``eco.log``. It was stopped
+within a minute, before it wrote any database (``5_eco.odb``, ``5_eco.spef``
+and ``6_final.*`` kept their times and MD5 sums). The stamp and the access
+file were written again by hand with the digest that ``scripts/flow.py``
+computes with ``ECO_ROUNDS=3``, the same value as before. The ECO stage's
+log of this run is lost; its figures above come from ``5_eco_timing.rpt``,
+``5_eco_route_*.log`` and the lines read from the log while it ran.
