@@ -140,25 +140,31 @@ Revision B
 ----------
 
 Revision B's stage (``eco/revision_b.tcl`` with ``eco/revision_b_select.tcl``)
-ran on the new ``6_final.odb`` in 32.7 minutes, after the synthesis of the
-patched RTL (2.7 minutes). It added the 64-to-1 selection of the
-``NEEDS_CSUM`` flags by ``start_packet`` and the OR2 in front of
-``u_reorder.start_permit``::
+adds the 64-to-1 selection of the ``NEEDS_CSUM`` flags by ``start_packet``
+and the OR2 in front of ``u_reorder.start_permit``. Its first run, in
+``make signoff``, took 32.7 minutes after the synthesis of the patched RTL
+(2.7 minutes), and gave each new net its gate's name, which sign-off could
+not read (below). The run that stands is that of ac0b2b1, whose nets end in
+``_out``::
 
   revb: start_permit is u_reorder.start_permit$_DFF_P_, its term net27029
-  revb: 88 gates added for the permit term, u_reorder.cut_through_pick2_0 selects ~needs_csum
+  revb: 88 gates added for the permit term, u_reorder.cut_through_pick2_0_out selects ~needs_csum
   revb: 88 gates legalized, at most 1.2 um from their intended places
   revb: 88 new nets, up to 40.9 um, read with 159.8 fF of wire in all until they are routed
   revb: 0 cells swapped to SLVT, worst slack through u_reorder.cut_through_permit/Y 251.997757 ps
   revb: 88 cells added, 0 removed, 0 resized, 0 moved
 
 The detailed route of the 444 nets that it took up ended with 0 violations
-and no stop on DRT-1231. On the stage's own extraction, read in a session of
-its own by ``eco/revision_b_report.tcl``, revision B's worst setup and hold
-are those of revision A (+46.49 ps and +10.98 ps); the worst path through
-the new gates, from ``u_assembler.start_packet[0]`` into the permit
-register, has +242.5 ps at SS, and the shortest, from
-``u_assembler.start_packet[5]``, +55.2 ps of hold at FF.
+and no stop on DRT-1231. The stage wrote ``6_final.odb``, ``.def``, ``.v``,
+the GDS and its extraction, and the kernel's out-of-memory killer then
+stopped it (29.7 GB) as it started its closing report beside revision A's
+sign-off, so the stage has no stamp. That report
+(``eco/revision_b_report.tcl``) was run by hand on the written database
+and extraction. Revision B's worst setup and hold are those of revision A
+(+46.49 ps and +10.98 ps), and the worst path through the new gates, from
+``u_assembler.start_packet[0]`` into the permit register, has +241.3 ps at
+SS, the shortest, from ``u_assembler.start_packet[5]``, +85.7 ps of hold at
+FF.
 
 Sign-off
 --------
@@ -197,7 +203,10 @@ which keep their names in the netlist but found no partner, as
 three in both configurations with their reasons. Revision A's sign-off was
 stopped, ``make signoff`` with it, and ``signoff run
 signoff/lonavala_vtx.toml --record -j 8`` started again at 12:05 on a clean
-clone of 0270453, with the project's checks beside it.
+clone of 0270453, with the project's checks beside it. Once the new
+revision B stage had written its database, its folder took the place of
+``revb-eco`` and ``signoff run signoff/lonavala_vtx_revb.toml --record -j 8``
+started at 12:14 on the same clone.
 
 Not run or not checked
 ----------------------

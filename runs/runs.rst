@@ -92,7 +92,7 @@ three mends     08a7676      groute     -            0.00      0         -3.27  
 three mends     08a7676      route      -            +10.49    0         -36.53     0         0         -
 three mends     1b84596      eco 1      -            +9.06     -         +7.48      0         0         -
 three mends     1b84596      eco 2      -            +46.49    0         +10.98     0         0         -
-three mends B   1b84596      revb       +88 -0       +46.49    0         +10.98     -         0         -
+three mends B   ac0b2b1      revb       +88 -0       +46.49    0         +10.98     -         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
