@@ -174,10 +174,11 @@ macros draw, and therefore the total and the IR drop, rests on the
 typical-only fakeram views and the specification's static figures, so these
 figures are estimates.
 
-Of the logic cells, 7.1% are SLVT on the placed database (of 111,725) and
-7.5% on the routed one (9,126 of 121,969), against the tile's leakage budget
+Of the logic cells, 6.3% are SLVT on the placed database (7,100 of 111,940)
+and on the routed one (7,885 of 124,778), against the tile's leakage budget
 of 28% (``scripts/check_vt_share.py``, which leaves out the well taps and
-the fillers, on the repaired RTL's databases of revision A).
+the fillers, on revision A's databases of the rebuild of the RTL of
+08a7676).
 
 Scan
 ----
@@ -212,11 +213,11 @@ hides hold misses at the tile. The models are written from the ``func``
 constraints without their ``set_driving_cell`` lines, so that no arc carries
 the block's assumed port driver, and the tile's own drivers add their delay
 in the tile's timing. Read so, the model sessions' worst hold slack is an input's:
-``dma_rd_cpl_data[148]`` into ``u_completion.port_data[148]``, -7.3 ps at SS
-for revision A (-7.6 ps for revision B), where the constraints session,
-which keeps the SDC's drivers, reads the block's worst hold at +12.9 ps
-(run record "Sign-off of the repaired RTL", section "Hand-off views"). The
-models' hold arcs on the completion data are thus a requirement on the
+``dma_rd_cpl_data[153]`` into ``u_completion.port_data[153]``, -6.7 ps at SS
+for revision A (-9.7 ps for revision B), where the constraints session,
+which keeps the SDC's drivers, reads the block's worst hold at +20.7 ps
+(the views of the rebuild of the RTL of 08a7676, written from a clean clone
+of 1b84596). The models' hold arcs on the completion data are thus a requirement on the
 tile's drivers and wires into those ports, which the drivers that the
 constraints assume meet. Each session's worst
 paths are in ``lonavala_vtx.CORNER.MODE.KIND.timing.rpt`` beside the views.
@@ -229,50 +230,53 @@ from the tree that this layout built.
 Every clocked input of the models has a hold arc against its clock pin, and
 where the figure is positive the tile's driver must hold the data that long
 after the clock edge reaches ``core_clk`` (or ``ring_clk`` for the ring).
-Only ``ring_in_valid`` in the SS model has a negative figure. The arcs are the block's timing with ideal port
+Only ``ring_in_valid`` has negative figures, in both SS columns and in the FF
+model. The arcs are the block's timing with ideal port
 drivers and without the OCV derates and the clock uncertainty of the
 constraints, which the model writer leaves out. The flat figures below are
 the same paths timed on the routed block with the derates and the
 uncertainty, still without drivers, and they are the requirement that the
-tile must meet. They exceed the arcs by up to 37.4 ps at SS and 26.0 ps at
+tile must meet. They exceed the arcs by up to 39.9 ps at SS and 29.9 ps at
 FF, of which 8 ps is the hold uncertainty. The resets carry no hold arc, because the constraints drop their
 removal checks, and ``scan_en`` and ``scan_mode`` carry none, because they
 are held low in ``func``.
 
 Input hold requirements in ps, at the worst bit of each bus and the worse
-data edge, from the repaired RTL's signed-off databases (the views of each
-revision written by ``scripts/write_views.sh`` as ``make views`` runs it,
-from a clean clone of a5ae274, and ``scripts/compare_models.tcl`` on the
-same routed databases without the drivers). Revision B's figures are revision
-A's or up to 0.4 ps above them:
+data edge, from the signed-off databases of the rebuild of the RTL of
+08a7676 (``make signoff`` on a clean clone of 1b84596, from an empty build
+folder), with the views of each revision written by
+``scripts/write_views.sh`` as ``make views`` runs it, from a clean clone of
+1b84596, and ``scripts/compare_models.tcl`` on the same routed databases
+without the drivers. Revision B's figures are revision A's or up to 0.1 ps
+above them:
 
 ======================  ====  ========  =======  ========  =======
 input                   bits  SS model  SS flat  FF model  FF flat
 ======================  ====  ========  =======  ========  =======
-``dma_rd_cpl_valid``    1     289.7     320.1    184.3     205.8
-``dma_rd_cpl_tag``      6     284.4     315.1    188.1     209.5
-``dma_rd_cpl_last``     1     270.8     302.1    181.4     203.2
-``dma_rd_cpl_data``     256   339.7     369.0    203.3     225.5
-``dma_rd_req_ready``    1     282.8     314.1    185.1     207.1
-``dma_wr_ready``        1     317.2     349.6    188.3     211.4
-``tx_tready``           1     213.1     250.5    160.2     186.2
-``doorbell_valid``      1     261.3     294.9    181.2     204.3
-``doorbell_queue``      8     257.6     292.6    185.2     209.1
-``doorbell_avail_idx``  16    270.6     304.8    191.6     215.1
-``ring_in_valid``       1     -20.8     4.5      10.9      29.8
-``ring_in_data``        8     1.6       25.6     11.1      30.1
-``scan_in``             16    316.9     348.5    191.4     213.9
+``dma_rd_cpl_valid``    1     276.6     306.7    188.6     210.0
+``dma_rd_cpl_tag``      6     286.3     315.3    187.8     208.8
+``dma_rd_cpl_last``     1     284.8     314.2    179.8     201.2
+``dma_rd_cpl_data``     256   335.2     366.0    202.3     224.2
+``dma_rd_req_ready``    1     273.8     304.3    180.4     202.1
+``dma_wr_ready``        1     179.3     219.2    119.4     146.7
+``tx_tready``           1     239.2     277.4    174.7     204.6
+``doorbell_valid``      1     274.2     305.9    191.7     214.2
+``doorbell_queue``      8     258.1     292.8    186.4     210.4
+``doorbell_avail_idx``  16    234.3     271.7    181.0     206.5
+``ring_in_valid``       1     -51.9     -26.7    -5.3      12.8
+``ring_in_data``        8     25.1      46.5     25.4      42.1
+``scan_in``             16    300.9     330.8    182.0     205.7
 ======================  ====  ========  =======  ========  =======
 
 The models carry one clock-to-output arc for each output edge, taken from
 the latest path, so they give no earliest change of an output. Take the hold
 at the receivers of the block's outputs from the port budgets or the flat
 timing, not from the models. On ``dma_rd_cpl_ready``, whose latest path
-starts at the core reset synchronizer, the SS model gives 918.6 ps where the
-block can change the output 582.7 ps after the clock edge at its pin (536.9
-and 341.8 ps at FF). The comparison of the models with the flat timing, port
-by port, is in the run record "Sign-off of the repaired RTL", section
-"Hand-off views".
+starts at the core reset synchronizer, the SS model gives 867.2 ps where the
+block can change the output 573.5 ps after the clock edge at its pin (510.3
+and 344.3 ps at FF). The comparison of the models with the flat timing, port
+by port, is written by ``scripts/compare_models.tcl`` as
+``models.CORNER.nodrive.txt``.
 
 The block is also handed over with the pin-order file
 (``flow/pin_order.txt``, written by ``scripts/flow_pin_order.py``) and, for
