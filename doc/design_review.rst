@@ -258,17 +258,18 @@ gave K1 to K8. Their fixes were proposals for that subsection and the stage.
 The last column of this table and of the two that follow now gives each
 finding's state in the signed-off revision A. A fixed finding names the commit
 that fixed it, one that does not arise there names the figure that shows it,
-and an open one says what it costs. The states were read on the repaired
-RTL's database (revision A of the RTL of 4894af5, built from an empty build
-folder and signed off in the run of eaf3419) with that sign-off's extraction
-by ``openroad -exit -no_splash -threads 2 scripts/review_figures.tcl``, which
+and an open one says what it costs. The states were read on revision A of
+the rebuild of the RTL of 08a7676 (``make signoff`` on a clean clone of
+1b84596, from an empty build folder) with that sign-off's extraction by
+``openroad -exit -no_splash -threads 2 scripts/review_figures.tcl``, which
 times ``func`` mode at SS, TT and FF with 5% OCV and prints each figure on a
-line labelled with the finding's id. On that database it reads sign-off's own
-worst setup (+37.8 ps at SS) and hold (+10.0 ps at FF). A few figures come
+line labelled with the finding's id. On that database it reads a worst setup
+of +41.0 ps at SS and a worst hold of +11.8 ps at FF. A few figures come
 from the rebuild's clock-tree stage log instead, and each says so. Release
-1.0's database (the seventh full pass, signed off in the run of bb958d2) was
-read the same way before, and a figure that the script does not print and
-that was not read again is marked as release 1.0's. The script does not time
+1.0's database (the seventh full pass, signed off in the run of bb958d2) and
+the repaired RTL's of 4894af5 (signed off in the run of eaf3419) were read
+the same way before, and a figure that the script does not print and that
+was not read again is marked as release 1.0's. The script does not time
 ``shift`` mode, because the kit's clock-gate views clock no gated register
 while ``scan_en`` is held high, so scan hops are read in ``func`` mode.
 Figures on paths into the SRAM macros rest on the typical-only fakeram views
@@ -296,13 +297,12 @@ every stage after them (about five hours).
        buffers, but its run halved the spread (159.9 to 77.8 ps) and still
        needed 7,722 hold buffers at the tree stage against 7,275.
      - Open. The clock port still drives both trees (``clkbuf_0_core_clk``,
-       over all 688 leaf gates, and ``delaybuf_96_core_clk``). In the repaired
-       RTL's database the worst hold paths at FF from a gated to an ungated
-       register and back hold +10.0 and +11.1 ps with no CRPR credit, where the
-       worst path inside the register tree gets 26.9 ps of it. The first is
-       sign-off's worst hold path. The credit is paid for in hold buffers,
-       which are not counted by cause. The fix changes the clock-tree stage,
-       so it waits for the next release.
+       over all 674 leaf gates, and ``clkbuf_regs_0_core_clk``). In the
+       rebuild's database the worst hold paths at FF from a gated to an ungated
+       register and back hold +12.5 and +12.3 ps with no CRPR credit, where the
+       worst path inside the register tree gets 23.5 ps of it. The credit is
+       paid for in hold buffers, which are not counted by cause. The fix
+       changes the clock-tree stage, so it waits for the next release.
      - hold buffer census at the tree stage, sign-off slack
    * - K2
      - serious
@@ -316,10 +316,10 @@ every stage after them (about five hours).
        none. Every macro clock pin arrives 11 to 35 ps after the register
        mean at SS.
      - Fixed by 41b8b9d, which clocks each macro ahead of its registers through
-       a tap of its own (L12). In the repaired RTL's database the macro clock
-       pins lie 39.2 to 62.6 ps ahead of the register mean at SS, the path from
-       ``u_reorder.g_queue[1].g_entry[3].data[22]`` into ROB1 holds +23.5 ps at
-       FF and the worst macro input +13.5 ps (estimates), and 45 hold buffers
+       a tap of its own (L12). In the rebuild's database the macro clock
+       pins lie 16.7 to 65.5 ps ahead of the register mean at SS, the path from
+       ``u_reorder.g_queue[1].g_entry[3].data[22]`` into ROB1 holds +57.0 ps at
+       FF and the worst macro input +12.0 ps (estimates), and 354 hold buffers
        have a macro input among their loads.
      - clock report (macros), hold buffer census by macro
    * - K3
@@ -336,10 +336,10 @@ every stage after them (about five hours).
        and 9 of those nets span more than 50 um. The plan's tree-stage slew
        figure is this rule alone, and the third full pass failed sign-off
        slew at 110.9 ps.
-     - Does not arise. In the repaired RTL's database the worst clock slew at
-       TT is 28.9 ps at a register pin and 37.4 ps at a leaf gate, against 60
-       ps. The widest register leaf net spans 44.0 x 12.7 um and the widest net
-       over leaf gates 50.1 x 6.2 um (4 loads). The split rule and the
+     - Does not arise. In the rebuild's database the worst clock slew at
+       TT is 29.9 ps at a register pin and 29.5 ps at a leaf gate, against 60
+       ps. The widest register leaf net spans 30.2 x 31.3 um and the widest net
+       over leaf gates 5.9 x 5.1 um (4 loads). The split rule and the
        clustering settings are unchanged.
      - clock report (slew at TT, routed), sign-off clocks
    * - K4
@@ -356,8 +356,8 @@ every stage after them (about five hours).
        sign-off hold on a scan hop into a gated queue entry, and 1,174 hold
        buffers serve shift alone.
      - Open. The chains are still ordered by SS arrival in runs of eight. In
-       the repaired RTL's database the worst scan hop holds +11.6 ps at FF, and
-       2,106 of the 3,273 hold buffers serve shift alone. How many of those the
+       the rebuild's database the worst scan hop holds +11.8 ps at FF, and
+       2,142 of the 5,425 hold buffers serve shift alone. How many of those the
        order causes is not separated. The fix changes the clock-tree stage, so
        it waits for the next release.
      - sign-off slack (hold in func and shift), hold buffer census
@@ -375,11 +375,11 @@ every stage after them (about five hours).
        worst hold before repair was -56.8 ps at
        ``u_completion.port_data[213]`` in the mouth of channel B, and 380
        hold buffers sit on input port nets.
-     - Open. The port budgets still leave out the clock. In the repaired RTL's
+     - Open. The port budgets still leave out the clock. In the rebuild's
        database the worst input path at SS, ``tx_tready`` into
-       ``u_assembler.tx_tkeep[11]``, has +52.0 ps of setup with its capture
-       clock 48.0 ps before the inputs' reference as timed with OCV, and the
-       worst input hold at FF is +10.8 ps (``dma_rd_cpl_data[206]``), which 551
+       ``u_assembler.tx_tkeep[6]``, has +41.0 ps of setup with its capture
+       clock 60.6 ps before the inputs' reference as timed with OCV, and the
+       worst input hold at FF is +13.8 ps (``dma_rd_cpl_data[35]``), which 801
        hold buffers on input-port paths buy. Budgets written this way set the
        tree's insertion-delay target, which changes the clock-tree stage, so
        they wait for the next release.
@@ -394,11 +394,16 @@ every stage after them (about five hours).
        register (``u_completion.port_data[134]``, +34.1 ps), which leaves
        5.9 ps to the 40-ps target. Revision B places its cells in the centre
        gap.
-     - Fixed by 0f2716a, whose step 6 moves every ungated register leaf that
-       comes more than 20 ps late onto a branch of its own. In the repaired
-       RTL's database ``u_completion.port_data[134]`` lies 18.0 ps after the
-       register mean at SS, and the latest register leaf 21.0 ps after it (8 of
-       1,307 leaves over 20 ps).
+     - Open again. Commit 0f2716a added step 6, which moves every ungated
+       register leaf that comes more than 20 ps late onto a branch of its own,
+       and in the rebuild the stage's log shows it building 10 such branches.
+       In the rebuild's database ``u_completion.port_data[134]`` lies 16.6 ps
+       after the register mean at SS, but 308 of the 1,359 register leaves
+       arrive more than 20 ps after it, the latest 65.3 ps after it
+       (``clknet_leaf_1339_core_clk_regs``, 6 flops), and the worst port
+       register lies past the bar (N3). The pocket's 428 flops end 29.0 ps
+       late (K7). Where the other late leaves lie was not read. The fix
+       changes the clock-tree stage.
      - clock report (port registers at the tree stage)
    * - K7
      - minor
@@ -410,16 +415,15 @@ every stage after them (about five hours).
        and the stage stops with a message about timing, and a pocket without
        leaves stops it on a division by zero. The plan states neither
        outcome.
-     - Open. The pocket is still tapped by the builder's names. In the
-       rebuild the stage's log shows it tried ``clkbuf_3_0_0_core_clk_regs`` of
-       the register tree first and then fed the pocket from
-       ``clkbuf_2_0_0_core_clk`` of the leaf-gate tree, and five BUFx2 lie in
-       series ahead of its root. In the repaired RTL's database its 511 flops
-       end 7.1 ps before the register mean at SS, and paths between them and
-       the register tree get no CRPR credit (worst hold at FF +15.5 ps into the
-       pocket and +70.6 ps out of it). The exits for a missing tap or an empty
-       pocket were not reached. The fix changes the clock-tree stage, so it
-       waits for the next release.
+     - Open. The pocket is still tapped by the builder's names. In the rebuild
+       the stage's log shows it fed the pocket at its first try from
+       ``clkbuf_3_0_0_core_clk`` of the leaf-gate tree, 34.0 um away, and three
+       BUFx2 lie in series ahead of its root. In the rebuild's database its 428
+       flops end 29.0 ps after the register mean at SS, and paths between them
+       and the register tree get no CRPR credit (worst hold at FF +16.3 ps into
+       the pocket and +36.3 ps out of it). The exits for a missing tap or an
+       empty pocket were not reached. The fix changes the clock-tree stage, so
+       it waits for the next release.
      - the stage's log, clock report
    * - K8
      - minor
@@ -429,7 +433,7 @@ every stage after them (about five hours).
        loads (1,143 on the register tree) are passed over, while the pocket
        step counts them as leaves. The stage then sweeps 1,251 cells that
        drive nothing after the alignment has been measured.
-     - Fixed for the macros by 41b8b9d. In the repaired RTL's database each
+     - Fixed for the macros by 41b8b9d. In the rebuild's database each
        macro has a clock net of its own (11 nets for 14 clock pins, none
        shared), driven from within 3.1 um. The macro step still passes over
        leaves that carry a dummy load, which now only chooses where a tap
@@ -446,10 +450,9 @@ reviewer who had no part in it, from the stage's code, the record and the
 earlier findings, with no run of its own. It gave L1 to L12. A trial of the
 fixes for L1 and L9 failed the port-register bar and was not kept (run record
 "Clock tree with the macros 40 ps ahead"); the stage now reports what L1 and
-L8 ask for. Read on the repaired RTL's database as the clock tree plan's
-findings were, L2, L3 and L5 do not arise in the signed-off block, L1, L7 and
-L9 stay open, and L6 is open, because one tap net now exceeds the register
-pins' slew bar.
+L8 ask for. Read on the rebuild's database as the clock tree plan's
+findings were, L2, L3 and L6 do not arise in the block, L1, L7 and L9 stay
+open, and L5 is open, because a port register now lies past the bar.
 
 .. list-table::
    :header-rows: 1
@@ -467,12 +470,14 @@ pins' slew bar.
        ahead of the final mean, outside the window that the specification
        gives, and nothing reported it.
      - Open. The macros end further ahead on the routed tree than the stage's
-       log gave. In the repaired RTL's database they lie 39.2 to 62.6 ps
-       ahead of the register mean at SS, and 6 of the 14 clock pins (TAGRF's
-       read clock, CTX1, DCACHE, INFL, ROB1 and ROB3) lie outside the window,
-       all on the early side. The cost is setup on the paths into them, +65.8
-       ps at worst (L4, estimate). The fix changes the clock-tree stage, so it
-       waits for the next release.
+       log gave. In the rebuild's database they lie 16.7 to 65.5 ps ahead of
+       the register mean at SS, and 12 of the 14 clock pins lie outside the
+       window: both clocks of META1 and of TAGRF, CTX0, CTX1, DCACHE, INFL,
+       ROB2 and ROB3 on the early side, and ROB0 and ROB1 (16.7 and 25.0 ps
+       ahead) on the late side. The cost is setup on the paths into the early
+       ones, +68.9 ps at worst (L4, estimate), and hold on the paths into the
+       late ones, which keep at least +12.0 ps at FF (L3, estimate). The fix
+       changes the clock-tree stage, so it waits for the next release.
      - the stage's log, clock report (macros)
    * - L2
      - serious
@@ -480,9 +485,9 @@ pins' slew bar.
        including the head release, whose budget in the specification was
        derived with the macros clocked with their registers. No
        head-release slack was reported.
-     - Does not arise. In the repaired RTL's database the head release's
-       worst setup at SS is +78.9 ps, from ``u_reorder.entry_valid[1][0]`` into
-       ROB3's ``addr_in[4]``, with the macro clocked 123.2 ps before the
+     - Does not arise. In the rebuild's database the head release's
+       worst setup at SS is +85.6 ps, from ``u_reorder.head_slot[1]`` into
+       ROB0's ``addr_in[1]``, with the macro clocked 48.5 ps before the
        launching flop as timed with OCV (estimate). Its budget in the
        specification has not been derived again.
      - sign-off slack
@@ -490,10 +495,10 @@ pins' slew bar.
      - moderate
      - Hold binds at FF, where the macros' typical-only 50 ps of hold does
        not shrink but the macro lead does.
-     - Does not arise. In the repaired RTL's database the macros lie 21.3 to
-       38.2 ps ahead of the register mean at FF (28.4 ps on average), and the
-       worst hold into a macro input at FF is +13.5 ps, on ROB2's
-       ``addr_in[0]`` (estimate).
+     - Does not arise. In the rebuild's database the macros lie 9.0 to
+       38.5 ps ahead of the register mean at FF (29.4 ps on average), and the
+       worst hold into a macro input at FF is +12.0 ps, on ROB3's
+       ``wd_in[74]`` (estimate).
      - sign-off hold at FF
    * - L4
      - moderate
@@ -501,8 +506,8 @@ pins' slew bar.
        registers, which costs variation credit, and the taps' levels were
        not logged.
      - Partly done: the stage logs each tap's net. The rest does not arise in
-       the repaired RTL's database, where the worst setup into a macro input
-       at SS is +65.8 ps and the worst hold at FF +13.5 ps, each with the
+       the rebuild's database, where the worst setup into a macro input
+       at SS is +68.9 ps and the worst hold at FF +12.0 ps, each with the
        variation of its own clock paths (estimates). No variation budget per
        macro is written.
      - the stage's log
@@ -510,33 +515,34 @@ pins' slew bar.
      - moderate
      - The port registers have 0.9 ps to the 40-ps tree-stage bar at SS, and
        routing moved them by about 11 ps in the third pass.
-     - Does not arise. The signed-off tree is the late-leaf tree of 0f2716a. In
-       the repaired RTL's database the port registers lie within 36.0, 31.2 and
-       27.8 ps of the mean at SS, TT and FF, against 55.55 ps. A climb that
-       pushes a port register past the bar is still not refused.
+     - Open. The tree is the late-leaf tree of 0f2716a. In the rebuild's
+       database the worst port register, ``u_assembler.tx_tkeep[3]``, lies
+       64.1, 62.7 and 61.7 ps after the mean at SS, TT and FF, past the 55.55
+       ps bar (N3). Its offset at the tree stage was not read, so what share
+       the macro taps' climbs and routing have in it is not known. A climb
+       that pushes a port register past the bar is still not refused.
      - clock report, sign-off clocks
    * - L6
      - moderate
      - Slew on the tap nets and at the macro clock pins is not checked; the
        clock report reads register pins only.
-     - Open. In the repaired RTL's database the worst clock slew at TT on a
-       tap net is 60.8 ps, at the input of CTX0's delay buffer
-       (``clock_macro_delay_1_u_context_u_ctx0_u_macro``), 0.8 ps over the 60
-       ps that register pins are held to. The macro clock pins reach 35.2 ps,
-       and sign-off's electrical checks pass, so the cost is margin only. The
-       clock report still reads register pins only, and bringing the tap net
-       under the bar changes the clock-tree stage, so it waits for the next
-       release.
+     - Does not arise. In the rebuild's database the worst clock slew at TT
+       on a tap net is 53.2 ps, at the input of CTX1's delay buffer
+       (``clock_macro_delay_1_u_context_u_ctx1_u_macro``), and the macro clock
+       pins reach 35.3 ps (TAGRF's write clock), under the 60 ps that register
+       pins are held to. The trunk nets that feed the taps are slower (L7).
+       The clock report still reads register pins only.
      - sign-off electrical
    * - L7
      - moderate
      - Macros that start on one feed net get taps at one place, and the
        load per trunk net is neither bounded nor logged.
-     - Open. The 11 taps sit on 5 trunk nets, four of which carry two and
-       ``clknet_2_3_0_core_clk_regs`` three. In the repaired RTL's database the
-       trunk nets with taps reach 69.3 ps of clock slew at TT (at the input of
-       META1's tap), where the trunk nets of levels 0 to 3 without taps reach
-       34.6 ps. The register clock pins stay at 28.9 ps. The fix changes the
+     - Open. The 11 taps sit on 5 trunk nets, of which
+       ``clknet_1_0_0_core_clk_regs`` and ``clknet_2_3_0_core_clk_regs`` carry
+       four each and the other three one each. In the rebuild's database the
+       trunk nets with taps reach 106.8 ps of clock slew at TT (at the input of
+       CTX0's tap), where the trunk nets of levels 0 to 3 without taps reach
+       43.2 ps. The register clock pins stay at 29.9 ps. The fix changes the
        clock-tree stage, so it waits for the next release.
      - the stage's log
    * - L8
@@ -547,16 +553,17 @@ pins' slew bar.
        measurement of L1. The bound stays at four rounds, because more rounds
        change the kept tree. In release 1.0's run the fourth round still
        climbed TAGRF's tap. In the rebuild's clock-tree stage log the fourth
-       round climbed no tap (the third climbed two), and TAGRF ends 47.2 to
-       48.2 ps ahead at SS in the repaired RTL's database (L1).
+       round still climbed five taps (the third four), and TAGRF ends 58.2 to
+       59.1 ps ahead at SS in the rebuild's database (L1).
      - the stage's log
    * - L9
      - moderate
      - The delay rounds add a fixed step of about 24 ps against a window of
        16 ps, and only push later.
      - Open. The step is still one BUFx4 of about 24 ps against a window of 16
-       ps. In the repaired RTL's database TAGRF, CTX0, CTX1, ROB0, ROB2 and ROB3
-       carry one each, and the cost is within L1's. The fix changes the
+       ps. In the rebuild's database 15 of them sit on 10 macros, three each on
+       META0 and META1, two on ROB0 and one each on TAGRF, CTX0, CTX1, DCACHE,
+       INFL, ROB2 and ROB3, and the cost is within L1's. The fix changes the
        clock-tree stage, so it waits for the next release.
      - the stage's log
    * - L10
@@ -578,8 +585,8 @@ pins' slew bar.
      - the run record
    * - L12
      - minor
-     - The design review did not record that the macro clock lead replaces the fix
-       proposed in K2.
+     - The design review did not record that the macro clock lead replaces the
+       fix proposed in K2.
      - Done: this table. K2's proposal (aim each ROB at its queue entries'
        gates) is not taken, and the macro clock lead serves every macro alike.
      - none
@@ -599,11 +606,13 @@ before the change come from the clock report on the same placement. Squares
 are named as the code names them, by their column and row in 60-um steps from
 the die's origin, and their contents are worked out from the floorplan's
 figures. The step was kept, and its tree is routed in release 1.0's revision A
-(the seventh full pass) and in the signed-off revision A of the repaired RTL.
-Read on the repaired RTL's database as the clock tree plan's findings were,
-N3, N4, N9, N12 and N13 do not arise there, and the other eight are open,
-since each fix changes the clock-tree stage. N6 is among them because three
-roots now share one level-3 net whose leaf gates were not measured.
+(the seventh full pass), in revision A of the repaired RTL of 4894af5 and in
+revision A of the rebuild of the RTL of 08a7676. Read on the rebuild's
+database as the clock tree plan's findings were, N9, N12 and N13 do not
+arise there, and the other ten are open, since each fix changes the
+clock-tree stage. N3 and N4 are among them because a port register now lies
+past the bar, and N6 because roots share nets whose other loads were not
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -626,13 +635,13 @@ roots now share one level-3 net whose leaf gates were not measured.
        insertion delay, about 48 ps at SS and 28 ps at FF. The trial's
        totals (3,172 hold buffers against 3,326, hold slack +1.42 ps against
        +2.97 ps) do not separate this cost.
-     - Open. In the repaired RTL's database four of the six squares (3_0,
-       3_1, 4_0 and 4_1) hang on the leaf-gate tree and two (2_1 and 2_2) on
-       the register tree. Paths between the four squares' registers and the
-       register tree get no CRPR credit and hold +20.8 ps into the squares and
-       +14.7 ps out of them at FF. The credit is paid for in hold buffers,
-       which are not counted by cause. The fix changes the clock-tree stage,
-       so it waits for the next release.
+     - Open. In the rebuild's database three of the ten squares (2_0, 2_1 and
+       3_0) hang on the leaf-gate tree and seven (0_1, 0_2, 1_1, 1_2, 2_2, 3_1
+       and 3_2) on the register tree. Paths between the three squares'
+       registers and the register tree get no CRPR credit and hold +17.7 ps
+       into the squares and +28.5 ps out of them at FF. The credit is paid for
+       in hold buffers, which are not counted by cause. The fix changes the
+       clock-tree stage, so it waits for the next release.
      - hold buffer census by moved leaf, sign-off slack (hold at FF in
        func and shift)
    * - N2
@@ -647,14 +656,16 @@ roots now share one level-3 net whose leaf gates were not measured.
        variation. The count of delay buffers is inferred, since their lines
        were not read.
      - Open. The search still starts at level 3 with no lower bound. In the
-       repaired RTL's database five squares hang on their level-3 tap and
-       square 3_1 on a level-2 buffer (``clkbuf_2_3_0_core_clk``), so it
-       climbed once. Eight BUFx2 lie in series ahead of each of the four roots
-       on the leaf-gate tree (one ahead of each on the register tree), and the
-       squares' flops end 10.4 ps before to 19.2 ps after the register mean at
-       SS. That delay lies below the point where the moved leaves divide from
-       the rest, and its variation is part of N1's cost. The fix changes the
-       clock-tree stage, so it waits for the next release.
+       rebuild the stage's log shows the three squares on the leaf-gate tree
+       taken at their first level-3 tap while their flops came 82.6 to 109.7 ps
+       before the ungated mean (341.9 to 369.0 ps against 451.6 ps), and the
+       seven on the register tree each climbing to a level-2 or level-1 buffer.
+       In the rebuild's database five or six BUFx2 lie in series ahead of each
+       root on the leaf-gate tree (none on the register tree), and the squares'
+       flops end 41.3 ps before (square 0_2) to 8.1 ps after the register mean
+       at SS. That delay lies below the point where the moved leaves divide
+       from the rest, and its variation is part of N1's cost. The fix changes
+       the clock-tree stage, so it waits for the next release.
      - the stage's log, sign-off slack
    * - N3
      - serious
@@ -667,11 +678,12 @@ roots now share one level-3 net whose leaf gates were not measured.
        (``u_completion.port_data[156]``), which leaves 3.8 ps to the 40-ps
        bar. The log does not show whether that register lies on a moved
        leaf.
-     - Does not arise. In the repaired RTL's database the worst port register
-       is ``u_completion.port_data[38]`` at every corner, 36.0 ps before the
-       mean at SS, 31.2 ps at TT and 27.8 ps at FF, against 55.55 ps. The
-       trial's ``u_completion.port_data[156]`` lies 11.0 ps after the mean at
-       SS. No single register is checked after step 7 yet.
+     - Open. In the rebuild's database the worst port register is
+       ``u_assembler.tx_tkeep[3]`` at every corner, 64.1 ps after the mean at
+       SS, 62.7 ps at TT and 61.7 ps at FF, past the 55.55-ps bar. The trial's
+       ``u_completion.port_data[156]`` lies 10.5 ps before the mean at SS. No
+       single register is checked after step 7 yet. The fix changes the
+       clock-tree stage.
      - clock report (port registers, tree stage and routed)
    * - N4
      - serious
@@ -683,13 +695,14 @@ roots now share one level-3 net whose leaf gates were not measured.
        offset differ from the tree estimate by up to 80 ps, the plan keeps
        15 ps for routing and the ECO, and the trial leaves 3.8 ps at the
        tree stage.
-     - Does not arise. In the repaired RTL's database the worst port register
-       lies within 36.0, 31.2 and 27.8 ps of the mean at SS, TT and FF, against
-       55.55 ps. Its offset at the tree stage was read on release 1.0's build
-       only, where routing moved it from -36.2 ps (run record "Seventh full
-       pass, with branches for the late leaves") to -35.3 ps at SS, and was not
-       read for the rebuild. The stage still estimates the taps by straight
-       distance.
+     - Open, its share not read. In the rebuild's database the worst port
+       register lies 64.1, 62.7 and 61.7 ps after the mean at SS, TT and FF,
+       past 55.55 ps (N3). Its offset at the tree stage was not read for the
+       rebuild, so how much of it routing added is not known. On release
+       1.0's build, the only one where it was read, routing moved the worst
+       port register from -36.2 ps (run record "Seventh full pass, with
+       branches for the late leaves") to -35.3 ps at SS. The stage still
+       estimates the taps by straight distance.
      - clock report (routed), sign-off clocks (port skew at every corner)
    * - N5
      - moderate
@@ -703,11 +716,11 @@ roots now share one level-3 net whose leaf gates were not measured.
        the macro. The new buffers are legalized only after repair, so a root
        that is moved off a macro changes the tree after it was aligned.
      - Open. The stage places each root at its branches' centre. In the
-       repaired RTL's database the centre of square 3_1's two branches lies
-       over ROB2, and its root sits 10.8 um away, where the legalization after
-       the alignment put it. Every other centre lies clear of the macros, with
-       its root within 1.1 um. The 12 flops of square 3_1 end 10.4 ps before
-       the register mean at SS, so the cost is at most about 10 ps on them. The
+       rebuild's database every square's centre lies clear of the macros, with
+       its root within 0.5 um, but the centre of the pocket's 15 branches lies
+       over ROB0, and its root sits 14.4 um away, where the legalization after
+       the alignment put it. The pocket's 428 flops end 29.0 ps after the
+       register mean at SS, so the cost is at most about 29 ps on them. The
        fix changes the clock-tree stage, so it waits for the next release.
      - the stage's log, check_placement, clock report
    * - N6
@@ -718,13 +731,14 @@ roots now share one level-3 net whose leaf gates were not measured.
        The ungated mean is taken once (478.4 ps in every line) and no other
        leaf is measured again before step 7, which can only delay, so a gate
        that this makes late stays late.
-     - Open, its cost not read. In the repaired RTL's database no root hangs
-       on ``clkbuf_3_5_0_core_clk``, and its 120 gated leaves end 2.4 ps
-       before to 12.1 ps after the register mean at SS. The roots of squares
-       3_0, 4_0 and 4_1 now share ``clkbuf_3_4_0_core_clk``, whose leaf gates
-       were not measured, so whether they leave a gate late is not known (N8
-       counts 55 late gated leaves). The fix changes the clock-tree stage, so
-       it waits for the next release.
+     - Open, its cost not read. In the rebuild's database no root hangs on
+       ``clkbuf_3_5_0_core_clk``, and its 144 gated leaves end 11.9 ps before
+       to 13.0 ps after the register mean at SS. The roots of squares 2_0 and
+       3_0 share ``clkbuf_3_1_0_core_clk``, and those of squares 2_2, 3_1 and
+       3_2 share ``clkbuf_2_1_0_core_clk_regs``, whose other loads were not
+       measured, so whether they leave a leaf late is not known (K6 counts 308
+       late register leaves, N8 41 late gated leaves). The fix changes the
+       clock-tree stage, so it waits for the next release.
      - the stage's log, clock report (registers)
    * - N7
      - moderate
@@ -736,11 +750,10 @@ roots now share one level-3 net whose leaf gates were not measured.
        (``u_context.u_ctx1.u_macro``) to -31.3 ps from the register mean,
        outside the window of 40 ps within 8 ps at both ends, and the clock
        report shows the macro row without a bar. This adds to L1.
-     - Open, as L1. In the repaired RTL's database the macros lie 39.2 to
-       62.6 ps ahead of the register mean at SS with 6 of 14 clock pins outside
-       the window, and the clock report still shows the macro row without a
-       bar. The fix changes the clock-tree stage, so it waits for the next
-       release.
+     - Open, as L1. In the rebuild's database the macros lie 16.7 to 65.5 ps
+       ahead of the register mean at SS with 12 of 14 clock pins outside the
+       window, and the clock report still shows the macro row without a bar.
+       The fix changes the clock-tree stage, so it waits for the next release.
      - clock report (macros), the stage's log
    * - N8
      - minor
@@ -750,14 +763,13 @@ roots now share one level-3 net whose leaf gates were not measured.
        the trial the latest register lies 22.6 ps after the mean at SS
        (499.5 against 476.9 ps), so no case is shown.
      - Open. Late leaf gates are still neither moved nor reported. In the
-       repaired RTL's database 55 of the 1,358 gated leaves arrive more than 20
-       ps after the register mean at SS, the latest 83.2 ps after it (7 flops
-       of a reorder queue entry, below the gate
-       ``u_reorder.g_queue[3].g_entry[3].u_gate.u_icg_leaf4``, whose clock pin
-       also has the worst slew of any clock gate, 37.4 ps at TT). No port
-       register lies past the bar and the design meets setup and hold, so they
-       cost margin only. The fix changes the clock-tree stage, so it waits for
-       the next release.
+       rebuild's database 41 of the 1,339 gated leaves arrive more than 20 ps
+       after the register mean at SS, the latest 32.8 ps after it (9 flops of a
+       reorder queue entry, on the leaf net of
+       ``u_reorder.g_queue[1].g_entry[1].entry_clock_leaf13``). The latest
+       gated leaf's mean lies 31.3 ps before the worst port register (N3), and
+       the design meets setup and hold, so they cost margin only. The fix
+       changes the clock-tree stage, so it waits for the next release.
      - clock report (registers, port registers)
    * - N9
      - minor
@@ -766,10 +778,11 @@ roots now share one level-3 net whose leaf gates were not measured.
        database. When no builder name matches (K7), every level is skipped
        and the message speaks of timing. The trial took every square at its
        first tap, so the exit was not reached.
-     - Does not arise. In the repaired RTL's database five of the six late
-       roots hang on a level-3 buffer and square 3_1's on a level-2 one, so one
-       square climbed past its first tap. Every square found a tap, the stage
-       wrote its database and the error exit was not reached. The exit is
+     - Does not arise. In the rebuild's database three of the ten late roots
+       hang on a level-3 buffer and seven on a level-2 or level-1 one (squares
+       0_2 and 1_2 climbed twice), as the stage's log shows. Every square found
+       a tap, the stage wrote its database and the error exit was not
+       reached. The exit is
        still in the stage.
      - the stage's log
    * - N10
@@ -780,11 +793,12 @@ roots now share one level-3 net whose leaf gates were not measured.
        and after the scan order is taken (K8). The step's own figures (358.8
        to 443.1 ps) therefore come before the sweep, and only the clock
        report shows the tree as kept.
-     - Open. The stage still sweeps the dead cells after the alignment (1,164
+     - Open. The stage still sweeps the dead cells after the alignment (1,215
        in the rebuild's clock-tree stage log, 1,203 in release 1.0's), so its
-       own figures come before the sweep. No cost shows in the repaired RTL's
-       database, where every clock buffer has a load and the port registers
-       lie within 36.0 ps of the mean at SS. The fix changes the clock-tree
+       own figures come before the sweep. In the rebuild's database every
+       clock buffer has a load, and the worst port register lies 64.1 ps after
+       the mean at SS (N3). What share of that the change after the alignment
+       has was not separated. The fix changes the clock-tree
        stage, so it waits for the next release.
      - clock report
    * - N11
@@ -795,11 +809,11 @@ roots now share one level-3 net whose leaf gates were not measured.
        the clock report all registers. In the trial step 6 aimed at 478.4 ps
        and the report's mean is 476.9 ps, so the 20-ps and 6-ps tests are
        1.5 ps off the bar's reference.
-     - Open. In the repaired RTL's database the ungated flops' mean lies 5.0
-       ps before the mean of all registers at SS, so the steps aim 5.0 ps away
-       from the reference of the port-register bar, which has 19.5 ps of margin
-       left at SS. The fix changes the clock-tree stage, so it waits for the
-       next release.
+     - Open. In the rebuild's database the ungated flops' mean lies 4.5 ps
+       before the mean of all registers at SS, so the steps aim 4.5 ps away
+       from the reference of the port-register bar, which the worst port
+       register already exceeds at SS (N3). The fix changes the clock-tree
+       stage, so it waits for the next release.
      - the stage's log
    * - N12
      - minor
@@ -808,10 +822,10 @@ roots now share one level-3 net whose leaf gates were not measured.
        leaf on the leaf-gate tree and a neighbour on the register tree has no
        common clock path (N1). The trial's shift-only hold buffers fell from
        1,725 to 1,650, so no harm is shown.
-     - Does not arise. Timed in ``func`` mode in the repaired RTL's database,
+     - Does not arise. Timed in ``func`` mode in the rebuild's database,
        the worst path from a square on the leaf-gate tree into the register
-       tree is a scan hop at +14.7 ps at FF, with no CRPR credit, and the worst
-       scan hop of all holds +11.6 ps. Shift alone takes 2,106 hold buffers
+       tree is a scan hop at +28.5 ps at FF, with no CRPR credit, and the worst
+       scan hop of all holds +11.8 ps. Shift alone takes 2,142 hold buffers
        (K4).
      - hold buffer census (shift-only), sign-off slack (hold in shift at
        FF)
@@ -822,9 +836,9 @@ roots now share one level-3 net whose leaf gates were not measured.
        (N3) loses that much setup on its input path. Before the change 605
        hold buffers sat on input-port paths, and the trial gives neither
        that count nor the worst input-port slack.
-     - Does not arise. In the repaired RTL's database the worst DMA, stream
-       or doorbell input holds +52.0 ps of setup at SS and +10.8 ps of hold at
-       FF, with 551 hold buffers on input-port paths after routing and the
+     - Does not arise. In the rebuild's database the worst DMA, stream
+       or doorbell input holds +41.0 ps of setup at SS and +13.8 ps of hold at
+       FF, with 801 hold buffers on input-port paths after routing and the
        ECO. ``scripts/review_figures.tcl`` reports both slacks and the count on
        every routed database.
      - hold buffer census, sign-off slack (port paths)
