@@ -680,10 +680,11 @@ measured.
        leaf.
      - Open. In the rebuild's database the worst port register is
        ``u_assembler.tx_tkeep[3]`` at every corner, 64.1 ps after the mean at
-       SS, 62.7 ps at TT and 61.7 ps at FF, past the 55.55-ps bar. The trial's
-       ``u_completion.port_data[156]`` lies 10.5 ps before the mean at SS. No
-       single register is checked after step 7 yet. The fix changes the
-       clock-tree stage.
+       SS, 62.7 ps at TT and 61.7 ps at FF, past the 55.55-ps bar, and 18, 17
+       and 13 of the 1,021 port registers lie past it, so the clock report
+       fails at every corner. The trial's ``u_completion.port_data[156]`` lies
+       10.5 ps before the mean at SS. No single register is checked after step
+       7 yet. The fix changes the clock-tree stage.
      - clock report (port registers, tree stage and routed)
    * - N4
      - serious

@@ -22,24 +22,27 @@ synchronizer. Treat the two clocks as asynchronous groups in the tile's
 constraints. In scan shift both clocks run at 10 ns.
 
 Clock latency from the clock pins, from the clock report with sign-off's
-parasitics on revision A's signed-off database of the repaired RTL (``make
-signoff`` on a clean clone of eaf3419); revision B has the same tree:
+parasitics on revision A's database of the rebuild of the RTL of 08a7676
+(``make signoff`` on a clean clone of 1b84596, from an empty build folder);
+revision B has the same tree:
 
 ==============================  ==========  ==========  ==========
 mean arrival                    SS          TT          FF
 ==============================  ==========  ==========  ==========
-``core_clk`` registers          436.8 ps    318.7 ps    252.8 ps
-``core_clk`` port registers     435.0 ps    317.9 ps    252.5 ps
-``core_clk`` SRAM macros        389.0 ps    283.3 ps    224.4 ps
-``ring_clk`` registers          205.1 ps    155.0 ps    127.2 ps
+``core_clk`` registers          431.8 ps    316.9 ps    253.8 ps
+``core_clk`` port registers     432.4 ps    318.4 ps    255.8 ps
+``core_clk`` SRAM macros        382.6 ps    280.3 ps    224.4 ps
+``ring_clk`` registers          185.6 ps    136.6 ps    110.4 ps
 ==============================  ==========  ==========  ==========
 
-The ``core_clk`` registers spread over 120.1 ps at SS (83.0 at TT, 61.8 at
-FF), most of it in gated leaves that come late, and the port registers lie
-within 36.0 ps of the mean at SS. The
-tile's timing must carry this latency into the port budgets below: the SDC
-that ``make views`` writes names a register near the mean as the reference
-of each port delay.
+The ``core_clk`` registers spread over 123.0 ps at SS (103.1 at TT, 92.5 at
+FF), from 57.6 ps before the mean to 65.4 ps after it, and the latest lie on
+ungated register leaves. The port registers lie from 57.6 ps before to 64.1
+ps after the mean at SS, and 18 of the 1,021 lie outside the 55.55 ps that
+the clock report allows (17 at TT and 13 at FF), so the report fails on this
+layout. The tile's timing must carry this latency into the port budgets
+below: the SDC that ``make views`` writes names a register near the mean as
+the reference of each port delay.
 
 The port budgets of the block are taken against these clocks at its pins:
 the DMA ports against ``core_clk`` with 445 ps outside the block (the adapter
