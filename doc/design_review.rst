@@ -263,8 +263,8 @@ the rebuild of the RTL of 08a7676 (``make signoff`` on a clean clone of
 1b84596, from an empty build folder) with that sign-off's extraction by
 ``openroad -exit -no_splash -threads 2 scripts/review_figures.tcl``, which
 times ``func`` mode at SS, TT and FF with 5% OCV and prints each figure on a
-line labelled with the finding's id. On that database it reads a worst setup
-of +41.0 ps at SS and a worst hold of +11.8 ps at FF. A few figures come
+line labelled with the finding's id. On that database it reads sign-off's own
+worst setup (+41.0 ps at SS) and hold (+11.8 ps at FF). A few figures come
 from the rebuild's clock-tree stage log instead, and each says so. Release
 1.0's database (the seventh full pass, signed off in the run of bb958d2) and
 the repaired RTL's of 4894af5 (signed off in the run of eaf3419) were read
@@ -356,10 +356,10 @@ every stage after them (about five hours).
        sign-off hold on a scan hop into a gated queue entry, and 1,174 hold
        buffers serve shift alone.
      - Open. The chains are still ordered by SS arrival in runs of eight. In
-       the rebuild's database the worst scan hop holds +11.8 ps at FF, and
-       2,142 of the 5,425 hold buffers serve shift alone. How many of those the
-       order causes is not separated. The fix changes the clock-tree stage, so
-       it waits for the next release.
+       the rebuild's database the worst scan hop holds +11.8 ps at FF, which is
+       sign-off's worst hold path, and 2,142 of the 5,425 hold buffers serve
+       shift alone. How many of those the order causes is not separated. The
+       fix changes the clock-tree stage, so it waits for the next release.
      - sign-off slack (hold in func and shift), hold buffer census
    * - K5
      - serious
