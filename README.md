@@ -16,14 +16,22 @@ assembler's start packet and an OR2 in front of the permit register.
 
 The RTL of 08a7676 carries twelve mends (see Repaired RTL). Its revision A
 was built again from an empty build folder by `JOBS=8 FLOW_THREADS=12
-ECO_ROUNDS=3 make signoff` on a clean clone of 1b84596 (after a first run on
-08a7676 whose timing ECO stopped on DRT-1231 in all three attempts that the
-flow then allowed), and reached GDS with the timing ECO's target met in its
-second round: +46.49 ps setup, +10.98 ps hold and 0 pins over the slew limit
-on the ECO's own extraction (run record "Rebuild with the core reset, fetch
-and release mends" in `runs/`). Revision B's ECO on that database and the
-sign-off of both revisions have not finished at this commit, so neither
-revision of the RTL of 08a7676 is signed off yet.
+ECO_ROUNDS=3 make signoff` on a clean clone of 08a7676, brought to 1b84596
+for the timing ECO, and revision B's 88-cell ECO was made on it at ac0b2b1
+(run record "Rebuild with the core reset, fetch and release mends" in
+`runs/`). Neither revision of it is signed off at this commit. `signoff
+run` of both revisions on a clean clone of 0270453 had passed every check
+that had reported (revision A: lock, size, design, structure, equiv, bench,
+coverage, lvs, gatesim, placement, mutants, drc, grid, crossings, rtl,
+electrical, parasitics, corners and slack; revision B the same with frozen
+and power, and without electrical, parasitics, corners and slack yet) and
+was still running. The project's clock report on sign-off's extraction
+fails on both databases: 18 of the 1,021 `core_clk` port registers lie
+more than sign-off's 55.55 ps from the register mean at SS (17 at TT, 13 at
+FF), up to +64.1 ps (`u_assembler.tx_tkeep[3]`, `tx_tvalid` and
+`u_completion.port_data` bits in late leaves, and `port_data[185]` at -57.6
+ps), so sign-off's port bar is expected to fail too. The last signed-off
+layout is that of the RTL of 4894af5 (see Earlier layouts and releases).
 
 ![Revision A of the RTL of 08a7676 after the final stage: the four ROBs along the south edge, CTX0 and CTX1 in the north-west, DCACHE and INFL in the north-east, pins on the south, west and north edges](runs/final-rebuild-08a7676.png)
 
@@ -92,48 +100,42 @@ of 08a7676 keeps the same die.
 
 ## Targets and results
 
-At this commit the layout rows still give the superseded layout of the RTL
-of 4894af5, from the second `JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make
-signoff` on it (clean clone of a5ae274, run record "Sign-off of the repaired
-RTL" in `runs/`), which printed `SIGNOFF PASS` for both revisions. The bench
-rows (completion beats, 64-byte packets, first stream beat, cut-through)
-are those of the RTL of 08a7676, from `signoff run --only design,bench` in
-both revisions. `signoff/pending` holds only the project's own row for the
+The layout rows come from the rebuild of the RTL of 08a7676 (run record
+"Rebuild with the core reset, fetch and release mends" in `runs/`):
+`signoff run` of each revision with `--record` on a clean clone of 0270453,
+the project's floorplan, SLVT, scan-shift and four-state reset checks, and
+the clock report on sign-off's extraction. The bench rows come from the same
+sign-off runs. `signoff/pending` holds only the project's own row for the
 release latency miss, which leaves sign-off's verdict as it is. SRAM timing
 and power rest on the kit's typical-only fakeram views, so those figures are
 estimates.
 
 | target | specification | revision A | revision B | state |
 |---|---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup +37.8 ps at SS (+168.0 TT, +227.7 FF) | +30.9 ps at SS (+168.0 TT, +227.6 FF), into ROB0's address through the new gate (estimate) | met |
-| hold | 8 ps at SS and FF | +12.9 ps at SS, +14.2 at TT, +10.0 at FF | +12.9, +14.1, +10.1 ps | met |
-| ring clock | 10 ns, asynchronous | setup and hold met; crossings pass 6 of 6 | the same | met |
-| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns; port registers within 55.55 ps of the mean | met in `func`; port registers within 36.0, 31.2 and 27.8 ps at SS, TT and FF (0 of 1,021 over) | the same (36.0, 31.2 and 27.7 ps) | met |
-| clock slew | 60 ps at TT on register clock pins | 28.9 ps, 0 of 22,149 pins over | the same | met |
-| signal slew | Liberty's 320 ps | 312.7 ps at SS, 0 pins over at any corner | the same | met |
-| SLVT share | at most 28% of cells | 7.5% of 121,969 logic cells routed, 7.1% of 111,725 placed (fillers, decaps and taps left out, `scripts/check_vt_share.py`) | 7.5% of 121,969 routed | met |
-| utilization | 52% in a 2:1 rectangle, on the placed design | 52.5% placed, 55.0% routed (not judged); die 362.88 x 181.44 um | the same | met |
-| signal layers | M1 to M7 | M2 to M7; routing check 0 violations, 0 shorts, 0 opens | the same | met |
-| DRC, LVS | no class of error beyond a stock block's | drc (258 rules) and lvs pass | the same | met |
-| cells | about 50,000 (planned size corrected to 100,000 in the limits) | 108,961 synthesized | 1 cell added, 1 removed, 0 moved (at most 150 added and 300 moved) | size check passes; over the estimate, see below |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup +41.0 ps at SS on sign-off's timing reports; slack check passes 42 of 42 | +46.49 ps on the stage's own extraction, +241.3 ps through the new gates (estimate); sign-off's slack not reported at this commit | met in revision A |
+| hold | 8 ps at SS and FF | +11.8 ps at FF on sign-off's timing reports | +10.98 ps on the stage's own extraction | met in revision A |
+| ring clock | 10 ns, asynchronous | crossings pass 6 of 6 | crossings pass 6 of 6 | met |
+| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns; port registers within 55.55 ps of the mean | port registers -57.6 to +64.1 ps from the mean at SS, 18 of 1,021 outside (17 at TT, 13 at FF; clock report) | the same | missed |
+| clock slew | 60 ps at TT on register clock pins | 29.9 ps (clock report) | the same | met |
+| signal slew | Liberty's 320 ps | electrical passes 13 of 13 | not reported at this commit | met in revision A |
+| SLVT share | at most 28% of cells | 6.3% of 124,778 logic cells routed, 6.3% of 111,940 placed (fillers, decaps and taps left out, `scripts/check_vt_share.py`) | 6.3% of 124,866 routed | met |
+| utilization | 52% in a 2:1 rectangle, on the placed design | placement passes 4 of 4; die 362.88 x 181.44 um | placement passes 4 of 4 | met |
+| signal layers | M1 to M7 | routing not reported at this commit; 0 violations after the ECO's detailed route | routing not reported; 0 violations after the stage's detailed route | open |
+| DRC, LVS | no class of error beyond a stock block's | drc (3 of 3) and lvs (7 of 7) pass | lvs passes 7 of 7; drc not reported at this commit | met in revision A |
+| cells | about 50,000 (planned size corrected to 100,000 in the limits) | 109,110 synthesized; size passes | 88 cells added, 0 removed, 0 moved (at most 150 added and 300 moved); frozen passes 5 of 5 | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | 1000 | met |
-| cycles a 64-byte packet | at most 4.0 | 3.84 with descriptor tables 32-byte aligned, 3.97 with tables at 16 mod 32 (`cycles_per_small_packet`, `cycles_per_table16_packet`; `+test=small` at 4fc006e) | the same (revision B bench at 4fc006e) | met |
+| cycles a 64-byte packet | at most 4.0 | 3.84 with descriptor tables 32-byte aligned, 3.97 with tables at 16 mod 32 (`cycles_per_small_packet`, `cycles_per_table16_packet`) | the same | met |
 | first stream beat after the last completion beat, reads answered in chain order | at most 10 cycles with none ahead | 10; 7 for a header alone, eight 4-byte buffers and an 8-byte buffer, 8 for twelve 1-byte buffers, 9 at 16 descriptors (`+test=latency`) | the same; a cut-through packet 8 or 9 after its reference beat for the same chains (`+test=cut_through`) | met |
 | first stream beat, reads landing out of chain order | at most 10 cycles with none ahead | 7 + m cycles, m of its completion beats still to be read once the last read has landed: 20 for twelve 1-byte buffers whose header read lands last (`+test=latency`) | the same | missed when m is above 3 |
 | cut-through first beat | revision B: at most 10 cycles after the first read's last beat | - | 10 | met |
 | DMA round trip at full rate | 569 ns at 64 tags | 509 cycles, about 565 ns, for 256-byte reads at 64 tags (317 cycles, about 352 ns, at 40 tags), from the specification's formula | the same | missed by 3 cycles |
-| static IR drop | 3% a rail | 1.12% VDD, 1.07% VSS at 121.7 mW on the workload | the same, at 121.7 mW | met (estimate) |
-| netlist against its reference | equal | equiv proves every output, register and macro input equal to the synthesized netlist; the rtl check passes with 1,265 of 69,462 compare points on random cycles | equiv against the synthesis of the patched RTL passes | met (rtl not a full proof) |
+| static IR drop | 3% a rail | not reported at this commit | not reported at this commit | open |
+| netlist against its reference | equal | equiv (6 of 6) and rtl (7 of 7) pass; rtl rests some points on random cycles | the same, against the synthesis of the patched RTL | met (rtl not a full proof) |
 
 The flow's own figures before sign-off, and how they came about pass by
 pass (the clock trees with the macros ahead and the branches for the
 pocket and the late leaves, the prefix adders, the ECO's rounds), are in
-the runs table `runs/runs.rst` and its records. On the repaired RTL the
-ECO's own extraction after its second round read +43.28 ps of setup, where
-sign-off reads +37.8 ps on the output path from the core reset synchronizer
-to `tx_tvalid`. The views' constraints session reads +37.8 ps on the ECO's
-extraction too, so the difference lies in how the ECO's session reads the
-constraints.
+the runs table `runs/runs.rst` and its records.
 
 The cell count is about twice the estimate. `TAGS` moves it by 466 cells
 (78,343 generic Yosys cells at 64 tags against 77,877 at 40), so it stays at
@@ -170,7 +172,12 @@ Closed, as of the commit that carries this README:
   rounds on its own extraction, with a step for nets that its slew repair
   leaves, fill and stream-out;
 - revision A of the RTL of 08a7676 built to GDS from an empty build folder
-  (clean clone of 1b84596), with the timing ECO's target met;
+  (clean clone of 08a7676, brought to 1b84596 for the timing ECO), with the
+  ECO's target met, and revision B's 88-cell ECO on it (ac0b2b1);
+- the design review's states and the integration notes' clock latency,
+  input hold table and SLVT share, read on the new revision A (and the
+  hand-off views of both revisions, written by `scripts/write_views.sh` as
+  `make views` runs it);
 
 Open:
 
@@ -182,20 +189,26 @@ Open:
   tags against the requirements' 512;
 - no release number or tag marks the signed-off RTL, and release 1.0.1 is
   not marked;
-- revision B's ECO on the new database and `signoff run` of both
-  revisions on it (running at this commit); the targets table's layout
-  columns are still those of the superseded layout of 4894af5;
+- sign-off of both revisions of the RTL of 08a7676: the runs had not ended
+  at this commit, and 18 port registers lie outside the 55.55-ps window of
+  the register mean (above); the clock tree stage must bring the late
+  leaves of the port registers in, or an ECO on the routed database must
+  move those registers to earlier taps, before the next sign-off;
 - the timing ECO's detailed route stops on DRT-1231 at flops beside cells
   that the repair changed (three in the first round of the RTL of 08a7676),
   and `scripts/flow.py` starts the round again with that cell's nets taken
   up, at the cost of an attempt (10 to 15 minutes) for each pin;
-- review findings open in the design review, and the integration notes'
-  figures, still read on the layout of 4894af5;
+- review findings open in the design review, with their cost on the new
+  revision A; the integration notes' power and IR paragraph still gives the
+  figures of the layout of 4894af5;
+- revision B's stage of ac0b2b1 was stopped by the out-of-memory killer
+  beside revision A's sign-off after it had written its database, so its
+  stamp is missing and `make revb-eco` would run it again;
 - the route stage's reading of its database (`flow/route.tcl`) repeats
   `read_routed` in `flow/routed.tcl`, and the late-leaf step of
   `flow/cts.tcl` repeats the pocket step's code;
-- the `rtl` check rests 1,265 of its 69,462 (layout of 4894af5) compare points on random cycles
-  instead of a proof;
+- the `rtl` check rests some compare points on random cycles instead of a
+  proof (`points.txt` in its folder);
 - the doorbell merge buffer replaces a waiting index with any index 1 to
   2^15 ahead, so a newer doorbell more than a queue size past next-avail (a
   guest error) replaces it, the context then drops it, and the waiting
@@ -215,8 +228,8 @@ Open:
 | `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (16.4 minutes for `.ci/run` with its defaults, `JOBS=8` and 8 flow threads, on a clean clone of 137e43d with an empty build and an empty environment, beside a flow run; every check printed PASS) |
 | `make flow` | synthesis, floorplan and placement into `build/flow/` (`python3 scripts/flow.py STAGE` runs one stage) |
 | `make report` | placed timing, congestion and the layout picture |
-| `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (4 h 10 min on 12 threads for the repaired RTL from an empty build, with two ECO rounds; up to 29 GB in detailed routing) |
-| `make signoff` | `make final` and `make revb-eco`, then the whole `signoff run` of both revisions side by side (with `--record`), the project's checks and the clock report on both routed databases; it fails if any step fails. `ECO_ROUNDS` bounds the timing ECO's rounds (default 3). On the repaired RTL, with revision A's stages up to date, it took 2 h 15 min on 12 flow threads (clean clone of eaf3419): revision B's stage 29 minutes and the two sign-offs side by side 1 h 39 min; from an empty build add revision A's flow, 4 h 10 min (clean clone of 4894af5). Its largest process was revision B's detailed route, 28.6 GB, so run no other large job beside it |
+| `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (for the RTL of 08a7676 from an empty build, 3 h 45 min of stage time on 12 threads, with two ECO rounds once its detailed route was let go on past three stops on DRT-1231; up to 29 GB in detailed routing) |
+| `make signoff` | `make final` and `make revb-eco`, then the whole `signoff run` of both revisions side by side (with `--record`), the project's checks and the clock report on both routed databases; it fails if any step fails. `ECO_ROUNDS` bounds the timing ECO's rounds (default 3). Revision B's stage takes about 33 minutes and its detailed route about 29 GB, so run no other large job beside it; the two sign-offs side by side take more than 1 h 25 min |
 | `make views` | the hand-off views of both revisions from their routed databases into `build/views/` (GDS, LEF abstract, netlist, Liberty models at SS, TT and FF a corner a session, SPEF, the SDC of each mode, and each session's timing report); nothing it writes is committed (4.5 minutes with the flow cached, on a clean clone of e784e31) |
 | `make revb-rtl`, `make revb-function` | revision B's RTL and bench, patched into `build/revb/`, and its function sign-off |
 | `make revb-eco`, `make signoff-revb` | revision B's synthesis and ECO stage on `build/flow`'s routed database, and its whole `signoff run` alone |
