@@ -256,11 +256,11 @@ from its log, its clock report and its tree database timed at FF, and they
 gave K1 to K8. Their fixes were proposals for that subsection and the stage.
 
 The last column of this table and of the two that follow now gives each
-finding's state in the signed-off revision A. A fixed finding names the commit
+finding's state in the latest revision A, which is not yet signed off. A fixed finding names the commit
 that fixed it, one that does not arise there names the figure that shows it,
 and an open one says what it costs. The states were read on revision A of
 the rebuild of the RTL of 08a7676 (``make signoff`` on a clean clone of
-1b84596, from an empty build folder) with that sign-off's extraction by
+1b84596, from an empty build folder) with its sign-off's extraction by
 ``openroad -exit -no_splash -threads 2 scripts/review_figures.tcl``, which
 times ``func`` mode at SS, TT and FF with 5% OCV and prints each figure on a
 line labelled with the finding's id. On that database it reads sign-off's own

@@ -245,8 +245,8 @@ removal checks, and ``scan_en`` and ``scan_mode`` carry none, because they
 are held low in ``func``.
 
 Input hold requirements in ps, at the worst bit of each bus and the worse
-data edge, from the signed-off databases of the rebuild of the RTL of
-08a7676 (``make signoff`` on a clean clone of 1b84596, from an empty build
+data edge, from the routed databases of the rebuild of the RTL of
+08a7676, not yet signed off (``make signoff`` on a clean clone of 1b84596, from an empty build
 folder), with the views of each revision written by
 ``scripts/write_views.sh`` as ``make views`` runs it, from a clean clone of
 1b84596, and ``scripts/compare_models.tcl`` on the same routed databases

@@ -208,6 +208,35 @@ revision B stage had written its database, its folder took the place of
 ``revb-eco`` and ``signoff run signoff/lonavala_vtx_revb.toml --record -j 8``
 started at 12:14 on the same clone.
 
+By 13:28 revision A had passed lock, size, design, structure, equiv (6 of
+6), bench (15 of 15), coverage, lvs (7 of 7), gatesim (22 of 22),
+placement, mutants (28 of 30), drc (3 of 3), grid, crossings (6 of 6), rtl
+(7 of 7), electrical (13 of 13), parasitics, corners and slack (42 of 42),
+and revision B lock, size, structure, design, equiv, bench (16 of 16),
+placement, coverage, crossings, frozen (5 of 5), lvs, gatesim (24 of 24),
+rtl and power. Both were still in their timing audit, with the clock,
+power, IR and routing checks to come, when this record was written. The
+project's checks (floorplan, SLVT share, scan shift, four-state reset)
+passed on both databases.
+
+The clock report on sign-off's extraction fails on both databases, on the
+port bar that sign-off applies::
+
+  core_clk  SS     port regs     1021    432.4    374.2    495.9    121.7    +64.1   55.55  u_assembler.tx_tkeep[3]$_SDFFE_PN0P_/CLK
+  clock_report: SS FAIL, core_clk: 18 of 1021 port registers lie more than 55.55 ps (sign-off bar) from the mean, up to +64.1 ps
+  clock_report: TT FAIL, core_clk: 17 of 1021 port registers lie more than 55.55 ps (sign-off bar) from the mean, up to +62.7 ps
+  clock_report: FF FAIL, core_clk: 13 of 1021 port registers lie more than 55.55 ps (sign-off bar) from the mean, up to +61.7 ps
+
+The late ones are ``u_assembler.tx_tkeep[3]``, ``tx_tkeep[13]``,
+``tx_tvalid`` and ``u_completion.port_data`` bits at +56.9 to +64.1 ps, and
+``u_completion.port_data[185]`` lies at -57.6 ps. The clock-tree stage had
+reported its late squares and macro taps as usual (ROB0 and ROB1 only 4.5
+and 16.4 ps ahead of the mean), and nothing in the flow holds the port
+registers to the window before sign-off. On the layout of 4894af5 they lay
+within 36.0 ps. Neither revision is signed off until the port registers
+are brought in, by the clock-tree stage or by an ECO on the routed
+database.
+
 Not run or not checked
 ----------------------
 
