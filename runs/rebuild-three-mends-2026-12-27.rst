@@ -237,6 +237,13 @@ within 36.0 ps. Neither revision is signed off until the port registers
 are brought in, by the clock-tree stage or by an ECO on the routed
 database.
 
+At 13:35 both sign-offs reported the same failure, and passed their
+slack (42 of 42), electrical (13 of 13), sdc, constrained and exceptions
+checks (revision B also drc and power)::
+
+  FAIL  clocks       13 of 16 items passed, 5144 s
+          fail port_skew/func/SS/core_clk: 0.064141 ns (at most 0.05555), u_assembler.tx_tkeep[3]$_SDFFE_PN0P_/CLK at 0.4959, mean 0.4318; 18 of 1021 port registers over
+
 Not run or not checked
 ----------------------
 

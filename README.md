@@ -30,7 +30,10 @@ fails on both databases: 18 of the 1,021 `core_clk` port registers lie
 more than sign-off's 55.55 ps from the register mean at SS (17 at TT, 13 at
 FF), up to +64.1 ps (`u_assembler.tx_tkeep[3]`, `tx_tvalid` and
 `u_completion.port_data` bits in late leaves, and `port_data[185]` at -57.6
-ps), so sign-off's port bar is expected to fail too. The last signed-off
+ps), and sign-off's `clocks` check fails on the same bar in both revisions
+(`fail port_skew/func/SS/core_clk: 0.064141 ns (at most 0.05555)`, 13 of 16
+items passed), while its slack (42 of 42), electrical, drc, sdc,
+constrained and exceptions checks pass in both. The last signed-off
 layout is that of the RTL of 4894af5 (see Earlier layouts and releases).
 
 ![Revision A of the RTL of 08a7676 after the final stage: the four ROBs along the south edge, CTX0 and CTX1 in the north-west, DCACHE and INFL in the north-east, pins on the south, west and north edges](runs/final-rebuild-08a7676.png)
@@ -112,16 +115,16 @@ estimates.
 
 | target | specification | revision A | revision B | state |
 |---|---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup +41.0 ps at SS on sign-off's timing reports; slack check passes 42 of 42 | +46.49 ps on the stage's own extraction, +241.3 ps through the new gates (estimate); sign-off's slack not reported at this commit | met in revision A |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup +41.0 ps at SS on sign-off's timing reports; slack check passes 42 of 42 | slack check passes 42 of 42; +241.3 ps through the new gates on the stage's own extraction (estimate) | met |
 | hold | 8 ps at SS and FF | +11.8 ps at FF on sign-off's timing reports | +10.98 ps on the stage's own extraction | met in revision A |
 | ring clock | 10 ns, asynchronous | crossings pass 6 of 6 | crossings pass 6 of 6 | met |
-| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns; port registers within 55.55 ps of the mean | port registers -57.6 to +64.1 ps from the mean at SS, 18 of 1,021 outside (17 at TT, 13 at FF; clock report) | the same | missed |
+| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns; port registers within 55.55 ps of the mean | port registers -57.6 to +64.1 ps from the mean at SS, 18 of 1,021 outside (17 at TT, 13 at FF); sign-off's clocks check fails port_skew at every corner | the same | missed |
 | clock slew | 60 ps at TT on register clock pins | 29.9 ps (clock report) | the same | met |
-| signal slew | Liberty's 320 ps | electrical passes 13 of 13 | not reported at this commit | met in revision A |
+| signal slew | Liberty's 320 ps | electrical passes 13 of 13 | electrical passes 13 of 13 | met |
 | SLVT share | at most 28% of cells | 6.3% of 124,778 logic cells routed, 6.3% of 111,940 placed (fillers, decaps and taps left out, `scripts/check_vt_share.py`) | 6.3% of 124,866 routed | met |
 | utilization | 52% in a 2:1 rectangle, on the placed design | placement passes 4 of 4; die 362.88 x 181.44 um | placement passes 4 of 4 | met |
 | signal layers | M1 to M7 | routing not reported at this commit; 0 violations after the ECO's detailed route | routing not reported; 0 violations after the stage's detailed route | open |
-| DRC, LVS | no class of error beyond a stock block's | drc (3 of 3) and lvs (7 of 7) pass | lvs passes 7 of 7; drc not reported at this commit | met in revision A |
+| DRC, LVS | no class of error beyond a stock block's | drc (3 of 3) and lvs (7 of 7) pass | drc (3 of 3) and lvs (7 of 7) pass | met |
 | cells | about 50,000 (planned size corrected to 100,000 in the limits) | 109,110 synthesized; size passes | 88 cells added, 0 removed, 0 moved (at most 150 added and 300 moved); frozen passes 5 of 5 | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | 1000 | met |
 | cycles a 64-byte packet | at most 4.0 | 3.84 with descriptor tables 32-byte aligned, 3.97 with tables at 16 mod 32 (`cycles_per_small_packet`, `cycles_per_table16_packet`) | the same | met |
@@ -189,9 +192,10 @@ Open:
   tags against the requirements' 512;
 - no release number or tag marks the signed-off RTL, and release 1.0.1 is
   not marked;
-- sign-off of both revisions of the RTL of 08a7676: the runs had not ended
-  at this commit, and 18 port registers lie outside the 55.55-ps window of
-  the register mean (above); the clock tree stage must bring the late
+- sign-off of both revisions of the RTL of 08a7676: `clocks` fails on 18
+  port registers outside the 55.55-ps window of the register mean (above),
+  and the power, IR and routing checks of revision A and the IR and routing
+  checks of revision B had not reported at this commit; the clock tree stage must bring the late
   leaves of the port registers in, or an ECO on the routed database must
   move those registers to earlier taps, before the next sign-off;
 - the timing ECO's detailed route stops on DRT-1231 at flops beside cells
