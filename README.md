@@ -108,8 +108,9 @@ The layout rows come from the rebuild of the RTL of 08a7676 (run record
 `signoff run` of each revision with `--record` on a clean clone of 0270453,
 the project's floorplan, SLVT, scan-shift and four-state reset checks, and
 the clock report on sign-off's extraction. The bench rows come from the same
-sign-off runs. `signoff/pending` holds only the project's own row for the
-release latency miss, which leaves sign-off's verdict as it is. SRAM timing
+sign-off runs. `signoff/pending` holds the project's own rows for the
+release latency miss and the port-register skew miss
+(`port_register_skew`), which leave sign-off's verdict as it is. SRAM timing
 and power rest on the kit's typical-only fakeram views, so those figures are
 estimates.
 
