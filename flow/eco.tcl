@@ -4,10 +4,10 @@ source $root/flow/corners.tcl
 source $root/flow/hold_census.tcl
 source $root/flow/routed.tcl
 
-# Read the routed design at both corners: the route stage's in the first
+# Read the routed design at both corners: the clock skew ECO's in the first
 # round, the previous round's after that
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set start [expr {$round == 1 ? "5_route" : "5_eco"}]
+set start [expr {$round == 1 ? "5_skew" : "5_eco"}]
 read_routed $build/$start.odb $build/$start.spef
 set block [ord::get_db_block]
 

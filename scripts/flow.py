@@ -70,8 +70,15 @@ def stages(build, eco):
             "outputs": [build / "5_route.odb", build / "5_route.spef"],
             "command": openroad("route.tcl"),
         },
+        "skew": {
+            "inputs": [build / "5_route.odb", build / "5_route.spef", ROOT / "flow" / "skew.tcl",
+                       ROOT / "flow" / "routed.tcl", ROOT / "flow" / "corners.tcl"] + settings + sdc,
+            "outputs": [build / "5_skew.odb", build / "5_skew.spef"],
+            "command": openroad("skew.tcl"),
+            "retry": build / "5_skew_access.txt",
+        },
         "eco": {
-            "inputs": [build / "5_route.odb", build / "5_route.spef", ROOT / "flow" / "eco.tcl",
+            "inputs": [build / "5_skew.odb", build / "5_skew.spef", ROOT / "flow" / "eco.tcl",
                        ROOT / "flow" / "routed.tcl", ROOT / "flow" / "corners.tcl",
                        ROOT / "flow" / "hold_census.tcl"] + settings + sdc,
             "outputs": [build / "5_eco.odb", build / "5_eco.spef"],
