@@ -7,10 +7,13 @@
 # 08a7676 the far branches of the pocket's root net came 55 to 65 ps after
 # the mean at SS, a long net over 15 branches, and 18 port registers lay
 # outside the bar. This stage measures the branches on the extracted routes
-# and feeds those that come late from a root of their own at their centre,
-# delayed to the mean, and moves a port register that lies far from the mean
-# on its own to a nearby register leaf that does not. The timing ECO then
-# repairs the paths whose clocks moved.
+# and moves the input of each late branch to a nearby net of the register
+# tree whose arrival brings the branch's registers to the mean, moves a late
+# port register that lies far from the mean on its own to a nearby register
+# leaf that does not, and puts delay buffers ahead of an early one. A trial
+# that fed the late branches from new roots on the pocket root's input net
+# loaded that net's BUFx2 delay cell and made the whole pocket 85 to 90 ps
+# late. The timing ECO then repairs the paths whose clocks moved.
 source [file join [file dirname [info script]] settings.tcl]
 source $root/flow/corners.tcl
 source $root/flow/routed.tcl
@@ -27,11 +30,14 @@ set port_bar 40.0
 set leaf_bar 15.0
 set leaf_reach [expr {25 * $dbu}]
 set leaf_fanout 12
-set group_square [expr {60 * $dbu}]
-# Delay buffers ahead of a new root, at most
-set delay_limit 6
-
-set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# A late branch moves to a tree net within this reach whose arrival lies
+# between the window and the wire allowance below its goal
+set tap_reach [expr {40 * $dbu}]
+set tap_window 20.0
+set tap_wire 2.0
+# New branches on one tap net, at most: each adds a BUFx12 input and its wire
+# to the net, which delays the net's own loads
+set tap_limit 2
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 proc mean {values} {
@@ -160,49 +166,90 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The arrival at a pin at SS on the extracted routes, in ps
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin"]] arrival_max_rise]
+}
+
+# The register tree's inner nets: nets below the clock port, through buffers
+# alone, that feed further buffers, each with its driver's master and the
+# arrival and place of each buffer input on it
+proc tree_taps {port} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port] getNet]]
+  set seen {}
+  set taps {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    set driver [$net getFirstOutput]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set output [[$inst getFirstOutput] getNet]
+      if {$output eq "NULL"} continue
+      lappend nets $output
+      if {$driver eq "NULL" || ![regexp {^BUFx(8|12)} [[[$driver getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] - x y
+      lappend taps [list $net $x $y [pin_arrival $inst A]]
+    }
+  }
+  return $taps
+}
+
 # Find the late branches of the roots that the tree stage added for the
 # pocket and the late squares: buffers on the root's net whose registers come
-# more than the branch bar after the mean, grouped by 60-um square of the die
-set groups {}
+# more than the branch bar after the mean. Each is moved to the inner tree
+# net nearest to it whose arrival, at a buffer input on it, lies within the
+# tap window below the arrival that would bring the branch's registers to the
+# mean: the branch's input arrival less its registers' offset, with at most
+# two new branches on one net. The branch then drives the same load, so its
+# own delay stays, and the new wire to it adds a little.
+set taps [tree_taps core_clk]
+puts "skew: [llength $taps] buffer inputs on inner register-tree nets"
+set retapped {}
 set moved_registers {}
+set tap_loads {}
 foreach top [concat [list [$block findInst clock_pocket_root]] \
                [lmap inst [$block getInsts] {expr {[string match clock_late_root_* [$inst getName]] ? $inst : [continue]}}]] {
   if {$top eq "NULL"} continue
   set top_net [[$top findITerm Y] getNet]
-  set late {}
   foreach iterm [$top_net getITerms] {
     set branch [$iterm getInst]
     if {$branch eq $top || ![$iterm isInputSignal]} continue
     set below [registers_below [[$branch findITerm Y] getNet]]
     set offset [offset_of $below $times $clock_mean]
     if {$offset eq "" || $offset <= $branch_bar} continue
-    lassign [$branch getLocation] x y
-    dict lappend groups [list $top "[expr {$x / $group_square}]_[expr {$y / $group_square}]"] $iterm
-    lappend moved_registers {*}$below
-    puts [format "skew: %s under %s, %d registers at %+.1f ps" [$branch getName] [$top getName] [llength $below] $offset]
-  }
-}
-
-# Feed each root's late branches from a new root at their centre, on the old
-# root's input net
-set new_roots {}
-set index 0
-dict for {key pins} $groups {
-  set top [lindex $key 0]
-  set root [odb::dbInst_create $block $root_master clock_skew_root_$index]
-  set net [odb::dbNet_create $block clock_skew_net_$index]
-  $net setSigType CLOCK
-  [$root findITerm A] connect [[$top findITerm A] getNet]
-  [$root findITerm Y] connect $net
-  foreach iterm $pins {
+    set goal [expr {[pin_arrival $branch A] - $offset}]
+    lassign [$iterm getAvgXY] - x y
+    set best ""
+    set nearest Inf
+    foreach tap $taps {
+      lassign $tap net tx ty arrival
+      if {$net eq $top_net || $arrival < $goal - $tap_window || $arrival > $goal - $tap_wire} continue
+      if {[dict exists $tap_loads $net] && [dict get $tap_loads $net] >= $tap_limit} continue
+      set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+      if {$distance < $nearest} { set nearest $distance; set best $tap }
+    }
+    if {$best eq "" || $nearest > $tap_reach} {
+      puts [format "skew: WARNING %s under %s, %d registers at %+.1f ps, has no tap within reach" \
+        [$branch getName] [$top getName] [llength $below] $offset]
+      continue
+    }
+    lassign $best net tx ty arrival
+    dict incr tap_loads $net
     $iterm disconnect
     $iterm connect $net
+    dict set touched [$top_net getName] $top_net
+    dict set touched [$net getName] $net
+    lappend retapped $branch
+    lappend moved_registers {*}$below
+    puts [format "skew: %s under %s, %d registers at %+.1f ps, input at %.1f ps, moves to %s at %.1f ps, %.1f um away (goal %.1f ps)" \
+      [$branch getName] [$top getName] [llength $below] $offset [expr {$goal + $offset}] [$net getName] $arrival [um $nearest] $goal]
   }
-  $root setLocation {*}[centre $pins]
-  $root setPlacementStatus PLACED
-  dict set new_roots $root [list $top $pins]
-  puts "skew: clock_skew_root_$index feeds [llength $pins] late branches of [$top getName], at [format {%.1f %.1f} {*}[lmap v [$root getLocation] {um $v}]] um"
-  incr index
 }
 
 # Move each port register that lies beyond the port bar after the mean, and is
@@ -275,7 +322,7 @@ foreach inst $ports {
     $offset [$own getName] [$best getName] [llength [dict get $leaf_nets $best]] \
     [offset_of [dict get $leaf_nets $best] $times $clock_mean] [um $nearest]]
 }
-puts "skew: [dict size $new_roots] new roots, $moves port registers moved or delayed"
+puts "skew: [llength $retapped] branches on new taps, $moves port registers moved or delayed"
 
 # Legalize the new cells with every other cell locked
 proc legalize_new {} {
@@ -305,61 +352,8 @@ proc touch_changed {} {
     foreach other [row_neighbours $inst] { touch_nets $other }
   }
 }
-dict for {root entry} $new_roots {
-  lassign $entry top pins
-  dict set touched [[[$top findITerm Y] getNet] getName] [[$top findITerm Y] getNet]
-}
 touch_changed
 destroy_touched_wires
-global_route -end_incremental -resistance_aware
-
-# Delay each new root's registers to the mean on wires estimated from the
-# global routes. The estimate is taken as right relative to the old root's
-# remaining branches: in the first trial it put those 54 ps later than the
-# extraction did, so the goal on the estimate is their offset there less
-# their offset on the extracted routes before the change.
-estimate_parasitics -global_routing
-set estimated [register_arrivals]
-set estimated_mean [mean [dict values $estimated]]
-set delays {}
-dict for {root entry} $new_roots {
-  lassign $entry top pins
-  set below [registers_below [[$root findITerm Y] getNet]]
-  set offset [offset_of $below $estimated $estimated_mean]
-  set stays [registers_below [[$top findITerm Y] getNet]]
-  set reference [offset_of $stays $times $clock_mean]
-  set estimated_reference [offset_of $stays $estimated $estimated_mean]
-  puts [format "skew: %s's registers at %+.1f ps on the estimate; the old root's at %+.1f ps, %+.1f ps on the extracted routes" \
-    [$root getName] $offset $estimated_reference $reference]
-  dict set delays $root [list $offset [expr {$estimated_reference - $reference}]]
-}
-
-set added 0
-global_route -start_incremental
-dict for {root entry} $delays {
-  lassign $entry offset goal
-  set count [expr {min($delay_limit, max(0, int(round(($goal - $offset) / $stage_delay))))}]
-  puts [format "skew: %s gets %d delay buffers (from %+.1f ps on the estimate towards %+.1f ps)" [$root getName] $count $offset $goal]
-  for {set step 0} {$step < $count} {incr step} {
-    set buffer [odb::dbInst_create $block $delay_master clock_skew_delay_${added}]
-    set net [odb::dbNet_create $block clock_skew_delay_net_${added}]
-    $net setSigType CLOCK
-    set feed [[$root findITerm A] getNet]
-    [$root findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    [$root findITerm A] connect $net
-    $buffer setLocation {*}[$root getLocation]
-    $buffer setPlacementStatus PLACED
-    dict set touched [$feed getName] $feed
-    incr added
-  }
-}
-if {$added} {
-  legalize_new
-  touch_changed
-  destroy_touched_wires
-}
 global_route -end_incremental -resistance_aware
 set_thread_count $threads
 
@@ -381,11 +375,9 @@ puts "skew: wrote $build/5_skew.odb"
 extract_routes $build/5_skew.spef
 set times [register_arrivals]
 set over [report_ports "extracted routes after" $ports $times]
-dict for {root entry} $new_roots {
-  lassign $entry top pins
-  puts [format "skew: %s's registers at %+.1f ps, %s's at %+.1f ps" [$root getName] \
-    [offset_of [registers_below [[$root findITerm Y] getNet]] $times [mean [dict values $times]]] [$top getName] \
-    [offset_of [registers_below [[$top findITerm Y] getNet]] $times [mean [dict values $times]]]]
+foreach branch $retapped {
+  puts [format "skew: %s's registers at %+.1f ps" [$branch getName] \
+    [offset_of [registers_below [[$branch findITerm Y] getNet]] $times [mean [dict values $times]]]]
 }
 set report $build/5_skew_timing.rpt
 report_heading $report "after the clock skew ECO, extracted routes" w
