@@ -35,8 +35,10 @@ set leaf_fanout 12
 set tap_reach [expr {40 * $dbu}]
 set tap_window 20.0
 set tap_wire 2.0
-# New branches on one tap net, at most: each adds a BUFx12 input and its wire
-# to the net, which delays the net's own loads
+# New branches on one tap net, while another is within reach: each adds a
+# BUFx12 input and its wire to the net, which delays the net's own loads. In
+# the first run with this limit alone the fourth late pocket branch (37
+# registers, 58 ps late) found no other net in reach.
 set tap_limit 2
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
@@ -206,7 +208,7 @@ proc tree_taps {port} {
 # net nearest to it whose arrival, at a buffer input on it, lies within the
 # tap window below the arrival that would bring the branch's registers to the
 # mean: the branch's input arrival less its registers' offset, with at most
-# two new branches on one net. The branch then drives the same load, so its
+# two new branches on one net where another is within reach. The branch then drives the same load, so its
 # own delay stays, and the new wire to it adds a little.
 set taps [tree_taps core_clk]
 puts "skew: [llength $taps] buffer inputs on inner register-tree nets"
@@ -225,14 +227,18 @@ foreach top [concat [list [$block findInst clock_pocket_root]] \
     if {$offset eq "" || $offset <= $branch_bar} continue
     set goal [expr {[pin_arrival $branch A] - $offset}]
     lassign [$iterm getAvgXY] - x y
-    set best ""
-    set nearest Inf
-    foreach tap $taps {
-      lassign $tap net tx ty arrival
-      if {$net eq $top_net || $arrival < $goal - $tap_window || $arrival > $goal - $tap_wire} continue
-      if {[dict exists $tap_loads $net] && [dict get $tap_loads $net] >= $tap_limit} continue
-      set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-      if {$distance < $nearest} { set nearest $distance; set best $tap }
+    # Take a net that has room first, then any
+    foreach limit [list $tap_limit Inf] {
+      set best ""
+      set nearest Inf
+      foreach tap $taps {
+        lassign $tap net tx ty arrival
+        if {$net eq $top_net || $arrival < $goal - $tap_window || $arrival > $goal - $tap_wire} continue
+        if {[dict exists $tap_loads $net] && [dict get $tap_loads $net] >= $limit} continue
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$distance < $nearest} { set nearest $distance; set best $tap }
+      }
+      if {$best ne "" && $nearest <= $tap_reach} break
     }
     if {$best eq "" || $nearest > $tap_reach} {
       puts [format "skew: WARNING %s under %s, %d registers at %+.1f ps, has no tap within reach" \
