@@ -25,18 +25,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the outline from it: a 2:1 die, long edge horizontal, around a core
-# inset by a margin so that the outer rails keep their vias
+# The sizing rule: a 2:1 die, long edge horizontal, around a core inset by a
+# margin so that the outer rails keep their vias, at the target utilization.
+# It fixed the outline at RTL freeze, and the stage reports what it gives for
+# this netlist beside the fixed outline that it builds.
 set core_area [expr {($cell_area * $placement_growth + $macro_area) / $target_utilization}]
 set linear [expr {2.0 * (1.0 + $aspect_ratio) * $core_margin}]
 set constant [expr {4.0 * $core_margin ** 2 - $core_area}]
-set die_height [expr {($linear + sqrt($linear ** 2 - 4.0 * $aspect_ratio * $constant)) / (2.0 * $aspect_ratio)}]
-set die_height [expr {round($die_height / $outline_grid) * $outline_grid}]
+set sized_height [expr {($linear + sqrt($linear ** 2 - 4.0 * $aspect_ratio * $constant)) / (2.0 * $aspect_ratio)}]
+set sized_height [expr {round($sized_height / $outline_grid) * $outline_grid}]
+set die_height $frozen_die_height
 set die_width [expr {$aspect_ratio * $die_height}]
 set width [expr {$die_width - 2 * $core_margin}]
 set height [expr {$die_height - 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
-  $cell_area $macro_area $die_width $die_height $width $height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um (fixed), core %.2f x %.2f um;\
+  the sizing rule gives %.2f x %.2f um, and the fixed core holds the cells at %.1f%% after 4%% growth" \
+  $cell_area $macro_area $die_width $die_height $width $height [expr {$aspect_ratio * $sized_height}] $sized_height \
+  [expr {100.0 * ($cell_area * $placement_growth + $macro_area) / ($width * $height)}]]
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "$core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]" \
   -site $site

@@ -54,9 +54,9 @@ proc read_kit {{with_lef 1}} {
 }
 
 # Floorplan
-# The core is sized from the synthesized cell area after the scan swap. Taps,
-# port buffers and repair add about 4% by the end of placement, so the outline
-# allows for that to land at the target utilization.
+# The sizing rule: the core holds the synthesized cell area after the scan
+# swap at the target utilization. Taps, port buffers and repair add about 4%
+# by the end of placement, so the rule allows for that.
 set target_utilization 0.52
 set aspect_ratio 2.0
 set placement_growth 1.04
@@ -64,6 +64,12 @@ set placement_growth 1.04
 # M4 pitch, so that macros flush with the core edges have their pins on track
 set outline_grid 2.16
 set core_margin 2.16
+# The outline fixed at RTL freeze (the Lonavala-VTX specification, RTL
+# freeze): the frozen RTL's 15,681 um2 of cells after the scan swap sized it
+# by the rule above. The floorplan stage keeps it for every later RTL and
+# reports what the rule would give. Sized afresh, the RTL of 08a7676 (16,005
+# um2) gave 367.20 x 183.60 um, past sign-off's die area goal.
+set frozen_die_height 181.44
 
 # Macros, found by master and instance name
 array set macro_query {
