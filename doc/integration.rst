@@ -23,24 +23,24 @@ constraints. In scan shift both clocks run at 10 ns.
 
 Clock latency from the clock pins, from the clock report with sign-off's
 parasitics on revision A's database of the rebuild of the RTL of 08a7676
-(``make signoff`` on a clean clone of 1b84596, from an empty build folder);
-revision B has the same tree:
+after the clock skew ECO (``make signoff`` on a clean clone of 194cd43);
+revision B has the same tree. That layout's die, 367.20 x 183.60 um, is
+larger than the fixed outline, so these figures will move with the next
+layout:
 
 ==============================  ==========  ==========  ==========
 mean arrival                    SS          TT          FF
 ==============================  ==========  ==========  ==========
-``core_clk`` registers          431.8 ps    316.9 ps    253.8 ps
-``core_clk`` port registers     432.4 ps    318.4 ps    255.8 ps
-``core_clk`` SRAM macros        382.6 ps    280.3 ps    224.4 ps
+``core_clk`` registers          431.8 ps    316.8 ps    253.6 ps
+``core_clk`` port registers     427.1 ps    313.8 ps    251.4 ps
+``core_clk`` SRAM macros        383.3 ps    280.8 ps    224.8 ps
 ``ring_clk`` registers          185.6 ps    136.6 ps    110.4 ps
 ==============================  ==========  ==========  ==========
 
-The ``core_clk`` registers spread over 123.0 ps at SS (103.1 at TT, 92.5 at
-FF), from 57.6 ps before the mean to 65.4 ps after it, and the latest lie on
-ungated register leaves. The port registers lie from 57.6 ps before to 64.1
-ps after the mean at SS, and 18 of the 1,021 lie outside the 55.55 ps that
-the clock report allows (17 at TT and 13 at FF), so the report fails on this
-layout. The tile's timing must carry this latency into the port budgets
+The ``core_clk`` registers spread over 99.1 ps at SS (70.7 at TT, 59.4 at
+FF), from 46.4 ps before the mean to 52.7 ps after it. The port registers
+lie from 36.4 ps before to 39.4 ps after the mean at SS, within the 55.55 ps
+that the clock report and sign-off allow at every corner. The tile's timing must carry this latency into the port budgets
 below: the SDC that ``make views`` writes names a register near the mean as
 the reference of each port delay.
 
@@ -148,15 +148,17 @@ Power
 The block's supply pins are its M7 straps. Static IR drop inside the block is
 held to 3% a rail, and the tile's grid adds its own drop on top, so the tile
 must plan its share of the total with that in mind. In the sign-off of the
-repaired RTL (``make signoff`` on a clean clone of eaf3419) revision A draws
-121.7 mW on the sustained workload at TT, and its static drop is 1.12% on
-VDD and 1.07% on VSS (7.9 and 7.5 mV, worst at META0), which leaves the tile
-1.88% and 1.93% of the 3% budget. Sign-off splits the power as follows:
+RTL of 08a7676 after the clock skew ECO (``make signoff`` on a clean clone of
+194cd43) revision A draws 123.3 mW on the sustained workload at TT, and
+its static drop is 1.06% on VDD and 1.31% on VSS (7.4 and 9.2 mV, worst at
+META0's clock buffer), which leaves the tile 1.94% and 1.69% of the 3%
+budget. Sign-off's power by instance splits as follows (clock buffers and
+clock gates as the clock network, flops and latches as sequential):
 
 =====================  =======  =============================================
 part                   mW       made of
 =====================  =======  =============================================
-macros                 75.0     35.5 from the fakeram Liberty views on the
+macros                 75.1     35.6 from the fakeram Liberty views on the
                                 workload (33.9 internal, 0.2 switching,
                                 1.4 leakage) and 39.5 of static power that
                                 the specification's limits add to each
@@ -164,15 +166,16 @@ macros                 75.0     35.5 from the fakeram Liberty views on the
                                 for fakeram_256x64, 1.5 for each
                                 fakeregfile_64x64 and 6.0 for each
                                 fakeram7_256x256)
-clock network          17.5     clock buffers, clock gates and clock wires
-sequential             16.6     flops and latches
-combinational          12.6     the rest of the standard cells
-total                  121.7    63.1 internal, 17.5 switching and 1.6
+clock network          17.8     clock buffers, clock gates and clock wires
+sequential             16.9     flops and latches
+combinational          13.6     the rest of the standard cells
+total                  123.3    64.0 internal, 18.2 switching and 1.6
                                 leakage from the Liberty views, and the 39.5
                                 of static macro power
 =====================  =======  =============================================
 
-Revision B differs by less than 0.1 mW in every part. Everything that the
+Revision B's total is 123.34 mW against revision A's 123.32 mW; its parts
+were not split. Everything that the
 macros draw, and therefore the total and the IR drop, rests on the
 typical-only fakeram views and the specification's static figures, so these
 figures are estimates.

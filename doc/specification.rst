@@ -604,6 +604,18 @@ builds its tree in this order:
 ``ring_clk`` gets its own small tree over the ring node's 420 registers in the
 west region from the same builder.
 
+The tree stage aligns these branches on wires estimated from placement. After
+routing, the skew stage reads the extracted routes and measures every
+register's arrival at SS. A branch of the pocket's root or of a step-6 root
+whose registers arrive more than 30 ps after the mean moves its input to the
+nearest inner net of the register tree, within 40 um, whose arrival brings
+them to the mean, with at most two moved branches on one net while another
+is within reach. A port register still more than 40 ps after the mean moves
+to a register leaf within 25 um whose registers lie within 15 ps of it, and
+one more than 40 ps before it gets delay buffers ahead of its clock pin. On
+the routed layout of the RTL of 08a7676 the pocket's root net, which spans
+87 um, put its far branches 55 to 65 ps after the mean.
+
 The budgets follow from the period. The sign-off bar on a port register's
 offset from its clock's mean arrival is 5% of the period, 55.6 ps for
 ``core_clk`` and 500 ps for ``ring_clk``, at every corner. The tree stage keeps

@@ -93,6 +93,11 @@ three mends     08a7676      route      -            +10.49    0         -36.53 
 three mends     1b84596      eco 1      -            +9.06     -         +7.48      0         0         -
 three mends     1b84596      eco 2      -            +46.49    0         +10.98     0         0         -
 three mends B   ac0b2b1      revb       +88 -0       +46.49    0         +10.98     -         0         -
+skew ECO        194cd43      skew       -            +10.43    0         -36.67     -         0         -
+skew ECO        194cd43      eco 1      -            +36.67    0         +8.10      -         0         -
+skew ECO        194cd43      sign-off   -            +27.89    0         +8.10      -         0         -
+skew ECO B      194cd43      revb       +88 -0       +36.67    0         +8.10      -         0         -
+skew ECO B      194cd43      sign-off   -            +27.94    0         +8.10      -         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -176,7 +181,8 @@ the late leaves", "Revision B ECO on the seventh pass's database",
 "Release run of the seventh pass", "Hand-off views of both signed-off
 databases", "Release 1.0 run", "Release 1.0.1 run", "Hand-off views of
 the release 1.0.1 run", "Rebuild with the repaired RTL", "Sign-off of the
-repaired RTL" and "Rebuild with the core reset, fetch and release mends".
+repaired RTL", "Rebuild with the core reset, fetch and release mends" and
+"Clock skew ECO on the rebuild of the RTL of 08a7676".
 The rows
 "1.0.1 trial" come from ``make signoff`` from an empty build on a clean
 clone of 4e302f1, which failed sign-off's port bar (``clocks``) in both
@@ -200,4 +206,9 @@ brought to c15a097 and then to 1b84596, whose flow allows more attempts to
 the ECO's detailed route (run record "Rebuild with the core reset, fetch and
 release mends"); the placed area is the placer's figure after timing-driven
 placement, and the hold at placement is the report stage's figure with
-ideal clocks.
+ideal clocks. The rows "skew ECO" come from ``make signoff`` on a clean
+clone of 194cd43 with that build, in which the new skew stage, the ECO,
+the final stage and revision B's stage ran again, and sign-off's figures
+(hold at FF) from the same run, whose goals check failed on the die area
+in both revisions (run record "Clock skew ECO on the rebuild of the RTL of
+08a7676").

@@ -129,3 +129,79 @@ final      3.9      ``6_final.odb`` 0b3e6e36..., ``6_final.gds`` b2ca5c70...
 
 The picture is the final stage's ``6_final.png``, reduced to 64 colours with
 ImageMagick's ``convert``.
+
+Revision B's stage (``make revb-eco`` inside ``make signoff``) took 30.7
+minutes and wrote its stamp: 88 cells added, 0 removed, 0 resized, 0 moved,
+444 nets routed again, and on its own extraction +241.2 ps of setup through
+the new gates at SS and +86.4 ps of hold at FF (worst setup and hold of the
+whole block +36.67 and +8.10 ps, as in revision A).
+
+Sign-off
+--------
+
+The two sign-offs of ``make signoff`` (``--record``, ``-j 8``) ran side by
+side from 17:30 on the clean clone of 194cd43. Both passed every check but
+one, and failed ``goals`` on the die area::
+
+  PASS  clocks       16 of 16 items passed, 5276 s
+  PASS  slack        42 of 42 items passed, 3405 s
+  PASS  ir           2 of 2 items passed, 4361 s
+  PASS  routing      5 of 5 items passed, 5752 s
+  FAIL  goals        3 of 4 items passed, 0 s
+          fail die_area_um2/max: 67418 (at most 65842)
+  SIGNOFF FAIL lonavala_vtx (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL lonavala_vtx_revb (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Revision A also passed lock, size, design, structure, equiv, bench (15 of
+15), coverage, placement, gatesim, lvs (7 of 7), grid, mutants, drc (3 of 3),
+power, rtl (7 of 7), crossings (6 of 6), electrical (13 of 13), parasitics,
+corners, macros, exceptions, constrained and sdc; revision B the same with
+bench 16 of 16, frozen (5 of 5) and gatesim 24 of 24. Worst setup at SS
++27.9 ps (``tx_tready`` into ``u_assembler.tx_tkeep[3]``, whose clock the
+skew stage brought forward), worst hold at FF +8.1 ps
+(``u_completion.port_data[102]`` into ``u_assembler.g_input[2].data[96]``),
+in both revisions. Power 123.32 and 123.34 mW at TT (estimates, on the
+typical-only fakeram views), static drop 1.06% on VDD and 1.31% on VSS,
+worst at META0's clock buffer.
+
+The die area was not new to this run. The floorplan stage sized the outline
+from each netlist's cell area, and the RTL of 08a7676, with 16,005 um2 of
+cells after the scan swap against the frozen RTL's 15,681, rounded up to
+367.20 x 183.60 um. The limits fix the die at the frozen 362.88 x 181.44 um.
+The rebuild's sign-off of the earlier record was stopped before its goals
+check reported, and the project's floorplan check judges the aspect ratio
+only, so the miss showed first here. Commit d6be56a makes the floorplan
+stage build the frozen outline and report what the sizing rule gives (52.6%
+of the fixed core after 4% growth). That changes every stage from the
+floorplan on.
+
+The project's checks (floorplan, SLVT share 6.3%, scan shift, four-state
+reset) passed on both databases, and the clock report on sign-off's
+extraction passed at every corner in both revisions::
+
+  core_clk  SS     port regs     1021    427.1    395.4    471.2     75.9    +39.4   55.55  u_fetch.land_data[7][95]$_DFFE_PP_/CLK
+  core_clk  TT     port regs     1021    313.8    291.8    343.7     51.9    +26.9   55.55  u_fetch.land_data[7][95]$_DFFE_PP_/CLK
+  core_clk  FF     port regs     1021    251.4    234.3    273.7     39.4    +20.1   55.55  u_fetch.land_data[7][95]$_DFFE_PP_/CLK
+  core_clk  TT     clock slew   21908        -        -     29.8        -        -    60.0  u_completion.port_data[110]$_DFF_P_/CLK
+
+A rebuild of the fixed outline
+------------------------------
+
+``JOBS=8 FLOW_THREADS=12 ECO_ROUNDS=3 make signoff`` started at 19:08 on a
+clean clone of d6be56a with an empty build folder. Synthesis gave the same
+netlist as the rebuild (``1_synth.v`` 72dd91ac...), and the floorplan stage
+reported::
+
+  floorplan: cells 16005 um2, macros 16790 um2, die 362.88 x 181.44 um (fixed), core 358.56 x 177.12 um;  the sizing rule gives 367.20 x 183.60 um, and the fixed core holds the cells at 52.6% after 4% growth
+
+Its later stages had not finished when this record was written.
+
+Not run or not checked
+----------------------
+
+The skew stage's tap choice rests on the extraction of the routes before
+the change. The moved branches ended 15 to 31 ps before the mean rather than
+at it, and nothing refuses a move that pushes a branch past the bar the
+other way. The stage was run on this one routed database. Nets that the
+skew stage and the ECO took up were chosen with access files seeded by hand
+(above), so a run from an empty build is not known to route the same nets.
