@@ -16,6 +16,8 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0
+# The outline fixed at RTL freeze (the Lonavala-VTX specification, RTL freeze)
+DIE = (362.88, 181.44)
 ROB_CHANNEL = 18.0
 CENTRE_GAP = 30.0
 PAIR_CHANNEL = 10.0
@@ -76,6 +78,8 @@ def outline(block):
     width, height = die[2] - die[0], die[3] - die[1]
     print(f"die {width:.2f} x {height:.2f} um")
     check(width > height and abs(width / height - ASPECT) < 0.01, f"die is {ASPECT:g}:1 with the long edge horizontal")
+    check(abs(width - DIE[0]) < SLACK and abs(height - DIE[1]) < SLACK,
+          f"die is the frozen outline, {DIE[0]:.2f} x {DIE[1]:.2f} um")
 
 
 def is_routed(block):

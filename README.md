@@ -14,29 +14,27 @@ A's routed database: `eco/revision_b.tcl`, with `eco/revision_b_select.tcl`,
 builds a 64-to-1 selection of the packets' `NEEDS_CSUM` flags by the
 assembler's start packet and an OR2 in front of the permit register.
 
-The RTL of 08a7676 carries twelve mends (see Repaired RTL). Its revision A
-was built again from an empty build folder by `JOBS=8 FLOW_THREADS=12
-ECO_ROUNDS=3 make signoff` on a clean clone of 08a7676, brought to 1b84596
-for the timing ECO, and revision B's 88-cell ECO was made on it at ac0b2b1
-(run record "Rebuild with the core reset, fetch and release mends" in
-`runs/`). Neither revision of it is signed off at this commit. `signoff
-run` of both revisions on a clean clone of 0270453 had passed every check
-that had reported (revision A: lock, size, design, structure, equiv, bench,
-coverage, lvs, gatesim, placement, mutants, drc, grid, crossings, rtl,
-electrical, parasitics, corners and slack; revision B the same with frozen
-and power, and without electrical, parasitics, corners and slack yet) and
-was still running. The project's clock report on sign-off's extraction
-fails on both databases: 18 of the 1,021 `core_clk` port registers lie
-more than sign-off's 55.55 ps from the register mean at SS (17 at TT, 13 at
-FF), up to +64.1 ps (`u_assembler.tx_tkeep[3]`, `tx_tvalid` and
-`u_completion.port_data` bits in late leaves, and `port_data[185]` at -57.6
-ps), and sign-off's `clocks` check fails on the same bar in both revisions
-(`fail port_skew/func/SS/core_clk: 0.064141 ns (at most 0.05555)`, 13 of 16
-items passed), while its slack (42 of 42), electrical, drc, sdc,
-constrained and exceptions checks pass in both. The last signed-off
-layout is that of the RTL of 4894af5 (see Earlier layouts and releases).
+The RTL of 08a7676 carries twelve mends (see Repaired RTL). Neither
+revision of it is signed off at this commit. Its revision A was built again
+from an empty build folder (clean clone of 08a7676, brought to 1b84596 for
+the timing ECO), and a clock skew ECO stage added after routing at 194cd43
+brought the port registers, up to 64.1 ps after the register mean, within
+the bar; the timing ECO, the final stage and revision B's 88-cell ECO then
+ran again (run records "Rebuild with the core reset, fetch and release
+mends" and "Clock skew ECO on the rebuild of the RTL of 08a7676" in
+`runs/`). `make signoff` on a clean clone of 194cd43 passed every sign-off
+check of both revisions but one: `clocks` 16 of 16 (port registers within
++39.4 ps of the mean at SS, +26.9 at TT, +20.1 at FF, against 55.55), slack
+42 of 42, electrical, drc, lvs, routing, IR, power and the rest. `goals`
+fails in both on the die area, 67,418 um2 against the frozen 65,841
+(`fail die_area_um2/max: 67418 (at most 65842)`): the floorplan stage sized
+the outline from the larger netlist of the mended RTL, 367.20 x 183.60 um.
+Commit d6be56a keeps the frozen outline, 362.88 x 181.44 um, which changes
+every stage from the floorplan on; that rebuild had not finished at this
+commit. The last signed-off layout is that of the RTL of 4894af5 (see
+Earlier layouts and releases).
 
-![Revision A of the RTL of 08a7676 after the final stage: the four ROBs along the south edge, CTX0 and CTX1 in the north-west, DCACHE and INFL in the north-east, pins on the south, west and north edges](runs/final-rebuild-08a7676.png)
+![Revision A of the RTL of 08a7676 after the skew ECO, the timing ECO and the final stage (die 367.20 x 183.60 um): the four ROBs along the south edge, CTX0 and CTX1 in the north-west, DCACHE and INFL in the north-east, pins on the south, west and north edges](runs/final-skew-eco-194cd43.png)
 
 ## Repaired RTL
 
@@ -98,33 +96,36 @@ Its synthesis gives 105,775 cells and 15,681 um2 of standard cells after the
 scan swap, and 52% utilization in a 2:1 rectangle fixes the die at
 **362.88 x 181.44 um (65,841 um2)**, core 358.56 x 177.12 um. The derivation
 is in the Floorplan section of the Lonavala-VTX specification. A later RTL
-change needs a reason from a report, a review or a failing test. The mended RTL
-of 08a7676 keeps the same die.
+change needs a reason from a report, a review or a failing test. The floorplan
+stage builds this outline for the mended RTL of 08a7676 from d6be56a on;
+before that commit it sized the outline afresh from each netlist, which gave
+367.20 x 183.60 um for that RTL.
 
 ## Targets and results
 
-The layout rows come from the rebuild of the RTL of 08a7676 (run record
-"Rebuild with the core reset, fetch and release mends" in `runs/`):
-`signoff run` of each revision with `--record` on a clean clone of 0270453,
-the project's floorplan, SLVT, scan-shift and four-state reset checks, and
-the clock report on sign-off's extraction. The bench rows come from the same
-sign-off runs. `signoff/pending` holds the project's own rows for the
-release latency miss and the port-register skew miss
-(`port_register_skew`), which leave sign-off's verdict as it is. SRAM timing
-and power rest on the kit's typical-only fakeram views, so those figures are
-estimates.
+The layout rows come from the rebuild of the RTL of 08a7676 after the clock
+skew ECO (run record "Clock skew ECO on the rebuild of the RTL of 08a7676"
+in `runs/`): `signoff run` of each revision with `--record` in `make
+signoff` on a clean clone of 194cd43, the project's floorplan, SLVT,
+scan-shift and four-state reset checks, and the clock report on sign-off's
+extraction. That layout's die is larger than the frozen outline, so its
+figures are not those of a signed-off layout. The bench rows come from the
+same sign-off runs. `signoff/pending` holds the project's own row for the
+release latency miss, which leaves sign-off's verdict as it is. SRAM timing
+and power rest on the kit's typical-only fakeram views, so those figures
+are estimates.
 
 | target | specification | revision A | revision B | state |
 |---|---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup +41.0 ps at SS on sign-off's timing reports; slack check passes 42 of 42 | slack check passes 42 of 42; +241.3 ps through the new gates on the stage's own extraction (estimate) | met |
-| hold | 8 ps at SS and FF | +11.8 ps at FF on sign-off's timing reports | +10.98 ps on the stage's own extraction | met in revision A |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup +27.9 ps at SS on sign-off's timing reports; slack check passes 42 of 42 | slack check passes 42 of 42 (+27.9 ps); +241.2 ps through the new gates on the stage's own extraction (estimate) | met |
+| hold | 8 ps at SS and FF | +8.1 ps at FF on sign-off's timing reports | +8.1 ps at FF | met |
 | ring clock | 10 ns, asynchronous | crossings pass 6 of 6 | crossings pass 6 of 6 | met |
-| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns; port registers within 55.55 ps of the mean | port registers -57.6 to +64.1 ps from the mean at SS, 18 of 1,021 outside (17 at TT, 13 at FF); sign-off's clocks check fails port_skew at every corner | the same | missed |
-| clock slew | 60 ps at TT on register clock pins | 29.9 ps (clock report) | the same | met |
+| port budgets | DMA 445 ps, stream 555 ps, doorbell 500 ps, ring 5 ns; port registers within 55.55 ps of the mean | port registers -36.4 to +39.4 ps from the mean at SS (+26.9 at TT, +20.1 at FF); sign-off's clocks check passes 16 of 16 | the same | met |
+| clock slew | 60 ps at TT on register clock pins | 29.8 ps (clock report) | the same | met |
 | signal slew | Liberty's 320 ps | electrical passes 13 of 13 | electrical passes 13 of 13 | met |
-| SLVT share | at most 28% of cells | 6.3% of 124,778 logic cells routed, 6.3% of 111,940 placed (fillers, decaps and taps left out, `scripts/check_vt_share.py`) | 6.3% of 124,866 routed | met |
-| utilization | 52% in a 2:1 rectangle, on the placed design | placement passes 4 of 4; die 362.88 x 181.44 um | placement passes 4 of 4 | met |
-| signal layers | M1 to M7 | routing not reported at this commit; 0 violations after the ECO's detailed route | routing not reported; 0 violations after the stage's detailed route | open |
+| SLVT share | at most 28% of cells | 6.3% of 124,682 logic cells routed (fillers, decaps and taps left out, `scripts/check_vt_share.py`) | 6.3% of 124,770 routed | met |
+| utilization | 52% in a 2:1 rectangle, on the placed design | placement passes 4 of 4; die 367.20 x 183.60 um (67,418 um2), over the frozen 362.88 x 181.44 um: goals fails on die_area_um2 | the same | missed on this layout; the floorplan keeps the frozen outline from d6be56a |
+| signal layers | M1 to M7 | routing passes 5 of 5 | routing passes 5 of 5 | met |
 | DRC, LVS | no class of error beyond a stock block's | drc (3 of 3) and lvs (7 of 7) pass | drc (3 of 3) and lvs (7 of 7) pass | met |
 | cells | about 50,000 (planned size corrected to 100,000 in the limits) | 109,110 synthesized; size passes | 88 cells added, 0 removed, 0 moved (at most 150 added and 300 moved); frozen passes 5 of 5 | size check passes; over the estimate, see below |
 | completion beats a kilocycle | at least 1000 | 1000 | 1000 | met |
@@ -133,7 +134,7 @@ estimates.
 | first stream beat, reads landing out of chain order | at most 10 cycles with none ahead | 7 + m cycles, m of its completion beats still to be read once the last read has landed: 20 for twelve 1-byte buffers whose header read lands last (`+test=latency`) | the same | missed when m is above 3 |
 | cut-through first beat | revision B: at most 10 cycles after the first read's last beat | - | 10 | met |
 | DMA round trip at full rate | 569 ns at 64 tags | 509 cycles, about 565 ns, for 256-byte reads at 64 tags (317 cycles, about 352 ns, at 40 tags), from the specification's formula | the same | missed by 3 cycles |
-| static IR drop | 3% a rail | not reported at this commit | not reported at this commit | open |
+| static IR drop | 3% a rail | 1.06% on VDD, 1.31% on VSS (ir passes 2 of 2; estimate) | ir passes 2 of 2 | met |
 | netlist against its reference | equal | equiv (6 of 6) and rtl (7 of 7) pass; rtl rests some points on random cycles | the same, against the synthesis of the patched RTL | met (rtl not a full proof) |
 
 The flow's own figures before sign-off, and how they came about pass by
@@ -172,16 +173,22 @@ Closed, as of the commit that carries this README:
   prefix adders (proved equal to Yosys's adder by `tests/unit/adder_prefix`),
   scan chains stitched by clock leaf, clock trees with the macros ahead of
   their registers and branches for the pocket and the late leaves,
-  resistance-aware global routing, detailed routing, a timing ECO in
-  rounds on its own extraction, with a step for nets that its slew repair
-  leaves, fill and stream-out;
+  resistance-aware global routing, detailed routing, a clock skew ECO on
+  the routed database that moves late branches and port registers to taps
+  near the register mean on the extracted routes, a timing ECO in rounds on
+  its own extraction, with a step for nets that its slew repair leaves, fill
+  and stream-out;
 - revision A of the RTL of 08a7676 built to GDS from an empty build folder
-  (clean clone of 08a7676, brought to 1b84596 for the timing ECO), with the
-  ECO's target met, and revision B's 88-cell ECO on it (ac0b2b1);
-- the design review's states and the integration notes' clock latency,
-  input hold table and SLVT share, read on the new revision A (and the
-  hand-off views of both revisions, written by `scripts/write_views.sh` as
-  `make views` runs it);
+  (clean clone of 08a7676, brought to 1b84596 for the timing ECO), and the
+  skew, timing ECO, final and revision B stages run again on it at 194cd43,
+  with every sign-off check of both revisions passing but goals (die area);
+- the design review's states, read on the rebuild before the skew stage,
+  and the integration notes' input hold table and SLVT share, read on the
+  same database (with the hand-off views of both revisions, written by
+  `scripts/write_views.sh` as `make views` runs it), and their clock
+  latency, power and static drop, read on the layout of 194cd43;
+- the floorplan check holds the die to the frozen outline (it fails on the
+  layout of 194cd43 and passes on the floorplan of d6be56a);
 
 Open:
 
@@ -193,22 +200,20 @@ Open:
   tags against the requirements' 512;
 - no release number or tag marks the signed-off RTL, and release 1.0.1 is
   not marked;
-- sign-off of both revisions of the RTL of 08a7676: `clocks` fails on 18
-  port registers outside the 55.55-ps window of the register mean (above),
-  and the power, IR and routing checks of revision A and the IR and routing
-  checks of revision B had not reported at this commit; the clock tree stage must bring the late
-  leaves of the port registers in, or an ECO on the routed database must
-  move those registers to earlier taps, before the next sign-off;
-- the timing ECO's detailed route stops on DRT-1231 at flops beside cells
-  that the repair changed (three in the first round of the RTL of 08a7676),
-  and `scripts/flow.py` starts the round again with that cell's nets taken
-  up, at the cost of an attempt (10 to 15 minutes) for each pin;
+- sign-off of both revisions of the RTL of 08a7676: on the layout of
+  194cd43 `goals` fails on the die area (67,418 um2 against the frozen
+  65,841), and every other check passes. The rebuild with the frozen
+  outline (d6be56a) starts again at the floorplan and had not finished at
+  this commit; whether the clock tree, the skew stage and the ECO meet the
+  port bar and timing on it is not known;
+- the skew stage's detailed route and the timing ECO's stop on DRT-1231 at
+  flops whose nets they did not change (four pins of `u_fetch` on the
+  rebuild), and `scripts/flow.py` starts the stage again with those cells'
+  nets taken up, at the cost of an attempt (10 to 20 minutes) for each pin;
+  on the layout of 194cd43 both stages' access files were seeded by hand
+  from earlier runs on the same database;
 - review findings open in the design review, with their cost on the new
-  revision A; the integration notes' power and IR paragraph still gives the
-  figures of the layout of 4894af5;
-- revision B's stage of ac0b2b1 was stopped by the out-of-memory killer
-  beside revision A's sign-off after it had written its database, so its
-  stamp is missing and `make revb-eco` would run it again;
+  revision A;
 - the route stage's reading of its database (`flow/route.tcl`) repeats
   `read_routed` in `flow/routed.tcl`, and the late-leaf step of
   `flow/cts.tcl` repeats the pocket step's code;
@@ -233,7 +238,7 @@ Open:
 | `make test` | the continuous-integration run: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan, threshold, scan shift and four-state reset checks (16.4 minutes for `.ci/run` with its defaults, `JOBS=8` and 8 flow threads, on a clean clone of 137e43d with an empty build and an empty environment, beside a flow run; every check printed PASS) |
 | `make flow` | synthesis, floorplan and placement into `build/flow/` (`python3 scripts/flow.py STAGE` runs one stage) |
 | `make report` | placed timing, congestion and the layout picture |
-| `make final` | the flow on to GDS: clock trees, routing, the timing ECO, fill and stream-out (for the RTL of 08a7676 from an empty build, 3 h 45 min of stage time on 12 threads, with two ECO rounds once its detailed route was let go on past three stops on DRT-1231; up to 29 GB in detailed routing) |
+| `make final` | the flow on to GDS: clock trees, routing, the clock skew ECO (22.8 minutes on 12 threads at 194cd43), the timing ECO, fill and stream-out (for the RTL of 08a7676 from an empty build, 3 h 45 min of stage time on 12 threads, with two ECO rounds once its detailed route was let go on past three stops on DRT-1231; up to 29 GB in detailed routing) |
 | `make signoff` | `make final` and `make revb-eco`, then the whole `signoff run` of both revisions side by side (with `--record`), the project's checks and the clock report on both routed databases; it fails if any step fails. `ECO_ROUNDS` bounds the timing ECO's rounds (default 3). Revision B's stage takes about 33 minutes and its detailed route about 29 GB, so run no other large job beside it; the two sign-offs side by side take more than 1 h 25 min |
 | `make views` | the hand-off views of both revisions from their routed databases into `build/views/` (GDS, LEF abstract, netlist, Liberty models at SS, TT and FF a corner a session, SPEF, the SDC of each mode, and each session's timing report); nothing it writes is committed (4.5 minutes with the flow cached, on a clean clone of e784e31) |
 | `make revb-rtl`, `make revb-function` | revision B's RTL and bench, patched into `build/revb/`, and its function sign-off |
