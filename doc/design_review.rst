@@ -402,8 +402,12 @@ every stage after them (about five hours).
        arrive more than 20 ps after it, the latest 65.3 ps after it
        (``clknet_leaf_1339_core_clk_regs``, 6 flops), and the worst port
        register lies past the bar (N3). The pocket's 428 flops end 29.0 ps
-       late (K7). Where the other late leaves lie was not read. The fix
-       changes the clock-tree stage.
+       late (K7). The latest leaves all hang on the pocket's far branches
+       (K7); where the other late leaves lie was not read. The skew stage
+       after routing (commit 194cd43) moves late branches to tree nets of
+       the right arrival on the extracted routes, and on its layout the
+       registers spread from 46.4 ps before to 52.7 ps after the mean at SS.
+       The clock-tree stage itself is unchanged.
      - clock report (port registers at the tree stage)
    * - K7
      - minor
@@ -422,8 +426,13 @@ every stage after them (about five hours).
        flops end 29.0 ps after the register mean at SS, and paths between them
        and the register tree get no CRPR credit (worst hold at FF +16.3 ps into
        the pocket and +36.3 ps out of it). The exits for a missing tap or an
-       empty pocket were not reached. The fix changes the clock-tree stage, so
-       it waits for the next release.
+       empty pocket were not reached. On the extracted routes the pocket's
+       root net, 87 um long, put its far branches 55 to 65 ps after the mean.
+       The skew stage (194cd43) moved 8 of its 15 branches onto tree nets
+       near them, where they end 15 to 31 ps before the mean; those paths
+       still get no CRPR credit against the pocket's other branches. The fix
+       at the tree changes the clock-tree stage, so it waits for the next
+       release.
      - the stage's log, clock report
    * - K8
      - minor
@@ -452,7 +461,9 @@ fixes for L1 and L9 failed the port-register bar and was not kept (run record
 "Clock tree with the macros 40 ps ahead"); the stage now reports what L1 and
 L8 ask for. Read on the rebuild's database as the clock tree plan's
 findings were, L2, L3 and L6 do not arise in the block, L1, L7 and L9 stay
-open, and L5 is open, because a port register now lies past the bar.
+open, and L5 is open, because a port register lay past the bar on the
+routed rebuild; the skew stage after routing (194cd43) brings the port
+registers within it, while the tree stage itself still does not.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +531,10 @@ open, and L5 is open, because a port register now lies past the bar.
        64.1, 62.7 and 61.7 ps after the mean at SS, TT and FF, past the 55.55
        ps bar (N3). Its offset at the tree stage was not read, so what share
        the macro taps' climbs and routing have in it is not known. A climb
-       that pushes a port register past the bar is still not refused.
+       that pushes a port register past the bar is still not refused. After
+       the skew stage (194cd43) the port registers lie within +39.4, +26.9
+       and +20.1 ps at SS, TT and FF on sign-off's extraction, and sign-off's
+       clocks check passes in both revisions.
      - clock report, sign-off clocks
    * - L6
      - moderate
@@ -610,9 +624,10 @@ figures. The step was kept, and its tree is routed in release 1.0's revision A
 revision A of the rebuild of the RTL of 08a7676. Read on the rebuild's
 database as the clock tree plan's findings were, N9, N12 and N13 do not
 arise there, and the other ten are open, since each fix changes the
-clock-tree stage. N3 and N4 are among them because a port register now lies
-past the bar, and N6 because roots share nets whose other loads were not
-measured.
+clock-tree stage. N3 and N4 are among them because a port register lay
+past the bar on the routed rebuild (the skew stage after routing, 194cd43,
+brings it within the bar without changing the tree stage), and N6 because
+roots share nets whose other loads were not measured.
 
 .. list-table::
    :header-rows: 1
@@ -684,7 +699,11 @@ measured.
        and 13 of the 1,021 port registers lie past it, so the clock report
        fails at every corner. The trial's ``u_completion.port_data[156]`` lies
        10.5 ps before the mean at SS. No single register is checked after step
-       7 yet. The fix changes the clock-tree stage.
+       7 yet. The skew stage (194cd43) checks every port register on the
+       extracted routes and moves those beyond 40 ps; on its layout they lie
+       within +39.4 ps at SS (``u_fetch.land_data[7][95]``), and the clock
+       report and sign-off's clocks check pass at every corner. The fix at
+       the tree changes the clock-tree stage.
      - clock report (port registers, tree stage and routed)
    * - N4
      - serious
@@ -703,7 +722,10 @@ measured.
        1.0's build, the only one where it was read, routing moved the worst
        port register from -36.2 ps (run record "Seventh full pass, with
        branches for the late leaves") to -35.3 ps at SS. The stage still
-       estimates the taps by straight distance.
+       estimates the taps by straight distance. The skew stage (194cd43)
+       measures the branches on the extracted routes instead, and brought
+       the worst port register from +59.3 to +40.2 ps at SS on the flow's
+       extraction.
      - clock report (routed), sign-off clocks (port skew at every corner)
    * - N5
      - moderate
