@@ -194,7 +194,10 @@ reported::
 
   floorplan: cells 16005 um2, macros 16790 um2, die 362.88 x 181.44 um (fixed), core 358.56 x 177.12 um;  the sizing rule gives 367.20 x 183.60 um, and the fixed core holds the cells at 52.6% after 4% growth
 
-Its later stages had not finished when this record was written.
+Placement took 8.8 minutes and ended with no setup violation on the
+placed estimate (``3_place.odb`` 1d8761c2...), and the floorplan check
+passed on it, the frozen outline included, at 52.7% utilization. The later
+stages had not finished when this record was written.
 
 Not run or not checked
 ----------------------
