@@ -709,6 +709,9 @@ core area       63,508 um2
 
 Placement of the frozen RTL reaches 52.2% utilization in this core. A later
 change to the RTL needs a reason from a report, a review or a failing test.
+The floorplan stage keeps this outline for every later RTL: the mended RTL
+of 08a7676, with 16,005 um2 of cells after the scan swap, reaches 52.7% at
+placement.
 
 =============================  =================================================
 region                         contents
