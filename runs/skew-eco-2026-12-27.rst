@@ -196,8 +196,22 @@ reported::
 
 Placement took 8.8 minutes and ended with no setup violation on the
 placed estimate (``3_place.odb`` 1d8761c2...), and the floorplan check
-passed on it, the frozen outline included, at 52.7% utilization. The later
-stages had not finished when this record was written.
+passed on it, the frozen outline included, at 52.7% utilization. The
+clock-tree stage took 29.3 minutes: -13.35 ps, TNS -73.87 ps and hold -9.19
+ps after its repair, 3,116 hold buffers (1,914 on shift-only paths), an
+ungated register mean of 501.3 ps at SS on placement's estimate, and the
+pocket behind eight BUFx2 delay cells (the alignment's round limit) with
+its flops 12.8 ps before that mean (``4_cts.odb`` 03e4fc8a...). The clock
+report on that database, with wires estimated from placement, fails the
+tree stage's 40-ps bar::
+
+  core_clk  SS     port regs     1021    502.3    444.5    531.3     86.8    -57.9   40.00  u_completion.port_data[180]$_DFF_P_/CLK
+  clock_report: SS FAIL core_clk: 2 of 1021 port registers lie more than 40.00 ps (tree-stage bar) from the mean, up to -57.9 ps
+  clock_report: TT FAIL core_clk: 1 of 1021 port registers lie more than 40.00 ps (tree-stage bar) from the mean, up to -43.7 ps
+
+The skew stage puts delay cells ahead of a port register that is still
+more than 40 ps early on the extracted routes. The route stage had not
+finished when this record was written.
 
 Not run or not checked
 ----------------------
