@@ -98,6 +98,9 @@ skew ECO        194cd43      eco 1      -            +36.67    0         +8.10  
 skew ECO        194cd43      sign-off   -            +27.89    0         +8.10      -         0         -
 skew ECO B      194cd43      revb       +88 -0       +36.67    0         +8.10      -         0         -
 skew ECO B      194cd43      sign-off   -            +27.94    0         +8.10      -         0         -
+frozen outline  d6be56a      placement  -            0.00      0         -          -         not run   -
+frozen outline  d6be56a      cts        -            -13.35    -73.87    -9.19      -         not run   -
+frozen outline  d6be56a      route      -            +35.02    0         -20.30     0         0         -
 ==============  ===========  =========  ===========  ========  ========  =========  ========  ========  ===========
 
 The row "place, CI" is the placement that ``make test`` made from a clean
@@ -211,4 +214,6 @@ clone of 194cd43 with that build, in which the new skew stage, the ECO,
 the final stage and revision B's stage ran again, and sign-off's figures
 (hold at FF) from the same run, whose goals check failed on the die area
 in both revisions (run record "Clock skew ECO on the rebuild of the RTL of
-08a7676").
+08a7676"). The rows "frozen outline" come from ``make signoff`` from an
+empty build on a clean clone of d6be56a, whose floorplan keeps the frozen
+outline; it had reached the skew stage when the record was written.

@@ -210,8 +210,22 @@ tree stage's 40-ps bar::
   clock_report: TT FAIL core_clk: 1 of 1021 port registers lie more than 40.00 ps (tree-stage bar) from the mean, up to -43.7 ps
 
 The skew stage puts delay cells ahead of a port register that is still
-more than 40 ps early on the extracted routes. The route stage had not
-finished when this record was written.
+more than 40 ps early on the extracted routes. The route stage took 106.4
+minutes: no overflow, 3,576 hold buffers, 0 violations after detailed
+route, and on its extraction +35.02 ps setup and -20.30 ps hold, with pins
+up to 2 ps over the slew limit (``5_route.odb`` e777997c...). The skew
+stage then found the pocket's four far branches and ``clock_pocket_branch_7``
+35 to 46 ps late and two port registers 54 ps early
+(``u_completion.port_data[228]`` and ``[180]``)::
+
+  skew: extracted routes before: register mean 487.3 ps, 1021 port registers, 21 beyond 40 ps, worst -54.3 ps at u_completion.port_data\[228\]$_DFF_P_
+  skew: 5 branches on new taps, 2 port registers moved or delayed
+
+Four of the five branches took one tap net, ``delaynet_86_core_clk``,
+since no other net in their window lay within reach. Its first attempt
+stopped on DRT-1231 at ``u_reorder.g_queue[3].g_entry[2].data[194]/SE`` and
+``u_reorder.g_slot[76].info[13]/SE``, and ``scripts/flow.py`` started the
+second attempt, which had not finished when this record was written.
 
 Not run or not checked
 ----------------------

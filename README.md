@@ -30,8 +30,9 @@ fails in both on the die area, 67,418 um2 against the frozen 65,841
 (`fail die_area_um2/max: 67418 (at most 65842)`): the floorplan stage sized
 the outline from the larger netlist of the mended RTL, 367.20 x 183.60 um.
 Commit d6be56a keeps the frozen outline, 362.88 x 181.44 um, which changes
-every stage from the floorplan on; that rebuild had not finished at this
-commit. The last signed-off layout is that of the RTL of 4894af5 (see
+every stage from the floorplan on; that rebuild, from an empty build on a
+clean clone of d6be56a, had routed (0 violations, +35.02 ps setup and
+-20.30 ps hold on its extraction) and was in its skew stage at this commit. The last signed-off layout is that of the RTL of 4894af5 (see
 Earlier layouts and releases).
 
 ![Revision A of the RTL of 08a7676 after the skew ECO, the timing ECO and the final stage (die 367.20 x 183.60 um): the four ROBs along the south edge, CTX0 and CTX1 in the north-west, DCACHE and INFL in the north-east, pins on the south, west and north edges](runs/final-skew-eco-194cd43.png)
@@ -203,8 +204,8 @@ Open:
 - sign-off of both revisions of the RTL of 08a7676: on the layout of
   194cd43 `goals` fails on the die area (67,418 um2 against the frozen
   65,841), and every other check passes. The rebuild with the frozen
-  outline (d6be56a) starts again at the floorplan and had not finished at
-  this commit; whether the clock tree, the skew stage and the ECO meet the
+  outline (d6be56a) starts again at the floorplan; it had routed and was
+  in its skew stage at this commit; whether the clock tree, the skew stage and the ECO meet the
   port bar and timing on it is not known;
 - the skew stage's detailed route and the timing ECO's stop on DRT-1231 at
   flops whose nets they did not change (four pins of `u_fetch` on the
