@@ -91,17 +91,6 @@ proc offset_of {registers times clock_mean} {
   return [expr {[mean $values] - $clock_mean}]
 }
 
-proc centre {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] - ix iy
-    incr x $ix
-    incr y $iy
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
 # The port registers: the register at the end of the worst path from each
 # input, and every register that starts a path to an output, as the clock
 # report finds them in functional mode
@@ -143,14 +132,17 @@ proc report_ports {heading ports times} {
   return $over
 }
 
+# The arrival at a pin at SS on the extracted routes, in ps
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin"]] arrival_max_rise]
+}
+
 # One delay buffer's delay at the slow corner on the extracted routes, from
 # the tree stage's own delay buffers
 set samples {}
 foreach inst [$block getInsts] {
   if {![string match clock_delay_* [$inst getName]] || [[$inst getMaster] getName] ne [$delay_master getName]} continue
-  set a [get_property [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/A"]] arrival_max_rise]
-  set y [get_property [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/Y"]] arrival_max_rise]
-  lappend samples [expr {$y - $a}]
+  lappend samples [expr {[pin_arrival $inst Y] - [pin_arrival $inst A]}]
   if {[llength $samples] >= 200} break
 }
 set stage_delay [mean $samples]
@@ -167,11 +159,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
-
-# The arrival at a pin at SS on the extracted routes, in ps
-proc pin_arrival {inst pin} {
-  return [get_property [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin"]] arrival_max_rise]
-}
 
 # The register tree's inner nets: nets below the clock port, through buffers
 # alone, that feed further buffers, each with its driver's master and the
