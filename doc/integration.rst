@@ -152,8 +152,10 @@ RTL of 08a7676 after the clock skew ECO (``make signoff`` on a clean clone of
 194cd43) revision A draws 123.3 mW on the sustained workload at TT, and
 its static drop is 1.06% on VDD and 1.31% on VSS (7.4 and 9.2 mV, worst at
 META0's clock buffer), which leaves the tile 1.94% and 1.69% of the 3%
-budget. Sign-off's power by instance splits as follows (clock buffers and
-clock gates as the clock network, flops and latches as sequential):
+budget. Sign-off's power by instance (its ``power/instances.tsv``, summed
+by cell and instance name: fakeram cells as macros, clock buffers and clock
+gates as the clock network, flops and latches as sequential) splits as
+follows:
 
 =====================  =======  =============================================
 part                   mW       made of

@@ -32,7 +32,8 @@ the outline from the larger netlist of the mended RTL, 367.20 x 183.60 um.
 Commit d6be56a keeps the frozen outline, 362.88 x 181.44 um, which changes
 every stage from the floorplan on; that rebuild, from an empty build on a
 clean clone of d6be56a, had routed (0 violations, +35.02 ps setup and
--20.30 ps hold on its extraction) and was in its skew stage at this commit. The last signed-off layout is that of the RTL of 4894af5 (see
+-20.30 ps hold on its extraction) and was in its skew stage at this
+commit. The last signed-off layout is that of the RTL of 4894af5 (see
 Earlier layouts and releases).
 
 ![Revision A of the RTL of 08a7676 after the skew ECO, the timing ECO and the final stage (die 367.20 x 183.60 um): the four ROBs along the south edge, CTX0 and CTX1 in the north-west, DCACHE and INFL in the north-east, pins on the south, west and north edges](runs/final-skew-eco-194cd43.png)
@@ -111,8 +112,9 @@ signoff` on a clean clone of 194cd43, the project's floorplan, SLVT,
 scan-shift and four-state reset checks, and the clock report on sign-off's
 extraction. That layout's die is larger than the frozen outline, so its
 figures are not those of a signed-off layout. The bench rows come from the
-same sign-off runs. `signoff/pending` holds the project's own row for the
-release latency miss, which leaves sign-off's verdict as it is. SRAM timing
+same sign-off runs. `signoff/pending` holds the project's own rows for the
+release latency miss and the die area of this layout (`die_area`), which
+leave sign-off's verdict as it is. SRAM timing
 and power rest on the kit's typical-only fakeram views, so those figures
 are estimates.
 
@@ -203,7 +205,7 @@ Open:
   not marked;
 - sign-off of both revisions of the RTL of 08a7676: on the layout of
   194cd43 `goals` fails on the die area (67,418 um2 against the frozen
-  65,841), and every other check passes. The rebuild with the frozen
+  65,841; `die_area` in `signoff/pending`), and every other check passes. The rebuild with the frozen
   outline (d6be56a) starts again at the floorplan; it had routed and was
   in its skew stage at this commit; whether the clock tree, the skew stage and the ECO meet the
   port bar and timing on it is not known;
